@@ -1,0 +1,83 @@
+kind = "block"
+kit = "sky130hd"
+cells = 170000   # ceiling: twice the planned 85,000 standard cells
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 3.0 }
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 9.259
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.28]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.28]
+
+# PORTS
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 3.70]
+output_ns = [0.0, 3.70]
+against = "pin"
+
+[[timing.port]]
+name = ["est_*"]
+modes = ["func"]
+input_ns = [0.0, 4.17]
+output_ns = [0.0, 4.17]
+against = "pin"
+
+[[timing.port]]
+name = ["bin_*"]
+modes = ["func"]
+input_ns = [0.0, 3.70]
+output_ns = [0.0, 3.70]
+against = "pin"
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 12960
