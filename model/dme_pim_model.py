@@ -1,6 +1,9 @@
 """Bit-exact reference model of the dme_pim block; complex values are (re, im) int tuples."""
 
+import cmath
 import math
+import os
+import random
 from dataclasses import dataclass, field
 
 
@@ -362,3 +365,622 @@ def suggest_norms(gain, proj_shift):
         energy = sum(real * real + imag * imag for real, imag in pair_spectrum(pair, gain))
         norms.append(usat(round(2 ** (29 + proj_shift) / energy), 16) if energy else 0)
     return tuple(norms)
+
+
+# PULSE DETECTOR
+
+STREAMS = 16
+SAMPLES_PER_SYMBOL = 75
+PREFIX = 11
+DELAY = 32
+PAIR_ENTRIES = 6
+
+
+def energy(word):
+    """e = usat16((I*I + Q*Q) >> 16) of one packed sample."""
+    real, imag = unpack_complex(word)
+    return usat((real * real + imag * imag) >> 16, 16)
+
+
+@dataclass
+class PairWrite:
+    """One pair-list write, kept or dropped because the list was full."""
+    stream: int
+    symbol: int  # list number (symbol of the list)
+    sample: int  # stream sample count n of the picking sample
+    pair: Pair
+    dropped: bool
+
+
+@dataclass
+class BlankEvent:
+    """A picked pair as seen by the blanker: centres relative to sample n."""
+    stream: int
+    sample: int
+    centre1: int  # 2n - h
+    centre2: int  # 2n - (h + D)
+    position: int  # h, half samples from the stream's first framed sample
+    mode: int
+    metric: int
+
+
+class PulseDetector:
+    """Energy, pair correlation, peak picking and pair lists of all streams."""
+
+    def __init__(self):
+        self.energies = [[] for _ in range(STREAMS)]
+        self.history_start = 0
+        self.enabled = False
+        self.lists = {}
+        self.overflow = False
+        self.writes = []
+        self.events = []
+
+    def symbol_start(self, symbol, det_en):
+        """Take CTRL.DET_EN at sample 0 of stream 0; enabling clears the history."""
+        if det_en and not self.enabled:
+            self.history_start = symbol * SAMPLES_PER_SYMBOL
+        self.enabled = bool(det_en)
+
+    def energy_at(self, stream, n, newest):
+        if n < self.history_start or n < 0 or n > newest:
+            return 0
+        return self.energies[stream][n]
+
+    def template(self, stream, h, newest):
+        m = h >> 1
+        if h & 1:
+            return 2 * (self.energy_at(stream, m, newest) + self.energy_at(stream, m + 1, newest))
+        return (self.energy_at(stream, m - 1, newest) + 2 * self.energy_at(stream, m, newest)
+                + self.energy_at(stream, m + 1, newest))
+
+    def metric(self, stream, h, span, newest):
+        return self.template(stream, h, newest) + self.template(stream, h + span, newest)
+
+    def pick(self, stream, n, thresh):
+        """Return the pair picked on arrival of sample n as (h, mode, C), or None."""
+        best = None
+        for mode in (MODE_X, MODE_Y):
+            span = MODE_SPAN[mode]
+            for h in (2 * n - 3 - span, 2 * n - 2 - span):
+                value = self.metric(stream, h, span, n)
+                if (value >= thresh
+                        and value > self.metric(stream, h - 1, span, n)
+                        and value >= self.metric(stream, h + 1, span, n)):
+                    if best is None or value > best[2]:
+                        best = (h, mode, value)
+        return best
+
+    def record(self, stream, symbol, n, pair):
+        key = (stream, symbol)
+        entries = self.lists.setdefault(key, [])
+        dropped = len(entries) >= PAIR_ENTRIES
+        if dropped:
+            self.overflow = True
+        else:
+            entries.append(pair)
+        self.writes.append(PairWrite(stream, symbol, n, pair, dropped))
+
+    def sample(self, stream, n, word, thresh):
+        """Process sample n of a stream; return a BlankEvent or None."""
+        symbol, index = divmod(n, SAMPLES_PER_SYMBOL)
+        if index == 0:
+            self.lists[(stream, symbol)] = []
+        self.energies[stream].append(energy(word))
+        if not self.enabled:
+            return None
+        picked = self.pick(stream, n, thresh)
+        if picked is None:
+            return None
+
+        h, mode, value = picked
+        span = MODE_SPAN[mode]
+        amplitude = usat(value >> 3, 16)
+        position = h - SYMBOL_HALF_SAMPLES * symbol
+        if position < 0:
+            # List -1 does not exist: the write is dropped without an overflow.
+            earlier = Pair(position + SYMBOL_HALF_SAMPLES, mode, 1,
+                           int(position + span < 0), amplitude)
+            if symbol > 0:
+                self.record(stream, symbol - 1, n, earlier)
+        current = Pair(position, mode, int(position >= WINDOW_START),
+                       int(position + span >= WINDOW_START), amplitude)
+        if current.in1 or current.in2:
+            self.record(stream, symbol, n, current)
+
+        event = BlankEvent(stream, n, 2 * n - h, 2 * n - h - span, h, mode, value)
+        self.events.append(event)
+        return event
+
+    def pair_list(self, stream, symbol):
+        return list(self.lists.get((stream, symbol), []))
+
+
+# BLANKER AND CLIPPER
+
+class Blanker:
+    """Delay line, blank mask, clipping and time-buffer writes of all streams."""
+
+    def __init__(self):
+        self.marks = [set() for _ in range(STREAMS)]
+        self.delay = [dict() for _ in range(STREAMS)]
+        self.buffers = {}
+
+    def sample(self, stream, n, word, event, blank_w, clip):
+        """Take sample n; return (symbol, index, value) of the written sample or None."""
+        line = self.delay[stream]
+        line[n] = word
+        delayed = n - DELAY
+        written = None
+        if delayed >= 0:
+            value = unpack_complex(line.pop(delayed))
+            if delayed in self.marks[stream]:
+                self.marks[stream].discard(delayed)
+                value = (0, 0)
+            else:
+                value = (min(max(value[0], -clip), clip), min(max(value[1], -clip), clip))
+            symbol, index = divmod(delayed, SAMPLES_PER_SYMBOL)
+            if index >= PREFIX:
+                buffer = self.buffers.setdefault(symbol, [[None] * 64 for _ in range(STREAMS)])
+                buffer[stream][index - PREFIX] = value
+                written = (symbol, index - PREFIX, value)
+
+        if event is not None:
+            for t in range(n - DELAY + 1, n + 1):
+                if (abs(2 * t - (2 * n - event.centre1)) <= blank_w
+                        or abs(2 * t - (2 * n - event.centre2)) <= blank_w):
+                    self.marks[stream].add(t)
+        return written
+
+    def take_buffer(self, symbol):
+        return self.buffers.pop(symbol)
+
+
+# REGISTERS
+
+REG_ID = 0x000
+REG_CTRL = 0x001
+REG_STATUS = 0x002
+REG_THRESH = 0x003
+REG_BLANK = 0x004
+REG_CLIP = 0x005
+REG_SHIFTS = 0x006
+REG_NORM_X = 0x008
+REG_NORM_Y = 0x009
+REG_NORM_1 = 0x00A
+REG_SYMBOLS = 0x00C
+REG_GAIN = 0x040
+GAIN_COUNT = 33
+
+STATUS_FRAME_ERR = 0x1
+STATUS_PAIR_OVF = 0x2
+
+REGISTER_MASKS = {
+    REG_CTRL: 0x1,
+    REG_THRESH: 0x7FFFF,
+    REG_BLANK: 0xF,
+    REG_CLIP: 0x7FFF,
+    REG_SHIFTS: 0x1F1F,
+    REG_NORM_X: 0xFFFF,
+    REG_NORM_Y: 0xFFFF,
+    REG_NORM_1: 0xFFFF,
+}
+REGISTER_MASKS.update({REG_GAIN + k: 0xFFFF for k in range(GAIN_COUNT)})
+
+REGISTER_RESET = {
+    REG_CTRL: 0x1,
+    REG_THRESH: 0x4000,
+    REG_BLANK: 0x4,
+    REG_CLIP: 0x7FFF,
+    REG_SHIFTS: 0x0C0F,
+    REG_NORM_X: 0x1000,
+    REG_NORM_Y: 0x1000,
+    REG_NORM_1: 0x2000,
+}
+
+
+class Registers:
+    """Register bank as seen from the register port."""
+
+    def __init__(self, num_lanes=4):
+        self.num_lanes = num_lanes
+        self.values = {addr: REGISTER_RESET.get(addr, 0) for addr in REGISTER_MASKS}
+        self.status = 0
+        self.symbols = 0
+
+    def write(self, addr, data):
+        addr &= 0x3FF
+        if addr == REG_STATUS:
+            self.status &= ~data & 0x3
+        elif addr in REGISTER_MASKS:
+            self.values[addr] = data & REGISTER_MASKS[addr]
+
+    def read(self, addr):
+        addr &= 0x3FF
+        if addr == REG_ID:
+            return 0x504D0100 | self.num_lanes
+        if addr == REG_STATUS:
+            return self.status
+        if addr == REG_SYMBOLS:
+            return self.symbols & 0xFFFF
+        return self.values.get(addr, 0)
+
+    def lane_settings(self):
+        """Working copies that lane_sched latches at a lane symbol start."""
+        shifts = self.values[REG_SHIFTS]
+        return LaneSettings(gain=[self.values[REG_GAIN + k] for k in range(GAIN_COUNT)],
+                            norm_x=self.values[REG_NORM_X],
+                            norm_y=self.values[REG_NORM_Y],
+                            norm_1=self.values[REG_NORM_1],
+                            proj_shift=shifts & 0x1F,
+                            rel_shift=(shifts >> 8) & 0x1F)
+
+
+@dataclass
+class LaneSettings:
+    gain: list
+    norm_x: int
+    norm_y: int
+    norm_1: int
+    proj_shift: int
+    rel_shift: int
+
+    def run(self, Y, H, pairs):
+        return lane_stream(Y, H, pairs, self.gain, self.norm_x, self.norm_y, self.norm_1,
+                           self.proj_shift, self.rel_shift)
+
+
+# TRANSACTION MODEL
+
+class ModelError(Exception):
+    """Raised when the stimulus leaves the block's output undefined."""
+
+
+@dataclass(frozen=True)
+class OutputWord:
+    stream: int
+    index: int
+    data: int  # {Q[11:0], I[11:0]}
+    rel: int
+
+
+@dataclass
+class EstimateSet:
+    """Estimate words (stream, bin, H word) ending with est_last, used from first_symbol on."""
+    first_symbol: int
+    words: list
+
+
+def estimate_set(first_symbol, H):
+    """Build a whole EstimateSet from H[stream][bin] as complex ints."""
+    words = [(stream, k, pack_complex(H[stream][k])) for stream in range(STREAMS) for k in range(64)]
+    return EstimateSet(first_symbol, words)
+
+
+@dataclass
+class SymbolTrace:
+    """Everything the model computed for one lane symbol."""
+    symbol: int
+    estimate_set: int
+    time_buffer: list  # [stream][64] time samples after blanking
+    bins: list  # [stream][64] FFT bins
+    pairs: list  # [stream] list of Pair
+    lanes: list  # [stream] LaneResult
+    outputs: list  # OutputWord in queue order
+
+
+@dataclass
+class RunResult:
+    outputs: list
+    status: int
+    symbols: list  # SymbolTrace per completed symbol
+    pair_writes: list
+    blank_events: list
+    frame_errors: list  # (position in the sample list, reason)
+    discarded: int  # samples taken before the first smp_sos
+    registers: Registers
+
+
+class DmePimModel:
+    """The whole block as a transaction model.
+
+    Configure with write_reg, then call run once with the sample sequence and
+    the estimate sets. Samples are (sos, stream, data) with data the packed
+    32-bit {Q, I} word. An EstimateSet applies from its first_symbol until the
+    next set; sets must be in increasing first_symbol order.
+    """
+
+    def __init__(self, num_lanes=4):
+        if not 1 <= num_lanes <= 6:
+            raise ValueError("NUM_LANES is legal from 1 to 6")
+        self.num_lanes = num_lanes
+        self.registers = Registers(num_lanes)
+
+    def write_reg(self, addr, data):
+        self.registers.write(addr, data)
+
+    def read_reg(self, addr):
+        return self.registers.read(addr)
+
+    def streams_served(self):
+        rounds = -(-STREAMS // self.num_lanes)
+        return [[r * self.num_lanes + lane for lane in range(self.num_lanes)
+                 if r * self.num_lanes + lane < STREAMS] for r in range(rounds)]
+
+    def estimate_banks(self, est_sets):
+        """Contents of the read bank for each set, following the two banks."""
+        banks = [{}, {}]
+        contents = []
+        previous = None
+        for number, est in enumerate(est_sets):
+            if previous is not None and est.first_symbol <= previous:
+                raise ModelError("estimate sets must start on increasing symbols")
+            previous = est.first_symbol
+            bank = banks[(number + 1) % 2]
+            for stream, k, word in est.words:
+                bank[(stream, k)] = unpack_complex(word)
+            contents.append(dict(bank))
+        return contents
+
+    def lane_symbol(self, symbol, buffer, pairs, est_sets, contents, settings):
+        applying = [number for number, est in enumerate(est_sets) if est.first_symbol <= symbol]
+        if not applying:
+            raise ModelError("no estimate set applies to symbol %d" % symbol)
+        number = applying[-1]
+        bank = contents[number]
+
+        bins = []
+        for stream in range(STREAMS):
+            if any(value is None for value in buffer[stream]):
+                raise ModelError("time buffer of symbol %d is incomplete" % symbol)
+            bins.append(fft64(buffer[stream]))
+
+        lanes = []
+        for stream in range(STREAMS):
+            estimates = [bank.get((stream, k)) for k in range(64)]
+            if any(value is None for value in estimates):
+                raise ModelError("estimate of stream %d never written before symbol %d"
+                                 % (stream, symbol))
+            lanes.append(settings.run(bins[stream], estimates, pairs[stream]))
+
+        outputs = []
+        for group in self.streams_served():
+            for k in range(64):
+                for stream in group:
+                    out = lanes[stream].output
+                    outputs.append(OutputWord(stream, k, out.data[k], out.rel[k]))
+        return SymbolTrace(symbol, number, buffer, bins, pairs, lanes, outputs)
+
+    def run(self, samples, est_sets, reg_writes=()):
+        """Run the sample sequence through the block.
+
+        reg_writes is an optional list of (position, addr, data): the write
+        takes effect before samples[position]. The lane settings (GAIN, NORM_*,
+        SHIFTS) are taken when a symbol's time buffer completes, which stands
+        in for the lane symbol start.
+        """
+        regs = self.registers
+        detector = PulseDetector()
+        blanker = Blanker()
+        contents = self.estimate_banks(est_sets)
+        pending = sorted(reg_writes, key=lambda item: item[0])
+        traces = []
+        frame_errors = []
+        framed = None
+        discarded = 0
+
+        for position, (sos, stream, word) in enumerate(samples):
+            while pending and pending[0][0] <= position:
+                regs.write(pending[0][1], pending[0][2])
+                pending.pop(0)
+
+            if framed is None:
+                if not sos:
+                    discarded += 1
+                    continue
+                framed = 0
+            expected_stream = framed % STREAMS
+            n = framed // STREAMS
+            symbol, index = divmod(n, SAMPLES_PER_SYMBOL)
+            expected_sos = expected_stream == 0 and index == 0
+            if stream != expected_stream:
+                frame_errors.append((position, "stream %d, expected %d" % (stream, expected_stream)))
+                regs.status |= STATUS_FRAME_ERR
+            if bool(sos) != expected_sos:
+                frame_errors.append((position, "sos %d, expected %d" % (sos, expected_sos)))
+                regs.status |= STATUS_FRAME_ERR
+            framed += 1
+
+            if expected_stream == 0 and index == 0:
+                detector.symbol_start(symbol, regs.values[REG_CTRL] & 1)
+            event = detector.sample(expected_stream, n, word, regs.values[REG_THRESH])
+            if detector.overflow:
+                regs.status |= STATUS_PAIR_OVF
+                detector.overflow = False
+            blanker.sample(expected_stream, n, word, event,
+                           regs.values[REG_BLANK], regs.values[REG_CLIP])
+
+            done = n - DELAY
+            if expected_stream == STREAMS - 1 and done >= 0 and done % SAMPLES_PER_SYMBOL == SAMPLES_PER_SYMBOL - 1:
+                done_symbol = done // SAMPLES_PER_SYMBOL
+                buffer = blanker.take_buffer(done_symbol)
+                pairs = [detector.pair_list(s, done_symbol) for s in range(STREAMS)]
+                trace = self.lane_symbol(done_symbol, buffer, pairs, est_sets, contents,
+                                         regs.lane_settings())
+                traces.append(trace)
+                regs.symbols += 1
+
+        outputs = [word for trace in traces for word in trace.outputs]
+        return RunResult(outputs, regs.status, traces, detector.writes, detector.events,
+                         frame_errors, discarded, regs)
+
+
+# VECTOR FILES
+
+GENERATED_LINE = "// Generated by model/dme_pim_model.py; do not edit.\n"
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        handle.write(GENERATED_LINE)
+        for word in words:
+            if word >> (4 * digits):
+                raise ValueError("word %x does not fit %d hex digits" % (word, digits))
+            handle.write("%0*x\n" % (digits, word))
+
+
+def case_words(cfg_writes, samples, est_sets, expected):
+    """The four word lists of a case: cfg, smp, est and exp."""
+    cfg = [((addr & 0x3FF) << 32) | (data & 0xFFFFFFFF) for addr, data in cfg_writes]
+    smp = [((sos & 1) << 36) | ((stream & 0xF) << 32) | (data & 0xFFFFFFFF)
+           for sos, stream, data in samples]
+    est = []
+    for est_set in est_sets:
+        for number, (stream, k, data) in enumerate(est_set.words):
+            last = int(number == len(est_set.words) - 1)
+            est.append((last << 42) | ((stream & 0xF) << 38) | ((k & 0x3F) << 32)
+                       | (data & 0xFFFFFFFF))
+    exp = [((word.stream & 0xF) << 38) | ((word.index & 0x3F) << 32) | ((word.rel & 0xFF) << 24)
+           | (word.data & 0xFFFFFF) for word in expected]
+    return cfg, smp, est, exp
+
+
+def write_case(folder, cfg_writes, samples, est_sets, expected, meta):
+    """Write one testbench case into folder.
+
+    cfg.hex holds {addr[9:0], data[31:0]} (11 digits), smp.hex {sos,
+    stream[3:0], data[31:0]} (10), est.hex {last, stream[3:0], bin[5:0],
+    data[31:0]} (11, every set in order), exp.hex {stream[3:0], index[5:0],
+    rel[7:0], data[23:0]} (11, in output order) and counts.hex the word counts
+    n_cfg, n_smp, n_est, n_exp (8 digits each). meta is a dict written as
+    "key value" lines to meta.txt (for example the expected STATUS).
+    """
+    os.makedirs(folder, exist_ok=True)
+    cfg, smp, est, exp = case_words(cfg_writes, samples, est_sets, expected)
+    write_hex(os.path.join(folder, "cfg.hex"), cfg, 11)
+    write_hex(os.path.join(folder, "smp.hex"), smp, 10)
+    write_hex(os.path.join(folder, "est.hex"), est, 11)
+    write_hex(os.path.join(folder, "exp.hex"), exp, 11)
+    write_hex(os.path.join(folder, "counts.hex"), [len(cfg), len(smp), len(est), len(exp)], 8)
+    with open(os.path.join(folder, "meta.txt"), "w") as handle:
+        handle.write(GENERATED_LINE)
+        for key in sorted(meta):
+            handle.write("%s %s\n" % (key, meta[key]))
+
+
+def read_hex(path):
+    """Read a file written by write_hex back into a list of ints."""
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+# SIGNAL GENERATOR
+
+@dataclass
+class PulsePair:
+    """A DME pulse pair on one stream; time is the first pulse centre in samples."""
+    stream: int
+    time: float  # samples from the stream's first framed sample
+    mode: int
+    amplitude: float  # peak of each pulse
+    phase: float = 0.0
+
+
+def detector_threshold(amplitude):
+    """THRESH between one pulse and a pair of pulses of about this peak amplitude.
+
+    One pulse lifts the template L to at most 3.0 e and a pair lifts the pair
+    metric to at least 5.2 e (e the peak energy), so 4 e keeps single pulses of
+    a pair from being picked as pairs of the other mode.
+    """
+    return usat(round(4 * amplitude * amplitude / 65536), 19)
+
+
+def pair_at(stream, symbol, position, mode, amplitude, phase=0.0):
+    """A PulsePair whose first pulse is position half samples into a symbol."""
+    return PulsePair(stream, symbol * SAMPLES_PER_SYMBOL + position / 2, mode, amplitude, phase)
+
+
+INVERSE_ROOTS = [cmath.exp(2j * math.pi * e / 64) for e in range(64)]
+
+
+class SignalGenerator:
+    """Seeded QPSK OFDM streams through a channel, with DME pulse pairs and noise."""
+
+    def __init__(self, seed, data_amplitude=256.0, noise_rms=0.0):
+        self.random = random.Random(seed)
+        self.data_amplitude = data_amplitude
+        self.noise_rms = noise_rms
+
+    def channel(self, taps=3):
+        """H[stream][bin] as complex ints: a few decaying taps a stream, rms data_amplitude."""
+        H = []
+        for _ in range(STREAMS):
+            gains = [complex(self.random.gauss(0, 1), self.random.gauss(0, 1)) * 0.5 ** tap
+                     for tap in range(taps)]
+            response = [sum(gain * cmath.exp(-2j * math.pi * k * tap / 64)
+                            for tap, gain in enumerate(gains)) for k in range(64)]
+            power = math.sqrt(sum(abs(value) ** 2 for value in response) / 64)
+            scale = self.data_amplitude / power
+            H.append([(round(value.real * scale), round(value.imag * scale)) for value in response])
+        return H
+
+    def qpsk(self):
+        return [(self.random.choice((1, -1)), self.random.choice((1, -1))) if k in DATA_BINS
+                else (0, 0) for k in range(64)]
+
+    def symbol_samples(self, H, data):
+        """75 floating-point samples (prefix first) of one stream's symbol."""
+        spectrum = [complex(*cmul(H[k], data[k])) for k in range(64)]
+        body = [sum(spectrum[k] * INVERSE_ROOTS[(k * t) % 64] for k in range(64))
+                for t in range(64)]
+        return body[64 - PREFIX:] + body
+
+    def pulse_value(self, pair, t):
+        value = 0j
+        for centre in (pair.time, pair.time + MODE_SPAN[pair.mode] / 2):
+            distance = t - centre
+            if abs(distance) < 8 * PULSE_SIGMA:
+                value += math.exp(-0.5 * (distance / PULSE_SIGMA) ** 2)
+        return value * pair.amplitude * cmath.exp(1j * pair.phase)
+
+    def samples(self, symbols, H, pulses=(), lead_in=0, data=None):
+        """Interleaved (sos, stream, word) samples for a number of symbols.
+
+        lead_in samples of noise come first with smp_sos low, so the block
+        discards them. Returns (samples, data) with data[symbol][stream] the
+        QPSK decisions c[k] that were sent.
+        """
+        if data is None:
+            data = [[self.qpsk() for _ in range(STREAMS)] for _ in range(symbols)]
+        streams = []
+        for stream in range(STREAMS):
+            values = []
+            for symbol in range(symbols):
+                values.extend(self.symbol_samples(H[stream], data[symbol][stream]))
+            for pair in pulses:
+                if pair.stream == stream:
+                    start = max(0, int(pair.time - 8 * PULSE_SIGMA))
+                    stop = min(len(values), int(pair.time + MODE_SPAN[pair.mode] / 2
+                                                + 8 * PULSE_SIGMA) + 2)
+                    for t in range(start, stop):
+                        values[t] += self.pulse_value(pair, t)
+            streams.append(values)
+
+        sequence = []
+        for number in range(lead_in):
+            sequence.append((0, number % STREAMS, self.quantise(self.noise())))
+        for n in range(symbols * SAMPLES_PER_SYMBOL):
+            for stream in range(STREAMS):
+                sos = int(stream == 0 and n % SAMPLES_PER_SYMBOL == 0)
+                sequence.append((sos, stream, self.quantise(streams[stream][n] + self.noise())))
+        return sequence, data
+
+    def noise(self):
+        if not self.noise_rms:
+            return 0j
+        return complex(self.random.gauss(0, self.noise_rms), self.random.gauss(0, self.noise_rms))
+
+    @staticmethod
+    def quantise(value):
+        return pack_complex((sat16(round(value.real)), sat16(round(value.imag))))

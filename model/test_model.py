@@ -133,6 +133,165 @@ def test_cancellation_check_rejects_wrong_positions():
     assert residual_energy(result.output.z, clean) > 0.5 * residual_energy(Y, clean)
 
 
+# DETECTOR AND BLANKER
+
+PULSE_AMPLITUDE = 20000
+
+
+def quiet_run(pulses, symbols=3, num_lanes=4, lead_in=0, cfg=()):
+    generator = model.SignalGenerator(7, data_amplitude=0.0)
+    H = [[(256, 0)] * 64 for _ in range(model.STREAMS)]
+    samples, _ = generator.samples(symbols, H, pulses, lead_in=lead_in)
+    block = model.DmePimModel(num_lanes)
+    block.write_reg(model.REG_THRESH, model.detector_threshold(PULSE_AMPLITUDE))
+    for addr, data in cfg:
+        block.write_reg(addr, data)
+    return block.run(samples, [model.estimate_set(0, H)]), samples
+
+
+def pair_recorded(result, stream, symbol, expected):
+    """True when the list of symbol for stream holds exactly the expected pair."""
+    found = [write.pair for write in result.pair_writes
+             if write.stream == stream and write.symbol == symbol and not write.dropped]
+    return [(pair.position, pair.mode, pair.in1, pair.in2) for pair in found] == [expected]
+
+
+def test_pair_straddling_boundary_in_both_lists():
+    pulse = model.pair_at(5, 1, -10, model.MODE_Y, PULSE_AMPLITUDE)
+    result, _ = quiet_run([pulse])
+    assert pair_recorded(result, 5, 0, (140, model.MODE_Y, 1, 0))
+    assert pair_recorded(result, 5, 1, (-10, model.MODE_Y, 0, 1))
+    assert [pair.position for pair in result.symbols[0].pairs[5]] == [140]
+    assert [pair.position for pair in result.symbols[1].pairs[5]] == [-10]
+    assert all(not result.symbols[0].pairs[s] for s in range(model.STREAMS) if s != 5)
+    assert result.status == 0
+
+
+def test_straddle_check_rejects_pair_inside_symbol():
+    pulse = model.pair_at(5, 1, 30, model.MODE_Y, PULSE_AMPLITUDE)
+    result, _ = quiet_run([pulse])
+    assert not pair_recorded(result, 5, 0, (140, model.MODE_Y, 1, 0))
+    assert pair_recorded(result, 5, 1, (30, model.MODE_Y, 1, 1))
+
+
+def test_pair_in_prefix_only_goes_to_earlier_list():
+    pulse = model.pair_at(2, 1, -40, model.MODE_X, PULSE_AMPLITUDE)
+    result, _ = quiet_run([pulse])
+    assert pair_recorded(result, 2, 0, (110, model.MODE_X, 1, 1))
+    assert not [write for write in result.pair_writes if write.symbol == 1]
+
+
+def test_blanked_samples_are_zero():
+    pulse = model.pair_at(9, 1, 60, model.MODE_X, PULSE_AMPLITUDE)
+    result, _ = quiet_run([pulse], cfg=[(model.REG_BLANK, 4)])
+    buffer = result.symbols[1].time_buffer[9]
+    first = (60 - 2 * model.PREFIX) // 2
+    second = (60 + 15 - 2 * model.PREFIX) // 2
+    for index in (first - 2, first, first + 2, second - 1, second, second + 2):
+        assert buffer[index] == (0, 0)
+    assert buffer[first + 4] != (0, 0)
+
+
+def test_seventh_pair_overflows():
+    pulses = [model.pair_at(4, 1, 24 + 20 * number, model.MODE_X, PULSE_AMPLITUDE)
+              for number in range(7)]
+    result, _ = quiet_run(pulses)
+    kept = [write for write in result.pair_writes if write.stream == 4 and not write.dropped]
+    dropped = [write for write in result.pair_writes if write.dropped]
+    assert len(kept) == 6 and len(dropped) >= 1
+    assert result.status == model.STATUS_PAIR_OVF
+
+
+def test_detector_disabled_picks_nothing():
+    pulse = model.pair_at(1, 1, 60, model.MODE_X, PULSE_AMPLITUDE)
+    result, _ = quiet_run([pulse], cfg=[(model.REG_CTRL, 0)])
+    assert result.pair_writes == []
+
+
+# FRAMING, ORDER AND REGISTERS
+
+def test_lead_in_is_discarded_and_frame_errors_are_flagged():
+    result, samples = quiet_run([], lead_in=5)
+    assert result.discarded == 5 and result.status == 0 and len(result.symbols) == 2
+
+    block = model.DmePimModel()
+    broken = list(samples)
+    sos, stream, data = broken[5 + 40]
+    broken[5 + 40] = (sos, (stream + 1) % 16, data)
+    H = [[(256, 0)] * 64 for _ in range(model.STREAMS)]
+    bad = block.run(broken, [model.estimate_set(0, H)])
+    assert bad.status == model.STATUS_FRAME_ERR
+    assert len(bad.frame_errors) == 1
+
+
+def test_output_order_bin_major_then_lane():
+    for num_lanes in (4, 6, 1):
+        result, _ = quiet_run([], symbols=2, num_lanes=num_lanes)
+        words = result.outputs
+        assert len(words) == 1024
+        rounds = -(-16 // num_lanes)
+        expected = [(r * num_lanes + lane, k) for r in range(rounds) for k in range(64)
+                    for lane in range(num_lanes) if r * num_lanes + lane < 16]
+        assert [(word.stream, word.index) for word in words] == expected
+
+
+def test_estimate_sets_switch_on_their_symbol():
+    generator = model.SignalGenerator(8)
+    first = generator.channel()
+    second = [[(-re, -im) for re, im in row] for row in first]
+    samples, _ = generator.samples(4, first)
+    block = model.DmePimModel()
+    result = block.run(samples, [model.estimate_set(0, first), model.estimate_set(2, second)])
+    assert [trace.estimate_set for trace in result.symbols] == [0, 0, 1]
+    with_first = result.symbols[1].lanes[0].output.decisions
+    with_second = result.symbols[2].lanes[0].output.decisions
+    assert sum(1 for k in model.DATA_BINS if with_second[k] == with_first[k]) < 40
+
+
+def test_registers():
+    regs = model.Registers(6)
+    assert regs.read(model.REG_ID) == 0x504D0106
+    assert regs.read(model.REG_SHIFTS) == 0x0C0F
+    regs.write(model.REG_CLIP, 0xFFFFFFFF)
+    assert regs.read(model.REG_CLIP) == 0x7FFF
+    regs.status = 3
+    regs.write(model.REG_STATUS, 1)
+    assert regs.read(model.REG_STATUS) == 2
+    regs.write(0x3FF, 5)
+    assert regs.read(0x3FF) == 0
+
+
+# VECTOR FILES
+
+def test_write_case_formats(tmp_path=None):
+    import tempfile
+    folder = str(tmp_path) if tmp_path is not None else tempfile.mkdtemp()
+    generator = model.SignalGenerator(9)
+    H = generator.channel()
+    samples, _ = generator.samples(2, H, [model.pair_at(3, 1, 40, model.MODE_X, 20000)])
+    block = model.DmePimModel()
+    cfg = [(model.REG_THRESH, model.detector_threshold(20000))]
+    for addr, data in cfg:
+        block.write_reg(addr, data)
+    sets = [model.estimate_set(0, H)]
+    result = block.run(samples, sets)
+    model.write_case(folder, cfg, samples, sets, result.outputs, {"status": "%08x" % result.status})
+
+    widths = {"cfg.hex": 11, "smp.hex": 10, "est.hex": 11, "exp.hex": 11, "counts.hex": 8}
+    for name, width in widths.items():
+        with open(os.path.join(folder, name)) as handle:
+            lines = handle.read().splitlines()
+        assert lines[0].startswith("//") and "model/dme_pim_model.py" in lines[0]
+        assert all(len(line) == width for line in lines[1:])
+    counts = model.read_hex(os.path.join(folder, "counts.hex"))
+    assert counts == [1, len(samples), 1024, 1024]
+    est = model.read_hex(os.path.join(folder, "est.hex"))
+    assert [word >> 42 for word in est].count(1) == 1 and est[-1] >> 42 == 1
+    exp = model.read_hex(os.path.join(folder, "exp.hex"))
+    assert exp[1] >> 32 == (1 << 6) | 0
+    assert (exp[70] >> 24) & 0xFF == result.outputs[70].rel
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):
