@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases
+through it and recomputing its budgets. Findings R1 to R14 come from the first
+review and S1 to S4 from a second review of the refined plan. Each fix is in
+the specification, and each row names the test or run that covers it. A state
+of "open" means that the test or run has not been carried out yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - With two pair buffers, the last lane round reads symbol n's pairs about
+       2,300 to 3,100 cycles into n+2. An X pair at samples 0 and 7.5 of n+2 is
+       detected near cycle 1,730 and overwrites n's list first.
+     - serious
+     - Three pair buffers indexed by symbol modulo 3. Timeline corrected and
+       the time-buffer stall point stated.
+     - Bench run with an X pair at sample 0 of every symbol on every stream,
+       at real-time pacing and saturated.
+     - open
+   * - R2
+     - ``est_last`` swapped the banks at once. A set ending in round 2 gives
+       streams 0 to 7 one set and 8 to 15 another, and a second set sent
+       straight after lands in the bank that the lanes still read.
+     - serious
+     - ``est_last`` only arms the swap, which happens at the lane symbol
+       start. ``est_ready`` is low from ``est_last`` to the swap. The set that
+       applies to each symbol is stated.
+     - Bench runs with ``est_last`` in each lane round and with two sets back
+       to back, compared with the model symbol by symbol.
+     - open
+   * - R3
+     - With 6 lanes the output pass writes 384 words in 384 cycles into a
+       256-word RAM with no cycle left to read. With 4 lanes, ``bin_ready`` low
+       for more than about 2,800 cycles overwrites unsent bins.
+     - serious
+     - The output RAM is a 256-word queue read on port 1, and the lanes hold
+       on one enable while it is full. ``NUM_LANES`` is signed off at 4 or 6
+       only.
+     - Bench run with ``bin_ready`` low for 20,000 cycles mid-symbol, against
+       the model. Trial synthesis at 4 and 6 lanes.
+     - open
+   * - R4
+     - Twiddles cannot be broadcast. At bin 1, lane 0's pair at sample 20
+       needs W\ :sup:`20` while lane 1's pair at sample 45 needs
+       W\ :sup:`45` in the same cycle, and half-sample positions need a
+       128-point grid.
+     - serious
+     - Only k and G[k] are broadcast. Each lane forms its own phase terms
+       from a 128-entry ROM outside the loop. Lane estimate raised to 14,000
+       cells.
+     - Lane-level test against the model with different pair positions in
+       every lane. Cell count at the first synthesis.
+     - open
+   * - R5
+     - With a registered ``bin_ready``, the edge after ready falls still loads
+       the next bin, so each back-pressure episode loses one bin and sends
+       another twice.
+     - serious
+     - ``bin_ready`` drives the output register's load enable and the queue
+       read directly. The sample and estimate ports use a two-entry skid
+       buffer so their ready outputs stay registered.
+     - Bench run with random ``bin_ready``, every bin checked once and in
+       order.
+     - open
+   * - R6
+     - A core reset during a register read lets the acknowledge already in
+       the ``cfg_clk`` synchronizer rise with read data captured during the
+       reset. A register-port reset during a core write corrupts its address
+       or data.
+     - serious
+     - Both halves of the handshake are cleared by either reset (refined by
+       S2). Captured address, write data and read data hold no reset.
+       Minimum reset lengths derived.
+     - Bench runs with each reset alone in each cycle of a register
+       transfer, at minimum length, alone and together, from a random start
+       state.
+     - open
+   * - R7
+     - The detector's clock gate also stopped the delay line, so disabling
+       the detector stalled the blanker and the pipeline, or a bypass jumped
+       the delay by 32 samples mid-symbol.
+     - serious
+     - The delay line is in ``blank_clip``, which is never gated. Only
+       energy, correlation and picking are gated. The enable changes at a
+       symbol start and clears the energy history.
+     - Bench run that disables and enables the detector mid-traffic.
+     - open
+   * - R8
+     - SRAM address and mask pins allow 40 ps of slew at every corner. At
+       the slow corner only inverters of size 8 or more within about 15 µm of
+       the pin meet it (``buf_8`` gives 44.5 ps at the bare pin), and repair
+       cannot fix it. About 106 pins are affected.
+     - serious
+     - Write masks tied high. Each address pin has its own ``inv_12``,
+       placed by script beside the pin and kept through repair.
+     - Sign-off slew check at every corner. The flow's pin-driver stage is
+       seen to place every driver.
+     - open
+   * - R9
+     - The floorplan regions did not hold their logic. The rows left 61 µm
+       for every gap, halo and the ECO pin zone, the lane region was at 92.5%
+       before halos while the west column was at 43%, the 256x32 was placed
+       twice and taps were left out of the outline.
+     - serious
+     - West column sized from its cells. ``u_out_ram`` in row A's east slot
+       with ``out_stage`` and the ECO pin zone beside it. Lanes along both
+       channels and in an empty slot. Taps in the outline, region budgets
+       derived.
+     - Placement run with per-region utilization from our own script, and
+       the global-route overflow map.
+     - open
+   * - R10
+     - 1.5 ns of insertion cannot be reached from a south-west clock pin. The
+       trunk to the north-east output stage alone is about 1.35 ns and about
+       2.4 ns balanced, which leaves the ECO's 4.63 ns output budget about
+       0.6 ns.
+     - minor
+     - Clock pin near the middle of the south edge. I/O budgeted with 2.5 ns
+       of insertion, and about 1 ns of hold delay on data inputs at the fast
+       corner.
+     - Our insertion and skew script at every corner. ECO timing run.
+     - open
+   * - R11
+     - As worded, the passes gave 2,688 products a stream, not 3,072, because
+       the fourth iteration's subtraction and decision had no pass.
+     - minor
+     - Five passes stated: 384, 3 x 768 and 384 products.
+     - Lane-level test counting products and loop fills. The
+       ``symbol_cycles`` figure.
+     - open
+   * - R12
+     - The SRAMs' typical-only view with a 10% derate understates the slow
+       corner, where standard cells are about 2.1 times slower.
+     - minor
+     - Figures on SRAM paths marked as estimates. Read paths end in a
+       capture register beside the macro.
+     - Sign-off notes. The README marks the estimate.
+     - open
+   * - R13
+     - Port 1's tie-off pins (``csb1``, ``addr1``) are on the right and bottom
+       edges, outside the narrow gap between rows B and C.
+     - minor
+     - Orientations and gaps chosen so that the tie-off pins can be reached.
+     - Routing run with no unconnected macro input. Sign-off structure
+       check.
+     - open
+   * - R14
+     - The FFT's alternation between the two RAMs of a buffer collides for
+       about 12 cycles at every stream boundary.
+     - minor
+     - A gap of the FFT latency less 64 cycles between streams. The lanes
+       start when the last stream's bins are written.
+     - FFT unit test against the model with back-to-back streams. RAM port
+       assertion.
+     - open
+   * - S1
+     - A pair that straddles a symbol boundary, or has one pulse in the
+       cyclic prefix, has only one pulse inside the FFT window of its list.
+       Rebuilt as a full pair with the pair normalization, it cancels a pulse
+       that is not there and scales the real one wrongly.
+     - serious
+     - Each pair word carries one in-window flag a pulse. A straddling pair
+       is recorded in both lists. The lanes sum only flagged pulses' phase
+       terms and use NORM_1 for a single pulse.
+     - Model and lane tests with pairs across symbol boundaries and in the
+       cyclic prefix. Bench run with straddling pairs.
+     - open
+   * - S2
+     - A reset of one domain, applied directly as an asynchronous clear to
+       the other domain's half of the handshake, arrives at any point of that
+       domain's clock. In the cycle where the core writes a register it can
+       corrupt the write.
+     - serious
+     - Each half is cleared asynchronously only by its own reset. The far
+       reset enters through a local ``pim_sync2`` and clears the handshake
+       synchronously.
+     - Bench runs of R6. Clock-domain crossing check in sign-off.
+     - open
+   * - S3
+     - A second estimate set sent straight after ``est_last`` writes the
+       write bank before the swap and overwrites the armed set.
+     - serious
+     - ``est_ready`` is low from ``est_last`` until the swap.
+     - Bench run with two sets back to back (with R2).
+     - open
+   * - S4
+     - With the list clearing inside the gated detector logic, disabling the
+       detector keeps the last symbol's pairs, and the lanes go on cancelling
+       pulses that are gone.
+     - serious
+     - The pair counts are cleared by ungated logic at each stream's symbol
+       start, whether the detector is enabled or not.
+     - Bench run that disables the detector mid-traffic and checks the bins
+       against the model.
+     - open
+
+A later change to the architecture gets the same review before design work on
+it starts. Its concrete cases are worked through against the requirements and
+the specification, its budgets are recomputed, and every fault that can be
+shown joins this table with its failing case, fix and covering test.
