@@ -1,0 +1,98 @@
+TOP := dme_pim
+NUM_LANES ?= 4
+BUILD := build
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/lef/$(macro).lef)
+
+# DESIGN
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth equivalence sram_views signoff clean FORCE
+all: synth sram_views
+
+# INPUT STAMPS
+# A stage depends on build/STAGE.inputs, which holds a digest of each of its
+# input files and settings and is rewritten only when one of them changes, so
+# stages rerun on a change of content and never on a date alone. A stage adds
+# its files to STAMP_FILES_STAGE and its settings to STAMP_SETTINGS_STAGE, and
+# lists as prerequisites of its stamp the inputs that another stage builds.
+STAMP := python3 scripts/stamp.py
+
+$(BUILD)/%.inputs: FORCE
+	@$(STAMP) $@ $(STAMP_FILES_$*) $(STAMP_SETTINGS_$*)
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_OUTPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/reference.v
+
+STAMP_FILES_synth = design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
+    $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF)
+STAMP_SETTINGS_synth = --setting "NUM_LANES=$(NUM_LANES)" --setting "$(SYNTH_VERSION)"
+
+$(SYNTH_OUTPUTS) &: $(BUILD)/synth.inputs
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+
+synth: $(SYNTH_OUTPUTS)
+
+# SRAM VIEWS FOR THE LAYOUT
+# Sign-off reads the kit's own views. The layout flow reads these copies,
+# whose address pins carry no 40 ps slew limit.
+FLOW_SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/lib/$(macro).lib)
+
+$(BUILD)/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib scripts/sram_liberty.py
+	python3 scripts/sram_liberty.py $< $@
+
+sram_views: $(FLOW_SRAM_LIBS)
+
+# LAYOUT
+# flow/pnr.mk adds the layout stages to all, and sets LAST_NETLIST to the
+# netlist of its last stage.
+LAST_NETLIST := $(SYNTH_NETLIST)
+CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib
+include $(wildcard flow/pnr.mk)
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equivalence
+STAMP_FILES_equivalence = $(LAST_NETLIST) $(SYNTH_NETLIST) design.json $(RTL_FILES) $(EQUIV_JOB) \
+    tools/tools.mk scripts/drop_ports.py $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_SETTINGS_equivalence = --setting "NUM_LANES=$(NUM_LANES)" --setting "$(EQUIV_VERSION)" \
+    --setting "$(SYNTH_VERSION)"
+
+$(BUILD)/equivalence.inputs: $(LAST_NETLIST) $(SYNTH_OUTPUTS)
+
+$(EQUIV_DIR)/equivalent.txt: $(BUILD)/equivalence.inputs
+	$(run_equivalence)
+
+equivalence: $(EQUIV_DIR)/equivalent.txt
+all: equivalence
+CLEAN_DIRS += $(EQUIV_DIR)
+
+# SIGN-OFF
+signoff: all
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(CLEAN_DIRS) $(BUILD)/*.inputs
