@@ -1,0 +1,65 @@
+set top $::env(TOP)
+set out $::env(SYNTH_OUT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# The standard cells come first because the first library sets the units.
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+
+# CELLS KEPT FOR LAYOUT
+# Delay cells are left to hold repair, scan flops and latches to the scan
+# insertion, and clock buffers to the clock tree.
+set_dont_use {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlygate*
+    sky130_fd_sc_hd__dlymetal*
+    sky130_fd_sc_hd__clkdlybuf*
+    sky130_fd_sc_hd__clkbuf_*
+    sky130_fd_sc_hd__clkinv_*
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlrt*
+}
+
+# SOURCES
+read_rtl -top $top -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(RTL_FILES)
+
+# REGISTERS
+# Every register of the RTL keeps its name and polarity, constant and equal
+# ones included, so that registers pair one to one in the equivalence checks.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+read_sdc $::env(SDC)
+
+# INSTANTIATED CELLS
+# The address inverters are placed beside their SRAM pins by the layout, and
+# the clock gates stay even where an enable is constant.
+set address_drivers [get_cells -filter "ref_name == sky130_fd_sc_hd__inv_12" *]
+set clock_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+puts "kept: [llength $address_drivers] address inverters, [llength $clock_gates] clock gates"
+set_dont_touch $address_drivers
+set_dont_touch $clock_gates
+
+# SYNTHESIS
+synthesize -stages $out/stages
+
+# RESULTS
+write_netlist $out/$top.v
+file copy -force $::env(SDC) $out/$top.sdc
+write_reference -findings $out/reference.findings $out/reference.v
+report_results > $out/results.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_cell_usage > $out/cells.rpt
+report_memories > $out/memories.rpt
