@@ -45,10 +45,18 @@ read_sdc $::env(SDC)
 # INSTANTIATED CELLS
 # The address inverters are placed beside their SRAM pins by the layout, and
 # the clock gates stay even where an enable is constant.
-set address_drivers [get_cells -filter "ref_name == sky130_fd_sc_hd__inv_12" *]
-set clock_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
-puts "kept: [llength $address_drivers] address inverters, [llength $clock_gates] clock gates"
+# Ten 512x32 macros have 9 address pins and the 256x32 has two ports of 8.
+set address_drivers [get_cells *.u_addr*_drv]
+if {[llength $address_drivers] != 10 * 9 + 2 * 8} {
+    error "found [llength $address_drivers] SRAM address inverters"
+}
 set_dont_touch $address_drivers
+
+# One gate in the detector and one in each lane.
+set clock_gates [get_cells *.u_gate]
+if {[llength $clock_gates] != $::env(NUM_LANES) + 1} {
+    error "found [llength $clock_gates] clock gates"
+}
 set_dont_touch $clock_gates
 
 # SYNTHESIS
