@@ -15,7 +15,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # bypass mux to the synchronized reset, so the raw resets reach only the
 # synchronizers' own clears.
 set_case_analysis 0 [get_ports scan_mode]
-# The scan enable holds every scan flop on its functional input.
+# The scan enable holds every scan flop on its functional input and leaves
+# each clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS

@@ -12,10 +12,11 @@ set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # SHIFT MODE
-# scan_mode opens every clock gate through its test enable and takes the
-# resets straight from the pins, past the reset synchronizers.
+# scan_mode takes the resets straight from the pins, past the reset
+# synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop takes its scan input while the chains shift.
+# Every scan flop takes its scan input, and every clock gate is held open
+# through its test enable, while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
