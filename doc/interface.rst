@@ -54,8 +54,10 @@ name             dir  width  clock      meaning
 ===============  ===  =====  =========  ==================================================
 
 No port accepts a transfer while the logic behind it is in reset:
-``smp_ready``, ``est_ready``, ``bin_valid`` and ``cfg_ack`` are low from the
-assertion of the reset until its synchronizer has released it.
+``smp_ready``, ``est_ready`` and ``bin_valid`` are low from the assertion of
+``rst_n`` until its synchronizer has released it, and ``cfg_ack`` is low during
+``cfg_rst_n`` and never rises for an access that a core in reset would have to
+carry out.
 
 
 Stream ports
@@ -70,12 +72,12 @@ channelizer and channel estimator do.
 Sample port
 ~~~~~~~~~~~
 
-``smp_ready`` is a flop. Behind it a two-entry skid buffer takes the word of a
-transfer, so the port may take a word in the cycle after the pipeline has
-stopped draining, and ``smp_ready`` falls in the next cycle when both entries
-are full. The pipeline drains one sample every two cycles at most, because the
-delay line needs a read and a write for each. A source that offers every cycle
-therefore sees two transfers in a row and then one transfer every two cycles.
+``smp_ready`` is a flop. Behind it a two-entry skid buffer takes the word of
+every transfer, and ``smp_ready`` is low in a cycle only when both entries
+will be full after the edge that starts it. The pipeline drains one sample
+every two cycles at most, because the delay line needs a read and a write for
+each. A source that offers every cycle therefore sees a few transfers in a row
+while the skid buffer fills and then one transfer every two cycles.
 
 After a core reset, samples are taken and discarded, one a cycle, until a
 sample with ``smp_sos`` set arrives. That sample starts the framing as sample 0
@@ -84,26 +86,32 @@ a round in stream order, 75 rounds a symbol. ``smp_stream`` and ``smp_sos`` are
 checked against the count and set FRAME_ERR on a mismatch, but never move the
 count. A starting sample with ``smp_stream`` other than 0 also sets FRAME_ERR.
 
-``smp_ready`` also stays low under the time-buffer stall: the sample whose
-arrival would write a delayed sample into a time buffer that the lanes still
-hold waits until the lanes release it. At real-time pacing (one sample every
-10.8 cycles on average) the stall never occurs when ``bin_ready`` stays high.
+The time-buffer stall holds the sample whose arrival would write a delayed
+sample into a time buffer that the lanes still hold. That sample and at most
+one more are taken into the skid buffer, and ``smp_ready`` then stays low until
+the lanes release the buffer. At real-time pacing (one sample every 10.8 cycles
+on average) the stall does not occur while ``bin_ready`` stays high.
 
 Estimate port
 ~~~~~~~~~~~~~
 
-``est_ready`` is a flop behind a two-entry skid buffer, as on the sample
-port. Each accepted word writes ``est_data`` at (``est_stream``, ``est_bin``)
-of the bank that the lanes are not reading. Words may come in any order, and a
-word for an address already written in the set overwrites it.
+``est_ready`` is a flop. The bank write that follows a transfer is never
+refused, so the port needs no skid buffer and takes a word every cycle while
+``est_ready`` is 1. Each accepted word is written in the next cycle at
+(``est_stream``, ``est_bin``) of the bank that the lanes are not reading. Words
+may come in any order, and a word for an address already written in the set
+overwrites it.
 
-A set ends with the word that carries ``est_last``. From the cycle after that
-transfer ``est_ready`` is low, and it stays low until the lanes swap banks at
-their next lane symbol start. The first lane symbol to start after the
-``est_last`` transfer uses the new set for all 16 streams. From the ports that
-symbol is found as follows: with b the number of bins transferred on the bin
-port when ``est_ready`` rises again, the new set applies from symbol
-ceil(b / 1,024), counting symbols from 0 after the core reset.
+A set ends with the word that carries ``est_last``. ``est_ready`` falls at the
+edge that takes that word and stays low until the lanes swap banks at their
+next lane symbol start, rising at the edge of the swap. The set is armed when
+its last word has been written, one cycle after the transfer, and the first
+lane symbol to start after that uses the new set for all 16 streams. From the
+ports that symbol is found as follows: with b the number of bins transferred on
+the bin port when ``est_ready`` rises again, the new set applies from symbol
+ceil(b / 1,024), counting symbols from 0 after the core reset. This holds
+because a lane symbol starts only when the previous one has written all its
+bins into the 256-word queue and before it writes any of its own.
 
 Bin port
 ~~~~~~~~
@@ -132,7 +140,8 @@ master must follow this order:
 
 1. Drive ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raise ``cfg_req``. All
    four must be stable at the first ``cfg_clk`` edge that samples ``cfg_req``
-   high (edge E0), and the first three must stay stable until ``cfg_ack`` is 1.
+   high (edge E0). The block captures the first three at E0 and holds them, so
+   they may change after E0.
 2. Hold ``cfg_req`` high until ``cfg_ack`` is 1.
 3. Drop ``cfg_req`` and hold it low until ``cfg_ack`` is 0.
 
@@ -145,18 +154,20 @@ cfg_clk, E0            the request flop is set and ``cfg_we``, ``cfg_addr`` and
                        ``cfg_wdata`` are captured (held, no reset)
 clk, two edges         the request crosses through ``pim_sync2``
 clk, next edge         the access is carried out: a write updates the register, a read
-                       loads a held core-side read register, and the core-side
-                       acknowledge rises
+                       loads a held core-side read register (no reset), and the
+                       core-side acknowledge rises
 cfg_clk, two edges     the acknowledge crosses back through ``pim_sync2``
-cfg_clk, next edge     ``cfg_rdata`` is loaded and ``cfg_ack`` rises in the same edge
+cfg_clk, next edge     ``cfg_ack`` rises, and after a read ``cfg_rdata`` is loaded in
+                       the same edge
 =====================  ==============================================================
 
 The release runs the same way: ``cfg_req`` falls, the fall crosses, the
-core-side acknowledge falls, that crosses back and ``cfg_ack`` falls. Each
-phase takes at most six ``cfg_clk`` cycles from the edge that samples the
-change of ``cfg_req`` to the edge that changes ``cfg_ack``. A full transfer
-therefore takes at most twelve ``cfg_clk`` cycles plus the master's own
-response. ``cfg_rdata`` after a write is not specified.
+core-side acknowledge falls, that crosses back and ``cfg_ack`` falls. The core
+side's part of a phase (two synchronizer edges and the access edge, with one
+more clk cycle of phase) ends within 37 ns, so ``cfg_ack`` changes three or four
+``cfg_clk`` cycles after the edge that samples the change of ``cfg_req``. A
+full transfer takes six to eight ``cfg_clk`` cycles plus the master's own
+response. After a write ``cfg_rdata`` keeps the data of the last read.
 
 A write is carried out in the core clock at some cycle between ``cfg_req``
 rising and ``cfg_ack`` rising, and the testbench can only bound that cycle
@@ -218,40 +229,51 @@ Where requests meet
 =====================================================  ===========================================================
 case                                                   outcome
 =====================================================  ===========================================================
-write to GAIN, NORM_* or SHIFTS while lanes read it    the lanes keep the working copy latched at their lane symbol
-                                                       start, the new value is used from the next lane symbol start;
-                                                       for a lane symbol that starts inside the register transfer
-                                                       window the order is free
+write to GAIN, NORM_* or SHIFTS while lanes read it    the lanes keep the working copy latched at their lane
+                                                       symbol start, and the new value is used from the next lane
+                                                       symbol start. For a lane symbol that starts inside the
+                                                       register transfer window the order is free.
 ``est_last`` during a round                            the round and the rest of the lane symbol keep the old set,
-                                                       the new set applies from the next lane symbol start
-second estimate set back to back                       ``est_ready`` is low from the cycle after ``est_last`` until
-                                                       the swap, so the second set waits and then fills the bank
-                                                       just released; the armed set is never overwritten
-``est_last`` taken in the cycle of a lane symbol       order free: the swap happens at that start or at the next
-start                                                  one, and the ``est_ready`` rule above tells which
-request held across ``rst_n``                          the transfer in flight is never acknowledged; once the core
-                                                       leaves reset the held request is carried out on the reset
-                                                       register values and acknowledged, so a write that was
-                                                       already done before the reset is done again
-request held across ``cfg_rst_n``                      ``cfg_ack`` falls and the transfer is never acknowledged; if
-                                                       ``cfg_req`` is still high once ``cfg_rst_n`` has released,
-                                                       the request is taken again as a new transfer, so a write may
-                                                       be carried out twice with the outcome of the later one
-both resets together                                   as for ``rst_n``; a held request is carried out once both
-                                                       domains have left reset
-STATUS event and a write of 1 to the same bit in one   the set wins and the bit stays 1
-cycle
-STATUS event and a read in one cycle                   the read returns the bit as it was before the event; the
-                                                       bit is set and the next read returns 1
-THRESH, BLANK or CLIP changed mid-symbol               takes effect from the next sample taken; a sample taken
-                                                       inside the register transfer window may see either value
-DET_EN changed mid-symbol                              takes effect at the next symbol start; the current symbol
-                                                       is detected, or not, to its end
-samples offered faster than real time                  accepted at most one every two cycles after the skid buffer
-                                                       fills, and held back by the time-buffer stall; none is lost
-``bin_ready`` low for a long time                      the 256-word queue fills, the lanes hold, the time-buffer
-                                                       stall then holds ``smp_ready`` low; when ``bin_ready``
-                                                       returns every bin is sent once and in order
+                                                       and the new set applies from the next lane symbol start.
+second estimate set back to back                       ``est_ready`` falls at the edge that takes ``est_last`` and
+                                                       stays low until the swap, so the second set waits and then
+                                                       fills the bank just released. The armed set is never
+                                                       overwritten.
+``est_last`` within a cycle of a lane symbol start    the set is armed one cycle after its transfer, so it
+                                                       applies from that start or the next one. The rise of
+                                                       ``est_ready`` tells which (see Estimate port).
+request held across ``rst_n``                          no acknowledge is built from a core in reset. An access not
+                                                       yet carried out is carried out once the core leaves reset,
+                                                       on the reset register values, and then acknowledged. An
+                                                       access carried out before the reset may still be
+                                                       acknowledged during it, and a given acknowledge stays until
+                                                       ``cfg_req`` falls. If ``cfg_req`` is still high when the
+                                                       core leaves reset, that access is carried out again. A held
+                                                       write therefore always leaves its value in the register,
+                                                       and a held read returns the value from before the reset or
+                                                       the reset value.
+request held across ``cfg_rst_n``                      ``cfg_ack`` falls at once and the transfer is never
+                                                       acknowledged. A write that has already crossed to the core
+                                                       may or may not be carried out (order free). If ``cfg_req``
+                                                       is still high once ``cfg_rst_n`` has released, the request
+                                                       is captured again as a new transfer, carried out and
+                                                       acknowledged, so a write may be carried out twice with the
+                                                       outcome of one.
+both resets together                                   a held request is carried out once both domains have left
+                                                       reset, and acknowledged.
+STATUS event and a write of 1 to its bit, one cycle    the set wins and the bit stays 1.
+STATUS event and a read in one cycle                   the read returns the bit as it was before the event. The
+                                                       bit is set, and the next read returns 1.
+THRESH, BLANK or CLIP changed mid-symbol               takes effect from the next sample taken. A sample taken
+                                                       inside the register transfer window may see either value.
+DET_EN changed mid-symbol                              takes effect at the next symbol start, so the current
+                                                       symbol is detected, or not, to its end.
+samples offered faster than real time                  accepted at most one every two cycles once the skid buffer
+                                                       is full, and held back by the time-buffer stall. None is
+                                                       lost.
+``bin_ready`` low for a long time                      the 256-word queue fills, the lanes hold, and the time-
+                                                       buffer stall then holds ``smp_ready`` low. When
+                                                       ``bin_ready`` returns, every bin is sent once and in order.
 =====================================================  ===========================================================
 
 
@@ -262,12 +284,13 @@ Each reset's minimum length is in the specification (section Resets). A
 testbench sees:
 
 * ``rst_n`` low: ``smp_ready``, ``est_ready`` and ``bin_valid`` fall
-  asynchronously. They rise again (``bin_valid`` only with new bins) after the
-  core reset synchronizer releases, two ``clk`` edges after ``rst_n`` rises,
-  and at most four ``clk`` cycles after ``rst_n`` rises. A word offered in the
-  first cycle after ``rst_n`` rises is taken only once ``smp_ready`` or
-  ``est_ready`` is 1. The sample port then waits for ``smp_sos`` again, and all
-  registers hold their reset values.
+  asynchronously. ``smp_ready`` and ``est_ready`` rise again at most four
+  ``clk`` cycles after ``rst_n`` rises (two edges for the core reset
+  synchronizer, one for the ready flop, one for a late synchronizer), and
+  ``bin_valid`` only with new bins. A word offered in the first cycle after
+  ``rst_n`` rises is taken only once ``smp_ready`` or ``est_ready`` is 1. The
+  sample port then waits for ``smp_sos`` again, and all registers hold their
+  reset values. The register port follows the rule for a held request above.
 * ``cfg_rst_n`` low: ``cfg_ack`` falls asynchronously. A request raised in
   the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is carried out once the
   register port has left reset. The registers and the stream ports are not
