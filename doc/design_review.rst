@@ -144,7 +144,7 @@ of "open" means that the test or run has not been carried out yet.
      - minor
      - Figures on SRAM paths marked as estimates. Read paths end in a
        capture register beside the macro.
-     - Sign-off notes. The README marks the estimate.
+     - Sign-off report. The README marks the estimate.
      - open
    * - R13
      - Port 1's tie-off pins (``csb1``, ``addr1``) are on the right and bottom
