@@ -159,55 +159,77 @@ module pulse_det (
         end
     end
 
-    // TEMPLATE SUMS
+    // TAP PAIR SUMS
     // The next sample shifts the chain two cycles after this one at the
     // earliest, so the taps are read in the cycle after the shift.
     logic        v3;
     tag_t        tag3;
-    logic [4:0]  rounds3;
+    logic        tap_use [OLDEST_TAP + 1];
+    logic [16:0] tap [OLDEST_TAP + 1];
     logic        v4;
     tag_t        tag4;
-    logic [17:0] tap [OLDEST_TAP + 1];
-    logic [17:0] near [4];    // L(2n-1) .. L(2n-4)
-    logic [17:0] far_x [4];   // L(2n-16) .. L(2n-19)
-    logic [17:0] far_y [4];   // L(2n-46) .. L(2n-49)
+    logic [16:0] pair_near [3];   // e[n-k] + e[n-k-1], k = 0..2
+    logic [16:0] pair_x [3];      // k = 7..9
+    logic [16:0] pair_y [3];      // k = 22..24
+
+    // Tap enables are decoded a stage early to keep the decode out of the
+    // adders.
+    always_ff @(posedge clk) begin
+        tag3 <= tag2;
+        for (int j = 0; j <= int'(OLDEST_TAP); j++) begin
+            tap_use[j] <= (5'(j) <= rounds2);
+        end
+    end
 
     always_comb begin
         for (int j = 0; j <= int'(OLDEST_TAP); j++) begin
-            tap[j] = (5'(j) <= rounds3) ? {2'b00, energy_chain[STREAMS * j]} : 18'd0;
+            tap[j] = tap_use[j] ? {1'b0, energy_chain[STREAMS * j]} : 17'd0;
         end
     end
 
     always_ff @(posedge clk) begin
-        tag3    <= tag2;
-        rounds3 <= rounds2;
+        tag4 <= tag3;
+        for (int k = 0; k < 3; k++) begin
+            pair_near[k] <= tap[k] + tap[k + 1];
+            pair_x[k]    <= tap[k + 7] + tap[k + 8];
+            pair_y[k]    <= tap[k + 22] + tap[k + 23];
+        end
     end
 
+    // TEMPLATE SUMS
+    // L(2m+1) = 2(e[m] + e[m+1]) and L(2m) is the sum of the two pairs
+    // around e[m].
+    logic        v5;
+    tag_t        tag5;
+    logic [17:0] near [4];    // L(2n-1) .. L(2n-4)
+    logic [17:0] far_x [4];   // L(2n-16) .. L(2n-19)
+    logic [17:0] far_y [4];   // L(2n-46) .. L(2n-49)
+
     always_ff @(posedge clk) begin
-        tag4     <= tag3;
-        near[0]  <= (tap[0] + tap[1]) << 1;
-        near[1]  <= tap[2] + (tap[1] << 1) + tap[0];
-        near[2]  <= (tap[2] + tap[1]) << 1;
-        near[3]  <= tap[3] + (tap[2] << 1) + tap[1];
-        far_x[0] <= tap[9] + (tap[8] << 1) + tap[7];
-        far_x[1] <= (tap[9] + tap[8]) << 1;
-        far_x[2] <= tap[10] + (tap[9] << 1) + tap[8];
-        far_x[3] <= (tap[10] + tap[9]) << 1;
-        far_y[0] <= tap[24] + (tap[23] << 1) + tap[22];
-        far_y[1] <= (tap[24] + tap[23]) << 1;
-        far_y[2] <= tap[25] + (tap[24] << 1) + tap[23];
-        far_y[3] <= (tap[25] + tap[24]) << 1;
+        tag5     <= tag4;
+        near[0]  <= {pair_near[0], 1'b0};
+        near[1]  <= 18'(pair_near[0]) + 18'(pair_near[1]);
+        near[2]  <= {pair_near[1], 1'b0};
+        near[3]  <= 18'(pair_near[1]) + 18'(pair_near[2]);
+        far_x[0] <= 18'(pair_x[0]) + 18'(pair_x[1]);
+        far_x[1] <= {pair_x[1], 1'b0};
+        far_x[2] <= 18'(pair_x[1]) + 18'(pair_x[2]);
+        far_x[3] <= {pair_x[2], 1'b0};
+        far_y[0] <= 18'(pair_y[0]) + 18'(pair_y[1]);
+        far_y[1] <= {pair_y[1], 1'b0};
+        far_y[2] <= 18'(pair_y[1]) + 18'(pair_y[2]);
+        far_y[3] <= {pair_y[2], 1'b0};
     end
 
     // PAIR METRICS
     // metric[m][0..3] = C(h0-1) .. C(h0+2) with h0 = 2n-3-D.
-    logic        v5;
-    tag_t        tag5;
+    logic        v6;
+    tag_t        tag6;
     logic [18:0] metric_x [4];
     logic [18:0] metric_y [4];
 
     always_ff @(posedge clk) begin
-        tag5 <= tag4;
+        tag6 <= tag5;
         for (int k = 0; k < 4; k++) begin
             metric_x[k] <= 19'(far_x[3 - k]) + 19'(near[3 - k]);
             metric_y[k] <= 19'(far_y[3 - k]) + 19'(near[3 - k]);
@@ -215,8 +237,8 @@ module pulse_det (
     end
 
     // PEAKS PER MODE
-    logic        v6;
-    tag_t        tag6;
+    logic        v7;
+    tag_t        tag7;
     logic        found_x;
     logic        found_y;
     logic        late_x;       // peak at h0+1 rather than h0
@@ -234,7 +256,7 @@ module pulse_det (
     assign late_hit_y  = (metric_y[2] >= thresh) && (metric_y[2] > metric_y[1]) && (metric_y[2] >= metric_y[3]);
 
     always_ff @(posedge clk) begin
-        tag6    <= tag5;
+        tag7    <= tag6;
         found_x <= early_hit_x | late_hit_x;
         found_y <= early_hit_y | late_hit_y;
         late_x  <= late_hit_x;
@@ -259,16 +281,16 @@ module pulse_det (
     logic [1:0]        prev_buf;
 
     assign pick_y     = found_y && (!found_x || (peak_y > peak_x));
-    assign pick       = v6 && tag6.act && (found_x || found_y);
+    assign pick       = v7 && tag7.act && (found_x || found_y);
     assign late       = pick_y ? late_y : late_x;
     assign span       = pick_y ? 10'(SPAN_Y) : 10'(SPAN_X);
-    assign second_pos = 10'({tag6.index, 1'b0}) - 10'sd3 + 10'(late);
+    assign second_pos = 10'({tag7.index, 1'b0}) - 10'sd3 + 10'(late);
     assign first_pos  = second_pos - span;
     assign prev_in2   = (second_pos < 0);
     assign this_in1   = (first_pos >= 10'(WINDOW));
     assign this_in2   = (second_pos >= 10'(WINDOW));
     assign amplitude  = pick_y ? peak_y[18:3] : peak_x[18:3];
-    assign prev_buf   = (tag6.mod3 == 2'd0) ? 2'd2 : tag6.mod3 - 2'd1;
+    assign prev_buf   = (tag7.mod3 == 2'd0) ? 2'd2 : tag7.mod3 - 2'd1;
 
     // Pair word: [8:0] position, [9] mode, [10] in1, [11] in2, [27:12] amplitude.
     logic        rec_prev_valid;
@@ -293,11 +315,11 @@ module pulse_det (
             bl_c1          <= 7'd0;
             bl_c2          <= 7'd0;
         end else begin
-            rec_prev_valid <= pick && (first_pos < 0) && !tag6.first;
+            rec_prev_valid <= pick && (first_pos < 0) && !tag7.first;
             rec_this_valid <= pick && (this_in1 || this_in2);
             bl_valid       <= pick;
             if (pick) begin
-                bl_stream <= tag6.stream;
+                bl_stream <= tag7.stream;
                 bl_c1     <= 7'd3 + 7'(span) - 7'(late);
                 bl_c2     <= 7'd3 - 7'(late);
             end
@@ -305,16 +327,17 @@ module pulse_det (
     end
 
     always_ff @(posedge clk) begin
-        rec_stream    <= tag6.stream;
+        rec_stream    <= tag7.stream;
         rec_prev_buf  <= prev_buf;
-        rec_this_buf  <= tag6.mod3;
+        rec_this_buf  <= tag7.mod3;
         rec_prev_word <= {4'd0, amplitude, prev_in2, 1'b1, pick_y, prev_pos};
         rec_this_word <= {4'd0, amplitude, this_in2, this_in1, pick_y, first_pos[8:0]};
     end
 
     // LIST WRITES
     // The two records of one pick go out in consecutive cycles, and a pick
-    // comes at most every second cycle, so the writes never collide.
+    // comes at most every second cycle, so the writes never collide. The
+    // chosen record is registered before its count is looked up.
     logic        held_valid;
     logic [1:0]  held_buf;
     logic [31:0] held_word;
@@ -323,28 +346,31 @@ module pulse_det (
     logic [1:0]  issue_buf;
     logic [3:0]  issue_stream;
     logic [31:0] issue_word;
+    logic        issue_free;
     logic [2:0]  issue_count;
     logic [2:0]  list_count [3][STREAMS];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
+            issue      <= 1'b0;
         end else begin
             held_valid <= rec_this_valid;
+            issue      <= rec_prev_valid | held_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        held_buf    <= rec_this_buf;
-        held_word   <= rec_this_word;
-        held_stream <= rec_stream;
+        held_buf     <= rec_this_buf;
+        held_word    <= rec_this_word;
+        held_stream  <= rec_stream;
+        issue_buf    <= rec_prev_valid ? rec_prev_buf : held_buf;
+        issue_stream <= rec_prev_valid ? rec_stream : held_stream;
+        issue_word   <= rec_prev_valid ? rec_prev_word : held_word;
     end
 
-    assign issue        = rec_prev_valid | held_valid;
-    assign issue_buf    = rec_prev_valid ? rec_prev_buf : held_buf;
-    assign issue_stream = rec_prev_valid ? rec_stream : held_stream;
-    assign issue_word   = rec_prev_valid ? rec_prev_word : held_word;
-    assign issue_count  = list_count[issue_buf][issue_stream];
+    assign issue_count = list_count[issue_buf][issue_stream];
+    assign issue_free  = (issue_count < 3'(MAX_PAIRS));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -353,10 +379,10 @@ module pulse_det (
             pw_data  <= 32'd0;
             pair_ovf <= 1'b0;
         end else begin
-            pw_valid <= issue && (issue_count < 3'(MAX_PAIRS));
-            pair_ovf <= issue && (issue_count == 3'(MAX_PAIRS));
-            if (issue && (issue_count < 3'(MAX_PAIRS))) begin
-                pw_addr <= {issue_buf[1:0], issue_stream, issue_count};
+            pw_valid <= issue && issue_free;
+            pair_ovf <= issue && !issue_free;
+            if (issue && issue_free) begin
+                pw_addr <= {issue_buf, issue_stream, issue_count};
                 pw_data <= issue_word;
             end
         end
@@ -377,8 +403,7 @@ module pulse_det (
                 for (int s = 0; s < int'(STREAMS); s++) begin
                     if (s_valid && (s_index == 7'd0) && (s_sym_mod3 == 2'(b)) && (s_stream == 4'(s))) begin
                         list_count[b][s] <= 3'd0;
-                    end else if (issue && (issue_count < 3'(MAX_PAIRS))
-                                 && (issue_buf == 2'(b)) && (issue_stream == 4'(s))) begin
+                    end else if (issue && issue_free && (issue_buf == 2'(b)) && (issue_stream == 4'(s))) begin
                         list_count[b][s] <= list_count[b][s] + 3'd1;
                     end
                 end
@@ -402,6 +427,8 @@ module pulse_det (
             v3 <= 1'b0;
             v4 <= 1'b0;
             v5 <= 1'b0;
+            v6 <= 1'b0;
+            v7 <= 1'b0;
         end else begin
             v1 <= s_valid;
             v2 <= v1;
@@ -409,6 +436,7 @@ module pulse_det (
             v4 <= v3;
             v5 <= v4;
             v6 <= v5;
+            v7 <= v6;
         end
     end
 
@@ -417,7 +445,7 @@ module pulse_det (
         if (rst_n) begin
             assert (!(rec_prev_valid && held_valid))
                 else $error("pulse_det: two list writes in one cycle");
-            assert (!(v5 && ((early_hit_x && late_hit_x) || (early_hit_y && late_hit_y))))
+            assert (!(v6 && ((early_hit_x && late_hit_x) || (early_hit_y && late_hit_y))))
                 else $error("pulse_det: two peaks of one mode on one sample");
         end
     end
