@@ -1,0 +1,76 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+
+# The SRAM views come from the run-time copies without the 40 ps pin limit when the make flow names them.
+set slow_libs [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib]
+if {[info exists ::env(PNR_SRAM_LIBS)] && $::env(PNR_SRAM_LIBS) ne ""} {
+  set sram_libs $::env(PNR_SRAM_LIBS)
+} else {
+  set sram_libs [lmap master $sram_masters {string cat $sram_dir/lib/${master}_TT_1p8V_25C.lib}]
+}
+
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# FLOORPLAN
+set std_cell_utilization 0.58
+set die_aspect 1.3                     ;# width over height
+set core_margin_x 5.52
+set core_margin_y 2.72
+set gcell_pitch 6.9
+set macro_top_phase 0.8                ;# macro top edges sit this far above a gcell line
+set macro_halo 4.0
+set strip_above_out_ram 20.7           ;# three gcells for the port 1 read data
+set back_to_back_gcells 2              ;# gap between rows B and C
+set vertical_gap_min 40.0
+set mouth_depth 30.0
+
+set west_units {u_smp_in u_est_in u_pulse_det u_blank_clip u_pim_regs}
+
+# Rows from the north, slots from the west. Rows A and C keep port 0 at the bottom (R0),
+# rows B and D are mirrored (MX) so that each pair faces one channel.
+set row_orient {A R0 B MX C R0 D MX}
+set macro_slots {
+  u_est_ram0 A1  u_sym_ram0 A2  u_out_ram  A3
+  u_dly_ram  B1  u_sym_ram2 B2  u_est_ram2 B3
+  u_par_ram  C1                 u_est_ram3 C3
+  u_est_ram1 D1  u_sym_ram1 D2  u_sym_ram3 D3
+}
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# POWER GRID
+set rail_width 0.48
+set m4_strap_width 1.6
+set m4_strap_pitch 54.4
+set m5_strap_width 3.2
+set m5_strap_pitch 180.0
+set m5_strap_offset 90.0
+set sram_grid_halo 2.0
+
+# SCAN
+set scan_chains 8
+set scan_balance 0.10
+set sync_first_stage {\.meta(\$|$)}    ;# first flop of pim_sync2 and pim_rst_sync
+set lockup_latch sky130_fd_sc_hd__dlxtn_1
+
+# PLACEMENT
+set placed_utilization_max 0.68
+set region_utilization_max 0.80
+
+# ROUTING LAYERS
+set signal_layers met1-met4
+set clock_layers met3-met4
