@@ -33,7 +33,7 @@ module fft64 (
     localparam int unsigned STAGE3_AT = STAGE2_AT + 16 + 3;
     localparam int unsigned STAGE4_AT = STAGE3_AT + 8 + 3;
     localparam int unsigned STAGE5_AT = STAGE4_AT + 4 + 3;
-    localparam int unsigned STAGE6_AT = STAGE5_AT + 2 + 1;    // -j is applied without a register
+    localparam int unsigned STAGE6_AT = STAGE5_AT + 2 + 1;    // -j rides in the butterfly register
     localparam int unsigned LATENCY   = STAGE6_AT + 1 + 1;    // read request to write request
 
     // STREAM SLOTS
@@ -43,17 +43,6 @@ module fft64 (
     localparam int unsigned SLOT      = (LATENCY + POINTS + 1) / 2;
     localparam int unsigned WRITE_LAG = (LATENCY + SLOT - 1) / SLOT;
     localparam int unsigned WRITE_POS = WRITE_LAG * SLOT - LATENCY;
-
-    // Position within its slot of the sample that is the input of a stage
-    // at_cycles after its read request.
-    function automatic logic [6:0] slot_time(input logic [6:0] pos, input int unsigned at_cycles);
-        logic [6:0] back;
-        back = 7'(at_cycles % SLOT);
-        if (pos >= back) begin
-            return pos - back;
-        end
-        return pos + 7'(SLOT) - back;
-    endfunction
 
     function automatic logic [4:0] twiddle_exponent(input logic [6:0] m, input int unsigned half);
         if ((m & 7'(half)) == 7'd0) begin
@@ -66,13 +55,6 @@ module fft64 (
         for (int i = 0; i < 6; i++) begin
             bit_reverse[i] = value[5-i];
         end
-    endfunction
-
-    function automatic logic [15:0] negate_sat16(input logic [15:0] value);
-        if (value == 16'h8000) begin
-            return 16'h7fff;
-        end
-        return 16'(-value);
     endfunction
 
     // SLOT COUNTERS
@@ -201,53 +183,74 @@ module fft64 (
         stage_in <= read_odd_delay[1] ? fr1_rdata : fr0_rdata;
     end
 
-    // STAGE CONTROL
-    // Each control register is loaded from the read counter, which runs one
-    // cycle ahead of the request, so it holds the value for the sample that
-    // is at its stage in the same cycle.
-    logic        second_half1;
-    logic        second_half2;
-    logic        second_half3;
-    logic        second_half4;
-    logic        second_half5;
-    logic        second_half6;
-    logic        rotate6;
-    logic [1:0]  turn4;
+    // STAGE COUNTERS
+    // Each stage counts, within the slot, the output index of the sample it
+    // takes in. That index, not the input time, gives the twiddle, because
+    // the last block's differences leave a stage after the next slot has
+    // begun.
+    localparam int unsigned STAGE_AT [6]   = '{STAGE1_AT, STAGE2_AT, STAGE3_AT, STAGE4_AT, STAGE5_AT, STAGE6_AT};
+    localparam int unsigned STAGE_HALF [6] = '{32, 16, 8, 4, 2, 1};
+
+    logic [6:0] out_index [6];
+    logic [5:0] second_half;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 6; k++) begin
+                out_index[k] <= '0;
+            end
+        end else begin
+            for (int k = 0; k < 6; k++) begin
+                if (!busy) begin
+                    if (fft_start) begin
+                        out_index[k] <= 7'((2 * SLOT - (STAGE_AT[k] + STAGE_HALF[k] + 1) % SLOT) % SLOT);
+                    end
+                end else if (out_index[k] == 7'(SLOT - 1)) begin
+                    out_index[k] <= '0;
+                end else begin
+                    out_index[k] <= out_index[k] + 7'd1;
+                end
+            end
+        end
+    end
+
+    // A stage pairs its input with the delay line while the output index is
+    // in the lower half of a block. Indexes 64 and up fall in the first
+    // half of the next slot's block, where the delay line is filled.
+    always_comb begin
+        for (int k = 0; k < 6; k++) begin
+            second_half[k] = (out_index[k] & 7'(64 + STAGE_HALF[k])) == 7'd0;
+        end
+    end
+
+    // TWIDDLES
     logic [31:0] twiddle1_next;
     logic [31:0] twiddle2_next;
-    logic [31:0] twiddle3_next;
     logic [31:0] twiddle1;
     logic [31:0] twiddle2;
-    logic [31:0] twiddle3;
+    logic [2:0]  turn3;
+    logic [1:0]  turn4;
+    logic        rotate5;
 
     fft_twiddle_rom u_twiddle1 (
-        .index (twiddle_exponent(slot_time(read_pos, STAGE1_AT + 32 + 1), 32)),
+        .index (twiddle_exponent(out_index[0], 32)),
         .w     (twiddle1_next)
     );
 
     fft_twiddle_rom u_twiddle2 (
-        .index (twiddle_exponent(slot_time(read_pos, STAGE2_AT + 16 + 1), 16)),
+        .index (twiddle_exponent(out_index[1], 16)),
         .w     (twiddle2_next)
     );
 
-    fft_twiddle_rom u_twiddle3 (
-        .index (twiddle_exponent(slot_time(read_pos, STAGE3_AT + 8 + 1), 8)),
-        .w     (twiddle3_next)
-    );
-
     always_ff @(posedge clk) begin
-        second_half1 <= (slot_time(read_pos, STAGE1_AT) & 7'd32) != 7'd0;
-        second_half2 <= (slot_time(read_pos, STAGE2_AT) & 7'd16) != 7'd0;
-        second_half3 <= (slot_time(read_pos, STAGE3_AT) & 7'd8) != 7'd0;
-        second_half4 <= (slot_time(read_pos, STAGE4_AT) & 7'd4) != 7'd0;
-        second_half5 <= (slot_time(read_pos, STAGE5_AT) & 7'd2) != 7'd0;
-        second_half6 <= (slot_time(read_pos, STAGE6_AT) & 7'd1) != 7'd0;
-        rotate6      <= (slot_time(read_pos, STAGE6_AT) & 7'd3) == 7'd3;
-        turn4        <= 2'(twiddle_exponent(slot_time(read_pos, STAGE4_AT + 4 + 1), 4) >> 3);
-        twiddle1     <= twiddle1_next;
-        twiddle2     <= twiddle2_next;
-        twiddle3     <= twiddle3_next;
+        twiddle1 <= twiddle1_next;
+        twiddle2 <= twiddle2_next;
+        turn3    <= 3'(twiddle_exponent(out_index[2], 8) >> 2);
+        turn4    <= 2'(twiddle_exponent(out_index[3], 4) >> 3);
     end
+
+    // W64^16 = -j is the only stage 5 twiddle other than 1.
+    assign rotate5 = out_index[4][1:0] == 2'b11;
 
     // STAGES
     logic [31:0] bfly1_out;
@@ -259,12 +262,12 @@ module fft64 (
     logic [31:0] stage2_out;
     logic [31:0] stage3_out;
     logic [31:0] stage4_out;
-    logic [31:0] stage6_in;
     logic [31:0] bin_word;
 
     fft_bfly #(.HALF(32)) u_bfly1 (
         .clk         (clk),
-        .second_half (second_half1),
+        .second_half (second_half[0]),
+        .rotate      (1'b0),
         .x           (stage_in),
         .y           (bfly1_out)
     );
@@ -278,7 +281,8 @@ module fft64 (
 
     fft_bfly #(.HALF(16)) u_bfly2 (
         .clk         (clk),
-        .second_half (second_half2),
+        .second_half (second_half[1]),
+        .rotate      (1'b0),
         .x           (stage1_out),
         .y           (bfly2_out)
     );
@@ -292,21 +296,23 @@ module fft64 (
 
     fft_bfly #(.HALF(8)) u_bfly3 (
         .clk         (clk),
-        .second_half (second_half3),
+        .second_half (second_half[2]),
+        .rotate      (1'b0),
         .x           (stage2_out),
         .y           (bfly3_out)
     );
 
-    fft_cmul u_cmul3 (
-        .clk (clk),
-        .v   (bfly3_out),
-        .w   (twiddle3),
-        .y   (stage3_out)
+    fft_sixteenth_rotate u_rotate3 (
+        .clk  (clk),
+        .v    (bfly3_out),
+        .turn (turn3),
+        .y    (stage3_out)
     );
 
     fft_bfly #(.HALF(4)) u_bfly4 (
         .clk         (clk),
-        .second_half (second_half4),
+        .second_half (second_half[3]),
+        .rotate      (1'b0),
         .x           (stage3_out),
         .y           (bfly4_out)
     );
@@ -320,18 +326,17 @@ module fft64 (
 
     fft_bfly #(.HALF(2)) u_bfly5 (
         .clk         (clk),
-        .second_half (second_half5),
+        .second_half (second_half[4]),
+        .rotate      (rotate5),
         .x           (stage4_out),
         .y           (bfly5_out)
     );
 
-    // W64^16 = -j, so the stage 5 twiddle is a swap and a negation.
-    assign stage6_in = rotate6 ? {negate_sat16(bfly5_out[15:0]), bfly5_out[31:16]} : bfly5_out;
-
     fft_bfly #(.HALF(1)) u_bfly6 (
         .clk         (clk),
-        .second_half (second_half6),
-        .x           (stage6_in),
+        .second_half (second_half[5]),
+        .rotate      (1'b0),
+        .x           (bfly5_out),
         .y           (bin_word)
     );
 

@@ -4,6 +4,7 @@ module fft_bfly #(
 ) (
     input  logic        clk,
     input  logic        second_half,       // pair the input with the delay line
+    input  logic        rotate,            // multiply the delay line output by -j
     input  logic [31:0] x,
     output logic [31:0] y
 );
@@ -28,11 +29,23 @@ module fft_bfly #(
     assign diff_re = 17'($signed(line_out[15:0])) - 17'($signed(x[15:0]));
     assign diff_im = 17'($signed(line_out[31:16])) - 17'($signed(x[31:16]));
 
+    // -j ROTATION
+    // Rotating the stored difference on its way out keeps the rotation off
+    // the adder path and costs no register.
+    logic [15:0] negated_re;
+    logic [31:0] rotated;
+
+    assign negated_re = line_out[15:0] == 16'h8000 ? 16'h7fff : 16'(-line_out[15:0]);
+    assign rotated    = {negated_re, line_out[31:16]};
+
     // FEEDBACK SELECT
     always_comb begin
         if (second_half) begin
             y_next  = {16'(sum_im >>> 1), 16'(sum_re >>> 1)};
             line_in = {16'(diff_im >>> 1), 16'(diff_re >>> 1)};
+        end else if (rotate) begin
+            y_next  = rotated;
+            line_in = x;
         end else begin
             y_next  = line_out;
             line_in = x;
