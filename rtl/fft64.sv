@@ -44,6 +44,7 @@ module fft64 (
     localparam int unsigned WRITE_LAG = (LATENCY + SLOT - 1) / SLOT;
     localparam int unsigned WRITE_POS = WRITE_LAG * SLOT - LATENCY;
 
+    // Twiddle exponent of output m of a stage
     function automatic logic [4:0] twiddle_exponent(input logic [6:0] m, input int unsigned half);
         if ((m & 7'(half)) == 7'd0) begin
             return 5'd0;
@@ -51,6 +52,7 @@ module fft64 (
         return 5'((m & 7'(half - 1)) * 7'(POINTS / 2 / half));
     endfunction
 
+    // Bins leave the last stage in bit-reversed order.
     function automatic logic [5:0] bit_reverse(input logic [5:0] value);
         for (int i = 0; i < 6; i++) begin
             bit_reverse[i] = value[5-i];
@@ -140,7 +142,10 @@ module fft64 (
             // on one RAM port in the same cycle.
             assert (!(read_even && write_even));
             assert (!(read_odd && write_odd));
+
+            // A start while busy is ignored.
             assert (!(fft_start && busy));
+
             fr0_en   <= read_even | write_even;
             fr0_we   <= write_even;
             fr0_addr <= write_even ? write_addr : read_addr;
@@ -168,19 +173,29 @@ module fft64 (
     end
 
     // INPUT REGISTER
+    // The input register loads only the FFT's own read data. The lanes read
+    // the same RAMs for most of a symbol, and their data would otherwise keep
+    // the whole pipeline switching.
+    logic [1:0]  read_even_delay;
     logic [1:0]  read_odd_delay;
     logic [31:0] stage_in;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_odd_delay <= '0;
+            read_even_delay <= '0;
+            read_odd_delay  <= '0;
         end else begin
-            read_odd_delay <= {read_odd_delay[0], fr1_en & ~fr1_we};
+            read_even_delay <= {read_even_delay[0], fr0_en & ~fr0_we};
+            read_odd_delay  <= {read_odd_delay[0], fr1_en & ~fr1_we};
         end
     end
 
     always_ff @(posedge clk) begin
-        stage_in <= read_odd_delay[1] ? fr1_rdata : fr0_rdata;
+        if (read_odd_delay[1]) begin
+            stage_in <= fr1_rdata;
+        end else if (read_even_delay[1]) begin
+            stage_in <= fr0_rdata;
+        end
     end
 
     // STAGE COUNTERS
