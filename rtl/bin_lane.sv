@@ -1,0 +1,657 @@
+// Bin lane: decisions, projections and interference subtraction for one stream at a time.
+module bin_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_en,         // opens the clock gate in scan shift
+    input  logic        active,          // lane holds a stream
+    input  logic        run,             // pipeline enable, low while the output queue is full
+
+    input  logic        pair_load,
+    input  logic [2:0]  pair_index,
+    input  logic [9:0]  pair_data,       // {in2, in1, mode, position mod 128}
+
+    input  logic        yh_load,
+    input  logic [31:0] y_word,
+    input  logic [31:0] h_word,
+
+    input  logic        cmd_valid,
+    input  logic        cmd_proj,
+    input  logic [2:0]  cmd_pair,
+    input  logic        cmd_first,       // bin 0
+    input  logic        cmd_last,        // bin 63
+    input  logic [5:0]  cmd_bin,
+    input  logic [15:0] cmd_gain,        // G[cmd_bin]
+
+    input  logic        dec_valid,
+    input  logic        dec_sub,
+    input  logic        dec_out,
+    input  logic        dec_null,
+
+    input  logic [15:0] norm_x,
+    input  logic [15:0] norm_y,
+    input  logic [15:0] norm_1,
+    input  logic [4:0]  proj_shift,
+    input  logic [4:0]  rel_shift,
+
+    output logic        out_valid,
+    output logic [31:0] out_word
+);
+
+    typedef struct packed {
+        logic       valid;
+        logic       proj;
+        logic [2:0] pair;
+        logic       first;
+        logic       last;
+    } op_tag_t;
+
+    typedef struct packed {
+        logic       valid;
+        logic       norm;
+        logic       out;
+        logic       null_bin;
+        logic [2:0] pair;
+    } dec_tag_t;
+
+    // SATURATION
+    function automatic logic signed [15:0] sat16(input logic signed [40:0] value);
+        if (value > 41'sd32767) begin
+            return 16'sh7FFF;
+        end
+        if (value < -41'sd32768) begin
+            return 16'sh8000;
+        end
+        return value[15:0];
+    endfunction
+
+    // CLOCK GATE
+    logic gclk;
+
+    pim_clkgate u_clkgate (
+        .clk     (clk),
+        .en      (active),
+        .test_en (test_en),
+        .gclk    (gclk)
+    );
+
+    // COMMAND REGISTERS
+    op_tag_t            tag_in;
+    logic [5:0]         bin_in;
+    logic signed [15:0] gain_in;
+    logic               dec_in_valid;
+    logic               dec_in_sub;
+    logic               dec_in_out;
+    logic               dec_in_null;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_in       <= '0;
+            dec_in_valid <= 1'b0;
+        end else if (run) begin
+            tag_in       <= {cmd_valid, cmd_proj, cmd_pair, cmd_first, cmd_last};
+            dec_in_valid <= dec_valid;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            bin_in      <= cmd_bin;
+            gain_in     <= cmd_gain;
+            dec_in_sub  <= dec_sub;
+            dec_in_out  <= dec_out;
+            dec_in_null <= dec_null;
+        end
+    end
+
+    // PAIR LIST
+    // Loaded between streams while no command reads it, so it ignores run.
+    // Phases are taken modulo 128, so the position keeps its low seven bits.
+    logic [6:0] pair_position [6];
+    logic       pair_mode [6];
+    logic       pair_in1 [6];
+    logic       pair_in2 [6];
+
+    always_ff @(posedge gclk) begin
+        for (int i = 0; i < 6; i++) begin
+            if (pair_load && pair_index == 3'(i)) begin
+                pair_position[i] <= pair_data[6:0];
+                pair_mode[i]     <= pair_data[7];
+                pair_in1[i]      <= pair_data[8];
+                pair_in2[i]      <= pair_data[9];
+            end
+        end
+    end
+
+    // BIN AND ESTIMATE BUFFERS
+    // The read data arrives a fixed number of clock cycles after its request,
+    // which was made while run was high, so it is taken even when run is low.
+    logic signed [15:0] y_next_re;
+    logic signed [15:0] y_next_im;
+    logic signed [15:0] h_next_re;
+    logic signed [15:0] h_next_im;
+
+    always_ff @(posedge gclk) begin
+        if (yh_load) begin
+            y_next_re <= y_word[15:0];
+            y_next_im <= y_word[31:16];
+            h_next_re <= h_word[15:0];
+            h_next_im <= h_word[31:16];
+        end
+    end
+
+    // SPECTRUM STAGE 1: PHASE INDICES
+    // n1 = k (p - 22) and n2 = k (p + D - 22), both modulo 128.
+    logic [6:0] cmd_position;
+    logic       cmd_mode;
+    logic [6:0] first_offset;
+    logic [6:0] second_offset;
+    logic [6:0] first_phase;
+    logic [6:0] second_phase;
+
+    assign cmd_position  = pair_position[tag_in.pair];
+    assign cmd_mode      = pair_mode[tag_in.pair];
+    assign first_offset  = cmd_position - 7'd22;
+    assign second_offset = cmd_position + (cmd_mode ? 7'd23 : 7'd121);
+    assign first_phase   = {1'b0, bin_in} * first_offset;
+    assign second_phase  = {1'b0, bin_in} * second_offset;
+
+    op_tag_t            tag_phase;
+    logic [6:0]         phase_first;
+    logic [6:0]         phase_second;
+    logic               phase_in1;
+    logic               phase_in2;
+    logic signed [15:0] phase_gain;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            phase_first  <= first_phase;
+            phase_second <= second_phase;
+            phase_in1    <= pair_in1[tag_in.pair];
+            phase_in2    <= pair_in2[tag_in.pair];
+            phase_gain   <= gain_in;
+        end
+    end
+
+    // SPECTRUM STAGE 2: PHASE SUM
+    logic signed [15:0] cos_first;
+    logic signed [15:0] sin_first;
+    logic signed [15:0] cos_second;
+    logic signed [15:0] sin_second;
+    logic signed [16:0] term_re;
+    logic signed [16:0] term_im;
+
+    lane_phase_rom u_rom_first (
+        .index     (phase_first),
+        .cos_value (cos_first),
+        .sin_value (sin_first)
+    );
+
+    lane_phase_rom u_rom_second (
+        .index     (phase_second),
+        .cos_value (cos_second),
+        .sin_value (sin_second)
+    );
+
+    always_comb begin
+        term_re = '0;
+        term_im = '0;
+        if (phase_in1) begin
+            term_re = term_re + 17'(cos_first);
+            term_im = term_im - 17'(sin_first);
+        end
+        if (phase_in2) begin
+            term_re = term_re + 17'(cos_second);
+            term_im = term_im - 17'(sin_second);
+        end
+    end
+
+    op_tag_t            tag_spec;
+    logic signed [16:0] spec_re;
+    logic signed [16:0] spec_im;
+    logic signed [15:0] spec_gain;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            spec_re   <= term_re;
+            spec_im   <= term_im;
+            spec_gain <= phase_gain;
+        end
+    end
+
+    // SPECTRUM STAGE 3: GAIN PRODUCT
+    op_tag_t            tag_part;
+    logic signed [25:0] gain_low_re;
+    logic signed [24:0] gain_high_re;
+    logic signed [25:0] gain_low_im;
+    logic signed [24:0] gain_high_im;
+
+    lane_partial_product #(.A_WIDTH(17), .B_WIDTH(16)) u_gain_re (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (spec_re),
+        .b         (spec_gain),
+        .part_low  (gain_low_re),
+        .part_high (gain_high_re)
+    );
+
+    lane_partial_product #(.A_WIDTH(17), .B_WIDTH(16)) u_gain_im (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (spec_im),
+        .b         (spec_gain),
+        .part_low  (gain_low_im),
+        .part_high (gain_high_im)
+    );
+
+    // OPERAND SELECT
+    // P_q[k] = sat16((G[k] F) >>> 15) becomes the product unit's second operand.
+    logic signed [33:0] gain_full_re;
+    logic signed [33:0] gain_full_im;
+
+    assign gain_full_re = (34'(gain_high_re) <<< 8) + 34'(gain_low_re);
+    assign gain_full_im = (34'(gain_high_im) <<< 8) + 34'(gain_low_im);
+
+    logic signed [15:0] amplitude_re [6];
+    logic signed [15:0] amplitude_im [6];
+
+    op_tag_t            tag_oper;
+    logic signed [15:0] spectrum_re;
+    logic signed [15:0] spectrum_im;
+    logic signed [15:0] operand_re;
+    logic signed [15:0] operand_im;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            spectrum_re <= sat16(41'(gain_full_re >>> 15));
+            spectrum_im <= sat16(41'(gain_full_im >>> 15));
+            operand_re  <= amplitude_re[tag_part.pair];
+            operand_im  <= amplitude_im[tag_part.pair];
+        end
+    end
+
+    // PRODUCT UNIT STAGE 1
+    // A projection multiplies the residual R[k], a subtraction the amplitude a_q.
+    logic signed [15:0] residual_re;
+    logic signed [15:0] residual_im;
+    logic signed [15:0] factor_re;
+    logic signed [15:0] factor_im;
+
+    assign factor_re = tag_oper.proj ? residual_re : operand_re;
+    assign factor_im = tag_oper.proj ? residual_im : operand_im;
+
+    op_tag_t            tag_mul;
+    logic signed [24:0] rr_low;
+    logic signed [23:0] rr_high;
+    logic signed [24:0] ii_low;
+    logic signed [23:0] ii_high;
+    logic signed [24:0] ri_low;
+    logic signed [23:0] ri_high;
+    logic signed [24:0] ir_low;
+    logic signed [23:0] ir_high;
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_rr (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (factor_re),
+        .b         (spectrum_re),
+        .part_low  (rr_low),
+        .part_high (rr_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ii (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (factor_im),
+        .b         (spectrum_im),
+        .part_low  (ii_low),
+        .part_high (ii_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ri (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (factor_re),
+        .b         (spectrum_im),
+        .part_low  (ri_low),
+        .part_high (ri_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ir (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (factor_im),
+        .b         (spectrum_re),
+        .part_low  (ir_low),
+        .part_high (ir_high)
+    );
+
+    // PRODUCT UNIT STAGE 2
+    // Projections take conj(P): R conj(P) = (Rr Pr + Ri Pi) + j (Ri Pr - Rr Pi).
+    logic signed [33:0] rr_full;
+    logic signed [33:0] ii_full;
+    logic signed [33:0] ri_full;
+    logic signed [33:0] ir_full;
+
+    assign rr_full = (34'(rr_high) <<< 8) + 34'(rr_low);
+    assign ii_full = (34'(ii_high) <<< 8) + 34'(ii_low);
+    assign ri_full = (34'(ri_high) <<< 8) + 34'(ri_low);
+    assign ir_full = (34'(ir_high) <<< 8) + 34'(ir_low);
+
+    op_tag_t            tag_prod;
+    logic signed [33:0] product_re;
+    logic signed [33:0] product_im;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            product_re <= tag_mul.proj ? rr_full + ii_full : rr_full - ii_full;
+            product_im <= tag_mul.proj ? ir_full - ri_full : ir_full + ri_full;
+        end
+    end
+
+    // ACCUMULATION
+    // Subtraction sums restart at pair 0, projection sums at bin 0.
+    logic signed [35:0] sub_sum_re;
+    logic signed [35:0] sub_sum_im;
+    logic signed [39:0] acc_re [6];
+    logic signed [39:0] acc_im [6];
+    logic               sub_step;
+    logic               proj_step;
+
+    assign sub_step  = tag_prod.valid && !tag_prod.proj;
+    assign proj_step = tag_prod.valid && tag_prod.proj;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            if (sub_step) begin
+                sub_sum_re <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_re) + 36'(product_re);
+                sub_sum_im <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_im) + 36'(product_im);
+            end
+            for (int i = 0; i < 6; i++) begin
+                if (proj_step && tag_prod.pair == 3'(i)) begin
+                    acc_re[i] <= (tag_prod.first ? 40'sd0 : acc_re[i]) + 40'(product_re);
+                    acc_im[i] <= (tag_prod.first ? 40'sd0 : acc_im[i]) + 40'(product_im);
+                end
+            end
+        end
+    end
+
+    // The last bin's projection sum of pair q starts its normalization.
+    logic       norm_valid;
+    logic [2:0] norm_pair;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_phase  <= '0;
+            tag_spec   <= '0;
+            tag_part   <= '0;
+            tag_oper   <= '0;
+            tag_mul    <= '0;
+            tag_prod   <= '0;
+            norm_valid <= 1'b0;
+            norm_pair  <= '0;
+        end else if (run) begin
+            tag_phase  <= tag_in;
+            tag_spec   <= tag_phase;
+            tag_part   <= tag_spec;
+            tag_oper   <= tag_part;
+            tag_mul    <= tag_oper;
+            tag_prod   <= tag_mul;
+            norm_valid <= proj_step && tag_prod.last;
+            norm_pair  <= tag_prod.pair;
+        end
+    end
+
+    // DECISION INPUT
+    // A decision loads Z[k] and H[k]; a normalization loads t_q and (g_q, 0),
+    // so the same multiplier gives Z conj(H) or t_q g_q.
+    logic signed [35:0] sub_shift_re;
+    logic signed [35:0] sub_shift_im;
+    logic signed [15:0] z_re;
+    logic signed [15:0] z_im;
+    logic signed [39:0] proj_sum_re;
+    logic signed [39:0] proj_sum_im;
+    logic signed [15:0] t_re;
+    logic signed [15:0] t_im;
+    logic [15:0]        norm_gain;
+
+    assign sub_shift_re = dec_in_sub ? sub_sum_re >>> 15 : 36'sd0;
+    assign sub_shift_im = dec_in_sub ? sub_sum_im >>> 15 : 36'sd0;
+    assign z_re         = sat16(41'(y_next_re) - 41'(sub_shift_re));
+    assign z_im         = sat16(41'(y_next_im) - 41'(sub_shift_im));
+    assign proj_sum_re  = acc_re[norm_pair];
+    assign proj_sum_im  = acc_im[norm_pair];
+    assign t_re         = sat16(41'(proj_sum_re >>> proj_shift));
+    assign t_im         = sat16(41'(proj_sum_im >>> proj_shift));
+
+    always_comb begin
+        if (pair_in1[norm_pair] && pair_in2[norm_pair]) begin
+            norm_gain = pair_mode[norm_pair] ? norm_y : norm_x;
+        end else begin
+            norm_gain = norm_1;
+        end
+    end
+
+    dec_tag_t           dtag_in;
+    logic signed [15:0] dec_z_re;
+    logic signed [15:0] dec_z_im;
+    logic signed [16:0] dec_h_re;
+    logic signed [16:0] dec_h_im;
+    logic signed [15:0] y_cur_re;
+    logic signed [15:0] y_cur_im;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            if (norm_valid) begin
+                dec_z_re <= t_re;
+                dec_z_im <= t_im;
+                dec_h_re <= $signed({1'b0, norm_gain});
+                dec_h_im <= '0;
+            end else if (dec_in_valid) begin
+                dec_z_re <= z_re;
+                dec_z_im <= z_im;
+                dec_h_re <= 17'(h_next_re);
+                dec_h_im <= 17'(h_next_im);
+                y_cur_re <= y_next_re;
+                y_cur_im <= y_next_im;
+            end
+        end
+    end
+
+    // DECISION MULTIPLIER STAGE 1
+    dec_tag_t           dtag_mul;
+    logic signed [24:0] zr_hr_low;
+    logic signed [24:0] zr_hr_high;
+    logic signed [24:0] zi_hi_low;
+    logic signed [24:0] zi_hi_high;
+    logic signed [24:0] zi_hr_low;
+    logic signed [24:0] zi_hr_high;
+    logic signed [24:0] zr_hi_low;
+    logic signed [24:0] zr_hi_high;
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_rr (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (dec_z_re),
+        .b         (dec_h_re),
+        .part_low  (zr_hr_low),
+        .part_high (zr_hr_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ii (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (dec_z_im),
+        .b         (dec_h_im),
+        .part_low  (zi_hi_low),
+        .part_high (zi_hi_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ir (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (dec_z_im),
+        .b         (dec_h_re),
+        .part_low  (zi_hr_low),
+        .part_high (zi_hr_high)
+    );
+
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ri (
+        .clk       (gclk),
+        .enable    (run),
+        .a         (dec_z_re),
+        .b         (dec_h_im),
+        .part_low  (zr_hi_low),
+        .part_high (zr_hi_high)
+    );
+
+    // DECISION MULTIPLIER STAGE 2
+    // D = Z conj(H) = (Zr Hr + Zi Hi) + j (Zi Hr - Zr Hi)
+    logic signed [34:0] zr_hr;
+    logic signed [34:0] zi_hi;
+    logic signed [34:0] zi_hr;
+    logic signed [34:0] zr_hi;
+
+    assign zr_hr = (35'(zr_hr_high) <<< 8) + 35'(zr_hr_low);
+    assign zi_hi = (35'(zi_hi_high) <<< 8) + 35'(zi_hi_low);
+    assign zi_hr = (35'(zi_hr_high) <<< 8) + 35'(zi_hr_low);
+    assign zr_hi = (35'(zr_hi_high) <<< 8) + 35'(zr_hi_low);
+
+    dec_tag_t           dtag_prod;
+    dec_tag_t           dtag_fin;
+    logic signed [34:0] d_re;
+    logic signed [34:0] d_im;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            d_re <= zr_hr + zi_hi;
+            d_im <= zi_hr - zr_hi;
+        end
+    end
+
+    // RESIDUAL
+    // R[k] = sat16(Y[k] - H[k] c[k]) with c = (sign D.re, sign D.im), zero on null bins.
+    logic               c_re_neg;
+    logic               c_im_neg;
+    logic signed [19:0] h_cr;
+    logic signed [19:0] h_ci;
+    logic signed [19:0] hi_cr;
+    logic signed [19:0] hi_ci;
+    logic signed [15:0] r_re;
+    logic signed [15:0] r_im;
+
+    assign c_re_neg = d_re[34];
+    assign c_im_neg = d_im[34];
+    assign h_cr     = c_re_neg ? -20'(dec_h_re) : 20'(dec_h_re);
+    assign h_ci     = c_im_neg ? -20'(dec_h_re) : 20'(dec_h_re);
+    assign hi_cr    = c_re_neg ? -20'(dec_h_im) : 20'(dec_h_im);
+    assign hi_ci    = c_im_neg ? -20'(dec_h_im) : 20'(dec_h_im);
+    assign r_re     = dtag_fin.null_bin ? y_cur_re : sat16(41'(y_cur_re) - 41'(h_cr) + 41'(hi_ci));
+    assign r_im     = dtag_fin.null_bin ? y_cur_im : sat16(41'(y_cur_im) - 41'(h_ci) - 41'(hi_cr));
+
+    // RELIABILITY MAGNITUDE
+    logic [34:0] d_re_abs;
+    logic [34:0] d_im_abs;
+
+    assign d_re_abs = d_re[34] ? 35'(-d_re) : 35'(d_re);
+    assign d_im_abs = d_im[34] ? 35'(-d_im) : 35'(d_im);
+
+    // AMPLITUDE
+    // a_q = sat16((t_q g_q) >>> 14)
+    logic signed [15:0] new_amp_re;
+    logic signed [15:0] new_amp_im;
+
+    assign new_amp_re = sat16(41'(d_re >>> 14));
+    assign new_amp_im = sat16(41'(d_im >>> 14));
+
+    logic [31:0] rel_magnitude;
+    logic        out_null;
+
+    always_ff @(posedge gclk) begin
+        if (run && dtag_fin.valid) begin
+            if (dtag_fin.norm) begin
+                for (int i = 0; i < 6; i++) begin
+                    if (dtag_fin.pair == 3'(i)) begin
+                        amplitude_re[i] <= new_amp_re;
+                        amplitude_im[i] <= new_amp_im;
+                    end
+                end
+            end else if (dtag_fin.out) begin
+                rel_magnitude <= (d_re_abs < d_im_abs) ? d_re_abs[31:0] : d_im_abs[31:0];
+                out_null      <= dtag_fin.null_bin;
+            end else begin
+                residual_re <= r_re;
+                residual_im <= r_im;
+            end
+        end
+    end
+
+    // OUTPUT WORD
+    // {rel, Q[15:4], I[15:4]}; Z stays in the decision input register until the next bin.
+    logic        out_step;
+    logic [31:0] rel_shifted;
+    logic [7:0]  rel_byte;
+
+    assign rel_shifted = rel_magnitude >> rel_shift;
+    assign rel_byte    = out_null ? 8'd0 : (|rel_shifted[31:8] ? 8'hFF : rel_shifted[7:0]);
+
+    always_ff @(posedge gclk) begin
+        if (run && out_step) begin
+            out_word <= {rel_byte, dec_z_im[15:4], dec_z_re[15:4]};
+        end
+    end
+
+    // DECISION TAGS
+    always_comb begin
+        dtag_in = '0;
+        if (norm_valid) begin
+            dtag_in.valid = 1'b1;
+            dtag_in.norm  = 1'b1;
+            dtag_in.pair  = norm_pair;
+        end else if (dec_in_valid) begin
+            dtag_in.valid    = 1'b1;
+            dtag_in.out      = dec_in_out;
+            dtag_in.null_bin = dec_in_null;
+        end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            dtag_mul  <= '0;
+            dtag_prod <= '0;
+            dtag_fin  <= '0;
+            out_step  <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            if (run) begin
+                dtag_mul  <= dtag_in;
+                dtag_prod <= dtag_mul;
+                dtag_fin  <= dtag_prod;
+                out_step  <= dtag_fin.valid && dtag_fin.out;
+            end
+            out_valid <= run && out_step;
+        end
+    end
+
+    // SCHEDULE CHECKS
+    // A normalization and a decision never meet in the decision input stage.
+    a_dec_slot: assert property (@(posedge gclk)
+        run |-> !(norm_valid && dec_in_valid));
+
+    // Loop fill: the first decision of a pass follows the previous pass's last
+    // projection sum within 12 enabled cycles.
+    logic fill_start;
+    logic fill_end;
+
+    assign fill_start = proj_step && tag_prod.last && tag_prod.pair == 3'd5;
+    assign fill_end   = dtag_prod.valid && !dtag_prod.norm;
+
+    /* verilator lint_off TICKCOUNT */
+    a_loop_fill: assert property (@(posedge gclk iff run)
+        $past(fill_start, 12) |-> (fill_end
+            || $past(fill_end, 1) || $past(fill_end, 2) || $past(fill_end, 3)
+            || $past(fill_end, 4) || $past(fill_end, 5) || $past(fill_end, 6)
+            || $past(fill_end, 7) || $past(fill_end, 8) || $past(fill_end, 9)
+            || $past(fill_end, 10) || $past(fill_end, 11)));
+    /* verilator lint_on TICKCOUNT */
+
+endmodule
