@@ -17,8 +17,8 @@ module fft_bfly #(
     assign line_out = line[HALF-1];
 
     // SUM AND DIFFERENCE
-    // Both halves of a 16-bit sum or difference fit in 16 bits again, so the
-    // stage needs no clamp here.
+    // Half the sum or difference of two 16-bit values fits in 16 bits, so
+    // the butterfly needs no clamp.
     logic signed [16:0] sum_re;
     logic signed [16:0] sum_im;
     logic signed [16:0] diff_re;
@@ -29,7 +29,7 @@ module fft_bfly #(
     assign diff_re = 17'($signed(line_out[15:0])) - 17'($signed(x[15:0]));
     assign diff_im = 17'($signed(line_out[31:16])) - 17'($signed(x[31:16]));
 
-    // -j ROTATION
+    // ROTATION
     // Rotating the stored difference on its way out keeps the rotation off
     // the adder path and costs no register.
     logic [15:0] negated_re;
