@@ -64,6 +64,7 @@ def write_case(folder, settings, jobs, num_lanes, seed):
                           for real, imag in padded_acc]
             padded = step.amplitudes + [(0, 0)] * (model.MAX_PAIRS - len(step.amplitudes))
             amplitude_words += [model.pack_complex(value) for value in padded]
+        z_words += [model.pack_complex(value) for value in result.output.z]
         out_words += [result.output.rel[k] << 24 | result.output.data[k] for k in range(64)]
 
     write_words(os.path.join(folder, "jobs.hex"), job_words, 8)
