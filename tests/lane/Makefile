@@ -1,0 +1,60 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(ROOT)/tools/tools.mk
+.DEFAULT_GOAL := all
+
+ifndef run_simulation
+$(error tools/tools.mk defines no run_simulation recipe, so the lane test cannot run)
+endif
+
+# SOURCES
+PDK_ROOT ?= /opt/pdk
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+LANE_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+    $(addprefix $(ROOT)/rtl/,pim_clkgate.sv lane_partial_product.sv lane_phase_rom.sv bin_lane.sv) \
+    $(ROOT)/tests/lane/bin_lane_tb.sv
+LANE_DEFINES := FUNCTIONAL UNIT_DELAY=\#0
+
+# RUNS
+# Every case runs without and with random holds of the lane enable, and once
+# at six lanes, where the last round leaves two lanes idle.
+LANE_BUILD := $(ROOT)/build/lane
+CASES := lane_positions lane_mixed lane_saturation
+SEED ?= 1
+STALL := 30
+
+RUNS := $(foreach case,$(CASES),$(case).run $(case).stall) lane_mixed.six
+
+.PHONY: all cases-check bad-input $(RUNS)
+all: cases-check $(RUNS) bad-input
+	@echo "lane test: $(words $(RUNS)) runs passed, bad input rejected"
+
+$(LANE_BUILD):
+	mkdir -p $@
+
+define lane_run
+$(call run_simulation,bin_lane_tb,$(LANE_SOURCES),$(LANE_DEFINES),$(2),$(SEED),+case=$(ROOT)/tests/cases/$(1) $(3),$(LANE_BUILD)/$@.log) \
+    || { grep -h 'ERROR\|LANE' $(LANE_BUILD)/$@.log | head -n 20; exit 1; }
+grep -q '^LANE PASS' $(LANE_BUILD)/$@.log
+grep -h '^LANE ' $(LANE_BUILD)/$@.log
+endef
+
+$(foreach case,$(CASES),$(case).run): %.run: | $(LANE_BUILD)
+	$(call lane_run,$*,NUM_LANES=4,+stall=0)
+
+$(foreach case,$(CASES),$(case).stall): %.stall: | $(LANE_BUILD)
+	$(call lane_run,$*,NUM_LANES=4,+stall=$(STALL))
+
+lane_mixed.six: | $(LANE_BUILD)
+	$(call lane_run,lane_mixed,NUM_LANES=6,+stall=$(STALL))
+
+# The checker must reject a lane fed one wrong bin word.
+bad-input: | $(LANE_BUILD)
+	! $(call run_simulation,bin_lane_tb,$(LANE_SOURCES),$(LANE_DEFINES),NUM_LANES=4,$(SEED),+case=$(ROOT)/tests/cases/lane_positions +corrupt_job=6,$(LANE_BUILD)/$@.log)
+	grep -q 'LANE FAIL' $(LANE_BUILD)/$@.log
+	grep -q 'Z\[5\] of pass 1' $(LANE_BUILD)/$@.log
+
+# The committed vectors must be what the model gives today.
+cases-check: | $(LANE_BUILD)
+	rm -rf $(LANE_BUILD)/cases
+	python3 $(ROOT)/tests/lane/make_lane_cases.py --out $(LANE_BUILD)/cases
+	$(foreach case,$(CASES),diff -r -q $(LANE_BUILD)/cases/$(case) $(ROOT)/tests/cases/$(case) &&) true
