@@ -73,6 +73,8 @@ sram_views: $(FLOW_SRAM_LIBS)
 LAST_NETLIST := $(SYNTH_NETLIST)
 CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib
 include $(wildcard flow/pnr.mk)
+include $(wildcard flow/backend.mk)
+include $(wildcard tests/tests.mk)
 
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equivalence
