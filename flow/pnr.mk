@@ -25,17 +25,32 @@ $(BUILD)/pnr_floorplan.inputs: $(SYNTH_OUTPUTS) $(FLOW_SRAM_LIBS)
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(BUILD)/pnr_floorplan.inputs
 	$(call run_pnr_stage,floorplan,1_floorplan)
 
-.PHONY: floorplan floorplan-check floorplan-check-bad layout-picture
+# PLACEMENT
+STAMP_FILES_pnr_place = $(PNR_DIR)/1_floorplan.odb $(SYNTH_SDC) $(FLOW_SRAM_LIBS) flow/place.tcl $(PNR_SCRIPTS) \
+    tools/tools.mk
+STAMP_SETTINGS_pnr_place = $(STAMP_SETTINGS_pnr)
+$(BUILD)/pnr_place.inputs: $(PNR_DIR)/1_floorplan.odb $(SYNTH_SDC)
+
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(BUILD)/pnr_place.inputs
+	$(call run_pnr_stage,place,2_place)
+
+.PHONY: floorplan place floorplan-check floorplan-check-bad layout-picture signoff-early
 floorplan: $(PNR_DIR)/1_floorplan.def
+place: $(PNR_DIR)/2_place.def
+LAST_NETLIST := $(PNR_DIR)/2_place.v
 
 # CHECKS AND PICTURE
-PNR_LAST_DEF := $(PNR_DIR)/1_floorplan.def
+PNR_LAST_DEF := $(PNR_DIR)/2_place.def
 
-floorplan-check: $(PNR_LAST_DEF)
-	python3 scripts/check_floorplan.py $(PNR_LAST_DEF) --settings flow/settings.tcl
+floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_LAST_DEF)
+	python3 scripts/check_floorplan.py $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl --stage floorplan
+	python3 scripts/check_floorplan.py $(PNR_LAST_DEF) --settings flow/settings.tcl --stage placed
+
+signoff-early: $(PNR_LAST_DEF)
+	signoff run signoff/$(TOP).toml --early $(PNR_LAST_DEF)
 
 # The check must fail on a copy with one macro turned and one sample pin moved to the south edge.
-floorplan-check-bad: $(PNR_LAST_DEF)
+floorplan-check-bad: $(PNR_DIR)/1_floorplan.def
 	sed -e '/u_dly_ram.u_macro sky130_sram/s/ FS ;/ N ;/' \
 	    -e '/^    - smp_valid /,/;/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 0 )/' $< > $(PNR_DIR)/bad.def
 	! python3 scripts/check_floorplan.py $(PNR_DIR)/bad.def --settings flow/settings.tcl --stage floorplan
@@ -45,5 +60,5 @@ $(PNR_DIR)/layout.png: $(PNR_LAST_DEF) scripts/layout_picture.py
 
 layout-picture: $(PNR_DIR)/layout.png
 
-all: floorplan
+all: place
 CLEAN_DIRS += $(PNR_DIR)

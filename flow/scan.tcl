@@ -37,3 +37,177 @@ proc scan_swap_flops {} {
   puts "scan flops: $swapped swapped for their scan twins"
   return $swapped
 }
+
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal]} {
+        foreach pin {CLK A A0} {
+          set next [[$source getInst] findITerm $pin]
+          if {$next ne "NULL"} {
+            break
+          }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc net_of_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Flops are ordered along a serpentine of horizontal bands and cut into equal chains. The second
+# clock's flops come first, so that one chain at most changes clock, and there a lock-up latch
+# holds the last flop's data until the next clock edge has passed.
+proc scan_stitch_chains {chains band first_stage lockup_master enable_port report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_dbu [expr {round($band * $dbu)}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {![regexp {__sdf} [[$inst getMaster] getName]] || $scd eq "NULL" || [$scd getNet] ne "NULL"} {
+      continue
+    }
+    set domain [clock_root [$inst findITerm CLK]]
+    set location [$inst getLocation]
+    set x [lindex $location 0]
+    set row [expr {[lindex $location 1] / $band_dbu}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $inst $domain $row $key]
+  }
+  if {[llength $flops] < $chains} {
+    error "only [llength $flops] unstitched scan flops"
+  }
+
+  set domains [lsort -unique [lmap flop $flops {lindex $flop 1}]]
+  set main_domain [lindex [lsort -decreasing -integer -index 1 [lmap domain $domains {
+    list $domain [llength [lsearch -all -index 1 $flops $domain]]
+  }]] 0 0]
+  set order {}
+  foreach domain [concat [lsearch -all -inline -not $domains $main_domain] [list $main_domain]] {
+    set members [lsearch -all -inline -index 1 $flops $domain]
+    set members [lsort -integer -index 3 $members]
+    set members [lsort -integer -index 2 $members]
+    lappend order {*}$members
+  }
+
+  set total [llength $order]
+  set enable [port_net $enable_port]
+  set report [open $report_file w]
+  set latches 0
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    set members [lrange $order $start [expr {$end - 1}]]
+    set start $end
+
+    # A chain must not end on the first flop of a synchronizer, so such a flop trades places
+    # with the nearest earlier one.
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0} {incr index -1} {
+      set name [string map {"\\" ""} [[lindex $members $index 0] getName]]
+      if {![regexp $first_stage $name]} {
+        break
+      }
+    }
+    if {$index != $last} {
+      set swapped [lindex $members $index]
+      set members [lreplace $members $index $index [lindex $members $last]]
+      set members [lreplace $members $last $last $swapped]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    set previous_domain ""
+    set previous_inst ""
+    foreach flop $members {
+      lassign $flop inst domain
+      if {$previous_domain ne "" && $domain ne $previous_domain} {
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] "scan_lockup_$chain"]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        [$latch findITerm Q] connect $previous
+        set location [$previous_inst getLocation]
+        $latch setLocation [lindex $location 0] [lindex $location 1]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+      [$inst findITerm SCD] connect $previous
+      [$inst findITerm SCE] connect $enable
+      set previous [net_of_pin $inst Q]
+      set previous_domain $domain
+      set previous_inst $inst
+    }
+
+    # The scan output leaves its tie in the netlist and takes the last flop's output.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      set readers 0
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr readers
+        }
+      }
+      if {$readers == 0} {
+        foreach iterm [$old getITerms] {
+          set tie [$iterm getInst]
+          $iterm disconnect
+          set used 0
+          foreach other [$tie getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              set used 1
+            }
+          }
+          if {!$used} {
+            odb::dbInst_destroy $tie
+          }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    puts $report [format "chain %d: %d flops, %s to %s" $chain [llength $members] \
+      [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+  }
+  puts $report "lock-up latches: $latches"
+  close $report
+  puts "scan chains: $chains chains over $total flops, $latches lock-up latches"
+}

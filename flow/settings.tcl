@@ -64,12 +64,21 @@ set sram_grid_halo 2.0
 # SCAN
 set scan_chains 8
 set scan_balance 0.10
+set scan_band 40.0                     ;# height of the serpentine bands that order each chain
 set sync_first_stage {\.meta(\$|$)}    ;# first flop of pim_sync2 and pim_rst_sync
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # PLACEMENT
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+set place_density 0.62
+set tie_separation 5.0
+set slew_margin 10
+set cap_margin 10
 set placed_utilization_max 0.68
 set region_utilization_max 0.80
+
+# GLOBAL ROUTING
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # ROUTING LAYERS
 set signal_layers met1-met4

@@ -359,28 +359,71 @@ def check_chains(design, masters, settings, report):
     seen = set()
     problems = []
     chain_count = int(settings["scan_chains"])
+    def single_input(master):
+        # Cells with one input A drive X when they buffer and Y when they invert.
+        pins = {pin for pin, direction in masters[master]["pins"].items()
+                if pin not in ("VPWR", "VGND", "VPB", "VNB")}
+        return {frozenset("AX"): "buffer", frozenset("AY"): "inverter"}.get(frozenset(pins))
+
+    def next_stage(net):
+        # Repair may put buffers or inverter pairs on a scan path, and a lock-up latch may sit on it.
+        frontier = [(net, False, 0)]
+        visited = set()
+        while frontier:
+            current, latched, inversions = frontier.pop(0)
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in loads.get(current, []):
+                master = design["components"][instance]["master"]
+                if pin == "SCD":
+                    return instance, latched, inversions
+                output = None
+                step = (latched, inversions)
+                kind = single_input(master)
+                if kind == "buffer":
+                    output = net_of.get((instance, "X"))
+                elif kind == "inverter":
+                    output = net_of.get((instance, "Y"))
+                    step = (latched, inversions + 1)
+                elif re.search(r"__dlx", master) and pin == "D":
+                    output = net_of.get((instance, "Q"))
+                    step = (True, inversions)
+                if output:
+                    frontier.append((output, *step))
+        return None, False, 0
+
+    def reaches(net, target):
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop(0)
+            if current == target:
+                return True
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in loads.get(current, []):
+                master = design["components"][instance]["master"]
+                if single_input(master):
+                    output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
+                    if output:
+                        frontier.append(output)
+        return False
+
     for index in range(chain_count):
         net = pin_of.get(f"scan_in[{index}]")
         chain = []
-        domain_changes = 0
         previous_domain = None
-        latch_pending = False
         while net is not None:
-            step = [(inst, pin) for inst, pin in loads.get(net, []) if pin in ("SCD", "D")
-                    and (pin == "SCD" or "__dlx" in design["components"][inst]["master"])]
-            if not step:
+            instance, latched, inversions = next_stage(net)
+            if instance is None:
                 break
-            instance, pin = step[0]
-            if pin == "D":
-                latch_pending = True
-                net = net_of.get((instance, "Q"))
-                continue
+            if inversions % 2:
+                problems.append(f"chain {index} inverts ahead of {instance}")
             domain = clock_root(instance, "CLK")
-            if previous_domain is not None and domain != previous_domain:
-                domain_changes += 1
-                if not latch_pending:
-                    problems.append(f"chain {index} changes clock at {instance} without a lock-up latch")
-            latch_pending = False
+            if previous_domain is not None and domain != previous_domain and not latched:
+                problems.append(f"chain {index} changes clock at {instance} without a lock-up latch")
             previous_domain = domain
             if instance in seen:
                 problems.append(f"chain {index} revisits {instance}")
@@ -391,7 +434,7 @@ def check_chains(design, masters, settings, report):
         end_net = pin_of.get(f"scan_out[{index}]")
         if not chain:
             problems.append(f"chain {index} has no flops")
-        elif net_of.get((chain[-1], "Q")) != end_net:
+        elif not reaches(net_of.get((chain[-1], "Q")), end_net):
             problems.append(f"chain {index} does not end on scan_out[{index}]")
         elif first_stage.search(chain[-1].replace("\\", "")):
             problems.append(f"chain {index} ends on synchronizer stage {chain[-1]}")

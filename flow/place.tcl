@@ -1,0 +1,100 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/scan.tcl
+
+set results $::env(PNR_RESULTS)
+set reports $::env(PNR_REPORTS)
+set_thread_count $::env(PNR_THREADS)
+
+# READ DESIGN
+foreach lib [concat $slow_libs $sram_libs] { read_liberty $lib }
+read_db $results/1_floorplan.odb
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+# Synthesis buffers were chosen without places, so they go before the cells spread.
+remove_buffers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -density $place_density
+
+# SCAN CHAINS
+scan_stitch_chains $scan_chains $scan_band $sync_first_stage $lockup_latch scan_en $reports/2_scan_chains.txt
+global_connect
+
+# TIE CELLS
+# Every tied pin gets its own tie cell beside it, which keeps port 1 of each SRAM reachable.
+repair_tie_fanout -separation $tie_separation $tie_cell/LO
+repair_tie_fanout -separation $tie_separation $tie_cell/HI
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+
+write_db $results/2_place.odb
+write_def $results/2_place.def
+write_verilog $results/2_place.v
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $reports/2_place.txt w]
+puts $report "placed, slow corner, 5% OCV, placement parasitics"
+puts $report "wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns"
+
+# The scan enable must reach its flops through a buffer tree, not straight from the port.
+set level [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set depth 0
+set widest 0
+set sinks 0
+while {[llength $level] > 0} {
+  set next {}
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$inst findITerm B] eq "NULL"} {
+        lappend next [$output getNet]
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level $next
+  incr depth
+}
+puts $report "scan_en tree: $sinks sinks, $depth levels, largest fanout $widest"
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/2_place_setup.rpt
+report_design_area
+
+# TRIAL GLOBAL ROUTE
+# Capacity cuts go in only now: the placer reads them too and would inflate cells against them.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/2_place_congestion.rpt
+estimate_parasitics -global_routing
+set report [open $reports/2_place.txt a]
+puts $report "after trial global route: wns [format %.3f [sta::worst_slack -max]] ns,\
+  tns [format %.3f [sta::total_negative_slack -max]] ns"
+close $report
+puts [exec cat $reports/2_place.txt]
