@@ -104,14 +104,15 @@ overwrites it.
 
 A set ends with the word that carries ``est_last``. ``est_ready`` falls at the
 edge that takes that word and stays low until the lanes swap banks at their
-next lane symbol start, rising at the edge of the swap. The set is armed when
-its last word has been written, one cycle after the transfer, and the first
-lane symbol to start after that uses the new set for all 16 streams. From the
-ports that symbol is found as follows: with b the number of bins transferred on
-the bin port when ``est_ready`` rises again, the new set applies from symbol
-ceil(b / 1,024), counting symbols from 0 after the core reset. This holds
-because a lane symbol starts only when the previous one has written all its
-bins into the 256-word queue and before it writes any of its own.
+next lane symbol start. It rises two cycles after that start. The set is armed
+when its last word has been written, one cycle after the transfer, and the
+first lane symbol to start after that uses the new set for all 16 streams.
+From the ports that symbol is found as follows: with b the number of bins
+transferred on the bin port when ``est_ready`` rises again, the new set applies
+from symbol ceil(b / 1,024), counting symbols from 0 after the core reset. This
+holds because a lane symbol starts only when the previous one has handed all
+its bins to the output stage, and at most 261 of them (256 in the queue, four
+read ahead and one in the output register) can still be waiting then.
 
 Bin port
 ~~~~~~~~
