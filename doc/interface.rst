@@ -240,7 +240,7 @@ second estimate set back to back                       ``est_ready`` falls at th
                                                        stays low until the swap, so the second set waits and then
                                                        fills the bank just released. The armed set is never
                                                        overwritten.
-``est_last`` within a cycle of a lane symbol start    the set is armed one cycle after its transfer, so it
+``est_last`` taken next to a lane symbol start         the set is armed one cycle after its transfer, so it
                                                        applies from that start or the next one. The rise of
                                                        ``est_ready`` tells which (see Estimate port).
 request held across ``rst_n``                          no acknowledge is built from a core in reset. An access not
