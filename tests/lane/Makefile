@@ -10,19 +10,20 @@ endif
 PDK_ROOT ?= /opt/pdk
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 LANE_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-    $(addprefix $(ROOT)/rtl/,pim_clkgate.sv lane_partial_product.sv lane_phase_rom.sv bin_lane.sv) \
+    $(addprefix $(ROOT)/rtl/,pim_clkgate.sv lane_partial_product.sv lane_phase_rom.sv bin_lane.sv lane_seq.sv) \
     $(ROOT)/tests/lane/bin_lane_tb.sv
 LANE_DEFINES := FUNCTIONAL UNIT_DELAY=\#0
 
 # RUNS
-# Every case runs without and with random holds of the lane enable, and once
-# at six lanes, where the last round leaves two lanes idle.
+# Every case runs with the testbench's commands, without and with random holds
+# of the lane enable, and with the lanes' own sequencer under holds. One case
+# also runs at six lanes, where the last round leaves two lanes idle.
 LANE_BUILD := $(ROOT)/build/lane
-CASES := lane_positions lane_mixed lane_saturation
+CASES := lane_positions lane_mixed lane_saturation lane_shifts
 SEED ?= 1
 STALL := 30
 
-RUNS := $(foreach case,$(CASES),$(case).run $(case).stall) lane_mixed.six
+RUNS := $(foreach case,$(CASES),$(case).run $(case).stall $(case).sequencer) lane_mixed.six
 
 .PHONY: all cases-check bad-input $(RUNS)
 all: cases-check $(RUNS) bad-input
@@ -44,8 +45,11 @@ $(foreach case,$(CASES),$(case).run): %.run: | $(LANE_BUILD)
 $(foreach case,$(CASES),$(case).stall): %.stall: | $(LANE_BUILD)
 	$(call lane_run,$*,NUM_LANES=4,+stall=$(STALL))
 
+$(foreach case,$(CASES),$(case).sequencer): %.sequencer: | $(LANE_BUILD)
+	$(call lane_run,$*,NUM_LANES=4 SEQUENCER=1,+stall=$(STALL))
+
 lane_mixed.six: | $(LANE_BUILD)
-	$(call lane_run,lane_mixed,NUM_LANES=6,+stall=$(STALL))
+	$(call lane_run,lane_mixed,NUM_LANES=6 SEQUENCER=1,+stall=$(STALL))
 
 # The checker must reject a lane fed one wrong bin word.
 bad-input: | $(LANE_BUILD)

@@ -4,6 +4,7 @@ module bin_lane_tb;
 
     // SIZES
     parameter int NUM_LANES = 4;
+    parameter bit SEQUENCER = 1'b0;     // commands from lane_seq instead of the testbench
     localparam int STREAMS = 16;
     localparam int BINS = 64;
     localparam int PAIRS = 6;
@@ -229,19 +230,103 @@ module bin_lane_tb;
         run <= ($urandom_range(99) >= stall_percent);
     end
 
+    // COMMAND SEQUENCER
+    // With SEQUENCER set, the lanes' own sequencer issues the commands and
+    // bin reads, and the testbench only starts it once a round.
+    logic        seq_start = 1'b0;
+    logic        seq_busy;
+    logic [527:0] gain_flat;
+    logic        seq_cmd_valid;
+    logic        seq_cmd_proj;
+    logic [2:0]  seq_cmd_pair;
+    logic        seq_cmd_first;
+    logic        seq_cmd_last;
+    logic [5:0]  seq_cmd_bin;
+    logic [15:0] seq_cmd_gain;
+    logic        seq_dec_valid;
+    logic        seq_dec_sub;
+    logic        seq_dec_out;
+    logic        seq_dec_null;
+    logic        seq_yh_valid;
+    logic [1:0]  seq_yh_slot;
+    logic [5:0]  seq_yh_bin;
+
+    always_comb begin
+        for (int k = 0; k <= 32; k++) begin
+            gain_flat[k * 16 +: 16] = settings_mem[k][15:0];
+        end
+    end
+
+    if (SEQUENCER) begin : g_sequencer
+        lane_seq u_seq (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .run        (run),
+            .start      (seq_start),
+            .gain_flat  (gain_flat),
+            .busy       (seq_busy),
+            .pairs_free (),
+            .cmd_valid  (seq_cmd_valid),
+            .cmd_proj   (seq_cmd_proj),
+            .cmd_pair   (seq_cmd_pair),
+            .cmd_first  (seq_cmd_first),
+            .cmd_last   (seq_cmd_last),
+            .cmd_bin    (seq_cmd_bin),
+            .cmd_gain   (seq_cmd_gain),
+            .dec_valid  (seq_dec_valid),
+            .dec_sub    (seq_dec_sub),
+            .dec_out    (seq_dec_out),
+            .dec_null   (seq_dec_null),
+            .yh_valid   (seq_yh_valid),
+            .yh_slot    (seq_yh_slot),
+            .yh_bin     (seq_yh_bin)
+        );
+    end else begin : g_no_sequencer
+        assign seq_busy = 1'b0;
+        assign seq_cmd_valid = 1'b0;
+        assign seq_cmd_proj = 1'b0;
+        assign seq_cmd_pair = '0;
+        assign seq_cmd_first = 1'b0;
+        assign seq_cmd_last = 1'b0;
+        assign seq_cmd_bin = '0;
+        assign seq_cmd_gain = '0;
+        assign seq_dec_valid = 1'b0;
+        assign seq_dec_sub = 1'b0;
+        assign seq_dec_out = 1'b0;
+        assign seq_dec_null = 1'b0;
+        assign seq_yh_valid = 1'b0;
+        assign seq_yh_slot = '0;
+        assign seq_yh_bin = '0;
+    end
+
     // ESTIMATE AND BIN READS
     // A request in an enabled cycle returns its word two clock cycles later,
-    // whatever run does in between, as the SRAM wrappers do.
-    logic       request_valid [2];
-    logic [5:0] request_bin [2];
+    // whatever run does in between, as the SRAM wrappers do. A sequencer
+    // request takes one more cycle, for the address register of the
+    // scheduler's port multiplexer, and reaches the two lanes of its slot.
+    localparam int READ_LATENCY = SEQUENCER ? 3 : 2;
+
+    logic       request_valid [READ_LATENCY];
+    logic [5:0] request_bin [READ_LATENCY];
+    logic [1:0] request_slot [READ_LATENCY];
     logic       corrupt = 1'b0;
     int         corrupt_job = -1;
 
     always_ff @(posedge clk) begin
-        request_valid[0] <= run && schedule[enabled].yh_request && stream_running;
-        request_bin[0]   <= schedule[enabled].yh_bin;
-        request_valid[1] <= request_valid[0];
-        request_bin[1]   <= request_bin[0];
+        if (SEQUENCER) begin
+            request_valid[0] <= run && seq_yh_valid;
+            request_bin[0]   <= seq_yh_bin;
+            request_slot[0]  <= seq_yh_slot;
+        end else begin
+            request_valid[0] <= run && schedule[enabled].yh_request && stream_running;
+            request_bin[0]   <= schedule[enabled].yh_bin;
+            request_slot[0]  <= '0;
+        end
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+            request_valid[stage] <= request_valid[stage-1];
+            request_bin[stage]   <= request_bin[stage-1];
+            request_slot[stage]  <= request_slot[stage-1];
+        end
     end
 
     function automatic logic [31:0] y_value(int job, int k);
@@ -255,10 +340,13 @@ module bin_lane_tb;
 
     always_comb begin
         for (int lane = 0; lane < NUM_LANES; lane++) begin
-            yh_load[lane] = request_valid[1] && lane_job[lane] >= 0;
-            y_word[lane] = lane_job[lane] >= 0 ? y_value(lane_job[lane], request_bin[1]) : '0;
+            logic [5:0] k;
+            k = request_bin[READ_LATENCY-1];
+            yh_load[lane] = request_valid[READ_LATENCY-1] && lane_job[lane] >= 0
+                && (!SEQUENCER || int'(request_slot[READ_LATENCY-1]) == lane / 2);
+            y_word[lane] = lane_job[lane] >= 0 ? y_value(lane_job[lane], k) : '0;
             h_word[lane] = lane_job[lane] >= 0
-                ? job_mem[lane_job[lane] * JOB_WORDS + 1 + PAIRS + BINS + request_bin[1]] : '0;
+                ? job_mem[lane_job[lane] * JOB_WORDS + 1 + PAIRS + BINS + k] : '0;
         end
     end
 
@@ -266,17 +354,31 @@ module bin_lane_tb;
     always_comb begin
         slot_t slot;
         slot = schedule[enabled];
-        cmd_valid = stream_running && slot.cmd_valid;
-        cmd_proj  = slot.cmd_proj;
-        cmd_pair  = slot.cmd_pair;
-        cmd_bin   = slot.cmd_bin;
-        cmd_first = slot.cmd_bin == 6'd0;
-        cmd_last  = slot.cmd_bin == 6'd63;
-        cmd_gain  = gain_at(int'(slot.cmd_bin));
-        dec_valid = stream_running && slot.dec_valid;
-        dec_sub   = slot.dec_pass >= 3'd2;
-        dec_out   = slot.dec_pass == 3'(PASSES);
-        dec_null  = !data_bin(int'(slot.dec_bin));
+        if (SEQUENCER) begin
+            cmd_valid = seq_cmd_valid;
+            cmd_proj  = seq_cmd_proj;
+            cmd_pair  = seq_cmd_pair;
+            cmd_bin   = seq_cmd_bin;
+            cmd_first = seq_cmd_first;
+            cmd_last  = seq_cmd_last;
+            cmd_gain  = seq_cmd_gain;
+            dec_valid = seq_dec_valid;
+            dec_sub   = seq_dec_sub;
+            dec_out   = seq_dec_out;
+            dec_null  = seq_dec_null;
+        end else begin
+            cmd_valid = stream_running && slot.cmd_valid;
+            cmd_proj  = slot.cmd_proj;
+            cmd_pair  = slot.cmd_pair;
+            cmd_bin   = slot.cmd_bin;
+            cmd_first = slot.cmd_bin == 6'd0;
+            cmd_last  = slot.cmd_bin == 6'd63;
+            cmd_gain  = gain_at(int'(slot.cmd_bin));
+            dec_valid = stream_running && slot.dec_valid;
+            dec_sub   = slot.dec_pass >= 3'd2;
+            dec_out   = slot.dec_pass == 3'(PASSES);
+            dec_null  = !data_bin(int'(slot.dec_bin));
+        end
     end
 
     // REFINEMENT CHECK
@@ -543,19 +645,32 @@ module bin_lane_tb;
             load_pairs();
 
             cycle_count = 0;
-            stream_running <= 1'b1;
-            @(posedge clk);
-            while (enabled < schedule_length) begin
+            if (SEQUENCER) begin
+                seq_start <= 1'b1;
                 @(posedge clk);
-                cycle_count++;
+                while (!(run && seq_busy)) begin
+                    @(posedge clk);
+                    cycle_count++;
+                end
+                seq_start <= 1'b0;
+                while (seq_busy) begin
+                    @(posedge clk);
+                    cycle_count++;
+                end
+            end else begin
+                stream_running <= 1'b1;
+                @(posedge clk);
+                while (enabled < schedule_length) begin
+                    @(posedge clk);
+                    cycle_count++;
+                end
+                stream_running <= 1'b0;
             end
-            stream_running <= 1'b0;
             for (int wait_count = 0; wait_count < 400 && !round_drained(); wait_count++) begin
                 @(posedge clk);
             end
             wait_cycles(2);
-            $display("round %0d: %0d clock cycles for %0d enabled cycles", round, cycle_count,
-                     schedule_length);
+            $display("round %0d: %0d clock cycles", round, cycle_count);
 
             for (int lane = 0; lane < NUM_LANES; lane++) begin
                 if (lane_job[lane] >= 0) begin
@@ -567,8 +682,9 @@ module bin_lane_tb;
             wait_cycles(3);
         end
 
-        $display("LANE %s: %0d lanes, %0d checks, %0d misses, %0d enabled cycles a stream, worst fill %0d",
-                 case_dir, NUM_LANES, checks, errors, schedule_length, worst_fill);
+        $display("LANE %s: %0d lanes, %s, %0d checks, %0d misses, worst fill %0d",
+                 case_dir, NUM_LANES, SEQUENCER ? "lane_seq commands" : "testbench commands",
+                 checks, errors, worst_fill);
         if (errors != 0) begin
             $error("LANE FAIL %s", case_dir);
         end else begin

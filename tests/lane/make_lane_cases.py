@@ -168,10 +168,23 @@ def saturation_case(rng):
     return settings, jobs
 
 
+def shifts_case(rng):
+    """Long shifts and extreme norms: sums that shrink to a few bits, and zero reliability."""
+    settings = model.LaneSettings(model.gaussian_gain(scale=32767), 0xFFFF, 0, 1, 23, 31)
+    jobs = []
+    for stream in range(STREAMS):
+        used = set()
+        pairs = [random_pair(rng, used) for _ in range(6)]
+        H = random_channel(rng, 8000, 32767)
+        jobs.append((pairs, received_bins(rng, H, pairs, settings.gain, 32767, 2000), H))
+    return settings, jobs
+
+
 CASES = {
     "lane_positions": (positions_case, 11),
     "lane_mixed": (mixed_case, 12),
     "lane_saturation": (saturation_case, 13),
+    "lane_shifts": (shifts_case, 14),
 }
 
 
