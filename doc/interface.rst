@@ -204,24 +204,24 @@ address          name         access  reset        fields
 STATUS bits are sticky. FRAME_ERR is set by a framing mismatch on the sample
 port and PAIR_OVF by a pair dropped from a full list. Writing 1 to a bit
 clears it, writing 0 leaves it. SYMBOLS counts when the lanes finish a lane
-symbol, which is before the last bins of that symbol have left the bin port.
+symbol, which can be before the last bins of that symbol have left the bin
+port.
 
 When each setting takes effect:
 
-===================================  ========================================================
-register                             used from
-===================================  ========================================================
-THRESH, BLANK, CLIP                  the next sample taken after the write is carried out
-CTRL.DET_EN                          the next symbol start (sample 0 of stream 0) after the
-                                     write is carried out
-GAIN, NORM_X, NORM_Y, NORM_1,        the next lane symbol start after the write is carried
-SHIFTS                               out; the lane symbol in progress keeps its working copy
-===================================  ========================================================
+========================================  ========================================================
+register                                  used from
+========================================  ========================================================
+THRESH, BLANK, CLIP                       the next sample taken after the write is carried out
+CTRL.DET_EN                               the next symbol start (sample 0 of stream 0) after the
+                                          write is carried out
+GAIN, NORM_X, NORM_Y, NORM_1, SHIFTS      the next lane symbol start after the write is carried
+                                          out; the lane symbol in progress keeps its working copy
+========================================  ========================================================
 
-The GAIN table has no atomic update. The 33 writes of a new table can span a
-lane symbol start, in which case one lane symbol uses a mixed table. To detect
-that, the master can read SYMBOLS before and after the writes and repeat the
-table when the lanes finished a lane symbol in between.
+The GAIN table has no atomic update. A lane symbol that starts while the 33
+writes of a new table are under way uses the entries written so far and the
+old values of the rest.
 
 
 Where requests meet
