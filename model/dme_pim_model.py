@@ -343,7 +343,7 @@ def lane_stream(Y, H, pairs, gain, norm_x, norm_y, norm_1, proj_shift, rel_shift
     return result
 
 
-# GAIN AND NORM HELPERS
+# GAIN AND NORM SETTINGS
 
 PULSE_SIGMA = 3.5 * 0.625 / (2 * math.sqrt(2 * math.log(2)))  # 3.5 us half-amplitude width, in samples
 

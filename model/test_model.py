@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dme_pim_model as model
 
 
-# CHECK HELPERS
+# CHECK FUNCTIONS
 
 def dft_error(samples, bins):
     """Largest distance of bins from the exact DFT of samples divided by 64."""

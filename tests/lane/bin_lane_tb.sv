@@ -128,11 +128,11 @@ module bin_lane_tb;
         schedule[e].yh_bin = 6'(k);
     endtask
 
-    // Decision k of a pass is issued in enabled cycle D_k. A decision takes
+    // Decision k of a pass is sent in enabled cycle D_k. A decision takes
     // Z[k] one cycle later and writes R[k] four cycles later, a product reads
     // R[k] five cycles after its command, and its sum is complete seven cycles
-    // after it. So pass 1 issues bin k's projections with its decision, a
-    // fused pass issues bin k+1's subtractions with decision k and bin k's
+    // after it. So pass 1 sends bin k's projections with its decision, a
+    // fused pass sends bin k+1's subtractions with decision k and bin k's
     // projections six cycles later, and the next pass's subtractions start
     // four cycles before the final projection sum, when the first new
     // amplitude is written in time for its operand read.
@@ -231,7 +231,7 @@ module bin_lane_tb;
     end
 
     // COMMAND SEQUENCER
-    // With SEQUENCER set, the lanes' own sequencer issues the commands and
+    // With SEQUENCER set, the lanes' own sequencer sends the commands and
     // bin reads, and the testbench only starts it once a round.
     logic        seq_start = 1'b0;
     logic        seq_busy;
