@@ -13,7 +13,9 @@ module pim_sram_256x32 (
     logic [7:0]  rd_addr_n;
     logic [7:0]  macro_addr0;
     logic [7:0]  macro_addr1;
-    logic [31:0] macro_dout0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] macro_dout0;          // port not read
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] macro_dout1;
     logic        read_pending;
 

@@ -11,7 +11,9 @@ module pim_sram_512x32 (
     logic [8:0]  addr_n;
     logic [8:0]  macro_addr;
     logic [31:0] macro_dout;
-    logic [31:0] macro_dout1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] macro_dout1;          // port not read
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        read_pending;
 
     // ADDRESS PIN DRIVERS
