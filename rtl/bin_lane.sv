@@ -53,6 +53,43 @@ module bin_lane (
         logic [2:0] pair;
     } dec_tag_t;
 
+    // PAIR FIELD SELECT
+    // Pair indices run 0 to 5; the default keeps unused codes from reading
+    // past the arrays.
+    function automatic logic pair_flag(input logic flags [6], input logic [2:0] index);
+        case (index)
+            3'd0:    return flags[0];
+            3'd1:    return flags[1];
+            3'd2:    return flags[2];
+            3'd3:    return flags[3];
+            3'd4:    return flags[4];
+            default: return flags[5];
+        endcase
+    endfunction
+
+    function automatic logic [6:0] pair_phase(input logic [6:0] positions [6], input logic [2:0] index);
+        case (index)
+            3'd0:    return positions[0];
+            3'd1:    return positions[1];
+            3'd2:    return positions[2];
+            3'd3:    return positions[3];
+            3'd4:    return positions[4];
+            default: return positions[5];
+        endcase
+    endfunction
+
+    function automatic logic signed [15:0] pair_amplitude(input logic signed [15:0] values [6],
+                                                          input logic [2:0] index);
+        case (index)
+            3'd0:    return values[0];
+            3'd1:    return values[1];
+            3'd2:    return values[2];
+            3'd3:    return values[3];
+            3'd4:    return values[4];
+            default: return values[5];
+        endcase
+    endfunction
+
     // SATURATION
     function automatic logic signed [15:0] sat16(input logic signed [40:0] value);
         if (value > 41'sd32767) begin
@@ -148,8 +185,8 @@ module bin_lane (
     logic [6:0] first_phase;
     logic [6:0] second_phase;
 
-    assign cmd_position  = pair_position[tag_in.pair];
-    assign cmd_mode      = pair_mode[tag_in.pair];
+    assign cmd_position  = pair_phase(pair_position, tag_in.pair);
+    assign cmd_mode      = pair_flag(pair_mode, tag_in.pair);
     assign first_offset  = cmd_position - 7'd22;
     assign second_offset = cmd_position + (cmd_mode ? 7'd23 : 7'd121);
     assign first_phase   = {1'b0, bin_in} * first_offset;
@@ -166,8 +203,8 @@ module bin_lane (
         if (run) begin
             phase_first  <= first_phase;
             phase_second <= second_phase;
-            phase_in1    <= pair_in1[tag_in.pair];
-            phase_in2    <= pair_in2[tag_in.pair];
+            phase_in1    <= pair_flag(pair_in1, tag_in.pair);
+            phase_in2    <= pair_flag(pair_in2, tag_in.pair);
             phase_gain   <= gain_in;
         end
     end
@@ -264,8 +301,8 @@ module bin_lane (
         if (run) begin
             spectrum_re <= sat16(41'(gain_full_re >>> 15));
             spectrum_im <= sat16(41'(gain_full_im >>> 15));
-            operand_re  <= amplitude_re[tag_part.pair];
-            operand_im  <= amplitude_im[tag_part.pair];
+            operand_re  <= pair_amplitude(amplitude_re, tag_part.pair);
+            operand_im  <= pair_amplitude(amplitude_im, tag_part.pair);
         end
     end
 
@@ -349,7 +386,9 @@ module bin_lane (
     end
 
     // ACCUMULATION
-    // Subtraction sums restart at pair 0, projection sums at bin 0.
+    // Subtraction sums restart at pair 0. Projection sums sit in a ring that
+    // turns once per product, so the current pair's sum is always at the head
+    // and the sum just completed at the tail.
     logic signed [35:0] sub_sum_re;
     logic signed [35:0] sub_sum_im;
     logic signed [39:0] acc_re [6];
@@ -366,11 +405,13 @@ module bin_lane (
                 sub_sum_re <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_re) + 36'(product_re);
                 sub_sum_im <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_im) + 36'(product_im);
             end
-            for (int i = 0; i < 6; i++) begin
-                if (proj_step && tag_prod.pair == 3'(i)) begin
-                    acc_re[i] <= (tag_prod.first ? 40'sd0 : acc_re[i]) + 40'(product_re);
-                    acc_im[i] <= (tag_prod.first ? 40'sd0 : acc_im[i]) + 40'(product_im);
+            if (proj_step) begin
+                for (int i = 0; i < 5; i++) begin
+                    acc_re[i] <= acc_re[i+1];
+                    acc_im[i] <= acc_im[i+1];
                 end
+                acc_re[5] <= (tag_prod.first ? 40'sd0 : acc_re[0]) + 40'(product_re);
+                acc_im[5] <= (tag_prod.first ? 40'sd0 : acc_im[0]) + 40'(product_im);
             end
         end
     end
@@ -402,8 +443,10 @@ module bin_lane (
     end
 
     // DECISION INPUT
-    // A decision loads Z[k] and H[k]; a normalization loads t_q and (g_q, 0),
-    // so the same multiplier gives Z conj(H) or t_q g_q.
+    // The decision multiplier has two real multipliers, first and second. A
+    // decision loads (Zr, Hr) and (Zi, Hi), then swaps the Z operands for
+    // (Zi, Hr) and (Zr, Hi): D = Z conj(H) takes two cycles. A normalization
+    // loads (t.re, g) and (t.im, g) and takes one.
     logic signed [35:0] sub_shift_re;
     logic signed [35:0] sub_shift_im;
     logic signed [15:0] z_re;
@@ -418,113 +461,125 @@ module bin_lane (
     assign sub_shift_im = dec_in_sub ? sub_sum_im >>> 15 : 36'sd0;
     assign z_re         = sat16(41'(y_next_re) - 41'(sub_shift_re));
     assign z_im         = sat16(41'(y_next_im) - 41'(sub_shift_im));
-    assign proj_sum_re  = acc_re[norm_pair];
-    assign proj_sum_im  = acc_im[norm_pair];
+    assign proj_sum_re  = acc_re[5];
+    assign proj_sum_im  = acc_im[5];
     assign t_re         = sat16(41'(proj_sum_re >>> proj_shift));
     assign t_im         = sat16(41'(proj_sum_im >>> proj_shift));
 
     always_comb begin
-        if (pair_in1[norm_pair] && pair_in2[norm_pair]) begin
-            norm_gain = pair_mode[norm_pair] ? norm_y : norm_x;
+        if (pair_flag(pair_in1, norm_pair) && pair_flag(pair_in2, norm_pair)) begin
+            norm_gain = pair_flag(pair_mode, norm_pair) ? norm_y : norm_x;
         end else begin
             norm_gain = norm_1;
         end
     end
 
     dec_tag_t           dtag_in;
-    logic signed [15:0] dec_z_re;
-    logic signed [15:0] dec_z_im;
-    logic signed [16:0] dec_h_re;
-    logic signed [16:0] dec_h_im;
+    dec_tag_t           dtag_first;
+    logic signed [15:0] first_a;
+    logic signed [15:0] second_a;
+    logic signed [16:0] first_b;
+    logic signed [16:0] second_b;
     logic signed [15:0] y_cur_re;
     logic signed [15:0] y_cur_im;
 
     always_ff @(posedge gclk) begin
         if (run) begin
             if (norm_valid) begin
-                dec_z_re <= t_re;
-                dec_z_im <= t_im;
-                dec_h_re <= $signed({1'b0, norm_gain});
-                dec_h_im <= '0;
+                first_a  <= t_re;
+                second_a <= t_im;
+                first_b  <= $signed({1'b0, norm_gain});
+                second_b <= $signed({1'b0, norm_gain});
             end else if (dec_in_valid) begin
-                dec_z_re <= z_re;
-                dec_z_im <= z_im;
-                dec_h_re <= 17'(h_next_re);
-                dec_h_im <= 17'(h_next_im);
+                first_a  <= z_re;
+                second_a <= z_im;
+                first_b  <= 17'(h_next_re);
+                second_b <= 17'(h_next_im);
                 y_cur_re <= y_next_re;
                 y_cur_im <= y_next_im;
+            end else if (dtag_first.valid && !dtag_first.norm) begin
+                first_a  <= second_a;
+                second_a <= first_a;
             end
         end
     end
 
-    // DECISION MULTIPLIER STAGE 1
-    dec_tag_t           dtag_mul;
-    logic signed [24:0] zr_hr_low;
-    logic signed [24:0] zr_hr_high;
-    logic signed [24:0] zi_hi_low;
-    logic signed [24:0] zi_hi_high;
-    logic signed [24:0] zi_hr_low;
-    logic signed [24:0] zi_hr_high;
-    logic signed [24:0] zr_hi_low;
-    logic signed [24:0] zr_hi_high;
+    // DECISION MULTIPLIER
+    logic signed [24:0] first_low;
+    logic signed [24:0] first_high;
+    logic signed [24:0] second_low;
+    logic signed [24:0] second_high;
 
-    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_rr (
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_first (
         .clk       (gclk),
         .enable    (run),
-        .a         (dec_z_re),
-        .b         (dec_h_re),
-        .part_low  (zr_hr_low),
-        .part_high (zr_hr_high)
+        .a         (first_a),
+        .b         (first_b),
+        .part_low  (first_low),
+        .part_high (first_high)
     );
 
-    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ii (
+    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_second (
         .clk       (gclk),
         .enable    (run),
-        .a         (dec_z_im),
-        .b         (dec_h_im),
-        .part_low  (zi_hi_low),
-        .part_high (zi_hi_high)
+        .a         (second_a),
+        .b         (second_b),
+        .part_low  (second_low),
+        .part_high (second_high)
     );
 
-    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ir (
-        .clk       (gclk),
-        .enable    (run),
-        .a         (dec_z_im),
-        .b         (dec_h_re),
-        .part_low  (zi_hr_low),
-        .part_high (zi_hr_high)
-    );
+    // D.re = Zr Hr + Zi Hi one cycle, D.im = Zi Hr - Zr Hi the next
+    logic signed [34:0] first_full;
+    logic signed [34:0] second_full;
 
-    lane_partial_product #(.A_WIDTH(16), .B_WIDTH(17)) u_dec_ri (
-        .clk       (gclk),
-        .enable    (run),
-        .a         (dec_z_re),
-        .b         (dec_h_im),
-        .part_low  (zr_hi_low),
-        .part_high (zr_hi_high)
-    );
+    assign first_full  = (35'(first_high) <<< 8) + 35'(first_low);
+    assign second_full = (35'(second_high) <<< 8) + 35'(second_low);
 
-    // DECISION MULTIPLIER STAGE 2
-    // D = Z conj(H) = (Zr Hr + Zi Hi) + j (Zi Hr - Zr Hi)
-    logic signed [34:0] zr_hr;
-    logic signed [34:0] zi_hi;
-    logic signed [34:0] zi_hr;
-    logic signed [34:0] zr_hi;
-
-    assign zr_hr = (35'(zr_hr_high) <<< 8) + 35'(zr_hr_low);
-    assign zi_hi = (35'(zi_hi_high) <<< 8) + 35'(zi_hi_low);
-    assign zi_hr = (35'(zi_hr_high) <<< 8) + 35'(zi_hr_low);
-    assign zr_hi = (35'(zr_hi_high) <<< 8) + 35'(zr_hi_low);
-
-    dec_tag_t           dtag_prod;
-    dec_tag_t           dtag_fin;
+    dec_tag_t           dtag_real;
+    dec_tag_t           dtag_imag;
+    logic               fin_valid;
+    logic               fin_out;
+    logic               fin_null;
     logic signed [34:0] d_re;
     logic signed [34:0] d_im;
 
     always_ff @(posedge gclk) begin
         if (run) begin
-            d_re <= zr_hr + zi_hi;
-            d_im <= zi_hr - zr_hi;
+            fin_out  <= dtag_imag.out;
+            fin_null <= dtag_imag.null_bin;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            if (dtag_real.valid && dtag_real.norm) begin
+                d_re <= first_full;
+                d_im <= second_full;
+            end else if (dtag_real.valid) begin
+                d_re <= first_full + second_full;
+            end
+            if (dtag_imag.valid && !dtag_imag.norm) begin
+                d_im <= first_full - second_full;
+            end
+        end
+    end
+
+    // AMPLITUDE
+    // a_q = sat16((t_q g_q) >>> 14), one cycle after the product
+    logic signed [15:0] new_amp_re;
+    logic signed [15:0] new_amp_im;
+
+    assign new_amp_re = sat16(41'(d_re >>> 14));
+    assign new_amp_im = sat16(41'(d_im >>> 14));
+
+    always_ff @(posedge gclk) begin
+        if (run && dtag_imag.valid && dtag_imag.norm) begin
+            for (int i = 0; i < 6; i++) begin
+                if (dtag_imag.pair == 3'(i)) begin
+                    amplitude_re[i] <= new_amp_re;
+                    amplitude_im[i] <= new_amp_im;
+                end
+            end
         end
     end
 
@@ -541,12 +596,12 @@ module bin_lane (
 
     assign c_re_neg = d_re[34];
     assign c_im_neg = d_im[34];
-    assign h_cr     = c_re_neg ? -20'(dec_h_re) : 20'(dec_h_re);
-    assign h_ci     = c_im_neg ? -20'(dec_h_re) : 20'(dec_h_re);
-    assign hi_cr    = c_re_neg ? -20'(dec_h_im) : 20'(dec_h_im);
-    assign hi_ci    = c_im_neg ? -20'(dec_h_im) : 20'(dec_h_im);
-    assign r_re     = dtag_fin.null_bin ? y_cur_re : sat16(41'(y_cur_re) - 41'(h_cr) + 41'(hi_ci));
-    assign r_im     = dtag_fin.null_bin ? y_cur_im : sat16(41'(y_cur_im) - 41'(h_ci) - 41'(hi_cr));
+    assign h_cr     = c_re_neg ? -20'(first_b) : 20'(first_b);
+    assign h_ci     = c_im_neg ? -20'(first_b) : 20'(first_b);
+    assign hi_cr    = c_re_neg ? -20'(second_b) : 20'(second_b);
+    assign hi_ci    = c_im_neg ? -20'(second_b) : 20'(second_b);
+    assign r_re     = fin_null ? y_cur_re : sat16(41'(y_cur_re) - 41'(h_cr) + 41'(hi_ci));
+    assign r_im     = fin_null ? y_cur_im : sat16(41'(y_cur_im) - 41'(h_ci) - 41'(hi_cr));
 
     // RELIABILITY MAGNITUDE
     logic [34:0] d_re_abs;
@@ -555,29 +610,14 @@ module bin_lane (
     assign d_re_abs = d_re[34] ? 35'(-d_re) : 35'(d_re);
     assign d_im_abs = d_im[34] ? 35'(-d_im) : 35'(d_im);
 
-    // AMPLITUDE
-    // a_q = sat16((t_q g_q) >>> 14)
-    logic signed [15:0] new_amp_re;
-    logic signed [15:0] new_amp_im;
-
-    assign new_amp_re = sat16(41'(d_re >>> 14));
-    assign new_amp_im = sat16(41'(d_im >>> 14));
-
     logic [31:0] rel_magnitude;
     logic        out_null;
 
     always_ff @(posedge gclk) begin
-        if (run && dtag_fin.valid) begin
-            if (dtag_fin.norm) begin
-                for (int i = 0; i < 6; i++) begin
-                    if (dtag_fin.pair == 3'(i)) begin
-                        amplitude_re[i] <= new_amp_re;
-                        amplitude_im[i] <= new_amp_im;
-                    end
-                end
-            end else if (dtag_fin.out) begin
+        if (run && fin_valid) begin
+            if (fin_out) begin
                 rel_magnitude <= (d_re_abs < d_im_abs) ? d_re_abs[31:0] : d_im_abs[31:0];
-                out_null      <= dtag_fin.null_bin;
+                out_null      <= fin_null;
             end else begin
                 residual_re <= r_re;
                 residual_im <= r_im;
@@ -586,7 +626,8 @@ module bin_lane (
     end
 
     // OUTPUT WORD
-    // {rel, Q[15:4], I[15:4]}; Z stays in the decision input register until the next bin.
+    // {rel, Q[15:4], I[15:4]}; after the swap the decision operands hold (Zi, Zr)
+    // until the next bin.
     logic        out_step;
     logic [31:0] rel_shifted;
     logic [7:0]  rel_byte;
@@ -596,7 +637,7 @@ module bin_lane (
 
     always_ff @(posedge gclk) begin
         if (run && out_step) begin
-            out_word <= {rel_byte, dec_z_im[15:4], dec_z_re[15:4]};
+            out_word <= {rel_byte, first_a[15:4], second_a[15:4]};
         end
     end
 
@@ -616,34 +657,39 @@ module bin_lane (
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            dtag_mul  <= '0;
-            dtag_prod <= '0;
-            dtag_fin  <= '0;
-            out_step  <= 1'b0;
-            out_valid <= 1'b0;
+            dtag_first <= '0;
+            dtag_real  <= '0;
+            dtag_imag  <= '0;
+            fin_valid  <= 1'b0;
+            out_step   <= 1'b0;
+            out_valid  <= 1'b0;
         end else begin
             if (run) begin
-                dtag_mul  <= dtag_in;
-                dtag_prod <= dtag_mul;
-                dtag_fin  <= dtag_prod;
-                out_step  <= dtag_fin.valid && dtag_fin.out;
+                dtag_first <= dtag_in;
+                dtag_real  <= dtag_first;
+                dtag_imag  <= dtag_real;
+                fin_valid  <= dtag_imag.valid && !dtag_imag.norm;
+                out_step   <= fin_valid && fin_out;
             end
             out_valid <= run && out_step;
         end
     end
 
     // SCHEDULE CHECKS
-    // A normalization and a decision never meet in the decision input stage.
+    // A normalization and a decision never meet in the decision input stage,
+    // and a decision holds the multiplier for two cycles.
     a_dec_slot: assert property (@(posedge gclk)
         run |-> !(norm_valid && dec_in_valid));
+    a_dec_busy: assert property (@(posedge gclk)
+        run && dtag_first.valid && !dtag_first.norm |-> !dtag_in.valid);
 
-    // Loop fill: the first decision of a pass follows the previous pass's last
-    // projection sum within 12 enabled cycles.
+    // Loop fill: the first decision of a pass is complete within 12 enabled
+    // cycles of the previous pass's last projection sum.
     logic fill_start;
     logic fill_end;
 
     assign fill_start = proj_step && tag_prod.last && tag_prod.pair == 3'd5;
-    assign fill_end   = dtag_prod.valid && !dtag_prod.norm;
+    assign fill_end   = dtag_imag.valid && !dtag_imag.norm;
 
     /* verilator lint_off TICKCOUNT */
     a_loop_fill: assert property (@(posedge gclk iff run)

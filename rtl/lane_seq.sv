@@ -29,11 +29,13 @@ module lane_seq (
 
     // Pass 1 has two leading slots without products, so the first decision is
     // ready when the first projection needs its residual. Passes 2 to 4 are
-    // half-slots S0, S1, P0, S2, P1, ... S63, P62, P63 of six products each.
+    // half-slots S0, S1, P0, S2, P1, ... S63, P62, P63 of six products each,
+    // with one idle cycle after S0 and one after P62: a bin's residual is
+    // ready 8 cycles after its last subtraction command.
     localparam logic [6:0] LAST_SLOT_FIRST = 7'd65;
     localparam logic [6:0] LAST_SLOT_FUSED = 7'd127;
     localparam logic [6:0] LAST_SLOT_FINAL = 7'd63;
-    localparam logic [4:0] TAIL_LAST       = 5'd15;
+    localparam logic [4:0] TAIL_LAST       = 5'd16;
 
     // Delays from a bin's last subtraction command to its decision command and
     // to the reads of its Y[k] and H[k], lane slot j read at 2 + j.
@@ -60,6 +62,7 @@ module lane_seq (
     logic       sum_event;          // last subtraction of a bin, real or implied
     logic [5:0] sum_bin;
     logic [6:0] last_slot;
+    logic [2:0] last_step;
 
     always_comb begin
         case (pass)
@@ -67,6 +70,14 @@ module lane_seq (
             3'd4:    last_slot = LAST_SLOT_FINAL;
             default: last_slot = LAST_SLOT_FUSED;
         endcase
+    end
+
+    always_comb begin
+        if (pass != 3'd0 && pass != 3'd4 && (slot == 7'd0 || slot == 7'd126)) begin
+            last_step = 3'd6;
+        end else begin
+            last_step = 3'd5;
+        end
     end
 
     always_comb begin
@@ -81,7 +92,7 @@ module lane_seq (
                     op_valid  = slot >= 7'd2;
                     op_proj   = 1'b1;
                     op_bin    = slot[5:0] - 6'd2;
-                    sum_event = slot <= 7'd63 && step == 3'd5;
+                    sum_event = slot <= 7'd63 && step == 3'd4;
                     sum_bin   = slot[5:0];
                 end
                 3'd4: begin
@@ -91,7 +102,7 @@ module lane_seq (
                     sum_bin   = slot[5:0];
                 end
                 default: begin
-                    op_valid = 1'b1;
+                    op_valid = step != 3'd6;
                     if (slot == 7'd0) begin
                         op_bin = 6'd0;
                     end else if (slot == LAST_SLOT_FUSED) begin
@@ -129,8 +140,8 @@ module lane_seq (
                     end
                 end
                 SEQ_PASS: begin
-                    step <= (step == 3'd5) ? 3'd0 : step + 3'd1;
-                    if (step == 3'd5) begin
+                    step <= (step == last_step) ? 3'd0 : step + 3'd1;
+                    if (step == last_step) begin
                         slot <= slot + 7'd1;
                         if (slot == last_slot) begin
                             slot       <= '0;
