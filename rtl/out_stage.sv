@@ -27,7 +27,7 @@ module out_stage #(
 );
 
     localparam int DEPTH = 256;
-    localparam int AHEAD = 4;       // words read ahead of the output register
+    localparam int AHEAD = 5;       // words read ahead of the output register
 
     // GROUP WRITES
     // The lanes load one word each for a bin together and hold it for at
@@ -99,24 +99,34 @@ module out_stage #(
     end
 
     // READ AHEAD
-    // A read returns its word three cycles after rd_en, so up to four words
-    // are kept in flight or in the read-ahead buffer to send one a cycle.
+    // A read returns its word three cycles after rd_en. Reads are issued
+    // without regard to this cycle's pop, to keep bin_ready off that path, so
+    // five words in flight or in the read-ahead buffer send one a cycle.
     logic [7:0]  read_ptr;
     logic        read_wait;
     logic        read_push;
     logic [31:0] ahead_word [AHEAD];
-    logic [1:0]  ahead_head;
-    logic [1:0]  ahead_tail;
+    logic [2:0]  ahead_head;
+    logic [2:0]  ahead_tail;
     logic [2:0]  ahead_count;
     logic [2:0]  in_flight;
     logic        load;
     logic        pop;
+    logic [31:0] head_word;
 
     assign load       = bin_ready || !bin_valid;
     assign pop        = load && ahead_count != 3'd0;
     assign in_flight  = 3'(rd_en) + 3'(read_wait) + 3'(read_push);
-    assign read_issue = write_ptr != read_ptr
-                        && ahead_count + in_flight - 3'(pop) < 3'(AHEAD);
+    assign read_issue = write_ptr != read_ptr && ahead_count + in_flight < 3'(AHEAD);
+
+    always_comb begin
+        head_word = ahead_word[0];
+        for (int i = 1; i < AHEAD; i++) begin
+            if (ahead_head == 3'(i)) begin
+                head_word = ahead_word[i];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -135,10 +145,10 @@ module out_stage #(
                 read_ptr <= read_ptr + 8'd1;
             end
             if (read_push) begin
-                ahead_tail <= ahead_tail + 2'd1;
+                ahead_tail <= (ahead_tail == 3'(AHEAD - 1)) ? 3'd0 : ahead_tail + 3'd1;
             end
             if (pop) begin
-                ahead_head <= ahead_head + 2'd1;
+                ahead_head <= (ahead_head == 3'(AHEAD - 1)) ? 3'd0 : ahead_head + 3'd1;
             end
             ahead_count <= ahead_count + 3'(read_push) - 3'(pop);
         end
@@ -148,8 +158,10 @@ module out_stage #(
         if (read_issue) begin
             rd_addr <= read_ptr;
         end
-        if (read_push) begin
-            ahead_word[ahead_tail] <= rd_data;
+        for (int i = 0; i < AHEAD; i++) begin
+            if (read_push && ahead_tail == 3'(i)) begin
+                ahead_word[i] <= rd_data;
+            end
         end
     end
 
@@ -190,8 +202,8 @@ module out_stage #(
 
     always_ff @(posedge clk) begin
         if (pop) begin
-            bin_data   <= ahead_word[ahead_head][23:0];
-            bin_rel    <= ahead_word[ahead_head][31:24];
+            bin_data   <= head_word[23:0];
+            bin_rel    <= head_word[31:24];
             bin_stream <= next_base + 4'(next_lane);
             bin_index  <= next_bin;
         end
