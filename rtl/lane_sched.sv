@@ -332,7 +332,15 @@ module lane_sched #(
     logic        fetch_issue;
 
     assign fetch_stream = fetch_base + 4'(fetch_lane);
-    assign fetch_count  = pair_count[({list_buf, fetch_stream}) * 3 +: 3];
+    always_comb begin
+        fetch_count = '0;
+        for (int i = 0; i < 48; i++) begin
+            if ({list_buf, fetch_stream} == 6'(i)) begin
+                fetch_count = pair_count[i * 3 +: 3];
+            end
+        end
+    end
+
     assign fetch_read   = fetch_issue && fetch_entry < fetch_count;
     assign fetch_step   = fetch_issue && !(fetch_read && pw_valid);
     assign fetch_last   = fetch_entry == 3'd5

@@ -179,7 +179,12 @@ module lane_seq (
 
     always_comb begin
         gain_index = (op_bin > 6'd32) ? 6'd0 - op_bin : op_bin;
-        gain_value = gain_flat[gain_index * 16 +: 16];
+        gain_value = '0;
+        for (int i = 0; i <= 32; i++) begin
+            if (gain_index == 6'(i)) begin
+                gain_value = gain_flat[i * 16 +: 16];
+            end
+        end
     end
 
     // BIN EVENTS
