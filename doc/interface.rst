@@ -216,7 +216,7 @@ THRESH, BLANK, CLIP                       the next sample taken after the write 
 CTRL.DET_EN                               the next symbol start (sample 0 of stream 0) after the
                                           write is carried out
 GAIN, NORM_X, NORM_Y, NORM_1, SHIFTS      the next lane symbol start after the write is carried
-                                          out; the lane symbol in progress keeps its working copy
+                                          out (the lane symbol in progress keeps its working copy)
 ========================================  ========================================================
 
 The GAIN table has no atomic update. A lane symbol that starts while the 33
