@@ -116,35 +116,42 @@ if {$row_d_shift >= $row_height} {
 set gap_phase [expr {fmod(-$slot_height, $gcell_pitch)}]
 set gap_phase [expr {$gap_phase < 0 ? $gap_phase + $gcell_pitch : $gap_phase}]
 
-# The core height solves W H = core area with (W + 2 mx) = aspect (H + 2 my).
-set margin_y [expr {$y0 + $core_margin_y / 2.0 + $row_height / 2.0}]
+# The core height solves W H = core area with (W + 2 mx) = aspect (H + 2 my). From there whole gcells
+# are added to the channels until the snapped outline holds the area.
+set margin_y [expr {$y0 + $core_margin_y}]
 set b [expr {2.0 * $die_aspect * $margin_y - 2.0 * $core_margin_x}]
 set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
-set gcells [expr {round(($core_height - 4 * $slot_height - 3 * $gap_phase) / $gcell_pitch)}]
-set channel_ab_gcells [expr {($gcells - $back_to_back_gcells + 1) / 2}]
-set channel_cd_gcells [expr {$gcells - $back_to_back_gcells - $channel_ab_gcells}]
-set channel_ab [expr {$gap_phase + $channel_ab_gcells * $gcell_pitch}]
-set channel_cd [expr {$gap_phase + $channel_cd_gcells * $gcell_pitch}]
-set back_to_back [expr {$gap_phase + $back_to_back_gcells * $gcell_pitch}]
+set gcells [expr {int(floor(($core_height - 4 * $slot_height - 3 * $gap_phase) / $gcell_pitch))}]
+while {1} {
+  set channel_ab_gcells [expr {($gcells - $back_to_back_gcells + 1) / 2}]
+  set channel_cd_gcells [expr {$gcells - $back_to_back_gcells - $channel_ab_gcells}]
+  set channel_ab [expr {$gap_phase + $channel_ab_gcells * $gcell_pitch}]
+  set channel_cd [expr {$gap_phase + $channel_cd_gcells * $gcell_pitch}]
+  set back_to_back [expr {$gap_phase + $back_to_back_gcells * $gcell_pitch}]
 
-set slot_y(D) [expr {$y0 + $row_d_shift}]
-set slot_y(C) [expr {$slot_y(D) + $slot_height + $channel_cd}]
-set slot_y(B) [expr {$slot_y(C) + $slot_height + $back_to_back}]
-set slot_y(A) [expr {$slot_y(B) + $slot_height + $channel_ab}]
-set rows [expr {ceil(($slot_y(A) + $slot_height - $y0) / $row_height - 1e-6)}]
-set y1 [expr {$y0 + $rows * $row_height}]
-set core_height [expr {$y1 - $y0}]
-set die_height [expr {$y1 + $core_margin_y}]
+  set slot_y(D) [expr {$y0 + $row_d_shift}]
+  set slot_y(C) [expr {$slot_y(D) + $slot_height + $channel_cd}]
+  set slot_y(B) [expr {$slot_y(C) + $slot_height + $back_to_back}]
+  set slot_y(A) [expr {$slot_y(B) + $slot_height + $channel_ab}]
+  set rows [expr {ceil(($slot_y(A) + $slot_height - $y0) / $row_height - 1e-6)}]
+  set y1 [expr {$y0 + $rows * $row_height}]
+  set core_height [expr {$y1 - $y0}]
+  set die_height [expr {$y1 + $core_margin_y}]
 
-set die_width [expr {$die_aspect * $die_height}]
-set core_width [snap [expr {$die_width - 2 * $core_margin_x}] $site_width]
+  set die_width [expr {$die_aspect * $die_height}]
+  set core_width [snap [expr {$die_width - 2 * $core_margin_x}] $site_width]
+  if {$core_width * $core_height >= $core_area} {
+    break
+  }
+  incr gcells
+}
 set x0 $core_margin_x
 set x1 [expr {$x0 + $core_width}]
 set die_width [expr {$x1 + $core_margin_x}]
 
 # COLUMNS
 set west_width [snap [expr {$west_area / $free_util / $core_height}] $site_width]
-set gap_width [snap [expr {($core_width - $west_width - 3 * $slot_width) / 3.0}] $site_width]
+set gap_width [snap [expr {($core_width - $west_width - 3 * $slot_width - $east_strip_width) / 2.0}] $site_width]
 if {$gap_width < $vertical_gap_min} {
   error "vertical gaps of [format %.1f $gap_width] um are under $vertical_gap_min um"
 }

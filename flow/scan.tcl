@@ -1,5 +1,5 @@
 proc scan_twin {master_name} {
-  if {[regexp {^(sky130_fd_sc_hd__)(df[a-z]+)_([0-9]+)$} $master_name -> prefix kind drive]} {
+  if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+)_([0-9]+)$} $master_name -> prefix kind drive]} {
     set twin ${prefix}s${kind}_$drive
     if {[[ord::get_db] findMaster $twin] ne "NULL"} {
       return $twin
@@ -101,7 +101,7 @@ proc scan_stitch_chains {chains band first_stage lockup_master enable_port repor
   set flops {}
   foreach inst [$block getInsts] {
     set scd [$inst findITerm SCD]
-    if {![regexp {__sdf} [[$inst getMaster] getName]] || $scd eq "NULL" || [$scd getNet] ne "NULL"} {
+    if {![regexp {__se?df} [[$inst getMaster] getName]] || $scd eq "NULL" || [$scd getNet] ne "NULL"} {
       continue
     }
     set domain [clock_root [$inst findITerm CLK]]

@@ -34,6 +34,7 @@ set macro_halo 4.0
 set strip_above_out_ram 20.7           ;# three gcells for the port 1 read data
 set back_to_back_gcells 2              ;# gap between rows B and C
 set vertical_gap_min 40.0
+set east_strip_width 60.0              ;# port 1 tie-offs and one strap of each supply
 set mouth_depth 30.0
 
 set west_units {u_smp_in u_est_in u_pulse_det u_blank_clip u_pim_regs}

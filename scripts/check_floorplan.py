@@ -352,8 +352,8 @@ def check_chains(design, masters, settings, report):
         return clock_root(source[0], through, depth + 1) if through else None
 
     scan_flops = {name for name, c in design["components"].items()
-                  if re.search(r"__sdf", c["master"]) and (name, "SCD") in net_of}
-    all_scan = {name for name, c in design["components"].items() if re.search(r"__sdf", c["master"])}
+                  if re.search(r"__se?df", c["master"]) and (name, "SCD") in net_of}
+    all_scan = {name for name, c in design["components"].items() if re.search(r"__se?df", c["master"])}
     first_stage = re.compile(settings["sync_first_stage"])
     lengths = []
     seen = set()
