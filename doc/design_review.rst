@@ -67,8 +67,9 @@ of "open" means that the test or run has not been carried out yet.
        another twice.
      - serious
      - ``bin_ready`` drives the output register's load enable and the queue
-       read directly. The sample and estimate ports use a two-entry skid
-       buffer so their ready outputs stay registered.
+       read directly. ``smp_ready`` and ``est_ready`` stay registered: the
+       sample port through a two-entry skid buffer, the estimate port because
+       its bank write is never refused.
      - Bench run with random ``bin_ready``, every bin checked once and in
        order.
      - open
