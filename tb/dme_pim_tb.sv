@@ -318,13 +318,28 @@ module dme_pim_tb;
     realtime core_reset_at = 0;
     realtime cfg_reset_at = 0;
 
-    always @(negedge rst_n) begin
-        core_reset_at = $realtime;
-    end
+    realtime core_release_at = 0;
 
-    always @(negedge cfg_rst_n) begin
-        cfg_reset_at = $realtime;
-    end
+    // Every reset edge goes through these, so its time is known at once.
+    task automatic set_core_reset(input logic level);
+        rst_n = level;
+        if (level) begin
+            core_release_at = $realtime;
+        end else begin
+            core_reset_at = $realtime;
+        end
+    endtask
+
+    realtime cfg_release_at = 0;
+
+    task automatic set_port_reset(input logic level);
+        cfg_rst_n = level;
+        if (level) begin
+            cfg_release_at = $realtime;
+        end else begin
+            cfg_reset_at = $realtime;
+        end
+    endtask
 
     // SAMPLE DRIVER
     int smp_pace = PACE_FULL;
@@ -452,50 +467,46 @@ module dme_pim_tb;
     int symbol_last [MAX_SYMBOLS];
     realtime symbol_last_ns [MAX_SYMBOLS];
     int set_used [MAX_SYMBOLS];
-    bit set_alive [MAX_SETS];
     int set_base = 0;
-    int set_low = 0;
-    int set_high = 0;
 
     function automatic string bin_text(input logic [43:0] word);
         return $sformatf("stream %0d bin %0d data %06h rel %02h",
                          word[41:38], word[37:32], word[23:0], word[31:24]);
     endfunction
 
+    // The case holds each symbol's bins for every set that can apply to it,
+    // sets 0 to v for symbol v, since each set waits for a lane symbol start.
     function automatic int sets_for(input int symbol);
         return symbol < set_count - 1 ? symbol + 1 : set_count;
     endfunction
 
-    // Candidate sets of a symbol: never before the previous symbol's set nor
-    // more than one past it, never one whose est_last came after the symbol's
-    // first bin, and at least every set armed well before the previous
-    // symbol's last bin. The 300 cycles cover the output queue draining.
-    task automatic open_symbol_sets(input int symbol);
-        int previous;
-        set_low = 0;
-        set_high = sets_for(symbol) - 1;
-        if (symbol > 0) begin
-            previous = set_used[symbol - 1];
-            set_low = previous;
-            if (previous + 1 < set_high) begin
-                set_high = previous + 1;
+    // A set applies from symbol ceil(b / 1,024), with b the bins sent when
+    // est_ready rises again after its est_last.
+    int swap_count = 0;
+    int swap_symbol [MAX_SETS];
+    int swap_cycle [MAX_SETS];
+    logic est_ready_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (judge_core && rst_n && est_ready === 1'b1 && !est_ready_seen && last_taken > swap_count
+                && swap_count < MAX_SETS) begin
+            swap_symbol[swap_count] = (bins_taken + SYMBOL_BINS - 1) / SYMBOL_BINS;
+            swap_cycle[swap_count] = cycle;
+            swap_count = swap_count + 1;
+        end
+        est_ready_seen <= est_ready === 1'b1;
+    end
+
+    function automatic int set_of(input int symbol);
+        int number;
+        number = -1;
+        for (int j = 0; j < swap_count; j++) begin
+            if (swap_symbol[j] <= symbol) begin
+                number = j;
             end
-            for (int j = 0; j < set_count && j < last_taken; j++) begin
-                if (last_cycle[j] < symbol_last[symbol - 1] - 300 && j > set_low) begin
-                    set_low = j;
-                end
-            end
         end
-        if (set_high > last_taken - 1) begin
-            set_high = last_taken - 1;
-        end
-        for (int j = 0; j < MAX_SETS; j++) begin
-            set_alive[j] = j >= set_low && j <= set_high;
-        end
-        if (set_low > set_high) begin
-            error($sformatf("symbol %0d: no estimate set can apply (from set %0d to %0d)", symbol, set_low, set_high));
-        end
-    endtask
+        return number;
+    endfunction
 
     task automatic take_bin();
         logic [43:0] got;
@@ -528,43 +539,34 @@ module dme_pim_tb;
             end
             exp_next = exp_next + 1;
         end else if (score_mode == SCORE_SETS) begin
+            if (position == 0) begin
+                set_used[symbol] = set_of(symbol);
+            end
             if (symbol >= MAX_SYMBOLS || set_base + sets_for(symbol) * SYMBOL_BINS > exp_count) begin
                 error($sformatf("bin %0d beyond the expected symbols: got %s", bins_taken, bin_text(got)));
-            end else begin
+            end else if (set_used[symbol] < 0 || set_used[symbol] >= sets_for(symbol)) begin
                 if (position == 0) begin
-                    open_symbol_sets(symbol);
+                    error($sformatf("symbol %0d: estimate set %0d cannot apply (sets swapped in: %0d)",
+                                    symbol, set_used[symbol], swap_count));
                 end
-                alive = 0;
-                for (int j = 0; j < set_count && j < MAX_SETS; j++) begin
-                    if (set_alive[j]) begin
-                        expected = exp_mem[set_base + j * SYMBOL_BINS + position];
-                        if (got !== {2'b00, expected[41:0]}) begin
-                            set_alive[j] = 1'b0;
-                            if (j == set_high || !set_alive[set_high]) begin
-                                $display("symbol %0d output %0d: estimate set %0d expected %s, got %s",
-                                         symbol, position, j, bin_text(expected), bin_text(got));
-                            end
-                        end else begin
-                            alive = alive + 1;
+            end else begin
+                expected = exp_mem[set_base + set_used[symbol] * SYMBOL_BINS + position];
+                if (got !== {2'b00, expected[41:0]}) begin
+                    string matching;
+                    matching = "";
+                    for (int j = 0; j < sets_for(symbol); j++) begin
+                        if (got === {2'b00, exp_mem[set_base + j * SYMBOL_BINS + position][41:0]}) begin
+                            matching = {matching, $sformatf(" %0d", j)};
                         end
                     end
+                    error($sformatf("MISMATCH test=%s symbol %0d output %0d: expected %s (estimate set %0d), got %s (matching sets:%s)",
+                                    test_name, symbol, position, bin_text(expected), set_used[symbol],
+                                    bin_text(got), matching));
                 end
-                if (alive == 0) begin
-                    error($sformatf("MISMATCH test=%s symbol %0d output %0d: no whole estimate set from %0d to %0d gives %s",
-                                    test_name, symbol, position, set_low, set_high, bin_text(got)));
-                    for (int j = 0; j < MAX_SETS; j++) begin
-                        set_alive[j] = j >= set_low && j <= set_high;
-                    end
-                end
-                if (position == SYMBOL_BINS - 1) begin
-                    set_used[symbol] = set_low;
-                    for (int j = set_high; j >= set_low; j--) begin
-                        if (set_alive[j]) begin
-                            set_used[symbol] = j;
-                        end
-                    end
-                    $display("symbol %0d used estimate set %0d (candidates %0d to %0d)",
-                             symbol, set_used[symbol], set_low, set_high);
+            end
+            if (position == SYMBOL_BINS - 1) begin
+                $display("symbol %0d: bins of estimate set %0d, last bin at cycle %0d", symbol, set_used[symbol], cycle);
+                if (symbol < MAX_SYMBOLS) begin
                     set_base = set_base + sets_for(symbol) * SYMBOL_BINS;
                 end
             end
@@ -583,6 +585,7 @@ module dme_pim_tb;
         bins_taken = 0;
         exp_next = 0;
         set_base = 0;
+        swap_count = 0;
         for (int i = 0; i < MAX_SYMBOLS; i++) begin
             symbol_first[i] = 0;
             symbol_last[i] = 0;
@@ -628,6 +631,25 @@ module dme_pim_tb;
         end
     end
 
+    // est_ready is low from the cycle after an est_last transfer.
+    always @(posedge clk) begin
+        if (judge_core && rst_n && est_after_last && est_ready !== 1'b0) begin
+            error("est_ready still high in the cycle after the est_last transfer");
+        end
+    end
+
+    // With nothing armed and no stall, both ready outputs rise within four
+    // cycles of the core reset's release.
+    bit ready_after_reset = 1'b0;
+
+    task automatic check_ready_after_reset();
+        wait_cycles(5);
+        if (rst_n && (smp_ready !== 1'b1 || est_ready !== 1'b1)) begin
+            error($sformatf("five cycles after the core reset: smp_ready %b est_ready %b, both must be 1",
+                            smp_ready, est_ready));
+        end
+    endtask
+
     // A bin that waits for bin_ready must stay on the port unchanged.
     always @(posedge clk) begin
         if (judge_core && rst_n) begin
@@ -644,8 +666,8 @@ module dme_pim_tb;
     end
 
     // Four-phase rules: the acknowledge rises only on a held request and
-    // falls only after the request has fallen, read data holds while it is
-    // high, and nothing moves while the register port is in reset.
+    // falls only after the request has fallen, read data changes only as the
+    // acknowledge of a read rises, and cfg_ack is low in a port reset.
     always @(posedge cfg_clk) begin
         if (judge_cfg && cfg_rst_n && $realtime > cfg_reset_at + CFG_PERIOD_NS) begin
             if ($isunknown(cfg_ack)) begin
@@ -657,8 +679,9 @@ module dme_pim_tb;
             if (cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen) begin
                 error("cfg_ack fell while the request was still held");
             end
-            if (cfg_ack === 1'b1 && cfg_ack_seen && cfg_read_open && cfg_rdata !== cfg_rdata_seen) begin
-                error($sformatf("cfg_rdata changed from %08h to %08h during the acknowledge", cfg_rdata_seen, cfg_rdata));
+            if (cfg_rdata !== cfg_rdata_seen && !(cfg_ack === 1'b1 && !cfg_ack_seen && cfg_read_open)) begin
+                error($sformatf("cfg_rdata changed from %08h to %08h away from the acknowledge of a read",
+                                cfg_rdata_seen, cfg_rdata));
             end
         end
         cfg_req_seen <= cfg_req;
@@ -673,11 +696,23 @@ module dme_pim_tb;
     end
 
     // REGISTER PORT
-    // The master sits in the cfg_clk domain, so its own reset drops the request.
+    // The master normally sits in the cfg_clk domain, so its own reset drops
+    // the request. With cfg_hold set it stays outside and holds the request.
+    bit cfg_hold = 1'b0;
+    realtime cfg_req_rise_ns = 0;
+
     always @(negedge cfg_rst_n) begin
-        cfg_req <= 1'b0;
+        if (!cfg_hold) begin
+            cfg_req <= 1'b0;
+        end
     end
 
+    // cfg_ack changes three or four cfg_clk cycles after the edge that
+    // samples the change of cfg_req. The master changes and looks on falling
+    // edges, so it sees the change on the fourth or fifth.
+    localparam int CFG_PHASE_MIN = 4;
+    localparam int CFG_PHASE_MAX = 5;
+    bit cfg_strict = 1'b1;
     int cfg_transfers = 0;
     realtime cfg_ack_rise_ns = 0;
 
@@ -686,6 +721,7 @@ module dme_pim_tb;
     task automatic cfg_transfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                                 output logic [31:0] rdata, output int status);
         int waited;
+        bit scramble;
         status = CFG_DONE;
         rdata = '0;
         @(negedge cfg_clk);
@@ -696,13 +732,24 @@ module dme_pim_tb;
         cfg_addr = addr;
         cfg_wdata = wdata;
         cfg_req = 1'b1;
+        cfg_req_rise_ns = $realtime;
         cfg_read_open = !write;
 
+        // The block captures address, data and direction at the edge that
+        // samples the request, so they are free from the next falling edge.
+        // That edge is known only once the port's reset synchronizer has
+        // released, and a request held across a port reset is captured again.
+        scramble = !cfg_hold && $realtime - cfg_release_at > 3 * CFG_PERIOD_NS;
         waited = 0;
         do begin
             @(negedge cfg_clk);
             waited = waited + 1;
-            if (!cfg_rst_n) begin
+            if (waited == 1 && cfg_rst_n && scramble) begin
+                cfg_we = next_random(cfg_random) < 32'h8000_0000;
+                cfg_addr = 10'(next_random(cfg_random));
+                cfg_wdata = next_random(cfg_random);
+            end
+            if (!cfg_rst_n && !cfg_hold) begin
                 status = CFG_ABORTED;
             end else if (waited > CFG_TIMEOUT) begin
                 status = CFG_TIMED_OUT;
@@ -718,33 +765,33 @@ module dme_pim_tb;
         end
         rdata = cfg_rdata;
         cfg_ack_rise_ns = $realtime;
+        if (cfg_strict && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
+            error($sformatf("register port: acknowledge rose on the %0d. falling edge after the request, expected the %0d. or %0d.",
+                            waited, CFG_PHASE_MIN, CFG_PHASE_MAX));
+        end
         cfg_req = 1'b0;
         if (!write && $isunknown(rdata)) begin
             error($sformatf("register port: unknown read data %08h at addr %03h", rdata, addr));
         end
 
+        // Once acknowledged the transfer is done, and a reset here only ends
+        // the wait, since it clears cfg_ack.
         waited = 0;
         do begin
             @(negedge cfg_clk);
             waited = waited + 1;
-            if (!cfg_rst_n) begin
-                status = CFG_ABORTED;
-            end else if (waited > CFG_TIMEOUT) begin
+            if (waited > CFG_TIMEOUT) begin
                 status = CFG_TIMED_OUT;
                 error($sformatf("register port: acknowledge still high %0d cycles after the request fell", CFG_TIMEOUT));
             end
         end while (status == CFG_DONE && cfg_ack !== 1'b0);
+        if (cfg_strict && cfg_rst_n && status == CFG_DONE && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
+            error($sformatf("register port: acknowledge fell on the %0d. falling edge after the request fell, expected the %0d. or %0d.",
+                            waited, CFG_PHASE_MIN, CFG_PHASE_MAX));
+        end
         cfg_read_open = 1'b0;
 
-        // Address and data are free once the handshake has closed.
-        cfg_we = next_random(cfg_random) < 32'h8000_0000;
-        cfg_addr = 10'(next_random(cfg_random));
-        cfg_wdata = next_random(cfg_random);
         cfg_transfers = cfg_transfers + 1;
-        if (status == CFG_ABORTED) begin
-            return;
-        end
-        status = CFG_DONE;
     endtask
 
     task automatic cfg_write(input logic [9:0] addr, input logic [31:0] data);
@@ -861,14 +908,14 @@ module dme_pim_tb;
     // RESETS
     task automatic first_reset();
         #5;
-        rst_n = 1'b0;
-        cfg_rst_n = 1'b0;
+        set_core_reset(1'b0);
+        set_port_reset(1'b0);
         repeat (3) @(negedge cfg_clk);
         judge_core = 1'b1;
         judge_cfg = 1'b1;
         repeat (3) @(negedge cfg_clk);
-        rst_n = 1'b1;
-        cfg_rst_n = 1'b1;
+        set_core_reset(1'b1);
+        set_port_reset(1'b1);
         shadow_reset();
         repeat (4) @(negedge cfg_clk);
         @(negedge clk);
@@ -876,18 +923,18 @@ module dme_pim_tb;
 
     task automatic pulse_reset(input bit core, input bit port, input real length_ns);
         if (core) begin
-            rst_n = 1'b0;
+            set_core_reset(1'b0);
         end
         if (port) begin
-            cfg_rst_n = 1'b0;
+            set_port_reset(1'b0);
         end
         #(length_ns);
         if (core) begin
-            rst_n = 1'b1;
+            set_core_reset(1'b1);
             shadow_reset();
         end
         if (port) begin
-            cfg_rst_n = 1'b1;
+            set_port_reset(1'b1);
         end
     endtask
 
@@ -1086,6 +1133,442 @@ module dme_pim_tb;
         check_registers("at the end", 1'b0);
     endtask
 
+    // RUN: RANDOM PULSES
+    // Random pacing, framing errors in the case, and STATUS cleared at the end.
+    task automatic run_pulses();
+        run_case("pulses", PACE_RANDOM, READY_ON);
+        cfg_write(REG_STATUS, 32'h3);
+        cfg_expect(REG_STATUS, 32'h0, "STATUS after writing 1 to both bits");
+    endtask
+
+    // RUN: BACK-PRESSURE
+    task automatic run_backpressure();
+        int stalled;
+        load_case("backpressure");
+        first_reset();
+        apply_config();
+        ready_mode = READY_RANDOM;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        wait_bins(300);
+
+        // 20,000 cycles without bin_ready in the middle of symbol 0: the queue
+        // fills, the lanes hold and the time-buffer stall stops the samples.
+        ready_low_until = cycle + 20000;
+        stalled = 0;
+        while (cycle < ready_low_until) begin
+            @(negedge clk);
+            if (smp_ready === 1'b0 && smp_next < smp_count) begin
+                stalled = stalled + 1;
+            end
+        end
+        $display("bin_ready low for 20000 cycles after bin 300: %0d bins then, smp_ready low for %0d cycles with samples waiting",
+                 bins_taken, stalled);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+    endtask
+
+    // RUN: ESTIMATE SWAPS
+    // Set 1 follows set 0 back to back, set 2 is sent slowly across a lane
+    // symbol start, and sets 3 and 4 end in later rounds. A lane symbol is
+    // about 12,840 cycles of four rounds, and each set is timed from the
+    // est_ready rise that marks the swap of the set before.
+    task automatic wait_sets_taken(input int count);
+        while (last_taken < count) begin
+            @(negedge clk);
+        end
+        $display("cycle %0d: est_last of set %0d taken, %0d cycles after the last swap",
+                 last_cycle[count - 1], count - 1, last_cycle[count - 1] - swap_cycle[swap_count - 1]);
+    endtask
+
+    task automatic wait_swaps(input int count);
+        while (swap_count < count) begin
+            @(negedge clk);
+        end
+        $display("cycle %0d: est_ready rose, set %0d applies from symbol %0d",
+                 swap_cycle[count - 1], count - 1, swap_symbol[count - 1]);
+    endtask
+
+    task automatic run_estimates();
+        load_case("estimates");
+        if (set_count != 5) begin
+            finish_fail("the estimates case must hold five sets");
+        end
+        first_reset();
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_SETS);
+        traffic_start(PACE_FULL);
+
+        est_stop = set_end[1];
+        wait_swaps(1);
+        wait_sets_taken(2);
+        wait_swaps(2);
+
+        est_gap = 15;
+        est_stop = set_end[2];
+        wait_sets_taken(3);
+        est_gap = 0;
+        wait_swaps(3);
+
+        wait_cycles(6000);
+        est_stop = set_end[3];
+        wait_sets_taken(4);
+        wait_swaps(4);
+
+        wait_cycles(9800);
+        est_stop = set_end[4];
+        wait_sets_taken(5);
+
+        finish_case(watchdog_cycles);
+        check_end_registers();
+        for (int v = 1; v < exp_count / 1024 / 3; v++) begin
+            if (set_used[v] < set_used[v - 1]) begin
+                error($sformatf("symbol %0d went back from estimate set %0d to %0d", v, set_used[v - 1], set_used[v]));
+            end
+        end
+    endtask
+
+    // RUN: R1, A PAIR AT SAMPLE 0
+    task automatic run_pair_zero();
+        string pace;
+        if (!$value$plusargs("pace=%s", pace)) begin
+            pace = "real";
+        end
+        run_case("pair_zero", pace == "full" ? PACE_FULL : PACE_REAL, READY_ON);
+    endtask
+
+    // RUN: EACH RESET ALONE IN MID-TRAFFIC
+    // reset_a runs with samples and bins flowing until a core reset cuts it
+    // during a register read, then reset_b starts from the first cycle after
+    // the reset, and the register port is reset alone in its middle.
+    task automatic run_resets();
+        logic [31:0] data;
+        int status;
+        int bins_before;
+        int swap_at;
+        realtime request_ns;
+
+        load_case("reset_a");
+        first_reset();
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        smp_gap = 3;
+        traffic_start(PACE_GAP);
+        wait_bins(100);
+        if (smp_next >= smp_count) begin
+            error("reset_a: samples ended before the bins started");
+        end
+
+        // Core reset 5 ns after the edge that samples a read request, so the
+        // core has not yet carried the read out.
+        fork
+            begin
+                cfg_transfer(1'b0, REG_THRESH, '0, data, status);
+            end
+            begin
+                wait (cfg_req === 1'b1);
+                @(posedge cfg_clk);
+                #5;
+                bins_before = bins_taken;
+                smp_run = 1'b0;
+                est_run = 1'b0;
+                set_core_reset(1'b0);
+                #400;
+                load_case("reset_b");
+                score_start(SCORE_LIST);
+                smp_gap = 3;
+                traffic_start(PACE_GAP);
+                @(negedge clk);
+                set_core_reset(1'b1);
+                shadow_reset();
+            end
+        join
+        $display("core reset after %0d bins of reset_a, samples offered from the first cycle after it", bins_before);
+        if (status != CFG_DONE || data !== 32'h4000) begin
+            error($sformatf("read of THRESH held across the core reset: status %0d data %08h, expected the reset value 00004000",
+                            status, data));
+        end
+        if (cfg_ack_rise_ns < core_release_at) begin
+            error("the read held across the core reset was acknowledged before the reset ended");
+        end
+        check_ready_after_reset();
+
+        // Lane registers of reset_b go in beside its first samples and must be
+        // done before its first lane symbol starts.
+        apply_config();
+        swap_at = swap_count > 0 ? swap_cycle[0] : 0;
+        if (swap_count > 0) begin
+            error($sformatf("reset_b: lane symbol 0 started at cycle %0d, before its register writes were done", swap_at));
+        end
+
+        // Register port reset alone during a read, then a read in its first cycle.
+        wait_cycles(400);
+        fork
+            begin
+                cfg_transfer(1'b0, REG_NORM_X, '0, data, status);
+            end
+            begin
+                wait (cfg_req === 1'b1);
+                @(posedge cfg_clk);
+                #13;
+                set_port_reset(1'b0);
+                #(RESET_MIN_NS + 20.0);
+                set_port_reset(1'b1);
+            end
+        join
+        if (status != CFG_ABORTED) begin
+            error("read cut by the register port reset was not aborted");
+        end
+        request_ns = $realtime;
+        cfg_expect(REG_NORM_X, reg_value(REG_NORM_X), "first read after the register port reset");
+        cfg_expect(REG_THRESH, 32'h4000, "THRESH after the register port reset");
+        if (smp_next >= smp_count) begin
+            error("reset_b: samples ended before the register port reset");
+        end
+
+        finish_case(watchdog_cycles);
+        check_end_registers();
+    endtask
+
+    // Value that the case's cfg.hex leaves in a register, else its reset value.
+    function automatic logic [31:0] reg_value(input logic [9:0] addr);
+        logic [31:0] value;
+        int i;
+        i = reg_index(addr);
+        value = i >= 0 ? reg_reset[i] : '0;
+        for (int w = 0; w < cfg_count; w++) begin
+            if (cfg_mem[w][41:32] == addr) begin
+                value = cfg_mem[w][31:0] & (i >= 0 ? reg_mask[i] : '0);
+            end
+        end
+        return value;
+    endfunction
+
+    // RUN: RESETS AT MINIMUM LENGTH
+    localparam real CORE_RESET_NS = 240.0;
+    localparam real PORT_RESET_NS = 180.0;
+    localparam int KIND_CORE = 0;
+    localparam int KIND_PORT = 1;
+    localparam int KIND_BOTH = 2;
+
+    function automatic string kind_name(input int kind);
+        if (kind == KIND_CORE) begin
+            return "core";
+        end else if (kind == KIND_PORT) begin
+            return "register port";
+        end
+        return "double";
+    endfunction
+
+    // Both resets at their own minimum length, asserted together when both.
+    task automatic minimum_reset(input int kind);
+        if (kind != KIND_PORT) begin
+            set_core_reset(1'b0);
+        end
+        if (kind != KIND_CORE) begin
+            set_port_reset(1'b0);
+        end
+        if (kind == KIND_PORT) begin
+            #(PORT_RESET_NS);
+            set_port_reset(1'b1);
+        end else if (kind == KIND_CORE) begin
+            #(CORE_RESET_NS);
+            set_core_reset(1'b1);
+        end else begin
+            #(PORT_RESET_NS);
+            set_port_reset(1'b1);
+            #(CORE_RESET_NS - PORT_RESET_NS);
+            set_core_reset(1'b1);
+        end
+    endtask
+
+    // Random samples, estimates, bin_ready and register writes.
+    task automatic random_traffic(input int cycles);
+        int stop_at;
+        for (int i = 0; i < MAX_SMP / 4; i++) begin
+            smp_mem[i] = {3'b000, next_random(main_random) < 32'h1000_0000, 4'(next_random(main_random)),
+                          next_random(main_random)};
+        end
+        for (int i = 0; i < MAX_EST / 4; i++) begin
+            est_mem[i] = {1'b0, next_random(main_random) < 32'h0100_0000, 4'(next_random(main_random)),
+                          6'(next_random(main_random)), next_random(main_random)};
+        end
+        smp_count = MAX_SMP / 4;
+        est_count = MAX_EST / 4;
+        score_start(SCORE_OFF);
+        ready_mode = READY_RANDOM;
+        traffic_start(PACE_RANDOM);
+        stop_at = cycle + cycles;
+        while (cycle < stop_at) begin
+            logic [9:0] addr;
+            logic [31:0] data;
+            addr = next_random(main_random) < 32'h8000_0000 ? reg_addr[random_below(main_random, REG_COUNT)]
+                                                           : 10'(next_random(main_random));
+            data = next_random(main_random);
+            if (addr != REG_STATUS && addr != REG_CTRL) begin
+                cfg_write(addr, data);
+                shadow_write(addr, data);
+            end
+        end
+    endtask
+
+    // One register transfer with a minimum-length reset starting in a given
+    // cfg_clk cycle of it, at a random point inside the cycle.
+    task automatic reset_in_transfer(input int kind, input bit write, input int offset);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] data;
+        logic [31:0] readback;
+        logic [31:0] expected;
+        int status;
+        realtime reset_ns;
+        realtime window_ns;
+        realtime acked_ns;
+        realtime released_ns;
+        bit held;
+        string what;
+
+        old_value = 32'h10000 | 19'(next_random(main_random));
+        new_value = 32'h20000 | 19'(next_random(main_random));
+        cfg_write(REG_THRESH, old_value);
+        held = kind != KIND_CORE && offset % 2 == 1;
+        cfg_hold = held;
+        cfg_strict = 1'b0;
+        what = $sformatf("%s reset in cycle %0d of a read", kind_name(kind), offset);
+        if (write) begin
+            what = $sformatf("%s reset in cycle %0d of a write", kind_name(kind), offset);
+        end
+        if (held) begin
+            what = {what, " held across it"};
+        end
+
+        fork
+            begin
+                cfg_transfer(write, REG_THRESH, new_value, data, status);
+            end
+            begin
+                wait (cfg_req === 1'b1);
+                #(CFG_PERIOD_NS * offset + 4.0 + random_below(main_random, 3200) / 100.0);
+                reset_ns = $realtime;
+                minimum_reset(kind);
+            end
+        join
+        acked_ns = cfg_ack_rise_ns;
+        released_ns = core_release_at;
+        cfg_hold = 1'b0;
+        wait_cycles(8);
+        cfg_strict = 1'b1;
+        cfg_read(REG_THRESH, readback);
+
+        // An acknowledge in the first cycles of a core reset can only complete
+        // an access that the core carried out before it: the phase takes four
+        // cycles at most, and one more covers the edge that samples the reset.
+        window_ns = reset_ns + 5 * CFG_PERIOD_NS;
+        if (kind == KIND_CORE) begin
+            if (status != CFG_DONE) begin
+                error({what, ": transfer not completed"});
+            end else if (acked_ns > window_ns && acked_ns < released_ns) begin
+                error($sformatf("%s: acknowledged at %.1f ns, inside the core reset (%.1f to %.1f ns)",
+                                what, acked_ns, reset_ns, released_ns));
+            end else if (write) begin
+                if (readback !== (acked_ns < released_ns ? 32'h4000 : new_value)) begin
+                    error($sformatf("%s: THRESH %08h, expected %08h", what, readback,
+                                    acked_ns < released_ns ? 32'h4000 : new_value));
+                end
+            end else begin
+                if (data !== (acked_ns < released_ns ? old_value : 32'h4000)) begin
+                    error($sformatf("%s: read %08h, expected %08h", what, data,
+                                    acked_ns < released_ns ? old_value : 32'h4000));
+                end
+            end
+        end else if (kind == KIND_PORT) begin
+            if (write && readback !== new_value && !(status == CFG_ABORTED && readback === old_value)) begin
+                error($sformatf("%s: THRESH %08h, expected %08h", what, readback, new_value));
+            end
+            if (!write && status == CFG_DONE && data !== old_value) begin
+                error($sformatf("%s: read %08h, expected %08h", what, data, old_value));
+            end
+            if (held && status != CFG_DONE) begin
+                error({what, ": held request not carried out after the reset"});
+            end
+        end else begin
+            // A transfer done before the resets is wiped by the core reset;
+            // otherwise only a held request is carried out, after both.
+            if (status == CFG_DONE && acked_ns > reset_ns && acked_ns < released_ns) begin
+                error($sformatf("%s: acknowledged at %.1f ns, inside the resets (%.1f to %.1f ns)",
+                                what, acked_ns, reset_ns, released_ns));
+            end else if (write) begin
+                expected = held && !(status == CFG_DONE && acked_ns < reset_ns) ? new_value : 32'h4000;
+                if (readback !== expected) begin
+                    error($sformatf("%s: THRESH %08h, expected %08h", what, readback, expected));
+                end
+            end else if (status == CFG_DONE) begin
+                expected = acked_ns < reset_ns ? old_value : 32'h4000;
+                if (data !== expected) begin
+                    error($sformatf("%s: read %08h, expected %08h", what, data, expected));
+                end
+            end
+            if (held && status != CFG_DONE) begin
+                error({what, ": held request not carried out after the resets"});
+            end
+        end
+        if (kind != KIND_PORT) begin
+            shadow_reset();
+        end
+    endtask
+
+    task automatic run_reset_min();
+        logic [31:0] data;
+        int status;
+        int span;
+        realtime started;
+        first_reset();
+
+        // From a random state: traffic and register writes, then each kind.
+        for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+            random_traffic(1500 + random_below(main_random, 1500));
+            smp_run = 1'b0;
+            est_run = 1'b0;
+            minimum_reset(kind);
+            wait_cycles(2);
+            if (kind != KIND_PORT) begin
+                shadow_reset();
+                check_ready_after_reset();
+            end
+            check_registers($sformatf("after a minimum %s reset from a random state", kind_name(kind)),
+                            kind != KIND_PORT);
+        end
+
+        // Length of an undisturbed transfer in cfg_clk cycles.
+        started = $realtime;
+        cfg_transfer(1'b0, REG_THRESH, '0, data, status);
+        span = int'(($realtime - started) / CFG_PERIOD_NS);
+        $display("an undisturbed read takes %0d cfg_clk cycles from the request", span);
+
+        for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+            for (int write = 0; write < 2; write++) begin
+                for (int offset = 0; offset <= span + 1; offset++) begin
+                    reset_in_transfer(kind, write[0], offset);
+                end
+            end
+        end
+        $display("%0d resets inside register transfers", 3 * 2 * (span + 2));
+
+        // The block still works: reset_b from a reset of both.
+        load_case("reset_b");
+        minimum_reset(KIND_BOTH);
+        shadow_reset();
+        wait_cycles(2);
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+    endtask
+
     // MAIN
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1108,6 +1591,34 @@ module dme_pim_tb;
             "registers": begin
                 watchdog_cycles = 60000;
                 run_registers();
+            end
+            "pulses": begin
+                watchdog_cycles = 80000;
+                run_pulses();
+            end
+            "backpressure": begin
+                watchdog_cycles = 100000;
+                run_backpressure();
+            end
+            "estimates": begin
+                watchdog_cycles = 150000;
+                run_estimates();
+            end
+            "detector": begin
+                watchdog_cycles = 100000;
+                run_case("detector", PACE_FULL, READY_ON);
+            end
+            "resets": begin
+                watchdog_cycles = 80000;
+                run_resets();
+            end
+            "reset_min": begin
+                watchdog_cycles = 150000;
+                run_reset_min();
+            end
+            "pair_zero": begin
+                watchdog_cycles = 100000;
+                run_pair_zero();
             end
             default: begin
                 finish_fail({"unknown test ", test_name});
