@@ -462,6 +462,7 @@ module dme_pim_tb;
     // BIN SCOREBOARD
     int score_mode = SCORE_OFF;
     int bins_taken = 0;
+    int bins_expected = 0;
     int exp_next = 0;
     int symbol_first [MAX_SYMBOLS];
     int symbol_last [MAX_SYMBOLS];
@@ -582,6 +583,7 @@ module dme_pim_tb;
 
     task automatic score_start(input int mode);
         score_mode = mode;
+        bins_expected = mode == SCORE_SETS ? end_symbols * SYMBOL_BINS : exp_count;
         bins_taken = 0;
         exp_next = 0;
         set_base = 0;
@@ -598,7 +600,7 @@ module dme_pim_tb;
     always @(posedge clk) begin
         if (cycle >= watchdog_cycles) begin
             $display("ERROR watchdog: test=%s still running at cycle %0d (bins %0d of %0d)",
-                     test_name, cycle, bins_taken, exp_count);
+                     test_name, cycle, bins_taken, bins_expected);
             finish_fail("watchdog");
         end
     end
@@ -649,6 +651,14 @@ module dme_pim_tb;
                             smp_ready, est_ready));
         end
     endtask
+
+    // At real-time pacing with bin_ready high the sample port never stalls.
+    always @(posedge clk) begin
+        if (judge_core && rst_n && smp_pace == PACE_REAL && smp_run && ready_mode == READY_ON
+                && smp_valid === 1'b1 && smp_ready !== 1'b1) begin
+            error($sformatf("smp_ready low at real-time pacing, sample %0d", smp_next));
+        end
+    end
 
     // A bin that waits for bin_ready must stay on the port unchanged.
     always @(posedge clk) begin
@@ -1005,15 +1015,15 @@ module dme_pim_tb;
     task automatic finish_case(input int timeout);
         int started;
         started = cycle;
-        while (bins_taken < exp_count && cycle - started < timeout) begin
+        while (bins_taken < bins_expected && cycle - started < timeout) begin
             @(negedge clk);
         end
-        if (bins_taken < exp_count) begin
-            error($sformatf("only %0d of %0d bins within %0d cycles", bins_taken, exp_count, timeout));
+        if (bins_taken < bins_expected) begin
+            error($sformatf("only %0d of %0d bins within %0d cycles", bins_taken, bins_expected, timeout));
         end
         wait_cycles(2000);
-        if (bins_taken != exp_count) begin
-            error($sformatf("%0d bins, expected %0d", bins_taken, exp_count));
+        if (bins_taken != bins_expected) begin
+            error($sformatf("%0d bins, expected %0d", bins_taken, bins_expected));
         end
     endtask
 
@@ -1037,7 +1047,7 @@ module dme_pim_tb;
         int total;
         int figure;
         run_case("workload", PACE_FULL, READY_ON);
-        symbols = exp_count / SYMBOL_BINS;
+        symbols = end_symbols;
         if (symbols < 4) begin
             error("workload case too short to measure steady-state symbols");
         end else begin
@@ -1164,6 +1174,9 @@ module dme_pim_tb;
         end
         $display("bin_ready low for 20000 cycles after bin 300: %0d bins then, smp_ready low for %0d cycles with samples waiting",
                  bins_taken, stalled);
+        if (stalled < 10000) begin
+            error("the hold on bin_ready did not reach the sample port");
+        end
         finish_case(watchdog_cycles);
         check_end_registers();
     endtask
@@ -1222,7 +1235,7 @@ module dme_pim_tb;
 
         finish_case(watchdog_cycles);
         check_end_registers();
-        for (int v = 1; v < exp_count / 1024 / 3; v++) begin
+        for (int v = 1; v < end_symbols; v++) begin
             if (set_used[v] < set_used[v - 1]) begin
                 error($sformatf("symbol %0d went back from estimate set %0d to %0d", v, set_used[v - 1], set_used[v]));
             end
@@ -1262,7 +1275,9 @@ module dme_pim_tb;
         end
 
         // Core reset 5 ns after the edge that samples a read request, so the
-        // core has not yet carried the read out.
+        // core has not yet carried the read out. The reset holds the read
+        // back, so the phase bound is off for it.
+        cfg_strict = 1'b0;
         fork
             begin
                 cfg_transfer(1'b0, REG_THRESH, '0, data, status);
@@ -1285,6 +1300,7 @@ module dme_pim_tb;
                 shadow_reset();
             end
         join
+        cfg_strict = 1'b1;
         $display("core reset after %0d bins of reset_a, samples offered from the first cycle after it", bins_before);
         if (status != CFG_DONE || data !== 32'h4000) begin
             error($sformatf("read of THRESH held across the core reset: status %0d data %08h, expected the reset value 00004000",

@@ -166,11 +166,13 @@ def case_pulses(seed):
     write("pulses", cfg, samples, est_sets, result.outputs, result, {"seed": seed})
 
 
+# Three symbols, so that samples of symbol 2 wait on the time-buffer stall
+# while bin_ready holds the lanes in symbol 0.
 def case_backpressure(seed):
     rng = random.Random(seed)
     generator = model.SignalGenerator(seed, DATA_AMPLITUDE)
     H = generator.channel()
-    symbols = 2
+    symbols = 3
     pulses = [pair for stream in range(model.STREAMS) for symbol in range(symbols + 1)
               for pair in six_pairs(stream, symbol, rng)]
     samples = trimmed_samples(generator, symbols, H, pulses)
