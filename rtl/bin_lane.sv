@@ -1,7 +1,10 @@
 // Bin lane: decisions, projections and interference subtraction for one stream at a time.
 module bin_lane (
     input  logic        clk,
+    // rst_n also enables the schedule checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        test_en,         // opens the clock gate in scan shift
     input  logic        active,          // lane holds a stream
     input  logic        run,             // pipeline enable, low while the output queue is full
@@ -679,9 +682,9 @@ module bin_lane (
     // A normalization and a decision never meet in the decision input stage,
     // and a decision holds the multiplier for two cycles.
     a_dec_slot: assert property (@(posedge gclk)
-        run |-> !(norm_valid && dec_in_valid));
+        rst_n && run |-> !(norm_valid && dec_in_valid));
     a_dec_busy: assert property (@(posedge gclk)
-        run && dtag_first.valid && !dtag_first.norm |-> !dtag_in.valid);
+        rst_n && run && dtag_first.valid && !dtag_first.norm |-> !dtag_in.valid);
 
     // Loop fill: the first decision of a pass is complete within 12 enabled
     // cycles of the previous pass's last projection sum.
@@ -693,7 +696,7 @@ module bin_lane (
 
     /* verilator lint_off TICKCOUNT */
     a_loop_fill: assert property (@(posedge gclk iff run)
-        $past(fill_start, 12) |-> (fill_end
+        rst_n && $past(fill_start, 12) |-> (fill_end
             || $past(fill_end, 1) || $past(fill_end, 2) || $past(fill_end, 3)
             || $past(fill_end, 4) || $past(fill_end, 5) || $past(fill_end, 6)
             || $past(fill_end, 7) || $past(fill_end, 8) || $past(fill_end, 9)

@@ -3,7 +3,10 @@ module lane_sched #(
     parameter int NUM_LANES = 4
 ) (
     input  logic                        clk,
+    // rst_n also enables the port checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                        run,
 
     // register settings and the symbol count
@@ -509,20 +512,22 @@ module lane_sched #(
 
     // PORT CHECKS
     // Immediate checks, so that both simulators sample the state arrays
-    // before the clock edge.
+    // before the clock edge; they start once the core reset has been seen.
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++) begin
-            a_sym_port: assert ($onehot0({tw_valid && tw_buf == 1'(i / 2) && tw_ram_odd == 1'(i % 2),
-                                          fft_buf == 1'(i / 2) && (i % 2 == 1 ? fr1_en : fr0_en),
-                                          read_en[i % 2] && lane_buf == 1'(i / 2)}));
-            a_est_port: assert (!(ew_valid && ew_bank == 1'(i / 2) && ew_odd == 1'(i % 2)
-                                  && read_en[i % 2] && est_read_bank == 1'(i / 2)));
-        end
-        if (tbuf_done) begin
-            a_tbuf_done: assert (buf_state[tbuf_done_buf] == BUF_FREE);
-        end
-        if (fft_done) begin
-            a_fft_done: assert (buf_state[fft_done_buf] == BUF_FFT);
+        if (rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                a_sym_port: assert ($onehot0({tw_valid && tw_buf == 1'(i / 2) && tw_ram_odd == 1'(i % 2),
+                                              fft_buf == 1'(i / 2) && (i % 2 == 1 ? fr1_en : fr0_en),
+                                              read_en[i % 2] && lane_buf == 1'(i / 2)}));
+                a_est_port: assert (!(ew_valid && ew_bank == 1'(i / 2) && ew_odd == 1'(i % 2)
+                                      && read_en[i % 2] && est_read_bank == 1'(i / 2)));
+            end
+            if (tbuf_done) begin
+                a_tbuf_done: assert (buf_state[tbuf_done_buf] == BUF_FREE);
+            end
+            if (fft_done) begin
+                a_fft_done: assert (buf_state[fft_done_buf] == BUF_FFT);
+            end
         end
     end
 

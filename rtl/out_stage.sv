@@ -3,7 +3,10 @@ module out_stage #(
     parameter int NUM_LANES = 4
 ) (
     input  logic                        clk,
+    // rst_n also enables the queue checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  logic [NUM_LANES-1:0]        out_valid,
     input  logic [NUM_LANES-1:0][31:0]  out_word,
@@ -210,8 +213,8 @@ module out_stage #(
     end
 
     // CHECKS
-    a_no_overrun: assert property (@(posedge clk) used <= 9'(DEPTH));
+    a_no_overrun: assert property (@(posedge clk) rst_n |-> used <= 9'(DEPTH));
     a_group_spacing: assert property (@(posedge clk)
-        |out_valid |-> pending == '0);
+        rst_n && |out_valid |-> pending == '0);
 
 endmodule
