@@ -1,0 +1,45 @@
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/$(macro).v)
+# Flops get 1 ns from clock to output, so that a zero-delay clock path can never race their data.
+MODEL_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
+
+.PHONY: checks xcheck xcheck-netlist xcheck-bad
+checks: xcheck xcheck-netlist xcheck-bad
+
+# FOUR-STATE RESET CHECK
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_TB := tests/xcheck/reset_xcheck_tb.sv
+XCHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
+
+# $(call xcheck_run,NAME,FILES,DEFINES,PARAMETERS,GATE_LEVEL)
+define xcheck_run
+mkdir -p $(XCHECK_DIR)
+$(call run_check_simulation,reset_xcheck_tb,$(XCHECK_MODELS) $(2) $(XCHECK_TB),$(MODEL_DEFINES) $(3),$(4),,$(XCHECK_DIR)/$(1).log,$(5)) \
+    || { grep -h -m 30 'is \|XCHECK\|rror' $(XCHECK_DIR)/$(1).log; exit 1; }
+grep -h '^before reset\|^checked\|^XCHECK' $(XCHECK_DIR)/$(1).log
+grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(1).log
+endef
+
+xcheck:
+	$(call xcheck_run,rtl,$(RTL_FILES),,NUM_LANES=$(NUM_LANES),)
+
+xcheck-netlist: $(SYNTH_NETLIST)
+	$(call xcheck_run,netlist,$(SYNTH_NETLIST),GATE_LEVEL,,gate)
+
+# The check must fail on a copy of the RTL whose output queue count has no reset.
+XCHECK_BAD_RTL := $(XCHECK_DIR)/bad/out_stage.sv
+
+xcheck-bad:
+	mkdir -p $(dir $(XCHECK_BAD_RTL))
+	sed '/^ *ahead_count *<= *.0;$$/d' rtl/out_stage.sv > $(XCHECK_BAD_RTL)
+	! cmp -s rtl/out_stage.sv $(XCHECK_BAD_RTL)
+	! $(call run_check_simulation,reset_xcheck_tb,$(XCHECK_MODELS) $(filter-out rtl/out_stage.sv,$(RTL_FILES)) \
+	    $(XCHECK_BAD_RTL) $(XCHECK_TB),$(MODEL_DEFINES),NUM_LANES=$(NUM_LANES),,$(XCHECK_DIR)/bad.log,)
+	grep -q 'XCHECK FAIL' $(XCHECK_DIR)/bad.log
+	grep -h -m 1 'bin_valid is' $(XCHECK_DIR)/bad.log
+	@echo "xcheck-bad: the check failed on the RTL without the reset, as it must"
+
+CLEAN_DIRS += $(CHECK_DIR)
