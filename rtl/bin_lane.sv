@@ -629,8 +629,8 @@ module bin_lane (
     end
 
     // OUTPUT WORD
-    // {rel, Q[15:4], I[15:4]}; after the swap the decision operands hold (Zi, Zr)
-    // until the next bin.
+    // The word is {rel, Q[15:4], I[15:4]}. After the swap the decision operands
+    // hold (Zi, Zr) until the next bin.
     logic        out_step;
     logic [31:0] rel_shifted;
     logic [7:0]  rel_byte;

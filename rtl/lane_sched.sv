@@ -511,8 +511,8 @@ module lane_sched #(
     assign par_wdata = pw_data;
 
     // PORT CHECKS
-    // Immediate checks, so that both simulators sample the state arrays
-    // before the clock edge; they start once the core reset has been seen.
+    // Immediate checks let both simulators sample the state arrays before the
+    // clock edge. They wait for the core reset.
     always_ff @(posedge clk) begin
         if (rst_n) begin
             for (int i = 0; i < 4; i++) begin

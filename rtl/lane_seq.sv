@@ -30,8 +30,8 @@ module lane_seq (
     // Pass 1 has two leading slots without products, so the first decision is
     // ready when the first projection needs its residual. Passes 2 to 4 are
     // half-slots S0, S1, P0, S2, P1, ... S63, P62, P63 of six products each,
-    // with one idle cycle after S0 and one after P62: a bin's residual is
-    // ready 8 cycles after its last subtraction command.
+    // with one idle cycle after S0 and one after P62, because a bin's residual
+    // is ready only 8 cycles after its last subtraction command.
     localparam logic [6:0] LAST_SLOT_FIRST = 7'd65;
     localparam logic [6:0] LAST_SLOT_FUSED = 7'd127;
     localparam logic [6:0] LAST_SLOT_FINAL = 7'd63;
