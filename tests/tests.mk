@@ -42,4 +42,42 @@ xcheck-bad:
 	grep -h -m 1 'bin_valid is' $(XCHECK_DIR)/bad.log
 	@echo "xcheck-bad: the check failed on the RTL without the reset, as it must"
 
+# SCAN SHIFT
+# The chains are traced in the last netlist of the layout, which carries them
+# once the scan stage has run.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_NETLIST ?= $(LAST_NETLIST)
+SCAN_CHAINS := 8
+SCAN_FILES := $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv
+
+.PHONY: scan-shift scan-shift-bad
+checks: scan-shift scan-shift-bad
+
+$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SLOW_LIB)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_chains.py $< --top $(TOP) $(addprefix --liberty ,$(SLOW_LIB) $(SRAM_LIBS)) \
+	    --chains $(SCAN_CHAINS) --plusargs $@.new > $(SCAN_DIR)/chains.txt \
+	    || { cat $(SCAN_DIR)/chains.txt; exit 1; }
+	cat $(SCAN_DIR)/chains.txt
+	mv $@.new $@
+
+# $(call scan_run,NAME,NETLIST)
+define scan_run
+$(call run_check_simulation,scan_shift_tb,$(SCAN_FILES) $(2),$(MODEL_DEFINES),,$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)/$(1).log,gate)
+endef
+
+scan-shift: $(SCAN_DIR)/chains.args
+	$(call scan_run,shift,$(SCAN_NETLIST)) || { grep -h '^chain\|SCAN' $(SCAN_DIR)/shift.log; exit 1; }
+	grep -h '^chain\|^SCAN' $(SCAN_DIR)/shift.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# The shift must fail on a copy of the netlist with the first scan input cut open.
+scan-shift-bad: $(SCAN_DIR)/chains.args
+	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD()/' $(SCAN_NETLIST) > $(SCAN_DIR)/cut.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cut.v
+	! $(call scan_run,cut,$(SCAN_DIR)/cut.v)
+	grep -h 'SCAN FAIL' $(SCAN_DIR)/cut.log
+	grep -q 'SCAN FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)/cut.log
+	@echo "scan-shift-bad: the shift failed on the cut chain, as it must"
+
 CLEAN_DIRS += $(CHECK_DIR)
