@@ -80,4 +80,39 @@ scan-shift-bad: $(SCAN_DIR)/chains.args
 	grep -q 'SCAN FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)/cut.log
 	@echo "scan-shift-bad: the shift failed on the cut chain, as it must"
 
+# CLOCK REPORT
+# The report reads the layout's final DEF, with the flow's SPEF beside it
+# where there is one, else parasitics estimated from placement.
+CLOCK_DIR := $(CHECK_DIR)/clock
+FINAL_DEF ?= $(or $(filter %.def,$(FINAL_OUTPUTS)),$(BUILD)/pnr/final.def)
+FINAL_SPEF ?= $(FINAL_DEF:.def=.spef)
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+# The skew aim of the specification's clock tree section.
+CLOCK_MAX_SKEW_NS := 0.200
+
+clock_report = python3 scripts/clock_report.py --program "$(CLOCK_REPORT_PROGRAM)" --def $(FINAL_DEF) \
+    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    $(addprefix --lef ,$(SRAM_LEFS)) $(addprefix --macro-lib ,$(SRAM_LIBS)) \
+    $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl)
+
+.PHONY: clock-report clock-report-bad
+checks: clock-report clock-report-bad
+
+clock-report: $(FINAL_DEF)
+	$(clock_report) --corner ss=$(SLOW_LIB) --corner tt=$(TYPICAL_LIB) --corner ff=$(FAST_LIB) \
+	    --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --max-skew $(CLOCK_MAX_SKEW_NS) --out $(CLOCK_DIR)
+
+# The report must fail on a skew limit of 1 ps and on a copy of the functional
+# SDC with a 10 ps slew limit on the clock paths, which no tree meets.
+clock-report-bad: $(FINAL_DEF)
+	mkdir -p $(CLOCK_DIR)
+	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 0.010 [get_clocks clk]'; } > $(CLOCK_DIR)/bad.sdc
+	! $(clock_report) --corner ss=$(SLOW_LIB) --mode func=$(CLOCK_DIR)/bad.sdc --max-skew 0.001 \
+	    --out $(CLOCK_DIR)/bad > $(CLOCK_DIR)/bad.txt
+	grep -h 'over the' $(CLOCK_DIR)/bad.txt
+	grep -q 'skew .* over the limit' $(CLOCK_DIR)/bad.txt
+	grep -q 'over the slew limit of 10 ps' $(CLOCK_DIR)/bad.txt
+	@echo "clock-report-bad: the report failed on both limits, as it must"
+
 CLEAN_DIRS += $(CHECK_DIR)

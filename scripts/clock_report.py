@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import math
+import os
+import re
+import shlex
+import statistics
+import subprocess
+import sys
+
+MEASURE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'clock_report.tcl')
+NUMBER = re.compile(r'[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?')
+
+
+def name_value(text):
+    name, separator, value = text.partition('=')
+    if not separator or not name or not value:
+        raise argparse.ArgumentTypeError(f'expected NAME=VALUE, got {text!r}')
+    return name, value
+
+
+def clock_path_slew_limits(sdc_path):
+    """Return the set_max_transition -clock_path limits of an SDC in ns, by clock name or '*'."""
+    with open(sdc_path) as sdc:
+        text = sdc.read().replace('\\\n', ' ')
+    limits = {}
+    for line in text.splitlines():
+        command = line.split(';')[0].strip()
+        words = command.split()
+        if not words or words[0] != 'set_max_transition' or '-clock_path' not in words:
+            continue
+        values = [word for word in words[1:] if NUMBER.fullmatch(word)]
+        if len(values) != 1:
+            raise ValueError(f'{sdc_path}: no single numeric limit in: {command}')
+        clocks = re.search(r'\[get_clocks\s+\{?([^}\]]*)\}?\s*\]', command)
+        for clock in clocks.group(1).split() if clocks else ['*']:
+            limits[clock] = min(limits.get(clock, math.inf), float(values[0]))
+    return limits
+
+
+def measure(arguments, mode, sdc, corner, liberty, out_dir):
+    out_file = os.path.join(out_dir, f'{mode}_{corner}.txt')
+    log_file = os.path.join(out_dir, f'{mode}_{corner}.log')
+    environment = dict(os.environ,
+                       CLOCK_LEFS=' '.join(arguments.lef),
+                       CLOCK_LIBS=' '.join([liberty] + arguments.macro_lib),
+                       CLOCK_DEF=arguments.def_file,
+                       CLOCK_SDC=sdc,
+                       CLOCK_SPEF=arguments.spef or '',
+                       CLOCK_RC=arguments.rc or '',
+                       CLOCK_OUT=out_file)
+    if os.path.exists(out_file):
+        os.remove(out_file)
+    command = shlex.split(arguments.program) + [MEASURE_SCRIPT]
+    with open(log_file, 'w') as log:
+        try:
+            status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return None, f'{mode} {corner}: timed out after {arguments.timeout} s, see {log_file}'
+    if status != 0 or not os.path.exists(out_file):
+        return None, f'{mode} {corner}: the measurement failed (exit {status}), see {log_file}'
+    return read_measurement(out_file), None
+
+
+def read_measurement(path):
+    clocks = {}
+    with open(path) as measurement:
+        for line in measurement:
+            words = line.split()
+            if words[0] == 'clock':
+                clocks[words[1]] = {'source': float(words[2]), 'tree': [], 'sinks': [], 'levels': 0}
+                current = clocks[words[1]]
+            elif words[0] == 'tree':
+                current['tree'].append((words[1], float(words[2])))
+            elif words[0] == 'levels':
+                clocks[words[1]]['levels'] = int(words[2])
+            elif words[0] == 'sink':
+                clocks[words[1]]['sinks'].append((words[2], float(words[3]), words[4], words[5] == '1'))
+    return clocks
+
+
+def summarize(clock):
+    insertion = [arrival - clock['source'] for _, arrival, _, _ in clock['sinks']]
+    at_ports = [arrival - clock['source'] for _, arrival, _, port in clock['sinks'] if port]
+    return {
+        'sinks': len(insertion),
+        'macros': sum(1 for sink in clock['sinks'] if sink[2] == 'macro'),
+        'levels': clock['levels'],
+        'min': min(insertion, default=math.nan),
+        'mean': statistics.fmean(insertion) if insertion else math.nan,
+        'max': max(insertion, default=math.nan),
+        'skew': max(insertion) - min(insertion) if insertion else math.nan,
+        'port_sinks': len(at_ports),
+        'port_skew': max(at_ports) - min(at_ports) if at_ports else math.nan,
+        'slew': max((slew for _, slew in clock['tree']), default=0.0),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description='Clock insertion delay, skew and clock-tree slew of a layout at each corner and mode.')
+    parser.add_argument('--program', required=True, help='command that runs an OpenROAD Tcl script')
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--corner', action='append', type=name_value, required=True, help='NAME=LIBERTY')
+    parser.add_argument('--macro-lib', action='append', default=[], help='Liberty read at every corner')
+    parser.add_argument('--mode', action='append', type=name_value, required=True, help='NAME=SDC')
+    parser.add_argument('--spef', help='parasitics; without it they are estimated from placement')
+    parser.add_argument('--rc', help='Tcl that sets the wire RC for estimated parasitics')
+    parser.add_argument('--max-skew', type=float, help='limit on the skew of every clock, ns')
+    parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--timeout', type=int, default=1800, help='seconds for one corner and mode')
+    parser.add_argument('--out', required=True, help='folder for the logs, measurements and table')
+    arguments = parser.parse_args()
+
+    if not arguments.spef and not arguments.rc:
+        parser.error('either --spef or --rc is needed')
+    for path in [arguments.def_file, *arguments.lef, *arguments.macro_lib, arguments.spef or arguments.rc,
+                 *(liberty for _, liberty in arguments.corner), *(sdc for _, sdc in arguments.mode)]:
+        if not os.path.isfile(path):
+            print(f'clock report: FAIL, {path} does not exist')
+            return 1
+    os.makedirs(arguments.out, exist_ok=True)
+
+    runs = [(mode, sdc, corner, liberty) for mode, sdc in arguments.mode for corner, liberty in arguments.corner]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda run: measure(arguments, *run, arguments.out), runs))
+
+    # TABLE
+    problems = []
+    header = ('mode', 'corner', 'clock', 'sinks', 'macros', 'levels', 'min ns', 'mean ns', 'max ns', 'skew ns',
+              'port sinks', 'port skew ns', 'slew ps', 'limit ps')
+    rows = [header]
+    over_limit = []
+    for (mode, sdc, corner, _), (clocks, error) in zip(runs, results):
+        if error:
+            problems.append(error)
+            continue
+        limits = clock_path_slew_limits(sdc)
+        for name, clock in sorted(clocks.items()):
+            figures = summarize(clock)
+            limit = limits.get(name, limits.get('*'))
+            rows.append((mode, corner, name, figures['sinks'], figures['macros'], figures['levels'],
+                         f'{figures["min"]:.3f}', f'{figures["mean"]:.3f}', f'{figures["max"]:.3f}',
+                         f'{figures["skew"]:.3f}', figures['port_sinks'], f'{figures["port_skew"]:.3f}',
+                         f'{figures["slew"] * 1000:.0f}', '-' if limit is None else f'{limit * 1000:.0f}'))
+            if figures['sinks'] == 0:
+                problems.append(f'{mode} {corner} {name}: no register clock pin reached')
+            if arguments.max_skew is not None and figures['skew'] > arguments.max_skew:
+                problems.append(f'{mode} {corner} {name}: skew {figures["skew"]:.4f} ns is over the limit of '
+                                f'{arguments.max_skew:.4f} ns')
+            if limit is not None:
+                over = sorted(((slew, pin) for pin, slew in clock['tree'] if slew > limit), reverse=True)
+                if over:
+                    problems.append(f'{mode} {corner} {name}: {len(over)} clock-tree pins over the slew limit of '
+                                    f'{limit * 1000:.0f} ps')
+                    over_limit += [f'{mode} {corner} {name}: {pin} {slew * 1000:.0f} ps' for slew, pin in over[:20]]
+
+    widths = [max(len(str(row[column])) for row in rows) for column in range(len(header))]
+    lines = ['  '.join(str(value).rjust(width) for value, width in zip(row, widths)) for row in rows]
+    lines.append('')
+    lines.append('Insertion delay runs from the clock pin to the clock pins of flops and macros, as late arrivals '
+                 'with the SDC\'s derates.')
+    lines += problems
+    lines += over_limit
+    lines.append('clock report: ' + (f'FAIL, {len(problems)} problems' if problems else 'PASS'))
+    with open(os.path.join(arguments.out, 'clock_report.txt'), 'w') as table:
+        table.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+    return 1 if problems else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
