@@ -1,0 +1,34 @@
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs have a typical view
+# only, which serves both corners under the SDC's 10% derate.
+set fast_libs [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.20
+set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
+set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set small_clock_sinks 10
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+
+# REPAIR AFTER THE TREE
+set setup_margin 0.0
+set hold_margin 0.10
+
+# GLOBAL ROUTING
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# DETAILED ROUTING
+set route_bottom_layer met1
+set route_top_layer met4
+set routed_hold_margin 0.05
+set routed_repair_rounds 3
+
+# FINISH
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,208 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/backend_report.tcl
+
+set results $::env(PNR_RESULTS)
+set reports $::env(PNR_REPORTS)
+set_thread_count $::env(PNR_THREADS)
+set started [clock seconds]
+
+# READ DESIGN
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $sram_libs] { read_liberty -corner fast $lib }
+read_db $results/2_place.odb
+read_sdc $::env(PNR_FUNC_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set summary [open $reports/3_cts.txt w]
+
+# CLOCK GATES
+set gates [get_cells -filter "ref_name =~ $clock_gate_pattern"]
+puts $summary "clock gates: [llength $gates]"
+foreach gate $gates {
+  puts $summary "  [get_full_name $gate] ([get_property $gate ref_name])"
+}
+
+# The gates keep their size through the tree and repair. Left free, the tree builder resized them
+# and the tree came out 0.7 ns later at the slow corner (4.6 ns against 3.9 ns).
+set_dont_touch $gates
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a short branch of their own, well ahead of the registers that take
+# their read data. Each macro clock pin is taken off the clock here and joined after the tree to the
+# leaf net of the registers that capture its read data, or that launch its inputs on a write-only port.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^clk([0-9])$} [[$iterm getMTerm] getName] -> port] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [[[$source getInst] getMaster] getName]
+      }
+    }
+    if {$driver eq $tie_cell} {
+      continue
+    }
+    set registers [get_fanout -from [get_pins -quiet $name/dout${port}*] -endpoints_only -only_cells]
+    set side capture
+    if {[llength $registers] == 0} {
+      set inputs [get_pins -quiet "$name/addr${port}* $name/din${port}* $name/csb${port}"]
+      set registers [get_fanin -to $inputs -startpoints_only -only_cells]
+      set side launch
+    }
+    set clock_pins {}
+    foreach register $registers {
+      set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+      if {$clock_pin ne ""} {
+        lappend clock_pins $clock_pin
+      }
+    }
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName] $side $clock_pins]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The gated branches of the lanes and the detector are balanced against the free tree. The skew bound
+# keeps the tree from spending skew on data paths, because port budgets are judged at the pin.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# SRAM CLOCK PINS AGAIN
+# A macro pin hung on the registers' leaf net would sit at the end of a long wire. It gets a leaf
+# buffer of its own instead, fed from the same net as the registers' leaf buffer.
+set sram_report [open $reports/3_cts_sram_clock.txt w]
+puts $sram_report [format "%-28s %-7s %-9s %6s  %s" pin side registers "on leaf" "leaf net"]
+foreach entry $macro_clocks {
+  lassign $entry iterm root side clock_pins
+  array unset leaf_count
+  foreach clock_pin $clock_pins {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {$net ne "NULL"} {
+      incr leaf_count([$net getName])
+    }
+  }
+  set leaf $root
+  set best 0
+  foreach net [array names leaf_count] {
+    if {$leaf_count($net) > $best} {
+      set leaf $net
+      set best $leaf_count($net)
+    }
+  }
+  set parent [$block findNet $leaf]
+  foreach source [$parent getITerms] {
+    if {[$source isOutputSignal]} {
+      set parent [[[$source getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $parent
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  puts $sram_report [format "%-28s %-7s %-9d %6d  %s" $pin $side [llength $clock_pins] $best $leaf]
+}
+
+# SMALL CLOCKS
+# The tree builder can leave a clock of ten registers or fewer on its source. Every clock pin that is
+# still driven straight from a port or a clock gate gets a clock buffer of its own net.
+set sinks [concat [get_pins -of_objects $gates -filter "direction == input && name == CLK"] \
+  [all_registers -clock_pins]]
+array unset bare
+foreach pin $sinks {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach source [$net getITerms] {
+    if {[$source isOutputSignal]} {
+      set driver [[$source getInst] getMaster]
+    }
+  }
+  if {$driver ne "" && ([string match *__conb_* [$driver getName]] || [string match *__clk* [$driver getName]])} {
+    continue
+  }
+  lappend bare([$net getName]) $pin
+}
+set small_clocks 0
+foreach net [lsort [array names bare]] {
+  if {[llength $bare($net)] > $small_clock_sinks} {
+    error "clock net $net drives [llength $bare($net)] clock pins without a tree"
+  }
+  insert_buffer -buffer_cell $small_clock_buffer -load_pins $bare($net) \
+    -buffer_name clkbuf_small -net_name clknet_small
+  puts $summary "clock buffer added on $net for [llength $bare($net)] sinks"
+  incr small_clocks
+}
+puts $summary "small clock nets buffered: $small_clocks"
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays are referenced to the clock at the pin, so they are read again with propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_corner_slack $summary "after the tree, placement parasitics"
+report_clock_skew -setup -digits 3 > $reports/3_cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/3_cts_skew.rpt
+report_clock_latency -digits 3 >> $reports/3_cts_skew.rpt
+
+# Clock arrival at each SRAM clock pin against the registers on its leaf, late at the slow corner
+# and early at the fast one.
+puts $sram_report ""
+puts $sram_report [format "%-28s %8s %8s %8s %8s  ns" pin "late" "leaf" "early" "leaf"]
+foreach entry $macro_clocks {
+  lassign $entry iterm root side clock_pins
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set late [[get_pins $pin] arrival rise max]
+  set early [[get_pins $pin] arrival rise min]
+  set leaf_late 0.0
+  set leaf_early 0.0
+  foreach clock_pin $clock_pins {
+    set leaf_late [expr {$leaf_late + [$clock_pin arrival rise max]}]
+    set leaf_early [expr {$leaf_early + [$clock_pin arrival rise min]}]
+  }
+  set count [expr {max([llength $clock_pins], 1)}]
+  puts $sram_report [format "%-28s %8s %8s %8s %8s" $pin [ns $late] [ns [expr {$leaf_late / $count}]] \
+    [ns $early] [ns [expr {$leaf_early / $count}]]]
+}
+close $sram_report
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+
+write_db $results/3_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_slack $summary "after repair and legalization, placement parasitics"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
+  > $reports/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast -format full_clock_expanded \
+  > $reports/3_cts_hold.rpt
+report_clock_skew -setup -digits 3 >> $reports/3_cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/3_cts_skew.rpt
+report_design_area
+report_runtime $summary $started
+close $summary
+puts [exec cat $reports/3_cts.txt]
