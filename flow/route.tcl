@@ -1,0 +1,115 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/backend_report.tcl
+
+set results $::env(PNR_RESULTS)
+set reports $::env(PNR_REPORTS)
+set_thread_count $::env(PNR_THREADS)
+set started [clock seconds]
+
+# READ DESIGN
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $sram_libs] { read_liberty -corner fast $lib }
+read_db $results/3_cts.odb
+read_sdc $::env(PNR_FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set summary [open $reports/4_route.txt w]
+
+# SRAM ANTENNA VALUES
+# The macros came into the database from the kit's LEFs, which state no antenna values. The gate
+# areas of the run-time copies go onto their pins before any antenna repair.
+set antenna_pins 0
+foreach lef $::env(PNR_SRAM_LEFS) {
+  set stream [open $lef]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+      set master [[ord::get_db] findMaster $name]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      continue
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+      [[$master findMTerm $pin] createDefaultAntennaModel] addGateAreaEntry $area
+      incr antenna_pins
+    }
+  }
+  close $stream
+}
+puts $summary "SRAM input pins with an antenna gate area: $antenna_pins"
+
+# GLOBAL ROUTING
+# Capacity cuts are set only here, because the placer reads them too and would inflate cells.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Detailed routing starts only from a global route that the router could finish. Otherwise the
+# stage stops with the congested gcells in the report and a database to look at them in.
+if {[catch {global_route -congestion_report_file $reports/4_route_congestion.rpt} message]} {
+  set gcells [llength [regexp -all -inline {violation type} [exec cat $reports/4_route_congestion.rpt]]]
+  puts $summary "global routing overflows in $gcells gcells: $message"
+  write_db $results/4_route_congested.odb
+  report_runtime $summary $started
+  close $summary
+  error "global routing overflows, see $reports/4_route_congestion.rpt"
+}
+
+# The cuts keep tracks in hand for detailed routing. Where routes take some of these, every gcell
+# edge still has free tracks, so the router counts no overflow. The tracks taken are written down.
+set excess 0
+set gcells 0
+foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} \
+    [exec cat $reports/4_route_congestion.rpt]] {
+  incr excess [expr {max(0, $usage - $capacity)}]
+  incr gcells
+}
+puts $summary "global routing overflow: 0, tracks over the cut capacity: $excess in $gcells gcells"
+estimate_parasitics -global_routing
+report_corner_slack $summary "after global routing, global route parasitics"
+
+# ANTENNA REPAIR
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement
+puts $summary "antenna violations on global routes after repair: [check_antennas]"
+
+# DETAILED ROUTING
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $reports/4_route_drc.rpt -verbose 1
+set violations [llength [regexp -all -inline {violation type} [exec cat $reports/4_route_drc.rpt]]]
+puts $summary "router violations after detailed routing: $violations"
+puts $summary "antenna violations after detailed routing: [check_antennas -report_file $reports/4_route_antenna.rpt]"
+
+# Extraction drops the router's patches, so the routed database is written ahead of it.
+write_db $results/4_route.odb
+
+# ROUTED TIMING
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slack $summary "after detailed routing, extracted"
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0.0 -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after routed repair, extracted"
+} else {
+  puts $summary "routed repair skipped: setup and hold are met at both corners"
+}
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
+  > $reports/4_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast -format full_clock_expanded \
+  > $reports/4_route_hold.rpt
+report_clock_skew -setup -digits 3 > $reports/4_route_skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/4_route_skew.rpt
+report_design_area
+report_runtime $summary $started
+close $summary
+puts [exec cat $reports/4_route.txt]
