@@ -31,4 +31,4 @@ set routed_repair_rounds 3
 # FINISH
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,75 @@
+# BACK-END SETTINGS
+BACKEND_SCRIPTS := flow/backend_settings.tcl flow/backend_report.tcl
+PLATFORM_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
+
+backend_environment = PNR_FUNC_SDC=$(SDC_FUNC) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)"
+
+# SRAM LEFS FOR ROUTING
+# The kit's SRAM LEFs state no antenna values. The router reads these copies, whose input pins
+# carry a gate area, and sign-off should name them too.
+SRAM_ANTENNA_GATE_AREA := 0.06
+FLOW_SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/lef/$(macro).lef)
+
+$(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/sram_lef.py
+	python3 scripts/sram_lef.py $< $@ --gate-area $(SRAM_ANTENNA_GATE_AREA)
+
+# CLOCK TREE
+STAMP_FILES_pnr_cts = $(PNR_DIR)/2_place.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
+    flow/cts.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_pnr_cts = $(STAMP_SETTINGS_pnr)
+$(BUILD)/pnr_cts.inputs: $(PNR_DIR)/2_place.odb $(FLOW_SRAM_LIBS)
+
+$(PNR_DIR)/3_cts.odb: private pnr_environment += $(backend_environment)
+$(PNR_DIR)/3_cts.odb: $(BUILD)/pnr_cts.inputs
+	$(call run_pnr_stage,cts,3_cts)
+
+# ROUTING
+STAMP_FILES_pnr_route = $(PNR_DIR)/3_cts.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
+    $(FLOW_SRAM_LEFS) flow/route.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_pnr_route = $(STAMP_SETTINGS_pnr)
+$(BUILD)/pnr_route.inputs: $(PNR_DIR)/3_cts.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
+
+$(PNR_DIR)/4_route.odb: private pnr_environment += $(backend_environment)
+$(PNR_DIR)/4_route.odb: $(BUILD)/pnr_route.inputs
+	$(call run_pnr_stage,route,4_route)
+
+# FILL, CHECKS AND OUTPUTS
+FINAL_OUTPUTS := $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_final.spef
+
+STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
+    flow/finish.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr)
+$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS)
+
+$(FINAL_OUTPUTS): private pnr_environment += $(backend_environment)
+$(FINAL_OUTPUTS) &: $(BUILD)/pnr_finish.inputs
+	$(call run_pnr_stage,finish,5_final)
+
+# GDS
+# The kit's SRAM LEFs serve here: the copies differ only in antenna values.
+GDS_LEFS := $(PLATFORM_LEFS) $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/lef/$(macro).lef)
+STAMP_FILES_gds = $(PNR_DIR)/5_final.def scripts/gds_merge.py $(PLATFORM_LYT) $(GDS_LEFS) $(CELL_GDS) $(SRAM_GDS)
+$(BUILD)/gds.inputs: $(PNR_DIR)/5_final.def
+
+$(PNR_DIR)/5_final.gds: $(BUILD)/gds.inputs
+	python3 scripts/gds_merge.py $(PNR_DIR)/5_final.def $@ --tech $(PLATFORM_LYT) \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--cells $(gds))
+
+# ROUTED PICTURE
+$(PNR_DIR)/layout_routed.png: $(PNR_DIR)/5_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@
+
+.PHONY: cts route finish gds layout-picture-routed
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/4_route.odb
+finish: $(FINAL_OUTPUTS)
+gds: $(PNR_DIR)/5_final.gds
+layout-picture-routed: $(PNR_DIR)/layout_routed.png
+
+LAST_NETLIST := $(PNR_DIR)/5_final.v
+all: gds
+CLEAN_DIRS += $(BUILD)/lef
