@@ -63,19 +63,22 @@ module dme_pim_tb;
     int cycle = 0;
     int cfg_cycle = 0;
 
+    // Both clocks start after the first reset has been asserted at 5 ns, as
+    // at power-up, so that no edge meets the design's unknown start state.
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
             clk_period_ns = 9.259;
         end
+        #10;
         forever begin
             #(clk_period_ns / 2.0) clk = ~clk;
         end
     end
 
-    // The register clock starts 7.305 ns in, off the 10 ps grid of the core
-    // clock's edges, so that the two clocks never share an edge.
+    // The register clock's edges stay off the 10 ps grid of the core clock's
+    // edges, so that the two clocks never share an edge.
     initial begin
-        #7.305;
+        #17.305;
         forever begin
             #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
         end
@@ -916,14 +919,24 @@ module dme_pim_tb;
     endtask
 
     // RESETS
+    // From a random start a reset synchronizer may already output 0, so its
+    // assertion makes no falling edge, and flops behind a closed clock gate
+    // never see the reset. The first pulse lets the synchronizers release on
+    // the running clocks, and the second then reaches every flop.
     task automatic first_reset();
         #5;
         set_core_reset(1'b0);
         set_port_reset(1'b0);
         repeat (3) @(negedge cfg_clk);
+        set_core_reset(1'b1);
+        set_port_reset(1'b1);
+        repeat (4) @(negedge cfg_clk);
+        set_core_reset(1'b0);
+        set_port_reset(1'b0);
+        repeat (2) @(negedge cfg_clk);
         judge_core = 1'b1;
         judge_cfg = 1'b1;
-        repeat (3) @(negedge cfg_clk);
+        repeat (4) @(negedge cfg_clk);
         set_core_reset(1'b1);
         set_port_reset(1'b1);
         shadow_reset();
