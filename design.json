@@ -61,7 +61,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=pulses",
+      "+test=backpressure",
+      "+test=estimates",
+      "+test=detector",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=pair_zero +pace=real",
+      "+test=pair_zero +pace=full"
     ]
   },
   "spec": "doc/plan.rst",
