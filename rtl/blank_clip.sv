@@ -318,7 +318,7 @@ module blank_clip (
     end
 
     // ASSERTIONS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(s_valid && valid1))
                 else $error("blank_clip: sample arrived during a delay line access");

@@ -81,7 +81,7 @@ module est_in (
     end
 
     // ASSERTIONS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(accept && hold))
                 else $error("est_in: word taken while a set waits for its swap");

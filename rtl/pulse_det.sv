@@ -441,7 +441,7 @@ module pulse_det (
     end
 
     // ASSERTIONS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(rec_prev_valid && held_valid))
                 else $error("pulse_det: two list writes in one cycle");

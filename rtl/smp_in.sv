@@ -148,7 +148,7 @@ module smp_in (
     end
 
     // ASSERTIONS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (count <= 2'd2)
                 else $error("smp_in: skid buffer count %0d", count);
