@@ -201,8 +201,7 @@ foreach {unit slot} $macro_slots {
 # KEEP-OUTS
 # Soft blockages cover the ends of the vertical gaps where they open onto a channel, so that the
 # placer leaves routing room there.
-set channel_edge {A bottom B top C bottom D top}
-foreach {row edge} $channel_edge {
+foreach {row edge} $mouth_edges {
   if {$edge eq "bottom"} {
     set mouth_y1 $slot_y($row)
     set mouth_y2 [expr {$slot_y($row) + $mouth_depth}]

@@ -36,6 +36,7 @@ set back_to_back_gcells 2              ;# gap between rows B and C
 set vertical_gap_min 40.0
 set east_strip_width 60.0              ;# port 1 tie-offs and one strap of each supply
 set mouth_depth 30.0
+set mouth_edges {A bottom B top C top C bottom D top}   ;# gap ends kept clear for routing
 
 set west_units {u_smp_in u_est_in u_pulse_det u_blank_clip u_pim_regs}
 
@@ -44,8 +45,8 @@ set west_units {u_smp_in u_est_in u_pulse_det u_blank_clip u_pim_regs}
 set row_orient {A R0 B MX C R0 D MX}
 set macro_slots {
   u_est_ram0 A1  u_sym_ram0 A2  u_out_ram  A3
-  u_dly_ram  B1  u_sym_ram2 B2  u_est_ram2 B3
-  u_par_ram  C1                 u_est_ram3 C3
+  u_dly_ram  B1                 u_est_ram2 B3
+  u_par_ram  C1  u_sym_ram2 C2  u_est_ram3 C3
   u_est_ram1 D1  u_sym_ram1 D2  u_sym_ram3 D3
 }
 

@@ -239,7 +239,8 @@ def main():
                 + (f" ({len(intruders)}, first {intruders[0]})" if intruders else ""))
 
     soft = [b for b in design["blockages"] if b["soft"]]
-    report.item(len(soft) >= 11, f"{len(soft)} soft blockages at channel mouths (11 expected)")
+    mouths = 3 * (len(tcl_list(settings["mouth_edges"])) // 2) - 1
+    report.item(len(soft) == mouths, f"{len(soft)} soft blockages at channel mouths ({mouths} expected)")
 
     out_ram = macro_boxes.get(owner.get("u_out_ram", ""), None)
     if out_ram is None:
