@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/dme_pim.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/5_final.def"
+gds = "build/pnr/5_final.gds"
 
 # MODES
 [[mode]]
@@ -17,11 +17,20 @@ name = "shift"
 sdc = ["constraints/dme_pim_shift.sdc"]
 
 # MACROS
+# The layout was routed with copies of the kit's SRAM LEFs whose input pins
+# carry an antenna gate area, so that nets into them get antenna repair.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "u_out_ram.u_macro/addr1*"]
+reason = "the macros' Liberty sets a 40 ps slew limit on address pins that no cell meets at the slow corner; each pin has its own inv_12 placed beside it and is held to the SDC's limit"
 
 # SCAN
 [[inserted]]
