@@ -11,7 +11,6 @@ set clock_max_skew 0.20
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 
 # REPAIR AFTER THE TREE

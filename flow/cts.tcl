@@ -33,8 +33,8 @@ set_dont_touch $gates
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a short branch of their own, well ahead of the registers that take
-# their read data. Each macro clock pin is taken off the clock here and joined after the tree to the
-# leaf net of the registers that capture its read data, or that launch its inputs on a write-only port.
+# their read data. Each macro clock pin is taken off the clock here and joined after the tree at the
+# leaf of the registers that capture its read data, or that launch its inputs on a write-only port.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -80,38 +80,62 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # SRAM CLOCK PINS AGAIN
-# A macro pin hung on the registers' leaf net would sit at the end of a long wire. It gets a leaf
-# buffer of its own instead, fed from the same net as the registers' leaf buffer.
+# Every leaf of one source has about the same latency, so a macro pin joins the leaf of that source
+# whose buffer stands nearest to the pin, where the source is the clock port or the gate above the
+# registers of its read data. Joined to those registers' own leaf, a pin hung at the end of a wire
+# of several hundred microns, and a leaf buffer of its own beside them still left 693 ps of slew at
+# the pin at the typical corner.
+proc clock_source {net} {
+  while 1 {
+    set driver ""
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [$source getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *__clkbuf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+array unset leaves
+foreach net [$block getNets] {
+  foreach source [$net getITerms] {
+    if {[$source isOutputSignal] && [string match clkbuf_leaf_* [[$source getInst] getName]]} {
+      lappend leaves([clock_source $net]) [$source getInst]
+    }
+  }
+}
+
 set sram_report [open $reports/3_cts_sram_clock.txt w]
-puts $sram_report [format "%-28s %-7s %-9s %6s  %s" pin side registers "on leaf" "leaf net"]
+puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers source "leaf net" "distance um"]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_clocks {
   lassign $entry iterm root side clock_pins
-  array unset leaf_count
-  foreach clock_pin $clock_pins {
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    if {$net ne "NULL"} {
-      incr leaf_count([$net getName])
-    }
-  }
-  set leaf $root
-  set best 0
-  foreach net [array names leaf_count] {
-    if {$leaf_count($net) > $best} {
-      set leaf $net
-      set best $leaf_count($net)
-    }
-  }
-  set parent [$block findNet $leaf]
-  foreach source [$parent getITerms] {
-    if {[$source isOutputSignal]} {
-      set parent [[[$source getInst] findITerm A] getNet]
-    }
-  }
-  $iterm connect $parent
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
-  puts $sram_report [format "%-28s %-7s %-9d %6d  %s" $pin $side [llength $clock_pins] $best $leaf]
+  if {[llength $clock_pins] == 0} {
+    error "$pin: no registers take its read data or launch its inputs"
+  }
+  set source [clock_source [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set distance 0
+  foreach buffer $leaves($source) {
+    lassign [$buffer getLocation] x y
+    set way [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $way < $distance} {
+      set nearest $buffer
+      set distance $way
+    }
+  }
+  set leaf [[$nearest findITerm X] getNet]
+  $iterm connect $leaf
+  puts $sram_report [format "%-28s %-7s %-9d %-14s %-22s %.0f" $pin $side [llength $clock_pins] $source \
+    [$leaf getName] [expr {double($distance) / $dbu}]]
 }
 
 # SMALL CLOCKS
