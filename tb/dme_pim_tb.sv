@@ -16,7 +16,8 @@ module dme_pim_tb;
     localparam int MAX_ERRORS = 8;
     localparam int CFG_TIMEOUT = 200;      // cfg_clk cycles for one handshake phase
     localparam real CFG_PERIOD_NS = 40.0;
-    localparam real RESET_MIN_NS = 160.0;  // four cfg_clk cycles
+    localparam real CORE_RESET_NS = 240.0;  // minimum rst_n length
+    localparam real PORT_RESET_NS = 180.0;  // minimum cfg_rst_n length
 
     // REGISTER MAP
     localparam logic [9:0] REG_ID = 10'h000;
@@ -735,6 +736,7 @@ module dme_pim_tb;
                                 output logic [31:0] rdata, output int status);
         int waited;
         bit scramble;
+        bit bounded;
         status = CFG_DONE;
         rdata = '0;
         @(negedge cfg_clk);
@@ -753,6 +755,11 @@ module dme_pim_tb;
         // That edge is known only once the port's reset synchronizer has
         // released, and a request held across a port reset is captured again.
         scramble = !cfg_hold && $realtime - cfg_release_at > 3 * CFG_PERIOD_NS;
+
+        // The phase bound holds once each side has seen the other leave
+        // reset, which takes up to four cycles after a release.
+        bounded = cfg_strict && $realtime - cfg_release_at > 4 * CFG_PERIOD_NS
+                  && $realtime - core_release_at > 4 * CFG_PERIOD_NS;
         waited = 0;
         do begin
             @(negedge cfg_clk);
@@ -778,7 +785,7 @@ module dme_pim_tb;
         end
         rdata = cfg_rdata;
         cfg_ack_rise_ns = $realtime;
-        if (cfg_strict && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
+        if (bounded && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
             error($sformatf("register port: acknowledge rose on the %0d. falling edge after the request, expected the %0d. or %0d.",
                             waited, CFG_PHASE_MIN, CFG_PHASE_MAX));
         end
@@ -798,7 +805,7 @@ module dme_pim_tb;
                 error($sformatf("register port: acknowledge still high %0d cycles after the request fell", CFG_TIMEOUT));
             end
         end while (status == CFG_DONE && cfg_ack !== 1'b0);
-        if (cfg_strict && cfg_rst_n && status == CFG_DONE && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
+        if (bounded && cfg_rst_n && status == CFG_DONE && (waited < CFG_PHASE_MIN || waited > CFG_PHASE_MAX)) begin
             error($sformatf("register port: acknowledge fell on the %0d. falling edge after the request fell, expected the %0d. or %0d.",
                             waited, CFG_PHASE_MIN, CFG_PHASE_MAX));
         end
@@ -1154,6 +1161,23 @@ module dme_pim_tb;
         cfg_expect(REG_STATUS, 32'h0, "FRAME_ERR cleared");
         traffic_stop();
         check_registers("at the end", 1'b0);
+
+        // In shift mode both resets come straight from the pins, so both
+        // halves of the port work as soon as the pins release.
+        scan_mode = 1'b1;
+        wait_cycles(4);
+        set_core_reset(1'b0);
+        set_port_reset(1'b0);
+        #(CORE_RESET_NS);
+        set_core_reset(1'b1);
+        set_port_reset(1'b1);
+        shadow_reset();
+        cfg_expect(REG_ID, ID_VALUE, "first read after both resets in scan mode");
+        cfg_write(REG_THRESH, 32'h1_2345);
+        cfg_expect(REG_THRESH, 32'h1_2345, "THRESH in scan mode");
+        scan_mode = 1'b0;
+        wait_cycles(4);
+        cfg_expect(REG_THRESH, 32'h1_2345, "THRESH after scan mode");
     endtask
 
     // RUN: RANDOM PULSES
@@ -1272,8 +1296,6 @@ module dme_pim_tb;
         logic [31:0] data;
         int status;
         int bins_before;
-        int swap_at;
-        realtime request_ns;
 
         load_case("reset_a");
         first_reset();
@@ -1327,9 +1349,31 @@ module dme_pim_tb;
         // Lane registers of reset_b go in beside its first samples and must be
         // done before its first lane symbol starts.
         apply_config();
-        swap_at = swap_count > 0 ? swap_cycle[0] : 0;
         if (swap_count > 0) begin
-            error($sformatf("reset_b: lane symbol 0 started at cycle %0d, before its register writes were done", swap_at));
+            error($sformatf("reset_b: lane symbol 0 started at cycle %0d, before its register writes were done", swap_cycle[0]));
+        end
+
+        // A second core reset 20 cycles into lane symbol 0, while the lanes
+        // fetch their first pair lists, then reset_b again from its start.
+        while (swap_count == 0) begin
+            @(negedge clk);
+        end
+        wait_cycles(20);
+        smp_run = 1'b0;
+        est_run = 1'b0;
+        set_core_reset(1'b0);
+        #(CORE_RESET_NS);
+        load_case("reset_b");
+        score_start(SCORE_LIST);
+        smp_gap = 3;
+        traffic_start(PACE_GAP);
+        @(negedge clk);
+        set_core_reset(1'b1);
+        shadow_reset();
+        check_ready_after_reset();
+        apply_config();
+        if (swap_count > 0) begin
+            error("reset_b: lane symbol 0 started before its register writes were done");
         end
 
         // Register port reset alone during a read, then a read in its first cycle.
@@ -1343,14 +1387,13 @@ module dme_pim_tb;
                 @(posedge cfg_clk);
                 #13;
                 set_port_reset(1'b0);
-                #(RESET_MIN_NS + 20.0);
+                #(PORT_RESET_NS + 20.0);
                 set_port_reset(1'b1);
             end
         join
         if (status != CFG_ABORTED) begin
             error("read cut by the register port reset was not aborted");
         end
-        request_ns = $realtime;
         cfg_expect(REG_NORM_X, reg_value(REG_NORM_X), "first read after the register port reset");
         cfg_expect(REG_THRESH, 32'h4000, "THRESH after the register port reset");
         if (smp_next >= smp_count) begin
@@ -1376,8 +1419,6 @@ module dme_pim_tb;
     endfunction
 
     // RUN: RESETS AT MINIMUM LENGTH
-    localparam real CORE_RESET_NS = 240.0;
-    localparam real PORT_RESET_NS = 180.0;
     localparam int KIND_CORE = 0;
     localparam int KIND_PORT = 1;
     localparam int KIND_BOTH = 2;

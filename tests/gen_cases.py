@@ -56,6 +56,59 @@ def random_pairs(stream, symbol, rng, low, high):
     return pairs
 
 
+# FULL-SCALE FFT INPUT
+# Samples of +-32767 in I and Q give a flat energy, so the detector picks
+# nothing and the FFT sees them as they are. A climb over their signs finds
+# a symbol in which the stage-3 twiddle saturates at -32768 and a stage-5
+# pair then rotates a difference of -32768 by -j, the two clamps of the FFT.
+FULL = 32767
+
+
+def fft_clamps(x):
+    stages = model.fft64_stages(x)
+    low = any(stages[3][group + 8 + j][part] == -32768
+              for group in range(0, 64, 16) for j in range(8) for part in (0, 1))
+    negated = any((stages[4][group + 1][0] - stages[4][group + 3][0]) >> 1 == -32768
+                  for group in range(0, 64, 4))
+    return low, negated
+
+
+def clamping_symbol(rng):
+    def spread(x):
+        fourth = model.fft64_stages(x)[4]
+        return max(fourth[group + 3][0] - fourth[group + 1][0] for group in range(0, 64, 4))
+
+    while True:
+        signs = [[rng.choice((FULL, -FULL)), rng.choice((FULL, -FULL))] for _ in range(64)]
+        current = spread([tuple(value) for value in signs])
+        for _ in range(3000):
+            t, part = rng.randrange(64), rng.randrange(2)
+            signs[t][part] = -signs[t][part]
+            trial = spread([tuple(value) for value in signs])
+            if trial >= current:
+                current = trial
+            else:
+                signs[t][part] = -signs[t][part]
+            if current >= 65535:
+                break
+        pattern = [tuple(value) for value in signs]
+        if all(fft_clamps(pattern)):
+            return pattern
+
+
+def full_scale_stream(samples, stream, lead_in, patterns, rng):
+    """Overwrite one stream with full-scale samples, patterns[symbol] as its data samples."""
+    for position in range(lead_in + stream, len(samples), ROUND):
+        n = (position - lead_in) // ROUND
+        symbol, index = divmod(n, model.SAMPLES_PER_SYMBOL)
+        if symbol in patterns and index >= model.PREFIX:
+            value = patterns[symbol][index - model.PREFIX]
+        else:
+            value = (rng.choice((FULL, -FULL)), rng.choice((FULL, -FULL)))
+        sos, field, _ = samples[position]
+        samples[position] = (sos, field, model.pack_complex(value))
+
+
 # CASE PIECES
 
 def trimmed_samples(generator, symbols, H, pulses, lead_in=0):
@@ -167,18 +220,24 @@ def case_pulses(seed):
 
 
 # Three symbols, so that samples of symbol 2 wait on the time-buffer stall
-# while bin_ready holds the lanes in symbol 0.
+# while bin_ready holds the lanes in symbol 0. Stream 7 is full scale and
+# drives the FFT into both clamps in symbols 1 and 2.
 def case_backpressure(seed):
     rng = random.Random(seed)
     generator = model.SignalGenerator(seed, DATA_AMPLITUDE)
     H = generator.channel()
     symbols = 3
     pulses = [pair for stream in range(model.STREAMS) for symbol in range(symbols + 1)
-              for pair in six_pairs(stream, symbol, rng)]
+              for pair in six_pairs(stream, symbol, rng) if stream != 7]
     samples = trimmed_samples(generator, symbols, H, pulses)
+    patterns = {1: clamping_symbol(rng), 2: clamping_symbol(rng)}
+    full_scale_stream(samples, 7, 0, patterns, rng)
     cfg = sample_registers(10000) + lane_registers()
     est_sets = [shuffled_set(H, rng)]
     result = run_model(cfg, samples, est_sets)
+    for symbol, pattern in patterns.items():
+        if result.symbols[symbol].time_buffer[7] != pattern:
+            raise SystemExit("backpressure: symbol %d of stream 7 did not reach the FFT unchanged" % symbol)
     write("backpressure", cfg, samples, est_sets, result.outputs, result, {"seed": seed})
 
 
