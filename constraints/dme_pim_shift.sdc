@@ -18,6 +18,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop takes its scan input, and every clock gate is held open
 # through its test enable, while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets released while the chains shift, since with
+# the synchronizers bypassed a reset edge would clear every chain at once.
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]

@@ -28,10 +28,19 @@ global_connect
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the port sees one known
+# load and the logic behind it one known driver.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
+# The core reset, the lanes' hold enable and the scan enable each reach
+# thousands of pins. A fanout bound makes repair build them as trees; without
+# it, later timing repair strung the reset through forty buffers in series.
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

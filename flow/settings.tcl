@@ -76,6 +76,7 @@ set place_density 0.62
 set tie_separation 5.0
 set slew_margin 10
 set cap_margin 10
+set max_fanout 24
 set placed_utilization_max 0.68
 set region_utilization_max 0.80
 

@@ -43,3 +43,50 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow af
 [power]
 mode = "func"
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain passes from clk flops to cfg_clk flops; transparent only while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a field above bit 18, so these write-data bits are ignored as the interface specification states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_rst_sync.meta", "u_core_rst_sync.release_q"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_port_rst_sync.meta", "u_port_rst_sync.release_q"]
+reason = "register-port reset pin, asserted asynchronously and released through its own synchronizer in cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.release_q", "u_port_rst_sync.release_q"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer that clears that side's handshake synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pim_regs.req_port", "u_pim_regs.ack_core"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pim_regs.hold_addr", "u_pim_regs.hold_wdata", "u_pim_regs.hold_we"]
+reason = "address, write data and write enable are held in cfg_clk flops from the request until the acknowledge returns, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pim_regs.read_data"]
+to = ["u_pim_regs.cfg_rdata"]
+reason = "read data is held in a core flop from the access until the request falls, and cfg_clk captures it only after the synchronized acknowledge"
