@@ -93,8 +93,25 @@ all: equivalence
 CLEAN_DIRS += $(EQUIV_DIR)
 
 # SIGN-OFF
+# The whole sign-off of the routed design, then the project's own checks of
+# what the command does not measure.
 signoff: all
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml; status=$$?; $(MAKE) checks && exit $$status
+
+# LANDING CHECKS
+.PHONY: ci flow-gate flow-gate-bad
+ci:
+	bash scripts/ci.sh
+
+flow-gate: $(PNR_DIR)/5_final.odb
+	python3 scripts/flow_gate.py
+
+# The gate must fail on copies of the reports with one router violation.
+flow-gate-bad: $(PNR_DIR)/5_final.odb
+	rm -rf $(BUILD)/flow_gate_bad
+	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad
+	sed -i 's/^router violations: 0$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
+	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null
 
 clean:
 	rm -rf $(CLEAN_DIRS) $(BUILD)/*.inputs

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Landing checks: the function group of sign-off, the model's own tests, the
+# four-state reset check, the layout flow at full size to GDS with its gate,
+# equivalence of the last netlist, the early sign-off read of the placed
+# design, and the floorplan and scan targets.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: pass $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: FAIL $name ($((SECONDS - started)) s)"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+# FUNCTION (in the background while the layout runs)
+( signoff run signoff/dme_pim.toml --only lock,design,bench,coverage,mutants -j 4 \
+      --out build/signoff/ci_function > build/ci/function.log 2>&1
+  echo $? > build/ci/function.status ) &
+function_job=$!
+
+step model python3 -m pytest -q model/test_model.py
+step xcheck make xcheck xcheck-bad
+
+# LAYOUT AT FULL SIZE
+step flow make gds
+step flow_gate python3 scripts/flow_gate.py
+step flow_gate_bad make flow-gate-bad
+step equivalence make equivalence
+step early make signoff-early
+step floorplan make floorplan-check floorplan-check-bad
+
+wait $function_job
+if [ "$(cat build/ci/function.status 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "ci: pass function"
+else
+    failed=$((failed + 1))
+    failures="$failures function"
+    echo "ci: FAIL function"
+    grep -v "^        pass" build/ci/function.log | tail -n 40
+fi
+
+[ -z "$failures" ] || echo "ci: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
