@@ -1296,6 +1296,8 @@ module dme_pim_tb;
         logic [31:0] data;
         int status;
         int bins_before;
+        logic [31:0] old_thresh;
+        realtime reset_ns;
 
         load_case("reset_a");
         first_reset();
@@ -1309,21 +1311,32 @@ module dme_pim_tb;
             error("reset_a: samples ended before the bins started");
         end
 
-        // Core reset 5 ns after the edge that samples a read request, so the
-        // core has not yet carried the read out. The reset holds the read
-        // back, so the phase bound is off for it.
+        // Core reset during a held read, in the cycle after bin_valid falls
+        // between two groups of bins, while the queue reads of the next group
+        // are in flight. The reset holds the read back, so the phase bound
+        // is off for it.
+        old_thresh = reg_value(REG_THRESH);
         cfg_strict = 1'b0;
         fork
             begin
                 cfg_transfer(1'b0, REG_THRESH, '0, data, status);
             end
             begin
+                logic valid_seen;
                 wait (cfg_req === 1'b1);
-                @(posedge cfg_clk);
-                #5;
+                valid_seen = 1'b0;
+                forever begin
+                    @(negedge clk);
+                    if (valid_seen && bin_valid === 1'b0) begin
+                        break;
+                    end
+                    valid_seen = bin_valid === 1'b1;
+                end
+                #2;
                 bins_before = bins_taken;
                 smp_run = 1'b0;
                 est_run = 1'b0;
+                reset_ns = $realtime;
                 set_core_reset(1'b0);
                 #400;
                 load_case("reset_b");
@@ -1337,12 +1350,16 @@ module dme_pim_tb;
         join
         cfg_strict = 1'b1;
         $display("core reset after %0d bins of reset_a, samples offered from the first cycle after it", bins_before);
-        if (status != CFG_DONE || data !== 32'h4000) begin
-            error($sformatf("read of THRESH held across the core reset: status %0d data %08h, expected the reset value 00004000",
-                            status, data));
-        end
-        if (cfg_ack_rise_ns < core_release_at) begin
-            error("the read held across the core reset was acknowledged before the reset ended");
+
+        // A read carried out before the reset may be acknowledged in its
+        // first cycles with the old value, otherwise it is carried out after.
+        if (status != CFG_DONE) begin
+            error("read of THRESH held across the core reset did not complete");
+        end else if (cfg_ack_rise_ns > reset_ns + 5 * CFG_PERIOD_NS && cfg_ack_rise_ns < core_release_at) begin
+            error("the read held across the core reset was acknowledged inside the reset");
+        end else if (data !== (cfg_ack_rise_ns < core_release_at ? old_thresh : 32'h4000)) begin
+            error($sformatf("read of THRESH held across the core reset: %08h, expected %08h", data,
+                            cfg_ack_rise_ns < core_release_at ? old_thresh : 32'h4000));
         end
         check_ready_after_reset();
 
