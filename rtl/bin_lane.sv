@@ -485,6 +485,8 @@ module bin_lane (
     logic signed [16:0] second_b;
     logic signed [15:0] y_cur_re;
     logic signed [15:0] y_cur_im;
+    logic signed [16:0] h_sum;           // Hr + Hi
+    logic signed [16:0] h_diff;          // Hr - Hi
 
     always_ff @(posedge gclk) begin
         if (run) begin
@@ -500,6 +502,8 @@ module bin_lane (
                 second_b <= 17'(h_next_im);
                 y_cur_re <= y_next_re;
                 y_cur_im <= y_next_im;
+                h_sum    <= 17'(h_next_re) + 17'(h_next_im);
+                h_diff   <= 17'(h_next_re) - 17'(h_next_im);
             end else if (dtag_first.valid && !dtag_first.norm) begin
                 first_a  <= second_a;
                 second_a <= first_a;
@@ -540,6 +544,7 @@ module bin_lane (
 
     dec_tag_t           dtag_real;
     dec_tag_t           dtag_imag;
+    logic               candidate_load;  // dtag_imag holds a decision
     logic               fin_valid;
     logic               fin_out;
     logic               fin_null;
@@ -553,16 +558,30 @@ module bin_lane (
         end
     end
 
+    logic signed [34:0] d_re_sum;
+    logic signed [34:0] d_im_sum;
+    logic               dec_re_neg [4];  // copies of d_re[34] for the residual candidates
+    logic               dec_im_neg [2];  // copies of d_im[34] for the residual select
+
+    assign d_re_sum = first_full + second_full;
+    assign d_im_sum = first_full - second_full;
+
     always_ff @(posedge gclk) begin
         if (run) begin
             if (dtag_real.valid && dtag_real.norm) begin
                 d_re <= first_full;
                 d_im <= second_full;
             end else if (dtag_real.valid) begin
-                d_re <= first_full + second_full;
+                d_re <= d_re_sum;
+                for (int i = 0; i < 4; i++) begin
+                    dec_re_neg[i] <= d_re_sum[34];
+                end
             end
             if (dtag_imag.valid && !dtag_imag.norm) begin
-                d_im <= first_full - second_full;
+                d_im <= d_im_sum;
+                for (int i = 0; i < 2; i++) begin
+                    dec_im_neg[i] <= d_im_sum[34];
+                end
             end
         end
     end
@@ -588,30 +607,56 @@ module bin_lane (
 
     // RESIDUAL
     // R[k] = sat16(Y[k] - H[k] c[k]) with c = (sign D.re, sign D.im), zero on null bins.
+    // H c for c = (+-1, +-1) is one of +-(Hr - Hi) and +-(Hr + Hi), so all
+    // eight sums are formed from the decision input, index {c_re_neg, c_im_neg}.
+    // The sign of D.re keeps two of each component when D.im is made, and
+    // the sign of D.im picks the residual. Each sign has copies of its own
+    // to keep the decision's fanout short.
+    logic signed [15:0] option_re [4];
+    logic signed [15:0] option_im [4];
+
+    assign option_re[0] = sat16(41'(y_cur_re) - 41'(h_diff));
+    assign option_im[0] = sat16(41'(y_cur_im) - 41'(h_sum));
+    assign option_re[1] = sat16(41'(y_cur_re) - 41'(h_sum));
+    assign option_im[1] = sat16(41'(y_cur_im) + 41'(h_diff));
+    assign option_re[2] = sat16(41'(y_cur_re) + 41'(h_sum));
+    assign option_im[2] = sat16(41'(y_cur_im) - 41'(h_diff));
+    assign option_re[3] = sat16(41'(y_cur_re) + 41'(h_diff));
+    assign option_im[3] = sat16(41'(y_cur_im) + 41'(h_sum));
+
+    logic signed [15:0] candidate_re [2];  // by the sign of D.im
+    logic signed [15:0] candidate_im [2];
+
+    always_ff @(posedge gclk) begin
+        if (run && candidate_load) begin
+            for (int i = 0; i < 2; i++) begin
+                if (dtag_imag.null_bin) begin
+                    candidate_re[i] <= y_cur_re;
+                    candidate_im[i] <= y_cur_im;
+                end else begin
+                    candidate_re[i] <= option_re[{dec_re_neg[i], 1'(i)}];
+                    candidate_im[i] <= option_im[{dec_re_neg[i + 2], 1'(i)}];
+                end
+            end
+        end
+    end
+
     logic               c_re_neg;
     logic               c_im_neg;
-    logic signed [19:0] h_cr;
-    logic signed [19:0] h_ci;
-    logic signed [19:0] hi_cr;
-    logic signed [19:0] hi_ci;
     logic signed [15:0] r_re;
     logic signed [15:0] r_im;
 
     assign c_re_neg = d_re[34];
     assign c_im_neg = d_im[34];
-    assign h_cr     = c_re_neg ? -20'(first_b) : 20'(first_b);
-    assign h_ci     = c_im_neg ? -20'(first_b) : 20'(first_b);
-    assign hi_cr    = c_re_neg ? -20'(second_b) : 20'(second_b);
-    assign hi_ci    = c_im_neg ? -20'(second_b) : 20'(second_b);
-    assign r_re     = fin_null ? y_cur_re : sat16(41'(y_cur_re) - 41'(h_cr) + 41'(hi_ci));
-    assign r_im     = fin_null ? y_cur_im : sat16(41'(y_cur_im) - 41'(h_ci) - 41'(hi_cr));
+    assign r_re     = candidate_re[dec_im_neg[0]];
+    assign r_im     = candidate_im[dec_im_neg[1]];
 
     // RELIABILITY MAGNITUDE
     logic [34:0] d_re_abs;
     logic [34:0] d_im_abs;
 
-    assign d_re_abs = d_re[34] ? 35'(-d_re) : 35'(d_re);
-    assign d_im_abs = d_im[34] ? 35'(-d_im) : 35'(d_im);
+    assign d_re_abs = c_re_neg ? 35'(-d_re) : 35'(d_re);
+    assign d_im_abs = c_im_neg ? 35'(-d_im) : 35'(d_im);
 
     logic [31:0] rel_magnitude;
     logic        out_null;
@@ -663,6 +708,7 @@ module bin_lane (
             dtag_first <= '0;
             dtag_real  <= '0;
             dtag_imag  <= '0;
+            candidate_load <= 1'b0;
             fin_valid  <= 1'b0;
             out_step   <= 1'b0;
             out_valid  <= 1'b0;
@@ -671,6 +717,7 @@ module bin_lane (
                 dtag_first <= dtag_in;
                 dtag_real  <= dtag_first;
                 dtag_imag  <= dtag_real;
+                candidate_load <= dtag_real.valid && !dtag_real.norm;
                 fin_valid  <= dtag_imag.valid && !dtag_imag.norm;
                 out_step   <= fin_valid && fin_out;
             end
@@ -685,6 +732,11 @@ module bin_lane (
         rst_n && run |-> !(norm_valid && dec_in_valid));
     a_dec_busy: assert property (@(posedge gclk)
         rst_n && run && dtag_first.valid && !dtag_first.norm |-> !dtag_in.valid);
+
+    // The residual candidates are read four cycles after the decision input,
+    // so a decision leaves its multiplier before the next one enters.
+    a_dec_apart: assert property (@(posedge gclk)
+        rst_n && run && (dtag_real.valid && !dtag_real.norm || candidate_load) |-> !(dec_in_valid && !norm_valid));
 
     // Loop fill: the first decision of a pass is complete within 12 enabled
     // cycles of the previous pass's last projection sum.
