@@ -119,7 +119,7 @@ module bin_lane (
     logic [5:0]         bin_in;
     logic signed [15:0] gain_in;
     logic               dec_in_valid;
-    logic               dec_in_sub;
+    logic               dec_in_sub [2];  // one copy for each component
     logic               dec_in_out;
     logic               dec_in_null;
 
@@ -137,7 +137,7 @@ module bin_lane (
         if (run) begin
             bin_in      <= cmd_bin;
             gain_in     <= cmd_gain;
-            dec_in_sub  <= dec_sub;
+            dec_in_sub  <= '{dec_sub, dec_sub};
             dec_in_out  <= dec_out;
             dec_in_null <= dec_null;
         end
@@ -248,13 +248,13 @@ module bin_lane (
     op_tag_t            tag_spec;
     logic signed [16:0] spec_re;
     logic signed [16:0] spec_im;
-    logic signed [15:0] spec_gain;
+    logic signed [15:0] spec_gain [2];   // one copy for each component
 
     always_ff @(posedge gclk) begin
         if (run) begin
             spec_re   <= term_re;
             spec_im   <= term_im;
-            spec_gain <= phase_gain;
+            spec_gain <= '{phase_gain, phase_gain};
         end
     end
 
@@ -269,7 +269,7 @@ module bin_lane (
         .clk       (gclk),
         .enable    (run),
         .a         (spec_re),
-        .b         (spec_gain),
+        .b         (spec_gain[0]),
         .part_low  (gain_low_re),
         .part_high (gain_high_re)
     );
@@ -278,7 +278,7 @@ module bin_lane (
         .clk       (gclk),
         .enable    (run),
         .a         (spec_im),
-        .b         (spec_gain),
+        .b         (spec_gain[1]),
         .part_low  (gain_low_im),
         .part_high (gain_high_im)
     );
@@ -295,29 +295,25 @@ module bin_lane (
     logic signed [15:0] amplitude_im [6];
 
     op_tag_t            tag_oper;
-    logic signed [15:0] spectrum_re;
-    logic signed [15:0] spectrum_im;
-    logic signed [15:0] operand_re;
-    logic signed [15:0] operand_im;
+    logic signed [15:0] spectrum_re [2]; // copies for rr and ir
+    logic signed [15:0] spectrum_im [2]; // copies for ii and ri
 
     always_ff @(posedge gclk) begin
         if (run) begin
-            spectrum_re <= sat16(41'(gain_full_re >>> 15));
-            spectrum_im <= sat16(41'(gain_full_im >>> 15));
-            operand_re  <= pair_amplitude(amplitude_re, tag_part.pair);
-            operand_im  <= pair_amplitude(amplitude_im, tag_part.pair);
+            for (int i = 0; i < 2; i++) begin
+                spectrum_re[i] <= sat16(41'(gain_full_re >>> 15));
+                spectrum_im[i] <= sat16(41'(gain_full_im >>> 15));
+            end
         end
     end
 
     // PRODUCT UNIT STAGE 1
-    // A projection multiplies the residual R[k], a subtraction the amplitude a_q.
+    // A projection multiplies the residual R[k], a subtraction the amplitude
+    // a_q. The factor registers are loaded beside the residual, further down.
     logic signed [15:0] residual_re;
     logic signed [15:0] residual_im;
-    logic signed [15:0] factor_re;
-    logic signed [15:0] factor_im;
-
-    assign factor_re = tag_oper.proj ? residual_re : operand_re;
-    assign factor_im = tag_oper.proj ? residual_im : operand_im;
+    logic signed [15:0] factor_re [2];   // for rr and ri
+    logic signed [15:0] factor_im [2];   // for ii and ir
 
     op_tag_t            tag_mul;
     logic signed [24:0] rr_low;
@@ -332,8 +328,8 @@ module bin_lane (
     lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_rr (
         .clk       (gclk),
         .enable    (run),
-        .a         (factor_re),
-        .b         (spectrum_re),
+        .a         (factor_re[0]),
+        .b         (spectrum_re[0]),
         .part_low  (rr_low),
         .part_high (rr_high)
     );
@@ -341,8 +337,8 @@ module bin_lane (
     lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ii (
         .clk       (gclk),
         .enable    (run),
-        .a         (factor_im),
-        .b         (spectrum_im),
+        .a         (factor_im[0]),
+        .b         (spectrum_im[0]),
         .part_low  (ii_low),
         .part_high (ii_high)
     );
@@ -350,8 +346,8 @@ module bin_lane (
     lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ri (
         .clk       (gclk),
         .enable    (run),
-        .a         (factor_re),
-        .b         (spectrum_im),
+        .a         (factor_re[1]),
+        .b         (spectrum_im[1]),
         .part_low  (ri_low),
         .part_high (ri_high)
     );
@@ -359,8 +355,8 @@ module bin_lane (
     lane_partial_product #(.A_WIDTH(16), .B_WIDTH(16)) u_prod_ir (
         .clk       (gclk),
         .enable    (run),
-        .a         (factor_im),
-        .b         (spectrum_re),
+        .a         (factor_im[1]),
+        .b         (spectrum_re[1]),
         .part_low  (ir_low),
         .part_high (ir_high)
     );
@@ -378,13 +374,14 @@ module bin_lane (
     assign ir_full = (34'(ir_high) <<< 8) + 34'(ir_low);
 
     op_tag_t            tag_prod;
+    logic               mul_proj [2];    // copies of tag_mul.proj, one for each component
     logic signed [33:0] product_re;
     logic signed [33:0] product_im;
 
     always_ff @(posedge gclk) begin
         if (run) begin
-            product_re <= tag_mul.proj ? rr_full + ii_full : rr_full - ii_full;
-            product_im <= tag_mul.proj ? ir_full - ri_full : ir_full + ri_full;
+            product_re <= mul_proj[0] ? rr_full + ii_full : rr_full - ii_full;
+            product_im <= mul_proj[1] ? ir_full - ri_full : ir_full + ri_full;
         end
     end
 
@@ -398,6 +395,8 @@ module bin_lane (
     logic signed [39:0] acc_im [6];
     logic               sub_step;
     logic               proj_step;
+    logic               sub_restart [2]; // tag_prod.pair == 0, one copy for each component
+    logic               acc_restart;     // copy of tag_prod.first for the imaginary sums
 
     assign sub_step  = tag_prod.valid && !tag_prod.proj;
     assign proj_step = tag_prod.valid && tag_prod.proj;
@@ -405,8 +404,8 @@ module bin_lane (
     always_ff @(posedge gclk) begin
         if (run) begin
             if (sub_step) begin
-                sub_sum_re <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_re) + 36'(product_re);
-                sub_sum_im <= (tag_prod.pair == 3'd0 ? 36'sd0 : sub_sum_im) + 36'(product_im);
+                sub_sum_re <= (sub_restart[0] ? 36'sd0 : sub_sum_re) + 36'(product_re);
+                sub_sum_im <= (sub_restart[1] ? 36'sd0 : sub_sum_im) + 36'(product_im);
             end
             if (proj_step) begin
                 for (int i = 0; i < 5; i++) begin
@@ -414,13 +413,15 @@ module bin_lane (
                     acc_im[i] <= acc_im[i+1];
                 end
                 acc_re[5] <= (tag_prod.first ? 40'sd0 : acc_re[0]) + 40'(product_re);
-                acc_im[5] <= (tag_prod.first ? 40'sd0 : acc_im[0]) + 40'(product_im);
+                acc_im[5] <= (acc_restart ? 40'sd0 : acc_im[0]) + 40'(product_im);
             end
         end
     end
 
     // The last bin's projection sum of pair q starts its normalization.
     logic       norm_valid;
+    logic       norm_select [2];     // copies of norm_valid for the decision operands
+    logic       y_load;              // dec_in_valid && !norm_valid
     logic [2:0] norm_pair;
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -433,6 +434,11 @@ module bin_lane (
             tag_prod   <= '0;
             norm_valid <= 1'b0;
             norm_pair  <= '0;
+            sub_restart <= '{default: 1'b1};
+            acc_restart <= 1'b0;
+            norm_select <= '{default: 1'b0};
+            mul_proj    <= '{default: 1'b0};
+            y_load      <= 1'b0;
         end else if (run) begin
             tag_phase  <= tag_in;
             tag_spec   <= tag_phase;
@@ -442,6 +448,11 @@ module bin_lane (
             tag_prod   <= tag_mul;
             norm_valid <= proj_step && tag_prod.last;
             norm_pair  <= tag_prod.pair;
+            sub_restart <= '{default: tag_mul.pair == 3'd0};
+            acc_restart <= tag_mul.first;
+            norm_select <= '{default: proj_step && tag_prod.last};
+            mul_proj    <= '{default: tag_oper.proj};
+            y_load      <= dec_valid && !(proj_step && tag_prod.last);
         end
     end
 
@@ -450,8 +461,8 @@ module bin_lane (
     // decision loads (Zr, Hr) and (Zi, Hi), then swaps the Z operands for
     // (Zi, Hr) and (Zr, Hi): D = Z conj(H) takes two cycles. A normalization
     // loads (t.re, g) and (t.im, g) and takes one.
-    logic signed [35:0] sub_shift_re;
-    logic signed [35:0] sub_shift_im;
+    logic signed [15:0] z_sub_re;
+    logic signed [15:0] z_sub_im;
     logic signed [15:0] z_re;
     logic signed [15:0] z_im;
     logic signed [39:0] proj_sum_re;
@@ -460,10 +471,10 @@ module bin_lane (
     logic signed [15:0] t_im;
     logic [15:0]        norm_gain;
 
-    assign sub_shift_re = dec_in_sub ? sub_sum_re >>> 15 : 36'sd0;
-    assign sub_shift_im = dec_in_sub ? sub_sum_im >>> 15 : 36'sd0;
-    assign z_re         = sat16(41'(y_next_re) - 41'(sub_shift_re));
-    assign z_im         = sat16(41'(y_next_im) - 41'(sub_shift_im));
+    assign z_sub_re     = sat16(41'(y_next_re) - 41'(sub_sum_re >>> 15));
+    assign z_sub_im     = sat16(41'(y_next_im) - 41'(sub_sum_im >>> 15));
+    assign z_re         = dec_in_sub[0] ? z_sub_re : y_next_re;
+    assign z_im         = dec_in_sub[1] ? z_sub_im : y_next_im;
     assign proj_sum_re  = acc_re[5];
     assign proj_sum_im  = acc_im[5];
     assign t_re         = sat16(41'(proj_sum_re >>> proj_shift));
@@ -490,24 +501,38 @@ module bin_lane (
 
     always_ff @(posedge gclk) begin
         if (run) begin
-            if (norm_valid) begin
-                first_a  <= t_re;
-                second_a <= t_im;
-                first_b  <= $signed({1'b0, norm_gain});
-                second_b <= $signed({1'b0, norm_gain});
+            if (norm_select[0]) begin
+                first_a <= t_re;
+                first_b <= $signed({1'b0, norm_gain});
             end else if (dec_in_valid) begin
                 first_a  <= z_re;
-                second_a <= z_im;
                 first_b  <= 17'(h_next_re);
-                second_b <= 17'(h_next_im);
-                y_cur_re <= y_next_re;
-                y_cur_im <= y_next_im;
-                h_sum    <= 17'(h_next_re) + 17'(h_next_im);
-                h_diff   <= 17'(h_next_re) - 17'(h_next_im);
             end else if (dtag_first.valid && !dtag_first.norm) begin
-                first_a  <= second_a;
+                first_a <= second_a;
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            if (norm_select[1]) begin
+                second_a <= t_im;
+                second_b <= $signed({1'b0, norm_gain});
+            end else if (dec_in_valid) begin
+                second_a <= z_im;
+                second_b <= 17'(h_next_im);
+            end else if (dtag_first.valid && !dtag_first.norm) begin
                 second_a <= first_a;
             end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (run && y_load) begin
+            y_cur_re <= y_next_re;
+            y_cur_im <= y_next_im;
+            h_sum    <= 17'(h_next_re) + 17'(h_next_im);
+            h_diff   <= 17'(h_next_re) - 17'(h_next_im);
         end
     end
 
@@ -652,11 +677,22 @@ module bin_lane (
     assign r_im     = candidate_im[dec_im_neg[1]];
 
     // RELIABILITY MAGNITUDE
-    logic [34:0] d_re_abs;
-    logic [34:0] d_im_abs;
+    // |D.re| is taken while D.im is formed. |D.re| < |D.im| is then the sign
+    // of |D.re| - |D.im|, found from D.im directly in one sum.
+    logic [34:0]        d_re_abs;
+    logic [31:0]        d_im_abs;
+    logic signed [35:0] re_signed;
+    logic               re_smaller;
 
-    assign d_re_abs = c_re_neg ? 35'(-d_re) : 35'(d_re);
-    assign d_im_abs = c_im_neg ? 35'(-d_im) : 35'(d_im);
+    always_ff @(posedge gclk) begin
+        if (run && dtag_imag.valid && dtag_imag.out) begin
+            d_re_abs <= c_re_neg ? 35'(-d_re) : 35'(d_re);
+        end
+    end
+
+    assign d_im_abs   = 32'(c_im_neg ? -d_im : d_im);
+    assign re_signed  = $signed({1'b0, d_re_abs});
+    assign re_smaller = c_im_neg ? (re_signed + 36'(d_im) < 0) : (re_signed < 36'(d_im));
 
     logic [31:0] rel_magnitude;
     logic        out_null;
@@ -664,11 +700,36 @@ module bin_lane (
     always_ff @(posedge gclk) begin
         if (run && fin_valid) begin
             if (fin_out) begin
-                rel_magnitude <= (d_re_abs < d_im_abs) ? d_re_abs[31:0] : d_im_abs[31:0];
+                rel_magnitude <= re_smaller ? d_re_abs[31:0] : d_im_abs[31:0];
                 out_null      <= fin_null;
             end else begin
                 residual_re <= r_re;
                 residual_im <= r_im;
+            end
+        end
+    end
+
+    // PRODUCT UNIT FACTORS
+    // The first projection of a bin comes one cycle after its residual, so the
+    // factor takes a residual that is being loaded straight from its select.
+    // Each multiplier has a copy of its factor, to keep their fanout short.
+    logic               residual_load;
+    logic signed [15:0] residual_next_re;
+    logic signed [15:0] residual_next_im;
+    logic signed [15:0] operand_re;
+    logic signed [15:0] operand_im;
+
+    assign residual_load    = fin_valid && !fin_out;
+    assign residual_next_re = residual_load ? r_re : residual_re;
+    assign residual_next_im = residual_load ? r_im : residual_im;
+    assign operand_re       = pair_amplitude(amplitude_re, tag_part.pair);
+    assign operand_im       = pair_amplitude(amplitude_im, tag_part.pair);
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            for (int i = 0; i < 2; i++) begin
+                factor_re[i] <= tag_part.proj ? residual_next_re : operand_re;
+                factor_im[i] <= tag_part.proj ? residual_next_im : operand_im;
             end
         end
     end
