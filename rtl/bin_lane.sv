@@ -179,17 +179,31 @@ module bin_lane (
         end
     end
 
-    // SPECTRUM STAGE 1: PHASE INDICES
-    // n1 = k (p - 22) and n2 = k (p + D - 22), both modulo 128.
+    // PAIR SELECT
+    // The command's pair fields are taken as the command is registered, so the
+    // phase stage starts from registers. The list never changes while a
+    // command is at this point (a_pair_quiet).
     logic [6:0] cmd_position;
     logic       cmd_mode;
+    logic       cmd_in1;
+    logic       cmd_in2;
+
+    always_ff @(posedge gclk) begin
+        if (run) begin
+            cmd_position <= pair_phase(pair_position, cmd_pair);
+            cmd_mode     <= pair_flag(pair_mode, cmd_pair);
+            cmd_in1      <= pair_flag(pair_in1, cmd_pair);
+            cmd_in2      <= pair_flag(pair_in2, cmd_pair);
+        end
+    end
+
+    // SPECTRUM STAGE 1: PHASE INDICES
+    // n1 = k (p - 22) and n2 = k (p + D - 22), both modulo 128.
     logic [6:0] first_offset;
     logic [6:0] second_offset;
     logic [6:0] first_phase;
     logic [6:0] second_phase;
 
-    assign cmd_position  = pair_phase(pair_position, tag_in.pair);
-    assign cmd_mode      = pair_flag(pair_mode, tag_in.pair);
     assign first_offset  = cmd_position - 7'd22;
     assign second_offset = cmd_position + (cmd_mode ? 7'd23 : 7'd121);
     assign first_phase   = {1'b0, bin_in} * first_offset;
@@ -206,44 +220,63 @@ module bin_lane (
         if (run) begin
             phase_first  <= first_phase;
             phase_second <= second_phase;
-            phase_in1    <= pair_flag(pair_in1, tag_in.pair);
-            phase_in2    <= pair_flag(pair_in2, tag_in.pair);
+            phase_in1    <= cmd_in1;
+            phase_in2    <= cmd_in2;
             phase_gain   <= gain_in;
         end
     end
 
     // SPECTRUM STAGE 2: PHASE SUM
-    logic signed [15:0] cos_first;
-    logic signed [15:0] sin_first;
-    logic signed [15:0] cos_second;
-    logic signed [15:0] sin_second;
+    // Each term is added as its magnitude or the magnitude's complement, and
+    // the ones that complete the negations enter the same sum.
+    logic [14:0]        cos_magnitude [2];
+    logic               cos_negative [2];
+    logic [14:0]        sin_magnitude [2];
+    logic               sin_negative [2];
+    logic               phase_include [2];
+    logic [16:0]        cos_term [2];
+    logic [16:0]        sin_term [2];
+    logic               cos_carry [2];
+    logic               sin_carry [2];
     logic signed [16:0] term_re;
     logic signed [16:0] term_im;
 
     lane_phase_rom u_rom_first (
-        .index     (phase_first),
-        .cos_value (cos_first),
-        .sin_value (sin_first)
+        .index         (phase_first),
+        .cos_magnitude (cos_magnitude[0]),
+        .cos_negative  (cos_negative[0]),
+        .sin_magnitude (sin_magnitude[0]),
+        .sin_negative  (sin_negative[0])
     );
 
     lane_phase_rom u_rom_second (
-        .index     (phase_second),
-        .cos_value (cos_second),
-        .sin_value (sin_second)
+        .index         (phase_second),
+        .cos_magnitude (cos_magnitude[1]),
+        .cos_negative  (cos_negative[1]),
+        .sin_magnitude (sin_magnitude[1]),
+        .sin_negative  (sin_negative[1])
     );
 
+    // F = in1 (C(n1) - j S(n1)) + in2 (C(n2) - j S(n2))
+    assign phase_include = '{phase_in1, phase_in2};
+
     always_comb begin
-        term_re = '0;
-        term_im = '0;
-        if (phase_in1) begin
-            term_re = term_re + 17'(cos_first);
-            term_im = term_im - 17'(sin_first);
-        end
-        if (phase_in2) begin
-            term_re = term_re + 17'(cos_second);
-            term_im = term_im - 17'(sin_second);
+        for (int i = 0; i < 2; i++) begin
+            cos_term[i]  = '0;
+            sin_term[i]  = '0;
+            cos_carry[i] = 1'b0;
+            sin_carry[i] = 1'b0;
+            if (phase_include[i]) begin
+                cos_term[i]  = cos_negative[i] ? ~{2'b00, cos_magnitude[i]} : {2'b00, cos_magnitude[i]};
+                sin_term[i]  = sin_negative[i] ? {2'b00, sin_magnitude[i]} : ~{2'b00, sin_magnitude[i]};
+                cos_carry[i] = cos_negative[i];
+                sin_carry[i] = !sin_negative[i];
+            end
         end
     end
+
+    assign term_re = $signed(cos_term[0] + cos_term[1] + 17'(cos_carry[0]) + 17'(cos_carry[1]));
+    assign term_im = $signed(sin_term[0] + sin_term[1] + 17'(sin_carry[0]) + 17'(sin_carry[1]));
 
     op_tag_t            tag_spec;
     logic signed [16:0] spec_re;
@@ -793,6 +826,11 @@ module bin_lane (
         rst_n && run |-> !(norm_valid && dec_in_valid));
     a_dec_busy: assert property (@(posedge gclk)
         rst_n && run && dtag_first.valid && !dtag_first.norm |-> !dtag_in.valid);
+
+    // The pair list is loaded only while no command is being registered or
+    // waits in the first stage.
+    a_pair_quiet: assert property (@(posedge gclk)
+        rst_n && pair_load |-> !cmd_valid && !tag_in.valid);
 
     // The residual candidates are read four cycles after the decision input,
     // so a decision leaves its multiplier before the next one enters.

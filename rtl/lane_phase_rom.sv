@@ -1,8 +1,10 @@
-// Phase ROM of a bin lane: C(n) and S(n) on the 128-point grid from a quarter-wave table.
+// Phase ROM of a bin lane: magnitude and sign of C(n) and S(n) on the 128-point grid from a quarter-wave table.
 module lane_phase_rom (
-    input  logic [6:0]         index,
-    output logic signed [15:0] cos_value,
-    output logic signed [15:0] sin_value
+    input  logic [6:0]  index,
+    output logic [14:0] cos_magnitude,
+    output logic        cos_negative,
+    output logic [14:0] sin_magnitude,
+    output logic        sin_negative
 );
 
     logic [1:0]  quadrant;
@@ -57,25 +59,11 @@ module lane_phase_rom (
     assign far      = quarter(mirror);
 
     // QUADRANT FOLDING
-    always_comb begin
-        case (quadrant)
-            2'd0: begin
-                cos_value = $signed({1'b0, near});
-                sin_value = $signed({1'b0, far});
-            end
-            2'd1: begin
-                cos_value = -$signed({1'b0, far});
-                sin_value = $signed({1'b0, near});
-            end
-            2'd2: begin
-                cos_value = -$signed({1'b0, near});
-                sin_value = -$signed({1'b0, far});
-            end
-            default: begin
-                cos_value = $signed({1'b0, far});
-                sin_value = -$signed({1'b0, near});
-            end
-        endcase
-    end
+    // The lane adds the signed values with the signs folded into its sum, so
+    // the ROM gives magnitudes and signs. A zero magnitude may carry either sign.
+    assign cos_magnitude = quadrant[0] ? far : near;
+    assign cos_negative  = quadrant[1] ^ quadrant[0];
+    assign sin_magnitude = quadrant[0] ? near : far;
+    assign sin_negative  = quadrant[1];
 
 endmodule
