@@ -459,28 +459,28 @@ module bin_lane (
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_phase  <= '0;
-            tag_spec   <= '0;
-            tag_part   <= '0;
-            tag_oper   <= '0;
-            tag_mul    <= '0;
-            tag_prod   <= '0;
-            norm_valid <= 1'b0;
-            norm_pair  <= '0;
+            tag_phase   <= '0;
+            tag_spec    <= '0;
+            tag_part    <= '0;
+            tag_oper    <= '0;
+            tag_mul     <= '0;
+            tag_prod    <= '0;
+            norm_valid  <= 1'b0;
+            norm_pair   <= '0;
             sub_restart <= '{default: 1'b1};
             acc_restart <= 1'b0;
             norm_select <= '{default: 1'b0};
             mul_proj    <= '{default: 1'b0};
             y_load      <= 1'b0;
         end else if (run) begin
-            tag_phase  <= tag_in;
-            tag_spec   <= tag_phase;
-            tag_part   <= tag_spec;
-            tag_oper   <= tag_part;
-            tag_mul    <= tag_oper;
-            tag_prod   <= tag_mul;
-            norm_valid <= proj_step && tag_prod.last;
-            norm_pair  <= tag_prod.pair;
+            tag_phase   <= tag_in;
+            tag_spec    <= tag_phase;
+            tag_part    <= tag_spec;
+            tag_oper    <= tag_part;
+            tag_mul     <= tag_oper;
+            tag_prod    <= tag_mul;
+            norm_valid  <= proj_step && tag_prod.last;
+            norm_pair   <= tag_prod.pair;
             sub_restart <= '{default: tag_mul.pair == 3'd0};
             acc_restart <= tag_mul.first;
             norm_select <= '{default: proj_step && tag_prod.last};
@@ -743,9 +743,9 @@ module bin_lane (
     end
 
     // PRODUCT UNIT FACTORS
-    // The first projection of a bin comes one cycle after its residual, so the
-    // factor takes a residual that is being loaded straight from its select.
-    // Each multiplier has a copy of its factor, to keep their fanout short.
+    // A bin's first projection reaches the factor registers at the edge that
+    // loads its residual, so the factor takes that residual straight from its
+    // select. Each multiplier has a copy of its factor to keep the fanout short.
     logic               residual_load;
     logic signed [15:0] residual_next_re;
     logic signed [15:0] residual_next_im;
@@ -799,23 +799,23 @@ module bin_lane (
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            dtag_first <= '0;
-            dtag_real  <= '0;
-            dtag_imag  <= '0;
+            dtag_first     <= '0;
+            dtag_real      <= '0;
+            dtag_imag      <= '0;
             candidate_load <= 1'b0;
-            fin_valid  <= 1'b0;
-            out_step   <= 1'b0;
-            out_valid  <= 1'b0;
+            fin_valid      <= 1'b0;
+            out_step       <= 1'b0;
+            out_valid      <= 1'b0;
         end else begin
             if (run) begin
-                dtag_first <= dtag_in;
-                dtag_real  <= dtag_first;
-                dtag_imag  <= dtag_real;
+                dtag_first     <= dtag_in;
+                dtag_real      <= dtag_first;
+                dtag_imag      <= dtag_real;
                 candidate_load <= dtag_real.valid && !dtag_real.norm;
-                fin_valid  <= dtag_imag.valid && !dtag_imag.norm;
-                out_step   <= fin_valid && fin_out;
+                fin_valid      <= dtag_imag.valid && !dtag_imag.norm;
+                out_step       <= fin_valid && fin_out;
             end
-            out_valid <= run && out_step;
+            out_valid      <= run && out_step;
         end
     end
 
@@ -832,8 +832,8 @@ module bin_lane (
     a_pair_quiet: assert property (@(posedge gclk)
         rst_n && pair_load |-> !cmd_valid && !tag_in.valid);
 
-    // The residual candidates are read four cycles after the decision input,
-    // so a decision leaves its multiplier before the next one enters.
+    // The residual candidates are formed from y_cur, h_sum and h_diff up to
+    // three cycles after the decision input, so the next decision waits.
     a_dec_apart: assert property (@(posedge gclk)
         rst_n && run && (dtag_real.valid && !dtag_real.norm || candidate_load) |-> !(dec_in_valid && !norm_valid));
 
