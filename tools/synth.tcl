@@ -42,6 +42,13 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc $::env(SDC)
 
+# SYNTHESIS MARGIN
+# The layout swaps every flop for its scan twin, which costs up to 0.9 ns of
+# setup at the slow corner, and the lanes' wires run long, so synthesis aims
+# 10% late beyond the layout's 5% derate instead of spending its slack on area.
+set_timing_derate -late 1.15 -cell_delay
+set_timing_derate -late 1.15 -net_delay
+
 # INSTANTIATED CELLS
 # The address inverters are placed beside their SRAM pins by the layout, and
 # the clock gates stay even where an enable is constant.
