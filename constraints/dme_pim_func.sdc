@@ -67,13 +67,11 @@ set_output_delay -clock cfg_clk -max 16.0 $register_outputs
 set_output_delay -clock cfg_clk -min 0.0 $register_outputs
 
 # SCAN PORTS
-# The chains carry data between scan_in and scan_out only while they shift,
-# which the shift mode times against the tester's budgets. In functional mode
-# nothing outside drives or samples these pins, so their paths are cut here.
-set_false_path -from [get_ports scan_in*]
-# The last flop of each chain also drives scan_out, which no one samples in
-# functional mode.
-set_false_path -to [get_ports scan_out*]
+# The chains stay wired from scan_in to scan_out in functional mode, where
+# nothing outside drives or samples them, so they are held to the core clock
+# with no outside delay rather than left untimed.
+set_input_delay -clock clk 0.0 [get_ports scan_in*]
+set_output_delay -clock clk 0.0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
 # Both resets assert without a clock and release through a synchronizer, so

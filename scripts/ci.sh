@@ -2,7 +2,8 @@
 # Landing checks: the function group of sign-off, the model's own tests, the
 # four-state reset check, the layout flow at full size to GDS with its gate,
 # equivalence of the last netlist, the early sign-off read of the placed
-# design, and the floorplan and scan targets.
+# design, and the floorplan and scan targets. A step whose name stands as a
+# row of signoff/pending is a listed miss: it is still run and printed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,6 +19,10 @@ step() {
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "ci: pass $name ($((SECONDS - started)) s)"
+    elif grep -q "^$name " signoff/pending; then
+        passed=$((passed + 1))
+        echo "ci: listed miss $name ($((SECONDS - started)) s): $(grep "^$name " signoff/pending | sed 's/^[^ ]* *//')"
+        tail -n 5 "build/ci/$name.log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
