@@ -49,3 +49,13 @@ synthesis or the cell area placed.
      - 0
      - n/a
      - `03_first_signoff_read.rst <03_first_signoff_read.rst>`_
+   * - 04
+     - 68535d2
+     - sign-off read of run 02 (DRC, LVS, power, IR drop)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57
+     - n/a
+     - `04_decks_power.rst <04_decks_power.rst>`_

@@ -34,14 +34,20 @@ corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
 | sample and cleaned-bin ports | 3.70 ns from the pin | bin out -0.08 ns short | 02 |
 | estimate port | 4.17 ns from the pin | est_ready -1.1 ns short | 03 |
 | clock insertion, skew | 2.5 ns, 200 ps (plan) | 4.1 ns, 0.65 ns | 02 |
-| static IR drop | 3% a rail | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| static IR drop | 3% a rail | 0.14% (2.6 mV), fed over every met5 strap | 04 |
+| power, workload | none | 236.8 mW (67.2 mW in macros) | 04 |
+| DRC | clean | 57 npc.2 markers at tie cells | 04 |
+| LVS | clean | clean | 04 |
 
 ## Status
 
 Not signed off. The first routed layout misses setup and the port budgets
-(run 03), the clock tree is deeper than planned, and DRC, LVS, power, IR drop,
-gate-level simulation and equivalence of the routed netlist have not been run.
+(run 03), the clock tree is deeper than planned, and DRC shows 57 npc.2
+markers at tie cells (run 04). LVS, power and IR drop pass on that layout.
+Gate-level simulation and equivalence have not reached a result: the
+equivalence job of the full netlist ends without an answer. RTL fixes for the
+lanes' and FFT's long paths and a synthesis margin have landed since run 02
+and are not yet through a recorded layout.
 Every miss stands in `signoff/pending` with its figure. The design is one
 level, so there is no flat timing across a hierarchy. RTL freeze has not been
 declared, and the engineering change (ECO) revision is not started.
