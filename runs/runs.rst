@@ -59,3 +59,13 @@ synthesis or the cell area placed.
      - 57
      - n/a
      - `04_decks_power.rst <04_decks_power.rst>`_
+   * - 05
+     - d81c402
+     - detailed route, fill, checks (clean clone, landing checks)
+     - -1.375 (placed -0.331)
+     - -172.3 (placed -6.3)
+     - +0.051
+     - 0
+     - 0
+     - 1,079,531 synthesized
+     - `05_lane_fixes_route.rst <05_lane_fixes_route.rst>`_

@@ -21,16 +21,16 @@ corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 108 MHz (9.259 ns) | setup WNS -1.95 ns, 917 endpoints | 03 |
-| hold, fast corner | 0 ns, 50 ps uncertainty | +0.05 ns | 02 |
+| core clock | 108 MHz (9.259 ns) | setup WNS -1.375 ns routed, -0.331 ns placed | 05 |
+| hold, fast corner | 0 ns, 50 ps uncertainty | +0.051 ns | 05 |
 | symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | bench at 11e51af |
 | bench runs | all pass | 10 of 10 | bench at 11e51af |
 | line and branch coverage | 90% | 100% and 99.5% | bench at e9cfc95 |
 | mutants caught | 26 of 30, 14 of 20 | 23 of 30 (control draw passed) | e9cfc95 |
-| planned size | about 85,000 cells | 114,011 standard cells (4 lanes) | 01 |
+| planned size | about 85,000 cells | 103,697 standard cells (4 lanes) | 05 |
 | standard-cell utilization | 58% | 57.8% at the floorplan | 02 |
 | outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 02 |
-| routing | no overflow, no DRC | 0 and 0 | 02 |
+| routing | no overflow, no DRC | 0 and 0 | 05 |
 | sample and cleaned-bin ports | 3.70 ns from the pin | bin out -0.08 ns short | 02 |
 | estimate port | 4.17 ns from the pin | est_ready -1.1 ns short | 03 |
 | clock insertion, skew | 2.5 ns, 200 ps (plan) | 4.1 ns, 0.65 ns | 02 |
