@@ -11,8 +11,8 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of the
-run named under it in `runs/runs.rst`.
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 05
+(`runs/runs.rst`).
 
 ## Targets and results
 
