@@ -26,15 +26,22 @@ module fft64 (
 
     // PIPELINE TIMING
     // Cycles from the read request of a sample to the cycle in which it is the
-    // input of each stage. A stage adds its delay line, its butterfly register
-    // and its twiddle multiplier.
-    localparam int unsigned STAGE1_AT = 3;                    // read latency 2, input register
-    localparam int unsigned STAGE2_AT = STAGE1_AT + 32 + 3;
-    localparam int unsigned STAGE3_AT = STAGE2_AT + 16 + 3;
-    localparam int unsigned STAGE4_AT = STAGE3_AT + 8 + 3;
+    // input of each stage. A stage adds its delay line and its sum registers.
+    // The twiddle multipliers of stages 1 to 3 sit inside their delay lines
+    // and add no cycle, and the one of stage 4 works on the differences while
+    // they wait for their turn at the output.
+    localparam int unsigned STAGE1_AT = 4;                    // read latency 2, two input registers
+    localparam int unsigned STAGE2_AT = STAGE1_AT + 32 + 2;
+    localparam int unsigned STAGE3_AT = STAGE2_AT + 16 + 2;
+    localparam int unsigned STAGE4_AT = STAGE3_AT + 8 + 2;
     localparam int unsigned STAGE5_AT = STAGE4_AT + 4 + 3;
-    localparam int unsigned STAGE6_AT = STAGE5_AT + 2 + 1;    // -j rides in the butterfly register
-    localparam int unsigned LATENCY   = STAGE6_AT + 1 + 1;    // read request to write request
+    localparam int unsigned STAGE6_AT = STAGE5_AT + 2 + 2;
+    localparam int unsigned LATENCY   = STAGE6_AT + 1 + 2;    // read request to write request
+
+    // A twiddle is found this many cycles before the delay line value it
+    // multiplies leaves the line: six multiplier stages, the digit register,
+    // the twiddle register and the exponent register.
+    localparam int unsigned TWIDDLE_LEAD = 9;
 
     // STREAM SLOTS
     // Streams alternate between the two RAMs of the buffer, so the reads of a
@@ -178,7 +185,6 @@ module fft64 (
     // the whole pipeline switching.
     logic [1:0]  read_even_delay;
     logic [1:0]  read_odd_delay;
-    logic [31:0] stage_in;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,6 +196,9 @@ module fft64 (
         end
     end
 
+    logic [31:0] stage_in;
+    logic [31:0] stage_x;
+
     always_ff @(posedge clk) begin
         if (read_odd_delay[1]) begin
             stage_in <= fr1_rdata;
@@ -198,33 +207,56 @@ module fft64 (
         end
     end
 
+    // The RAMs and the first stage are far apart, so a second register
+    // splits the wire between them.
+    always_ff @(posedge clk) begin
+        stage_x <= stage_in;
+    end
+
     // STAGE COUNTERS
-    // Each stage counts, within the slot, the output index of the sample it
-    // takes in. That index, not the input time, gives the twiddle, because
+    // Each stage counts, within the slot, the output index of the pair at its
+    // butterfly. That index, not the input time, gives the twiddle, because
     // the last block's differences leave a stage after the next slot has
-    // begun.
+    // begun. Stages 1 to 3 count a second time, TWIDDLE_LEAD cycles ahead,
+    // for their twiddle lookup.
     localparam int unsigned STAGE_AT [6]   = '{STAGE1_AT, STAGE2_AT, STAGE3_AT, STAGE4_AT, STAGE5_AT, STAGE6_AT};
     localparam int unsigned STAGE_HALF [6] = '{32, 16, 8, 4, 2, 1};
 
+    function automatic logic [6:0] next_index(input logic [6:0] index);
+        return index == 7'(SLOT - 1) ? 7'd0 : index + 7'd1;
+    endfunction
+
+    function automatic logic [6:0] first_index(input logic [2:0] stage, input int unsigned lead);
+        return 7'((2 * SLOT - (STAGE_AT[stage] + STAGE_HALF[stage] + 1) % SLOT + lead) % SLOT);
+    endfunction
+
     logic [6:0] out_index [6];
-    logic [5:0] second_half;
+    logic [6:0] lead_index [3];
+    logic [5:0] pair;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < 6; k++) begin
                 out_index[k] <= '0;
             end
+            for (int k = 0; k < 3; k++) begin
+                lead_index[k] <= '0;
+            end
+        end else if (!busy) begin
+            if (fft_start) begin
+                for (int k = 0; k < 6; k++) begin
+                    out_index[k] <= first_index(3'(k), 0);
+                end
+                for (int k = 0; k < 3; k++) begin
+                    lead_index[k] <= first_index(3'(k), TWIDDLE_LEAD);
+                end
+            end
         end else begin
             for (int k = 0; k < 6; k++) begin
-                if (!busy) begin
-                    if (fft_start) begin
-                        out_index[k] <= 7'((2 * SLOT - (STAGE_AT[k] + STAGE_HALF[k] + 1) % SLOT) % SLOT);
-                    end
-                end else if (out_index[k] == 7'(SLOT - 1)) begin
-                    out_index[k] <= '0;
-                end else begin
-                    out_index[k] <= out_index[k] + 7'd1;
-                end
+                out_index[k] <= next_index(out_index[k]);
+            end
+            for (int k = 0; k < 3; k++) begin
+                lead_index[k] <= next_index(lead_index[k]);
             end
         end
     end
@@ -234,11 +266,12 @@ module fft64 (
     // half of the next slot's block, where the delay line is filled.
     always_comb begin
         for (int k = 0; k < 6; k++) begin
-            second_half[k] = (out_index[k] & 7'(64 + STAGE_HALF[k])) == 7'd0;
+            pair[k] = (out_index[k] & 7'(64 + STAGE_HALF[k])) == 7'd0;
         end
     end
 
     // TWIDDLES
+    logic [4:0]  exponent [3];
     logic [31:0] twiddle1_next;
     logic [31:0] twiddle2_next;
     logic [31:0] twiddle1;
@@ -247,112 +280,138 @@ module fft64 (
     logic [1:0]  turn4;
     logic        rotate5;
 
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 3; k++) begin
+            exponent[k] <= twiddle_exponent(lead_index[k], STAGE_HALF[k]);
+        end
+    end
+
     fft_twiddle_rom u_twiddle1 (
-        .index (twiddle_exponent(out_index[0], 32)),
+        .index (exponent[0]),
         .w     (twiddle1_next)
     );
 
     fft_twiddle_rom u_twiddle2 (
-        .index (twiddle_exponent(out_index[1], 16)),
+        .index (exponent[1]),
         .w     (twiddle2_next)
     );
 
+    // The stage 4 multiplier takes the turn of a pair one cycle ahead of the
+    // pair's difference.
     always_ff @(posedge clk) begin
         twiddle1 <= twiddle1_next;
         twiddle2 <= twiddle2_next;
-        turn3    <= 3'(twiddle_exponent(out_index[2], 8) >> 2);
-        turn4    <= 2'(twiddle_exponent(out_index[3], 4) >> 3);
+        turn3    <= 3'(exponent[2] >> 2);
+        turn4    <= out_index[3][1:0];
     end
 
     // W64^16 = -j is the only stage 5 twiddle other than 1.
     assign rotate5 = out_index[4][1:0] == 2'b11;
 
     // STAGES
-    logic [31:0] bfly1_out;
-    logic [31:0] bfly2_out;
-    logic [31:0] bfly3_out;
-    logic [31:0] bfly4_out;
-    logic [31:0] bfly5_out;
+    logic [63:0] tap1;
+    logic [63:0] tap2;
+    logic [63:0] tap3;
+    logic [63:0] tap4;
+    logic [31:0] tap5;
+    logic [31:0] tap6;
+    logic [31:0] back1;
+    logic [31:0] back2;
+    logic [31:0] back3;
+    logic [31:0] back4;
     logic [31:0] stage1_out;
     logic [31:0] stage2_out;
     logic [31:0] stage3_out;
     logic [31:0] stage4_out;
+    logic [31:0] stage5_out;
     logic [31:0] bin_word;
 
-    fft_bfly #(.HALF(32)) u_bfly1 (
-        .clk         (clk),
-        .second_half (second_half[0]),
-        .rotate      (1'b0),
-        .x           (stage_in),
-        .y           (bfly1_out)
+    fft_bfly #(.HALF(32), .LINE_TWIDDLE(6), .TAP_COPIES(2)) u_bfly1 (
+        .clk    (clk),
+        .pair   (pair[0]),
+        .rotate (1'b0),
+        .x      (stage_x),
+        .tap    (tap1),
+        .back   (back1),
+        .y      (stage1_out)
     );
 
     fft_cmul u_cmul1 (
         .clk (clk),
-        .v   (bfly1_out),
+        .v   (tap1),
         .w   (twiddle1),
-        .y   (stage1_out)
+        .y   (back1)
     );
 
-    fft_bfly #(.HALF(16)) u_bfly2 (
-        .clk         (clk),
-        .second_half (second_half[1]),
-        .rotate      (1'b0),
-        .x           (stage1_out),
-        .y           (bfly2_out)
+    fft_bfly #(.HALF(16), .LINE_TWIDDLE(6), .TAP_COPIES(2)) u_bfly2 (
+        .clk    (clk),
+        .pair   (pair[1]),
+        .rotate (1'b0),
+        .x      (stage1_out),
+        .tap    (tap2),
+        .back   (back2),
+        .y      (stage2_out)
     );
 
     fft_cmul u_cmul2 (
         .clk (clk),
-        .v   (bfly2_out),
+        .v   (tap2),
         .w   (twiddle2),
-        .y   (stage2_out)
+        .y   (back2)
     );
 
-    fft_bfly #(.HALF(8)) u_bfly3 (
-        .clk         (clk),
-        .second_half (second_half[2]),
-        .rotate      (1'b0),
-        .x           (stage2_out),
-        .y           (bfly3_out)
+    fft_bfly #(.HALF(8), .LINE_TWIDDLE(6), .TAP_COPIES(2)) u_bfly3 (
+        .clk    (clk),
+        .pair   (pair[2]),
+        .rotate (1'b0),
+        .x      (stage2_out),
+        .tap    (tap3),
+        .back   (back3),
+        .y      (stage3_out)
     );
 
     fft_sixteenth_rotate u_rotate3 (
         .clk  (clk),
-        .v    (bfly3_out),
+        .v    (tap3),
         .turn (turn3),
-        .y    (stage3_out)
+        .y    (back3)
     );
 
-    fft_bfly #(.HALF(4)) u_bfly4 (
-        .clk         (clk),
-        .second_half (second_half[3]),
-        .rotate      (1'b0),
-        .x           (stage3_out),
-        .y           (bfly4_out)
+    fft_bfly #(.HALF(4), .FORWARD_DIFF(1'b1), .SUM_STAGES(3), .TAP_COPIES(2)) u_bfly4 (
+        .clk    (clk),
+        .pair   (pair[3]),
+        .rotate (1'b0),
+        .x      (stage3_out),
+        .tap    (tap4),
+        .back   (back4),
+        .y      (stage4_out)
     );
 
     fft_eighth_rotate u_rotate4 (
         .clk  (clk),
-        .v    (bfly4_out),
+        .v    (tap4),
         .turn (turn4),
-        .y    (stage4_out)
+        .y    (back4)
     );
 
     fft_bfly #(.HALF(2)) u_bfly5 (
-        .clk         (clk),
-        .second_half (second_half[4]),
-        .rotate      (rotate5),
-        .x           (stage4_out),
-        .y           (bfly5_out)
+        .clk    (clk),
+        .pair   (pair[4]),
+        .rotate (rotate5),
+        .x      (stage4_out),
+        .tap    (tap5),
+        .back   (tap5),
+        .y      (stage5_out)
     );
 
-    fft_bfly #(.HALF(1)) u_bfly6 (
-        .clk         (clk),
-        .second_half (second_half[5]),
-        .rotate      (1'b0),
-        .x           (bfly5_out),
-        .y           (bin_word)
+    fft_bfly #(.HALF(1), .FORWARD_DIFF(1'b1)) u_bfly6 (
+        .clk    (clk),
+        .pair   (pair[5]),
+        .rotate (1'b0),
+        .x      (stage5_out),
+        .tap    (tap6),
+        .back   (tap6),
+        .y      (bin_word)
     );
 
     // Both RAMs take their write data from the last butterfly register.
