@@ -25,8 +25,8 @@ corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
 | hold, fast corner | 0 ns, 50 ps uncertainty | +0.051 ns | 05 |
 | symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | bench at 11e51af |
 | bench runs | all pass | 10 of 10 | bench at 11e51af |
-| line and branch coverage | 90% | 100% and 99.5% | bench at e9cfc95 |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30 (control draw passed) | e9cfc95 |
+| line and branch coverage | 90% | 100% and 99.8% | landing checks at d81c402 |
+| mutants caught | 85% of 30, 70% of 20 | 90% of 30, control draw passed | landing checks at d81c402 |
 | planned size | about 85,000 cells | 103,697 standard cells (4 lanes) | 05 |
 | standard-cell utilization | 58% | 57.8% at the floorplan | 02 |
 | outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 02 |
