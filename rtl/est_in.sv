@@ -1,7 +1,10 @@
 // Channel estimate port and writes into the estimate bank not read by the lanes.
 module est_in (
     input  logic        clk,
+    // rst_n also enables the port checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  logic        est_valid,
     output logic        est_ready,
@@ -23,15 +26,20 @@ module est_in (
     // PORT REGISTER
     // Bank writes are never refused, so the word taken at the port is the
     // write request of the next cycle and no second skid entry is needed.
+    // The port takes its ready from a register of its own, and the logic
+    // here from an equal copy, so that est_ready reaches its pin through a
+    // buffer only: its output budget leaves no time for the load of these
+    // enables.
+    logic       ready;
     logic       accept;
     logic [3:0] word_stream;
     logic [5:0] word_bin;
     logic       word_last;
 
-    assign accept = est_valid & est_ready;
+    assign accept = est_valid & ready;
 
     always_ff @(posedge clk) begin
-        if (est_ready) begin
+        if (ready) begin
             ew_data     <= est_data;
             word_stream <= est_stream;
             word_bin    <= est_bin;
@@ -67,10 +75,12 @@ module est_in (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold      <= 1'b0;
+            ready     <= 1'b0;
             est_ready <= 1'b0;
             est_armed <= 1'b0;
         end else begin
             hold      <= hold_next;
+            ready     <= ~hold_next;
             est_ready <= ~hold_next;
             if (swap) begin
                 est_armed <= 1'b0;
@@ -85,6 +95,8 @@ module est_in (
         if (rst_n) begin
             assert (!(accept && hold))
                 else $error("est_in: word taken while a set waits for its swap");
+            assert (est_ready == ready)
+                else $error("est_in: port ready and its copy differ");
             assert (!(swap && ew_valid))
                 else $error("est_in: bank swap with a bank write in flight");
         end
