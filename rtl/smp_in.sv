@@ -1,7 +1,10 @@
 // Sample port with a two-entry skid buffer and stream and symbol framing.
 module smp_in (
     input  logic        clk,
+    // rst_n also enables the port checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  logic        smp_valid,
     output logic        smp_ready,
@@ -34,12 +37,17 @@ module smp_in (
     logic        pop;
     logic [1:0]  count_next;
 
-    assign push = smp_valid & smp_ready;
+    // The port takes its ready from a register of its own, and the buffer
+    // from an equal copy, so that smp_ready reaches its pin through a buffer
+    // only.
+    logic ready;
+
+    assign push = smp_valid & ready;
 
     // The free entry is loaded whenever ready is high, so the port data
     // enables depend on flops only and smp_valid fans out to control alone.
     always_ff @(posedge clk) begin
-        if (smp_ready) begin
+        if (ready) begin
             entry_data[wr_ptr]   <= smp_data;
             entry_stream[wr_ptr] <= smp_stream;
             entry_sos[wr_ptr]    <= smp_sos;
@@ -53,9 +61,11 @@ module smp_in (
             count     <= 2'd0;
             wr_ptr    <= 1'b0;
             rd_ptr    <= 1'b0;
+            ready     <= 1'b0;
             smp_ready <= 1'b0;
         end else begin
             count     <= count_next;
+            ready     <= (count_next != 2'd2);
             smp_ready <= (count_next != 2'd2);
             if (push) begin
                 wr_ptr <= ~wr_ptr;
@@ -154,6 +164,8 @@ module smp_in (
                 else $error("smp_in: skid buffer count %0d", count);
             assert (!(s_valid && take))
                 else $error("smp_in: samples in consecutive cycles");
+            assert (smp_ready == ready)
+                else $error("smp_in: port ready and its copy differ");
         end
     end
 
