@@ -113,11 +113,12 @@ module out_stage #(
     logic [2:0]  ahead_tail;
     logic [2:0]  ahead_count;
     logic [2:0]  in_flight;
+    logic        valid_held;           // equal copy of bin_valid
     logic        load;
     logic        pop;
     logic [31:0] head_word;
 
-    assign load       = bin_ready || !bin_valid;
+    assign load       = bin_ready || !valid_held;
     assign pop        = load && ahead_count != 3'd0;
     assign in_flight  = 3'(rd_en) + 3'(read_wait) + 3'(read_push);
     assign read_issue = write_ptr != read_ptr && ahead_count + in_flight < 3'(AHEAD);
@@ -171,7 +172,9 @@ module out_stage #(
     // BIN PORT
     // bin_ready loads the output register directly, so no bin is lost or sent
     // twice when ready falls. Stream and bin follow the queue order: rounds of
-    // NUM_LANES streams, bin-major, then lane.
+    // NUM_LANES streams, bin-major, then lane. The load logic reads an equal
+    // copy of bin_valid, so that every bin output register drives its pin
+    // through a buffer only.
     logic [3:0] next_base;          // first stream of the round being sent
     logic [2:0] next_lane;
     logic [5:0] next_bin;
@@ -183,12 +186,14 @@ module out_stage #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_valid <= 1'b0;
-            next_base <= '0;
-            next_lane <= '0;
-            next_bin  <= '0;
+            bin_valid  <= 1'b0;
+            valid_held <= 1'b0;
+            next_base  <= '0;
+            next_lane  <= '0;
+            next_bin   <= '0;
         end else if (load) begin
-            bin_valid <= pop;
+            bin_valid  <= pop;
+            valid_held <= pop;
             if (pop) begin
                 next_lane <= next_lane + 3'd1;
                 if (5'(next_lane) == round_lanes - 5'd1) begin
@@ -216,5 +221,6 @@ module out_stage #(
     a_no_overrun: assert property (@(posedge clk) rst_n |-> used <= 9'(DEPTH));
     a_group_spacing: assert property (@(posedge clk)
         rst_n && |out_valid |-> pending == '0);
+    a_valid_copy: assert property (@(posedge clk) bin_valid == valid_held);
 
 endmodule
