@@ -1,7 +1,10 @@
 // Pulse-pair detector for the sixteen sample streams.
 module pulse_det (
     input  logic         clk,
+    // rst_n also enables the stage checks, which hold no logic.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic         rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic         scan_en,
 
     input  logic         s_valid,
@@ -78,8 +81,47 @@ module pulse_det (
     end
 
     // ENERGY PRODUCTS
-    // Squares are split into byte products so that no stage holds more
-    // than an 8x8 multiplier.
+    // Squares are split into byte products, each formed in two stages from
+    // two 8x4 products, so that no stage holds more than an 8x4 multiplier.
+    logic               v0;
+    tag_t               tag0;
+    logic [4:0]         rounds0;
+    logic signed [11:0] hh_upper_i;
+    logic signed [11:0] hh_upper_q;
+    logic signed [11:0] hh_lower_i;
+    logic signed [11:0] hh_lower_q;
+    logic signed [11:0] hl_upper_i;
+    logic signed [11:0] hl_upper_q;
+    logic signed [11:0] hl_lower_i;
+    logic signed [11:0] hl_lower_q;
+    logic        [11:0] ll_upper_i;
+    logic        [11:0] ll_upper_q;
+    logic        [11:0] ll_lower_i;
+    logic        [11:0] ll_lower_q;
+    logic signed [7:0]  high_i;
+    logic signed [7:0]  high_q;
+
+    assign high_i = s_data[15:8];
+    assign high_q = s_data[31:24];
+
+    always_ff @(posedge clk) begin
+        tag0       <= '{stream: s_stream, index: s_index, mod3: s_sym_mod3,
+                        first: s_first, act: act_now};
+        rounds0    <= rounds_now;
+        hh_upper_i <= 12'(high_i) * 12'($signed(high_i[7:4]));
+        hh_upper_q <= 12'(high_q) * 12'($signed(high_q[7:4]));
+        hh_lower_i <= 12'(high_i) * 12'($signed({1'b0, high_i[3:0]}));
+        hh_lower_q <= 12'(high_q) * 12'($signed({1'b0, high_q[3:0]}));
+        hl_upper_i <= 12'(high_i) * 12'($signed({1'b0, s_data[7:4]}));
+        hl_upper_q <= 12'(high_q) * 12'($signed({1'b0, s_data[23:20]}));
+        hl_lower_i <= 12'(high_i) * 12'($signed({1'b0, s_data[3:0]}));
+        hl_lower_q <= 12'(high_q) * 12'($signed({1'b0, s_data[19:16]}));
+        ll_upper_i <= 12'(s_data[7:0]) * 12'(s_data[7:4]);
+        ll_upper_q <= 12'(s_data[23:16]) * 12'(s_data[23:20]);
+        ll_lower_i <= 12'(s_data[7:0]) * 12'(s_data[3:0]);
+        ll_lower_q <= 12'(s_data[23:16]) * 12'(s_data[19:16]);
+    end
+
     logic               v1;
     tag_t               tag1;
     logic [4:0]         rounds1;
@@ -89,26 +131,16 @@ module pulse_det (
     logic signed [16:0] sq_hl_q;
     logic        [15:0] sq_ll_i;
     logic        [15:0] sq_ll_q;
-    logic signed [7:0]  high_i;
-    logic signed [7:0]  high_q;
-    logic signed [8:0]  low_i;
-    logic signed [8:0]  low_q;
-
-    assign high_i = s_data[15:8];
-    assign high_q = s_data[31:24];
-    assign low_i  = {1'b0, s_data[7:0]};
-    assign low_q  = {1'b0, s_data[23:16]};
 
     always_ff @(posedge clk) begin
-        tag1    <= '{stream: s_stream, index: s_index, mod3: s_sym_mod3,
-                     first: s_first, act: act_now};
-        rounds1 <= rounds_now;
-        sq_hh_i <= 15'(high_i * high_i);
-        sq_hh_q <= 15'(high_q * high_q);
-        sq_hl_i <= 17'(high_i * low_i);
-        sq_hl_q <= 17'(high_q * low_q);
-        sq_ll_i <= 16'(s_data[7:0] * s_data[7:0]);
-        sq_ll_q <= 16'(s_data[23:16] * s_data[23:16]);
+        tag1    <= tag0;
+        rounds1 <= rounds0;
+        sq_hh_i <= 15'((16'(hh_upper_i) <<< 4) + 16'(hh_lower_i));
+        sq_hh_q <= 15'((16'(hh_upper_q) <<< 4) + 16'(hh_lower_q));
+        sq_hl_i <= 17'((17'(hl_upper_i) <<< 4) + 17'(hl_lower_i));
+        sq_hl_q <= 17'((17'(hl_upper_q) <<< 4) + 17'(hl_lower_q));
+        sq_ll_i <= (16'(ll_upper_i) << 4) + 16'(ll_lower_i);
+        sq_ll_q <= (16'(ll_upper_q) << 4) + 16'(ll_lower_q);
     end
 
     // ENERGY SUM
@@ -422,6 +454,7 @@ module pulse_det (
     // STAGE VALIDS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            v0 <= 1'b0;
             v1 <= 1'b0;
             v2 <= 1'b0;
             v3 <= 1'b0;
@@ -430,7 +463,8 @@ module pulse_det (
             v6 <= 1'b0;
             v7 <= 1'b0;
         end else begin
-            v1 <= s_valid;
+            v0 <= s_valid;
+            v1 <= v0;
             v2 <= v1;
             v3 <= v2;
             v4 <= v3;
