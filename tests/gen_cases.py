@@ -211,11 +211,18 @@ def case_pulses(seed):
     sos, stream, word = samples[lead_in + 1200]
     samples[lead_in + 1200] = (0, stream, word)
 
-    cfg = sample_registers(9000, blank_w=6, clip=15000) + lane_registers(proj_shift=14, rel_shift=10)
+    # BLANK_W is odd, so the parity of a pulse centre decides whether the
+    # sample at the edge of its window is blanked, and a centre that is off
+    # by half a sample changes the bins.
+    cfg = sample_registers(9000, blank_w=7, clip=15000) + lane_registers(proj_shift=14, rel_shift=10)
     est_sets = [shuffled_set(H, rng)]
     result = run_model(cfg, samples, est_sets)
     if not result.status & model.STATUS_PAIR_OVF or not result.status & model.STATUS_FRAME_ERR:
         raise SystemExit("pulses: the case must set both STATUS bits")
+    odd_centres = sum(event.centre2 % 2 for event in result.blank_events)
+    if odd_centres < 16 or odd_centres > len(result.blank_events) - 16:
+        raise SystemExit("pulses: %d of %d second pulses centred on odd half samples"
+                         % (odd_centres, len(result.blank_events)))
     write("pulses", cfg, samples, est_sets, result.outputs, result, {"seed": seed})
 
 
