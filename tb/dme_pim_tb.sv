@@ -66,13 +66,19 @@ module dme_pim_tb;
 
     // Both clocks start after the first reset has been asserted at 5 ns, as
     // at power-up, so that no edge meets the design's unknown start state.
+    // clk_held stops the core clock low, as a tester may in shift mode.
+    bit clk_held = 1'b0;
+
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
             clk_period_ns = 9.259;
         end
         #10;
         forever begin
-            #(clk_period_ns / 2.0) clk = ~clk;
+            #(clk_period_ns / 2.0);
+            if (clk || !clk_held) begin
+                clk = ~clk;
+            end
         end
     end
 
@@ -634,6 +640,24 @@ module dme_pim_tb;
             if (bin_valid === 1'b1 && $isunknown({bin_data, bin_rel, bin_stream, bin_index})) begin
                 error("unknown bin port data with bin_valid");
             end
+        end
+    end
+
+    // Bins come only from symbols framed after the last core reset, so
+    // bin_valid stays low until a sample with smp_sos has been taken.
+    bit framing_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            framing_seen <= 1'b0;
+        end else if (smp_valid && smp_ready === 1'b1 && smp_sos) begin
+            framing_seen <= 1'b1;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (judge_core && rst_n && !framing_seen && bin_valid !== 1'b0) begin
+            error($sformatf("bin_valid %b after the core reset, before any start of symbol was taken", bin_valid));
         end
     end
 
@@ -1419,6 +1443,54 @@ module dme_pim_tb;
 
         finish_case(watchdog_cycles);
         check_end_registers();
+
+        scan_mode_reset();
+    endtask
+
+    // A core reset in scan mode with the core clock stopped, while the output
+    // queue streams bins. The reset synchronizer is bypassed, so no clock
+    // edge clears the queue's read pipeline: only the reset does. The queue
+    // is filled by 400 cycles without bin_ready first, so that a read is in
+    // flight in every cycle of the stream.
+    task automatic scan_mode_reset();
+        int streaming;
+        load_case("reset_b");
+        pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+        wait_cycles(4);
+        apply_config();
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        wait_bins(300);
+        ready_low_until = cycle + 400;
+        streaming = 0;
+        while (streaming < 8) begin
+            @(negedge clk);
+            streaming = bin_valid === 1'b1 && bin_ready === 1'b1 ? streaming + 1 : 0;
+        end
+        $display("cycle %0d: core clock stopped after %0d bins of reset_b, core reset in scan mode", cycle, bins_taken);
+
+        smp_run = 1'b0;
+        est_run = 1'b0;
+        clk_held = 1'b1;
+        scan_mode = 1'b1;
+        #20;
+        set_core_reset(1'b0);
+        #(CORE_RESET_NS);
+        set_core_reset(1'b1);
+        shadow_reset();
+        score_start(SCORE_OFF);
+        #20;
+        clk_held = 1'b0;
+        wait_cycles(200);
+        scan_mode = 1'b0;
+        wait_cycles(4);
+
+        // The block then runs reset_b from its start.
+        apply_config();
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        finish_case(watchdog_cycles);
+        check_end_registers();
     endtask
 
     // Value that the case's cfg.hex leaves in a register, else its reset value.
@@ -1696,7 +1768,7 @@ module dme_pim_tb;
                 run_case("detector", PACE_FULL, READY_ON);
             end
             "resets": begin
-                watchdog_cycles = 80000;
+                watchdog_cycles = 130000;
                 run_resets();
             end
             "reset_min": begin
