@@ -129,16 +129,18 @@ module bin_lane_tb;
     endtask
 
     // Decision k of a pass is sent in enabled cycle D_k. A decision takes
-    // Z[k] one cycle later and writes R[k] four cycles later, a product reads
-    // R[k] five cycles after its command, and its sum is complete seven cycles
-    // after it. So pass 1 sends bin k's projections with its decision, a
-    // fused pass sends bin k+1's subtractions with decision k and bin k's
-    // projections six cycles later, and the next pass's subtractions start
-    // four cycles before the final projection sum, when the first new
-    // amplitude is written in time for its operand read.
+    // Z[k] one cycle later and selects R[k] five cycles later, as the
+    // residual register loads. A product takes its factor four cycles after
+    // its command, straight from that select, and its sum is complete eight
+    // cycles after it. An amplitude is written 11 cycles after the last
+    // projection command of its pair. So pass 1 sends bin k's projections
+    // from D_k + 1, a fused pass sends bin k+1's subtractions with decision k
+    // and bin k's projections six cycles later, and the next pass's
+    // subtractions start three cycles after the last projection command,
+    // when the first new amplitude is written in time for its operand read.
     task automatic build_schedule();
         int decision;
-        int last_sum;
+        int last_projection;
         int start;
         for (int e = 0; e < MAX_SCHEDULE; e++) begin
             schedule[e] = '0;
@@ -150,13 +152,13 @@ module bin_lane_tb;
             put_request(k == 0 ? decision - 2 : decision - 5, k);
             put_decision(decision, 1, k);
             for (int q = 0; q < PAIRS; q++) begin
-                put_command(decision + q, 1'b1, q, k);
+                put_command(decision + 1 + q, 1'b1, q, k);
             end
         end
-        last_sum = start + 6 * 63 + 5 + 7;
+        last_projection = start + 6 * 63 + 6;
 
         for (int pass = 2; pass <= ITERATIONS; pass++) begin
-            start = last_sum - 4 - early_start;
+            start = last_projection + 3 - early_start;
             for (int k = 0; k < BINS; k++) begin
                 decision = start + 12 + 12 * k;
                 put_request(k == 0 ? decision - 2 : decision - 11, k);
@@ -166,10 +168,10 @@ module bin_lane_tb;
                     put_command(decision + 6 + q, 1'b1, q, k);
                 end
             end
-            last_sum = start + 12 + 12 * 63 + 6 + 5 + 7;
+            last_projection = start + 12 + 12 * 63 + 11;
         end
 
-        start = last_sum - 4 - early_start;
+        start = last_projection + 3 - early_start;
         for (int k = 0; k < BINS; k++) begin
             decision = start + 12 + 6 * k;
             put_request(k == 0 ? decision - 2 : decision - 5, k);
@@ -383,9 +385,9 @@ module bin_lane_tb;
 
     // REFINEMENT CHECK
     // Each lane's pipeline is mapped to the reference model at its commit
-    // points: Z entering the decision multiplier, the decision and residual
-    // leaving it, a projection sum entering normalization, an amplitude
-    // written back, and an output word. Events of one kind leave the lane in
+    // points: Z entering the decision multiplier, the decision signs and the
+    // residual as the residual register loads, a projection sum entering
+    // normalization, an amplitude written back, and an output word. Events of one kind leave the lane in
     // model order, so a counter per kind names the model step they map to.
     int errors = 0;
     int checks = 0;
@@ -438,9 +440,8 @@ module bin_lane_tb;
                     decisions_in[lane]++;
                 end
 
-                // decision and residual out of it
-                if (run && g_lane[lane].u_lane.dtag_fin.valid && !g_lane[lane].u_lane.dtag_fin.norm
-                        && !g_lane[lane].u_lane.dtag_fin.out) begin
+                // decision and residual, in the cycle that loads the residual
+                if (run && g_lane[lane].u_lane.fin_valid && !g_lane[lane].u_lane.fin_out) begin
                     iteration = decisions_out[lane] / BINS;
                     k = decisions_out[lane] % BINS;
                     code = decision_mem[model_index(job, iteration, k, BINS)];
@@ -481,9 +482,9 @@ module bin_lane_tb;
                 end
 
                 // amplitude written back
-                if (run && g_lane[lane].u_lane.dtag_fin.valid && g_lane[lane].u_lane.dtag_fin.norm) begin
+                if (run && g_lane[lane].u_lane.dtag_imag.valid && g_lane[lane].u_lane.dtag_imag.norm) begin
                     iteration = norms_out[lane] / PAIRS;
-                    pair = int'(g_lane[lane].u_lane.dtag_fin.pair);
+                    pair = int'(g_lane[lane].u_lane.dtag_imag.pair);
                     checks++;
                     if ({g_lane[lane].u_lane.new_amp_im, g_lane[lane].u_lane.new_amp_re}
                             !== amplitude_mem[model_index(job, iteration, pair, PAIRS)]) begin
@@ -512,8 +513,8 @@ module bin_lane_tb;
                     if (fill_open[lane]) begin
                         fill_counter[lane]++;
                     end
-                    if (fill_open[lane] && g_lane[lane].u_lane.dtag_prod.valid
-                            && !g_lane[lane].u_lane.dtag_prod.norm) begin
+                    if (fill_open[lane] && g_lane[lane].u_lane.dtag_imag.valid
+                            && !g_lane[lane].u_lane.dtag_imag.norm) begin
                         fill_open[lane] = 1'b0;
                         fills[lane]++;
                         if (fill_counter[lane] > worst_fill) begin
