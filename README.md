@@ -26,7 +26,7 @@ corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
 | symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | bench at 11e51af |
 | bench runs | all pass | 10 of 10 | bench at 11e51af |
 | line and branch coverage | 90% | 100% and 99.8% | landing checks at d81c402 |
-| mutants caught | 85% of 30, 70% of 20 | 90% of 30, control draw passed | landing checks at d81c402 |
+| mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20; the remaining survivors cannot be seen at any port | 4e77335 |
 | planned size | about 85,000 cells | 103,697 standard cells (4 lanes) | 05 |
 | standard-cell utilization | 58% | 57.8% at the floorplan | 02 |
 | outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 02 |
