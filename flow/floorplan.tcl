@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/units.tcl
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -43,37 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # UNIT AREAS
-# Synthesis names only registers after their unit, so every other cell takes the unit of the
-# registers it feeds, found by a breadth-first walk backwards from them.
-set queue {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [string trimleft [$inst getName] "\\"]
-  if {![string match {_*} $name]} {
-    set path [split $name ./]
-    set unit_of($inst) [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
-    lappend queue $inst
-  }
-}
-for {set index 0} {$index < [llength $queue]} {incr index} {
-  set inst [lindex $queue $index]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach source [[$iterm getNet] getITerms] {
-      set driver [$source getInst]
-      if {[$source isOutputSignal] && ![info exists unit_of($driver)] && [info exists cell_size($driver)]} {
-        set unit_of($driver) $unit_of($inst)
-        lappend queue $driver
-      }
-    }
-  }
-}
+set unit_of [cell_units $block]
 foreach inst [array names cell_size] {
-  set unit [expr {[info exists unit_of($inst)] ? $unit_of($inst) : "unassigned"}]
+  set unit [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "unassigned"}]
   if {![info exists unit_area($unit)]} {
     set unit_area($unit) 0.0
   }

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/units.tcl
+source [file dirname [info script]]/fanout.tcl
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -16,6 +18,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # FIRST PLACEMENT
 # Synthesis buffers were chosen without places, so they go before the cells spread.
 remove_buffers
+
+# The lanes carry about 4 um of wire for every um2 of their cells, against 3 in the FFT and 1.4 in
+# the detector. Their cells keep a free site beside them, so that the lanes spread over more rows
+# and their wires find tracks in the channels. Without it two of three placement seeds left 1,700
+# to 2,100 gcell edges short of tracks in the trial route, and with it none left more than two.
+set padded {}
+dict for {inst unit} [cell_units [ord::get_db_block]] {
+  if {[string match $padded_units $unit]} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -right $unit_padding
+puts "padded cells: [llength $padded] of units $padded_units"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -density $place_density
 
@@ -33,13 +48,63 @@ repair_tie_fanout -separation $tie_separation $tie_cell/HI
 # load and the logic behind it one known driver.
 buffer_ports -inputs -outputs
 
+# The scan enable and scan mode are constant in the functional constraints, so buffer_ports passes
+# them over. Both switch in shift mode and get their buffers here, after the chains are stitched.
+foreach port {scan_en scan_mode} {
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set_dont_touch [get_cells ${port}_port_buffer*]
+}
+
+# WIDE NETS
+# The core reset, the lanes' hold enable and the scan enable each reach thousands of pins. Their
+# drivers are noted here and the nets get their trees once the cells have their places. Clock nets
+# are left to the tree builder.
+set wide_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $fanout_tree_loads} {
+    continue
+  }
+  set clocked 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N clk0 clk1}} {
+      set clocked 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {!$clocked && $driver ne ""} {
+    lappend wide_drivers $driver
+  }
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 
+# FANOUT TREES
+# The buffers that placement hung on the wide nets are taken off before each tree is built.
+foreach driver $wide_drivers {
+  lassign $driver name pin
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    puts "fanout tree: driver $name was taken out by placement"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  set chain [net_buffers [$iterm getNet]]
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  set net [$iterm getNet]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  lassign [build_fanout_tree $net $max_fanout $fanout_leaf_buffer $fanout_trunk_buffer] buffers levels
+  puts "fanout tree on [$net getName]: $loads loads, [llength $chain] buffers removed, $buffers built in $levels levels"
+}
+global_connect
+
 # REPAIR
-# The core reset, the lanes' hold enable and the scan enable each reach
-# thousands of pins. A fanout bound makes repair build them as trees; without
-# it, later timing repair strung the reset through forty buffers in series.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -2,7 +2,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_RUN ?= $(PNR) -exit
 PNR_THREADS := 8
-PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl
+PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl flow/units.tcl flow/fanout.tcl
 
 pnr_environment = PNR_TOP=$(TOP) PNR_THREADS=$(PNR_THREADS) \
     PNR_RESULTS=$(PNR_DIR) PNR_REPORTS=$(PNR_DIR)/reports \

@@ -72,11 +72,17 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # PLACEMENT
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
-set place_density 0.62
+set place_density 0.72                  ;# just above the 65.5% that padded cells take
+set padded_units {g_lane*}             ;# units whose cells keep free sites beside them
+set unit_padding 1                     ;# sites on the right of each such cell
 set tie_separation 5.0
+set port_buffer sky130_fd_sc_hd__buf_8
 set slew_margin 10
 set cap_margin 10
 set max_fanout 24
+set fanout_tree_loads 200              ;# nets with more loads get a balanced buffer tree
+set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
+set fanout_trunk_buffer sky130_fd_sc_hd__buf_16
 set placed_utilization_max 0.68
 set region_utilization_max 0.80
 
