@@ -74,24 +74,3 @@ proc build_fanout_tree {net fanout leaf_master trunk_master} {
   return [list [llength $created] $depth]
 }
 
-# Buffers that repair has already hung on a net, found through buffer after buffer from its driver.
-proc net_buffers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [$inst isDoNotTouch]
-            || ![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
-          continue
-        }
-        lappend found [$inst getName]
-        lappend next [[$inst findITerm X] getNet]
-      }
-    }
-    set nets $next
-  }
-  return $found
-}

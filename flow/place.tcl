@@ -57,9 +57,10 @@ foreach port {scan_en scan_mode} {
 }
 
 # WIDE NETS
-# The core reset, the lanes' hold enable and the scan enable each reach thousands of pins. Their
-# drivers are noted here and the nets get their trees once the cells have their places. Clock nets
-# are left to the tree builder.
+# The core reset, the lanes' hold enable and the scan enable each reach thousands of pins. They get
+# their trees once the cells have their places, and until then no step may buffer them, because
+# timing-driven placement otherwise strings them through chains of buffers and inverter pairs.
+# Clock nets are left to the tree builder.
 set wide_drivers {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $fanout_tree_loads} {
@@ -77,6 +78,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {!$clocked && $driver ne ""} {
     lappend wide_drivers $driver
+    $net setDoNotTouch 1
   }
 }
 
@@ -84,7 +86,6 @@ foreach net [[ord::get_db_block] getNets] {
 global_placement -timing_driven -incremental -density $place_density
 
 # FANOUT TREES
-# The buffers that placement hung on the wide nets are taken off before each tree is built.
 foreach driver $wide_drivers {
   lassign $driver name pin
   set inst [[ord::get_db_block] findInst $name]
@@ -92,15 +93,11 @@ foreach driver $wide_drivers {
     puts "fanout tree: driver $name was taken out by placement"
     continue
   }
-  set iterm [$inst findITerm $pin]
-  set chain [net_buffers [$iterm getNet]]
-  if {[llength $chain] > 0} {
-    remove_buffers {*}$chain
-  }
-  set net [$iterm getNet]
+  set net [[$inst findITerm $pin] getNet]
+  $net setDoNotTouch 0
   set loads [expr {[llength [$net getITerms]] - 1}]
   lassign [build_fanout_tree $net $max_fanout $fanout_leaf_buffer $fanout_trunk_buffer] buffers levels
-  puts "fanout tree on [$net getName]: $loads loads, [llength $chain] buffers removed, $buffers built in $levels levels"
+  puts "fanout tree on [$net getName]: $loads loads, $buffers buffers in $levels levels"
 }
 global_connect
 

@@ -80,6 +80,9 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
   -output_drc $reports/4_route_drc.rpt -verbose 1
 set violations [llength [regexp -all -inline {violation type} [exec cat $reports/4_route_drc.rpt]]]
 puts $summary "router violations after detailed routing: $violations"
+
+# The router can leave a ring of wire on a net, which the wiring check counts as a fault.
+puts $summary "markers and rings left after mending: [finish_route]"
 puts $summary "antenna violations after detailed routing: [check_antennas -report_file $reports/4_route_antenna.rpt]"
 
 # Extraction drops the router's patches, so the routed database is written ahead of it.
@@ -95,6 +98,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0.0 -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  puts $summary "markers and rings left after mending the repaired routes: [finish_route]"
   write_db $results/4_route.odb
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   report_corner_slack $summary "after routed repair, extracted"

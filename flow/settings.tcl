@@ -80,7 +80,7 @@ set port_buffer sky130_fd_sc_hd__buf_8
 set slew_margin 10
 set cap_margin 10
 set max_fanout 24
-set fanout_tree_loads 200              ;# nets with more loads get a balanced buffer tree
+set fanout_tree_loads 1000             ;# nets with more loads get a balanced buffer tree
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_16
 set placed_utilization_max 0.68
