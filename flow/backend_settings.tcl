@@ -7,7 +7,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_max_skew 0.20
+set clock_max_skew 0                   ;# no skew spent on purpose
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10

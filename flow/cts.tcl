@@ -31,6 +31,38 @@ foreach gate $gates {
 # and the tree came out 0.7 ns later at the slow corner (4.6 ns against 3.9 ns).
 set_dont_touch $gates
 
+# PORT REGISTERS
+# Port budgets count from the clock at the pin, so the registers that take data from an input port
+# or drive an output port are clocked early, from a tree of their own. Those behind a clock gate
+# stay on their gate's tree.
+set port_pins {}
+set inputs [all_inputs -no_clocks]
+set port_ends [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint]
+set port_starts [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+set port_registers {}
+foreach path_end $port_ends {
+  if {[$path_end is_check] && [$path_end check_role] eq "setup"} {
+    lappend port_registers [get_cells -of_objects [$path_end pin]]
+  }
+}
+foreach path_end $port_starts {
+  if {[$path_end is_output_delay] && ![[$path_end startpoint] is_top_level_port]} {
+    lappend port_registers [get_cells -of_objects [$path_end startpoint]]
+  }
+}
+foreach register [lsort -unique [lmap register $port_registers {get_full_name $register}]] {
+  set iterm [[$block findInst $register] findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
+    lappend port_pins $iterm
+  }
+}
+puts $summary "port registers on the free clock: [llength $port_pins]"
+foreach iterm $port_pins {
+  $iterm disconnect
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a short branch of their own, well ahead of the registers that take
 # their read data. Each macro clock pin is taken off the clock here and joined after the tree at the
@@ -74,8 +106,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The gated branches of the lanes and the detector are balanced against the free tree. The skew bound
-# keeps the tree from spending skew on data paths, because port budgets are judged at the pin.
+# The gated branches of the lanes and the detector are balanced against the free tree. A skew bound
+# of 0 spends no skew on data paths and has repair keep the tree as built. With a bound of 0.2 ns
+# repair reshaped the tree, and on one placement the registers came out 0.38 ns later (mean 4.22
+# against 3.84 ns at the slow corner).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
 
@@ -172,6 +206,28 @@ foreach net [lsort [array names bare]] {
   incr small_clocks
 }
 puts $summary "small clock nets buffered: $small_clocks"
+
+# PORT TREE
+# The port registers get a tree of their own from a root buffer at the clock pin. It is built after
+# the main tree, which then stays as it is, so the port registers are not balanced against the
+# clock gates' branches and arrive well before the other registers.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set port_root [odb::dbInst_create $block $root_master clkbuf_port_root]
+set port_net [odb::dbNet_create $block clknet_port_root]
+$port_net setSigType CLOCK
+[$port_root findITerm A] connect [[$block findBTerm clk] getNet]
+[$port_root findITerm X] connect $port_net
+foreach iterm $port_pins {
+  $iterm connect $port_net
+}
+$port_root setLocation [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] \
+  [expr {[$clock_pin yMax] + 4 * [$root_master getHeight]}]
+$port_root setPlacementStatus PLACED
+global_connect
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -clk_nets clknet_port_root
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are referenced to the clock at the pin, so they are read again with propagated clocks.

@@ -90,6 +90,43 @@ proc port_net {name} {
   return $net
 }
 
+proc pin_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index of the member to put at one end of a chain: the flop nearest the pin, clocked straight from a
+# clock port and in the same clock as the member now at that end (index 0 or end). Where none
+# qualifies, the member at that end stays, or at the far end the nearest earlier one that the
+# excluded pattern passes. Members before the index given as from are passed over.
+proc chain_end {members end location excluded from} {
+  set domain [lindex $members $end 1]
+  set best [expr {$end eq "end" ? [llength $members] - 1 : 0}]
+  set best_distance ""
+  lassign $location pin_x pin_y
+  for {set index $from} {$index < [llength $members]} {incr index} {
+    lassign [lindex $members $index] inst flop_domain
+    set net [[$inst findITerm CLK] getNet]
+    if {$flop_domain ne $domain || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    if {$excluded ne "" && [regexp $excluded [string map {"\\" ""} [$inst getName]]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  while {$best_distance eq "" && $excluded ne "" && $best > $from
+         && [regexp $excluded [string map {"\\" ""} [[lindex $members $best 0] getName]]]} {
+    incr best -1
+  }
+  return $best
+}
+
 # Flops are ordered along a serpentine of horizontal bands and cut into equal chains. The second
 # clock's flops come first, so that one chain at most changes clock, and there a lock-up latch
 # holds the last flop's data until the next clock edge has passed.
@@ -137,20 +174,15 @@ proc scan_stitch_chains {chains band first_stage lockup_master enable_port repor
     set members [lrange $order $start [expr {$end - 1}]]
     set start $end
 
-    # A chain must not end on the first flop of a synchronizer, so such a flop trades places
-    # with the nearest earlier one.
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index > 0} {incr index -1} {
-      set name [string map {"\\" ""} [[lindex $members $index 0] getName]]
-      if {![regexp $first_stage $name]} {
-        break
-      }
-    }
-    if {$index != $last} {
-      set swapped [lindex $members $index]
-      set members [lreplace $members $index $index [lindex $members $last]]
-      set members [lreplace $members $last $last $swapped]
-    }
+    # The chain's first and last flops are on the scan ports' paths, which are timed against the
+    # clock at the pin, so they must hang on the early tree that the clock stage gives port
+    # registers. Each end is therefore the flop nearest its scan pin that its clock port drives
+    # directly, of the same clock as the end it replaces. A chain never ends on the first flop of
+    # a synchronizer.
+    set first [chain_end $members 0 [pin_location "scan_in\[$chain\]"] "" 0]
+    set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+    set last [chain_end $members end [pin_location "scan_out\[$chain\]"] $first_stage 1]
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous [port_net "scan_in\[$chain\]"]
     set previous_domain ""
