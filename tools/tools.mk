@@ -25,29 +25,46 @@ endef
 
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its working
-# folder, so it runs in the real folder with its inputs one folder below.
+# folder, so each job runs in the real folder with its inputs one folder below.
 # The scan outputs leave both designs because the layout rewires them.
 EQUIV_THREADS := 4
-EQUIV_WALL_S := 3600
+EQUIV_WALL_S := 360
 EQUIV_JOB := tools/eqcheck.yaml
 empty :=
 comma := ,
 EQUIV_LIBERTY = $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),'$(lib)')))
 
+# The reference asks for dont_care wherever its findings name an x.
+EQUIV_X_FINDINGS := ^(x|undriven|full_case|parallel_case)[[:space:]]
+
+# The same job must find a difference in a copy with two address bits of the
+# delay-line RAM exchanged, which the second sample after framing reaches.
+EQUIV_BROKEN := A u_dly_ram.g_addr_drv[0].u_addr_drv u_dly_ram.g_addr_drv[5].u_addr_drv
+
+# $(call run_equivalence,NETLIST,FOLDER)
 define run_equivalence
-rm -rf $(EQUIV_DIR)
-mkdir -p $(EQUIV_DIR)/in
+rm -rf $(2)
+mkdir -p $(2)/in $(2)/broken/in
 $(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) -G NUM_LANES=$(NUM_LANES) \
-    --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.findings \
-    -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
-    || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }
-python3 scripts/drop_ports.py $(LAST_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) scan_out
-cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-    -e "s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-(cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1); status=$$?; \
-    grep -h 'Verdict' $(EQUIV_DIR)/run.log; \
-    test $$status -eq 0 && echo "$(LAST_NETLIST) equals the RTL" > $(EQUIV_DIR)/equivalent.txt
+    --remove-port scan_out --findings $(2)/in/reference.findings \
+    -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
+    || { tail -n 30 $(2)/reference.log; exit 1; }
+python3 scripts/drop_ports.py $(1) $(2)/in/netlist.v --top $(TOP) scan_out
+cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+golden_x=free; grep -Eq '$(EQUIV_X_FINDINGS)' $(2)/in/reference.findings && golden_x=dont_care; \
+    sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+    -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQUIV_JOB) > $(2)/job.yaml
+cp $(2)/job.yaml $(2)/broken/
+cp -r $(2)/in/reference.v $(2)/in/reference.v.boxes $(2)/in/stages $(2)/broken/in/
+python3 scripts/drop_ports.py $(1) $(2)/broken/in/netlist.v --top $(TOP) --swap $(foreach word,$(EQUIV_BROKEN),'$(word)') scan_out
+cd $$(readlink -f $(2)) || exit 1; start=$$(date +%s); \
+    $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s on $(1)"; grep -h 'Verdict' run.log; \
+    cd broken || exit 1; start=$$(date +%s); \
+    $(EQUIV) --config job.yaml > run.log 2>&1; broken=$$?; \
+    echo "equivalence: exit $$broken after $$(( $$(date +%s) - start )) s on the broken copy, where 1 is due"; \
+    grep -h 'Verdict' run.log; \
+    test $$status -eq 0 && test $$broken -eq 1 && echo "$(1) equals the RTL" > ../equivalent.txt
 endef
 
 .PHONY: eqcheck
