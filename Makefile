@@ -77,20 +77,33 @@ include $(wildcard flow/backend.mk)
 include $(wildcard tests/tests.mk)
 
 # EQUIVALENCE
+# The last netlist of the flow is proved against the RTL, and the same job must
+# refute a copy of it with one deliberate fault. equivalence-synth runs the job
+# on the synthesized netlist alone, before any layout.
 EQUIV_DIR := $(BUILD)/equivalence
-STAMP_FILES_equivalence = $(LAST_NETLIST) $(SYNTH_NETLIST) design.json $(RTL_FILES) $(EQUIV_JOB) \
-    tools/tools.mk scripts/drop_ports.py $(SLOW_LIB) $(SRAM_LIBS)
+EQUIV_SYNTH_DIR := $(BUILD)/equivalence_synth
+EQUIV_INPUTS = $(SYNTH_NETLIST) design.json $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py \
+    $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_FILES_equivalence = $(LAST_NETLIST) $(EQUIV_INPUTS)
+STAMP_FILES_equivalence_synth = $(EQUIV_INPUTS)
 STAMP_SETTINGS_equivalence = --setting "NUM_LANES=$(NUM_LANES)" --setting "$(EQUIV_VERSION)" \
     --setting "$(SYNTH_VERSION)"
+STAMP_SETTINGS_equivalence_synth = $(STAMP_SETTINGS_equivalence)
 
 $(BUILD)/equivalence.inputs: $(LAST_NETLIST) $(SYNTH_OUTPUTS)
+$(BUILD)/equivalence_synth.inputs: $(SYNTH_OUTPUTS)
 
 $(EQUIV_DIR)/equivalent.txt: $(BUILD)/equivalence.inputs
-	$(run_equivalence)
+	$(call run_equivalence,$(LAST_NETLIST),$(EQUIV_DIR))
 
+$(EQUIV_SYNTH_DIR)/equivalent.txt: $(BUILD)/equivalence_synth.inputs
+	$(call run_equivalence,$(SYNTH_NETLIST),$(EQUIV_SYNTH_DIR))
+
+.PHONY: equivalence-synth
 equivalence: $(EQUIV_DIR)/equivalent.txt
+equivalence-synth: $(EQUIV_SYNTH_DIR)/equivalent.txt
 all: equivalence
-CLEAN_DIRS += $(EQUIV_DIR)
+CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks of
