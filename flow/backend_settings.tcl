@@ -9,6 +9,8 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0                   ;# no skew spent on purpose
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
+set clock_leaf_sinks 32
+set clock_leaf_diameter 60.0           ;# um
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*

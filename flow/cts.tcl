@@ -110,8 +110,11 @@ foreach inst [$block getInsts] {
 # of 0 spends no skew on data paths and has repair keep the tree as built. With a bound of 0.2 ns
 # repair reshaped the tree, and on one placement the registers came out 0.38 ns later (mean 4.22
 # against 3.84 ns at the slow corner).
+# Leaves drive at most 32 pins within 60 um. With the builder's own clusters of up to 64 pins, 164
+# register and macro clock pins had over 150 ps of slew at the typical corner after routing.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter
 
 # SRAM CLOCK PINS AGAIN
 # Every leaf of one source has about the same latency, so a macro pin joins the leaf of that source
