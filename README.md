@@ -44,8 +44,9 @@ corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
 Not signed off. The first routed layout misses setup and the port budgets
 (run 03), the clock tree is deeper than planned, and DRC shows 57 npc.2
 markers at tie cells (run 04). LVS, power and IR drop pass on that layout.
-Gate-level simulation and equivalence have not reached a result: the
-equivalence job of the full netlist ends without an answer. RTL fixes for the
+The equivalence job proves both the synthesized and the routed netlist equal
+to the RTL (exit 0 in about 20 s each at 399239f), and fails on a broken copy
+as it must. Gate-level simulation has not been run. RTL fixes for the
 lanes' and FFT's long paths and a synthesis margin have landed since run 02
 and are not yet through a recorded layout.
 Every miss stands in `signoff/pending` with its figure. The design is one
