@@ -95,36 +95,70 @@ proc pin_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Index of the member to put at one end of a chain: the flop nearest the pin, clocked straight from a
-# clock port and in the same clock as the member now at that end (index 0 or end). Where none
-# qualifies, the member at that end stays, or at the far end the nearest earlier one that the
-# excluded pattern passes. Members before the index given as from are passed over.
-proc chain_end {members end location excluded from} {
-  set domain [lindex $members $end 1]
-  set best [expr {$end eq "end" ? [llength $members] - 1 : 0}]
-  set best_distance ""
-  lassign $location pin_x pin_y
-  for {set index $from} {$index < [llength $members]} {incr index} {
-    lassign [lindex $members $index] inst flop_domain
-    set net [[$inst findITerm CLK] getNet]
-    if {$flop_domain ne $domain || [llength [$net getBTerms]] == 0} {
+# A flop that takes its data straight from an input port or drives an output port. Scan ports do not
+# count: the scan outputs still share the tie net of constant inputs until the chains are stitched.
+proc at_port {inst} {
+  foreach {pin direction} {D INPUT Q OUTPUT} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {$excluded ne "" && [regexp $excluded [string map {"\\" ""} [$inst getName]]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq $direction && ![string match scan_* [$bterm getName]]} {
+        return 1
+      }
     }
   }
-  while {$best_distance eq "" && $excluded ne "" && $best > $from
-         && [regexp $excluded [string map {"\\" ""} [[lindex $members $best 0] getName]]]} {
-    incr best -1
+  return 0
+}
+
+# Each end of each chain takes the flop that is nearest its scan pin among those of the end's own
+# clock that sit at a port, or where none is left, among those that a clock port drives directly.
+# The flop trades places with the end, in its own chain or another, so that chain lengths and the
+# order of clocks stay as they are. Ends already settled are not taken again, and the last flop is
+# never one that the excluded pattern matches.
+proc settle_chain_ends {chain_members first_stage} {
+  set chains [llength $chain_members]
+  set settled [dict create]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach {end port excluded} [list 0 "scan_in\[$chain\]" "" end "scan_out\[$chain\]" $first_stage] {
+      set members [lindex $chain_members $chain]
+      set end_index [expr {$end eq "end" ? [llength $members] - 1 : 0}]
+      set domain [lindex $members $end_index 1]
+      lassign [pin_location $port] pin_x pin_y
+      set best ""
+      set best_cost ""
+      for {set other 0} {$other < $chains} {incr other} {
+        set index -1
+        foreach flop [lindex $chain_members $other] {
+          incr index
+          lassign $flop inst flop_domain
+          if {$flop_domain ne $domain || [dict exists $settled $other,$index]
+              || [llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
+            continue
+          }
+          if {$excluded ne "" && [regexp $excluded [string map {"\\" ""} [$inst getName]]]} {
+            continue
+          }
+          lassign [$inst getLocation] x y
+          set cost [list [expr {[at_port $inst] ? 0 : 1}] [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+          if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+              || [lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1]} {
+            set best [list $other $index]
+            set best_cost $cost
+          }
+        }
+      }
+      if {$best ne ""} {
+        lassign $best other index
+        set taken [lindex $chain_members $other $index]
+        lset chain_members $other $index [lindex $chain_members $chain $end_index]
+        lset chain_members $chain $end_index $taken
+      }
+      dict set settled $chain,$end_index 1
+    }
   }
-  return $best
+  return $chain_members
 }
 
 # Flops are ordered along a serpentine of horizontal bands and cut into equal chains. The second
@@ -165,24 +199,25 @@ proc scan_stitch_chains {chains band first_stage lockup_master enable_port repor
   }
 
   set total [llength $order]
-  set enable [port_net $enable_port]
-  set report [open $report_file w]
-  set latches 0
+  set chain_members {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $chains}]
-    set members [lrange $order $start [expr {$end - 1}]]
+    lappend chain_members [lrange $order $start [expr {$end - 1}]]
     set start $end
+  }
 
-    # The chain's first and last flops are on the scan ports' paths, which are timed against the
-    # clock at the pin, so they must hang on the early tree that the clock stage gives port
-    # registers. Each end is therefore the flop nearest its scan pin that its clock port drives
-    # directly, of the same clock as the end it replaces. A chain never ends on the first flop of
-    # a synchronizer.
-    set first [chain_end $members 0 [pin_location "scan_in\[$chain\]"] "" 0]
-    set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
-    set last [chain_end $members end [pin_location "scan_out\[$chain\]"] $first_stage 1]
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  # The first and last flops of a chain are on the scan ports' paths, which are timed against the
+  # clock at the pin, so they hang on the early tree that the clock stage gives port registers.
+  # Flops that are on port paths anyway take these places, so that no internal register is
+  # clocked early against its neighbours.
+  set chain_members [settle_chain_ends $chain_members $first_stage]
+
+  set enable [port_net $enable_port]
+  set report [open $report_file w]
+  set latches 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lindex $chain_members $chain]
 
     set previous [port_net "scan_in\[$chain\]"]
     set previous_domain ""
