@@ -47,28 +47,43 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Detailed routing starts only from a global route that the router could finish. Otherwise the
-# stage stops with the congested gcells in the report and a database to look at them in.
-if {[catch {global_route -congestion_report_file $reports/4_route_congestion.rpt} message]} {
-  set gcells [llength [regexp -all -inline {violation type} [exec cat $reports/4_route_congestion.rpt]]]
-  puts $summary "global routing overflows in $gcells gcells: $message"
-  write_db $results/4_route_congested.odb
-  report_runtime $summary $started
-  close $summary
-  error "global routing overflows, see $reports/4_route_congestion.rpt"
+# stage stops with the congested gcells in the report and a database to look at them in. The cuts
+# keep tracks in hand for detailed routing. Where routes take some of these, every gcell edge still
+# has free tracks, so the router counts no overflow. The tracks taken are written down.
+proc route_globally {summary results reports started} {
+  if {[catch {global_route -congestion_report_file $reports/4_route_congestion.rpt} message]} {
+    set gcells [llength [regexp -all -inline {violation type} [exec cat $reports/4_route_congestion.rpt]]]
+    puts $summary "global routing overflows in $gcells gcells: $message"
+    write_db $results/4_route_congested.odb
+    report_runtime $summary $started
+    close $summary
+    error "global routing overflows, see $reports/4_route_congestion.rpt"
+  }
+  set excess 0
+  set gcells 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} \
+      [exec cat $reports/4_route_congestion.rpt]] {
+    incr excess [expr {max(0, $usage - $capacity)}]
+    incr gcells
+  }
+  puts $summary "global routing overflow: 0, tracks over the cut capacity: $excess in $gcells gcells"
 }
 
-# The cuts keep tracks in hand for detailed routing. Where routes take some of these, every gcell
-# edge still has free tracks, so the router counts no overflow. The tracks taken are written down.
-set excess 0
-set gcells 0
-foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} \
-    [exec cat $reports/4_route_congestion.rpt]] {
-  incr excess [expr {max(0, $usage - $capacity)}]
-  incr gcells
-}
-puts $summary "global routing overflow: 0, tracks over the cut capacity: $excess in $gcells gcells"
+route_globally $summary $results $reports $started
 estimate_parasitics -global_routing
 report_corner_slack $summary "after global routing, global route parasitics"
+
+# REPAIR ON GLOBAL ROUTES
+# Repair after the tree saw placement parasitics, which miss the detours of the routes through the
+# gaps beside the macros. Repaired here, one layout left detailed routing at -0.61 ns in place of
+# -1.70 ns, and routed repair closed it to -0.03 ns.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+route_globally $summary $results $reports $started
+estimate_parasitics -global_routing
+report_corner_slack $summary "after repair on global routes, global route parasitics"
 
 # ANTENNA REPAIR
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
