@@ -110,7 +110,8 @@ report_corner_slack $summary "after detailed routing, extracted"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0.0 -hold_margin $routed_hold_margin \
+  repair_routed_timing -rounds $routed_repair_rounds -more_rounds -setup_margin $routed_setup_margin \
+    -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
   puts $summary "markers and rings left after mending the repaired routes: [finish_route]"
