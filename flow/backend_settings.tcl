@@ -26,9 +26,9 @@ set antenna_ratio_margin 30
 # DETAILED ROUTING
 set route_bottom_layer met1
 set route_top_layer met4
-set routed_setup_margin 0.03         ;# sign-off reads slack a few tens of ps apart from the flow
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
+set routed_repair_passes 2
 
 # FINISH
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
