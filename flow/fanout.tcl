@@ -17,7 +17,8 @@ proc fanout_groups {items fanout} {
 # A net with thousands of loads is given a balanced buffer tree, built from the loads upwards: each
 # group of nearby loads gets a buffer at its centre, and the buffers are grouped in turn until the
 # driver has no more than the fanout. Left to repair, such a net became a chain of twenty to forty
-# buffers across the die, so the tree's buffers are kept from repair.
+# buffers across the die, so the tree's buffers are kept from repair. A net must not share its
+# instance's name, because a SPEF's name map then points both at one object.
 proc build_fanout_tree {net fanout leaf_master trunk_master} {
   set block [ord::get_db_block]
   set name [string map {"\\" "" "\[" "_" "\]" "_" "." "_" "$" "_"} [$net getName]]
@@ -47,7 +48,7 @@ proc build_fanout_tree {net fanout leaf_master trunk_master} {
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
       set buffer [odb::dbInst_create $block $master fanout_${name}_${depth}_$index]
-      set output [odb::dbNet_create $block fanout_${name}_${depth}_$index]
+      set output [odb::dbNet_create $block fanout_${name}_${depth}_${index}_net]
       [$buffer findITerm X] connect $output
       foreach item $group {
         set iterm [lindex $item 0]

@@ -40,8 +40,13 @@ write_def $results/5_final.def
 write_verilog -remove_cells [concat $decap_cells $fill_cells] $results/5_final.v
 
 # TIMING
+# Each corner is timed on its own extraction, maximum RC at the slow corner and minimum at the fast.
+extract_parasitics -for_timing -ext_model_file $rcx_rules_fast
+write_spef $results/5_final_fast.spef
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_spef $results/5_final.spef
+read_spef -corner slow $results/5_final.spef
+read_spef -corner fast $results/5_final_fast.spef
 report_corner_slack $summary "final, extracted"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
   > $reports/5_final_setup.rpt
