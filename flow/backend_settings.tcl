@@ -2,7 +2,11 @@
 # Setup is repaired at the slow corner and hold at the fast one. The SRAMs have a typical view
 # only, which serves both corners under the SDC's 10% derate.
 set fast_libs [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set rcx_rules $platform_dir/rcx_patterns.rules
+# Extraction uses the kit's rules for the slow corner's maximum and the fast corner's minimum RC.
+# The platform's own rules are nominal and read wires about 11% lighter than the maximum, which
+# left 0.42 ns of setup unseen on one layout.
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -12,6 +16,7 @@ set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typic
 set clock_leaf_sinks 32
 set clock_leaf_diameter 60.0           ;# um
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set delay_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 

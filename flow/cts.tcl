@@ -232,6 +232,45 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -clk_nets clknet_port_root
 
+# REGISTER PORT CLOCK
+# In shift mode the tester drives both clocks in phase, and the register port's crossings are timed
+# between them. The register-port tree is small and arrives about 3 ns before the core tree, so it
+# is delayed by a chain of clock buffers at its root until its registers arrive with the core
+# registers that they exchange data with.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+set cfg_pins {}
+set core_pins {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks eq "cfg_clk"} {
+    lappend cfg_pins $pin
+  } elseif {$clocks eq "clk" && [[[sta::sta_to_db_pin $pin] getNet] getName] ne "clknet_port_root"
+            && ![string match clknet_*_clknet_port_root [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
+    lappend core_pins $pin
+  }
+}
+estimate_parasitics -placement
+set core_arrival [mean_arrival $core_pins]
+set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set delay_master [[ord::get_db] findMaster $delay_clock_buffer]
+set delays 0
+while {[mean_arrival $cfg_pins] < $core_arrival - 0.1 && $delays < 40} {
+  insert_buffer -net [get_nets -of_objects [get_ports cfg_clk]] -buffer_cell $delay_clock_buffer \
+    -location [list [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {[$cfg_pin_box yMax] / double($dbu) + 10.0 + 2.72 * ($delays % 8)}]] \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
+  incr delays
+  estimate_parasitics -placement
+}
+puts $summary [format "register-port clock delayed by %d buffers: %.2f ns against %.2f ns for the core registers" \
+  $delays [mean_arrival $cfg_pins] $core_arrival]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are referenced to the clock at the pin, so they are read again with propagated clocks.
 set ::clock_tree_built 1

@@ -161,9 +161,11 @@ proc settle_chain_ends {chain_members first_stage} {
   return $chain_members
 }
 
-# Flops are ordered along a serpentine of horizontal bands and cut into equal chains. The second
-# clock's flops come first, so that one chain at most changes clock, and there a lock-up latch
-# holds the last flop's data until the next clock edge has passed.
+# Flops are ordered along a serpentine of horizontal bands and cut into equal chains. The main
+# clock's flops come first and the register port's last, so that one chain at most changes clock,
+# and there a lock-up latch holds the last flop's data until the next clock edge has passed. The
+# register port's flops end the last chain rather than start the first: its tree is delayed to the
+# core's, and a scan input straight into it would need 4 ns of hold delay at the slow corner.
 proc scan_stitch_chains {chains band first_stage lockup_master enable_port report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -191,7 +193,7 @@ proc scan_stitch_chains {chains band first_stage lockup_master enable_port repor
     list $domain [llength [lsearch -all -index 1 $flops $domain]]
   }]] 0 0]
   set order {}
-  foreach domain [concat [lsearch -all -inline -not $domains $main_domain] [list $main_domain]] {
+  foreach domain [concat [list $main_domain] [lsearch -all -inline -not $domains $main_domain]] {
     set members [lsearch -all -inline -index 1 $flops $domain]
     set members [lsort -integer -index 3 $members]
     set members [lsort -integer -index 2 $members]
