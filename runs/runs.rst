@@ -69,3 +69,103 @@ synthesis or the cell area placed.
      - 0
      - 1,079,531 synthesized
      - `05_lane_fixes_route.rst <05_lane_fixes_route.rst>`_
+   * - 06
+     - 78d8c4f
+     - global route (overflow, stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 8,673 gcells
+     - n/a
+     - 1,061,587 synthesized
+     - `06_congested_route.rst <06_congested_route.rst>`_
+   * - 07
+     - b47b77f
+     - detailed route, fill, GDS
+     - -1.345
+     - -152.5
+     - +0.050
+     - 0
+     - 0
+     - not kept
+     - `07_fanout_trees.rst <07_fanout_trees.rst>`_
+   * - 08
+     - 1c313f6
+     - detailed route, fill, GDS
+     - -2.144
+     - -249.2
+     - +0.050
+     - 0
+     - 0
+     - 1,477,218
+     - `07_fanout_trees.rst <07_fanout_trees.rst>`_
+   * - 09
+     - 302beb4
+     - detailed route, fill, GDS
+     - +0.117
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1,527,868
+     - `08_port_clock_tree.rst <08_port_clock_tree.rst>`_
+   * - 10
+     - 024d63d
+     - detailed route, fill, GDS
+     - -1.096
+     - -57.7
+     - +0.021
+     - 0
+     - 0
+     - 1,519,947
+     - `09_clock_pin_slew.rst <09_clock_pin_slew.rst>`_
+   * - 11
+     - d617b33
+     - detailed route, fill, GDS
+     - -1.725
+     - -129.1
+     - +0.036
+     - 0
+     - 0
+     - 1,518,334
+     - `10_scan_chain_ends.rst <10_scan_chain_ends.rst>`_
+   * - 12
+     - bbed5a0
+     - detailed route, fill, GDS
+     - -0.024
+     - -0.024
+     - +0.069
+     - 0
+     - 0
+     - not kept
+     - `11_global_route_repair.rst <11_global_route_repair.rst>`_
+   * - 13
+     - bec54db
+     - detailed route, fill, GDS
+     - -0.605
+     - -20.5
+     - +0.070
+     - 0
+     - 0
+     - not kept
+     - `11_global_route_repair.rst <11_global_route_repair.rst>`_
+   * - 14
+     - 07fb6b7
+     - detailed route, fill, GDS (sign-off read: -0.419 setup, -2.318 shift hold)
+     - +0.045 (nominal RC)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,557,179
+     - `12_signoff_timing_reads.rst <12_signoff_timing_reads.rst>`_
+   * - 15
+     - 916feab
+     - detailed route, fill, GDS (sign-off read: -0.362 setup, 399 slew pins)
+     - -0.406 (max RC)
+     - -8.6
+     - +0.034
+     - 0
+     - 0
+     - not kept
+     - `12_signoff_timing_reads.rst <12_signoff_timing_reads.rst>`_
