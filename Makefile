@@ -128,3 +128,35 @@ flow-gate-bad: $(PNR_DIR)/5_final.odb
 
 clean:
 	rm -rf $(CLEAN_DIRS) $(BUILD)/*.inputs
+
+# ECO FEASIBILITY
+# The bin port's registers, their distance to the base and north-edge pins, and
+# the output budget of the ECO revision, on the final layout.
+ECO_DIR := $(BUILD)/eco_pins
+ECO_ARRIVALS := $(ECO_DIR)/arrivals.txt
+ECO_THREADS := 4
+eco_pins = python3 scripts/eco_pins.py $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef)) --arrivals $(ECO_ARRIVALS)
+
+$(ECO_ARRIVALS): $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.spef $(FLOW_SRAM_LIBS) $(SDC_FUNC) scripts/eco_arrivals.tcl
+	mkdir -p $(ECO_DIR)
+	env ECO_THREADS=$(ECO_THREADS) ECO_DB=$(PNR_DIR)/5_final.odb ECO_SPEF=$(PNR_DIR)/5_final.spef \
+	    ECO_SDC=$(SDC_FUNC) ECO_ARRIVALS=$@ PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" \
+	    $(PNR_RUN) scripts/eco_arrivals.tcl > $(ECO_DIR)/arrivals.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/arrivals.log; rm -f $@; exit 1; }
+
+.PHONY: eco-pins eco-pins-bad
+eco-pins: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
+	$(eco_pins) --def $< > $(BUILD)/eco_pins.txt; status=$$?; cat $(BUILD)/eco_pins.txt; exit $$status
+
+# The check must fail on a copy with one row B macro moved into the north-east
+# corner and the bin_valid register turned into a cell without a Q pin.
+eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    width, height = map(int, re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()); \
+	    text = re.sub(r"(- u_est_ram2\.u_macro \S+ \+ FIXED \( )\d+ \d+", \
+	        lambda match: "%s%d %d" % (match.group(1), width - 700000, height - 430000), text); \
+	    text = re.sub(r"(- u_out_stage\.bin_valid\S* )sky130_fd_sc_hd__\w+", r"\1sky130_fd_sc_hd__buf_1", text); \
+	    open(sys.argv[2], "w").write(text)' $< $(ECO_DIR)/bad.def
+	! $(eco_pins) --def $(ECO_DIR)/bad.def > $(ECO_DIR)/bad.txt
+	grep 'macro u_est_ram2.u_macro' $(ECO_DIR)/bad.txt
+	grep 'bin_valid has no register' $(ECO_DIR)/bad.txt
