@@ -257,9 +257,9 @@ def main():
             min(box[1] for box in unit_boxes), max(box[3] for box in unit_boxes)))
 
     # ECO PIN SLOTS
-    # Pins keep their counter-clockwise order around the die, so the port nearest the north-east
-    # corner on the east edge stays nearest it on the north edge. The row is centred over the
-    # output registers, since the output stage's other cells run west along the top of u_out_ram.
+    # Pins keep their counter-clockwise order around the die, so the south-most pin of the east
+    # edge becomes the east-most of the north edge. The row is centred over the output registers
+    # rather than the whole output stage, whose queue-read cells run west over u_out_ram.
     core_x1 = min(row[0] for row in design["rows"]) / dbu
     core_x2 = max(row[2] for row in design["rows"]) / dbu
     span = (len(ports) - 1) * pitch
