@@ -48,6 +48,7 @@ module dme_pim_tb;
 
     localparam int READY_ON = 0;
     localparam int READY_RANDOM = 1;
+    localparam int READY_SLOW = 2;
 
     localparam int SCORE_OFF = 0;
     localparam int SCORE_LIST = 1;
@@ -464,6 +465,10 @@ module dme_pim_tb;
                 ready_burst <= ~ready_burst;
             end
             bin_ready <= ready_burst ? random_below(ready_random, 8) != 0 : random_below(ready_random, 8) == 0;
+        end else if (ready_mode == READY_SLOW) begin
+            // One bin in sixteen is slower than the lanes write, so the queue
+            // stays full and the lanes hold many times in each output pass.
+            bin_ready <= random_below(ready_random, 16) == 0;
         end else begin
             bin_ready <= 1'b1;
         end
@@ -1215,6 +1220,7 @@ module dme_pim_tb;
     // RUN: BACK-PRESSURE
     task automatic run_backpressure();
         int stalled;
+        int taken_before;
         load_case("backpressure");
         first_reset();
         apply_config();
@@ -1238,6 +1244,14 @@ module dme_pim_tb;
         if (stalled < 10000) begin
             error("the hold on bin_ready did not reach the sample port");
         end
+
+        // A slow reader follows for 20,000 cycles, with the queue full.
+        ready_mode = READY_SLOW;
+        taken_before = bins_taken;
+        wait_cycles(20000);
+        $display("bin_ready high one cycle in sixteen for 20000 cycles: %0d bins taken",
+                 bins_taken - taken_before);
+        ready_mode = READY_RANDOM;
         finish_case(watchdog_cycles);
         check_end_registers();
     endtask
@@ -1756,7 +1770,7 @@ module dme_pim_tb;
                 run_pulses();
             end
             "backpressure": begin
-                watchdog_cycles = 100000;
+                watchdog_cycles = 130000;
                 run_backpressure();
             end
             "estimates": begin
