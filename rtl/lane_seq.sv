@@ -188,19 +188,19 @@ module lane_seq (
     end
 
     // BIN EVENTS
-    logic       event_valid [1:DEC_DELAY];
-    logic [5:0] event_bin [1:DEC_DELAY];
-    logic       event_sub [1:DEC_DELAY];
-    logic       event_out [1:DEC_DELAY];
+    logic       event_valid [DEC_DELAY];
+    logic [5:0] event_bin [DEC_DELAY];
+    logic       event_sub [DEC_DELAY];
+    logic       event_out [DEC_DELAY];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 1; i <= DEC_DELAY; i++) begin
+            for (int i = 0; i < DEC_DELAY; i++) begin
                 event_valid[i] <= 1'b0;
             end
         end else if (run) begin
-            event_valid[1] <= sum_event;
-            for (int i = 2; i <= DEC_DELAY; i++) begin
+            event_valid[0] <= sum_event;
+            for (int i = 1; i < DEC_DELAY; i++) begin
                 event_valid[i] <= event_valid[i-1];
             end
         end
@@ -208,10 +208,10 @@ module lane_seq (
 
     always_ff @(posedge clk) begin
         if (run) begin
-            event_bin[1] <= sum_bin;
-            event_sub[1] <= pass != 3'd0;
-            event_out[1] <= pass == 3'd4;
-            for (int i = 2; i <= DEC_DELAY; i++) begin
+            event_bin[0] <= sum_bin;
+            event_sub[0] <= pass != 3'd0;
+            event_out[0] <= pass == 3'd4;
+            for (int i = 1; i < DEC_DELAY; i++) begin
                 event_bin[i] <= event_bin[i-1];
                 event_sub[i] <= event_sub[i-1];
                 event_out[i] <= event_out[i-1];
@@ -225,17 +225,17 @@ module lane_seq (
     logic [1:0] read_slot;
     logic [5:0] read_bin;
 
-    assign dec_bin = event_bin[DEC_DELAY];
+    assign dec_bin = event_bin[DEC_DELAY-1];
 
     always_comb begin
         read_now  = 1'b0;
         read_slot = '0;
         read_bin  = '0;
         for (int j = 0; j < 3; j++) begin
-            if (event_valid[READ_DELAY + j]) begin
+            if (event_valid[READ_DELAY - 1 + j]) begin
                 read_now  = 1'b1;
                 read_slot = 2'(j);
-                read_bin  = event_bin[READ_DELAY + j];
+                read_bin  = event_bin[READ_DELAY - 1 + j];
             end
         end
     end
@@ -247,7 +247,7 @@ module lane_seq (
             yh_valid  <= 1'b0;
         end else if (run) begin
             cmd_valid <= op_valid;
-            dec_valid <= event_valid[DEC_DELAY];
+            dec_valid <= event_valid[DEC_DELAY-1];
             yh_valid  <= read_now;
         end
     end
@@ -260,8 +260,8 @@ module lane_seq (
             cmd_last  <= op_bin == 6'd63;
             cmd_bin   <= op_bin;
             cmd_gain  <= gain_value;
-            dec_sub   <= event_sub[DEC_DELAY];
-            dec_out   <= event_out[DEC_DELAY];
+            dec_sub   <= event_sub[DEC_DELAY-1];
+            dec_out   <= event_out[DEC_DELAY-1];
             dec_null  <= dec_bin == 6'd0 || (dec_bin >= 6'd26 && dec_bin <= 6'd38);
             yh_slot   <= read_slot;
             yh_bin    <= read_bin;

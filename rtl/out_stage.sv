@@ -58,7 +58,7 @@ module out_stage #(
         end
     end
 
-    logic [7:0] write_ptr;
+    logic [8:0] write_ptr;              // one bit over the depth, so a full queue differs from an empty one
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -69,7 +69,7 @@ module out_stage #(
             pending <= waiting & ~pick;
             wr_en   <= |waiting;
             if (wr_en) begin
-                write_ptr <= write_ptr + 8'd1;
+                write_ptr <= write_ptr + 9'd1;
             end
         end
     end
@@ -80,7 +80,7 @@ module out_stage #(
         end
     end
 
-    assign wr_addr = write_ptr;
+    assign wr_addr = write_ptr[7:0];
 
     // SPACE
     // A slot is taken when its group is announced and freed when its read is
@@ -105,7 +105,7 @@ module out_stage #(
     // A read returns its word three cycles after rd_en. Reads are issued
     // without regard to this cycle's pop, to keep bin_ready off that path, so
     // five words in flight or in the read-ahead buffer send one a cycle.
-    logic [7:0]  read_ptr;
+    logic [8:0]  read_ptr;
     logic        read_wait;
     logic        read_push;
     logic [31:0] ahead_word [AHEAD];
@@ -146,7 +146,7 @@ module out_stage #(
             read_wait <= rd_en;
             read_push <= read_wait;
             if (read_issue) begin
-                read_ptr <= read_ptr + 8'd1;
+                read_ptr <= read_ptr + 9'd1;
             end
             if (read_push) begin
                 ahead_tail <= (ahead_tail == 3'(AHEAD - 1)) ? 3'd0 : ahead_tail + 3'd1;
@@ -160,7 +160,7 @@ module out_stage #(
 
     always_ff @(posedge clk) begin
         if (read_issue) begin
-            rd_addr <= read_ptr;
+            rd_addr <= read_ptr[7:0];
         end
         for (int i = 0; i < AHEAD; i++) begin
             if (read_push && ahead_tail == 3'(i)) begin
