@@ -20,3 +20,30 @@ proc report_runtime {summary started} {
   set seconds [expr {[clock seconds] - $started}]
   puts $summary [format "runtime %d min %02d s" [expr {$seconds / 60}] [expr {$seconds % 60}]]
 }
+
+# Pins over the Liberty's or the SDC's slew and capacitance limits at either corner, counted
+# from the timer's own report, which is kept for reading. The functional SDC holds scan_en at 0,
+# which leaves its tree without slew in the timer, so the count is taken with scan_en free.
+proc report_limit_violations {summary title report} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set_case_analysis 0 [get_ports scan_en]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set slew 0
+  set cap 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string match "max slew*" $line]} { set section slew }
+    if {[string match "max capacitance*" $line]} { set section cap }
+    if {[string match "*VIOLATED*" $line]} {
+      if {$section eq "slew"} { incr slew } elseif {$section eq "cap"} { incr cap } else {
+        error "report_limit_violations: a violation outside a known section in $report"
+      }
+    }
+  }
+  puts $summary "$title: pins over the slew limit $slew, over the capacitance limit $cap"
+  return [expr {$slew + $cap}]
+}
+

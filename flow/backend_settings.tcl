@@ -25,6 +25,8 @@ set setup_margin 0.0
 set hold_margin 0.10
 
 # GLOBAL ROUTING
+set global_route_slew_margin 20        ;# percent of each limit kept in hand before extraction
+set global_route_cap_margin 20
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 
@@ -34,6 +36,9 @@ set route_top_layer met4
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
 set routed_repair_passes 2
+set routed_slew_margin 5               ;# the final timing reads a little more slew after fill
+set routed_cap_margin 5
+set scan_tree_passes 3
 
 # FINISH
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -48,6 +48,7 @@ write_spef $results/5_final.spef
 read_spef -corner slow $results/5_final.spef
 read_spef -corner fast $results/5_final_fast.spef
 report_corner_slack $summary "final, extracted"
+report_limit_violations $summary "final, extracted" $reports/5_final_limits.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
   > $reports/5_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast -format full_clock_expanded \

@@ -72,6 +72,15 @@ proc route_globally {summary results reports started} {
 route_globally $summary $results $reports $started
 estimate_parasitics -global_routing
 report_corner_slack $summary "after global routing, global route parasitics"
+report_limit_violations $summary "after global routing" $reports/4_route_limits_global.rpt
+
+# DESIGN REPAIR ON GLOBAL ROUTES
+# Nets that cross a row of macros detour through the gaps beside them, up to four times their
+# span. Left to routed repair, such nets reached 2.8 ns of slew on one layout, and the round that
+# buffered them lost setup and was undone. Slew and load are mended here, on the routes as found,
+# with a margin for the difference between these estimates and the extracted wires.
+repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_cap_margin
+report_limit_violations $summary "after design repair on global routes" $reports/4_route_limits_repaired.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Repair after the tree saw placement parasitics, which miss the detours of the routes through the
@@ -117,6 +126,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 }
 for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < 0.0 || $hold_slack < 0.0)} {incr pass} {
   repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0.0 -hold_margin $routed_hold_margin \
+    -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
   puts $summary "markers and rings left after mending the repaired routes: [finish_route]"
@@ -125,6 +135,33 @@ for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < 0.0 || $hold
   report_corner_slack $summary "after routed repair $pass, extracted"
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
+}
+
+# LIMITS AND THE SCAN ENABLE TREE
+# The scan enable is a constant under the functional SDC, so neither repair sees the slew on its
+# tree, which sign-off reads in every mode. Its trunk wires span the die. Once timing is repaired,
+# up to three rounds mend the limits with scan_en free and the fanout trees' buffers released
+# from placement's keep. Hold is left alone, because with scan_en free the timer would also ask
+# for hold delay on the chains' own hops.
+set over_limits [report_limit_violations $summary "after routed repair" $reports/4_route_limits_routed.rpt]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fanout_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
+  unset_case_analysis [get_ports scan_en]
+  repair_routed_timing -rounds 1 -skip_hold -setup_margin 0.0 \
+    -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  set_case_analysis 0 [get_ports scan_en]
+  puts $summary "markers and rings left after mending the scan enable tree: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after mending the scan enable tree $pass, extracted"
+  set over_limits [report_limit_violations $summary "after mending the scan enable tree $pass" \
+    $reports/4_route_limits_routed.rpt]
 }
 
 # REPORTS

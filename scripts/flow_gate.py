@@ -2,8 +2,8 @@
 """Holds the layout flow's stage reports to the landing rules.
 
 Fails on global-route overflow, router or antenna violations, wiring faults,
-or negative slack at the slow (setup) or fast (hold) corner that
-signoff/pending does not list. A missing or unparsed report fails.
+negative slack at the slow (setup) or fast (hold) corner, or pins over the
+slew or capacitance limits, that signoff/pending does not list. A missing or unparsed report fails.
 """
 import argparse
 import re
@@ -94,6 +94,23 @@ def main():
                 faults.append(f"{check} slack {slack:.3f} ns at the {corner} corner, not listed in {args.pending}")
         else:
             notes.append(f"{check} slack {slack:.3f} ns at the {corner} corner")
+
+    # LIMITS
+    found = re.findall(r"^final, extracted: pins over the slew limit (\d+), over the capacitance limit (\d+)",
+                       final_text, re.MULTILINE)
+    if not found:
+        faults.append("no line for pins over the slew and capacitance limits")
+    else:
+        slew, cap = (int(value) for value in found[-1])
+        if slew or cap:
+            key = listed(pending, [f"{args.top}:electrical"])
+            message = f"{slew} pins over the slew limit and {cap} over the capacitance limit"
+            if key:
+                notes.append(f"{message}, listed as {key}")
+            else:
+                faults.append(f"{message}, not listed in {args.pending}")
+        else:
+            notes.append("no pin over the slew or capacitance limits")
 
     for note in notes:
         print("flow gate: " + note)
