@@ -67,11 +67,13 @@ set_output_delay -clock cfg_clk -max 16.0 $register_outputs
 set_output_delay -clock cfg_clk -min 0.0 $register_outputs
 
 # SCAN PORTS
-# The chains stay wired from scan_in to scan_out in functional mode, where
-# nothing outside drives or samples them, so they are held to the core clock
-# with no outside delay rather than left untimed.
-set_input_delay -clock clk 0.0 [get_ports scan_in*]
-set_output_delay -clock clk 0.0 [get_ports scan_out*]
+# In functional mode every scan output is held at 0 by its AND gate with
+# scan_mode, so it has no timed path. The scan inputs still reach the scan
+# flops and are held to the core clock, with a late delay of 5 ns at the pin,
+# after the registers' mean clock arrival (about 4.6 ns at the slow corner).
+set scan_inputs [get_ports scan_in*]
+set_input_delay -clock clk -max 5.0 $scan_inputs
+set_input_delay -clock clk -min 0.0 $scan_inputs
 
 # ASYNCHRONOUS RESETS
 # Both resets assert without a clock and release through a synchronizer, so

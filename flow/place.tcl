@@ -35,7 +35,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -density $place_density
 
 # SCAN CHAINS
-scan_stitch_chains $scan_chains $scan_band $sync_first_stage $lockup_latch scan_en $reports/2_scan_chains.txt
+scan_stitch_chains $scan_chains $scan_band $sync_first_stage $lockup_latch $scan_out_gate scan_en scan_mode \
+  $reports/2_scan_chains.txt
 global_connect
 
 # TIE CELLS

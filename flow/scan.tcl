@@ -166,7 +166,7 @@ proc settle_chain_ends {chain_members first_stage} {
 # and there a lock-up latch holds the last flop's data until the next clock edge has passed. The
 # register port's flops end the last chain rather than start the first: its tree is delayed to the
 # core's, and a scan input straight into it would need 4 ns of hold delay at the slow corner.
-proc scan_stitch_chains {chains band first_stage lockup_master enable_port report_file} {
+proc scan_stitch_chains {chains band first_stage lockup_master gate_master enable_port mode_port report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band_dbu [expr {round($band * $dbu)}]
@@ -244,11 +244,21 @@ proc scan_stitch_chains {chains band first_stage lockup_master enable_port repor
       set previous_inst $inst
     }
 
-    # The scan output leaves its tie in the netlist and takes the last flop's output.
+    # The scan output leaves its tie in the netlist and takes the last flop's output through an AND
+    # gate with scan_mode. In functional mode the pin then stays at 0, as the RTL ties it, and does
+    # not carry a chain end's clock domain out of the block.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net $mode_port]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    $bterm connect $gated
+    set location [$previous_inst getLocation]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
       set readers 0
       foreach iterm [$old getITerms] {

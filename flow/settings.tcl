@@ -69,6 +69,7 @@ set scan_balance 0.10
 set scan_band 40.0                     ;# height of the serpentine bands that order each chain
 set sync_first_stage {\.meta(\$|$)}    ;# first flop of pim_sync2 and pim_rst_sync
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
+set scan_out_gate sky130_fd_sc_hd__and2_1
 
 # PLACEMENT
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}

@@ -406,7 +406,7 @@ def check_chains(design, masters, settings, report):
             visited.add(current)
             for instance, pin in loads.get(current, []):
                 master = design["components"][instance]["master"]
-                if single_input(master):
+                if single_input(master) or (instance.startswith("scan_out_gate_") and pin == "A"):
                     output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
                     if output:
                         frontier.append(output)

@@ -257,6 +257,9 @@ def trace_chain(netlist, cells, drivers, chain, scan_in, scan_out):
         elif cell['kind'] == 'latch' and 'D' in inputs:
             latches.append(instance)
             next_pin = 'D'
+        elif cell['kind'] == 'logic' and instance.startswith('scan_out_gate_') and function in ('(A&B)', 'A&B'):
+            # The scan output's AND gate with scan_mode, which the shift bench holds at 1.
+            next_pin = 'A'
         elif cell['kind'] == 'logic' and len(inputs) == 1 and function in (inputs[0], f'({inputs[0]})'):
             next_pin = inputs[0]
         elif cell['kind'] == 'logic' and len(inputs) == 1 and function in (f'!{inputs[0]}', f'(!{inputs[0]})'):
