@@ -2,10 +2,14 @@ include = "signoff/dme_pim.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder; another one (a kept copy of a layout) with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dme_pim.v"
-def = "build/pnr/5_final.def"
-gds = "build/pnr/5_final.gds"
+synth = "$build/synth/dme_pim.v"
+def = "$build/pnr/5_final.def"
+gds = "$build/pnr/5_final.gds"
 
 # MODES
 [[mode]]
@@ -21,18 +25,37 @@ sdc = ["constraints/dme_pim_shift.sdc"]
 # carry an antenna gate area, so that nets into them get antenna repair.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # SRAM PINS
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "u_out_ram.u_macro/addr1*"]
 reason = "the macros' Liberty sets a 40 ps slew limit on address pins that no cell meets at the slow corner; each pin has its own inv_12 placed beside it and is held to the SDC's limit"
 
+# PORT REGISTERS
+# These are the 190 registers on the sample, estimate and bin port paths, which the clock-tree
+# stage finds by their timed paths to and from the ports.
+[[timing.offset]]
+name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "u_smp_in.smp_ready*", "u_smp_in.wr_ptr*",
+        "u_est_in.est_ready*", "u_est_in.ew_bank*", "u_est_in.ew_data*", "u_est_in.ew_valid*",
+        "u_est_in.hold*", "u_est_in.ready*", "u_est_in.word_*",
+        "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "u_out_stage.bin_*", "u_out_stage.next_*",
+        "u_out_stage.valid_held*"]
+reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on a tree of their own that reaches them about 1.2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
+
 # SCAN
+# The specification budgets the scan ports in shift only. In func the scan
+# outputs are held at 0 and the scan inputs are given the whole period after
+# the registers' mean clock arrival.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
