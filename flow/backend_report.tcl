@@ -22,12 +22,13 @@ proc report_runtime {summary started} {
 }
 
 # Pins over the Liberty's or the SDC's slew and capacitance limits at either corner, counted
-# from the timer's own report, which is kept for reading. The functional SDC holds scan_en at 0,
-# which leaves its tree without slew in the timer, so the count is taken with scan_en free.
+# from the timer's own report, which is kept for reading. The functional SDC holds scan_en and
+# scan_mode at 0, which leaves their nets without slew in the timer, so the count is taken with
+# both free.
 proc report_limit_violations {summary title report} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   report_check_types -max_slew -max_capacitance -violators > $report
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   set stream [open $report]
   set text [read $stream]
   close $stream

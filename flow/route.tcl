@@ -138,11 +138,11 @@ for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < 0.0 || $hold
 }
 
 # LIMITS AND THE SCAN ENABLE TREE
-# The scan enable is a constant under the functional SDC, so neither repair sees the slew on its
-# tree, which sign-off reads in every mode. Its trunk wires span the die. Once timing is repaired,
-# up to three rounds mend the limits with scan_en free and the fanout trees' buffers released
-# from placement's keep. Hold is left alone, because with scan_en free the timer would also ask
-# for hold delay on the chains' own hops.
+# The scan enable and scan mode are constants under the functional SDC, so neither repair sees the
+# slew on their nets, which sign-off reads in every mode. The scan enable's trunk wires span the
+# die. Once timing is repaired, up to three rounds mend the limits with both ports free and the
+# fanout trees' buffers released from placement's keep. Hold is left alone, because with scan_en
+# free the timer would also ask for hold delay on the chains' own hops.
 set over_limits [report_limit_violations $summary "after routed repair" $reports/4_route_limits_routed.rpt]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match fanout_* [$inst getName]]} {
@@ -150,12 +150,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_routed_timing -rounds 1 -skip_hold -setup_margin 0.0 \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   puts $summary "markers and rings left after mending the scan enable tree: [finish_route]"
   write_db $results/4_route.odb
   extract_parasitics -for_timing -ext_model_file $rcx_rules
