@@ -50,7 +50,7 @@ name             dir  width  clock      meaning
 ``scan_mode``    in   1      static     1 in shift mode
 ``scan_en``      in   1      static     1 while the chains shift
 ``scan_in``      in   8      clk        chain inputs
-``scan_out``     out  8      clk        chain outputs, 0 until stitched in the layout
+``scan_out``     out  8      clk        chain outputs, 0 while ``scan_mode`` is 0
 ===============  ===  =====  =========  ==================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -305,4 +305,5 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1 and the tester drives
 ``clk`` and ``cfg_clk`` at 25 MHz in phase. Eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 10%. The resets come
 straight from the pins and every clock gate is open. Inputs and outputs in
-shift mode have 16 ns budgets on both clocks.
+shift mode have 16 ns budgets on both clocks. In functional mode every
+``scan_out`` pin is held at 0.
