@@ -108,8 +108,10 @@ CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks of
 # what the command does not measure.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: all
-	signoff run signoff/$(TOP).toml; status=$$?; $(MAKE) checks && exit $$status
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status
 
 # LANDING CHECKS
 .PHONY: ci flow-gate flow-gate-bad
