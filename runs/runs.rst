@@ -169,3 +169,23 @@ synthesis or the cell area placed.
      - 0
      - not kept
      - `12_signoff_timing_reads.rst <12_signoff_timing_reads.rst>`_
+   * - 16
+     - d9a9dbe
+     - ECO pin check on run 15's layout (make eco-pins)
+     - ECO bin outputs -0.611
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `16_eco_pins.rst <16_eco_pins.rst>`_
+   * - T1-T5
+     - 5f3811c
+     - route stage trials on run 15's clock-tree database, sign-off timing reads
+     - -0.085 (sign-off, trial 5)
+     - -0.085
+     - +0.105 (flow)
+     - 0
+     - 0
+     - not kept
+     - `13_route_limits.rst <13_route_limits.rst>`_
