@@ -16,9 +16,11 @@ set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typic
 set clock_leaf_sinks 32
 set clock_leaf_diameter 60.0           ;# um
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set delay_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set core_reset_release {u_core_rst_sync.release_q*}
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.0

@@ -58,6 +58,14 @@ foreach register [lsort -unique [lmap register $port_registers {get_full_name $r
     lappend port_pins $iterm
   }
 }
+# The core reset synchronizer's release flop drives the reset of many port registers. Clocked on
+# the main tree it launched up to 2.7 ns after them at the slow corner, and their recovery checks
+# missed through the 6 ns of the reset tree. It is clocked with them instead.
+foreach inst [$block getInsts] {
+  if {[string match $core_reset_release [$inst getName]]} {
+    lappend port_pins [$inst findITerm CLK]
+  }
+}
 puts $summary "port registers on the free clock: [llength $port_pins]"
 foreach iterm $port_pins {
   $iterm disconnect
@@ -149,6 +157,7 @@ foreach net [$block getNets] {
 set sram_report [open $reports/3_cts_sram_clock.txt w]
 puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers source "leaf net" "distance um"]
 set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm root side clock_pins
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -169,8 +178,18 @@ foreach entry $macro_clocks {
       set distance $way
     }
   }
-  set leaf [[$nearest findITerm X] getNet]
+  # The pin gets a clock buffer of its own beside it, in parallel with that leaf's buffer. Hung on
+  # the leaf itself, one pin's detour round its macro made the leaf 839 um of wire, and the leaf's
+  # registers and the pin reached 208 and 285 ps of slew at the typical corner.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_buffers]
+  set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  incr sram_buffers
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm X] connect $leaf
   $iterm connect $leaf
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   puts $sram_report [format "%-28s %-7s %-9d %-14s %-22s %.0f" $pin $side [llength $clock_pins] $source \
     [$leaf getName] [expr {double($distance) / $dbu}]]
 }
@@ -305,8 +324,12 @@ foreach entry $macro_clocks {
 close $sram_report
 
 # TIMING REPAIR
+# Hold is repaired with scan_en free, so that the scan chains' hops between the two trees get their
+# hold delay too, which the functional constraints would hide.
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1

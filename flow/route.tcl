@@ -150,12 +150,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
+  # With scan_mode free the raw resets reach every register through the synchronizers' bypass
+  # muxes, which happens only in shift mode. Those paths are cut while the limits are mended, or
+  # their recovery misses (2 ns on one layout) would undo every round.
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports {rst_n cfg_rst_n}]
   repair_routed_timing -rounds 1 -skip_hold -setup_margin 0.0 \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  unset_path_exceptions -from [get_ports {rst_n cfg_rst_n}]
+  read_sdc $::env(PNR_FUNC_SDC)
+  set_propagated_clock [all_clocks]
   puts $summary "markers and rings left after mending the scan enable tree: [finish_route]"
   write_db $results/4_route.odb
   extract_parasitics -for_timing -ext_model_file $rcx_rules

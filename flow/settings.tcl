@@ -72,7 +72,9 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 set scan_out_gate sky130_fd_sc_hd__and2_1
 
 # PLACEMENT
-set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+# and2_0 breaks the kit's npc.2 rule beside several other cells (39 markers on one layout).
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__and2_0}
 set place_density 0.72                  ;# just above the 65.5% that padded cells take
 set padded_units {g_lane*}             ;# units whose cells keep free sites beside them
 set unit_padding 1                     ;# sites on the right of each such cell
