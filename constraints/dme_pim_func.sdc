@@ -69,10 +69,11 @@ set_output_delay -clock cfg_clk -min 0.0 $register_outputs
 # SCAN PORTS
 # In functional mode every scan output is held at 0 by its AND gate with
 # scan_mode, so it has no timed path. The scan inputs still reach the scan
-# flops and are held to the core clock, with a late delay of 5 ns at the pin,
-# after the registers' mean clock arrival (about 4.6 ns at the slow corner).
+# flops and are held to the core clock, with a late delay of 6.5 ns at the
+# pin, after the registers' mean clock arrival (4.6 to 5.2 ns at the slow
+# corner on the layouts so far).
 set scan_inputs [get_ports scan_in*]
-set_input_delay -clock clk -max 5.0 $scan_inputs
+set_input_delay -clock clk -max 6.5 $scan_inputs
 set_input_delay -clock clk -min 0.0 $scan_inputs
 
 # ASYNCHRONOUS RESETS

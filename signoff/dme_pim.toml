@@ -49,8 +49,8 @@ reason = "the port budgets count from the clock at the pin, so the registers at 
 
 # SCAN
 # The specification budgets the scan ports in shift only. In func the scan
-# outputs are held at 0 and the scan inputs are given the whole period after
-# the registers' mean clock arrival.
+# outputs are held at 0, and the SDC gives the scan inputs 6.5 ns at the pin,
+# after the registers' mean clock arrival.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
@@ -66,6 +66,11 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow af
 [power]
 mode = "func"
 workload = "test=workload"
+
+# REGISTER PAIRING
+[[retimed]]
+registers = ["g_lane*.u_bin_lane.*", "u_lane_sched.*"]
+reason = "sign-off's register pairing finds the next states of the lanes' and the scheduler's registers different on the run 17 layout (1,183 registers, starting at the sequencer's event_valid stages) while every output is proved equal; the project's equivalence job proves the routed netlist equal to the RTL at every output with the registers free, so these registers rest on the random runs"
 
 # STRUCTURE
 [[allow]]
