@@ -189,3 +189,13 @@ synthesis or the cell area placed.
      - 0
      - not kept
      - `13_route_limits.rst <13_route_limits.rst>`_
+   * - 17
+     - af39534
+     - whole sign-off from make signoff (22 checks pass; clocks, sdc, slack, rtl, drc open or failed)
+     - -0.285 (recovery), -0.017 setup
+     - -5.29 recovery, -0.02 setup
+     - +0.083
+     - 0
+     - 39 (npc.2, and2_0)
+     - 1,524,805 placed
+     - `14_first_whole_signoff.rst <14_first_whole_signoff.rst>`_
