@@ -14,8 +14,7 @@ read_lef $::env(CELL_LEF)
 
 # CELLS KEPT FOR LAYOUT
 # Delay cells are left to hold repair, scan flops and latches to the scan
-# insertion, and clock buffers to the clock tree. and2_0 breaks the kit's
-# npc.2 rule beside several other cells.
+# insertion, and clock buffers to the clock tree.
 set_dont_use {
     sky130_fd_sc_hd__probe_*
     sky130_fd_sc_hd__lpflow_*
@@ -28,7 +27,6 @@ set_dont_use {
     sky130_fd_sc_hd__sedf*
     sky130_fd_sc_hd__dlx*
     sky130_fd_sc_hd__dlrt*
-    sky130_fd_sc_hd__and2_0
 }
 
 # SOURCES
