@@ -332,7 +332,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 check_placement
 

@@ -88,7 +88,7 @@ report_limit_violations $summary "after design repair on global routes" $reports
 # -1.70 ns, and routed repair closed it to -0.03 ns.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 route_globally $summary $results $reports $started
 estimate_parasitics -global_routing

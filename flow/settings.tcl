@@ -22,6 +22,7 @@ set site_width 0.46
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell sky130_fd_sc_hd__conb_1
+set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}   ;# npc.2 beside other cells
 
 # FLOORPLAN
 set std_cell_utilization 0.58
@@ -72,9 +73,7 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 set scan_out_gate sky130_fd_sc_hd__and2_1
 
 # PLACEMENT
-# and2_0 breaks the kit's npc.2 rule beside several other cells (39 markers on one layout).
-set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
-  sky130_fd_sc_hd__and2_0}
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 set place_density 0.72                  ;# just above the 65.5% that padded cells take
 set padded_units {g_lane*}             ;# units whose cells keep free sites beside them
 set unit_padding 1                     ;# sites on the right of each such cell
