@@ -106,7 +106,7 @@ of "open" means that the test or run has not been carried out yet.
        placed by script beside the pin and kept through repair.
      - Sign-off slew check at every corner. The flow's pin-driver stage is
        seen to place every driver.
-     - open: all 106 inverters are placed beside their pins; the electrical check at every corner on the final layout is not yet clean
+     - passed: sign-off's electrical check at every corner and mode on run 17 (af39534), with the 106 pins held to the SDC's limit
    * - R9
      - The floorplan regions did not hold their logic. The rows left 61 µm
        for every gap, halo and the ECO pin zone, the lane region was at 92.5%
@@ -130,7 +130,7 @@ of "open" means that the test or run has not been carried out yet.
        of insertion, and about 1 ns of hold delay on data inputs at the fast
        corner.
      - Our insertion and skew script at every corner. ECO timing run.
-     - open: insertion 4.1 ns at ss against 2.5 ns; SRAM clock pins within 0.1 ns of their capture registers
+     - open: insertion 5.2 ns mean at ss on run 17 against the 2.5 ns planned, so the port registers hang on an early tree of their own (about 3.4 ns); each SRAM clock pin has its own clock buffer beside it from b927910
    * - R11
      - As worded, the passes gave 2,688 products a stream, not 3,072, because
        the fourth iteration's subtraction and decision had no pass.
@@ -146,7 +146,7 @@ of "open" means that the test or run has not been carried out yet.
      - Figures on SRAM paths marked as estimates. Read paths end in a
        capture register beside the macro.
      - Sign-off report. The README marks the estimate.
-     - open
+     - partly: sign-off and the README mark SRAM paths as estimates; on run 19 the read data of ``u_sym_ram0`` reaches some capture registers through about 2.8 ns of buffers, so those registers are not beside the macro
    * - R13
      - Port 1's tie-off pins (``csb1``, ``addr1``) are on the right and bottom
        edges, outside the narrow gap between rows B and C.
@@ -154,7 +154,7 @@ of "open" means that the test or run has not been carried out yet.
      - Orientations and gaps chosen so that the tie-off pins can be reached.
      - Routing run with no unconnected macro input. Sign-off structure
        check.
-     - open
+     - passed: sign-off's routing (no open net) and structure checks on run 17 (af39534)
    * - R14
      - The FFT's alternation between the two RAMs of a buffer collides for
        about 12 cycles at every stream boundary.
