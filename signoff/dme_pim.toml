@@ -67,11 +67,6 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow af
 mode = "func"
 workload = "test=workload"
 
-# REGISTER PAIRING
-[[retimed]]
-registers = ["g_lane*.u_bin_lane.*", "u_lane_sched.*"]
-reason = "sign-off's register pairing finds the next states of the lanes' and the scheduler's registers different on the run 17 layout (1,183 registers, starting at the sequencer's event_valid stages) while every output is proved equal; the project's equivalence job proves the routed netlist equal to the RTL at every output with the registers free, so these registers rest on the random runs"
-
 # STRUCTURE
 [[allow]]
 what = "latch"
