@@ -46,3 +46,4 @@ set scan_tree_passes 3
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set npc_spaced_cell sky130_fd_sc_hd__and2_0

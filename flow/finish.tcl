@@ -22,6 +22,31 @@ set summary [open $reports/5_final.txt w]
 # One call with both kinds, the widest first: decap cells take every gap of three sites or more, and
 # fill cells close the gaps of one and two sites that no decap cell fits.
 filler_placement [concat $decap_cells $fill_cells]
+
+# A decap cell that abuts an and2_0 breaks the kit's npc.2 rule (18 markers on one layout). Such
+# decaps give way to plain fill cells.
+set block [ord::get_db_block]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[string match $npc_spaced_cell [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict set edges [list [$box xMin] [$box yMin]] 1
+    dict set edges [list [$box xMax] [$box yMin]] 1
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $edges [list [$box xMin] [$box yMin]]] || [dict exists $edges [list [$box xMax] [$box yMin]]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+filler_placement $fill_cells
+puts $summary "decap cells beside $npc_spaced_cell replaced by fill cells: $removed"
 global_connect
 check_placement
 
