@@ -199,3 +199,23 @@ synthesis or the cell area placed.
      - 39 (npc.2, and2_0)
      - 1,524,805 placed
      - `14_first_whole_signoff.rst <14_first_whole_signoff.rst>`_
+   * - 18
+     - 5627b88
+     - detailed route, fill, GDS (stopped before sign-off)
+     - -1.766 (flow)
+     - -164.6
+     - +0.090 (flow)
+     - 0
+     - not run
+     - not kept
+     - `15_second_whole_signoff.rst <15_second_whole_signoff.rst>`_
+   * - 19
+     - 63a94b7
+     - whole sign-off from make signoff (24 checks pass; clocks, electrical fail; rtl, drc, slack open)
+     - -0.227 (1 end, SRAM estimate)
+     - -0.227
+     - +0.109
+     - 0
+     - 18 (npc.2, and2_0 beside decaps)
+     - 1,537,176 placed
+     - `15_second_whole_signoff.rst <15_second_whole_signoff.rst>`_
