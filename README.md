@@ -11,47 +11,66 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of run 05
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 19
 (`runs/runs.rst`).
 
 ## Targets and results
 
-Measured on the latest recorded runs (see `runs/runs.rst`); slack at the slow
-corner ss 100 C 1.60 V with 5% OCV for setup and at ff -40 C 1.95 V for hold.
+Figures come from the whole sign-off run of run 19 at `63a94b7` unless the run
+column says otherwise (see `runs/runs.rst`). Slack is at the slow corner
+ss 100 C 1.60 V with maximum RC for setup and at ff -40 C 1.95 V with minimum
+RC for hold, with 5% OCV. Paths that touch an SRAM use its typical-only view
+with a 10% derate, so their figures are estimates, as are the macros' power
+and IR drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 108 MHz (9.259 ns) | setup WNS -1.375 ns routed, -0.331 ns placed | 05 |
-| hold, fast corner | 0 ns, 50 ps uncertainty | +0.051 ns | 05 |
-| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | bench at 11e51af |
-| bench runs | all pass | 10 of 10 | bench at 11e51af |
-| line and branch coverage | 90% | 100% and 99.8% | landing checks at d81c402 |
-| mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20; the remaining survivors cannot be seen at any port | 4e77335 |
-| planned size | about 85,000 cells | 103,697 standard cells (4 lanes) | 05 |
+| core clock | 108 MHz (9.259 ns) | setup -0.227 ns at 1 of 58,961 ends (SRAM read, estimate); recovery met | 19 |
+| port budgets (3.70, 4.17, 16 ns from the pin) | met | est_ready -0.016 ns; every other port met | 19 |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.109 ns (ff), +0.536 ns (ss) | 19 |
+| slew and capacitance | Liberty and 0.75 ns | 3 pins at 0.796 ns on one buffer chain at ss | 19 |
+| clock-pin slew at tt | 150 ps | 164.6 ps at 19 pins of one detector leaf | 19 |
+| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | 19 |
+| bench runs, RTL and both netlists | all pass | 10 of 10 on the RTL, 20 of 20 gate-level runs | 19 |
+| line and branch coverage | 90% | 100% and 99.8% | 19 |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 80% | 19 |
+| planned size | about 85,000 cells | 105,786 synthesized cells (4 lanes) | 19 |
 | standard-cell utilization | 58% | 57.8% at the floorplan | 02 |
-| outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 02 |
-| routing | no overflow, no DRC | 0 and 0 | 05 |
-| sample and cleaned-bin ports | 3.70 ns from the pin | bin out -0.08 ns short | 02 |
-| estimate port | 4.17 ns from the pin | est_ready -1.1 ns short | 03 |
-| clock insertion, skew | 2.5 ns, 200 ps (plan) | 4.1 ns, 0.65 ns | 02 |
-| static IR drop | 3% a rail | 0.14% (2.6 mV), fed over every met5 strap | 04 |
-| power, workload | none | 236.8 mW (67.2 mW in macros) | 04 |
-| DRC | clean | 57 npc.2 markers at tie cells | 04 |
-| LVS | clean | clean | 04 |
+| outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 19 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations | 19 |
+| equivalence, RTL to routed netlist | proved | proved (exit 0, 23 s) | 19 |
+| static IR drop | 3% a rail | 0.144% (2.6 mV), fed over every met5 strap | 19 |
+| power, workload | none | 278.0 mW (67.2 mW in the macros, an estimate) | 19 |
+| DRC | clean | 18 npc.2 markers, each an `and2_0` beside a decap cell; the finish stage replaces those decaps from `f656e1a` (DRC on that layout in run record 15) | 19 |
+| LVS | clean | clean | 19 |
+| ECO output budget (4.63 ns), bin ports | met | missed by 0.21 to 0.61 ns (port registers clocked at 3.33 to 3.38 ns) | 16 on run 15 |
 
 ## Status
 
-Not signed off. The first routed layout misses setup and the port budgets
-(run 03), the clock tree is deeper than planned, and DRC shows 57 npc.2
-markers at tie cells (run 04). LVS, power and IR drop pass on that layout.
-The equivalence job proves both the synthesized and the routed netlist equal
-to the RTL (exit 0 in about 20 s each at 399239f), and fails on a broken copy
-as it must. Gate-level simulation has not been run. RTL fixes for the
-lanes' and FFT's long paths and a synthesis margin have landed since run 02
-and are not yet through a recorded layout.
-Every miss stands in `signoff/pending` with its figure. The design is one
-level, so there is no flat timing across a hierarchy. RTL freeze has not been
-declared, and the engineering change (ECO) revision is not started.
+Not signed off. The last whole sign-off run (run 19, `runs/15_second_whole_signoff.rst`)
+ends in SIGNOFF FAIL (24 checks pass; clocks and electrical fail, rtl, drc and slack are open), and every miss stands in `signoff/pending` with its
+figure. The design is one level, so there is no flat timing across a
+hierarchy.
+
+**RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
+cite the report, review finding or failing test that calls for it.
+
+Weaknesses found and not yet answered:
+
+- The main clock tree's insertion is 4.32 ns mean at the slow corner against
+  the 2.5 ns planned (run 19), so the port registers hang on an early tree of their
+  own, listed in the configuration as a pin-timing offset. The project's clock
+  report fails its 200 ps skew aim over all sinks (1.09 ns at ss) for that
+  reason.
+- The ECO revision's 4.63 ns bin output budget is missed on the base layout
+  (run 16): the port tree reaches the output registers about 0.5 ns too late.
+- Sign-off's RTL check pairs 1,183 registers of the lanes and the scheduler
+  with next states it finds different (run 17), while every output is proved
+  equal by sign-off and by the project's equivalence job. The cause was not
+  found. Listing them under `[[retimed]]` made it worse (run 19).
+- Placement's own timing is -1.50 ns on the scheduler's broadcast to the lanes
+  (run 19) and is met only after repair at the clock-tree stage, so a change
+  of netlist or constraints can move routed setup by over 1 ns (run 18).
 
 ## Building and testing
 
@@ -64,10 +83,12 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
-| `make signoff` | everything above, the whole sign-off run and the project's own checks |
+| `make signoff` | everything above, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the four-state reset check, the scan shift simulation and the clock report, each with the bad input it must fail on |
+| `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 
-Build results go to `build/`, which is never committed.
+Build results go to `build/`, which is never committed. Sign-off can read a
+kept copy of a layout with `-D build=FOLDER`.
 
 ## Documents
 
