@@ -99,5 +99,16 @@ What is left, and why
   cells after filler placement (99 on run 19's routed database, with the same
   timing and no router or wiring fault).
 
-Not run on the final commit: a whole sign-off run on the layout with the decap
-change. Its DRC alone is read in the row for run 20.
+Run 20 is run 19's routed database through the finish stage of ``f656e1a``,
+which the clean-clone ``make ci`` at ``6255b81`` reproduced exactly (final
+timing -0.201 ns at ss, 99 decaps replaced). ``signoff run --only drc`` on it:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2148 s
+         fail pending/*: nothing fails under the pending row dme_pim:drc: remove the row
+
+So the kit's DRC deck finds nothing in it, and the row was removed. Not run on
+run 20: the other checks of a whole sign-off run. Fill cells in place of decap
+cells change no wire or cell of the logic, so we take run 19's figures for
+them.

@@ -219,3 +219,13 @@ synthesis or the cell area placed.
      - 18 (npc.2, and2_0 beside decaps)
      - 1,537,176 placed
      - `15_second_whole_signoff.rst <15_second_whole_signoff.rst>`_
+   * - 20
+     - f656e1a
+     - run 19's routed database through the new finish stage; sign-off's DRC alone
+     - -0.201 (flow)
+     - -0.214 (flow)
+     - +0.121 (flow)
+     - 0
+     - 0 (kit deck)
+     - as run 19
+     - `15_second_whole_signoff.rst <15_second_whole_signoff.rst>`_

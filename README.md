@@ -41,14 +41,14 @@ and IR drop.
 | equivalence, RTL to routed netlist | proved | proved (exit 0, 23 s) | 19 |
 | static IR drop | 3% a rail | 0.144% (2.6 mV), fed over every met5 strap | 19 |
 | power, workload | none | 278.0 mW (67.2 mW in the macros, an estimate) | 19 |
-| DRC | clean | 18 npc.2 markers, each an `and2_0` beside a decap cell; the finish stage replaces those decaps from `f656e1a` (DRC on that layout in run record 15) | 19 |
+| DRC | clean | clean (18 npc.2 markers on run 19, each an `and2_0` beside a decap cell, which the finish stage replaces from `f656e1a`) | 20 |
 | LVS | clean | clean | 19 |
 | ECO output budget (4.63 ns), bin ports | met | missed by 0.21 to 0.61 ns (port registers clocked at 3.33 to 3.38 ns) | 16 on run 15 |
 
 ## Status
 
 Not signed off. The last whole sign-off run (run 19, `runs/15_second_whole_signoff.rst`)
-ends in SIGNOFF FAIL (24 checks pass; clocks and electrical fail, rtl, drc and slack are open), and every miss stands in `signoff/pending` with its
+ends in SIGNOFF FAIL (24 checks pass; clocks and electrical fail, rtl, drc and slack are open); DRC is clean on run 20, which differs from run 19 only in fill cells, and every miss stands in `signoff/pending` with its
 figure. The design is one level, so there is no flat timing across a
 hierarchy.
 
