@@ -429,7 +429,7 @@ module bin_lane (
     logic               sub_step;
     logic               proj_step;
     logic               sub_restart [2]; // tag_prod.pair == 0, one copy for each component
-    logic               acc_restart;     // copy of tag_prod.first for the imaginary sums
+    logic               acc_restart [2]; // tag_prod.first, one copy for each component
 
     assign sub_step  = tag_prod.valid && !tag_prod.proj;
     assign proj_step = tag_prod.valid && tag_prod.proj;
@@ -445,8 +445,8 @@ module bin_lane (
                     acc_re[i] <= acc_re[i+1];
                     acc_im[i] <= acc_im[i+1];
                 end
-                acc_re[5] <= (tag_prod.first ? 40'sd0 : acc_re[0]) + 40'(product_re);
-                acc_im[5] <= (acc_restart ? 40'sd0 : acc_im[0]) + 40'(product_im);
+                acc_re[5] <= (acc_restart[0] ? 40'sd0 : acc_re[0]) + 40'(product_re);
+                acc_im[5] <= (acc_restart[1] ? 40'sd0 : acc_im[0]) + 40'(product_im);
             end
         end
     end
@@ -468,7 +468,7 @@ module bin_lane (
             norm_valid  <= 1'b0;
             norm_pair   <= '0;
             sub_restart <= '{default: 1'b1};
-            acc_restart <= 1'b0;
+            acc_restart <= '{default: 1'b0};
             norm_select <= '{default: 1'b0};
             mul_proj    <= '{default: 1'b0};
             y_load      <= 1'b0;
@@ -482,7 +482,7 @@ module bin_lane (
             norm_valid  <= proj_step && tag_prod.last;
             norm_pair   <= tag_prod.pair;
             sub_restart <= '{default: tag_mul.pair == 3'd0};
-            acc_restart <= tag_mul.first;
+            acc_restart <= '{default: tag_mul.first};
             norm_select <= '{default: proj_step && tag_prod.last};
             mul_proj    <= '{default: tag_oper.proj};
             y_load      <= dec_valid && !(proj_step && tag_prod.last);

@@ -325,8 +325,8 @@ module dme_pim #(
     logic [15:0]                lane_norm_x;
     logic [15:0]                lane_norm_y;
     logic [15:0]                lane_norm_1;
-    logic [4:0]                 lane_proj_shift;
-    logic [4:0]                 lane_rel_shift;
+    logic [NUM_LANES-1:0][4:0]  lane_proj_shift;
+    logic [NUM_LANES-1:0][4:0]  lane_rel_shift;
 
     lane_sched #(
         .NUM_LANES (NUM_LANES)
@@ -532,8 +532,8 @@ module dme_pim #(
                 .norm_x     (lane_norm_x),
                 .norm_y     (lane_norm_y),
                 .norm_1     (lane_norm_1),
-                .proj_shift (lane_proj_shift),
-                .rel_shift  (lane_rel_shift),
+                .proj_shift (lane_proj_shift[lane]),
+                .rel_shift  (lane_rel_shift[lane]),
                 .out_valid  (out_valid[lane]),
                 .out_word   (out_word[lane])
             );

@@ -107,8 +107,8 @@ module lane_sched #(
     output logic [15:0]                 lane_norm_x,
     output logic [15:0]                 lane_norm_y,
     output logic [15:0]                 lane_norm_1,
-    output logic [4:0]                  lane_proj_shift,
-    output logic [4:0]                  lane_rel_shift
+    output logic [NUM_LANES-1:0][4:0]   lane_proj_shift,  // one copy for each lane
+    output logic [NUM_LANES-1:0][4:0]   lane_rel_shift
 );
 
     // TIME BUFFER OWNERSHIP
@@ -274,8 +274,8 @@ module lane_sched #(
             lane_norm_x     <= norm_x;
             lane_norm_y     <= norm_y;
             lane_norm_1     <= norm_1;
-            lane_proj_shift <= proj_shift;
-            lane_rel_shift  <= rel_shift;
+            lane_proj_shift <= {NUM_LANES{proj_shift}};
+            lane_rel_shift  <= {NUM_LANES{rel_shift}};
         end
     end
 
