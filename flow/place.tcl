@@ -110,6 +110,16 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # DETAILED PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# SETUP REPAIR
+# Timing-driven placement leaves paths that sizing and buffering alone mend,
+# so the placed database is repaired as well as legal. The slack before it is
+# kept for the run records.
+estimate_parasitics -placement
+set unrepaired_wns [sta::worst_slack -max]
+set unrepaired_tns [sta::total_negative_slack -max]
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
+detailed_placement
 check_placement
 
 write_db $results/2_place.odb
@@ -120,6 +130,7 @@ write_verilog $results/2_place.v
 estimate_parasitics -placement
 set report [open $reports/2_place.txt w]
 puts $report "placed, slow corner, 5% OCV, placement parasitics"
+puts $report "before setup repair: wns [format %.3f $unrepaired_wns] ns, tns [format %.3f $unrepaired_tns] ns"
 puts $report "wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
 puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns"
 
@@ -169,4 +180,5 @@ set report [open $reports/2_place.txt a]
 puts $report "after trial global route: wns [format %.3f [sta::worst_slack -max]] ns,\
   tns [format %.3f [sta::total_negative_slack -max]] ns"
 close $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $reports/2_place_global_route_setup.rpt
 puts [exec cat $reports/2_place.txt]

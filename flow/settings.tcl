@@ -80,6 +80,7 @@ set unit_padding 1                     ;# sites on the right of each such cell
 set tie_separation 5.0
 set port_buffer sky130_fd_sc_hd__buf_8
 set slew_margin 10
+set place_setup_margin 0.1             ;# ns kept in hand against the clock tree's skew
 set cap_margin 10
 set max_fanout 24
 set fanout_tree_loads 1000             ;# nets with more loads get a balanced buffer tree
