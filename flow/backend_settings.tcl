@@ -38,7 +38,7 @@ set route_top_layer met4
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
 set routed_repair_passes 2
-set routed_slew_margin 5               ;# the final timing reads a little more slew after fill
+set routed_slew_margin 15              ;# sign-off reads up to 15% more slew on long wires than the flow
 set routed_cap_margin 5
 set scan_tree_passes 3
 
