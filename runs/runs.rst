@@ -229,3 +229,23 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - as run 19
      - `15_second_whole_signoff.rst <15_second_whole_signoff.rst>`_
+   * - 21
+     - e9e1c1f
+     - detailed route, fill (sign-off timing read); placed +0.310 after setup repair, -1.808 before
+     - +0.080 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - `17_placement_repair.rst <17_placement_repair.rst>`_
+   * - 22
+     - bc567b1
+     - detailed route, fill (sign-off timing read)
+     - -0.027 (sign-off, 1 SRAM read end)
+     - -0.027
+     - +0.031 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - `17_placement_repair.rst <17_placement_repair.rst>`_
