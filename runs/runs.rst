@@ -249,3 +249,23 @@ synthesis or the cell area placed.
      - 0 (router)
      - not measured
      - `17_placement_repair.rst <17_placement_repair.rst>`_
+   * - 23
+     - dfb31b3
+     - detailed route, fill, equivalence; sign-off RTL check on its placed netlist passes
+     - -1.414 (flow)
+     - -55.2 (flow)
+     - +0.076 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - `18_register_names.rst <18_register_names.rst>`_
+   * - 24
+     - dfb31b3 and a trial of the clock-tree stage
+     - detailed route, fill (stopped; names reverted)
+     - -1.115 (flow)
+     - -31.2 (flow)
+     - +0.047 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - `18_register_names.rst <18_register_names.rst>`_
