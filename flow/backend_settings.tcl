@@ -36,6 +36,7 @@ set antenna_ratio_margin 30
 set route_bottom_layer met1
 set route_top_layer met4
 set routed_hold_margin 0.05
+set routed_setup_margin 0.05            ;# sign-off's extraction reads an SRAM read path 10 to 30 ps later
 set routed_repair_rounds 3
 set routed_repair_passes 2
 set routed_slew_margin 15              ;# sign-off reads up to 15% more slew on long wires than the flow

@@ -121,11 +121,13 @@ report_corner_slack $summary "after detailed routing, extracted"
 # +0.061 ns in one round.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+if {$setup_slack >= $routed_setup_margin && $hold_slack >= 0.0} {
   puts $summary "routed repair skipped: setup and hold are met at both corners"
 }
-for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < 0.0 || $hold_slack < 0.0)} {incr pass} {
-  repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0.0 -hold_margin $routed_hold_margin \
+for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < $routed_setup_margin || $hold_slack < 0.0)} \
+    {incr pass} {
+  repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
+    -hold_margin $routed_hold_margin \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
