@@ -11,12 +11,12 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of run 19
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 25
 (`runs/runs.rst`).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 19 at `63a94b7` unless the run
+Figures come from the whole sign-off run of run 25 at `bde695b` unless the run
 column says otherwise (see `runs/runs.rst`). Slack is at the slow corner
 ss 100 C 1.60 V with maximum RC for setup and at ff -40 C 1.95 V with minimum
 RC for hold, with 5% OCV. Paths that touch an SRAM use its typical-only view
@@ -25,52 +25,63 @@ and IR drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 108 MHz (9.259 ns) | setup -0.227 ns at 1 of 58,961 ends (SRAM read, estimate); recovery met | 19 |
-| port budgets (3.70, 4.17, 16 ns from the pin) | met | est_ready -0.016 ns; every other port met | 19 |
-| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.109 ns (ff), +0.536 ns (ss) | 19 |
-| slew and capacitance | Liberty and 0.75 ns | 3 pins at 0.796 ns on one buffer chain at ss | 19 |
-| clock-pin slew at tt | 150 ps | 164.6 ps at 19 pins of one detector leaf | 19 |
-| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | 19 |
-| bench runs, RTL and both netlists | all pass | 10 of 10 on the RTL, 20 of 20 gate-level runs | 19 |
-| line and branch coverage | 90% | 100% and 99.8% | 19 |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 80% | 19 |
-| planned size | about 85,000 cells | 105,786 synthesized cells (4 lanes) | 19 |
+| core clock | 108 MHz (9.259 ns) | setup +0.123 ns at ss, every end met (SRAM paths are estimates) | 25 |
+| port budgets (3.70, 4.17, 16 ns from the pin) | met | met | 25 |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.029 ns (shift, ff), +0.093 ns (func, ff) | 25 |
+| slew and capacitance | Liberty and 0.75 ns | no pin over | 25 |
+| clock-pin slew at tt | 150 ps | 136.2 ps | 25 |
+| placed timing, slow corner | within 5% of the period (-0.46 ns) | +0.310 ns after the placement's setup repair, -1.808 ns before it | 21 |
+| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | 25 |
+| bench runs, RTL and both netlists | all pass | every run on the RTL (14 of 14 items), 20 of 20 gate-level runs | 25 |
+| line and branch coverage | 90% | 100% and 99.8% | 25 |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 80% | 25 |
+| planned size | about 85,000 cells | 104,951 synthesized cells (4 lanes) | 25 |
 | standard-cell utilization | 58% | 57.8% at the floorplan | 02 |
-| outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 19 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations | 19 |
-| equivalence, RTL to routed netlist | proved | proved (exit 0, 23 s) | 19 |
-| static IR drop | 3% a rail | 0.144% (2.6 mV), fed over every met5 strap | 19 |
-| power, workload | none | 278.0 mW (67.2 mW in the macros, an estimate) | 19 |
-| DRC | clean | clean (18 npc.2 markers on run 19, each an `and2_0` beside a decap cell, which the finish stage replaces from `f656e1a`) | 20 |
-| LVS | clean | clean | 19 |
+| outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 25 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations | 25 |
+| equivalence, RTL to routed netlist | proved | proved (exit 0, 20 s) | 25 |
+| sign-off RTL check | pass | open: every register paired, 1,503 next states differ behind register copies | 25 |
+| static IR drop | 3% a rail | 0.144% (2.6 mV), fed over every met5 strap | 25 |
+| power, workload | none | 282.9 mW (67.2 mW in the macros, an estimate) | 25 |
+| DRC | clean | clean | 25 |
+| LVS | clean | clean | 25 |
 | ECO output budget (4.63 ns), bin ports | met | missed by 0.21 to 0.61 ns (port registers clocked at 3.33 to 3.38 ns) | 16 on run 15 |
 
 ## Status
 
-Not signed off. The last whole sign-off run (run 19, `runs/15_second_whole_signoff.rst`)
-ends in SIGNOFF FAIL (24 checks pass; clocks and electrical fail, rtl, drc and slack are open); DRC is clean on run 20, which differs from run 19 only in fill cells, and every miss stands in `signoff/pending` with its
-figure. The design is one level, so there is no flat timing across a
-hierarchy.
+Not signed off. The last whole sign-off run (run 25, `runs/19_third_whole_signoff.rst`)
+ends in SIGNOFF OPEN: 28 checks pass and the RTL check is open, as
+`signoff/pending` lists. The design is one level, so there is no flat timing
+across a hierarchy.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
 cite the report, review finding or failing test that calls for it.
 
 Weaknesses found and not yet answered:
 
-- The main clock tree's insertion is 4.32 ns mean at the slow corner against
-  the 2.5 ns planned (run 19), so the port registers hang on an early tree of their
-  own, listed in the configuration as a pin-timing offset. The project's clock
-  report fails its 200 ps skew aim over all sinks (1.09 ns at ss) for that
-  reason.
+- Sign-off's RTL check finds 1,503 registers of the lanes and the scheduler
+  whose next states differ from the RTL's from free start states (run 25).
+  They read register copies that synthesis keeps but whose readers it shares
+  among the copies. Every output is proved equal by sign-off and by the
+  project's equivalence job. Synthesis with Yosys's register names passed the
+  check on a placed netlist but broke routed setup (run record 18).
+- The input ports' paths carry 4 to 6 ns of hold delay at the slow corner,
+  because the port registers are clocked about 1.3 ns after the pin at the
+  fast corner against a minimum input delay of 0. A new placement can push
+  them 1.1 ns past setup (runs 23 and 24).
+- The main clock tree's insertion is 5.03 ns mean at the slow corner against
+  the 2.5 ns planned (run 25), and the project's clock report fails its 200 ps
+  skew aim over all sinks (2.00 ns at ss).
+- The SRAMs' read capture registers sit far from their macros (up to 2.8 ns
+  of buffers on one path), against the plan's registers beside the macro.
+  Holding them beside the pins in placement left detailed routing with over
+  1,400 violations, and was not kept (run record 17).
 - The ECO revision's 4.63 ns bin output budget is missed on the base layout
   (run 16): the port tree reaches the output registers about 0.5 ns too late.
-- Sign-off's RTL check pairs 1,183 registers of the lanes and the scheduler
-  with next states it finds different (run 17), while every output is proved
-  equal by sign-off and by the project's equivalence job. The cause was not
-  found. Listing them under `[[retimed]]` made it worse (run 19).
-- Placement's own timing is -1.50 ns on the scheduler's broadcast to the lanes
-  (run 19) and is met only after repair at the clock-tree stage, so a change
-  of netlist or constraints can move routed setup by over 1 ns (run 18).
+- Placement's own timing is -1.81 ns before its setup repair (run 21), so the
+  placed figure of +0.31 ns rests on that repair.
+- Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%);
+  no test was added for them this time.
 
 ## Building and testing
 
