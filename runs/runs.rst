@@ -269,3 +269,13 @@ synthesis or the cell area placed.
      - 0 (router)
      - not measured
      - `18_register_names.rst <18_register_names.rst>`_
+   * - 25
+     - bde695b
+     - whole sign-off from make signoff (28 checks pass; rtl open)
+     - +0.123
+     - 0
+     - +0.029
+     - 0
+     - 0 (kit deck)
+     - 1,517,091 placed
+     - `19_third_whole_signoff.rst <19_third_whole_signoff.rst>`_
