@@ -67,3 +67,17 @@ eight chains and fails on the cut chain, and the clock report fails its 200 ps
 skew aim (2.00 ns over all clk sinks at ss, with the 190 port registers 106 ps
 apart), as listed. ``make checks`` stops there, so its bad-input run for the
 clock report was not made.
+
+With the register copies listed under ``[[retimed]]``, ``signoff run --only rtl``
+on the same layout (24 minutes) leaves 495 registers whose next states differ,
+in place of 1,503:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1460 s
+         fail registers: 495 of 25300 registers' next states differ from the RTL:
+         g_lane[0].u_bin_lane.cmd_in1, g_lane[0].u_bin_lane.cmd_in2, ... and 490 more
+
+They are the lanes' operand registers (``first_b``, ``second_b``,
+``y_next``, ``h_next``), the pair flags and the sequencer's read slots. Their
+cause was not found.

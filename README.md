@@ -40,7 +40,7 @@ and IR drop.
 | outline | 1.3 : 1 | 2,644.5 x 2,034.6 um | 25 |
 | routing | no overflow, no DRC | 0 overflow, 0 router violations | 25 |
 | equivalence, RTL to routed netlist | proved | proved (exit 0, 20 s) | 25 |
-| sign-off RTL check | pass | open: every register paired, 1,503 next states differ behind register copies | 25 |
+| sign-off RTL check | pass | open: every register paired; 495 next states differ with the register copies listed as moved (1,503 without) | 25 |
 | static IR drop | 3% a rail | 0.144% (2.6 mV), fed over every met5 strap | 25 |
 | power, workload | none | 282.9 mW (67.2 mW in the macros, an estimate) | 25 |
 | DRC | clean | clean | 25 |
@@ -61,9 +61,11 @@ Weaknesses found and not yet answered:
 
 - Sign-off's RTL check finds 1,503 registers of the lanes and the scheduler
   whose next states differ from the RTL's from free start states (run 25).
-  They read register copies that synthesis keeps but whose readers it shares
-  among the copies. Every output is proved equal by sign-off and by the
-  project's equivalence job. Synthesis with Yosys's register names passed the
+  Most read register copies that synthesis keeps but whose readers it shares
+  among the copies; with the copies listed under `[[retimed]]` in the
+  configuration, 495 are left (the lanes' operand and pair-flag registers and
+  the sequencer's read slots), cause not found. Every output is proved equal
+  by sign-off and by the project's equivalence job. Synthesis with Yosys's register names passed the
   check on a placed netlist but broke routed setup (run record 18).
 - The input ports' paths carry 4 to 6 ns of hold delay at the slow corner,
   because the port registers are clocked about 1.3 ns after the pin at the
