@@ -81,3 +81,17 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 12960
+
+# OUTLINE
+# The die that 58% standard-cell utilization gives on the frozen netlist:
+# 2,644.5 x 2,034.6 um (5,380,500 um2), with room for one 6.9 um routing-cell
+# step of the outline.
+[[goal]]
+figure = "die_area_um2"
+max = 5420000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.295
+max = 1.305
