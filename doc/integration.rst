@@ -247,11 +247,11 @@ power switches. Its grid is:
 * met5 straps, 3.2 µm wide, one VDD and VSS pair every 180 µm, across the
   whole die width.
 
-The met5 straps are the block's supply pins. Their pitch is that of the chip
-grid's met5, and the chip grid must join every strap (positions in the supply
-table under Pins). Each SRAM's own met4 ring is joined to the met5 straps that
-cross it. Signals stay on met1 to met4, and nothing else of the block is on
-met5.
+The met5 straps are the block's supply pins. Their 180 µm pitch is the chip
+grid's met5 pitch as the specification assumes it, and the chip grid must join
+every strap (positions in the supply table under Pins). Each SRAM's own met4
+ring is joined to the met5 straps that cross it. Signals stay on met1 to met4,
+so met5 carries only the supply.
 
 ===============================================  ================================  ====
 item                                             figure                            run
