@@ -12,8 +12,8 @@ RAM_WRAPPERS = ["u_dly_ram", "u_sym_ram0", "u_sym_ram1", "u_sym_ram2", "u_sym_ra
                 "u_est_ram0", "u_est_ram1", "u_est_ram2", "u_est_ram3", "u_par_ram", "u_out_ram"]
 REST = "rest"
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
-CONNECTION = re.compile(r"\.(\w+)\s*\((.*)\)\s*,?\s*$")
+STATEMENT = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)(e?df[a-z]+)_([0-9]+)$")
 
 
@@ -53,24 +53,18 @@ def read_lefs(paths):
 def read_netlist(path):
     """Each instance as (name, master, {pin: [nets]}), names without their escapes."""
     instances = []
-    current = None
     with open(path) as stream:
-        for line in stream:
-            if current is None:
-                match = INSTANCE.match(line)
-                if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                    current = (match.group(2).lstrip("\\"), match.group(1), {})
-                continue
-            if line.strip().startswith(");"):
-                instances.append(current)
-                current = None
-                continue
-            match = CONNECTION.search(line)
-            if match:
-                nets = [net.strip().lstrip("\\").strip() for net in match.group(2).strip("{} ").split(",")]
-                current[2][match.group(1)] = [net for net in nets if net and "'" not in net]
-    if current is not None:
-        sys.exit(f"unit_cells: {path} ends inside instance {current[0]}")
+        text = stream.read()
+    for statement in text.split(";"):
+        statement = re.sub(r"//[^\n]*|/\*.*?\*/", " ", statement, flags=re.S).strip()
+        match = STATEMENT.match(statement)
+        if match is None or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, nets in CONNECTION.findall(match.group(3)):
+            names = [net.strip().lstrip("\\").strip() for net in nets.strip("{} ").split(",")]
+            pins[pin] = [net for net in names if net and "'" not in net]
+        instances.append((match.group(2).lstrip("\\"), match.group(1), pins))
     return instances
 
 
@@ -104,25 +98,30 @@ def main():
     units = UNITS + RAM_WRAPPERS
 
     # CELLS AND MACROS
+    # Fill, decap, tap and diode cells drive nothing and are left out, as in a placed cell count.
     cells = []
     macros = defaultdict(int)
+    physical = 0
     unknown = set()
     for name, master, pins in instances:
         if master.startswith("sky130_sram_"):
             macros[master] += 1
         elif master not in masters:
             unknown.add(master)
+        elif not masters[master]["outputs"]:
+            physical += 1
         else:
             cells.append((name, master, pins))
     if unknown:
         sys.exit(f"unit_cells: no LEF for {', '.join(sorted(unknown))}")
 
     # NAMED CELLS
-    # Synthesis names registers and hand-placed cells after their RTL path and numbers the rest.
+    # Synthesis names registers and hand-placed cells after their RTL path and numbers the rest. Cells
+    # that the layout adds (buffers, clock tree, scan gates) carry flat names and count as numbered.
     unit = {}
     queue = []
     for index, (name, master, pins) in enumerate(cells):
-        if not name.startswith("_"):
+        if "." in name or "/" in name:
             unit[index] = unit_of_name(name, units)
             queue.append(index)
     named = defaultdict(int)
@@ -182,8 +181,8 @@ def main():
         for row in [header] + rows:
             print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print()
-    print(f"netlist {args.netlist}: {total_count:,} standard cells and "
-          + ", ".join(f"{number} {master}" for master, number in sorted(macros.items())))
+    print(f"netlist {args.netlist}: {total_count:,} standard cells, {physical:,} fill, tap, decap and "
+          "diode cells, " + ", ".join(f"{number} {master}" for master, number in sorted(macros.items())))
     print(f"cells reached from no named cell: {len(loose)} (counted as {REST})")
     return 0
 
