@@ -230,10 +230,23 @@ from there. The figures of the ECO revision come from its own run.
 and hold constraints of every input and the delay of every output, each
 against its clock pin, so the insertion above is inside them. The views are
 written from an SDC without ``set_driving_cell``, so the chip's own drivers
-set the input slews. The models were not built on run 25 for these notes, so
-their figures have not been compared with the table. Paths through an SRAM do
-not reach a port, so the port figures of the models rest on standard cells
-alone.
+set the input slews. Paths through an SRAM do not reach a port, so the port
+figures of the models rest on standard cells alone.
+
+The views of ``make views`` were not read for these notes. A trial model at
+the slow corner, written the same way from run 25's database with the flow's
+own parasitics (not kept), compares with that session's timing as follows:
+
+* ``smp_data[21]`` has a setup constraint of 5.36 ns at zero slews, which is
+  the block's own timing without the 0.28 ns uncertainty. The chip applies
+  its own uncertainty, so this arc agrees.
+* ``clk`` to ``bin_stream[1]`` is 4.28 ns at 10 fF, where the block's own
+  timing has the output at 4.58 ns. The model takes the launching clock path
+  with the early derate (2.87 ns instead of 3.17 ns), so its output delays
+  read about 0.3 ns early at the slow corner.
+
+Until the views are seen to agree with the block's own timing, the output
+figures of the table above are the reference, not the models' output arcs.
 
 
 Power
@@ -349,5 +362,9 @@ Known limits
   already include it.
 * The flow's own timing reads -0.019 ns at the slow corner on one lane path of
   run 25, where sign-off reads the same layout at +0.123 ns.
+* A trial timing model of run 25 at the slow corner put its output delays
+  about 0.3 ns early, because it takes the launching clock at the early
+  derate (section Port budgets). The views of ``make views`` have not been
+  checked for it.
 * The bin pin positions of ``dme_pim_eco`` above follow the ECO zone rule on
   the DEF of run 25 and are not read from an ECO database.
