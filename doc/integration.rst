@@ -240,10 +240,11 @@ own parasitics (not kept), compares with that session's timing as follows:
 * ``smp_data[21]`` has a setup constraint of 5.36 ns at zero slews, which is
   the block's own timing without the 0.28 ns uncertainty. The chip applies
   its own uncertainty, so this arc agrees.
-* ``clk`` to ``bin_stream[1]`` is 4.28 ns at 10 fF, where the block's own
-  timing has the output at 4.58 ns. The model takes the launching clock path
-  with the early derate (2.87 ns instead of 3.17 ns), so its output delays
-  read about 0.3 ns early at the slow corner.
+* ``clk`` to ``bin_stream[1]`` is about 4.3 ns at 10 fF, where the block's
+  own timing has the output at 4.58 ns with OCV and 4.36 ns without it. The
+  model's output arcs stayed exactly the same when the SDC's derates were
+  removed, while its input arcs followed them, so its output delays read
+  about 0.3 ns early at the slow corner. The cause was not found.
 
 Until the views are seen to agree with the block's own timing, the output
 figures of the table above are the reference, not the models' output arcs.
@@ -363,8 +364,7 @@ Known limits
 * The flow's own timing reads -0.019 ns at the slow corner on one lane path of
   run 25, where sign-off reads the same layout at +0.123 ns.
 * A trial timing model of run 25 at the slow corner put its output delays
-  about 0.3 ns early, because it takes the launching clock at the early
-  derate (section Port budgets). The views of ``make views`` have not been
-  checked for it.
+  about 0.3 ns early, and they did not follow the SDC's OCV derates (section
+  Port budgets). The views of ``make views`` have not been checked for it.
 * The bin pin positions of ``dme_pim_eco`` above follow the ECO zone rule on
   the DEF of run 25 and are not read from an ECO database.
