@@ -22,6 +22,7 @@ SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 
 include tools/tools.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence sram_views signoff clean FORCE
@@ -74,6 +75,7 @@ LAST_NETLIST := $(SYNTH_NETLIST)
 CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
+include $(wildcard flow/views.mk)
 include $(wildcard tests/tests.mk)
 
 # EQUIVALENCE
