@@ -64,7 +64,8 @@ $(eval $(call revision_views,eco,$(TOP)_eco,$(BUILD)/eco/$(TOP)_eco.odb,eco/$(TO
 views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 
 # The check must fail on a copy of the base's abstract with the smp_valid pin moved from the west
-# to the south edge, and on a copy of its typical model with the arcs of est_valid removed.
+# to the south edge, on a copy of its typical model with the arcs of est_valid removed, and on a
+# fast model that holds the slow corner's delays.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-check-bad: $(VIEWS_FILES_base)
@@ -77,11 +78,14 @@ views-check-bad: $(VIEWS_FILES_base)
 	    body = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", text[start:end], flags=re.S); \
 	    open(sys.argv[2], "w").write(text[:start] + body + text[end:])' \
 	    $(VIEWS_FOLDER_base)/$(TOP)_typical.lib $(VIEWS_BAD_DIR)/$(TOP)_typical.lib
+	cp $(VIEWS_FOLDER_base)/$(TOP)_slow.lib $(VIEWS_BAD_DIR)/$(TOP)_fast.lib
 	! $(check_views) --def $(VIEWS_FOLDER_base)/$(TOP).def --lef $(VIEWS_BAD_DIR)/$(TOP).lef \
-	    --liberty $(VIEWS_BAD_DIR)/$(TOP)_typical.lib > $(VIEWS_BAD_DIR)/check.txt
+	    --liberty $(VIEWS_FOLDER_base)/$(TOP)_slow.lib --liberty $(VIEWS_BAD_DIR)/$(TOP)_typical.lib \
+	    --liberty $(VIEWS_BAD_DIR)/$(TOP)_fast.lib > $(VIEWS_BAD_DIR)/check.txt
 	cat $(VIEWS_BAD_DIR)/check.txt
 	grep -q 'smp_valid: edge south, DEF west' $(VIEWS_BAD_DIR)/check.txt
 	grep -q 'est_valid: no setup check' $(VIEWS_BAD_DIR)/check.txt
 	grep -q 'est_valid: no hold check' $(VIEWS_BAD_DIR)/check.txt
+	grep -q '$(TOP)_fast.lib: bin_valid: clock-to-output up to' $(VIEWS_BAD_DIR)/check.txt
 
 CLEAN_DIRS += $(VIEWS_DIR)

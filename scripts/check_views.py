@@ -316,6 +316,7 @@ def parse_liberty(path):
                 stack.append(group)
                 index = end + 2
             else:
+                stack[-1].attributes[token] = arguments
                 index = end + 2 if end + 1 < len(tokens) and tokens[end + 1] == ";" else end + 1
         else:
             sys.exit(f"check_views: {path}: unexpected {token} {following}")
@@ -333,12 +334,18 @@ def bit_names(name):
     return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
 
 
+def largest_value(timing):
+    numbers = [float(number) for table in timing.children
+               for row in table.attributes.get("values", []) for number in row.split(",") if number.strip()]
+    return max(numbers) if numbers else None
+
+
 class Port:
     def __init__(self, name):
         self.name = name
         self.direction = None
         self.clock = False
-        self.arcs = []                      # (timing type, related pins)
+        self.arcs = []                      # (timing type, related pins, largest table value)
 
 
 def liberty_ports(cell):
@@ -349,7 +356,8 @@ def liberty_ports(cell):
         direction = group.attributes.get("direction", inherited_direction)
         arcs = inherited_arcs + [
             (timing.attributes.get("timing_type", "combinational"),
-             timing.attributes.get("related_pin", "").split())
+             timing.attributes.get("related_pin", "").split(),
+             largest_value(timing))
             for timing in group.children if timing.kind == "timing"]
         return direction, arcs
 
@@ -405,11 +413,11 @@ def check_liberty(path, design, def_pins, unconnected, clocks, untimed, no_hold,
         port = ports[name]
         if port.direction != signal_pins[name].direction:
             problems.append(f"{path}: {name}: direction {port.direction}, DEF {signal_pins[name].direction}")
-        types = {arc_type for arc_type, related in port.arcs if set(related) & set(clocks)}
+        types = {arc_type for arc_type, related, _ in port.arcs if set(related) & set(clocks)}
         if name in clocks:
             if not port.clock:
                 problems.append(f"{path}: {name}: not marked as a clock")
-            for missing in sorted(set(CLOCK_TREE_TYPES) - {arc_type for arc_type, _ in port.arcs}):
+            for missing in sorted(set(CLOCK_TREE_TYPES) - {arc_type for arc_type, _, _ in port.arcs}):
                 problems.append(f"{path}: {name}: no {missing} arc")
             counts["clock"] += 1
             continue
@@ -443,7 +451,31 @@ def check_liberty(path, design, def_pins, unconnected, clocks, untimed, no_hold,
     for name in no_hold:
         if name not in signal_pins:
             problems.append(f"{path}: {name}, listed without a hold check, is no pin")
-    return counts, len(supplies)
+    return counts, len(supplies), ports
+
+
+# A model written with a slower corner also loaded takes that corner's clock-to-output delays. Each
+# output's largest delay must therefore fall from one model to the next, the models being given from
+# the slowest corner on. Setup and hold checks are left out, since they subtract the clock's
+# latency and need not fall with it.
+def check_corner_order(models, clocks, problems):
+    def largest(port):
+        values = [value for arc_type, related, value in port.arcs
+                  if arc_type in CLOCK_ARC_TYPES and set(related) & set(clocks) and value is not None]
+        return max(values) if values else None
+
+    compared = 0
+    for (slower_path, slower), (faster_path, faster) in zip(models, models[1:]):
+        for name in sorted(set(slower) & set(faster)):
+            slow_value = largest(slower[name])
+            fast_value = largest(faster[name])
+            if slow_value is None or fast_value is None:
+                continue
+            compared += 1
+            if fast_value >= slow_value:
+                problems.append(f"{faster_path}: {name}: clock-to-output up to {fast_value:.3f} ns, "
+                                f"not below the {slow_value:.3f} ns of {slower_path}")
+    return compared
 
 
 def main():
@@ -451,7 +483,7 @@ def main():
         description="Check a block's LEF abstract against its DEF, and its Liberty models against its ports.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--liberty", action="append", default=[], help="a model, from the slowest corner on")
     parser.add_argument("--clock", action="append", default=[], help="a clock pin of the block")
     parser.add_argument("--untimed", action="append", default=[],
                         help="a pin pattern that the models' mode leaves without arcs")
@@ -468,15 +500,21 @@ def main():
     if unconnected:
         print(f"check_views: {args.def_file}: pins that reach no cell, which need no arcs: "
               f"{' '.join(sorted(unconnected))}")
+    models = []
     for path in args.liberty:
         result = check_liberty(path, design, def_pins, unconnected, args.clock, args.untimed, args.no_hold,
                                problems)
         if result is not None:
-            counts, supplies = result
+            counts, supplies, ports = result
+            models.append((path, ports))
             print(f"check_views: {path}: cell {design}, {signals} ports and {supplies} supplies: "
                   f"{counts['clock']} clocks, {counts['input']} inputs with setup checks, all but "
                   f"{counts['no hold']} with hold checks, {counts['output']} outputs with clock arcs, "
                   f"{counts['untimed']} without arcs in this mode, {counts['unconnected']} unconnected")
+
+    if len(models) > 1:
+        compared = check_corner_order(models, args.clock, problems)
+        print(f"check_views: {compared} clock-to-output delays compared between neighbouring corners")
 
     for problem in problems:
         print(f"check_views: {problem}")
