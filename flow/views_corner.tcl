@@ -35,8 +35,10 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $rules
+# The SPEF keeps the coupling capacitances, and the model is timed on the SPEF as written.
+extract_parasitics -ext_model_file $rules
 write_spef $out/${name}_$corner.spef
+read_spef $out/${name}_$corner.spef
 
 # TIMING MODEL
 report_checks -path_delay min_max -group_path_count 1 -digits 3 -format end
