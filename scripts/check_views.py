@@ -60,7 +60,7 @@ def read_def(path):
             words = [next(tokens) for _ in range(3)]
             units = int(words[2])
         elif token == "DIEAREA":
-            numbers = [int(word) for word in (next(tokens) for _ in range(8)) if word not in "()"]
+            numbers = [int(word) for word in (next(tokens) for _ in range(8)) if word not in ("(", ")")]
             die = (numbers[0], numbers[1], numbers[2], numbers[3])
         elif token == "PINS":
             next(tokens)
@@ -99,10 +99,12 @@ def read_def_pins(tokens, pins):
             numbers = []
             while len(numbers) < 4:
                 word = next(tokens)
-                if word not in "()":
+                if word not in ("(", ")"):
                     numbers.append(int(word))
             next(tokens)
             port_shapes.append((layer, *numbers))
+        elif token in ("POLYGON", "VIA"):
+            sys.exit(f"check_views: pin {pin.name} has a {token.lower()} in the DEF, which this check does not read")
         elif token in ("PLACED", "FIXED", "COVER"):
             next(tokens)
             x, y = int(next(tokens)), int(next(tokens))
@@ -422,7 +424,7 @@ def check_liberty(path, design, def_pins, unconnected, clocks, untimed, no_hold,
             counts["clock"] += 1
             continue
         if port.clock:
-            problems.append(f"{path}: {name}: marked as a clock, which the SDC does not make it")
+            problems.append(f"{path}: {name}: marked as a clock, which is none of the block's clocks")
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in untimed):
             counts["untimed"] += 1
             continue
