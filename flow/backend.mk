@@ -38,16 +38,38 @@ $(PNR_DIR)/4_route.odb: $(BUILD)/pnr_route.inputs
 	$(call run_pnr_stage,route,4_route)
 
 # FILL, CHECKS AND OUTPUTS
-FINAL_OUTPUTS := $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_final.spef
+FINAL_SPEFS := slow $(PNR_DIR)/5_final.spef fast $(PNR_DIR)/5_final_fast.spef
+FINAL_OUTPUTS := $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(filter %.spef,$(FINAL_SPEFS))
 
-STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
-    flow/finish.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
-STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr)
-$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS)
+# FINAL TIMING
+# The final SPEF of each corner comes from OpenROAD's extraction, which sign-off runs. With the
+# same rules the router's own extraction read 24% more capacitance on the median net, and the
+# setup of run 25 0.30 ns worse on one lane path. Each corner is then timed alone with the kit's
+# SRAM views, and the limits are counted with the run-time copies.
+EXTRACT := openroad -no_splash -no_init -threads $(PNR_THREADS) -exit
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+FINAL_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/final_timing.tcl flow/final_limits.tcl
+
+# $(call run_final_step,PROGRAM,SCRIPT,LOG,SETTINGS)
+define run_final_step
+env $(pnr_environment) FINAL_SPEFS="$(FINAL_SPEFS)" $(4) $(1) flow/$(2).tcl > $(PNR_DIR)/$(3).log 2>&1 \
+    || { tail -n 30 $(PNR_DIR)/$(3).log; exit 1; }
+endef
+
+STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(FLOW_SRAM_LIBS) \
+    $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
+$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 $(FINAL_OUTPUTS): private pnr_environment += $(backend_environment)
 $(FINAL_OUTPUTS) &: $(BUILD)/pnr_finish.inputs
 	$(call run_pnr_stage,finish,5_final)
+	$(call run_final_step,$(EXTRACT),extract,5_final_extract_slow,FINAL_CORNER=slow)
+	$(call run_final_step,$(EXTRACT),extract,5_final_extract_fast,FINAL_CORNER=fast)
+	$(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_slow,FINAL_CORNER=slow PNR_SRAM_LIBS="$(SRAM_LIBS)")
+	$(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_fast,FINAL_CORNER=fast PNR_SRAM_LIBS="$(SRAM_LIBS)")
+	$(call run_final_step,$(PNR_RUN),final_limits,5_final_limits)
+	cat $(PNR_DIR)/reports/5_final.txt
 
 # GDS
 # The kit's SRAM LEFs serve here: the copies differ only in antenna values.

@@ -3,9 +3,9 @@ proc ns {seconds} {
 }
 
 # One line a corner with setup WNS and TNS and hold WNS, appended to the stage's summary.
-proc report_corner_slack {summary title} {
+proc report_corner_slack {summary title {corners {slow fast}}} {
   puts $summary $title
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set scene [sta::find_scene $corner]
     set setup [ns [sta::worst_slack_scene $scene max]]
     set tns [ns [sta::total_negative_slack_scene_cmd $scene max]]

@@ -12,9 +12,6 @@ define_corners slow fast
 foreach lib [concat $slow_libs $sram_libs] { read_liberty -corner slow $lib }
 foreach lib [concat $fast_libs $sram_libs] { read_liberty -corner fast $lib }
 read_db $results/4_route.odb
-read_sdc $::env(PNR_FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 
 set summary [open $reports/5_final.txt w]
 
@@ -64,24 +61,6 @@ write_db $results/5_final.odb
 write_def $results/5_final.def
 write_verilog -remove_cells [concat $decap_cells $fill_cells] $results/5_final.v
 
-# TIMING
-# Each corner is timed on its own extraction, maximum RC at the slow corner and minimum at the fast.
-extract_parasitics -for_timing -ext_model_file $rcx_rules_fast
-write_spef $results/5_final_fast.spef
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-write_spef $results/5_final.spef
-read_spef -corner slow $results/5_final.spef
-read_spef -corner fast $results/5_final_fast.spef
-report_corner_slack $summary "final, extracted"
-report_limit_violations $summary "final, extracted" $reports/5_final_limits.rpt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
-  > $reports/5_final_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast -format full_clock_expanded \
-  > $reports/5_final_hold.rpt
-report_clock_skew -setup -digits 3 > $reports/5_final_skew.rpt
-report_clock_skew -hold -digits 3 >> $reports/5_final_skew.rpt
-report_clock_latency -digits 3 >> $reports/5_final_skew.rpt
 report_design_area
 report_runtime $summary $started
 close $summary
-puts [exec cat $reports/5_final.txt]

@@ -96,7 +96,8 @@ def main():
             notes.append(f"{check} slack {slack:.3f} ns at the {corner} corner")
 
     # LIMITS
-    found = re.findall(r"^final, extracted: pins over the slew limit (\d+), over the capacitance limit (\d+)",
+    found = re.findall(r"^final, extracted as sign-off extracts: pins over the slew limit (\d+), "
+                       r"over the capacitance limit (\d+)",
                        final_text, re.MULTILINE)
     if not found:
         faults.append("no line for pins over the slew and capacitance limits")

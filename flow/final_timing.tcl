@@ -1,0 +1,30 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/backend_report.tcl
+
+set results $::env(PNR_RESULTS)
+set reports $::env(PNR_REPORTS)
+set corner $::env(FINAL_CORNER)
+set_thread_count $::env(PNR_THREADS)
+
+# READ DESIGN
+# Each corner is timed in a session of its own with the kit's SRAM views, as sign-off times it.
+define_corners $corner
+set cell_libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
+foreach lib [concat $cell_libs $sram_libs] { read_liberty -corner $corner $lib }
+read_db $results/5_final.odb
+read_sdc $::env(PNR_FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner [dict get $::env(FINAL_SPEFS) $corner]
+
+# SLACK
+set summary [open $reports/5_final.txt a]
+report_corner_slack $summary "final, $corner corner alone, extracted as sign-off extracts" $corner
+close $summary
+
+# REPORTS
+set check [dict get {slow setup fast hold} $corner]
+report_checks -path_delay [dict get {setup max hold min} $check] -group_path_count 5 -sort_by_slack \
+  -format full_clock_expanded > $reports/5_final_$check.rpt
+report_clock_skew -$check -digits 3 > $reports/5_final_${check}_skew.rpt
+report_clock_latency -digits 3 >> $reports/5_final_${check}_skew.rpt
