@@ -279,3 +279,13 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 1,517,091 placed
      - `19_third_whole_signoff.rst <19_third_whole_signoff.rst>`_
+   * - 26
+     - 9d6c0ff
+     - run 25's routed database through the finish stage, final timing on sign-off's extraction; sign-off's slack check
+     - +0.125 (flow), +0.123 (sign-off)
+     - 0
+     - +0.093 (flow and sign-off, ff)
+     - 0
+     - 0 (router)
+     - as run 25
+     - `20_flow_timing_reading.rst <20_flow_timing_reading.rst>`_
