@@ -82,8 +82,10 @@ Weaknesses found and not yet answered:
   (run 16): the port tree reaches the output registers about 0.5 ns too late.
 - Placement's own timing is -1.81 ns before its setup repair (run 21), so the
   placed figure of +0.31 ns rests on that repair.
-- The flow's own final timing reads -0.019 ns at ss on one lane path of
-  run 25 where sign-off reads +0.123 ns, so the flow gate lists it as a miss.
+- The routed repair reads the router's own extraction, which sees the output
+  ports up to 0.155 ns better than sign-off does (run 26). The flow's final
+  timing now reads sign-off's extraction, within 2 ps of its slack check, so
+  such a miss fails the flow gate (run record 20).
 - Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%);
   no test was added for them this time.
 
