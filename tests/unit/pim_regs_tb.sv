@@ -194,7 +194,10 @@ module pim_regs_tb;
 
     // RESET IN MID-TRANSFER
     // kind 0 core, 1 register port, 2 both; the reset starts delay_ns after
-    // the request and lasts the minimum length of 160 ns.
+    // the request and lasts its minimum length.
+    localparam int CORE_RESET_NS = 240;
+    localparam int PORT_RESET_NS = 180;
+
     task automatic reset_case(input int kind, input logic we, input int delay_ns);
         logic [9:0] addr;
         logic [31:0] data;
@@ -209,9 +212,9 @@ module pim_regs_tb;
             begin
                 #(delay_ns);
                 case (kind)
-                    0: pulse_core_reset(160);
-                    1: pulse_cfg_reset(160);
-                    default: fork pulse_core_reset(160); pulse_cfg_reset(160); join
+                    0: pulse_core_reset(CORE_RESET_NS);
+                    1: pulse_cfg_reset(PORT_RESET_NS);
+                    default: fork pulse_core_reset(CORE_RESET_NS); pulse_cfg_reset(PORT_RESET_NS); join
                 endcase
             end
         join
