@@ -116,3 +116,20 @@ clock-report-bad: $(FINAL_DEF)
 	@echo "clock-report-bad: the report failed on both limits, as it must"
 
 CLEAN_DIRS += $(CHECK_DIR)
+
+# LANE AND UNIT TESTS
+# Each seed reruns the whole lane test in its own folder, broken copies
+# included, and the unit tests take the seed list in one call.
+LANE_SEEDS := 1 2 3
+UNIT_SEEDS := 1 2 3 4 5
+
+.PHONY: lane unit
+lane:
+	for seed in $(LANE_SEEDS); do \
+	    $(MAKE) --no-print-directory -f tests/lane/Makefile SEED=$$seed LANE_BUILD=$(abspath $(BUILD))/lane/seed$$seed \
+	        > $(BUILD)/lane_seed$$seed.log 2>&1 || { tail -n 20 $(BUILD)/lane_seed$$seed.log; exit 1; }; \
+	    grep -h '^LANE /\|^lane test' $(BUILD)/lane_seed$$seed.log | sed "s|$(abspath tests/cases)/||;s|^|seed $$seed: |"; \
+	done
+
+unit:
+	$(MAKE) --no-print-directory -f tests/unit/Makefile SEEDS="$(UNIT_SEEDS)" UNIT_BUILD=$(abspath $(BUILD))/unit

@@ -102,6 +102,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make ci` | the landing checks; this is the test command that CI runs |
 | `make signoff` | everything above, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the four-state reset check, the scan shift simulation and the clock report, each with the bad input it must fail on |
+| `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
 
