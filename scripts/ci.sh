@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Landing checks: the function group of sign-off, the model's own tests, the
-# four-state reset check, the lane-level and unit tests, the layout flow at
-# full size to GDS with its gate, equivalence of the last netlist, the early
-# sign-off read of the placed design, and the floorplan and scan targets. A
-# step whose name stands as a row of signoff/pending is a listed miss: it is
-# still run and printed.
+# four-state reset check, the lane-level and unit tests, the lane hold watch,
+# the layout flow at full size to GDS with its gate, equivalence of the last
+# netlist, the early sign-off read of the placed design, and the floorplan and
+# scan targets. A step whose name stands as a row of signoff/pending is a
+# listed miss: it is still run and printed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,7 @@ step model python3 -m pytest -q model/test_model.py
 step xcheck make xcheck xcheck-bad
 step lane make lane
 step unit make unit
+step hold make lane-hold lane-hold-bad
 
 # LAYOUT AT FULL SIZE
 step flow make gds

@@ -133,3 +133,36 @@ lane:
 
 unit:
 	$(MAKE) --no-print-directory -f tests/unit/Makefile SEEDS="$(UNIT_SEEDS)" UNIT_BUILD=$(abspath $(BUILD))/unit
+
+# LANE HOLDS
+# The backpressure run of the testbench, watched at every edge at which the
+# output queue holds the lanes. Test plan, section Surviving mutants.
+HOLD_DIR := $(CHECK_DIR)/hold
+HOLD_FILES := $(CELL_MODELS) $(SRAM_MODELS) tb/dme_pim_tb.sv tests/hold/lane_hold_tb.sv
+
+# $(call hold_run,NAME,RTL)
+define hold_run
+$(call run_check_simulation,lane_hold_tb,$(2) $(HOLD_FILES),$(MODEL_DEFINES),,+test=backpressure,$(HOLD_DIR)/$(1).log,)
+endef
+
+.PHONY: lane-hold lane-hold-bad
+lane-hold:
+	mkdir -p $(HOLD_DIR)
+	$(call hold_run,hold,$(RTL_FILES)) || { grep -h 'HOLD\|BENCH\|ERROR' $(HOLD_DIR)/hold.log | head -n 20; exit 1; }
+	grep -h '^holds\|^[0-9]* holds\|^HOLD\|^BENCH' $(HOLD_DIR)/hold.log
+	grep -q '^BENCH PASS' $(HOLD_DIR)/hold.log
+	grep -q '^HOLD PASS' $(HOLD_DIR)/hold.log
+
+# The watch must fail on a copy of out_stage whose run also falls with
+# bin_ready, which lets a hold begin at any step.
+HOLD_BAD_RTL := $(HOLD_DIR)/bad/out_stage.sv
+
+lane-hold-bad:
+	mkdir -p $(dir $(HOLD_BAD_RTL))
+	sed 's/\(run  <= \)\(.*<= DEPTH\);/\1(\2) \&\& bin_ready;/' rtl/out_stage.sv > $(HOLD_BAD_RTL)
+	! cmp -s rtl/out_stage.sv $(HOLD_BAD_RTL)
+	! $(call hold_run,bad,$(filter-out rtl/out_stage.sv,$(RTL_FILES)) $(HOLD_BAD_RTL))
+	grep -h '^[0-9]* holds\|^HOLD FAIL' $(HOLD_DIR)/bad.log
+	grep -q '^HOLD FAIL' $(HOLD_DIR)/bad.log
+	grep -h -m 1 'gain .* waits' $(HOLD_DIR)/bad.log
+	@echo "lane-hold-bad: the watch failed on the copy whose run follows bin_ready, as it must"
