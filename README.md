@@ -86,8 +86,10 @@ Weaknesses found and not yet answered:
   ports up to 0.155 ns better than sign-off does (run 26). The flow's final
   timing now reads sign-off's extraction, within 2 ps of its slack check, so
   such a miss fails the flow gate (run record 20).
-- Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%);
-  no test was added for them this time.
+- Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%).
+  None can be shown at a port, and the test plan gives each one's reason;
+  two of the reasons rest on where the lanes' holds begin, which the hold
+  step of CI checks at four lanes only.
 
 ## Building and testing
 
@@ -114,5 +116,6 @@ kept copy of a layout with `-D build=FOLDER`.
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, registers and handshakes
 - [doc/design_review.rst](doc/design_review.rst): review findings and their state
+- [doc/test_plan.rst](doc/test_plan.rst): the testbenches, their runs in CI and the surviving mutants
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
 - [tools/README.rst](tools/README.rst): the programs and which step each runs
