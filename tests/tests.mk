@@ -125,10 +125,11 @@ UNIT_SEEDS := 1 2 3 4 5
 
 .PHONY: lane unit
 lane:
+	mkdir -p $(BUILD)/lane
 	for seed in $(LANE_SEEDS); do \
 	    $(MAKE) --no-print-directory -f tests/lane/Makefile SEED=$$seed LANE_BUILD=$(abspath $(BUILD))/lane/seed$$seed \
-	        > $(BUILD)/lane_seed$$seed.log 2>&1 || { tail -n 20 $(BUILD)/lane_seed$$seed.log; exit 1; }; \
-	    grep -h '^LANE /\|^lane test' $(BUILD)/lane_seed$$seed.log | sed "s|$(abspath tests/cases)/||;s|^|seed $$seed: |"; \
+	        > $(BUILD)/lane/seed$$seed.log 2>&1 || { tail -n 20 $(BUILD)/lane/seed$$seed.log; exit 1; }; \
+	    grep -h '^LANE /\|^lane test' $(BUILD)/lane/seed$$seed.log | sed "s|$(abspath tests/cases)/||;s|^|seed $$seed: |"; \
 	done
 
 unit:
