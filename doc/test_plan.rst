@@ -50,11 +50,12 @@ are in ``tests/cases`` and are written by ``tests/gen_cases.py``.
        symbol 1, so that symbol 1 has empty lists and symbol 2 starts with a
        cleared energy history.
    * - ``test=resets``
-     - A core reset in mid-traffic during a held read, with samples offered
-       from the first cycle after it; a second core reset 20 cycles into lane
-       symbol 0, while the first pair lists are fetched; a register-port reset
-       alone during a read, with a read in its first cycle; and a core reset in
-       shift mode with the core clock stopped while the queue streams bins.
+     - A core reset cuts the traffic during a held read, and samples are
+       offered from the first cycle after it. A second core reset falls 20
+       cycles into lane symbol 0, while the first pair lists are fetched. The
+       register port is then reset alone during a read and read in its first
+       cycle, and a last core reset comes in shift mode with the core clock
+       stopped while the queue streams bins.
    * - ``test=reset_min``
      - Each reset at its minimum length (240 ns and 180 ns), alone and
        together, from a random state after random traffic, and in every
