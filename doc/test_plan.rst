@@ -105,8 +105,10 @@ Landing checks
 --------------
 
 ``make ci`` runs the lane-level test, the unit tests and the hold watch as
-steps of their own beside the layout flow, each with its bad inputs. The times
-are as the CI steps measured them on this machine at ``a9b4c23``.
+steps of their own ahead of the layout flow, each with its bad inputs. The
+times are as the CI steps measured them at ``c977712``, with the machine shared
+with other work, and add about half a minute to the 30 minutes that CI aims
+at.
 
 .. list-table::
    :header-rows: 1
@@ -122,19 +124,19 @@ are as the CI steps measured them on this machine at ``a9b4c23``.
      - 1, 2, 3
      - 39
      - 3 at each seed
-     - 26 s
+     - 20 s
    * - ``unit``
      - ``make unit``
      - 1 to 5
      - 15
      - 2
-     - 4 s
+     - 3 s
    * - ``hold``
      - ``make lane-hold lane-hold-bad``
-     - none (the testbench's own generators)
+     - 1, the testbench's default
      - 1
      - 1
-     - 5 s
+     - 4 s
 
 A step that fails and cannot be fixed at once stays in CI and is listed in
 ``signoff/pending`` under its step name, so that CI reports it as a listed
@@ -145,9 +147,26 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic from
-the RTL, and requires the testbench to catch 85% and 70% of them. Run 25
-caught 27 of 30 (90%, one more proved equivalent) and 16 of 20 (80%). The draw
+the RTL, and requires the testbench to catch 85% and 70% of them. The draw
 depends only on the RTL, so the same mutants are drawn until the RTL changes.
+We reran the mutants check after adding the checks above. Neither the RTL nor
+the testbench had changed, and every mutant got the same verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - whole sign-off of run 25
+     - 27 of 30 (90%), one more proved equivalent
+     - 16 of 20 (80%)
+     - 7
+   * - ``--only mutants`` at ``c977712``, 703 s
+     - 27 of 30 (90%), one more proved equivalent
+     - 16 of 20 (80%)
+     - the same 7
 
 
 Surviving mutants
