@@ -75,6 +75,7 @@ LAST_NETLIST := $(SYNTH_NETLIST)
 CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
+include $(wildcard eco/eco.mk)
 include $(wildcard flow/views.mk)
 include $(wildcard tests/tests.mk)
 

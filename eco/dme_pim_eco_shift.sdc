@@ -1,0 +1,1 @@
+source constraints/dme_pim_shift.sdc

@@ -1,0 +1,35 @@
+# ECO REVISION
+# The ECO starts from the base's routed database and writes its own layout,
+# netlists, parasitics and GDS. No RTL or test change comes with it, so eco/
+# holds no patch.
+ECO_NAME := $(TOP)_eco
+ECO_BUILD := $(BUILD)/eco
+ECO_SDC_FUNC := eco/$(ECO_NAME)_func.sdc
+ECO_SDC_SHIFT := eco/$(ECO_NAME)_shift.sdc
+ECO_OUTPUTS := $(foreach suffix,.odb .def .v _supplies.v .spef _fast.spef,$(ECO_BUILD)/$(ECO_NAME)$(suffix))
+
+STAMP_FILES_eco = $(FINAL_OUTPUTS) $(PNR_DIR)/5_final_fast.spef $(ECO_SDC_FUNC) $(SDC_FUNC) \
+    $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) eco/eco.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_eco = --setting "$(PNR_VERSION)" --setting "ECO_THREADS=$(ECO_THREADS)"
+$(BUILD)/eco.inputs: $(FINAL_OUTPUTS) $(FLOW_SRAM_LIBS)
+
+$(ECO_OUTPUTS) &: $(BUILD)/eco.inputs
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/reports
+	env ECO_BASE=$(PNR_DIR)/5_final.odb ECO_BASE_SPEF=$(PNR_DIR)/5_final.spef \
+	    ECO_BASE_SPEF_FAST=$(PNR_DIR)/5_final_fast.spef ECO_SDC=$(ECO_SDC_FUNC) ECO_NAME=$(ECO_NAME) \
+	    ECO_RESULTS=$(ECO_BUILD) ECO_REPORTS=$(ECO_BUILD)/reports ECO_THREADS=$(ECO_THREADS) \
+	    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" $(PNR_RUN) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	    || { tail -n 30 $(ECO_BUILD)/eco.log; exit 1; }
+
+# GDS
+STAMP_FILES_eco_gds = $(ECO_BUILD)/$(ECO_NAME).def scripts/gds_merge.py $(PLATFORM_LYT) $(GDS_LEFS) $(CELL_GDS) $(SRAM_GDS)
+$(BUILD)/eco_gds.inputs: $(ECO_BUILD)/$(ECO_NAME).def
+
+$(ECO_BUILD)/$(ECO_NAME).gds: $(BUILD)/eco_gds.inputs
+	python3 scripts/gds_merge.py $(ECO_BUILD)/$(ECO_NAME).def $@ --tech $(PLATFORM_LYT) \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--cells $(gds))
+
+.PHONY: eco
+eco: $(ECO_OUTPUTS) $(ECO_BUILD)/$(ECO_NAME).gds
+CLEAN_DIRS += $(ECO_BUILD)
