@@ -33,3 +33,18 @@ $(ECO_BUILD)/$(ECO_NAME).gds: $(BUILD)/eco_gds.inputs
 .PHONY: eco
 eco: $(ECO_OUTPUTS) $(ECO_BUILD)/$(ECO_NAME).gds
 CLEAN_DIRS += $(ECO_BUILD)
+
+# EQUIVALENCE
+include tools/eco.mk
+ECO_EQUIV_DIR := $(BUILD)/eco_equivalence
+STAMP_FILES_eco_equivalence = $(PNR_DIR)/5_final.v $(ECO_BUILD)/$(ECO_NAME).v $(ECO_EQUIV_JOB) tools/eco.mk \
+    scripts/drop_ports.py $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_SETTINGS_eco_equivalence = --setting "$(EQUIV_VERSION)"
+$(BUILD)/eco_equivalence.inputs: $(PNR_DIR)/5_final.v $(ECO_OUTPUTS)
+
+$(ECO_EQUIV_DIR)/equivalent.txt: $(BUILD)/eco_equivalence.inputs
+	$(call run_eco_equivalence,$(PNR_DIR)/5_final.v,$(ECO_BUILD)/$(ECO_NAME).v,$(ECO_EQUIV_DIR))
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIV_DIR)/equivalent.txt
+CLEAN_DIRS += $(ECO_EQUIV_DIR)

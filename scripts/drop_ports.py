@@ -44,7 +44,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--swap", nargs=3, metavar=("PIN", "FIRST", "SECOND"),
                         help="also exchange the nets on one input pin of two instances, for a copy that must differ")
-    parser.add_argument("ports", nargs="+")
+    parser.add_argument("ports", nargs="*")
     args = parser.parse_args()
 
     text = args.netlist.read_text()
