@@ -10,6 +10,7 @@ from collections import defaultdict
 ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 PIN_EDGES = {"smp_": "left", "est_": "left", "bin_": "right", "cfg_": "bottom", "scan_": "bottom",
              "clk": "bottom", "rst_n": "bottom"}
+ECO_PIN_EDGES = dict(PIN_EDGES, bin_="top")
 CLOCK_PINS = ("CLK", "GATE_N", "GATE")
 CLOCK_THROUGH = ("CLK", "A", "A0")
 
@@ -151,7 +152,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco: the bin pins stand on the north edge, in the ECO zone")
     args = parser.parse_args()
+    pin_edges = ECO_PIN_EDGES if args.revision == "eco" else PIN_EDGES
 
     settings = read_settings(args.settings)
     lefs = [settings["cell_lef"]] + tcl_list(settings["sram_lefs"])
@@ -177,7 +181,9 @@ def main():
 
     macros = {name: c for name, c in design["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
-    cells = {name: c for name, c in design["components"].items() if name not in macros}
+    # Fill and decap cells of a finished layout only take up free sites.
+    cells = {name: c for name, c in design["components"].items()
+             if name not in macros and not re.search(r"__(fill|decap)_\d+$", c["master"])}
     tap_master = settings["tap_master"]
     margin_x = float(settings["core_margin_x"])
     row_height = float(settings["row_height"])
@@ -264,7 +270,7 @@ def main():
             distances = {"left": pin["x"] - die[0], "right": die[2] - pin["x"],
                          "bottom": pin["y"] - die[1], "top": die[3] - pin["y"]}
             edge = min(distances, key=distances.get)
-        wanted = next((side for prefix, side in PIN_EDGES.items()
+        wanted = next((side for prefix, side in pin_edges.items()
                        if name == prefix or (prefix.endswith("_") and name.startswith(prefix))), None)
         if wanted is None or edge != wanted:
             wrong_edge.append(f"{name} on {edge}, wants {wanted}")
@@ -275,10 +281,21 @@ def main():
                 + (f" ({wrong_layer[0]})" if wrong_layer else ""))
 
     bin_pins = [name for name in design["pins"] if name.startswith("bin_") and "y" in design["pins"][name]]
-    order = sorted(bin_pins, key=lambda name: design["pins"][name]["y"])
     expected = sorted(bin_pins, key=lambda name: [int(part) if part.isdigit() else part
                                                   for part in re.split(r"(\d+)", name)])
-    report.item(order == expected or order == expected[::-1], f"{len(bin_pins)} bin_ pins in name order along the edge")
+    if args.revision == "base":
+        order = sorted(bin_pins, key=lambda name: design["pins"][name]["y"])
+        report.item(order == expected or order == expected[::-1],
+                    f"{len(bin_pins)} bin_ pins in name order along the edge")
+    else:
+        # The ECO keeps the base's counter-clockwise order, south to north on the east edge, so on
+        # the north edge the names run from east to west.
+        order = sorted(bin_pins, key=lambda name: -design["pins"][name]["x"])
+        report.item(order == expected, f"{len(bin_pins)} bin_ pins in name order from east to west")
+        if out_ram is not None:
+            outside = [name for name in bin_pins if not zone[0] <= design["pins"][name]["x"] <= zone[2]]
+            report.item(not outside, f"bin_ pins within the ECO zone x {zone[0]:.1f}..{zone[2]:.1f}"
+                        + (f" ({outside[0]} at x {design['pins'][outside[0]]['x']:.1f})" if outside else ""))
 
     clock = design["pins"].get("clk", {})
     middle = (die[0] + die[2]) / 2
