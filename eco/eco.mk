@@ -88,3 +88,8 @@ eco-budgets-bad: $(ECO_BUILD)/$(ECO_NAME).odb
 	sed 's/^set eco_port_delay .*/set eco_port_delay 4.0/' $(ECO_SDC_FUNC) > $(ECO_BUILD)/bad_func.sdc
 	$(call read_eco_sdc,$(ECO_BUILD)/bad_func.sdc,$(ECO_BUILD)/bad_budgets.sdc)
 	! $(ECO_BUDGETS) $(ECO_BUILD)/bad_budgets.sdc
+
+# OWN CHECKS
+# The ECO's own checks, each with the bad input it must fail on.
+.PHONY: eco-checks
+eco-checks: eco-equivalence eco-budgets eco-budgets-bad eco-floorplan-check eco-floorplan-check-bad
