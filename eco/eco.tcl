@@ -176,7 +176,7 @@ report_port_slack $summary "ECO port slack on the base layout, ECO budgets" befo
 # NORTH-EDGE PIN ZONE
 # The moved pins keep their counter-clockwise order around the die, so the south-most pin of the
 # east edge becomes the east-most of the north edge, and they keep their pitch. The row is centred
-# over the registers that drive the bin outputs through at most one buffer.
+# over the registers that drive the bin outputs.
 set die [$block getDieArea]
 set die_width [$die xMax]
 set die_height [$die yMax]
@@ -203,29 +203,30 @@ set steps [lmap first [lrange $pins 0 end-1] second [lrange $pins 1 end] {
 }]
 set pitch [lindex [lsort -integer $steps] [expr {[llength $steps] / 2}]]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each bin output is followed back through its buffers to the cell that drives it, normally the
+# port register.
 set register_x {}
 foreach item $pins {
   set bterm [lindex $item 0]
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set driver NULL
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set driver [driver_of [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && $driver ne "NULL"
+      && [lsearch -exact $buffer_masters [[$driver getMaster] getName]] >= 0} {incr depth} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
   }
-  if {$driver ne "NULL" && [lsearch -exact $buffer_masters [[$driver getMaster] getName]] >= 0} {
-    set input [[$driver findITerm A] getNet]
-    set driver NULL
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-  }
-  if {$driver eq "NULL" || [[$driver getMaster] findMTerm CLK] eq "NULL"} {
-    error "[$bterm getName] has no register within one buffer"
+  if {$driver eq "NULL"} {
+    error "[$bterm getName] has no driver"
   }
   set box [$driver getBBox]
   lappend register_x [$box xMin] [$box xMax]
