@@ -289,3 +289,13 @@ synthesis or the cell area placed.
      - 0 (router)
      - as run 25
      - `20_flow_timing_reading.rst <20_flow_timing_reading.rst>`_
+   * - 27
+     - 4a7599a on run 25's layout
+     - ECO revision: make eco and sign-off's light checks (15 pass; slack fails on the bin outputs)
+     - -0.551
+     - -19.48
+     - +0.029
+     - n/a (incremental)
+     - 0 (router)
+     - 1,517,121 placed
+     - `21_eco_revision.rst <21_eco_revision.rst>`_

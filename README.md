@@ -45,7 +45,10 @@ and IR drop.
 | power, workload | none | 282.9 mW (67.2 mW in the macros, an estimate) | 25 |
 | DRC | clean | clean | 25 |
 | LVS | clean | clean | 25 |
-| ECO output budget (4.63 ns), bin ports | met | missed by 0.21 to 0.61 ns (port registers clocked at 3.33 to 3.38 ns) | 16 on run 15 |
+| ECO revision: sample input budget (4.63 ns) | met | +0.292 ns at ss, hold +0.109 ns at ff (sign-off's light checks) | 26 |
+| ECO revision: bin output budget (4.63 ns) | met | missed by up to 0.551 ns at ss (port registers clocked at 3.32 ns) | 26 |
+| ECO revision: cells added or moved | 3% | 0 added, 0 moved, 66 resized (0.051%) | 26 |
+| ECO revision: equivalence to the frozen netlist | proved | proved by sign-off and by the project's job (3 s) | 26 |
 
 ## Status
 
@@ -53,6 +56,11 @@ Not signed off. The last whole sign-off run (run 25, `runs/19_third_whole_signof
 ends in SIGNOFF OPEN: 28 checks pass and the RTL check is open, as
 `signoff/pending` lists. The design is one level, so there is no flat timing
 across a hierarchy.
+
+The ECO revision (`signoff/dme_pim_eco.toml`) is not signed off either. Its
+script runs on run 25's routed database, and sign-off's light checks on the
+result (run 26, `runs/20_eco_revision.rst`) pass 15 checks and fail slack on
+the bin outputs. Its whole sign-off has not been run.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
 cite the report, review finding or failing test that calls for it.
@@ -78,8 +86,12 @@ Weaknesses found and not yet answered:
   of buffers on one path), against the plan's registers beside the macro.
   Holding them beside the pins in placement left detailed routing with over
   1,400 violations, and was not kept (run record 17).
-- The ECO revision's 4.63 ns bin output budget is missed on the base layout
-  (run 16): the port tree reaches the output registers about 0.5 ns too late.
+- The ECO revision's 4.63 ns bin output budget is missed by up to 0.551 ns
+  on run 25's layout (run 26): the port tree reaches the output registers
+  about 0.5 ns too late, and sizing in place cannot make that up.
+- Sign-off holds the ECO's sample and bin ports to the locked 3.70 ns entry,
+  which it matches first, so the project's own `make eco-budgets` holds them
+  to 4.63 ns (run record 20).
 - Placement's own timing is -1.81 ns before its setup repair (run 21), so the
   placed figure of +0.31 ns rests on that repair.
 - The routed repair reads the router's own extraction, which sees the output
@@ -107,6 +119,8 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
+| `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
+| `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
 
 Build results go to `build/`, which is never committed. Sign-off can read a
 kept copy of a layout with `-D build=FOLDER`.
