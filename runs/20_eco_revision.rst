@@ -102,6 +102,9 @@ placement,macros,grid,routing,goals`` (out folder ``wt_eco_so_3``):
    figures: cells_added=0 cells_removed=0 cells_resized=66 cells_moved=0
          nets_rerouted=145 eco_changed_pct=0.050978 hold_slack_ns=0.028918
 
+With the pending rows in place, ``--only slack,placement,frozen,goals`` (out
+folder ``wt_eco_so_4``) reads slack as OPEN, with the same figures.
+
 ``equiv`` proves the ECO's netlist equal to the frozen netlist (run 25's
 routed one) for all 24,695 registers, 78 outputs and 647 macro inputs, and
 ``frozen`` finds no change of ports, logic, clock tree, outline or placement.
@@ -123,6 +126,13 @@ entries instead:
 
 and ``make eco-budgets-bad`` fails on the 4.0 ns copy.
 
+Lock. This worktree has no ``../shared/lock``, so the lock check was N/A
+above. In a copy of the project beside a copy of the locked files it failed
+with "1 files that are not locked set timing.port.against, which moves the
+locked budgets", and it passes since the ECO's port entries leave
+``against`` to the locked ones (``d85d0bb``). The sdc check on that
+configuration passes 21 of 21 items (out folder ``wt_eco_so_5``).
+
 Own checks
 ----------
 
@@ -141,6 +151,11 @@ files were byte for byte those of run 25.
 
 Not run
 -------
+
+A ``make -n signoff`` started whole sign-off runs of the base and of the ECO
+outside the lock, because make runs a recipe line that holds ``$(MAKE)`` even
+under ``-n``. They were stopped after about 35 minutes without a report, and
+the recipe now keeps each sign-off run on a line of its own (``3ece2ac``).
 
 ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``,
 ``rtl``, ``antenna``, ``power``, ``ir``, ``drc``, ``lvs``, ``rebuilt``,
