@@ -130,7 +130,7 @@ of "open" means that the test or run has not been carried out yet.
        of insertion, and about 1 ns of hold delay on data inputs at the fast
        corner.
      - Our insertion and skew script at every corner. ECO timing run.
-     - open: insertion 5.2 ns mean at ss on run 17 against the 2.5 ns planned, so the port registers hang on an early tree of their own (about 3.4 ns); each SRAM clock pin has its own clock buffer beside it from b927910; the ECO timing run (run 26, on run 25's layout) misses the bin outputs' 4.63 ns by up to 0.551 ns at ss, with their registers clocked at 3.32 ns
+     - open: insertion 5.2 ns mean at ss on run 17 against the 2.5 ns planned, so the port registers hang on an early tree of their own (about 3.4 ns); each SRAM clock pin has its own clock buffer beside it from b927910; the ECO timing run (run 27, on run 25's layout) misses the bin outputs' 4.63 ns by up to 0.551 ns at ss, with their registers clocked at 3.32 ns
    * - R11
      - As worded, the passes gave 2,688 products a stream, not 3,072, because
        the fourth iteration's subtraction and decision had no pass.

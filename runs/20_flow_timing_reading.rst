@@ -2,7 +2,7 @@ Run 26: the flow's final timing read as sign-off reads it
 ==========================================================
 
 Run 25's routed database (``4_route.odb`` of ``bde695b``) went through the
-finish stage alone, at ``9d6c0ff`` with two threads, and sign-off's slack check
+finish stage alone, at ``ae5c1d8`` with two threads, and sign-off's slack check
 read the result. Fill, checks and outputs are unchanged: the final DEF is
 byte for byte run 25's.
 

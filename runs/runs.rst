@@ -280,7 +280,7 @@ synthesis or the cell area placed.
      - 1,517,091 placed
      - `19_third_whole_signoff.rst <19_third_whole_signoff.rst>`_
    * - 26
-     - 9d6c0ff
+     - ae5c1d8
      - run 25's routed database through the finish stage, final timing on sign-off's extraction; sign-off's slack check
      - +0.125 (flow), +0.123 (sign-off)
      - 0
@@ -290,7 +290,7 @@ synthesis or the cell area placed.
      - as run 25
      - `20_flow_timing_reading.rst <20_flow_timing_reading.rst>`_
    * - 27
-     - 4a7599a on run 25's layout
+     - e66e0db on run 25's layout
      - ECO revision: make eco and sign-off's light checks (15 pass; slack fails on the bin outputs)
      - -0.551
      - -19.48

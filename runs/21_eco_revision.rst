@@ -1,7 +1,7 @@
-Run 26: the ECO revision on run 25's layout
+Run 27: the ECO revision on run 25's layout
 ===========================================
 
-``make eco`` at ``4a7599a`` on run 25's routed database (``bde695b``), whose
+``make eco`` at ``e66e0db`` on run 25's routed database (``bde695b``), whose
 build folder was copied in with its input stamps, so that nothing of the base
 was rebuilt. The ECO script took 40 s on 4 threads and wrote the ECO's
 database, DEF, both netlists, SPEF for each corner and, by the base's merge,

@@ -59,7 +59,7 @@ across a hierarchy.
 
 The ECO revision (`signoff/dme_pim_eco.toml`) is not signed off either. Its
 script runs on run 25's routed database, and sign-off's light checks on the
-result (run 26, `runs/20_eco_revision.rst`) pass 15 checks and fail slack on
+result (run 27, `runs/21_eco_revision.rst`) pass 15 checks and fail slack on
 the bin outputs. Its whole sign-off has not been run.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
@@ -87,11 +87,11 @@ Weaknesses found and not yet answered:
   Holding them beside the pins in placement left detailed routing with over
   1,400 violations, and was not kept (run record 17).
 - The ECO revision's 4.63 ns bin output budget is missed by up to 0.551 ns
-  on run 25's layout (run 26): the port tree reaches the output registers
+  on run 25's layout (run 27): the port tree reaches the output registers
   about 0.5 ns too late, and sizing in place cannot make that up.
 - Sign-off holds the ECO's sample and bin ports to the locked 3.70 ns entry,
   which it matches first, so the project's own `make eco-budgets` holds them
-  to 4.63 ns (run record 20).
+  to 4.63 ns (run record 21).
 - Placement's own timing is -1.81 ns before its setup repair (run 21), so the
   placed figure of +0.31 ns rests on that repair.
 - The routed repair reads the router's own extraction, which sees the output
