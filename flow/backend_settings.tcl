@@ -14,13 +14,35 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0                   ;# no skew spent on purpose
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
 set clock_leaf_sinks 32
-set clock_leaf_diameter 60.0           ;# um
+set clock_leaf_diameter 110.0          ;# um
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set delay_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set small_clock_sinks 10
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set corridor_min_width 40.0            ;# um, free bands of the core that carry a trunk
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 1000.0               ;# um of wire a trunk buffer drives
+set trunk_spacing_rule {met3:met4 *2}  ;# twice the layers' own spacing
+set trunk_pin_length 35.0              ;# um of wire with the input load of one trunk buffer
+set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set tap_grid 180.0                     ;# um, squares that group sinks onto taps
+set tap_min_sinks 60
+set port_tap_sinks 32                   ;# east port registers on one tap buffer, without a tree
+set pad_buffer sky130_fd_sc_hd__clkbuf_8
+set pad_stage_delay 0.28               ;# ns at the slow corner, one padding buffer
+set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2}
 set core_reset_release {u_core_rst_sync.release_q*}
+
+# INPUT HOLD DELAY
+set input_hold_margin 0.10             ;# ns at the fast corner
+set input_setup_reserve 0.30           ;# ns of setup at the slow corner that the delay leaves
+set long_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set long_delay_fast 0.41               ;# ns at the fast corner
+set short_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set short_delay_fast 0.17
+set slow_to_fast 3.0                   ;# delay cells' slow-corner delay over their fast one
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.0

@@ -33,8 +33,8 @@ set_dont_touch $gates
 
 # PORT REGISTERS
 # Port budgets count from the clock at the pin, so the registers that take data from an input port
-# or drive an output port are clocked early, from a tree of their own. Those behind a clock gate
-# stay on their gate's tree.
+# or drive an output port hang on taps of their own, which get no padding and so arrive as early as
+# their distance from the clock pin allows. Those behind a clock gate stay with their gate.
 set port_pins {}
 set inputs [all_inputs -no_clocks]
 set port_ends [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
@@ -52,28 +52,26 @@ foreach path_end $port_starts {
     lappend port_registers [get_cells -of_objects [$path_end startpoint]]
   }
 }
+set clock_net [[$block findBTerm clk] getNet]
 foreach register [lsort -unique [lmap register $port_registers {get_full_name $register}]] {
   set iterm [[$block findInst $register] findITerm CLK]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
+  if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
     lappend port_pins $iterm
   }
 }
-# The core reset synchronizer's release flop drives the reset of many port registers. Clocked on
-# the main tree it launched up to 2.7 ns after them at the slow corner, and their recovery checks
-# missed through the 6 ns of the reset tree. It is clocked with them instead.
+# The core reset synchronizer's release flop drives the reset of many port registers. Clocked with
+# the core registers it launched up to 2.7 ns after them at the slow corner, and their recovery
+# checks missed through the 6 ns of the reset tree. It is clocked with them instead.
 foreach inst [$block getInsts] {
   if {[string match $core_reset_release [$inst getName]]} {
     lappend port_pins [$inst findITerm CLK]
   }
 }
-puts $summary "port registers on the free clock: [llength $port_pins]"
-foreach iterm $port_pins {
-  $iterm disconnect
-}
+puts $summary "port registers on taps of their own: [llength $port_pins]"
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a short branch of their own, well ahead of the registers that take
-# their read data. Each macro clock pin is taken off the clock here and joined after the tree at the
+# their read data. Each macro clock pin is taken off the clock here and joined after the tree at a
 # leaf of the registers that capture its read data, or that launch its inputs on a write-only port.
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -113,23 +111,245 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK TREE
-# The gated branches of the lanes and the detector are balanced against the free tree. A skew bound
-# of 0 spends no skew on data paths and has repair keep the tree as built. With a bound of 0.2 ns
-# repair reshaped the tree, and on one placement the registers came out 0.38 ns later (mean 4.22
-# against 3.84 ns at the slow corner).
+# CLOCK GATES AT THE ROOT
+# Each gate stands beside the clock pin and drives a trunk of its own, so a gated register sees
+# the same corridors and about the same number of stages as a free one, with the gate in place of
+# the free trunk's first buffer. Left at a leaf of the main tree, each gate put its own five-level
+# tree behind that leaf, and every free branch was padded to match (5.03 ns mean at ss, run 25).
+source [file dirname [info script]]/clock_trunk.tcl
+clock_corridors $macro_halo $corridor_min_width
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}]
+set hub_x ""
+foreach x $trunk(vertical) {
+  if {$hub_x eq "" || abs($x - $pin_x) < abs($hub_x - $pin_x)} {
+    set hub_x $x
+  }
+}
+set hub [point_key $hub_x [lindex $trunk(core) 1]]
+puts $summary "corridors: x [join [lmap x $trunk(vertical) {format %.1f $x}] {, }] um;\
+  y [join [lmap y $trunk(horizontal) {format %.1f $y}] {, }] um; hub at $hub"
+
+set row 0
+foreach gate $gates {
+  set inst [$block findInst [get_full_name $gate]]
+  $inst setLocation [expr {round($hub_x * $dbu)}] [expr {round(([lindex $trunk(core) 1] + $row_height * (2 + $row)) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr row
+}
+
+# SINKS BY SOURCE
+proc sink_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set core_x [expr {([lindex $trunk(core) 0] + [lindex $trunk(core) 2]) / 2.0}]
+set port_west {}
+set port_east {}
+foreach iterm $port_pins {
+  set sink [sink_of $iterm]
+  if {[lindex $sink 1] < $core_x} {
+    lappend port_west $sink
+  } else {
+    lappend port_east $sink
+  }
+}
+set port_iterms [dict create]
+foreach iterm $port_pins {
+  dict set port_iterms $iterm 1
+}
+set gate_clock_pins [dict create]
+foreach gate $gates {
+  dict set gate_clock_pins [[$block findInst [get_full_name $gate]] findITerm CLK] 1
+}
+set free_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal] || [dict exists $port_iterms $iterm] || [dict exists $gate_clock_pins $iterm]} {
+    continue
+  }
+  lappend free_sinks [sink_of $iterm]
+}
+
+# TAPS AND TRUNKS
+set core_taps {}
+set port_taps {}
+set tap_sinks [dict create]
+proc remember_taps {taps} {
+  global tap_sinks
+  foreach tap $taps {
+    lassign $tap name point input net
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend iterms $iterm
+      }
+    }
+    dict set tap_sinks $name $iterms
+  }
+}
+set trunk_buffers 0
+set index 0
+foreach gate $gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [sink_of $iterm]
+    }
+  }
+  set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_buffer]
+  remember_taps $taps
+  lappend core_taps {*}$taps
+  incr trunk_buffers [build_trunk gate$index $gated_net $hub [lmap tap $taps {lrange $tap 0 2}] \
+    $trunk_spacing $trunk_pin_length $trunk_buffer]
+  puts $summary "[get_full_name $gate]: [llength $sinks] sinks on [llength $taps] taps"
+  incr index
+}
+set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_buffer]
+remember_taps $free_taps
+lappend core_taps {*}$free_taps
+# The port registers of each side stand near their pins, so their taps drive them directly, at most
+# $port_tap_sinks each in order along the group's longer side. A tree under one tap for the west
+# group put 2.0 ns of stages between its tap and the registers at the slow corner.
+set port_taps {}
+set direct_taps {}
+foreach {side sinks} [list west $port_west east $port_east] {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set chunks [expr {int(ceil([llength $sinks] / double($port_tap_sinks)))}]
+  set size [expr {int(ceil([llength $sinks] / double($chunks)))}]
+  for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+    lappend direct_taps {*}[build_taps $side$chunk [lrange $sinks [expr {$chunk * $size}] \
+      [expr {($chunk + 1) * $size - 1}]] 1000000 1 $tap_buffer]
+  }
+}
+remember_taps [concat $port_taps $direct_taps]
+incr trunk_buffers [build_trunk clk $clock_net $hub [lmap tap $free_taps {lrange $tap 0 2}] \
+  $trunk_spacing $trunk_pin_length $trunk_buffer]
+foreach side {west east} {
+  set targets {}
+  foreach tap $direct_taps {
+    if {[string match $side* [lindex $tap 0]]} {
+      lappend targets [lrange $tap 0 2]
+    }
+  }
+  if {[llength $targets] > 0} {
+    incr trunk_buffers [build_trunk $side $clock_net $hub $targets $trunk_spacing $trunk_pin_length $trunk_buffer]
+  }
+}
+puts $summary "free sinks: [llength $free_sinks] on [llength $free_taps] taps; port registers: [llength $port_west] west,\
+  [llength $port_east] east"
+puts $summary "trunk buffers: $trunk_buffers"
+
+# Trunk wires route at twice the spacing on met3 and met4. Their load is mostly coupling to the
+# neighbouring tracks, so each trunk buffer drives about a third less capacitance.
+create_ndr -name clock_trunk -spacing $trunk_spacing_rule
+foreach net [$block getNets] {
+  if {[string match clknet_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# LEAVES
 # Leaves drive at most 32 pins within 60 um. With the builder's own clusters of up to 64 pins, 164
 # register and macro clock pins had over 150 ps of slew at the typical corner after routing.
+# A skew bound of 0 spends no skew on data paths.
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set tap_nets [lmap tap [concat $core_taps $port_taps] {[lindex $tap 3] getName}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
+  -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
+
+# BALANCE
+# Taps of the free trunk and of the gates are brought to the latest one's mean arrival at the slow
+# corner: first by clock buffers ahead of each tap buffer, then by the size of the tap buffer.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc tap_arrivals {taps} {
+  global tap_sinks
+  set arrivals [dict create]
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    dict set arrivals $name [mean_arrival [lmap iterm [dict get $tap_sinks $name] {sta::db_to_sta_pin $iterm}]]
+  }
+  return $arrivals
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [tap_arrivals $core_taps]
+set first_arrivals $arrivals
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set padding 0
+set pad_stages [dict create]
+foreach tap $core_taps {
+  lassign $tap name point input
+  set stages [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_stage_delay + 0.3))}]
+  dict set pad_stages $name $stages
+  lassign $point x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
+      -location [list $x $y] -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
+    incr padding
+  }
+}
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach size $tap_sizes {
+  foreach tap $core_taps {
+    [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $size]
+  }
+  dict set arrivals $size [tap_arrivals $core_taps]
+}
+set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals [lindex $tap_sizes 0]]]]
+foreach tap $core_taps {
+  set name [lindex $tap 0]
+  set choice [lindex $tap_sizes 0]
+  foreach size $tap_sizes {
+    set error [expr {abs($latest - [dict get $arrivals $size $name])}]
+    if {$size eq [lindex $tap_sizes 0] || $error < $best_error} {
+      set choice $size
+      set best_error $error
+    }
+  }
+  [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $choice]
+}
+puts $summary "balance: $padding padding buffers, taps aimed at [format %.3f $latest] ns at ss"
+set final_arrivals [tap_arrivals [concat $core_taps $port_taps $direct_taps]]
+set tap_report [open $reports/3_cts_taps.txt w]
+puts $tap_report [format "%-10s %6s %16s %8s %8s %6s %-26s %8s" tap sinks "place um" input "built" pads size "mean ns"]
+foreach tap [concat $core_taps $port_taps $direct_taps] {
+  lassign $tap name point input net
+  set first [expr {[dict exists $first_arrivals $name] ? [format %.3f [dict get $first_arrivals $name]] : "-"}]
+  set stages [expr {[dict exists $pad_stages $name] ? [dict get $pad_stages $name] : 0}]
+  puts $tap_report [format "%-10s %6d %16s %8.3f %8s %6d %-26s %8.3f" $name [llength [dict get $tap_sinks $name]] \
+    [join [lmap value $point {format %.0f $value}] ,] [get_property [sta::db_to_sta_pin $input] arrival_max_rise] $first \
+    $stages [[[$input getInst] getMaster] getName] [dict get $final_arrivals $name]]
+}
+close $tap_report
 
 # SRAM CLOCK PINS AGAIN
-# Every leaf of one source has about the same latency, so a macro pin joins the leaf of that source
-# whose buffer stands nearest to the pin, where the source is the clock port or the gate above the
-# registers of its read data. Joined to those registers' own leaf, a pin hung at the end of a wire
-# of several hundred microns, and a leaf buffer of its own beside them still left 693 ps of slew at
-# the pin at the typical corner.
+# A macro pin joins the leaf of its registers' source whose buffer stands nearest to the pin: a
+# clock buffer of its own beside the pin, in parallel with that leaf's buffer. Hung on the leaf
+# itself, one pin's detour round its macro made the leaf 839 um of wire, and the leaf's registers
+# and the pin reached 208 and 285 ps of slew at the typical corner.
 proc clock_source {net} {
   while 1 {
     set driver ""
@@ -145,18 +365,31 @@ proc clock_source {net} {
   }
 }
 
+# Leaves below the core taps, by the source above them.
 array unset leaves
-foreach net [$block getNets] {
-  foreach source [$net getITerms] {
-    if {[$source isOutputSignal] && [string match clkbuf_leaf_* [[$source getInst] getName]]} {
-      lappend leaves([clock_source $net]) [$source getInst]
+foreach tap $core_taps {
+  set frontier [list [lindex $tap 3]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+          lappend leaves([clock_source $net]) [$iterm getInst]
+        } else {
+          lappend next $output
+        }
+      }
     }
+    set frontier $next
   }
 }
 
 set sram_report [open $reports/3_cts_sram_clock.txt w]
 puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers source "leaf net" "distance um"]
-set dbu [$block getDbUnitsPerMicron]
 set sram_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm root side clock_pins
@@ -178,9 +411,6 @@ foreach entry $macro_clocks {
       set distance $way
     }
   }
-  # The pin gets a clock buffer of its own beside it, in parallel with that leaf's buffer. Hung on
-  # the leaf itself, one pin's detour round its macro made the leaf 839 um of wire, and the leaf's
-  # registers and the pin reached 208 and 285 ps of slew at the typical corner.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_buffers]
   set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
   incr sram_buffers
@@ -206,6 +436,9 @@ foreach pin $sinks {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
     continue
   }
+  if {[dict exists $gate_clock_pins $iterm]} {
+    continue
+  }
   set driver ""
   foreach source [$net getITerms] {
     if {[$source isOutputSignal]} {
@@ -229,50 +462,20 @@ foreach net [lsort [array names bare]] {
 }
 puts $summary "small clock nets buffered: $small_clocks"
 
-# PORT TREE
-# The port registers get a tree of their own from a root buffer at the clock pin. It is built after
-# the main tree, which then stays as it is, so the port registers are not balanced against the
-# clock gates' branches and arrive well before the other registers.
-set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_master [[ord::get_db] findMaster $clock_root_buffer]
-set port_root [odb::dbInst_create $block $root_master clkbuf_port_root]
-set port_net [odb::dbNet_create $block clknet_port_root]
-$port_net setSigType CLOCK
-[$port_root findITerm A] connect [[$block findBTerm clk] getNet]
-[$port_root findITerm X] connect $port_net
-foreach iterm $port_pins {
-  $iterm connect $port_net
-}
-$port_root setLocation [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] \
-  [expr {[$clock_pin yMax] + 4 * [$root_master getHeight]}]
-$port_root setPlacementStatus PLACED
-global_connect
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -clk_nets clknet_port_root
-
 # REGISTER PORT CLOCK
 # In shift mode the tester drives both clocks in phase, and the register port's crossings are timed
 # between them. The register-port tree is small and arrives about 3 ns before the core tree, so it
 # is delayed by a chain of clock buffers at its root until its registers arrive with the core
 # registers that they exchange data with.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $pins])}]
-}
 set cfg_pins {}
-set core_pins {}
 foreach pin [all_registers -clock_pins] {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {$clocks eq "cfg_clk"} {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "cfg_clk"} {
     lappend cfg_pins $pin
-  } elseif {$clocks eq "clk" && [[[sta::sta_to_db_pin $pin] getNet] getName] ne "clknet_port_root"
-            && ![string match clknet_*_clknet_port_root [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
-    lappend core_pins $pin
   }
+}
+set core_pins {}
+foreach tap $core_taps {
+  lappend core_pins {*}[lmap iterm [dict get $tap_sinks [lindex $tap 0]] {sta::db_to_sta_pin $iterm}]
 }
 estimate_parasitics -placement
 set core_arrival [mean_arrival $core_pins]
@@ -322,6 +525,62 @@ foreach entry $macro_clocks {
     [ns $early] [ns [expr {$leaf_early / $count}]]]
 }
 close $sram_report
+
+# INPUT HOLD DELAY
+# Minimum input delays are 0, so every input path must last as long as its capture registers' clock
+# arrival at the fast corner. The delay goes on the port's own net behind its port buffer, where it
+# serves that port alone. Left to hold repair, it went onto logic that the port shares with register
+# paths, and those paths then missed setup at the slow corner.
+proc path_slack {port kind} {
+  set ends [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set delay_report [open $reports/3_cts_input_delay.txt w]
+puts $delay_report [format "%-16s %9s %9s %6s %9s %9s" port "hold ns" "setup ns" cells "hold ns" "setup ns"]
+set delay_cells 0
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set hold [path_slack $port min]
+  if {$hold eq "" || $hold >= $input_hold_margin} {
+    continue
+  }
+  set setup [path_slack $port max]
+  set hold_before $hold
+  set setup_before $setup
+  set port_net [[$block findBTerm $name] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "input $name has no port buffer"
+  }
+  lassign [$buffer getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set cells 0
+  while {$hold < $input_hold_margin} {
+    set cell [expr {$input_hold_margin - $hold > $long_delay_fast ? $long_delay_cell : $short_delay_cell}]
+    set fast_delay [expr {$cell eq $long_delay_cell ? $long_delay_fast : $short_delay_fast}]
+    if {$setup - $slow_to_fast * $fast_delay < $input_setup_reserve} {
+      break
+    }
+    insert_buffer -net [[[$buffer findITerm X] getNet] getName] -buffer_cell $cell -location $location \
+      -buffer_name input_hold -net_name input_hold_net
+    incr cells
+    set hold [path_slack $port min]
+    set setup [path_slack $port max]
+  }
+  incr delay_cells $cells
+  puts $delay_report [format "%-16s %9.3f %9.3f %6d %9.3f %9.3f" $name $hold_before $setup_before $cells $hold $setup]
+}
+close $delay_report
+puts $summary "input hold delay: $delay_cells cells behind the port buffers"
 
 # TIMING REPAIR
 # Hold is repaired with scan_en free, so that the scan chains' hops between the two trees get their

@@ -57,6 +57,46 @@ foreach port {scan_en scan_mode} {
   set_dont_touch [get_cells ${port}_port_buffer*]
 }
 
+# BIN PORT REGISTERS
+# Each bin output register drives its port buffer alone, so that its clock to Q does not grow with
+# other loads: the scan chain's next flop and the output stage's own logic move behind a buffer of
+# their own. The register keeps the smallest drive of its kind, which has the shortest clock to Q into
+# that load, and the port buffer can drive the pin on the east edge or on the north edge of the
+# engineering change.
+set bin_ports [get_ports {bin_valid bin_data* bin_rel* bin_stream* bin_index*}]
+set bin_registers 0
+foreach port $bin_ports {
+  set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set register_net [[$buffer findITerm A] getNet]
+  set register ""
+  set others {}
+  foreach iterm [$register_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set register [$iterm getInst]
+    } elseif {[$iterm getInst] ne $buffer} {
+      lappend others [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {$register eq "" || [[$register getMaster] isSequential] == 0} {
+    error "[get_full_name $port] is not driven by a register through one buffer"
+  }
+  if {[llength $others] > 0} {
+    insert_buffer -load_pins $others -buffer_cell $bin_side_buffer -buffer_name bin_side -net_name bin_side_net
+  }
+  regsub {_[0-9]+$} [[$register getMaster] getName] _1 smallest
+  $register swapMaster [[ord::get_db] findMaster $smallest]
+  $buffer swapMaster [[ord::get_db] findMaster $bin_port_buffer]
+  $buffer setDoNotTouch 1
+  incr bin_registers
+}
+puts "bin port registers driving their port buffer alone: $bin_registers"
+
 # WIDE NETS
 # The core reset, the lanes' hold enable and the scan enable each reach thousands of pins. They get
 # their trees once the cells have their places, and until then no step may buffer them, because

@@ -79,6 +79,8 @@ set padded_units {g_lane*}             ;# units whose cells keep free sites besi
 set unit_padding 1                     ;# sites on the right of each such cell
 set tie_separation 5.0
 set port_buffer sky130_fd_sc_hd__buf_8
+set bin_port_buffer sky130_fd_sc_hd__buf_6
+set bin_side_buffer sky130_fd_sc_hd__buf_1
 set slew_margin 10
 set place_setup_margin 0.1             ;# ns kept in hand against the clock tree's skew
 set cap_margin 10
