@@ -315,11 +315,26 @@ proc place_clock_buffer {block master name net_name input point} {
 }
 
 # TAPS
+# Halves a group across its longer side until no part has more than the given sinks.
+proc split_group {members most} {
+  if {[llength $members] <= $most} {
+    return [list $members]
+  }
+  set xs [lmap sink $members {lindex $sink 1}]
+  set ys [lmap sink $members {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set members [lsort -real -index $axis $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [split_group [lrange $members 0 [expr {$half - 1}]] $most] \
+    [split_group [lrange $members $half end] $most]]
+}
+
 # Groups the sinks of one source by squares of the region grid, joins groups too small for a tap
-# to their nearest neighbour, and hangs each group on a clock buffer of its own that stands on
-# the sink nearest the group's centre. Each sink is {iterm x y}. Returns {name point iterm net}
-# for each tap.
-proc build_taps {label sinks grid min_sinks buffer_master} {
+# to their nearest neighbour, halves groups too large for a shallow tree, and hangs each group on a
+# clock buffer of its own that stands on the sink nearest the group's centre. Each sink is
+# {iterm x y}. Returns {name point iterm net} for each tap.
+proc build_taps {label sinks grid min_sinks max_sinks buffer_master} {
   set groups [dict create]
   foreach sink $sinks {
     lassign $sink iterm x y
@@ -356,7 +371,11 @@ proc build_taps {label sinks grid min_sinks buffer_master} {
   set master [[ord::get_db] findMaster $buffer_master]
   set taps {}
   set index 0
+  set parts {}
   dict for {square members} $large {
+    lappend parts {*}[split_group $members $max_sinks]
+  }
+  foreach members $parts {
     set sum_x 0.0
     set sum_y 0.0
     foreach sink $members {

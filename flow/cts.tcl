@@ -201,7 +201,7 @@ foreach gate $gates {
       lappend sinks [sink_of $iterm]
     }
   }
-  set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_buffer]
+  set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer]
   remember_taps $taps
   lappend core_taps {*}$taps
   incr trunk_buffers [build_trunk gate$index $gated_net $hub [lmap tap $taps {lrange $tap 0 2}] \
@@ -209,28 +209,17 @@ foreach gate $gates {
   puts $summary "[get_full_name $gate]: [llength $sinks] sinks on [llength $taps] taps"
   incr index
 }
-set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_buffer]
+set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer]
 remember_taps $free_taps
 lappend core_taps {*}$free_taps
-# The port registers of each side stand near their pins, so their taps drive them directly, at most
-# $port_tap_sinks each in order along the group's longer side. A tree under one tap for the west
+# The port registers stand near their pins, so their taps drive them directly, without a tree, in
+# squares of the port grid and at most $port_tap_sinks to a tap. A tree under one tap for the west
 # group put 2.0 ns of stages between its tap and the registers at the slow corner.
 set port_taps {}
 set direct_taps {}
 foreach {side sinks} [list west $port_west east $port_east] {
-  if {[llength $sinks] == 0} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sinks [lsort -real -index $axis $sinks]
-  set chunks [expr {int(ceil([llength $sinks] / double($port_tap_sinks)))}]
-  set size [expr {int(ceil([llength $sinks] / double($chunks)))}]
-  for {set chunk 0} {$chunk < $chunks} {incr chunk} {
-    lappend direct_taps {*}[build_taps $side$chunk [lrange $sinks [expr {$chunk * $size}] \
-      [expr {($chunk + 1) * $size - 1}]] 1000000 1 $tap_buffer]
+  if {[llength $sinks] > 0} {
+    lappend direct_taps {*}[build_taps $side $sinks $port_tap_grid 1 $port_tap_sinks $tap_buffer]
   }
 }
 remember_taps [concat $port_taps $direct_taps]
@@ -292,46 +281,74 @@ proc tap_arrivals {taps} {
   return $arrivals
 }
 
+# Trunk wires extract at 0.14 to 0.18 fF/um with their spacing rule, against the 0.215 fF/um of met3
+# that placement estimates assume, and the far taps came out up to 0.5 ns early after routing. The
+# taps are balanced with the trunk's own figure.
 set_propagated_clock [all_clocks]
+set_layer_rc -layer met3 -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
+set_wire_rc -clock -layer met3
 estimate_parasitics -placement
-set arrivals [tap_arrivals $core_taps]
-set first_arrivals $arrivals
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set padding 0
-set pad_stages [dict create]
-foreach tap $core_taps {
-  lassign $tap name point input
-  set stages [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_stage_delay + 0.3))}]
-  dict set pad_stages $name $stages
-  lassign $point x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
-      -location [list $x $y] -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
-    incr padding
-  }
-}
-estimate_parasitics -placement
-set arrivals [dict create]
-foreach size $tap_sizes {
-  foreach tap $core_taps {
-    [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $size]
-  }
-  dict set arrivals $size [tap_arrivals $core_taps]
-}
-set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals [lindex $tap_sizes 0]]]]
-foreach tap $core_taps {
-  set name [lindex $tap 0]
-  set choice [lindex $tap_sizes 0]
-  foreach size $tap_sizes {
-    set error [expr {abs($latest - [dict get $arrivals $size $name])}]
-    if {$size eq [lindex $tap_sizes 0] || $error < $best_error} {
-      set choice $size
-      set best_error $error
+# Each set of taps is brought to its latest tap, first by whole padding buffers and then by the
+# size of each tap buffer, from the sizes given. Returns that latest mean arrival. The port taps
+# keep their largest size, since they drive registers directly.
+proc balance_taps {taps tap_sizes} {
+  global first_arrivals pad_stages padding pad_stage_delay pad_buffer
+  set arrivals [tap_arrivals $taps]
+  set first_arrivals [dict merge $first_arrivals $arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  foreach tap $taps {
+    lassign $tap name point input
+    set stages [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_stage_delay + 0.3))}]
+    dict set pad_stages $name $stages
+    lassign $point x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
+        -location [list $x $y] -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
+      incr padding
     }
   }
-  [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $choice]
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach size $tap_sizes {
+    foreach tap $taps {
+      [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $size]
+    }
+    dict set arrivals $size [tap_arrivals $taps]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals [lindex $tap_sizes 0]]]]
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    set choice [lindex $tap_sizes 0]
+    foreach size $tap_sizes {
+      set error [expr {abs($latest - [dict get $arrivals $size $name])}]
+      if {$size eq [lindex $tap_sizes 0] || $error < $best_error} {
+        set choice $size
+        set best_error $error
+      }
+    }
+    [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $choice]
+  }
+  return $latest
+}
+
+set first_arrivals [dict create]
+set pad_stages [dict create]
+set padding 0
+set latest [balance_taps $core_taps $tap_sizes]
+foreach side {west east} {
+  set side_taps {}
+  foreach tap $direct_taps {
+    if {[string match ${side}_* [lindex $tap 0]]} {
+      lappend side_taps $tap
+    }
+  }
+  if {[llength $side_taps] > 0} {
+    puts $summary [format "%s port taps aimed at %.3f ns at ss" $side [balance_taps $side_taps [lrange $tap_sizes 0 0]]]
+  }
 }
 puts $summary "balance: $padding padding buffers, taps aimed at [format %.3f $latest] ns at ss"
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 set final_arrivals [tap_arrivals [concat $core_taps $port_taps $direct_taps]]
 set tap_report [open $reports/3_cts_taps.txt w]
 puts $tap_report [format "%-10s %6s %16s %8s %8s %6s %-26s %8s" tap sinks "place um" input "built" pads size "mean ns"]

@@ -21,6 +21,57 @@ def name_value(text):
     return name, value
 
 
+AIM_GROUPS = ('core_skew', 'west', 'east', 'sram_lead', 'cfg_offset')
+
+
+def aim(text):
+    group, separator, window = text.partition('=')
+    parts = window.split(':')
+    if not separator or group not in AIM_GROUPS or len(parts) != 3:
+        raise argparse.ArgumentTypeError(f'expected GROUP=CORNER:LOW:HIGH with GROUP in {AIM_GROUPS}, got {text!r}')
+    return group, parts[0], float(parts[1]), float(parts[2])
+
+
+def die_middle(def_path):
+    """The x of the die's middle in microns, from the DEF's header."""
+    units = None
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                units = float(line.split()[3])
+            if line.startswith('DIEAREA') and units:
+                points = [int(value) for value in re.findall(r'-?\d+', line)]
+                return (points[0] + points[2]) / 2.0 / units
+            if line.startswith('COMPONENTS'):
+                break
+    raise ValueError(f'{def_path}: no DIEAREA ahead of the components')
+
+
+def group_figures(clocks, pairs, middle_um):
+    """Figures of the clk groups and the register-port clock, in ns, from one corner's measurement."""
+    clock = clocks.get('clk')
+    if clock is None:
+        raise ValueError('clk reaches no register')
+    source = clock['source']
+    core = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and not sink[3]]
+    west = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and sink[3] and sink[4] < middle_um]
+    east = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and sink[3] and sink[4] >= middle_um]
+    figures = {
+        'core_skew': (max(core) - min(core), max(core) - min(core), f'{len(core)} core registers'),
+        'west': (min(west), max(west), f'{len(west)} registers') if west else None,
+        'east': (min(east), max(east), f'{len(east)} registers') if east else None,
+    }
+    leads = [(pin, capture - arrival, side, count) for pin, arrival, side, count, capture in pairs]
+    if leads:
+        figures['sram_lead'] = (min(lead for _, lead, _, _ in leads), max(lead for _, lead, _, _ in leads),
+                                f'{len(leads)} macro clock pins')
+    config = clocks.get('cfg_clk')
+    if config is not None and config['sinks'] and core:
+        offset = statistics.fmean(sink[1] - config['source'] for sink in config['sinks']) - statistics.fmean(core)
+        figures['cfg_offset'] = (offset, offset, 'cfg_clk mean less core mean')
+    return figures, leads
+
+
 def clock_path_slew_limits(sdc_path):
     """Return the set_max_transition -clock_path limits of an SDC in ns, by clock name or '*'."""
     with open(sdc_path) as sdc:
@@ -50,7 +101,8 @@ def measure(arguments, mode, sdc, corner, liberty, out_dir):
                        CLOCK_SDC=sdc,
                        CLOCK_SPEF=arguments.spef or '',
                        CLOCK_RC=arguments.rc or '',
-                       CLOCK_OUT=out_file)
+                       CLOCK_OUT=out_file,
+                       CLOCK_PORT_EXTRA=arguments.port_extra or '-')
     if os.path.exists(out_file):
         os.remove(out_file)
     command = shlex.split(arguments.program) + [MEASURE_SCRIPT]
@@ -67,6 +119,7 @@ def measure(arguments, mode, sdc, corner, liberty, out_dir):
 
 def read_measurement(path):
     clocks = {}
+    pairs = []
     with open(path) as measurement:
         for line in measurement:
             words = line.split()
@@ -78,13 +131,18 @@ def read_measurement(path):
             elif words[0] == 'levels':
                 clocks[words[1]]['levels'] = int(words[2])
             elif words[0] == 'sink':
-                clocks[words[1]]['sinks'].append((words[2], float(words[3]), words[4], words[5] == '1'))
-    return clocks
+                clocks[words[1]]['sinks'].append((words[2], float(words[3]), words[4], words[5] == '1',
+                                                  float(words[6])))
+            elif words[0] == 'pair':
+                pairs.append((words[1], float(words[2]), words[3], int(words[4]), float(words[5])))
+            else:
+                raise ValueError(f'{path}: unread line: {line.strip()}')
+    return clocks, pairs
 
 
 def summarize(clock):
-    insertion = [arrival - clock['source'] for _, arrival, _, _ in clock['sinks']]
-    at_ports = [arrival - clock['source'] for _, arrival, _, port in clock['sinks'] if port]
+    insertion = [sink[1] - clock['source'] for sink in clock['sinks']]
+    at_ports = [sink[1] - clock['source'] for sink in clock['sinks'] if sink[3]]
     return {
         'sinks': len(insertion),
         'macros': sum(1 for sink in clock['sinks'] if sink[2] == 'macro'),
@@ -110,7 +168,10 @@ def main():
     parser.add_argument('--mode', action='append', type=name_value, required=True, help='NAME=SDC')
     parser.add_argument('--spef', help='parasitics; without it they are estimated from placement')
     parser.add_argument('--rc', help='Tcl that sets the wire RC for estimated parasitics')
-    parser.add_argument('--max-skew', type=float, help='limit on the skew of every clock, ns')
+    parser.add_argument('--aim', action='append', type=aim, default=[],
+                        help='GROUP=CORNER:LOW:HIGH in ns; groups: core_skew, west, east, sram_lead, cfg_offset')
+    parser.add_argument('--port-extra', default='',
+                        help='instances counted with the port registers although no port path reaches them')
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--timeout', type=int, default=1800, help='seconds for one corner and mode')
     parser.add_argument('--out', required=True, help='folder for the logs, measurements and table')
@@ -135,10 +196,15 @@ def main():
               'port sinks', 'port skew ns', 'slew ps', 'limit ps')
     rows = [header]
     over_limit = []
-    for (mode, sdc, corner, _), (clocks, error) in zip(runs, results):
+    middle = die_middle(arguments.def_file)
+    group_rows = [('mode', 'corner', 'group', 'low ns', 'high ns', 'aim ns', 'result', 'over')]
+    pair_rows = [('mode', 'corner', 'macro clock pin', 'side', 'registers', 'pin ns', 'registers ns', 'lead ns')]
+    aimed = {(group, corner) for group, corner, _, _ in arguments.aim}
+    for (mode, sdc, corner, _), (measurement, error) in zip(runs, results):
         if error:
             problems.append(error)
             continue
+        clocks, pairs = measurement
         limits = clock_path_slew_limits(sdc)
         for name, clock in sorted(clocks.items()):
             figures = summarize(clock)
@@ -149,9 +215,6 @@ def main():
                          f'{figures["slew"] * 1000:.0f}', '-' if limit is None else f'{limit * 1000:.0f}'))
             if figures['sinks'] == 0:
                 problems.append(f'{mode} {corner} {name}: no register clock pin reached')
-            if arguments.max_skew is not None and figures['skew'] > arguments.max_skew:
-                problems.append(f'{mode} {corner} {name}: skew {figures["skew"]:.4f} ns is over the limit of '
-                                f'{arguments.max_skew:.4f} ns')
             if limit is not None:
                 over = sorted(((slew, pin) for pin, slew in clock['tree'] if slew > limit), reverse=True)
                 if over:
@@ -159,11 +222,53 @@ def main():
                                     f'{limit * 1000:.0f} ps')
                     over_limit += [f'{mode} {corner} {name}: {pin} {slew * 1000:.0f} ps' for slew, pin in over[:20]]
 
+        # GROUPS AGAINST THEIR AIMS
+        try:
+            figures, leads = group_figures(clocks, pairs, middle)
+        except ValueError as fault:
+            problems.append(f'{mode} {corner}: {fault}')
+            continue
+        for pin, lead, side, count in leads:
+            arrival = next(pair[1] for pair in pairs if pair[0] == pin) - clocks['clk']['source']
+            pair_rows.append((mode, corner, pin, side, count, f'{arrival:.3f}', f'{arrival + lead:.3f}',
+                              f'{lead:.3f}'))
+            if count == 0:
+                problems.append(f'{mode} {corner}: {pin} has no registers to pair with')
+        for group, aim_corner, low, high in arguments.aim:
+            if aim_corner != corner:
+                continue
+            figure = figures.get(group)
+            if figure is None:
+                problems.append(f'{mode} {corner} {group}: nothing measured')
+                continue
+            least, most, what = figure
+            over = []
+            if group == 'sram_lead':
+                over = [f'{pin} {lead:.3f}' for pin, lead, _, _ in leads if not low <= lead <= high]
+            elif least < low or most > high:
+                over = [what]
+            result = 'FAIL' if over else 'pass'
+            group_rows.append((mode, corner, group, f'{least:.3f}', f'{most:.3f}', f'{low:.2f} to {high:.2f}', result,
+                               ', '.join(over)))
+            if over:
+                problems.append(f'{mode} {corner} {group}: {least:.3f} to {most:.3f} ns is outside its aim of '
+                                f'{low:.2f} to {high:.2f} ns ({", ".join(over)})')
+        for group in AIM_GROUPS:
+            if group in figures and (group, corner) not in aimed:
+                least, most, _ = figures[group]
+                group_rows.append((mode, corner, group, f'{least:.3f}', f'{most:.3f}', '-', 'shown', ''))
+
     widths = [max(len(str(row[column])) for row in rows) for column in range(len(header))]
     lines = ['  '.join(str(value).rjust(width) for value, width in zip(row, widths)) for row in rows]
+    for table in (group_rows, pair_rows):
+        lines.append('')
+        widths = [max(len(str(row[column])) for row in table) for column in range(len(table[0]))]
+        lines += ['  '.join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
     lines.append('')
     lines.append('Insertion delay runs from the clock pin to the clock pins of flops and macros, as late arrivals '
-                 'with the SDC\'s derates.')
+                 'with the SDC\'s derates. Core registers are the clk flops that no port path reaches; west and east '
+                 'are those that one does, by their side of the die; an SRAM clock pin\'s lead is the mean arrival '
+                 'of the registers that capture its read data (or launch its inputs) less its own.')
     lines += problems
     lines += over_limit
     lines.append('clock report: ' + (f'FAIL, {len(problems)} problems' if problems else 'PASS'))

@@ -121,11 +121,47 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
   }
 }
 
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 dict for {instance entry} $register_clock_pin {
   lassign $entry pin clock_name
   set kind [expr {[get_property [get_lib_cells -of_objects [get_cells $instance]] is_memory] ? "macro" : "flop"}]
-  set port [dict exists $at_port $instance]
-  puts $out "sink $clock_name [get_full_name $pin] [ns [get_property $pin arrival_max_rise]] $kind $port"
+  set port [expr {[dict exists $at_port $instance] || [string match $::env(CLOCK_PORT_EXTRA) $instance]}]
+  set box [[[ord::get_db_block] findInst $instance] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  puts $out "sink $clock_name [get_full_name $pin] [ns [get_property $pin arrival_max_rise]] $kind $port [format %.1f $x]"
+}
+
+# SRAM CLOCK PINS
+# Each macro clock pin is paired with the registers that capture its read data, or with those that
+# launch its inputs where the port only writes.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set instance [instance_of $pin]
+  if {![get_property [get_lib_cells -of_objects [get_cells $instance]] is_memory]} {
+    continue
+  }
+  if {![regexp {clk([0-9])$} [get_full_name $pin] -> port]} {
+    continue
+  }
+  set registers [get_fanout -from [get_pins -quiet $instance/dout${port}*] -endpoints_only -only_cells]
+  set side capture
+  if {[llength $registers] == 0} {
+    set registers [get_fanin -to [get_pins -quiet "$instance/addr${port}* $instance/din${port}* $instance/csb${port}"] \
+      -startpoints_only -only_cells]
+    set side launch
+  }
+  set arrivals {}
+  foreach register $registers {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"]
+    if {[llength $clock_pin] == 1} {
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts $out "pair [get_full_name $pin] [ns [get_property $pin arrival_max_rise]] $side 0 nan"
+  } else {
+    puts $out "pair [get_full_name $pin] [ns [get_property $pin arrival_max_rise]] $side [llength $arrivals]\
+ [ns [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+  }
 }
 
 close $out

@@ -88,31 +88,46 @@ FINAL_DEF ?= $(or $(filter %.def,$(FINAL_OUTPUTS)),$(BUILD)/pnr/final.def)
 FINAL_SPEF ?= $(FINAL_DEF:.def=.spef)
 TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-# The skew aim of the specification's clock tree section.
-CLOCK_MAX_SKEW_NS := 0.200
 
-clock_report = python3 scripts/clock_report.py --program "$(CLOCK_REPORT_PROGRAM)" --def $(FINAL_DEF) \
+# The aims of the specification's clock tree section, in ns at the slow and
+# fast corners: the spread of the core registers, the window of each port
+# group, each SRAM clock pin's lead on its registers, and the register-port
+# clock's mean against the core registers'.
+CLOCK_AIMS := core_skew=ss:0:0.45 core_skew=ff:0:0.25 \
+    west=ss:1.5:2.9 west=ff:0.5:1.5 \
+    east=ss:1.8:2.9 east=ff:0.6:1.5 \
+    sram_lead=ss:-0.15:0.6 sram_lead=ff:-0.1:0.35 \
+    cfg_offset=ss:-0.3:0.3 cfg_offset=ff:-0.3:0.3
+# Clocked with the port registers, although no port path reaches it.
+CLOCK_PORT_EXTRA := u_core_rst_sync.release_q*
+
+clock_report = python3 scripts/clock_report.py --program "$(CLOCK_REPORT_PROGRAM)" \
     --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
     $(addprefix --lef ,$(SRAM_LEFS)) $(addprefix --macro-lib ,$(SRAM_LIBS)) \
-    $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl)
+    $(addprefix --aim ,$(CLOCK_AIMS)) --port-extra '$(CLOCK_PORT_EXTRA)'
 
 .PHONY: clock-report clock-report-bad
 checks: clock-report clock-report-bad
 
 clock-report: $(FINAL_DEF)
-	$(clock_report) --corner ss=$(SLOW_LIB) --corner tt=$(TYPICAL_LIB) --corner ff=$(FAST_LIB) \
-	    --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --max-skew $(CLOCK_MAX_SKEW_NS) --out $(CLOCK_DIR)
+	$(clock_report) --def $(FINAL_DEF) \
+	    $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF),--rc $(PLATFORM_DIR)/setRC.tcl) \
+	    --corner ss=$(SLOW_LIB) --corner tt=$(TYPICAL_LIB) --corner ff=$(FAST_LIB) \
+	    --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --out $(CLOCK_DIR)
 
-# The report must fail on a skew limit of 1 ps and on a copy of the functional
-# SDC with a 10 ps slew limit on the clock paths, which no tree meets.
+# The report must fail on a copy of the layout in which the bin_valid register
+# is clocked from a leaf of the core tree instead of its port tap.
 clock-report-bad: $(FINAL_DEF)
-	mkdir -p $(CLOCK_DIR)
-	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 0.010 [get_clocks clk]'; } > $(CLOCK_DIR)/bad.sdc
-	! $(clock_report) --corner ss=$(SLOW_LIB) --mode func=$(CLOCK_DIR)/bad.sdc --max-skew 0.001 \
-	    --out $(CLOCK_DIR)/bad > $(CLOCK_DIR)/bad.txt
-	grep -h 'over the' $(CLOCK_DIR)/bad.txt
-	grep -q 'skew .* over the limit' $(CLOCK_DIR)/bad.txt
-	grep -q 'over the slew limit of 10 ps' $(CLOCK_DIR)/bad.txt
-	@echo "clock-report-bad: the report failed on both limits, as it must"
+	mkdir -p $(CLOCK_DIR)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pin = re.search(r" \( (\S*bin_valid\S*) CLK \)", text); \
+	    leaf = re.search(r"\n- (clknet_leaf_\S+)", text); \
+	    text = text.replace(pin.group(0), "", 1); \
+	    text = text.replace(leaf.group(0), leaf.group(0) + pin.group(0), 1); \
+	    open(sys.argv[2], "w").write(text)' $(FINAL_DEF) $(CLOCK_DIR)/bad/bad.def
+	! $(clock_report) --def $(CLOCK_DIR)/bad/bad.def --rc $(PLATFORM_DIR)/setRC.tcl --corner ss=$(SLOW_LIB) \
+	    --mode func=$(SDC_FUNC) --out $(CLOCK_DIR)/bad > $(CLOCK_DIR)/bad.txt
+	grep -h 'east: .* outside its aim' $(CLOCK_DIR)/bad.txt
+	@echo "clock-report-bad: the report failed on the misclocked port register, as it must"
 
 CLEAN_DIRS += $(CHECK_DIR)
