@@ -23,16 +23,16 @@ set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set corridor_min_width 40.0            ;# um, free bands of the core that carry a trunk
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 1000.0               ;# um of wire a trunk buffer drives
-set trunk_spacing_rule {met3:met4 *2}  ;# twice the layers' own spacing
+set port_trunk_spacing 1400.0          ;# um, fewer stages to the port registers
 set trunk_wire_resistance 1.567e-04     ;# kohm/um, met3 and met4
-set trunk_wire_capacitance 1.6e-04     ;# pF/um, extracted with the spacing rule
+set trunk_wire_capacitance 1.86e-04    ;# pF/um of span, extracted
 set trunk_pin_length 35.0              ;# um of wire with the input load of one trunk buffer
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_grid 180.0                     ;# um, squares that group sinks onto taps
 set tap_min_sinks 60
 set tap_max_sinks 250                   ;# more sinks gave the tree builder a third or fourth level
 set port_tap_grid 100.0                ;# um
-set port_tap_sinks 32                   ;# port registers on one tap buffer, without a tree
+set port_tap_sinks 12                   ;# port registers on one tap buffer, without a tree
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
 set pad_stage_delay 0.28               ;# ns at the slow corner, one padding buffer
 set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4

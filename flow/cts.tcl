@@ -233,21 +233,13 @@ foreach side {west east} {
     }
   }
   if {[llength $targets] > 0} {
-    incr trunk_buffers [build_trunk $side $clock_net $hub $targets $trunk_spacing $trunk_pin_length $trunk_buffer]
+    incr trunk_buffers [build_trunk $side $clock_net $hub $targets $port_trunk_spacing $trunk_pin_length \
+      $trunk_buffer]
   }
 }
 puts $summary "free sinks: [llength $free_sinks] on [llength $free_taps] taps; port registers: [llength $port_west] west,\
   [llength $port_east] east"
 puts $summary "trunk buffers: $trunk_buffers"
-
-# Trunk wires route at twice the spacing on met3 and met4. Their load is mostly coupling to the
-# neighbouring tracks, so each trunk buffer drives about a third less capacitance.
-create_ndr -name clock_trunk -spacing $trunk_spacing_rule
-foreach net [$block getNets] {
-  if {[string match clknet_trunk_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
 
 # LEAVES
 # Leaves drive at most 32 pins within 60 um. With the builder's own clusters of up to 64 pins, 164
@@ -261,8 +253,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
 
 # BALANCE
-# Taps of the free trunk and of the gates are brought to the latest one's mean arrival at the slow
-# corner: first by clock buffers ahead of each tap buffer, then by the size of the tap buffer.
+# The taps are measured on a trial global route, whose wires follow the corridors as the router will,
+# and brought to the latest tap of their set: first by clock buffers ahead of each tap buffer, then by
+# the size of the tap buffer. Balanced on placement estimates instead, whose wires run straight, the
+# core registers spread over 0.9 ns at the slow corner after routing. The new buffers and sizes only
+# change the tap's own short nets, so their effect is measured on placement estimates.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -281,24 +276,39 @@ proc tap_arrivals {taps} {
   return $arrivals
 }
 
-# Trunk wires extract at 0.14 to 0.18 fF/um with their spacing rule, against the 0.215 fF/um of met3
-# that placement estimates assume, and the far taps came out up to 0.5 ns early after routing. The
-# taps are balanced with the trunk's own figure.
 set_propagated_clock [all_clocks]
-set_layer_rc -layer met3 -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
-set_wire_rc -clock -layer met3
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set routed_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
+set cfg_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "cfg_clk"} {
+    lappend cfg_pins $pin
+  }
+}
+set cfg_routed [mean_arrival $cfg_pins]
 estimate_parasitics -placement
-# Each set of taps is brought to its latest tap, first by whole padding buffers and then by the
-# size of each tap buffer, from the sizes given. Returns that latest mean arrival. The port taps
-# keep their largest size, since they drive registers directly.
+
+# Each set of taps is moved by what it lacks of its latest tap on the trial route, first by whole
+# padding buffers and then by the size of each tap buffer, from the sizes given. The port taps keep
+# their largest size, since they drive registers directly. Returns the latest arrival on the route.
 proc balance_taps {taps tap_sizes} {
-  global first_arrivals pad_stages padding pad_stage_delay pad_buffer
-  set arrivals [tap_arrivals $taps]
-  set first_arrivals [dict merge $first_arrivals $arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  global first_arrivals pad_stages padding pad_stage_delay pad_buffer routed_arrivals
+  set latest 0.0
+  foreach tap $taps {
+    set latest [expr {max($latest, [dict get $routed_arrivals [lindex $tap 0]])}]
+  }
+  set before [tap_arrivals $taps]
+  set aims [dict create]
   foreach tap $taps {
     lassign $tap name point input
-    set stages [expr {int(floor(($latest - [dict get $arrivals $name]) / $pad_stage_delay + 0.3))}]
+    set lack [expr {$latest - [dict get $routed_arrivals $name]}]
+    dict set first_arrivals $name [dict get $routed_arrivals $name]
+    dict set aims $name [expr {[dict get $before $name] + $lack}]
+    set stages [expr {int(floor($lack / $pad_stage_delay + 0.3))}]
     dict set pad_stages $name $stages
     lassign $point x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -315,12 +325,11 @@ proc balance_taps {taps tap_sizes} {
     }
     dict set arrivals $size [tap_arrivals $taps]
   }
-  set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals [lindex $tap_sizes 0]]]]
   foreach tap $taps {
     set name [lindex $tap 0]
     set choice [lindex $tap_sizes 0]
     foreach size $tap_sizes {
-      set error [expr {abs($latest - [dict get $arrivals $size $name])}]
+      set error [expr {abs([dict get $aims $name] - [dict get $arrivals $size $name])}]
       if {$size eq [lindex $tap_sizes 0] || $error < $best_error} {
         set choice $size
         set best_error $error
@@ -347,7 +356,6 @@ foreach side {west east} {
   }
 }
 puts $summary "balance: $padding padding buffers, taps aimed at [format %.3f $latest] ns at ss"
-source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set final_arrivals [tap_arrivals [concat $core_taps $port_taps $direct_taps]]
 set tap_report [open $reports/3_cts_taps.txt w]
@@ -363,28 +371,15 @@ foreach tap [concat $core_taps $port_taps $direct_taps] {
 close $tap_report
 
 # SRAM CLOCK PINS AGAIN
-# A macro pin joins the leaf of its registers' source whose buffer stands nearest to the pin: a
-# clock buffer of its own beside the pin, in parallel with that leaf's buffer. Hung on the leaf
+# A macro pin joins the leaf of its registers' tap whose buffer stands nearest to the pin: a clock
+# buffer of its own beside the pin, in parallel with that leaf's buffer. Hung on the leaf
 # itself, one pin's detour round its macro made the leaf 839 um of wire, and the leaf's registers
 # and the pin reached 208 and 285 ps of slew at the typical corner.
-proc clock_source {net} {
-  while 1 {
-    set driver ""
-    foreach source [$net getITerms] {
-      if {[$source isOutputSignal]} {
-        set driver [$source getInst]
-      }
-    }
-    if {$driver eq "" || ![string match *__clkbuf_* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Leaves below the core taps, by the source above them.
+# Leaves below each core tap.
 array unset leaves
 foreach tap $core_taps {
+  set name [lindex $tap 0]
+  set leaves($name) {}
   set frontier [list [lindex $tap 3]]
   while {[llength $frontier] > 0} {
     set next {}
@@ -393,20 +388,25 @@ foreach tap $core_taps {
         if {[$iterm isOutputSignal] || ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
           continue
         }
-        set output [[[$iterm getInst] findITerm X] getNet]
         if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-          lappend leaves([clock_source $net]) [$iterm getInst]
+          lappend leaves($name) [$iterm getInst]
         } else {
-          lappend next $output
+          lappend next [[[$iterm getInst] findITerm X] getNet]
         }
       }
     }
     set frontier $next
   }
 }
+set tap_of [dict create]
+dict for {name iterms} $tap_sinks {
+  foreach iterm $iterms {
+    dict set tap_of $iterm $name
+  }
+}
 
 set sram_report [open $reports/3_cts_sram_clock.txt w]
-puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers source "leaf net" "distance um"]
+puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers tap "leaf net" "distance um"]
 set sram_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm root side clock_pins
@@ -414,7 +414,18 @@ foreach entry $macro_clocks {
   if {[llength $clock_pins] == 0} {
     error "$pin: no registers take its read data or launch its inputs"
   }
-  set source [clock_source [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]]
+  # The macro pin hangs on a leaf of the tap that clocks most of its registers.
+  set votes [dict create]
+  foreach clock_pin $clock_pins {
+    set register_iterm [sta::sta_to_db_pin $clock_pin]
+    if {[dict exists $tap_of $register_iterm] && [info exists leaves([dict get $tap_of $register_iterm])]} {
+      dict incr votes [dict get $tap_of $register_iterm]
+    }
+  }
+  if {[dict size $votes] == 0} {
+    error "$pin: none of its registers hangs on a core tap"
+  }
+  set source [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -482,24 +493,13 @@ puts $summary "small clock nets buffered: $small_clocks"
 # REGISTER PORT CLOCK
 # In shift mode the tester drives both clocks in phase, and the register port's crossings are timed
 # between them. The register-port tree is small and arrives about 3 ns before the core tree, so it
-# is delayed by a chain of clock buffers at its root until its registers arrive with the core
-# registers that they exchange data with.
-set cfg_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "cfg_clk"} {
-    lappend cfg_pins $pin
-  }
-}
-set core_pins {}
-foreach tap $core_taps {
-  lappend core_pins {*}[lmap iterm [dict get $tap_sinks [lindex $tap 0]] {sta::db_to_sta_pin $iterm}]
-}
+# is delayed by a chain of clock buffers at its root until its registers arrive, on the trial route,
+# with the core registers that they exchange data with.
 estimate_parasitics -placement
-set core_arrival [mean_arrival $core_pins]
+set cfg_aim [expr {[mean_arrival $cfg_pins] + $latest - $cfg_routed - 0.1}]
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
-set delay_master [[ord::get_db] findMaster $delay_clock_buffer]
 set delays 0
-while {[mean_arrival $cfg_pins] < $core_arrival - 0.1 && $delays < 40} {
+while {[mean_arrival $cfg_pins] < $cfg_aim && $delays < 40} {
   insert_buffer -net [get_nets -of_objects [get_ports cfg_clk]] -buffer_cell $delay_clock_buffer \
     -location [list [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}] \
       [expr {[$cfg_pin_box yMax] / double($dbu) + 10.0 + 2.72 * ($delays % 8)}]] \
@@ -507,8 +507,8 @@ while {[mean_arrival $cfg_pins] < $core_arrival - 0.1 && $delays < 40} {
   incr delays
   estimate_parasitics -placement
 }
-puts $summary [format "register-port clock delayed by %d buffers: %.2f ns against %.2f ns for the core registers" \
-  $delays [mean_arrival $cfg_pins] $core_arrival]
+puts $summary [format "register-port clock delayed by %d buffers: %.2f ns on the trial route before, core taps at %.2f ns" \
+  $delays $cfg_routed $latest]
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are referenced to the clock at the pin, so they are read again with propagated clocks.
@@ -546,7 +546,7 @@ close $sram_report
 # INPUT HOLD DELAY
 # Minimum input delays are 0, so every input path must last as long as its capture registers' clock
 # arrival at the fast corner. The delay goes on the port's own net behind its port buffer, where it
-# serves that port alone. Left to hold repair, it went onto logic that the port shares with register
+# serves that port alone, and repair keeps it. Left to hold repair, it went onto logic that the port shares with register
 # paths, and those paths then missed setup at the slow corner.
 proc path_slack {port kind} {
   set ends [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
@@ -587,8 +587,8 @@ foreach port [all_inputs -no_clocks] {
     if {$setup - $slow_to_fast * $fast_delay < $input_setup_reserve} {
       break
     }
-    insert_buffer -net [[[$buffer findITerm X] getNet] getName] -buffer_cell $cell -location $location \
-      -buffer_name input_hold -net_name input_hold_net
+    set_dont_touch [insert_buffer -net [[[$buffer findITerm X] getNet] getName] -buffer_cell $cell \
+      -location $location -buffer_name input_hold -net_name input_hold_net]
     incr cells
     set hold [path_slack $port min]
     set setup [path_slack $port max]
@@ -600,6 +600,32 @@ close $delay_report
 puts $summary "input hold delay: $delay_cells cells behind the port buffers"
 
 # TIMING REPAIR
+# The bin output registers keep the size that the placement gave them. Repair upsized some of them,
+# whose clock to Q into the port buffer then grew from 0.9 to 1.2 ns at the slow corner.
+foreach port [get_ports {bin_valid bin_data* bin_rel* bin_stream* bin_index*}] {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer \
+    -filter "direction == input"]] -filter "direction == output"]]
+}
+
+# The scan enable and scan mode are constants under the functional SDC, so no repair sees the slew
+# on their fanout trees, which sign-off reads in shift mode. Their limits are mended here on
+# placement estimates. Left to the rounds after routing, one tree net of 1.5 mm kept 1.7 ns of slew,
+# because each round that buffered it also cost setup elsewhere and was undone.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[string match fanout_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
 # Hold is repaired with scan_en free, so that the scan chains' hops between the two trees get their
 # hold delay too, which the functional constraints would hide.
 repair_timing -setup -setup_margin $setup_margin

@@ -139,7 +139,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![get_property [get_lib_cells -of_objects [get_cells $instance]] is_memory]} {
     continue
   }
-  if {![regexp {clk([0-9])$} [get_full_name $pin] -> port]} {
+  if {![regexp {clk([0-9])$} [get_full_name $pin] -> port] || [llength [clock_names $pin]] != 1} {
     continue
   }
   set registers [get_fanout -from [get_pins -quiet $instance/dout${port}*] -endpoints_only -only_cells]
