@@ -34,7 +34,8 @@ set tap_max_sinks 250                   ;# more sinks gave the tree builder a th
 set port_tap_grid 100.0                ;# um
 set port_tap_sinks 12                   ;# port registers on one tap buffer, without a tree
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
-set pad_stage_delay 0.28               ;# ns at the slow corner, one padding buffer
+set pad_stage_delay 0.21               ;# ns at the slow corner, one padding buffer
+set pad_rounds 3
 set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2}
 set core_reset_release {u_core_rst_sync.release_q*}

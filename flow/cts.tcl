@@ -253,11 +253,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
 
 # BALANCE
-# The taps are measured on a trial global route, whose wires follow the corridors as the router will,
-# and brought to the latest tap of their set: first by clock buffers ahead of each tap buffer, then by
-# the size of the tap buffer. Balanced on placement estimates instead, whose wires run straight, the
-# core registers spread over 0.9 ns at the slow corner after routing. The new buffers and sizes only
-# change the tap's own short nets, so their effect is measured on placement estimates.
+# The taps are brought to the latest tap of their set on placement estimates: first by clock buffers
+# ahead of each tap buffer, then by the size of the tap buffer. Routed, each tap came out 0.2 to 0.5
+# ns later than estimated, the same within 0.09 ns (one standard deviation) from tap to tap. Balanced
+# on a trial global route instead, whose wires are longer than the router's on the long trunk runs,
+# the taps spread by 0.18 ns after routing.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -277,47 +277,48 @@ proc tap_arrivals {taps} {
 }
 
 set_propagated_clock [all_clocks]
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set routed_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
+estimate_parasitics -placement
 set cfg_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "cfg_clk"} {
     lappend cfg_pins $pin
   }
 }
-set cfg_routed [mean_arrival $cfg_pins]
-estimate_parasitics -placement
+set built_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
 
-# Each set of taps is moved by what it lacks of its latest tap on the trial route, first by whole
-# padding buffers and then by the size of each tap buffer, from the sizes given. The port taps keep
-# their largest size, since they drive registers directly. Returns the latest arrival on the route.
+# Each set of taps is moved by what it lacks of its latest tap, first by whole padding buffers and
+# then by the size of each tap buffer, from the sizes given. The port taps keep their largest size,
+# since they drive registers directly. Returns the latest arrival.
 proc balance_taps {taps tap_sizes} {
-  global first_arrivals pad_stages padding pad_stage_delay pad_buffer routed_arrivals
+  global first_arrivals pad_stages padding pad_stage_delay pad_buffer pad_rounds built_arrivals
   set latest 0.0
   foreach tap $taps {
-    set latest [expr {max($latest, [dict get $routed_arrivals [lindex $tap 0]])}]
+    set latest [expr {max($latest, [dict get $built_arrivals [lindex $tap 0]])}]
   }
   set before [tap_arrivals $taps]
   set aims [dict create]
   foreach tap $taps {
-    lassign $tap name point input
-    set lack [expr {$latest - [dict get $routed_arrivals $name]}]
-    dict set first_arrivals $name [dict get $routed_arrivals $name]
-    dict set aims $name [expr {[dict get $before $name] + $lack}]
-    set stages [expr {int(floor($lack / $pad_stage_delay + 0.3))}]
-    dict set pad_stages $name $stages
-    lassign $point x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
-        -location [list $x $y] -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
-      incr padding
-    }
+    set name [lindex $tap 0]
+    dict set first_arrivals $name [dict get $built_arrivals $name]
+    dict set aims $name [expr {[dict get $before $name] + $latest - [dict get $built_arrivals $name]}]
+    dict set pad_stages $name 0
   }
-  estimate_parasitics -placement
+  # A padding buffer's delay depends on what follows it, so the buffers go in over a few rounds.
+  for {set round 0} {$round < $pad_rounds} {incr round} {
+    set arrivals [tap_arrivals $taps]
+    foreach tap $taps {
+      lassign $tap name point input
+      set stages [expr {int(floor(([dict get $aims $name] - [dict get $arrivals $name]) / $pad_stage_delay + 0.3))}]
+      dict incr pad_stages $name $stages
+      lassign $point x y
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
+          -location [list $x $y] -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
+        incr padding
+      }
+    }
+    estimate_parasitics -placement
+  }
   set arrivals [dict create]
   foreach size $tap_sizes {
     foreach tap $taps {
@@ -493,13 +494,17 @@ puts $summary "small clock nets buffered: $small_clocks"
 # REGISTER PORT CLOCK
 # In shift mode the tester drives both clocks in phase, and the register port's crossings are timed
 # between them. The register-port tree is small and arrives about 3 ns before the core tree, so it
-# is delayed by a chain of clock buffers at its root until its registers arrive, on the trial route,
-# with the core registers that they exchange data with.
+# is delayed by a chain of clock buffers at its root until its registers arrive with the core
+# registers that they exchange data with.
+set core_pins {}
+foreach tap $core_taps {
+  lappend core_pins {*}[lmap iterm [dict get $tap_sinks [lindex $tap 0]] {sta::db_to_sta_pin $iterm}]
+}
 estimate_parasitics -placement
-set cfg_aim [expr {[mean_arrival $cfg_pins] + $latest - $cfg_routed - 0.1}]
+set core_arrival [mean_arrival $core_pins]
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set delays 0
-while {[mean_arrival $cfg_pins] < $cfg_aim && $delays < 40} {
+while {[mean_arrival $cfg_pins] < $core_arrival - 0.1 && $delays < 40} {
   insert_buffer -net [get_nets -of_objects [get_ports cfg_clk]] -buffer_cell $delay_clock_buffer \
     -location [list [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}] \
       [expr {[$cfg_pin_box yMax] / double($dbu) + 10.0 + 2.72 * ($delays % 8)}]] \
@@ -507,8 +512,8 @@ while {[mean_arrival $cfg_pins] < $cfg_aim && $delays < 40} {
   incr delays
   estimate_parasitics -placement
 }
-puts $summary [format "register-port clock delayed by %d buffers: %.2f ns on the trial route before, core taps at %.2f ns" \
-  $delays $cfg_routed $latest]
+puts $summary [format "register-port clock delayed by %d buffers: %.2f ns against %.2f ns for the core registers" \
+  $delays [mean_arrival $cfg_pins] $core_arrival]
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are referenced to the clock at the pin, so they are read again with propagated clocks.
