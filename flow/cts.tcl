@@ -604,14 +604,46 @@ foreach port [all_inputs -no_clocks] {
 close $delay_report
 puts $summary "input hold delay: $delay_cells cells behind the port buffers"
 
-# TIMING REPAIR
-# The bin output registers keep the size that the placement gave them. Repair upsized some of them,
-# whose clock to Q into the port buffer then grew from 0.9 to 1.2 ns at the slow corner.
+# BIN PORT REGISTERS
+# Each bin output register takes the smallest drive of its kind again and keeps it, and its port
+# buffer stands beside it, so that the register drives a few microns and the buffer the wire to the
+# pin. Upsized by repair, or 90 um from a buffer at the east pin, a register took 1.1 to 1.2 ns from
+# clock to Q at the slow corner, against 0.9 ns into a buffer beside it.
 foreach port [get_ports {bin_valid bin_data* bin_rel* bin_stream* bin_index*}] {
-  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer \
-    -filter "direction == input"]] -filter "direction == output"]]
+  set buffer ""
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set register [$iterm getInst]
+    }
+  }
+  regsub {_[0-9]+$} [[$register getMaster] getName] _1 smallest
+  $register swapMaster [[ord::get_db] findMaster $smallest]
+  lassign [$register getLocation] x y
+  $buffer setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+  $register setDoNotTouch 1
 }
+
+# SCAN OUTPUTS
+# Each scan output gets a port buffer at its pin, behind its gate with scan_mode. The outputs are
+# constant in the functional constraints, so buffer_ports passed them over, and a short one was left
+# driven straight from its gate.
+foreach port [get_ports scan_out*] {
+  set net [get_nets -of_objects $port]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {![string match *__buf_* [get_property $driver ref_name]]} {
+    set pin [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set_dont_touch [insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer \
+      -location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {[$pin yMax] / double($dbu) + 5.0}]] \
+      -buffer_name scan_out_buffer -net_name scan_out_buffered]
+  }
+}
+
+# TIMING REPAIR
 
 # The scan enable and scan mode are constants under the functional SDC, so no repair sees the slew
 # on their fanout trees, which sign-off reads in shift mode. Their limits are mended here on

@@ -41,13 +41,14 @@ reason = "the macros' Liberty sets a 40 ps slew limit on address pins that no ce
 # stage finds by their timed paths to and from the ports.
 [[timing.offset]]
 # A register that drives a port or another unit goes by the first name in the
-# alphabet among the wires that carry it (smp_ready, est_wdata, bin_valid).
-name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "smp_ready", "u_smp_in.wr_ptr*",
-        "est_ready", "ew_bank", "est_wdata*", "ew_valid", "ew_addr*", "ew_odd",
+# alphabet among the wires that carry it (smp_ready, est_wdata, bin_valid), and
+# synthesis adds the kind of flop to it (smp_ready$_DFF_PP0_).
+name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "smp_ready*", "u_smp_in.wr_ptr*",
+        "est_ready*", "ew_bank*", "est_wdata*", "ew_valid*", "ew_addr*", "ew_odd*",
         "u_est_in.hold*", "u_est_in.ready*", "u_est_in.word_*",
         "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "bin_*", "u_out_stage.next_*",
         "u_out_stage.valid_held*"]
-reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on a tree of their own that reaches them about 1.2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
+reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on taps of their own that reach them 1.5 to 2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
 
 # SCAN
 # The specification budgets the scan ports in shift only. In func the scan

@@ -121,7 +121,7 @@ clock-report-bad: $(FINAL_DEF)
 	mkdir -p $(CLOCK_DIR)/bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    pin = re.search(r" \( (\S*bin_valid\S*) CLK \)", text); \
-	    leaf = re.search(r"\n- (clknet_leaf_\S+)", text); \
+	    leaf = re.search(r"\n *- (clknet_leaf_\S+_clknet_tap_core_\S+)", text); \
 	    text = text.replace(pin.group(0), "", 1); \
 	    text = text.replace(leaf.group(0), leaf.group(0) + pin.group(0), 1); \
 	    open(sys.argv[2], "w").write(text)' $(FINAL_DEF) $(CLOCK_DIR)/bad/bad.def
