@@ -126,11 +126,13 @@ of "open" means that the test or run has not been carried out yet.
        2.4 ns balanced, which leaves the ECO's 4.63 ns output budget about
        0.6 ns.
      - minor
-     - Clock pin near the middle of the south edge. I/O budgeted with 2.5 ns
-       of insertion, and about 1 ns of hold delay on data inputs at the fast
-       corner.
-     - Our insertion and skew script at every corner. ECO timing run.
-     - open: insertion 5.2 ns mean at ss on run 17 against the 2.5 ns planned, so the port registers hang on an early tree of their own (about 3.4 ns); each SRAM clock pin has its own clock buffer beside it from b927910
+     - Clock pin at the foot of the gap between slots 1 and 2. Trunks of our
+       own along the corridors, clock gates at the root, and the port
+       registers on taps of their own with their own aims, derived in the
+       clock tree section; each input's hold delay on its own net.
+     - Our clock report at ss and ff against each group's aim, with its bad
+       input. ``make eco-pins``.
+     - partly: on run 29 the bin registers are clocked at 2.76 to 2.81 ns at ss and the ECO's output budget is met with +0.147 ns; core insertion is 4.40 ns mean at ss (5.03 on run 25), and the core registers' spread (0.81 ns at ss) and the SRAM pins' lag (0.35 ns) miss their aims
    * - R11
      - As worded, the passes gave 2,688 products a stream, not 3,072, because
        the fourth iteration's subtraction and decision had no pass.

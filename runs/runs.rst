@@ -279,3 +279,43 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 1,517,091 placed
      - `19_third_whole_signoff.rst <19_third_whole_signoff.rst>`_
+   * - 26
+     - b3086d0
+     - detailed route, fill: trunks from the clock pin, gates at the root
+     - -0.415 (flow)
+     - -5.3 (flow)
+     - +0.084 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - `20_clock_structure.rst <20_clock_structure.rst>`_
+   * - 27
+     - 803fabf
+     - detailed route, fill: taps balanced on a trial global route
+     - +0.029 (flow)
+     - 0
+     - +0.059 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - `20_clock_structure.rst <20_clock_structure.rst>`_
+   * - 28
+     - b58ae7c
+     - detailed route, fill; sign-off slack passes, electrical fails on 3 scan outputs without a port buffer, clocks stops on a register name
+     - +0.229 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - `20_clock_structure.rst <20_clock_structure.rst>`_
+   * - 29
+     - 1b68e86
+     - detailed route, fill; sign-off slack and clocks pass, electrical fails (5 slews), eco-pins passes
+     - +0.074 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - `20_clock_structure.rst <20_clock_structure.rst>`_

@@ -45,7 +45,7 @@ and IR drop.
 | power, workload | none | 282.9 mW (67.2 mW in the macros, an estimate) | 25 |
 | DRC | clean | clean | 25 |
 | LVS | clean | clean | 25 |
-| ECO output budget (4.63 ns), bin ports | met | missed by 0.21 to 0.61 ns (port registers clocked at 3.33 to 3.38 ns) | 16 on run 15 |
+| ECO output budget (4.63 ns), bin ports | met | +0.147 ns worst (`make eco-pins`, bin registers clocked at 2.76 to 2.81 ns) | 29 |
 
 ## Status
 
@@ -67,23 +67,22 @@ Weaknesses found and not yet answered:
   the sequencer's read slots), cause not found. Every output is proved equal
   by sign-off and by the project's equivalence job. Synthesis with Yosys's register names passed the
   check on a placed netlist but broke routed setup (run record 18).
-- The input ports' paths carry 4 to 6 ns of hold delay at the slow corner,
-  because the port registers are clocked about 1.3 ns after the pin at the
-  fast corner against a minimum input delay of 0. A new placement can push
-  them 1.1 ns past setup (runs 23 and 24).
-- The main clock tree's insertion is 5.03 ns mean at the slow corner against
-  the 2.5 ns planned (run 25), and the project's clock report fails its 200 ps
-  skew aim over all sinks (2.00 ns at ss).
+- Each input's hold delay sits on its own net behind its port buffer (1.3 to
+  3.8 ns at the slow corner on run 29), but hold repair after routing can still
+  add delay on logic behind it: the sample port misses the ECO revision's
+  4.63 ns input budget by 0.72 ns on `smp_valid` (run record 20).
+- The core registers are clocked 4.40 ns after the pin at the slow corner on
+  run 29 (5.03 ns on run 25), and the project's clock report fails its aims
+  for their spread (0.81 ns at ss against 0.45 ns) and for the SRAM clock
+  pins, which lag their capture registers by up to 0.35 ns.
+- Sign-off's electrical check fails on run 29 on 5 signal pins that routed
+  repair left over the 0.75 ns slew limit at the slow corner (worst 0.99 ns).
 - The SRAMs' read capture registers sit far from their macros (up to 2.8 ns
   of buffers on one path), against the plan's registers beside the macro.
   Holding them beside the pins in placement left detailed routing with over
   1,400 violations, and was not kept (run record 17).
-- The ECO revision's 4.63 ns bin output budget is missed on the base layout
-  (run 16): the port tree reaches the output registers about 0.5 ns too late.
 - Placement's own timing is -1.81 ns before its setup repair (run 21), so the
   placed figure of +0.31 ns rests on that repair.
-- The flow's own final timing reads -0.019 ns at ss on one lane path of
-  run 25 where sign-off reads +0.123 ns, so the flow gate lists it as a miss.
 - Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%);
   no test was added for them this time.
 
