@@ -24,8 +24,6 @@ set corridor_min_width 40.0            ;# um, free bands of the core that carry 
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 1000.0               ;# um of wire a trunk buffer drives
 set port_trunk_spacing 1400.0          ;# um, fewer stages to the port registers
-set trunk_wire_resistance 1.567e-04     ;# kohm/um, met3 and met4
-set trunk_wire_capacitance 1.86e-04    ;# pF/um of span, extracted
 set trunk_pin_length 35.0              ;# um of wire with the input load of one trunk buffer
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_grid 180.0                     ;# um, squares that group sinks onto taps

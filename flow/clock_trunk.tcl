@@ -151,8 +151,8 @@ proc corridor_join {point} {
 
 # TRUNK
 # Builds a buffered tree from the driver net at the hub to the input pin of every target along
-# the corridors. Each target is {name point iterm}. Buffers go where the wire they would drive
-# exceeds the spacing, and one for each branch where the branches together would.
+# the corridors. Each target is {name point iterm}. Repeaters go along every edge whose wire would
+# exceed the spacing, counted from its far end.
 proc build_trunk {label driver_net hub targets spacing pin_length buffer_master} {
   set best_previous [corridor_distances $hub]
   lassign $best_previous best previous
@@ -245,7 +245,7 @@ proc build_trunk {label driver_net hub targets spacing pin_length buffer_master}
     dict set depth $node $deepest
 
     # Where the branches together are too much for one buffer, the shorter branches get buffers
-    # of their own and the longest goes on unbuffered, so far taps pass as few stages as may be.
+    # of their own first, so far taps pass as few stages as may be.
     set total 0.0
     foreach stub $stubs {
       set total [expr {$total + [lindex $stub 1]}]
