@@ -212,7 +212,9 @@ Misses and what was not run
 * The core registers are clocked 4.4 ns after the pin at ss, not 2.5 ns. The
   specification's clock tree section now derives the trunk's figures, which
   put the farthest taps at about 3 ns before their leaves.
-* Not run on run 29: the whole sign-off (DRC, LVS, the RTL and equivalence
-  checks, gate-level simulation, power and IR among them), the scan shift
-  simulation of the new netlist and the ECO script itself; ``make eco-pins``
-  is its feasibility check only.
+* Run on run 29 besides the above: the project's equivalence job proves the
+  routed netlist equal to the RTL (exit 0 in 17 s, and exit 1 on its broken
+  copy), and the scan shift passes on all eight chains.
+* Not run on run 29: the whole sign-off (DRC, LVS, sign-off's RTL and
+  equivalence checks, gate-level simulation, power and IR among them) and the
+  ECO script itself; ``make eco-pins`` is its feasibility check only.
