@@ -38,8 +38,8 @@ section and built by the clock-tree stage with its own trunk script:
 * the bin output registers at their smallest drive and kept so, driving only
   their ``buf_6`` port buffer, which stands beside them.
 
-The stage also mends the scan enable tree's slew before routing (run 27 left
-one tree net of 1.5 mm at 1.7 ns after routing) and gives each scan output a
+The stage also mends the scan enable tree's slew before routing (on a routed
+trial of ``43649a6`` one tree net of 1.5 mm kept 1.7 ns of slew) and gives each scan output a
 port buffer at its pin. Sign-off's ``[[timing.offset]]`` names now carry a
 wildcard for the flop kind that synthesis appends (``smp_ready*``): on run 28
 the clock check stopped on ``smp_ready``, which matched no register.
@@ -74,8 +74,8 @@ Run 29 (``1b68e86``), from its reports:
 Tried and dropped
 -----------------
 
-* Twice the spacing on the trunk nets (``create_ndr``, ``assign_ndr``, run 26):
-  the router dropped the rule from every trunk net to relieve the channels
+* Twice the spacing on the trunk nets (``create_ndr``, ``assign_ndr``, in the
+  first layouts): the router dropped the rule from every trunk net to relieve the channels
   (GRT-0273), and the routed trunks extracted at about 0.19 fF/µm of their
   span.
 * Balancing the taps on a trial global route (run 27): its long trunk runs came
