@@ -49,6 +49,7 @@ and IR drop.
 | ECO revision: bin output budget (4.63 ns) | met | missed by up to 0.551 ns at ss (port registers clocked at 3.32 ns) | 26 |
 | ECO revision: cells added or moved | 3% | 0 added, 0 moved, 66 resized (0.051%) | 26 |
 | ECO revision: equivalence to the frozen netlist | proved | proved by sign-off and by the project's job (3 s) | 26 |
+| ECO output budget (4.63 ns), bin ports | met | +0.147 ns worst (`make eco-pins`, bin registers clocked at 2.76 to 2.81 ns) | 29 |
 
 ## Status
 
@@ -75,13 +76,16 @@ Weaknesses found and not yet answered:
   the sequencer's read slots), cause not found. Every output is proved equal
   by sign-off and by the project's equivalence job. Synthesis with Yosys's register names passed the
   check on a placed netlist but broke routed setup (run record 18).
-- The input ports' paths carry 4 to 6 ns of hold delay at the slow corner,
-  because the port registers are clocked about 1.3 ns after the pin at the
-  fast corner against a minimum input delay of 0. A new placement can push
-  them 1.1 ns past setup (runs 23 and 24).
-- The main clock tree's insertion is 5.03 ns mean at the slow corner against
-  the 2.5 ns planned (run 25), and the project's clock report fails its 200 ps
-  skew aim over all sinks (2.00 ns at ss).
+- Each input's hold delay sits on its own net behind its port buffer (1.3 to
+  3.8 ns at the slow corner on run 31), but hold repair after routing can still
+  add delay on logic behind it: the sample port misses the ECO revision's
+  4.63 ns input budget by 0.72 ns on `smp_valid` (run record 22).
+- The core registers are clocked 4.40 ns after the pin at the slow corner on
+  run 31 (5.03 ns on run 25), and the project's clock report fails its aims
+  for their spread (0.81 ns at ss against 0.45 ns) and for the SRAM clock
+  pins, which lag their capture registers by up to 0.35 ns.
+- Sign-off's electrical check fails on run 31 on 5 signal pins that routed
+  repair left over the 0.75 ns slew limit at the slow corner (worst 0.99 ns).
 - The SRAMs' read capture registers sit far from their macros (up to 2.8 ns
   of buffers on one path), against the plan's registers beside the macro.
   Holding them beside the pins in placement left detailed routing with over
