@@ -30,12 +30,18 @@ set_dont_use {
 }
 
 # SOURCES
-read_rtl -top $top -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(RTL_FILES)
+# Arrays are named by row and bit, as Yosys names them, and the larger arrays
+# that this takes for memories are still built from registers.
+set_memory_limit 65536
+read_rtl -top $top -arrays bits -undefined yosys68 -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(RTL_FILES)
 
 # REGISTERS
-# Every register of the RTL keeps its name and polarity, constant and equal
-# ones included, so that registers pair one to one in the equivalence checks.
-set_register_policy keep
+# Every register of the RTL keeps its polarity, constant and equal ones
+# included, and carries the name that Yosys's reading of the RTL gives it (the
+# list of scripts/register_names.py), so that registers pair one to one in the
+# equivalence checks. Without the list 11,472 registers of the lanes, the
+# scheduler and the arrays found no partner by name in sign-off's RTL check.
+set_register_policy -like $::env(REGISTER_LIST) keep
 set_keep_registers
 set_design_rules -same_polarity
 

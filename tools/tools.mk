@@ -16,7 +16,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 define run_synthesis
 env TOP=$(TOP) SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) \
-    NUM_LANES=$(NUM_LANES) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
+    NUM_LANES=$(NUM_LANES) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) REGISTER_LIST=$(REGISTER_LIST) \
     SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
     || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -45,7 +45,7 @@ EQUIV_BROKEN := A u_dly_ram.g_addr_drv[0].u_addr_drv u_dly_ram.g_addr_drv[5].u_a
 define run_equivalence
 rm -rf $(2)
 mkdir -p $(2)/in $(2)/broken/in
-$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) -G NUM_LANES=$(NUM_LANES) \
+$(SYNTH) ref --top $(TOP) --names slang $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) -G NUM_LANES=$(NUM_LANES) \
     --remove-port scan_out --findings $(2)/in/reference.findings \
     -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
     || { tail -n 30 $(2)/reference.log; exit 1; }
