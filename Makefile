@@ -47,9 +47,19 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_OUTPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/reference.v
 
-STAMP_FILES_synth = design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
+# REGISTER NAMES
+# Yosys's reading of the RTL names each register; synthesis keeps those names.
+REGISTER_LIST := $(BUILD)/registers/registers.txt
+STAMP_FILES_registers = design.json $(RTL_FILES) scripts/register_names.py $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_SETTINGS_registers = --setting "NUM_LANES=$(NUM_LANES)" --setting "$(shell yosys -V 2>/dev/null)"
+
+$(REGISTER_LIST): $(BUILD)/registers.inputs
+	python3 scripts/register_names.py --out $@ --work $(BUILD)/registers --lanes $(NUM_LANES) $(SLOW_LIB) $(SRAM_LIBS)
+
+STAMP_FILES_synth = design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(REGISTER_LIST) \
     $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF)
 STAMP_SETTINGS_synth = --setting "NUM_LANES=$(NUM_LANES)" --setting "$(SYNTH_VERSION)"
+$(BUILD)/synth.inputs: $(REGISTER_LIST)
 
 $(SYNTH_OUTPUTS) &: $(BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR)
@@ -72,7 +82,7 @@ sram_views: $(FLOW_SRAM_LIBS)
 # flow/pnr.mk adds the layout stages to all, and sets LAST_NETLIST to the
 # netlist of its last stage.
 LAST_NETLIST := $(SYNTH_NETLIST)
-CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib
+CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
 include $(wildcard flow/views.mk)

@@ -40,10 +40,12 @@ reason = "the macros' Liberty sets a 40 ps slew limit on address pins that no ce
 # These are the 190 registers on the sample, estimate and bin port paths, which the clock-tree
 # stage finds by their timed paths to and from the ports.
 [[timing.offset]]
-name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "u_smp_in.smp_ready*", "u_smp_in.wr_ptr*",
-        "u_est_in.est_ready*", "u_est_in.ew_bank*", "u_est_in.ew_data*", "u_est_in.ew_valid*",
+# A register that drives a port or another unit goes by the first name in the
+# alphabet among the wires that carry it (smp_ready, est_wdata, bin_valid).
+name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "smp_ready", "u_smp_in.wr_ptr*",
+        "est_ready", "ew_bank", "est_wdata*", "ew_valid", "ew_addr*", "ew_odd",
         "u_est_in.hold*", "u_est_in.ready*", "u_est_in.word_*",
-        "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "u_out_stage.bin_*", "u_out_stage.next_*",
+        "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "bin_*", "u_out_stage.next_*",
         "u_out_stage.valid_held*"]
 reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on a tree of their own that reaches them about 1.2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
 
@@ -124,5 +126,5 @@ reason = "address, write data and write enable are held in cfg_clk flops from th
 [[crossing]]
 scheme = "qualified"
 from = ["u_pim_regs.read_data"]
-to = ["u_pim_regs.cfg_rdata"]
+to = ["cfg_rdata"]
 reason = "read data is held in a core flop from the access until the request falls, and cfg_clk captures it only after the synchronized acknowledge"
