@@ -64,19 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are added by the layout flow after the floorplan"
 
-# REGISTER COPIES
-# Each of these is two to four copies of one register, loaded alike from reset
-# on, to shorten the fanout. Synthesis keeps every copy but shares their readers
-# among them, so from start states where the copies differ the readers' next
-# states differ too. The readers rest on the random runs.
-[[retimed]]
-registers = ["g_lane*.u_bin_lane.dec_in_sub*", "g_lane*.u_bin_lane.spec_gain*", "g_lane*.u_bin_lane.spectrum_re*",
-             "g_lane*.u_bin_lane.spectrum_im*", "g_lane*.u_bin_lane.factor_re*", "g_lane*.u_bin_lane.factor_im*",
-             "g_lane*.u_bin_lane.mul_proj*", "g_lane*.u_bin_lane.sub_restart*", "g_lane*.u_bin_lane.acc_restart*",
-             "g_lane*.u_bin_lane.norm_select*", "g_lane*.u_bin_lane.dec_re_neg*", "g_lane*.u_bin_lane.dec_im_neg*",
-             "u_lane_sched.lane_proj_shift*", "u_lane_sched.lane_rel_shift*"]
-reason = "synthesis shares the readers of equal register copies among the copies, which a register-by-register proof from free start states cannot follow"
-
 # POWER
 [power]
 mode = "func"
