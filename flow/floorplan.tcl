@@ -337,6 +337,84 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # SCAN FLOPS
 scan_swap_flops
 
+# CAPTURE STRIPS
+# The registers that take each macro's read data stand in a strip along its data-pin edge, beyond
+# the halo and a free row kept for the pins' vias. The strip has as many rows as hold its registers
+# at the capture density over the span of the pins, with room for repair to upsize them. The strip
+# is an exclusive region, so that no other cell crowds the pins and repair buffers go outside it. The
+# free row is a soft blockage, because its taps stay. The read data nets are kept as they are, so that
+# no buffer comes between a pin and its register.
+proc row_floor {value} {
+  return [expr {$::y0 + floor(($value - $::y0) / $::row_height + 1e-6) * $::row_height}]
+}
+
+set strip_report {}
+foreach unit [lsort [array names placed_macro]] {
+  set macro $placed_macro($unit)
+  set macro_box [$macro getBBox]
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$flop findITerm CLK] ne "NULL"} {
+        set pin [$iterm getBBox]
+        lappend captures [list [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] $flop]
+        set edge [expr {[$pin yMin] <= [$macro_box yMin] ? "bottom" : "top"}]
+      }
+    }
+  }
+  if {[llength $captures] == 0} {
+    error "no capture register on the read data of [$macro getName]"
+  }
+  set captures [lsort -real -index 0 $captures]
+  set members [lmap capture $captures {lindex $capture 1}]
+  foreach load [[[[lindex $members 0] findITerm DE] getNet] getITerms] {
+    if {[$load isOutputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+      lappend members [$load getInst]
+    }
+  }
+
+  # Size
+  set flop_width [um [[[lindex $members 0] getMaster] getWidth]]
+  set span [expr {[lindex $captures end 0] - [lindex $captures 0 0] + $flop_width}]
+  set strip_rows [expr {int(ceil([llength $captures] * $flop_width / ($capture_density * $span) - 1e-6))}]
+  set strip_x1 [snap [expr {[lindex $captures 0 0] - $flop_width - $capture_margin}] $site_width]
+  set strip_x2 [snap [expr {[lindex $captures end 0] + $flop_width + $capture_margin}] $site_width]
+  if {$edge eq "bottom"} {
+    set keepout_y2 [expr {[um [$macro_box yMin]] - $macro_halo}]
+    set keepout_y1 [row_floor [expr {$keepout_y2 - $capture_keepout}]]
+    set strip_y2 $keepout_y1
+    set strip_y1 [expr {$strip_y2 - $strip_rows * $row_height}]
+  } else {
+    set keepout_y1 [expr {[um [$macro_box yMax]] + $macro_halo}]
+    set keepout_y2 [row_floor [expr {$keepout_y1 + $capture_keepout + $row_height - 1e-6}]]
+    set strip_y1 $keepout_y2
+    set strip_y2 [expr {$strip_y1 + $strip_rows * $row_height}]
+  }
+
+  # Fence
+  set region [odb::dbRegion_create $block capture_$unit]
+  odb::dbBox_create $region [expr {round($strip_x1 * $dbu)}] [expr {round($strip_y1 * $dbu)}] \
+    [expr {round($strip_x2 * $dbu)}] [expr {round($strip_y2 * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region capture_$unit]
+  foreach member $members {
+    $group addInst $member
+  }
+  foreach capture $captures {
+    [[[lindex $capture 1] findITerm D] getNet] setDoNotTouch 1
+  }
+  create_blockage -soft -region [list $strip_x1 $keepout_y1 $strip_x2 $keepout_y2]
+
+  set farthest [place_capture_strip $group FIRM]
+  lappend strip_report [format "capture strip %-12s %s edge, %2d registers in %d rows, x %.2f..%.2f, y %.2f..%.2f,\
+    farthest %.1f um" $unit $edge [llength $captures] $strip_rows $strip_x1 $strip_x2 $strip_y1 $strip_y2 $farthest]
+}
+puts [join $strip_report \n]
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
@@ -397,6 +475,7 @@ foreach {unit slot} $macro_slots {
   puts $report [format "%-12s %s %-3s at %.2f %.2f" $unit $slot [$macro getOrient] \
     [um [$box xMin]] [um [$box yMin]]]
 }
+puts $report [join $strip_report \n]
 close $report
 puts [exec cat $reports/1_floorplan.txt]
 

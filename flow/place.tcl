@@ -84,7 +84,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # TIMING-DRIVEN PLACEMENT
+# A fence whose cells are all fixed stops timing-driven placement, so the SRAM read capture registers
+# move with it and go back under their pins afterwards, where repair and legalization may still
+# resize and shift them inside their fences.
+set capture_groups [lsearch -all -inline -glob [lmap group [[ord::get_db_block] getGroups] {$group getName}] capture_*]
+foreach name $capture_groups {
+  foreach inst [[[ord::get_db_block] findGroup $name] getInsts] {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_placement -timing_driven -incremental -density $place_density
+foreach name $capture_groups {
+  set farthest [place_capture_strip [[ord::get_db_block] findGroup $name] PLACED]
+  puts "$name: registers back under their pins, farthest [format %.1f $farthest] um"
+}
 
 # FANOUT TREES
 foreach driver $wide_drivers {
@@ -118,6 +131,7 @@ detailed_placement
 estimate_parasitics -placement
 set unrepaired_wns [sta::worst_slack -max]
 set unrepaired_tns [sta::total_negative_slack -max]
+report_checks -path_delay max -group_path_count 40 -format full > $reports/2_place_unrepaired_setup.rpt
 repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement
 check_placement

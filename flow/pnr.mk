@@ -49,11 +49,16 @@ floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_LAST_DEF)
 signoff-early: $(PNR_LAST_DEF)
 	signoff run signoff/$(TOP).toml --early $(PNR_LAST_DEF)
 
-# The check must fail on a copy with one macro turned and one sample pin moved to the south edge.
+# The check must fail on a copy with one macro turned and one sample pin moved to the south edge,
+# and on another with the capture register of u_sym_ram0's dout0[5] moved about 300 um from its pin.
 floorplan-check-bad: $(PNR_DIR)/1_floorplan.def
 	sed -e '/u_dly_ram.u_macro sky130_sram/s/ FS ;/ N ;/' \
 	    -e '/^    - smp_valid /,/;/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 0 )/' $< > $(PNR_DIR)/bad.def
 	! python3 scripts/check_floorplan.py $(PNR_DIR)/bad.def --settings flow/settings.tcl --stage floorplan
+	sed -e '/^    - sym_rdata..5..\$$_DFFE_PP_ /s/( \([0-9]*\) [0-9]* )/( \1 1300000 )/' $< > $(PNR_DIR)/bad_capture.def
+	! python3 scripts/check_floorplan.py $(PNR_DIR)/bad_capture.def --settings flow/settings.tcl --stage floorplan \
+	    > $(PNR_DIR)/bad_capture.txt
+	grep '^FAIL .*(1 not: sym_rdata' $(PNR_DIR)/bad_capture.txt
 
 $(PNR_DIR)/layout.png: $(PNR_LAST_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@

@@ -38,6 +38,10 @@ set vertical_gap_min 40.0
 set east_strip_width 60.0              ;# port 1 tie-offs and one strap of each supply
 set mouth_depth 30.0
 set mouth_edges {A bottom B top C top C bottom D top}   ;# gap ends kept clear for routing
+set capture_keepout 2.72               ;# free row between the halo and a capture strip
+set capture_density 0.45               ;# leaves repair room to upsize the registers
+set capture_margin 2.76                ;# six sites beyond the outer registers
+set capture_distance_max 40.0          ;# um from a read data pin to the centre of its register
 
 set west_units {u_smp_in u_est_in u_pulse_det u_blank_clip u_pim_regs}
 

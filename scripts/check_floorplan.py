@@ -57,6 +57,8 @@ def read_lef_masters(paths):
                     masters[name]["pins"][pin] = "INPUT"
                 elif name and pin and words[0] == "DIRECTION":
                     masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in masters[name].setdefault("shapes", {}):
+                    masters[name]["shapes"][pin] = tuple(float(value) for value in words[1:5])
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters
@@ -144,6 +146,73 @@ def box_of(component, masters):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_center(component, masters, pin):
+    width, height = masters[component["master"]]["size"]
+    x1, y1, x2, y2 = masters[component["master"]]["shapes"][pin]
+    x = (x1 + x2) / 2
+    y = (y1 + y2) / 2
+    if component["orient"] in ("S", "FN"):
+        x = width - x
+    if component["orient"] in ("S", "FS"):
+        y = height - y
+    return component["x"] + x, component["y"] + y
+
+
+def check_capture(design, masters, macros, settings, report):
+    net_of = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+            if instance != "PIN":
+                loads[net].append((instance, pin))
+    limit = float(settings["capture_distance_max"])
+    components = design["components"]
+    pins = 0
+    farthest = (0.0, "none")
+    problems = []
+    for name, macro in sorted(macros.items()):
+        for pin in sorted(masters[macro["master"]].get("shapes", {})):
+            if not pin.startswith("dout") or len(loads[net_of.get((name, pin))]) < 2:
+                continue
+            pins += 1
+            pin_x, pin_y = pin_center(macro, masters, pin)
+            # Repair may have put buffers between the pin and its register.
+            frontier = [net_of[(name, pin)]]
+            visited = set()
+            registers = []
+            while frontier:
+                net = frontier.pop()
+                if net in visited:
+                    continue
+                visited.add(net)
+                for instance, load_pin in loads[net]:
+                    master = masters[components[instance]["master"]]
+                    if instance == name or master["pins"].get(load_pin) == "OUTPUT":
+                        continue
+                    if "CLK" in master["pins"]:
+                        registers.append(instance)
+                    elif load_pin == "A" and (instance, "X") in net_of:
+                        frontier.append(net_of[(instance, "X")])
+                    elif load_pin == "A" and (instance, "Y") in net_of:
+                        frontier.append(net_of[(instance, "Y")])
+            if not registers:
+                problems.append(f"{name}/{pin} reaches no register")
+            for register in registers:
+                if components[register]["status"] == "UNPLACED":
+                    problems.append(f"{register} is not placed")
+                    continue
+                box = box_of(components[register], masters)
+                distance = abs((box[0] + box[2]) / 2 - pin_x) + abs((box[1] + box[3]) / 2 - pin_y)
+                if distance > farthest[0]:
+                    farthest = (distance, f"{register} from {name}/{pin}")
+                if distance > limit:
+                    problems.append(f"{register} {distance:.1f} um from {name}/{pin}")
+    report.item(pins > 0 and not problems,
+                f"{pins} read data pins, every capture register within {limit:g} um (farthest {farthest[0]:.1f} um, "
+                f"{farthest[1]})" + (f" ({len(problems)} not: {problems[0]})" if problems else ""))
 
 
 def main():
@@ -238,7 +307,10 @@ def main():
     report.item(not intruders, f"no cell inside a macro or its {halo} um halo"
                 + (f" ({len(intruders)}, first {intruders[0]})" if intruders else ""))
 
-    soft = [b for b in design["blockages"] if b["soft"]]
+    # Soft blockages inside a macro's span keep the free row of its capture strip.
+    spans = [(box[0], box[2]) for box in macro_boxes.values()]
+    soft = [b for b in design["blockages"] if b["soft"]
+            and not any(x1 <= b["box"][0] and b["box"][2] <= x2 for x1, x2 in spans)]
     mouths = 3 * (len(tcl_list(settings["mouth_edges"])) // 2) - 1
     report.item(len(soft) == mouths, f"{len(soft)} soft blockages at channel mouths ({mouths} expected)")
 
@@ -284,6 +356,9 @@ def main():
     middle = (die[0] + die[2]) / 2
     report.item("x" in clock and abs(clock["x"] - middle) <= 0.15 * die_width,
                 f"clk at x {clock.get('x', float('nan')):.1f} um, within 15% of the die width from the middle")
+
+    # CAPTURE REGISTERS
+    check_capture(design, masters, macros, settings, report)
 
     # ROUTING LAYERS
     report.item(settings["signal_layers"] == "met1-met4", f"signal layers {settings['signal_layers']} (met1-met4)")
