@@ -57,6 +57,24 @@ foreach port {scan_en scan_mode} {
   set_dont_touch [get_cells ${port}_port_buffer*]
 }
 
+# SCAN OUTPUT BUFFERS
+# buffer_ports leaves the scan outputs out as well, so that a chain-end gate could drive its pin
+# directly. Each gets its port buffer here, which goes to its pin after timing-driven placement.
+set scan_outputs {}
+set scan_output_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lappend scan_outputs [$bterm getName]
+  }
+}
+foreach port [lsort -dictionary $scan_outputs] {
+  set name [string map {[ _ ] ""} $port]
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  lappend scan_output_buffers $port [get_full_name [get_cells ${name}_port_buffer*]]
+  set_dont_touch [get_cells ${name}_port_buffer*]
+}
+
 # WIDE NETS
 # The core reset, the lanes' hold enable and the scan enable each reach thousands of pins. They get
 # their trees once the cells have their places, and until then no step may buffer them, because
@@ -97,6 +115,12 @@ global_placement -timing_driven -incremental -density $place_density
 foreach name $capture_groups {
   set farthest [place_capture_strip [[ord::get_db_block] findGroup $name] PLACED]
   puts "$name: registers back under their pins, farthest [format %.1f $farthest] um"
+}
+# The legalizer takes each scan output buffer from its pin to the nearest free site, and repair
+# buffers the net from the chain end.
+foreach {port name} $scan_output_buffers {
+  set pin [[[ord::get_db_block] findBTerm $port] getBBox]
+  [[ord::get_db_block] findInst $name] setLocation [$pin xMin] [$pin yMin]
 }
 
 # FANOUT TREES
