@@ -144,9 +144,11 @@ of "open" means that the test or run has not been carried out yet.
        corner, where standard cells are about 2.1 times slower.
      - minor
      - Figures on SRAM paths marked as estimates. Read paths end in a
-       capture register beside the macro.
-     - Sign-off report. The README marks the estimate.
-     - partly: sign-off and the README mark SRAM paths as estimates; on run 19 the read data of ``u_sym_ram0`` reaches some capture registers through about 2.8 ns of buffers, so those registers are not beside the macro
+       capture register beside the macro, in a strip along its data-pin
+       edge, within 40 µm of its pin.
+     - Sign-off report. The README marks the estimate. The floorplan check
+       measures each capture register's distance to its pin.
+     - passed: on run 30 (993d5c6) every capture register stands under its pin, at most 32.7 µm away on the final layout, with no buffer between (on run 26, 254 of 352 stood beyond 40 µm, up to 1,482 µm), and sign-off reads the 352 read paths at +2.750 ns or more at the slow corner (estimate); sign-off and the README mark SRAM paths as estimates
    * - R13
      - Port 1's tie-off pins (``csb1``, ``addr1``) are on the right and bottom
        edges, outside the narrow gap between rows B and C.

@@ -279,3 +279,73 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 1,517,091 placed
      - `19_third_whole_signoff.rst <19_third_whole_signoff.rst>`_
+   * - 26
+     - be4148d
+     - detailed route, fill (names kept, baseline of the capture strips)
+     - -1.417 (flow)
+     - -56.6 (flow)
+     - +0.076 (flow)
+     - 0
+     - 0 (router)
+     - 1,419,842 at placement
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - 27
+     - 77f0a4f with strips at 60% and the free row in the region
+     - detailed route, fill
+     - -0.379 (flow)
+     - -5.1 (flow)
+     - +0.105 (flow)
+     - 0
+     - 0 (router)
+     - 1,415,538 at placement
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - 28
+     - 77f0a4f
+     - detailed route, fill; sign-off read (placement and routing pass; slack fails at the ports and by 0.013 ns on one reset recovery, electrical on the port tree's root and three unbuffered scan outputs)
+     - -1.201 (sign-off, est_ready output); -0.945 (flow)
+     - -26.1 (sign-off)
+     - +0.020 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,414,221 at placement
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - 29
+     - 77f0a4f with a port buffer on each scan output, beside the chain end
+     - detailed route, fill; sign-off read (placement and routing pass; slack fails at ports, electrical on scan_out[2] at 0.781 ns)
+     - -0.850 (sign-off, bin_ready input); -1.206 (flow)
+     - -27.9 (sign-off)
+     - +0.099 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,415,748 at placement
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - 30
+     - 993d5c6
+     - detailed route, fill; sign-off read (placement, electrical, routing pass; slack fails at est_ready and by 0.010 ns of hold at scan_in[5])
+     - -0.285 (sign-off, est_ready output); -0.103 (flow)
+     - -0.285 (sign-off)
+     - -0.0097 (sign-off, scan_in[5] at ff)
+     - 0
+     - 0 (router)
+     - 1,415,663 at placement
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - T6
+     - be4148d with a 12 um capture band (rebuilt earlier trial)
+     - detailed route, stopped after five iterations
+     - -0.632 (trial route)
+     - -18.4 (trial route)
+     - n/a
+     - 0
+     - 17,293 (router, stopped)
+     - not measured
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
+   * - P1-P6
+     - 77f0a4f with placement regions (not kept)
+     - placement and trial global route
+     - -0.266 to -5.671 (trial route)
+     - -0.6 to -1,061.7 (trial route)
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - `20_sram_capture_strip.rst <20_sram_capture_strip.rst>`_
