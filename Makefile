@@ -129,8 +129,12 @@ signoff: all eco
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	signoff run signoff/$(ECO_NAME).toml || touch $(BUILD)/signoff.failed
-	$(MAKE) checks eco-checks
+	$(MAKE) -k checks eco-checks
 	test ! -e $(BUILD)/signoff.failed
+
+# The flow gate, the ECO pin check and the floorplan check join the project's
+# own checks of the layout.
+checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad
 
 # LANDING CHECKS
 .PHONY: ci flow-gate flow-gate-bad

@@ -6,7 +6,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
 
-backend_environment = PNR_FUNC_SDC=$(SDC_FUNC) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)"
+backend_environment = PNR_FUNC_SDC=$(SDC_FUNC) PNR_SHIFT_SDC=$(SDC_SHIFT) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)"
 
 # SRAM LEFS FOR ROUTING
 # The kit's SRAM LEFs state no antenna values. The router reads these copies, whose input pins
@@ -28,7 +28,7 @@ $(PNR_DIR)/3_cts.odb: $(BUILD)/pnr_cts.inputs
 	$(call run_pnr_stage,cts,3_cts)
 
 # ROUTING
-STAMP_FILES_pnr_route = $(PNR_DIR)/3_cts.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
+STAMP_FILES_pnr_route = $(PNR_DIR)/3_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
     $(FLOW_SRAM_LEFS) flow/route.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
 STAMP_SETTINGS_pnr_route = $(STAMP_SETTINGS_pnr)
 $(BUILD)/pnr_route.inputs: $(PNR_DIR)/3_cts.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)

@@ -61,6 +61,10 @@ set antenna_ratio_margin 30
 set route_bottom_layer met1
 set route_top_layer met4
 set routed_hold_margin 0.05
+set routed_clock_slew_limit 0.64        ;# ns, the 0.75 ns limit less 15%
+set routed_clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
+set extraction_slew_margin 25          ;# % of the limit, one round after routed repair
+set margin_kept_slack 0.3              ;# ns, nets on paths this near failing keep their buffering
 set routed_setup_margin 0.05            ;# sign-off's extraction reads an SRAM read path 10 to 30 ps later
 set routed_repair_rounds 3
 set routed_repair_passes 2

@@ -116,6 +116,47 @@ write_db $results/4_route.odb
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corner_slack $summary "after detailed routing, extracted"
 
+# CLOCK NET SLEW
+# The router can take a clock net far round a crowded gap (3,376 um of wire for an 815 um span on one
+# layout), and the loads at its far end then miss the slew limit, which no repair mends on a clock
+# net. Such loads get a clock buffer of their own halfway from the driver and are routed again.
+array set slow_loads {}
+foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name =~ *__clk*"] -filter "direction == input"] \
+    [all_registers -clock_pins]] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK" && max([$pin slew rise max], [$pin slew fall max]) > $routed_clock_slew_limit * 1e-9} {
+    lappend slow_loads([$net getName]) $pin
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+if {[array size slow_loads] > 0} {
+  follow_edits
+  foreach net [lsort [array names slow_loads]] {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $slow_loads($net) {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set count [llength $slow_loads($net)]
+    set middle [list [expr {($x + $sum_x / $count) / 2.0 / $dbu}] [expr {($y + $sum_y / $count) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $routed_clock_slew_buffer -load_pins $slow_loads($net) -location $middle \
+      -buffer_name clkbuf_slew -net_name clknet_slew
+    puts $summary "clock net $net: $count loads over [format %.2f $routed_clock_slew_limit] ns get a buffer at $middle um"
+  }
+  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+    -extract_args [list -ext_model_file $rcx_rules]
+  global_route -end_incremental
+  puts $summary "markers and rings left after buffering slow clock nets: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after buffering slow clock nets, extracted"
+}
+puts $summary "clock nets with loads over the slew limit after routing: [array size slow_loads]"
+
 # Routed repair undoes a round that loses more than it gains, and stops there. A second call starts
 # again from the kept rounds: on one layout the first call ended at -0.027 ns and the second reached
 # +0.061 ns in one round.
@@ -138,6 +179,103 @@ for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < $routed_setu
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
 }
+
+# SLEW MARGIN
+# Sign-off extracts with another engine, which reads some long nets heavier than this one, and pins
+# at 0.65 ns of slew here read up to 0.76 ns there against the 0.75 ns limit. Slew is mended once
+# with a wider margin, and only the nets that changed are routed again. Nets on paths within
+# $margin_kept_slack of failing keep their buffering, since a wider margin in routed repair itself
+# cost 0.4 ns of setup on one layout.
+set kept_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $margin_kept_slack -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    lappend kept_nets [get_nets -quiet -of_objects $pin]
+  }
+}
+set kept_nets [lsort -unique [concat {*}$kept_nets]]
+set_dont_touch $kept_nets
+follow_edits
+repair_design -slew_margin $extraction_slew_margin -cap_margin $routed_cap_margin
+follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+  -extract_args [list -ext_model_file $rcx_rules]
+global_route -end_incremental
+unset_dont_touch $kept_nets
+puts $summary "nets kept from mending slew with a margin: [llength $kept_nets]"
+puts $summary "markers and rings left after mending slew with a margin: [finish_route]"
+write_db $results/4_route.odb
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slack $summary "after mending slew with a margin, extracted"
+
+# HOLD BUFFERS ON SETUP ENDS
+# Hold repair after routing can pad a path beyond what the fast corner needs: on one layout a scan
+# input kept 0.40 ns of hold slack behind two hold buffers while setup missed by 2 ps. On each path
+# short of the setup margin, the slowest hold buffer whose fast delay the hold slack after it can
+# spare with the hold margin left goes. One a path at most, since the others may be needed as
+# repeaters: taking two on one path let its wire's slew pass the limit.
+set surplus {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  set best ""
+  set best_gain 0.0
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set delay [expr {max([$pin arrival rise min] - [$input arrival rise min], [$pin arrival fall min] - [$input arrival fall min])}]
+    set hold_slack [expr {min([$pin slack rise min], [$pin slack fall min])}]
+    set gain [expr {[$pin arrival rise max] - [$input arrival rise max]}]
+    if {$hold_slack - $delay >= $routed_hold_margin * 1e-9 && $gain > $best_gain} {
+      set best [get_full_name $cell]
+      set best_gain $gain
+    }
+  }
+  if {$best ne ""} {
+    lappend surplus $best
+  }
+}
+set surplus [lsort -unique $surplus]
+if {[llength $surplus] > 0} {
+  follow_edits
+  remove_buffers {*}$surplus
+  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+    -extract_args [list -ext_model_file $rcx_rules]
+  global_route -end_incremental
+  puts $summary "markers and rings left after taking surplus hold buffers: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after taking surplus hold buffers, extracted"
+}
+puts $summary "surplus hold buffers taken from paths short of the setup margin: [llength $surplus]"
+
+# SHIFT MODE HOLD
+# The functional SDC cuts hold between clk and cfg_clk, which the tester drives in phase in shift
+# mode. The crossing into the register port's synchronizers then missed hold by 17 ps at ss in
+# sign-off's shift mode on one layout, so hold is repaired once more under the shift SDC. The
+# functional bounds of set_max_delay stay loaded in this session, so its setup figures are not read
+# as shift mode's, and functional timing is read again after it. The limits of the nets it touched
+# are mended with those of the scan enable tree below.
+read_sdc $::env(PNR_SHIFT_SDC)
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 1 -setup_margin 0.0 -hold_margin $routed_hold_margin -skip_design \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+puts $summary "markers and rings left after shift mode hold repair: [finish_route]"
+report_corner_slack $summary "shift mode, after its hold repair, extracted"
+# The shift SDC's case analysis and port delays on ports that the functional SDC leaves free go
+# before that SDC is read again.
+unset_case_analysis [get_ports {rst_n cfg_rst_n}]
+unset_input_delay -clock [get_clocks clk] [get_ports {rst_n cfg_rst_n scan_en scan_mode}]
+unset_output_delay -clock [get_clocks clk] [get_ports scan_out*]
+read_sdc $::env(PNR_FUNC_SDC)
+set_propagated_clock [all_clocks]
+write_db $results/4_route.odb
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slack $summary "functional mode again, extracted"
 
 # LIMITS AND THE SCAN ENABLE TREE
 # The scan enable and scan mode are constants under the functional SDC, so neither repair sees the
