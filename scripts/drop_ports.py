@@ -45,7 +45,7 @@ def main():
     parser.add_argument("--swap", nargs=3, metavar=("PIN", "FIRST", "SECOND"),
                         help="also exchange the nets on one input pin of two instances, for a copy that must differ")
     parser.add_argument("ports", nargs="*")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     text = args.netlist.read_text()
     header = re.compile(r"(module\s+" + re.escape(args.top) + r"\s*\()(.*?)(\)\s*;)", re.S)
