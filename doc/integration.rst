@@ -4,14 +4,18 @@ dme_pim integration notes
 ``dme_pim`` cleans DME pulse-pair interference from the 16 reverse-link streams
 of the LDACS ground-station receiver, between the channelizer and the
 demodulator. It is one flat hard block in sky130hd: 2,644.5 x 2,034.6 µm,
-eleven SRAM macros, 129,466 placed cells, one core clock at 108 MHz and a
-25 MHz register port (run 25). The behaviour at the ports is in the interface
-specification, and the function, clocks and resets in the specification.
-These notes give what the chip team needs to place, connect and time the
-block. Every figure names the run that made it.
+eleven SRAM macros, 133,322 placed cells besides fill, decap and tap cells,
+one core clock at 108 MHz and a 25 MHz register port (run 45). The behaviour
+at the ports is in the interface specification, and the function, clocks and
+resets in the specification. These notes give what the chip team needs to
+place, connect and time the block. Every figure names the run that made it.
+Run 45 is the closing layout of ``dme_pim``, and run 46 is the ECO revision
+made from it.
 
-The block is not signed off. Run 25 ends in SIGNOFF OPEN with one check open
-(section Known limits).
+The whole sign-off of run 45 had not ended when these notes were written. Its
+slack, electrical, placement, routing and equivalence checks pass. The
+ECO revision's own sign-off follows it, and its verdict is in the run record
+of run 46.
 
 
 Revisions
@@ -32,7 +36,8 @@ floorplan revision that still awaits approval.
    on those paths. ``smp_ready`` and ``bin_ready`` keep 3.70 ns. The clock tree
    and its placement are frozen, no flop is added, at most 3% of the cells are
    added or moved, and the ECO netlist is proved equivalent to the frozen
-   netlist of ``dme_pim``.
+   netlist of ``dme_pim``. Run 46 resizes 4 cells and adds, removes or moves
+   none, 0.003% of the 133,322 placed cells of run 45.
 
 The two revisions have the same function, ports, registers, scan chains,
 power grid and outline. Take ``dme_pim`` when the demodulator stays east of
@@ -40,8 +45,8 @@ the block and the top level closes the sample and bin paths within 3.70 ns
 outside the block. Take ``dme_pim_eco`` when the demodulator sits north of the
 block, or when the top level needs up to 4.63 ns outside the block on the
 sample or bin paths. Both revisions must sign off against their own budgets
-before they are released, and on run 25 the ECO budgets are not yet met
-(section Port budgets).
+before they are released. On run 46 the ECO budgets are met in the flow's own
+timing (section Port budgets).
 
 
 Pins
@@ -49,8 +54,8 @@ Pins
 
 Signal pins are on met2 along the south and north edges and on met3 along the
 west and east edges. Supply pins are the met5 straps. The tables are made by
-``scripts/pin_table.py`` from the routed DEF of run 25. Positions are the pin
-centres in µm from the die's south-west corner.
+``scripts/pin_table.py`` from the routed DEF of run 45 and the ECO's DEF of
+run 46. Positions are the pin centres in µm from the die's south-west corner.
 
 ======  ===================================================  =================================
 edge    ``dme_pim``                                          ``dme_pim_eco``
@@ -67,10 +72,8 @@ The ECO revision keeps every pin of the west and south edges and the supply
 straps. Its bin pins keep the base pitch of 1.36 µm and their counter-clockwise
 order, so ``bin_data[0]``, the southernmost pin on the east edge, becomes the
 easternmost on the north edge. The row is centred over the bin output
-registers and held inside the core, which on run 25 puts it against the
-north-east corner. The positions below follow that rule on the DEF of run 25.
-The ECO's own DEF is the reference for them, and the table is made again from
-it once the ECO has run.
+registers and held inside the core, which on run 46 puts it against the
+north-east corner, with pin centres from x = 2,578.99 to 2,637.87 µm.
 
 .. include:: pins_dme_pim_eco.rst
 
@@ -87,14 +90,48 @@ pin              period      use
 both, shift      40 ns       scan shift at 25 MHz, both pins driven in phase by the tester
 ===============  ==========  ===========================================================
 
-``clk`` is 1,022 µm from the west corner of the south edge, near the middle.
-In sign-off's timing of run 25 the core registers are clocked 4.90 ns after
-the pin on average at the slow corner, and the 190 registers at the sample,
-estimate and bin ports hang on an early branch that reaches them 3.31 to
-3.43 ns after the pin (1.23 to 1.29 ns at the fast corner). The ``cfg_clk``
-tree is delayed to match the core, 5.30 ns at the slow corner. Five clock
-gates (one a lane and one in the detector) stop unused logic, and all of them
-are open in shift mode.
+``clk`` enters 991.07 µm from the west corner of the south edge, at the foot
+of the vertical gap between macro slots 1 and 2, and its trunks run along the
+corridors between the macros (specification, Clock tree and I/O budgets). The
+five clock gates (one for each lane and one in the detector) stand beside the
+pin and drive a trunk each, and all of them are open in shift mode. The 190 registers at the sample, estimate and bin
+ports and the core reset's release flop hang on taps of their own, which
+drive them directly, so they are clocked about 2 ns ahead of the core. The
+``cfg_clk`` tree is delayed by a chain of buffers at its pin towards the core
+registers' arrival, since the tester drives both clocks in phase in shift
+mode.
+
+The clock arrivals after the edge at the pin in sign-off's timing of run 45
+are:
+
+=====================================  =========  ===========================  ===========================
+registers                              count      slow corner (ns)             fast corner (ns)
+=====================================  =========  ===========================  ===========================
+core                                   24,547     4.36 to 5.17, mean 4.58      1.62 to 1.91, mean 1.69
+west ports and the reset release       128        2.31 to 2.86                 0.85 to 1.05
+north-east ports                       63         2.71 to 2.74                 1.01 to 1.03
+``cfg_clk``                            70         mean 5.05                    mean 1.78
+=====================================  =========  ===========================  ===========================
+
+The project's clock report reads the same layout with the flow's extraction in
+the functional mode and holds each group to the aims of the specification.
+On run 45 it misses four of them:
+
+=================================  ==============  ================  ==============  ================
+group                              aim, ss (ns)    run 45, ss (ns)   aim, ff (ns)    run 45, ff (ns)
+=================================  ==============  ================  ==============  ================
+core registers, spread             at most 0.45    0.85              at most 0.25    0.48
+west port registers                1.5 to 2.9      2.42 to 3.01      0.5 to 1.5      0.91 to 1.19
+north-east port registers          1.8 to 2.9      2.84 to 2.87      0.6 to 1.5      1.18 to 1.19
+SRAM pins, lead on registers       -0.15 to 0.6    -0.32 to 0.07     -0.1 to 0.35    -0.10 to 0.04
+``cfg_clk`` less core, mean        -0.3 to 0.3     0.50              -0.3 to 0.3     0.08
+=================================  ==============  ================  ==============  ================
+
+Four registers of the estimate input (``ew_valid``, ``ew_bank``,
+``u_est_in.hold`` and ``u_est_in.word_last``) are clocked 3.01 ns after the
+pin, and the clock pins of ``u_sym_ram0`` and ``u_sym_ram2`` lag their capture
+registers by 0.32 and 0.19 ns at the slow corner. Sign-off's timing of the
+same layout passes with these arrivals.
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
 low, assert asynchronously and release through a synchronizer in their own
@@ -126,13 +163,14 @@ Minimum input and output delays are 0 ns. The block was timed with
 and 50 ps of hold uncertainty, 5% OCV, maximum RC at the slow corner
 (ss, 100 C, 1.60 V) and minimum RC at the fast corner (ff, -40 C, 1.95 V).
 
-The figures below are from sign-off's slack check on run 25 in the functional
-mode. The time at the pin is what the block needs at the slow corner: the
-latest arrival of an input after the clock edge (budget plus slack), or the
-time after the edge by which an output is valid (period less uncertainty,
+Sign-off's slack check passes all 42 of its items on run 45. The figures
+below are from its timing of run 45 in the functional mode, the worst port of
+each group. The time at the pin is what the block needs at the slow corner:
+the latest arrival of an input after the clock edge (budget plus slack), or
+the time after the edge by which an output is valid (period less uncertainty,
 budget and slack).
 
-.. list-table:: port budgets, ``dme_pim``, run 25
+.. list-table:: port budgets, ``dme_pim``, run 45
    :header-rows: 1
 
    * - ports
@@ -146,85 +184,117 @@ budget and slack).
      - ``clk``
      - 3.70
      - 4.63
-     - +0.227
-     - 3.93 latest arrival
-     - +0.339
+     - +0.472
+     - 4.17 latest arrival
+     - +0.143
    * - ``smp_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.386
-     - 4.89 valid
-     - +1.531
+     - +0.967
+     - 4.31 valid
+     - +1.330
    * - ``est_valid``, ``est_last``, ``est_stream``, ``est_bin``, ``est_data``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.267
-     - 4.44 latest arrival
-     - +0.148
+     - +0.190
+     - 4.36 latest arrival
+     - +0.188
    * - ``est_ready``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.149
-     - 4.66 valid
-     - +1.442
+     - +0.742
+     - 4.07 valid
+     - +1.253
    * - ``bin_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.397
-     - 4.10 latest arrival
-     - +0.453
+     - +0.300
+     - 4.00 latest arrival
+     - +0.405
    * - ``bin_valid``, ``bin_data``, ``bin_rel``, ``bin_stream``, ``bin_index``
      - ``clk``
      - 3.70
      - 4.63
-     - +0.417
-     - 4.86 valid
-     - +1.428
+     - +1.072
+     - 4.21 valid
+     - +1.202
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +10.620
-     - 26.62 latest arrival
-     - +0.641
+     - +17.887
+     - 33.89 latest arrival
+     - +0.109
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +15.613
-     - 8.11 valid
-     - +2.096
+     - +15.744
+     - 7.98 valid
+     - +2.030
    * - ``scan_in`` (functional mode)
      - ``clk``
      - 6.5
      - 6.5
-     - +0.332
-     - 6.83 latest arrival
-     - +0.093
+     - +0.063
+     - 6.56 latest arrival
+     - +0.209
 
 In shift mode every port has 16 ns against the 40 ns tester clock. The scan
-outputs read +15.719 ns of setup slack at the slow corner and +1.893 ns of
-hold slack at the fast corner, and the worst hold in shift is +0.029 ns inside
-the register port (run 25). The resets are only bounded to one core period
-from the pin to their synchronizers, since they assert asynchronously.
+outputs read +15.107 ns of setup slack at the slow corner and +1.511 ns of
+hold slack at the fast corner, and the worst hold in shift is +0.095 ns at the
+fast corner, on a detector path that the functional mode shares (run 45). The
+resets are only bounded to one core period from the pin to their
+synchronizers, since they assert asynchronously.
 
 The scan inputs are timed in the functional mode as well, with 6.5 ns at the
-pin, although ``scan_en`` at 0 keeps them from every register.
+pin, although ``scan_en`` at 0 keeps them from every register. On run 45
+``scan_in[1]`` is the worst setup path of the whole block at +0.063 ns.
 
 **ECO budgets.** The ECO changes only the external delays of the sample inputs
-and the bin outputs, by 0.93 ns. On run 25's routed database, before the ECO,
-those paths read -0.70 ns (``smp_data[21]``) and -0.51 ns (``bin_stream[1]``)
-against 4.63 ns. The bin output registers would have to be clocked about
-0.5 ns earlier, which the frozen clock tree does not allow, so that time must
-come from the registers' drive and the port buffers, or from an earlier port
-branch in the base before it freezes. The same check on run 15 gave -0.21 to
--0.61 ns on the bin outputs (run record 16). The sample inputs' paths carry
-4 to 6 ns of hold delay (section Known limits), and their 0.70 ns must come
-from there. The figures of the ECO revision come from its own run.
+and the bin outputs, by 0.93 ns. The ECO's own report times its ports against
+the ECO budgets with the flow's extraction, on the base layout, after the bin
+pins have moved, and on the finished ECO (run 46):
+
+.. list-table:: ECO port slack, ``dme_pim_eco``, run 46
+   :header-rows: 1
+
+   * - ports
+     - ECO budget (ns)
+     - base, setup ss (ns)
+     - pins moved, setup ss (ns)
+     - ECO, setup ss (ns)
+     - ECO, hold ff (ns)
+   * - ``smp_*`` inputs
+     - 4.63
+     - -0.460
+     - -0.599
+     - +0.127
+     - +0.192
+   * - ``bin_*`` outputs
+     - 4.63
+     - +0.142
+     - +0.222
+     - +0.222
+     - +1.148
+   * - ``bin_ready``
+     - 3.70
+     - +0.298
+     - +0.055
+     - +0.148
+     - +0.458
+
+On the base layout the sample inputs miss the 4.63 ns budget on ``smp_valid``
+alone, and every other sample input has at least +0.53 ns. The ECO resizes
+4 cells on the ECO port paths, a hold delay cell among them, and adds or moves
+none. Over the whole ECO layout the flow then reads +0.028 ns of setup at the
+slow corner and +0.089 ns of hold at the fast corner. The ECO's sign-off times
+the sample and bin ports against 3.70 ns rather than 4.63 ns (section Known
+limits), so this table is the reference for the ECO budgets.
 
 **Timing models.** Each Liberty view models the block at one corner: the setup
 and hold constraints of every input and the delay of every output, each
@@ -233,21 +303,11 @@ written from an SDC without ``set_driving_cell``, so the chip's own drivers
 set the input slews. Paths through an SRAM do not reach a port, so the port
 figures of the models rest on standard cells alone.
 
-The views of ``make views`` were not read for these notes. A trial model at
-the slow corner, written the same way from run 25's database with the flow's
-own parasitics (not kept), compares with that session's timing as follows:
-
-* ``smp_data[21]`` has a setup constraint of 5.36 ns at zero slews, which is
-  the block's own timing without the 0.28 ns uncertainty. The chip applies
-  its own uncertainty, so this arc agrees.
-* ``clk`` to ``bin_stream[1]`` is about 4.3 ns at 10 fF, where the block's
-  own timing has the output at 4.58 ns with OCV and 4.36 ns without it. The
-  model's output arcs stayed exactly the same when the SDC's derates were
-  removed, while its input arcs followed them, so its output delays read
-  about 0.3 ns early at the slow corner. The cause was not found.
-
-Until the views are seen to agree with the block's own timing, the output
-figures of the table above are the reference, not the models' output arcs.
+On run 45 the slow model gives ``clk`` to ``bin_rel[4]`` as 3.62 ns at zero
+clock slew and 10 fF. Sign-off's timing has that output valid 4.21 ns after
+the edge at the pin, with OCV and the assumed ``clkbuf_8`` clock driver. The
+difference has not been broken down, so the output figures of the table above
+are the reference, not the models' output arcs.
 
 
 Power
@@ -292,20 +352,20 @@ the layout, so they exist only in the layout's netlists.
 =====  ======  =======================================================
 chain  flops   notes
 =====  ======  =======================================================
-0      3,086
-1-6    3,087   each
-7      3,087   ends on the ``cfg_clk`` registers after one lock-up latch
+0-6    3,101   each
+7      3,101   ends on the ``cfg_clk`` registers after one lock-up latch
 =====  ======  =======================================================
 
-Every scan flop of the block is on a chain, 24,695 in all (run 25). The core
+Every scan flop of the block is on a chain, 24,808 in all (run 45). The core
 clock's flops come first and the register port's last, so only chain 7 changes
-clock, and there the latch ``scan_lockup_7`` (``dlxtn_1``) holds the last core
+clock, and there the latch ``scan_lockup_7`` (``dlxtn_2``) holds the last core
 flop's data until the next edge has passed. No chain ends on a synchronizer's
 first stage. Shift runs at 25 MHz with both clocks in phase. Each
-``scan_out`` pin is driven through an AND gate with ``scan_mode``, so it stays
-at 0 in functional mode, as in the RTL. The project's scan shift simulation
-passes a random pattern through all eight chains of the run 25 netlist, and
-fails on a netlist with a chain cut. Capture patterns were not generated.
+``scan_out`` pin is driven through an AND gate with ``scan_mode`` and a port
+buffer at the pin, so it stays at 0 in functional mode, as in the RTL. The
+project's scan shift simulation passes a random pattern through every chain
+and fails on a netlist with a chain cut. It was not run on the netlist of
+run 45 for these notes. Capture patterns were not generated.
 
 
 Hand-off views
@@ -334,6 +394,14 @@ Each revision gets:
 * SPEF at each corner.
 * The SDC of each mode (``func`` and ``shift``).
 
+The views of both revisions were built from runs 45 and 46, and the view
+check of ``make views`` passes on both. It compares the 229 pins of the LEF
+with the DEF, and it finds in each Liberty view the two clocks, 124 inputs
+with setup checks (with hold checks on all but ``rst_n`` and ``cfg_rst_n``)
+and 78 outputs with clock arcs, whose delays it compares between neighbouring
+corners. The 13 inputs ``cfg_wdata[19]`` to ``cfg_wdata[31]`` reach no cell,
+so they have no arcs.
+
 The SRAMs have only a typical view. Timing inside the block at the slow and
 fast corners uses it with a 10% derate, so every figure that rests on an SRAM
 path in those views is an estimate.
@@ -342,29 +410,31 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* The block is not signed off. On run 25 sign-off's RTL check is open,
-  because 495 registers of the lanes and the scheduler have next states that
-  differ from the RTL's from free start states, although every output is
-  proved equal.
-* The worst setup path of the block (+0.123 ns at the slow corner, run 25)
-  is an SRAM read path, so that figure is an estimate, as are the power, the
-  macros' share of it and the IR drop.
-* The ECO revision misses its 4.63 ns budgets on run 25's base by 0.51 ns
-  (bin outputs) and 0.70 ns (sample inputs) before the ECO's own repair.
-* The input ports' paths carry 4 to 6 ns of hold delay at the slow corner,
-  because the port registers are clocked about 1.3 ns after the pin at the
-  fast corner while the minimum input delay is 0 (run record 18). A new
-  placement can push these paths past setup. A positive minimum input delay
-  from the top level would allow most of that delay to be removed.
-* The core clock's insertion is about 5 ns at the slow corner against the
-  2.5 ns planned: 4.90 ns on average over the registers in sign-off's timing
-  and 5.03 ns over registers and macros in the project's clock report, which
-  also gives 2.00 ns of skew over all sinks (run 25). The port figures above
-  already include it.
-* The flow's own timing reads -0.019 ns at the slow corner on one lane path of
-  run 25, where sign-off reads the same layout at +0.123 ns.
-* A trial timing model of run 25 at the slow corner put its output delays
-  about 0.3 ns early, and they did not follow the SDC's OCV derates (section
-  Port budgets). The views of ``make views`` have not been checked for it.
-* The bin pin positions of ``dme_pim_eco`` above follow the ECO zone rule on
-  the DEF of run 25 and are not read from an ECO database.
+* The block is not yet signed off. The verdict of run 45's whole sign-off was
+  not read for these notes.
+* The clock report misses its aims on run 45 for the spread of the core
+  registers, four west port registers, the clock pins of two SRAMs and the
+  ``cfg_clk`` offset at the slow corner (section Clocks, resets and modes).
+  Sign-off's slack and clock checks pass on the same layout.
+* Sign-off takes the first port budget of its configuration that matches a
+  port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
+  3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
+  against its 4.63 ns. This fault of the command is listed with the pending
+  sign-off items. ``make eco-budgets`` holds the ECO's SDC to 4.63 ns in its
+  place, and the ECO's port table (section Port budgets, run 46) gives the
+  slack against those budgets.
+* The SRAMs have a typical timing view only, so every figure on a path
+  through a macro is an estimate. On run 45 the worst of these paths has
+  +0.752 ns of setup at the slow corner (``u_lane_sched.fetch_base[1]`` into
+  the chip select of ``u_par_ram``), and the read paths into the capture
+  registers have at least +2.390 ns. The power, the macros' share of it and
+  the IR drop are estimates for the same reason.
+* Every data input carries its own hold delay behind its port buffer, 557
+  delay cells on run 45, because the port registers are clocked about 1 ns
+  after the pin at the fast corner while the minimum input delay is 0.
+  A positive minimum input delay from the top level would allow most of it to
+  be removed.
+* The slow timing model puts the output delays earlier than sign-off's timing
+  does (section Port budgets), and the cause was not found.
+* The scan shift simulation was not run on the netlist of run 45 for these
+  notes, and no capture patterns were generated.
