@@ -35,9 +35,10 @@ floorplan revision that still awaits approval.
    output delay tighten from 3.70 ns to 4.63 ns, so the chip gets 0.93 ns more
    on those paths. ``smp_ready`` and ``bin_ready`` keep 3.70 ns. The clock tree
    and its placement are frozen, no flop is added, at most 3% of the cells are
-   added or moved, and the ECO netlist is proved equivalent to the frozen
-   netlist of ``dme_pim``. Run 46 resizes 4 cells and adds, removes or moves
-   none, 0.003% of the 133,322 placed cells of run 45.
+   added or moved, and the ECO netlist must prove equivalent to the frozen
+   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 46 resizes
+   4 cells and adds, removes or moves none, 0.003% of the 133,322 placed cells
+   of run 45.
 
 The two revisions have the same function, ports, registers, scan chains,
 power grid and outline. Take ``dme_pim`` when the demodulator stays east of
@@ -123,15 +124,16 @@ group                              aim, ss (ns)    run 45, ss (ns)   aim, ff (ns
 core registers, spread             at most 0.45    0.85              at most 0.25    0.48
 west port registers                1.5 to 2.9      2.42 to 3.01      0.5 to 1.5      0.91 to 1.19
 north-east port registers          1.8 to 2.9      2.84 to 2.87      0.6 to 1.5      1.18 to 1.19
-SRAM pins, lead on registers       -0.15 to 0.6    -0.32 to 0.07     -0.1 to 0.35    -0.10 to 0.04
+SRAM pins, lead on registers       -0.15 to 0.6    -0.315 to 0.066   -0.1 to 0.35    -0.102 to 0.039
 ``cfg_clk`` less core, mean        -0.3 to 0.3     0.50              -0.3 to 0.3     0.08
 =================================  ==============  ================  ==============  ================
 
 Four registers of the estimate input (``ew_valid``, ``ew_bank``,
 ``u_est_in.hold`` and ``u_est_in.word_last``) are clocked 3.01 ns after the
-pin, and the clock pins of ``u_sym_ram0`` and ``u_sym_ram2`` lag their capture
-registers by 0.32 and 0.19 ns at the slow corner. Sign-off's timing of the
-same layout passes with these arrivals.
+pin. The clock pins of ``u_sym_ram0`` and ``u_sym_ram2`` lag their capture
+registers by 0.315 and 0.188 ns at the slow corner and by 0.101 and 0.102 ns
+at the fast corner. Sign-off's timing of the same layout passes with these
+arrivals.
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
 low, assert asynchronously and release through a synchronizer in their own
@@ -412,9 +414,10 @@ Known limits
 
 * The block is not yet signed off. The verdict of run 45's whole sign-off was
   not read for these notes.
-* The clock report misses its aims on run 45 for the spread of the core
-  registers, four west port registers, the clock pins of two SRAMs and the
-  ``cfg_clk`` offset at the slow corner (section Clocks, resets and modes).
+* On run 45 the clock report misses its aims for the spread of the core
+  registers and the lead of two SRAM clock pins at both corners, and for four
+  west port registers and the ``cfg_clk`` offset at the slow corner (section
+  Clocks, resets and modes).
   Sign-off's slack and clock checks pass on the same layout.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
