@@ -12,10 +12,11 @@ place, connect and time the block. Every figure names the run that made it.
 Run 45 is the closing layout of ``dme_pim``, and run 46 is the ECO revision
 made from it.
 
-The whole sign-off of run 45 had not ended when these notes were written. Its
-slack, electrical, placement, routing and equivalence checks pass. The
-ECO revision's own sign-off follows it, and its verdict is in the run record
-of run 46.
+``dme_pim`` is signed off on run 45: its whole sign-off ends in SIGNOFF PASS,
+with 29 checks passed and the other five not applicable to this block. The
+ECO revision's own sign-off runs after it, and its verdict is in the run
+record of run 46. The figures of ``dme_pim_eco`` in these notes come from the
+ECO's own reports.
 
 
 Revisions
@@ -167,10 +168,11 @@ and 50 ps of hold uncertainty, 5% OCV, maximum RC at the slow corner
 
 Sign-off's slack check passes all 42 of its items on run 45. The figures
 below are from its timing of run 45 in the functional mode, the worst port of
-each group. The time at the pin is what the block needs at the slow corner:
-the latest arrival of an input after the clock edge (budget plus slack), or
-the time after the edge by which an output is valid (period less uncertainty,
-budget and slack).
+each group, and the check's own worst items agree with them (``est_ready`` at
++0.742 ns and ``scan_in[1]`` at +0.063 ns). The time at the pin is what the
+block needs at the slow corner: the latest arrival of an input after the clock
+edge (budget plus slack), or the time after the edge by which an output is
+valid (period less uncertainty, budget and slack).
 
 .. list-table:: port budgets, ``dme_pim``, run 45
    :header-rows: 1
@@ -332,17 +334,20 @@ so met5 carries only the supply.
 ===============================================  ================================  ====
 item                                             figure                            run
 ===============================================  ================================  ====
-power at the workload, typical corner            282.9 mW (estimate)               25
-of which in the eleven macros                    67.2 mW (estimate)                25
+power at the workload, typical corner            280.4 mW (estimate)               45
+of which in the eleven macros                    67.2 mW (estimate)                45
 macro power assumed, added to each macro         3 mW a macro, 33 mW in all        n/a
-static IR drop, worst rail                       2.6 mV, 0.144% (estimate)         25
+static IR drop, VDD                              3.34 mV, 0.186% (estimate)        45
+static IR drop, VSS                              2.59 mV, 0.144% (estimate)        45
 IR drop limit, this block's share                3% a rail, 54 mV                  n/a
 ===============================================  ================================  ====
 
 Sign-off's IR analysis feeds each rail over its block pins, the met5 straps,
-so the chip grid's own drop adds to the 2.6 mV. The macros' power comes
-from their typical-only view plus the 3 mW assumed for each, so the power and
-IR figures are estimates.
+so the chip grid's own drop adds to these. The worst VDD drop is at a clock
+trunk buffer beside the ``clk`` pin and the worst VSS drop at ``u_out_ram``.
+The macros' power comes from their typical-only view plus the 3 mW assumed
+for each, and the activity comes from a simulation without cell delays, which
+leaves glitch power out. The power and IR figures are therefore estimates.
 
 
 Scan
@@ -412,8 +417,15 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* The block is not yet signed off. The verdict of run 45's whole sign-off was
-  not read for these notes.
+* The ECO revision's sign-off verdict is not given here (see its run record,
+  run 46).
+* Sign-off's RTL check passes on run 45, but 1,467 of its 74,810 compare
+  points (next states of lane registers such as
+  ``g_lane[0].u_bin_lane.first_high``) rest on 64 random runs of 20,000 cycles
+  rather than on a proof. Every output, clock, reset and macro input is
+  proved.
+* DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
+  check density.
 * On run 45 the clock report misses its aims for the spread of the core
   registers and the lead of two SRAM clock pins at both corners, and for four
   west port registers and the ``cfg_clk`` offset at the slow corner (section
