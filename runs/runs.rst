@@ -409,3 +409,83 @@ synthesis or the cell area placed.
      - n/a
      - not measured
      - `23_sram_capture_strip.rst <23_sram_capture_strip.rst>`_
+   * - 37
+     - 2672c37 (merged)
+     - detailed route, fill: clock structure and capture strips merged
+     - +0.062
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - not measured
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 38
+     - 2672c37, route stage trial
+     - detailed route, fill: slow clock loads buffered, routed repair at a 25% slew margin
+     - -0.352
+     - -1.489
+     - +0.080
+     - 0
+     - 0 (router)
+     - not measured
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 39
+     - 2672c37, route stage trial
+     - detailed route, fill; sign-off read of 22 checks (slack fails by 0.9 ps and by 17 ps of shift hold)
+     - -0.0009 (sign-off)
+     - -0.0009 (sign-off)
+     - -0.017 (sign-off, shift)
+     - 0
+     - 0 (router)
+     - 1,526,100
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 40
+     - 2672c37, route stage trial
+     - detailed route, fill: surplus hold buffers taken ahead of the slew round
+     - -0.059
+     - -0.059
+     - +0.095
+     - 0
+     - 0 (router)
+     - not measured
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 41, 42
+     - 2672c37, route stage trials
+     - detailed route, fill: shift hold repair ahead of the scan enable tree at 25% and 20% margins (193 slew pins)
+     - +0.063
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - not measured
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 43, 44
+     - 2672c37, route stage trials
+     - detailed route, fill: surplus and shift hold last (4 slew pins on the shift round's hold buffers)
+     - +0.063
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - not measured
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 45
+     - 5a6ce14
+     - GDS; whole sign-off SIGNOFF PASS (29 checks)
+     - +0.063
+     - 0
+     - +0.095
+     - 0
+     - 0 (kit deck)
+     - 1,526,300 placed
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 46
+     - 5a6ce14 on run 45's layout
+     - ECO revision: make eco, whole sign-off of dme_pim_eco
+     - +0.028 (flow)
+     - 0
+     - +0.089 (flow)
+     - n/a (incremental)
+     - 0 (router)
+     - 4 cells resized
+     - `24_closing_runs.rst <24_closing_runs.rst>`_
