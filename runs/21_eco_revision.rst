@@ -98,7 +98,7 @@ placement,macros,grid,routing,goals`` (out folder ``wt_eco_so_3``):
          u_out_stage.bin_data[6]$_DFFE_PP_/Q to bin_data[6]; 43 of 78 endpoints miss
    ERROR goals        4 of 5 items passed
          error bench_symbol_cycles: this run measured no figure bench_symbol_cycles
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside this copy, so nothing was compared)
    figures: cells_added=0 cells_removed=0 cells_resized=66 cells_moved=0
          nets_rerouted=145 eco_changed_pct=0.050978 hold_slack_ns=0.028918
 
@@ -126,8 +126,8 @@ entries instead:
 
 and ``make eco-budgets-bad`` fails on the 4.0 ns copy.
 
-Lock. This worktree has no ``../shared/lock``, so the lock check was N/A
-above. In a copy of the project beside a copy of the locked files it failed
+Lock. The copy of the project that this run used had no locked files beside
+it, so the lock check was N/A above. In a copy placed beside the locked files it failed
 with "1 files that are not locked set timing.port.against, which moves the
 locked budgets", and it passes since the ECO's port entries leave
 ``against`` to the locked ones (``d85d0bb``). The sdc check on that
