@@ -74,12 +74,15 @@ reason = "the macros' Liberty sets a 40 ps slew limit on address pins that no ce
 # These are the 190 registers on the sample, estimate and bin port paths, which the clock-tree
 # stage finds by their timed paths to and from the ports.
 [[timing.offset]]
-name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "u_smp_in.smp_ready*", "u_smp_in.wr_ptr*",
-        "u_est_in.est_ready*", "u_est_in.ew_bank*", "u_est_in.ew_data*", "u_est_in.ew_valid*",
+# A register that drives a port or another unit goes by the first name in the
+# alphabet among the wires that carry it (smp_ready, est_wdata, bin_valid), and
+# synthesis adds the kind of flop to it (smp_ready$_DFF_PP0_).
+name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "smp_ready*", "u_smp_in.wr_ptr*",
+        "est_ready*", "ew_bank*", "est_wdata*", "ew_valid*", "ew_addr*", "ew_odd*",
         "u_est_in.hold*", "u_est_in.ready*", "u_est_in.word_*",
-        "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "u_out_stage.bin_*", "u_out_stage.next_*",
+        "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "bin_*", "u_out_stage.next_*",
         "u_out_stage.valid_held*"]
-reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on a tree of their own that reaches them about 1.2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
+reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on taps of their own that reach them 1.5 to 2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
 
 # SCAN
 # The specification budgets the scan ports in shift only. In func the scan
@@ -95,19 +98,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are added by the layout flow after the floorplan"
-
-# REGISTER COPIES
-# Each of these is two to four copies of one register, loaded alike from reset
-# on, to shorten the fanout. Synthesis keeps every copy but shares their readers
-# among them, so from start states where the copies differ the readers' next
-# states differ too. The readers rest on the random runs.
-[[retimed]]
-registers = ["g_lane*.u_bin_lane.dec_in_sub*", "g_lane*.u_bin_lane.spec_gain*", "g_lane*.u_bin_lane.spectrum_re*",
-             "g_lane*.u_bin_lane.spectrum_im*", "g_lane*.u_bin_lane.factor_re*", "g_lane*.u_bin_lane.factor_im*",
-             "g_lane*.u_bin_lane.mul_proj*", "g_lane*.u_bin_lane.sub_restart*", "g_lane*.u_bin_lane.acc_restart*",
-             "g_lane*.u_bin_lane.norm_select*", "g_lane*.u_bin_lane.dec_re_neg*", "g_lane*.u_bin_lane.dec_im_neg*",
-             "u_lane_sched.lane_proj_shift*", "u_lane_sched.lane_rel_shift*"]
-reason = "synthesis shares the readers of equal register copies among the copies, which a register-by-register proof from free start states cannot follow"
 
 # POWER
 [power]
@@ -158,5 +148,5 @@ reason = "address, write data and write enable are held in cfg_clk flops from th
 [[crossing]]
 scheme = "qualified"
 from = ["u_pim_regs.read_data"]
-to = ["u_pim_regs.cfg_rdata"]
+to = ["cfg_rdata"]
 reason = "read data is held in a core flop from the access until the request falls, and cfg_clk captures it only after the synchronized acknowledge"
