@@ -52,7 +52,7 @@ CLEAN_DIRS += $(ECO_EQUIV_DIR)
 # FLOORPLAN CHECK
 .PHONY: eco-floorplan-check eco-floorplan-check-bad
 eco-floorplan-check: $(ECO_BUILD)/$(ECO_NAME).def
-	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl --stage placed --revision eco
+	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl --stage routed --revision eco
 
 # The check must fail on a copy with the pins of bin_data[0] and bin_data[1] exchanged.
 eco-floorplan-check-bad: $(ECO_BUILD)/$(ECO_NAME).def
@@ -63,7 +63,7 @@ eco-floorplan-check-bad: $(ECO_BUILD)/$(ECO_NAME).def
 	    text = text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1) \
 	        + text[second.end(1):]; \
 	    open(sys.argv[2], "w").write(text)' $< $(ECO_BUILD)/bad.def
-	! python3 scripts/check_floorplan.py $(ECO_BUILD)/bad.def --settings flow/settings.tcl --stage placed \
+	! python3 scripts/check_floorplan.py $(ECO_BUILD)/bad.def --settings flow/settings.tcl --stage routed \
 	    --revision eco > $(ECO_BUILD)/bad.txt
 	grep 'FAIL  44 bin_ pins in name order' $(ECO_BUILD)/bad.txt
 

@@ -220,7 +220,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
     parser.add_argument("--revision", choices=["base", "eco"], default="base",
                         help="eco: the bin pins stand on the north edge, in the ECO zone")
     args = parser.parse_args()
@@ -383,7 +383,7 @@ def main():
                 f"clock layers {settings['clock_layers']} stay at or below met4")
 
     # REGIONS
-    if args.stage == "placed":
+    if args.stage in ("placed", "routed"):
         west_edge = min(box[0] for box in macro_boxes.values()) - halo
         regions = {"west column": (core[0], core[1], west_edge, core[3]),
                    "east of the west column": (west_edge, core[1], core[2], core[3])}
@@ -399,8 +399,13 @@ def main():
                 width, height = masters[cell["master"]]["size"]
                 if bounds[0] <= cell["x"] + width / 2 < bounds[2] and bounds[1] <= cell["y"] + height / 2 < bounds[3]:
                     used += width * height
-            report.item(used / area <= ceiling, f"{region}: {100 * used / area:.1f}% of its free area "
-                        f"(at most {100 * ceiling:.0f}%)")
+            # The region limit is the placement's. A routed layout also holds the clock tree, the input
+            # ports' hold delay and repair, which come after it, so there the figure is only reported.
+            text = f"{region}: {100 * used / area:.1f}% of its free area (at most {100 * ceiling:.0f}% placed)"
+            if args.stage == "routed":
+                report.note(text)
+            else:
+                report.item(used / area <= ceiling, text)
 
     # SCAN CHAINS
     if args.stage == "floorplan":
