@@ -29,33 +29,33 @@ and IR drop.
 
 | target | limit | `dme_pim` (run 45) | `dme_pim_eco` (run 46) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | ECO_VERDICT |
-| core clock | 108 MHz (9.259 ns) | setup +0.063 ns at ss | ECO_SETUP |
-| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.095 ns | ECO_HOLD |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | whole run under way (run record 24) |
+| core clock | 108 MHz (9.259 ns) | setup +0.063 ns at ss | +0.028 ns (flow); sign-off's slack check passes |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.095 ns | +0.089 ns (flow) |
 | sample inputs | 3.70 ns base, 4.63 ns ECO | +0.472 ns | +0.127 ns at 4.63 ns (flow) |
 | cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.072 ns | +0.222 ns at 4.63 ns (flow) |
 | estimate port, register port | 4.17 ns, 16 ns | met | met (unchanged) |
 | bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check |
 | cells added or moved by the ECO | 3% | | 0 added, 0 moved, 4 resized (0.003%) |
-| equivalence to the frozen netlist | proved | | ECO_EQUIV |
-| slew and capacitance | Liberty and 0.75 ns | no pin over | ECO_ELEC |
+| equivalence to the frozen netlist | proved | | proved by the project's job (make eco-equivalence) and sign-off's equiv check |
+| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over (sign-off) |
 | symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | same RTL |
 | line and branch coverage | 90% | pass | same RTL |
 | mutants caught | 85% of 30, 70% of 20 | 90% and 80%; the seven survivors have written reasons in the test plan | same RTL |
-| sign-off RTL check | pass | pass, every register paired | ECO_RTL |
+| sign-off RTL check | pass | pass, every register paired | run under way |
 | planned size | 104,951 cells in 1.155 mm² at 4 lanes (first planned at about 85,000 in 0.94 mm²) | 106,190 synthesized cells with the RTL's register names | |
 | outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same |
-| static IR drop | 3% a rail | 0.186% (3.34 mV on VDD) | ECO_IR |
-| power, workload | none | 280.4 mW (67.2 mW in the macros, an estimate) | ECO_POWER |
-| DRC and LVS | clean | clean | ECO_DRC |
+| static IR drop | 3% a rail | 0.186% (3.34 mV on VDD) | passes (sign-off) |
+| power, workload | none | 280.4 mW (67.2 mW in the macros, an estimate) | passes (sign-off) |
+| DRC and LVS | clean | clean | run under way |
 | SRAM read capture registers | within 40 µm of their dout pins | at most 32.7 µm (floorplan check) | same |
 
 ## Status
 
 `dme_pim` is signed off: run 45's whole sign-off gives SIGNOFF PASS with 29
-checks passed (`runs/24_closing_runs.rst`). ECO_STATUS
+checks passed (`runs/24_closing_runs.rst`). The ECO revision's whole sign-off is recorded in the same run record.
 
-Release 1.0 is RELEASE_COMMIT.
+Release 1.0 is not yet declared: `signoff run --release` has not been run.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
 cite the report, review finding or failing test that calls for it.
@@ -92,6 +92,11 @@ Weaknesses found and not yet answered:
   step of CI checks at four lanes only.
 - DRC and LVS treat the SRAM macros as the kit's black boxes, and sign-off's
   DRC does not check density.
+- On the finished layouts the west column holds 81.5% of its free area, over
+  the 80% that the floorplan check allows at placement, because the input
+  ports' hold delay and the clock tree come after placement; the ECO
+  revision's floorplan check reports the figure without holding it.
+- `signoff run --release` has not been run on either configuration.
 
 ## Building and testing
 
@@ -104,8 +109,8 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
-| `make signoff` | everything above, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make checks` | the four-state reset check, the scan shift simulation and the clock report, each with the bad input it must fail on |
+| `make signoff` | everything above and the ECO revision, the whole sign-off run of each revision and the project's own checks (`SIGNOFF_FLAGS=--record` writes the base's figures to `runs/signoff.csv`) |
+| `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate, the ECO pin check and the floorplan check, each with the bad input it must fail on |
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
