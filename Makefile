@@ -121,14 +121,14 @@ CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 # SIGN-OFF
 # The whole sign-off of the routed design and of the ECO revision, then the
 # project's own checks of what the command does not measure.
-# SIGNOFF_FLAGS=--record writes the base's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes both revisions' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
 # on lines of their own and leave their verdict in a file.
 signoff: all eco
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(ECO_NAME).toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k checks eco-checks
 	test ! -e $(BUILD)/signoff.failed
 
