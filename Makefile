@@ -180,7 +180,7 @@ eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
 	    width, height = map(int, re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()); \
 	    text = re.sub(r"(- u_est_ram2\.u_macro \S+ \+ FIXED \( )\d+ \d+", \
 	        lambda match: "%s%d %d" % (match.group(1), width - 700000, height - 430000), text); \
-	    text = re.sub(r"(- u_out_stage\.bin_valid\S* )sky130_fd_sc_hd__\w+", r"\1sky130_fd_sc_hd__buf_1", text); \
+	    text = re.sub(r"(- (?:u_out_stage\.)?bin_valid\$$\S* )sky130_fd_sc_hd__\w+", r"\1sky130_fd_sc_hd__buf_1", text); \
 	    open(sys.argv[2], "w").write(text)' $< $(ECO_DIR)/bad.def
 	! $(eco_pins) --def $(ECO_DIR)/bad.def > $(ECO_DIR)/bad.txt
 	grep 'macro u_est_ram2.u_macro' $(ECO_DIR)/bad.txt
