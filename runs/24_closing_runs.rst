@@ -182,8 +182,40 @@ edge, resized 4 cells on the ECO ports' paths, and added or moved none
      slow  setup wns    0.028   hold wns   0.536
      fast  setup wns    1.771   hold wns   0.089
 
+Its whole sign-off (``signoff run signoff/dme_pim_eco.toml``, after the
+configuration took the base's register names in ``4337e16``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 3177 s
+   PASS  goals        5 of 5 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for dme_pim_eco: run once with --record, and commit it
+   SIGNOFF FAIL dme_pim_eco (not signed off): 30 passed; failed: record
+
+Every check of the revision passed but the record check, which wants a row of
+figures for the revision in ``runs/signoff.csv``; ``make signoff`` passed
+``--record`` to the base's run only, and now passes it to both (``16f864f``).
+A first start of this run stopped on the configuration's port-register names
+of run 25 ("u_smp_in.smp_ready* matches no register", and 32 unlisted
+crossings into ``cfg_rdata``).
+
+The project's own checks after both runs (``make -k checks eco-checks``): the
+four-state reset check, the scan shift simulation, the flow gate, the ECO pin
+check (+0.117 ns on the ECO output budget), the floorplan checks of both
+revisions, the ECO's equivalence to the frozen netlist and its port budgets
+pass, each failing on its bad input, but for two: the clock report fails its
+aims (listed in ``signoff/pending``), and ``eco-pins-bad`` did not find the
+``bin_valid`` register under its new name, fixed in the commit after.
+
 Not run here
 ------------
+
+* ``signoff run --release`` on either configuration.
+* A whole run of the ECO revision with ``--record``.
 
 * Runs 40 to 44 were judged on the flow's final timing only; sign-off read
   run 39 and run 45.

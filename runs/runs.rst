@@ -481,10 +481,10 @@ synthesis or the cell area placed.
      - `24_closing_runs.rst <24_closing_runs.rst>`_
    * - 46
      - 5a6ce14 on run 45's layout
-     - ECO revision: make eco, whole sign-off of dme_pim_eco
-     - +0.028 (flow)
+     - ECO revision: make eco; whole sign-off passes 30 checks and fails record (no row in runs/signoff.csv)
+     - +0.063 (sign-off)
      - 0
-     - +0.089 (flow)
+     - +0.095 (sign-off)
      - n/a (incremental)
      - 0 (router)
      - 4 cells resized
