@@ -211,6 +211,11 @@ pass, each failing on its bad input, but for two: the clock report fails its
 aims (listed in ``signoff/pending``), and ``eco-pins-bad`` did not find the
 ``bin_valid`` register under its new name, fixed in the commit after.
 
+CI on a clean clone of ``16f864f`` with an empty HOME: 12 steps passed and
+none failed in 965 s, and its flow rebuilt run 45's final DEF byte for byte.
+Later commits change the documents, the pending list and the target
+``eco-pins-bad``, which CI does not run.
+
 Not run here
 ------------
 
