@@ -18,6 +18,8 @@ set clock_leaf_diameter 110.0          ;# um
 set small_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set delay_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set cfg_clock_early 0.45               ;# ns at ss on placement estimates; run 45's chain then gained 0.44 ns more than the core
+set sram_clock_lead 0.15               ;# ns at ss, an SRAM clock pin's aim ahead of its registers
 set small_clock_sinks 10
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set corridor_min_width 40.0            ;# um, free bands of the core that carry a trunk
@@ -29,6 +31,7 @@ set tap_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_grid 180.0                     ;# um, squares that group sinks onto taps
 set tap_min_sinks 60
 set tap_max_sinks 250                   ;# more sinks gave the tree builder a third or fourth level
+set tap_widest 270.0                   ;# um, a tap's registers span at most one and a half squares
 set port_tap_grid 100.0                ;# um
 set port_tap_sinks 12                   ;# port registers on one tap buffer, without a tree
 set pad_buffer sky130_fd_sc_hd__clkbuf_8

@@ -316,25 +316,32 @@ proc place_clock_buffer {block master name net_name input point} {
 
 # TAPS
 # Halves a group across its longer side until no part has more than the given sinks.
-proc split_group {members most} {
-  if {[llength $members] <= $most} {
-    return [list $members]
-  }
+proc split_group {members most {widest 0}} {
   set xs [lmap sink $members {lindex $sink 1}]
   set ys [lmap sink $members {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set too_wide [expr {$widest > 0 && max($width, $height) > $widest && [llength $members] > 1}]
+  if {[llength $members] <= $most && !$too_wide} {
+    return [list $members]
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
   set members [lsort -real -index $axis $members]
   set half [expr {[llength $members] / 2}]
-  return [concat [split_group [lrange $members 0 [expr {$half - 1}]] $most] \
-    [split_group [lrange $members $half end] $most]]
+  return [concat [split_group [lrange $members 0 [expr {$half - 1}]] $most $widest] \
+    [split_group [lrange $members $half end] $most $widest]]
 }
 
 # Groups the sinks of one source by squares of the region grid, joins groups too small for a tap
-# to their nearest neighbour, halves groups too large for a shallow tree, and hangs each group on a
-# clock buffer of its own that stands on the sink nearest the group's centre. Each sink is
-# {iterm x y}. Returns {name point iterm net} for each tap.
-proc build_taps {label sinks grid min_sinks max_sinks buffer_master} {
+# to a neighbouring square, halves groups too large for a shallow tree or wider than widest um,
+# and hangs each group on a clock buffer of its own that stands on the sink nearest the group's
+# centre. Each sink is {iterm x y}. Returns {name point iterm net} for each tap.
+# A small square joins only a square that touches it (sides or corners). Joined to the nearest
+# large square however far, on run 45 the sparse squares along the channels made 14 taps whose
+# registers spread over 500 to 1,160 um, the tree builder put their roots in the middle of that
+# span, and their registers came 0.3 to 0.6 ns later than the rest at the slow corner. Small
+# squares that touch no large one join each other where they touch.
+proc build_taps {label sinks grid min_sinks max_sinks buffer_master {widest 0}} {
   set groups [dict create]
   foreach sink $sinks {
     lassign $sink iterm x y
@@ -353,18 +360,50 @@ proc build_taps {label sinks grid min_sinks max_sinks buffer_master} {
     set large [dict create all $sinks]
     set small {}
   }
+  set lonely {}
   foreach square $small {
     lassign $square col row
     set nearest ""
     dict for {other members} $large {
       lassign $other other_col other_row
-      set way [expr {abs($other_col - $col) + abs($other_row - $row)}]
-      if {$nearest eq "" || $way < $distance_best} {
+      set way [expr {max(abs($other_col - $col), abs($other_row - $row))}]
+      if {$way <= 1 && ($nearest eq "" || [llength $members] > $most_members)} {
         set nearest $other
-        set distance_best $way
+        set most_members [llength $members]
       }
     }
-    dict lappend large $nearest {*}[dict get $groups $square]
+    if {$nearest eq ""} {
+      lappend lonely $square
+    } else {
+      dict lappend large $nearest {*}[dict get $groups $square]
+    }
+  }
+  # Lonely small squares that touch form one group, square by square.
+  while {[llength $lonely] > 0} {
+    set open [list [lindex $lonely 0]]
+    set lonely [lrange $lonely 1 end]
+    set cluster {}
+    while {[llength $open] > 0} {
+      set square [lindex $open 0]
+      set open [lrange $open 1 end]
+      lappend cluster $square
+      lassign $square col row
+      set rest {}
+      foreach other $lonely {
+        lassign $other other_col other_row
+        if {max(abs($other_col - $col), abs($other_row - $row)) <= 1} {
+          lappend open $other
+        } else {
+          lappend rest $other
+        }
+      }
+      set lonely $rest
+    }
+    set members {}
+    foreach square $cluster {
+      lappend members {*}[dict get $groups $square]
+    }
+    dict set large [list lonely {*}[lindex $cluster 0]] $members
   }
 
   set block [ord::get_db_block]
@@ -373,7 +412,7 @@ proc build_taps {label sinks grid min_sinks max_sinks buffer_master} {
   set index 0
   set parts {}
   dict for {square members} $large {
-    lappend parts {*}[split_group $members $max_sinks]
+    lappend parts {*}[split_group $members $max_sinks $widest]
   }
   foreach members $parts {
     set sum_x 0.0
@@ -383,9 +422,15 @@ proc build_taps {label sinks grid min_sinks max_sinks buffer_master} {
       set sum_y [expr {$sum_y + [lindex $sink 2]}]
     }
     set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    # The tap and its padding buffers stand on the free register nearest the centre: a register in
+    # a capture strip's fence is passed over, since the strip is sized for its own registers only
+    # (with compact groups, a tap standing there left a capture register no room in legalization).
     set middle ""
     foreach sink $members {
       set way [distance $centre [lrange $sink 1 2]]
+      if {[[[lindex $sink 0] getInst] getGroup] ne "NULL" && [llength $members] > 1} {
+        set way [expr {$way + 1e6}]
+      }
       if {$middle eq "" || $way < $middle_way} {
         set middle [lrange $sink 1 2]
         set middle_way $way

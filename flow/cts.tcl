@@ -201,7 +201,7 @@ foreach gate $gates {
       lappend sinks [sink_of $iterm]
     }
   }
-  set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer]
+  set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer $tap_widest]
   remember_taps $taps
   lappend core_taps {*}$taps
   incr trunk_buffers [build_trunk gate$index $gated_net $hub [lmap tap $taps {lrange $tap 0 2}] \
@@ -209,7 +209,7 @@ foreach gate $gates {
   puts $summary "[get_full_name $gate]: [llength $sinks] sinks on [llength $taps] taps"
   incr index
 }
-set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer]
+set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer $tap_widest]
 remember_taps $free_taps
 lappend core_taps {*}$free_taps
 # The port registers stand near their pins, so their taps drive them directly, without a tree, in
@@ -284,6 +284,138 @@ foreach pin [all_registers -clock_pins] {
     lappend cfg_pins $pin
   }
 }
+# SRAM CLOCK PINS AGAIN
+# A macro pin gets a clock buffer of its own beside the pin, fed from the tree of the tap that
+# clocks most of its registers: from the net on the way from that tap down to the leaf nearest the
+# pin whose estimated arrival puts the pin closest to $sram_clock_lead ahead of its registers.
+# Hung on the leaf itself, one pin's detour round its macro made the leaf 839 um of wire, and the
+# leaf's registers and the pin reached 208 and 285 ps of slew at the typical corner. Fed always
+# from the leaf's input, run 45's u_sym_ram0 pin, 298 um from that leaf, lagged its registers by
+# 0.315 ns at the slow corner. The pins are hung before the taps are balanced, since a feed from high
+# in a tap's tree loads the whole tree: hung after the balance, four taps that fed a pin from their
+# own net came 0.5 ns later than the rest after routing.
+array unset leaves
+foreach tap $core_taps {
+  set name [lindex $tap 0]
+  set leaves($name) {}
+  set frontier [list [lindex $tap 3]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+          lappend leaves($name) [$iterm getInst]
+        } else {
+          lappend next [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+set tap_of [dict create]
+dict for {name iterms} $tap_sinks {
+  foreach iterm $iterms {
+    dict set tap_of $iterm $name
+  }
+}
+
+# The nets from a tap's own net down to the input net of one of its leaves.
+proc feed_nets {tap_net leaf} {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set nets [linsert $nets 0 $net]
+    if {[$net getId] == [$tap_net getId]} {
+      return $nets
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "leaf [$leaf getName] does not hang below [$tap_net getName]"
+}
+
+set sram_report [open $reports/3_cts_sram_clock.txt w]
+puts $sram_report [format "%-28s %-7s %-9s %-14s %-6s %-26s %8s %s" pin side registers tap level "feed net" "lead ns" \
+  "distance um"]
+set sram_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root side clock_pins
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[llength $clock_pins] == 0} {
+    error "$pin: no registers take its read data or launch its inputs"
+  }
+  set votes [dict create]
+  foreach clock_pin $clock_pins {
+    set register_iterm [sta::sta_to_db_pin $clock_pin]
+    if {[dict exists $tap_of $register_iterm] && [info exists leaves([dict get $tap_of $register_iterm])]} {
+      dict incr votes [dict get $tap_of $register_iterm]
+    }
+  }
+  if {[dict size $votes] == 0} {
+    error "$pin: none of its registers hangs on a core tap"
+  }
+  set source [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set tap_net ""
+  foreach tap $core_taps {
+    if {[lindex $tap 0] eq $source} {
+      set tap_net [lindex $tap 3]
+    }
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set distance 0
+  foreach buffer $leaves($source) {
+    lassign [$buffer getLocation] x y
+    set way [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $way < $distance} {
+      set nearest $buffer
+      set distance $way
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_buffers]
+  set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  incr sram_buffers
+  $leaf setSigType CLOCK
+  [$buffer findITerm X] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set sta_pin [get_pins $pin]
+  set best ""
+  set level 0
+  foreach net [feed_nets $tap_net $nearest] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $clock_pins] - [get_property $sta_pin arrival_max_rise]}]
+    if {$best eq "" || abs($lead - $sram_clock_lead) < abs($best_lead - $sram_clock_lead)} {
+      set best $net
+      set best_lead $lead
+      set best_level $level
+    }
+    incr level
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  puts $sram_report [format "%-28s %-7s %-9d %-14s %-6d %-26s %8.3f %.0f" $pin $side [llength $clock_pins] $source \
+    $best_level [$best getName] $best_lead [expr {double($distance) / $dbu}]]
+}
+estimate_parasitics -placement
+
 set built_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
 
 # Each set of taps is moved by what it lacks of its latest tap, first by whole padding buffers and
@@ -371,88 +503,6 @@ foreach tap [concat $core_taps $port_taps $direct_taps] {
 }
 close $tap_report
 
-# SRAM CLOCK PINS AGAIN
-# A macro pin joins the leaf of its registers' tap whose buffer stands nearest to the pin: a clock
-# buffer of its own beside the pin, in parallel with that leaf's buffer. Hung on the leaf
-# itself, one pin's detour round its macro made the leaf 839 um of wire, and the leaf's registers
-# and the pin reached 208 and 285 ps of slew at the typical corner.
-# Leaves below each core tap.
-array unset leaves
-foreach tap $core_taps {
-  set name [lindex $tap 0]
-  set leaves($name) {}
-  set frontier [list [lindex $tap 3]]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
-          continue
-        }
-        if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-          lappend leaves($name) [$iterm getInst]
-        } else {
-          lappend next [[[$iterm getInst] findITerm X] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-}
-set tap_of [dict create]
-dict for {name iterms} $tap_sinks {
-  foreach iterm $iterms {
-    dict set tap_of $iterm $name
-  }
-}
-
-set sram_report [open $reports/3_cts_sram_clock.txt w]
-puts $sram_report [format "%-28s %-7s %-9s %-14s %-22s %s" pin side registers tap "leaf net" "distance um"]
-set sram_buffers 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root side clock_pins
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {[llength $clock_pins] == 0} {
-    error "$pin: no registers take its read data or launch its inputs"
-  }
-  # The macro pin hangs on a leaf of the tap that clocks most of its registers.
-  set votes [dict create]
-  foreach clock_pin $clock_pins {
-    set register_iterm [sta::sta_to_db_pin $clock_pin]
-    if {[dict exists $tap_of $register_iterm] && [info exists leaves([dict get $tap_of $register_iterm])]} {
-      dict incr votes [dict get $tap_of $register_iterm]
-    }
-  }
-  if {[dict size $votes] == 0} {
-    error "$pin: none of its registers hangs on a core tap"
-  }
-  set source [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set distance 0
-  foreach buffer $leaves($source) {
-    lassign [$buffer getLocation] x y
-    set way [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $way < $distance} {
-      set nearest $buffer
-      set distance $way
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_buffers]
-  set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
-  incr sram_buffers
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm X] connect $leaf
-  $iterm connect $leaf
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts $sram_report [format "%-28s %-7s %-9d %-14s %-22s %.0f" $pin $side [llength $clock_pins] $source \
-    [$leaf getName] [expr {double($distance) / $dbu}]]
-}
-
 # SMALL CLOCKS
 # The tree builder can leave a clock of ten registers or fewer on its source. Every clock pin that is
 # still driven straight from a port or a clock gate gets a clock buffer of its own net.
@@ -495,7 +545,10 @@ puts $summary "small clock nets buffered: $small_clocks"
 # In shift mode the tester drives both clocks in phase, and the register port's crossings are timed
 # between them. The register-port tree is small and arrives about 3 ns before the core tree, so it
 # is delayed by a chain of clock buffers at its root until its registers arrive with the core
-# registers that they exchange data with.
+# registers that they exchange data with. The chain stops $cfg_clock_early ahead of the core's mean
+# on placement estimates: stopped 0.1 ns ahead on run 45, it came 0.50 ns behind the core after
+# routing at the slow corner and 0.08 ns behind at the fast one, since its buffers spread out in
+# legalization and the chain slows more than the wire-heavy core tree does at the slow corner.
 set core_pins {}
 foreach tap $core_taps {
   lappend core_pins {*}[lmap iterm [dict get $tap_sinks [lindex $tap 0]] {sta::db_to_sta_pin $iterm}]
@@ -504,7 +557,7 @@ estimate_parasitics -placement
 set core_arrival [mean_arrival $core_pins]
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set delays 0
-while {[mean_arrival $cfg_pins] < $core_arrival - 0.1 && $delays < 40} {
+while {[mean_arrival $cfg_pins] < $core_arrival - $cfg_clock_early && $delays < 40} {
   insert_buffer -net [get_nets -of_objects [get_ports cfg_clk]] -buffer_cell $delay_clock_buffer \
     -location [list [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu}] \
       [expr {[$cfg_pin_box yMax] / double($dbu) + 10.0 + 2.72 * ($delays % 8)}]] \
