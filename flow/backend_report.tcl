@@ -25,9 +25,17 @@ proc report_runtime {summary started} {
 # from the timer's own report, which is kept for reading. The functional SDC holds scan_en and
 # scan_mode at 0, which leaves their nets without slew in the timer, so the count is taken with
 # both free.
-proc report_limit_violations {summary title report} {
+proc report_limit_violations {summary title report {slew_aim ""}} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  if {$slew_aim ne ""} {
+    set_max_transition $slew_aim [current_design]
+    set title "$title, slew against $slew_aim ns"
+  }
   report_check_types -max_slew -max_capacitance -violators > $report
+  if {$slew_aim ne ""} {
+    read_sdc $::env(PNR_FUNC_SDC)
+    set_propagated_clock [all_clocks]
+  }
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   set stream [open $report]
   set text [read $stream]

@@ -37,6 +37,8 @@ set port_tap_sinks 12                   ;# port registers on one tap buffer, wit
 set pad_buffer sky130_fd_sc_hd__clkbuf_8
 set pad_stage_delay 0.21               ;# ns at the slow corner, one padding buffer
 set pad_rounds 3
+set routed_tap_rounds 2                ;# balance rounds on the routed tree
+set routed_tap_pad_delay 0.21          ;# ns at the slow corner, one padding buffer ahead of a routed tap
 set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2}
 set core_reset_release {u_core_rst_sync.release_q*}
@@ -74,6 +76,7 @@ set routed_repair_passes 2
 set routed_slew_margin 15              ;# sign-off reads up to 15% more slew on long wires than the flow
 set routed_cap_margin 5
 set scan_tree_passes 3
+set scan_tree_slew_aim 0.65            ;# ns, the scan enable tree's rounds go on while a pin reads over it
 
 # FINISH
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -157,6 +157,156 @@ if {[array size slow_loads] > 0} {
 }
 puts $summary "clock nets with loads over the slew limit after routing: [array size slow_loads]"
 
+# ROUTED TAP BALANCE
+# The taps are balanced on placement estimates in the tree stage, and routing then makes them later
+# by 0.11 to 0.52 ns at the slow corner, by 0.29 ns on average and with 0.09 ns of standard
+# deviation from tap to tap (trial run 48). The shift is not random: the taps in and around channel
+# C-D, where the trunks share a crowded channel, come 0.15 to 0.2 ns later than the rest, so the
+# core registers spread by 0.51 ns where each tap's own registers spread by 0.06 ns at most. So
+# the taps are balanced again on the routed, extracted tree: each core tap whose registers arrive
+# earlier than the latest tap's by more than half a padding buffer gets as many padding buffers
+# ahead of it as fit, and is routed again. A second round takes what the first left.
+proc core_tap_sinks {} {
+  set taps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_tap_core_* $name] && ![string match clkbuf_tap_gate* $name]} {
+      continue
+    }
+    set sinks {}
+    set frontier [list [[$inst findITerm X] getNet]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set output [[$iterm getInst] findITerm X]
+          if {[string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" &&
+              [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [sta::db_to_sta_pin $iterm]
+          }
+        }
+      }
+      set frontier $next
+    }
+    dict set taps $inst $sinks
+  }
+  return $taps
+}
+
+proc tap_means {taps} {
+  set means [dict create]
+  dict for {inst pins} $taps {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $inst [expr {$sum / max(1, [llength $pins])}]
+  }
+  return $means
+}
+
+set routed_taps [core_tap_sinks]
+for {set round 1} {$round <= $routed_tap_rounds} {incr round} {
+  set means [tap_means $routed_taps]
+  set latest 0.0
+  set earliest 1e9
+  dict for {inst mean} $means {
+    set latest [expr {max($latest, $mean)}]
+    set earliest [expr {min($earliest, $mean)}]
+  }
+  set padded 0
+  set added 0
+  follow_edits
+  dict for {inst mean} $means {
+    set stages [expr {int(floor(($latest - $mean) / $routed_tap_pad_delay + 0.5))}]
+    if {$stages <= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set name [$inst getName]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -load_pins [get_pins $name/A] -buffer_cell $pad_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_rpad -net_name clknet_rpad
+      incr added
+    }
+    incr padded
+  }
+  puts $summary [format "routed tap balance %d: %d taps from %.3f to %.3f ns at ss; %d taps get %d padding buffers" \
+    $round [dict size $means] $earliest $latest $padded $added]
+  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+    -extract_args [list -ext_model_file $rcx_rules]
+  global_route -end_incremental
+  puts $summary "markers and rings left after routed tap balance $round: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after routed tap balance $round, extracted"
+  if {$added == 0} {
+    break
+  }
+}
+set means [tap_means $routed_taps]
+set latest 0.0
+set earliest 1e9
+dict for {inst mean} $means {
+  set latest [expr {max($latest, $mean)}]
+  set earliest [expr {min($earliest, $mean)}]
+}
+puts $summary [format "core taps after the routed balance: %.3f to %.3f ns at ss" $earliest $latest]
+
+# The register-port clock is brought to the core registers' mean on the routed tree in the same way,
+# by padding buffers at its own root: the tree stage leaves it $cfg_clock_early early on estimates,
+# and the routed balance makes the core later by about 0.4 ns (trial run 51: cfg_clk 0.32 ns
+# ahead of the core at the slow corner, against an aim of 0.3 ns).
+set core_sum 0.0
+set core_count 0
+dict for {inst pins} $routed_taps {
+  foreach pin $pins {
+    set core_sum [expr {$core_sum + [get_property $pin arrival_max_rise]}]
+    incr core_count
+  }
+}
+set core_mean [expr {$core_sum / max(1, $core_count)}]
+set cfg_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "cfg_clk"} {
+    lappend cfg_pins $pin
+  }
+}
+set cfg_sum 0.0
+foreach pin $cfg_pins {
+  set cfg_sum [expr {$cfg_sum + [get_property $pin arrival_max_rise]}]
+}
+set cfg_mean [expr {$cfg_sum / max(1, [llength $cfg_pins])}]
+set stages [expr {int(floor(($core_mean - $cfg_mean) / $routed_tap_pad_delay + 0.5))}]
+if {$stages > 0} {
+  set root [lindex [get_pins -of_objects [get_cells clkbuf_0_cfg_clk] -filter "direction == input"] 0]
+  lassign [[[sta::sta_to_db_pin $root] getInst] getLocation] x y
+  follow_edits
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -load_pins [get_pins clkbuf_0_cfg_clk/A] -buffer_cell $pad_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_rpad_cfg -net_name clknet_rpad_cfg
+  }
+  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+    -extract_args [list -ext_model_file $rcx_rules]
+  global_route -end_incremental
+  puts $summary "markers and rings left after the register-port clock's routed balance: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+}
+set cfg_sum 0.0
+foreach pin $cfg_pins {
+  set cfg_sum [expr {$cfg_sum + [get_property $pin arrival_max_rise]}]
+}
+puts $summary [format "register-port clock: %d padding buffers at its root; its registers at %.3f ns, the core's mean %.3f ns at ss" \
+  [expr {max(0, $stages)}] [expr {$cfg_sum / max(1, [llength $cfg_pins])}] $core_mean]
+
 # Routed repair undoes a round that loses more than it gains, and stops there. A second call starts
 # again from the kept rounds: on one layout the first call ended at -0.027 ns and the second reached
 # +0.061 ns in one round.
@@ -282,8 +432,12 @@ report_corner_slack $summary "functional mode again, extracted"
 # slew on their nets, which sign-off reads in every mode. The scan enable's trunk wires span the
 # die. Once timing is repaired, up to three rounds mend the limits with both ports free and the
 # fanout trees' buffers released from placement's keep. Hold is left alone, because with scan_en
-# free the timer would also ask for hold delay on the chains' own hops.
-set over_limits [report_limit_violations $summary "after routed repair" $reports/4_route_limits_routed.rpt]
+# free the timer would also ask for hold delay on the chains' own hops. The rounds go on while a pin
+# reads over $scan_tree_slew_aim here: counted against the limit itself, trial run 50 stopped with
+# none over and sign-off's extraction then read two scan enable buffers' inputs at 0.77 ns.
+report_limit_violations $summary "after routed repair" $reports/4_route_limits_routed.rpt
+set over_limits [report_limit_violations $summary "after routed repair" $reports/4_route_limits_margin.rpt \
+  $scan_tree_slew_aim]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match fanout_* [$inst getName]]} {
     $inst setDoNotTouch 0
@@ -306,8 +460,9 @@ for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
   write_db $results/4_route.odb
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   report_corner_slack $summary "after mending the scan enable tree $pass, extracted"
+  report_limit_violations $summary "after mending the scan enable tree $pass" $reports/4_route_limits_routed.rpt
   set over_limits [report_limit_violations $summary "after mending the scan enable tree $pass" \
-    $reports/4_route_limits_routed.rpt]
+    $reports/4_route_limits_margin.rpt $scan_tree_slew_aim]
 }
 
 # REPORTS
