@@ -160,7 +160,7 @@ puts $summary "clock nets with loads over the slew limit after routing: [array s
 # ROUTED TAP BALANCE
 # The taps are balanced on placement estimates in the tree stage, and routing then makes them later
 # by 0.11 to 0.52 ns at the slow corner, by 0.29 ns on average and with 0.09 ns of standard
-# deviation from tap to tap (trial run 48). The shift is not random: the taps in and around channel
+# deviation from tap to tap (trial run 50). The shift is not random: the taps in and around channel
 # C-D, where the trunks share a crowded channel, come 0.15 to 0.2 ns later than the rest, so the
 # core registers spread by 0.51 ns where each tap's own registers spread by 0.06 ns at most. So
 # the taps are balanced again on the routed, extracted tree: each core tap whose registers arrive
