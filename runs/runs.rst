@@ -489,3 +489,63 @@ synthesis or the cell area placed.
      - 0 (router)
      - 4 cells resized
      - `24_closing_runs.rst <24_closing_runs.rst>`_
+   * - 47
+     - f4c4e5d on run 46's layout
+     - ECO revision: whole sign-off with --record, SIGNOFF PASS dme_pim_eco (30 checks)
+     - +0.063 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - n/a (incremental)
+     - 0 (kit deck)
+     - 4 cells resized
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 48
+     - b9bdd65 (branch clk2)
+     - clock tree stage: stopped in legalization (DPL-0036)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 49, 50
+     - 8f2dcfa, 02d67e8 (branch clk2)
+     - GDS; clock report: core spread 0.939 then 0.506 ns at ss, other aims met
+     - +0.045, +0.081
+     - 0
+     - +0.089, +0.091
+     - 0
+     - 0 (router)
+     - not measured
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 51
+     - 76f24ce (branch clk3)
+     - GDS; routed tap balance; clock report misses the cfg_clk offset
+     - +0.085
+     - 0
+     - +0.088
+     - 0
+     - 0 (router)
+     - not measured
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 52
+     - 903c72c, on main 9d1a587
+     - GDS; clock report and flow gate pass; whole sign-off SIGNOFF PASS (29 checks)
+     - +0.084
+     - 0
+     - +0.087
+     - 0
+     - 0 (kit deck)
+     - 1,551,763 placed
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 53
+     - 9d1a587 on run 52's layout
+     - ECO revision: make eco; whole sign-off SIGNOFF PASS (30 checks); ECO floorplan check fails two items
+     - +0.084 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - n/a (incremental)
+     - 0 (kit deck)
+     - 4 cells resized
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
