@@ -132,7 +132,7 @@ of "open" means that the test or run has not been carried out yet.
        clock tree section; each input's hold delay on its own net.
      - Our clock report at ss and ff against each group's aim, with its bad
        input. ``make eco-pins``.
-     - partly: on run 45 sign-off passes with the port registers at 2.31 to 2.86 ns (west) and 2.71 to 2.74 ns (north-east) at ss, and the ECO revision made from it (run 46) meets its 4.63 ns budgets (bin outputs +0.222 ns, sample inputs +0.127 ns in the flow's reading); core insertion is 4.58 ns mean at ss against the 2.5 ns planned, and our clock report still misses its aims for the core registers' spread (0.85 ns at ss) and the SRAM pins' lag (0.315 ns)
+     - done on run 52: sign-off passes (SIGNOFF PASS, setup +0.084 ns, hold +0.087 ns) with the port registers at 2.41 to 2.71 ns (west) and 2.79 to 2.82 ns (north-east) at ss, the ECO revision made from it (run 53) meets its 4.63 ns budgets in the flow's reading (bin outputs +0.259 ns, sample inputs +0.109 ns), and our clock report meets every group's aim (core spread 0.341 ns at ss and 0.221 ns at ff, run record 25); core insertion is 5.09 ns mean at ss, above the 2.5 ns first planned, which the plan now states as following from the farthest taps
    * - R11
      - As worded, the passes gave 2,688 products a stream, not 3,072, because
        the fourth iteration's subtraction and decision had no pass.
