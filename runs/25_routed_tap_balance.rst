@@ -1,4 +1,4 @@
-Runs 47 to 53: the ECO revision's record, two more clock structures, and the routed tap balance
+Runs 47 to 54: the ECO revision's record, two more clock structures, and the routed tap balance
 ================================================================================================
 
 Run 47: the ECO revision's record
@@ -279,3 +279,23 @@ legalization (561.66 µm on run 45), and the later stages did not move it.
 Both stand in ``signoff/pending`` as the ECO floorplan check's misses. Holding
 the capture registers in place through that legalization, and padding with
 smaller buffers, are the answers not yet tried.
+
+Run 54: a first try at the two misses (not kept)
+------------------------------------------------
+
+Trial run 54 (branch ``clk4``, ``d20016e``) set the capture registers LOCKED
+through the tree stage's last legalization and padded with ``clkbuf_2`` (10
+µm², about 0.16 ns into a clock buffer's input at the slow corner, against 20
+µm² for ``clkbuf_8``). The tree stage stopped in its placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (95).
+   [WARNING DPL-0006] Site aligned check failed (61).
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+Repair had resized locked registers in place, and the legalizer could neither
+move them nor the cells they then overlapped. Holding them needs their sizes
+settled before the lock, or a bound on their displacement instead; neither was
+tried, and the smaller padding was not judged, since the run stopped before
+routing.

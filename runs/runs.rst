@@ -549,3 +549,13 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 4 cells resized
      - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 54
+     - d20016e (branch clk4)
+     - clock tree stage: stopped in its placement check (DPL-0033, capture registers locked)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
