@@ -294,8 +294,9 @@ through the tree stage's last legalization and padded with ``clkbuf_2`` (10
    [WARNING DPL-0006] Site aligned check failed (61).
    [ERROR DPL-0033] detailed placement checks failed during check placement.
 
-Repair had resized locked registers in place, and the legalizer could neither
-move them nor the cells they then overlapped. Holding them needs their sizes
-settled before the lock, or a bound on their displacement instead; neither was
-tried, and the smaller padding was not judged, since the run stopped before
-routing.
+The lock came after the stage's repair, which resizes registers where they
+stand, so the likely cause (not traced cell by cell) is locked registers that
+overlapped a neighbour or each other, which the legalizer leaves alone.
+Holding them needs their sizes settled before they are placed for the last
+time, or a bound on their displacement instead; neither was tried, and the
+smaller padding was not judged, since the run stopped before routing.
