@@ -280,6 +280,22 @@ Both stand in ``signoff/pending`` as the ECO floorplan check's misses. Holding
 the capture registers in place through that legalization, and padding with
 smaller buffers, are the answers not yet tried.
 
+Release runs
+------------
+
+``signoff run --release`` on each configuration, on the layouts of runs 52
+and 53 with the flow, constraints and configurations of ``d18fd93``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dme_pim: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dme_pim_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The command's release bars pass on both. Release 1.0 is not declared, since
+the ECO floorplan check's two misses stand after one attempt.
+
 Run 54: a first try at the two misses (not kept)
 ------------------------------------------------
 
