@@ -1,4 +1,4 @@
-Runs 47 to 54: the ECO revision's record, two more clock structures, and the routed tap balance
+Runs 47 to 55: the ECO revision's record, two more clock structures, and the routed tap balance
 ================================================================================================
 
 Run 47: the ECO revision's record
@@ -316,3 +316,26 @@ overlapped a neighbour or each other, which the legalizer leaves alone.
 Holding them needs their sizes settled before they are placed for the last
 time, or a bound on their displacement instead; neither was tried, and the
 smaller padding was not judged, since the run stopped before routing.
+
+Run 55 (branch ``clk5``, ``main`` plus one change) put the capture registers
+back under their pins with the placement stage's own strip procedure, at the
+sizes that repair had left them, ahead of the tree stage's last
+legalization. It stopped there:
+
+.. code-block:: text
+
+   capture_u_dly_ram: registers back under their pins, farthest 24.2 um
+   Error: cts.tcl, 736 no room for est_rdata\[0\]$_DFFE_PP_ in capture strip capture_u_est_ram0
+
+So ``u_est_ram0``'s strip no longer holds its registers at the sizes that
+the tree stage's repair gives them, and the legalizer had pushed
+``est_rdata[15]`` along the full strip on runs 52 and 53. A strip sized for
+those sizes (a floorplan change) is the fix that this points to; it was not
+tried.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``896c16e`` with an empty HOME: 12 passed,
+0 failed, 892 s. Its flow rebuilt run 52's final DEF byte for byte (setup
++0.084 ns, hold +0.087 ns in the flow gate).

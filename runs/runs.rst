@@ -559,3 +559,13 @@ synthesis or the cell area placed.
      - n/a
      - n/a
      - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 55
+     - 0b1f99a (branch clk5)
+     - clock tree stage: stopped (no room in u_est_ram0's capture strip at the repaired sizes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_

@@ -89,9 +89,10 @@ Weaknesses found and not yet answered:
   68.85% against 68%, and `est_rdata[15]` 41.0 µm from its `u_est_ram0` dout
   pin against 40 µm, moved 27.6 µm along its capture strip by the tree
   stage's last legalization (the base's check at placement reads 31.7 µm at
-  most). Run 46 passed both. Locking the capture registers through that
-  legalization and smaller padding buffers are the next steps; neither was
-  tried.
+  most). Run 46 passed both. Trial runs 54 and 55 (run record 25) showed
+  that `u_est_ram0`'s capture strip has no room for its registers at the
+  sizes the tree stage's repair gives them; a wider strip and smaller padding
+  buffers are the next steps, not yet tried.
 - Sign-off binds the first `[[timing.port]]` entry that matches a port, which
   for the ECO's sample and bin ports is the locked 3.70 ns entry, so the
   project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
