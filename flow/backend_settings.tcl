@@ -65,7 +65,7 @@ set antenna_ratio_margin 30
 # DETAILED ROUTING
 set route_bottom_layer met1
 set route_top_layer met4
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08             ;# ns; repair pads only the ends under it, and sign-off's fast extraction reads 0.04 to 0.06 ns less
 set routed_clock_slew_limit 0.64        ;# ns, the 0.75 ns limit less 15%
 set routed_clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set extraction_slew_margin 25          ;# % of the limit, one round after routed repair

@@ -723,10 +723,192 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# CAPTURE REGISTERS
+# Repair resizes the SRAM capture registers where they stand, and the last legalization then moved
+# one of them 27.6 um along its strip on run 52, to 41.0 um from its read data pin against 40. Their
+# strips' rows next to the macro hold a tap every 13.8 um, which leaves room for a register of
+# 13.34 um at most, so a register at size 2 or 4 goes in one of the rows farther out, where a gap
+# between taps holds one register of size 4. The registers are placed again here at their final
+# sizes, and stand FIRM through the legalization, which moves the other cells round them.
+#
+# capture_fit places the registers of one strip, in the order of their pins, each within bound um
+# of its pin: in each row the leftmost free, site-aligned place right of the registers already in
+# that row, and of those the row where it ends first. It returns the places, or "" where one does
+# not fit.
+proc capture_fit {registers rows taken strip bound} {
+  set places {}
+  set next_free [dict create]
+  foreach register $registers {
+    lassign $register width pin_x pin_y inst
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    foreach row $rows {
+      lassign $row row_y row_x site orient
+      set reach [expr {$bound - abs($row_y + $height / 2.0 - $pin_y)}]
+      if {$reach < 0} {
+        continue
+      }
+      set left [expr {max([dict exists $next_free $row_y] ? [dict get $next_free $row_y] : [$strip xMin],
+        $pin_x - $width / 2.0 - $reach)}]
+      set right [expr {min([$strip xMax] - $width, $pin_x - $width / 2.0 + $reach)}]
+      set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+      for {set k [expr {int(ceil(($left - $row_x) / double($site) - 1e-9))}]} {$row_x + $k * $site <= $right} {incr k} {
+        set x [expr {$row_x + $k * $site}]
+        set free 1
+        foreach span $spans {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          if {$best eq "" || $x + $width < [lindex $best 0] + $width} {
+            set distance [expr {abs($x + $width / 2.0 - $pin_x) + abs($row_y + $height / 2.0 - $pin_y)}]
+            set best [list $x $row_y $orient $distance]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lappend places [concat [list $inst] $best]
+    dict set next_free [lindex $best 1] [expr {[lindex $best 0] + $width}]
+  }
+  return $places
+}
+
+# Places the registers of one strip with the smallest bound that fits, found to 0.25 um, and its
+# enable register in the row farthest from the macro, nearest the middle. Returns the largest
+# distance in um from a read data pin to the centre of its register.
+proc settle_capture_strip {group} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [lindex [[$group getRegion] getBoundaries] 0]
+  set registers {}
+  set enables {}
+  foreach inst [$group getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin ""
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      foreach source [[$data getNet] getITerms] {
+        if {[[[$source getInst] getMaster] isBlock]} {
+          set pin [$source getBBox]
+        }
+      }
+    }
+    if {$pin eq ""} {
+      lappend enables $inst
+    } else {
+      lappend registers [list [[$inst getMaster] getWidth] [expr {([$pin xMin] + [$pin xMax]) / 2.0}] \
+        [expr {([$pin yMin] + [$pin yMax]) / 2.0}] $inst]
+    }
+  }
+  set registers [lsort -real -index 1 $registers]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$strip yMin] && [$box yMax] <= [$strip yMax]
+        && [$box xMin] <= [$strip xMin] && [$box xMax] >= [$strip xMax]} {
+      lappend rows [list [$box yMin] [$box xMin] [[$row getSite] getWidth] [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set members [$group getInsts]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst in $members || ![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > [$strip xMin] && [$box xMin] < [$strip xMax]
+        && [$box yMax] > [$strip yMin] && [$box yMin] < [$strip yMax]} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set low 0
+  set high [expr {200 * $dbu}]
+  set places [capture_fit $registers $rows $taken $strip $high]
+  if {$places eq ""} {
+    error "no room for the registers of capture strip [$group getName]"
+  }
+  while {$high - $low > $dbu / 4} {
+    set middle [expr {($low + $high) / 2}]
+    set fit [capture_fit $registers $rows $taken $strip $middle]
+    if {$fit eq ""} {
+      set low $middle
+    } else {
+      set high $middle
+      set places $fit
+    }
+  }
+  set farthest 0.0
+  foreach place $places {
+    lassign $place inst x y orient distance
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    set farthest [expr {max($farthest, $distance / $dbu)}]
+  }
+
+  set far_row [expr {[$strip yMax] <= [lindex $registers 0 2] ? [lindex $rows 0] : [lindex $rows end]}]
+  lassign $far_row row_y row_x site orient
+  foreach inst $enables {
+    set width [[$inst getMaster] getWidth]
+    set aim [expr {int(round((([$strip xMin] + [$strip xMax] - $width) / 2.0 - $row_x) / $site))}]
+    set first [expr {int(ceil(([$strip xMin] - $row_x) / double($site)))}]
+    set final [expr {int(floor(([$strip xMax] - $width - $row_x) / double($site)))}]
+    set x ""
+    for {set step 0} {$step <= 2 * ($final - $first) + 1 && $x eq ""} {incr step} {
+      set k [expr {$aim + ($step + 1) / 2 * ($step % 2 ? 1 : -1)}]
+      if {$k < $first || $k > $final} {
+        continue
+      }
+      set x [expr {$row_x + $k * $site}]
+      foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set x ""
+          break
+        }
+      }
+    }
+    if {$x eq ""} {
+      error "no room for [$inst getName] in capture strip [$group getName]"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+  }
+  return $farthest
+}
+
+set settled {}
+foreach group [$block getGroups] {
+  if {[string match capture_* [$group getName]]} {
+    set farthest [settle_capture_strip $group]
+    puts $summary [format "%s: registers settled, farthest %.1f um from its pin" [$group getName] $farthest]
+    lappend settled $group
+  }
+}
+
 # DETAILED PLACEMENT
 set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 check_placement
+foreach group $settled {
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 write_db $results/3_cts.odb
 

@@ -87,7 +87,7 @@ report_limit_violations $summary "after design repair on global routes" $reports
 # gaps beside the macros. Repaired here, one layout left detailed routing at -0.61 ns in place of
 # -1.70 ns, and routed repair closed it to -0.03 ns.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 route_globally $summary $results $reports $started
@@ -166,11 +166,17 @@ puts $summary "clock nets with loads over the slew limit after routing: [array s
 # the taps are balanced again on the routed, extracted tree: each core tap whose registers arrive
 # earlier than the latest tap's by more than half a padding buffer gets as many padding buffers
 # ahead of it as fit, and is routed again. A second round takes what the first left.
-proc core_tap_sinks {} {
+proc core_tap_sinks {{patterns {clkbuf_tap_core_* clkbuf_tap_gate*}}} {
   set taps [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf_tap_core_* $name] && ![string match clkbuf_tap_gate* $name]} {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
       continue
     }
     set sinks {}
@@ -259,6 +265,71 @@ dict for {inst mean} $means {
 }
 puts $summary [format "core taps after the routed balance: %.3f to %.3f ns at ss" $earliest $latest]
 
+# PORT TAPS AFTER ROUTING
+# A port tap whose trunk net got a slew buffer above comes that much later: on trial run 64 the
+# routed detour of one west trunk net and its buffer took four west port registers to 3.07 ns at
+# ss, against 2.40 to 2.75 ns for the others and the plan's 2.9 ns. Such a tap gives back as many
+# of the padding buffers ahead of it as it is later than its side's median tap by, to the nearest
+# padding buffer, and the changed nets are routed again.
+set port_taps [core_tap_sinks {clkbuf_tap_west_* clkbuf_tap_east_*}]
+set port_means [tap_means $port_taps]
+set trimmed {}
+foreach side {west east} {
+  set side_means {}
+  dict for {inst mean} $port_means {
+    if {[string match clkbuf_tap_${side}_* [$inst getName]]} {
+      lappend side_means $mean
+    }
+  }
+  if {[llength $side_means] == 0} {
+    continue
+  }
+  set side_means [lsort -real $side_means]
+  set median [lindex $side_means [expr {[llength $side_means] / 2}]]
+  dict for {inst mean} $port_means {
+    if {![string match clkbuf_tap_${side}_* [$inst getName]]} {
+      continue
+    }
+    set stages [expr {int(floor(($mean - $median) / $routed_tap_pad_delay + 0.5))}]
+    set pads {}
+    set load $inst
+    while {[llength $pads] < $stages} {
+      set net [[$load findITerm A] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf_pad_* [$driver getName]]} {
+        break
+      }
+      lappend pads [$driver getName]
+      set load $driver
+    }
+    if {[llength $pads] > 0} {
+      lappend trimmed {*}$pads
+      puts $summary [format "port tap %s: %.3f ns at ss against its side's median %.3f ns; %d padding buffers taken out" \
+        [$inst getName] $mean $median [llength $pads]]
+    }
+  }
+}
+if {[llength $trimmed] > 0} {
+  follow_edits
+  foreach name $trimmed {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 0
+  }
+  remove_buffers {*}$trimmed
+  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+    -extract_args [list -ext_model_file $rcx_rules]
+  global_route -end_incremental
+  puts $summary "markers and rings left after trimming port taps: [finish_route]"
+  write_db $results/4_route.odb
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  report_corner_slack $summary "after trimming port taps, extracted"
+}
+puts $summary "padding buffers taken out ahead of late port taps: [llength $trimmed]"
+
 # The register-port clock is brought to the core registers' mean on the routed tree in the same way,
 # by padding buffers at its own root: the tree stage leaves it $cfg_clock_early early on estimates,
 # and the routed balance makes the core later by about 0.4 ns (trial run 51: cfg_clk 0.32 ns
@@ -309,7 +380,8 @@ puts $summary [format "register-port clock: %d padding buffers at its root; its 
 
 # Routed repair undoes a round that loses more than it gains, and stops there. A second call starts
 # again from the kept rounds: on one layout the first call ended at -0.027 ns and the second reached
-# +0.061 ns in one round.
+# +0.061 ns in one round. Its hold repair pads only the ends that miss the margin: on run 52, with
+# four ends under it, it added 2,005 hold buffers and took the worst end from +0.043 to +0.102 ns.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack >= $routed_setup_margin && $hold_slack >= 0.0} {
@@ -318,7 +390,7 @@ if {$setup_slack >= $routed_setup_margin && $hold_slack >= 0.0} {
 for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < $routed_setup_margin || $hold_slack < 0.0)} \
     {incr pass} {
   repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
-    -hold_margin $routed_hold_margin \
+    -hold_margin $routed_hold_margin -hold_args [list -hold_missed_only] \
     -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
@@ -362,7 +434,11 @@ report_corner_slack $summary "after mending slew with a margin, extracted"
 # input kept 0.40 ns of hold slack behind two hold buffers while setup missed by 2 ps. On each path
 # short of the setup margin, the slowest hold buffer whose fast delay the hold slack after it can
 # spare with the hold margin left goes. One a path at most, since the others may be needed as
-# repeaters: taking two on one path let its wire's slew pass the limit.
+# repeaters: taking two on one path let its wire's slew pass the limit. The delay cells behind the
+# input ports count too, with the input hold margin: the tree stage sizes them on placement
+# estimates, and the routed wire from scan_in[1] to its chain's first register, on the west column,
+# then gave that path 0.347 ns of hold at the fast corner while its setup missed by 0.10 ns (trial
+# runs 59 and 62).
 set surplus {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
@@ -370,14 +446,21 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_mar
   set best_gain 0.0
   foreach pin [[$path_end path] pins] {
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [get_property $pin direction] ne "output"} {
+    if {$cell eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {[string match hold* [get_full_name $cell]]} {
+      set margin $routed_hold_margin
+    } elseif {[string match input_hold* [get_full_name $cell]]} {
+      set margin $input_hold_margin
+    } else {
       continue
     }
     set input [get_pins -of_objects $cell -filter "direction == input"]
     set delay [expr {max([$pin arrival rise min] - [$input arrival rise min], [$pin arrival fall min] - [$input arrival fall min])}]
     set hold_slack [expr {min([$pin slack rise min], [$pin slack fall min])}]
     set gain [expr {[$pin arrival rise max] - [$input arrival rise max]}]
-    if {$hold_slack - $delay >= $routed_hold_margin * 1e-9 && $gain > $best_gain} {
+    if {$hold_slack - $delay >= $margin * 1e-9 && $gain > $best_gain} {
       set best [get_full_name $cell]
       set best_gain $gain
     }
@@ -389,6 +472,9 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_mar
 set surplus [lsort -unique $surplus]
 if {[llength $surplus] > 0} {
   follow_edits
+  foreach name $surplus {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 0
+  }
   remove_buffers {*}$surplus
   follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
     -extract_args [list -ext_model_file $rcx_rules]
@@ -412,6 +498,7 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 1 -setup_margin 0.0 -hold_margin $routed_hold_margin -skip_design \
+  -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 puts $summary "markers and rings left after shift mode hold repair: [finish_route]"
