@@ -65,7 +65,12 @@ set antenna_ratio_margin 30
 # DETAILED ROUTING
 set route_bottom_layer met1
 set route_top_layer met4
-set routed_hold_margin 0.08             ;# ns; repair pads only the ends under it, and sign-off's fast extraction reads 0.04 to 0.06 ns less
+# Hold repair after the tree stage pads only the ends under this margin. Left to pad ends that met
+# it too, the repair on global routes and routed repair added 4,800 hold buffers on run 52; with the
+# ends under the margin alone the routed cells took 67.65% of the free core area in place of 68.20%
+# (trial runs 56 and 57). The final extraction for the fast corner reads hold up to 0.06 ns below
+# the route stage's own, so the margin is 0.08 ns rather than 0.05 (trial run 56 ended at -0.011 ns).
+set routed_hold_margin 0.08
 set routed_clock_slew_limit 0.64        ;# ns, the 0.75 ns limit less 15%
 set routed_clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set extraction_slew_margin 25          ;# % of the limit, one round after routed repair

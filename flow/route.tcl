@@ -85,7 +85,8 @@ report_limit_violations $summary "after design repair on global routes" $reports
 # REPAIR ON GLOBAL ROUTES
 # Repair after the tree saw placement parasitics, which miss the detours of the routes through the
 # gaps beside the macros. Repaired here, one layout left detailed routing at -0.61 ns in place of
-# -1.70 ns, and routed repair closed it to -0.03 ns.
+# -1.70 ns, and routed repair closed it to -0.03 ns. Hold repair pads only the ends under the margin
+# (routed_hold_margin in the settings).
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 set_placement_padding -masters $spaced_cells -left 1 -right 1
@@ -266,9 +267,9 @@ dict for {inst mean} $means {
 puts $summary [format "core taps after the routed balance: %.3f to %.3f ns at ss" $earliest $latest]
 
 # PORT TAPS AFTER ROUTING
-# A port tap whose trunk net got a slew buffer above comes that much later: on trial run 64 the
-# routed detour of one west trunk net and its buffer took four west port registers to 3.07 ns at
-# ss, against 2.40 to 2.75 ns for the others and the plan's 2.9 ns. Such a tap gives back as many
+# A port tap whose trunk net got a slew buffer above comes that much later: on trial runs 64 and 65
+# the routed detour of one west trunk net and its buffer took four west port registers to 3.04 and
+# 3.07 ns at ss, against 2.40 to 2.72 ns for the others and the plan's 2.9 ns. Such a tap gives back as many
 # of the padding buffers ahead of it as it is later than its side's median tap by, to the nearest
 # padding buffer, and the changed nets are routed again.
 set port_taps [core_tap_sinks {clkbuf_tap_west_* clkbuf_tap_east_*}]
@@ -380,8 +381,9 @@ puts $summary [format "register-port clock: %d padding buffers at its root; its 
 
 # Routed repair undoes a round that loses more than it gains, and stops there. A second call starts
 # again from the kept rounds: on one layout the first call ended at -0.027 ns and the second reached
-# +0.061 ns in one round. Its hold repair pads only the ends that miss the margin: on run 52, with
-# four ends under it, it added 2,005 hold buffers and took the worst end from +0.043 to +0.102 ns.
+# +0.061 ns in one round. Its hold repair pads only the ends under the margin: on run 52, which let
+# it pad the others too, four ends were under it and it added 2,005 hold buffers, taking the worst
+# end from +0.043 to +0.102 ns.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack >= $routed_setup_margin && $hold_slack >= 0.0} {
