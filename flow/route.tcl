@@ -437,10 +437,13 @@ report_corner_slack $summary "after mending slew with a margin, extracted"
 # short of the setup margin, the slowest hold buffer whose fast delay the hold slack after it can
 # spare with the hold margin left goes. One a path at most, since the others may be needed as
 # repeaters: taking two on one path let its wire's slew pass the limit. The delay cells behind the
-# input ports count too, with the input hold margin: the tree stage sizes them on placement
+# input ports are chosen too, with the input hold margin: the tree stage sizes them on placement
 # estimates, and the routed wire from scan_in[1] to its chain's first register, on the west column,
 # then gave that path 0.347 ns of hold at the fast corner while its setup missed by 0.10 ns (trial
-# runs 59 and 62).
+# runs 59 and 62). remove_buffers refuses them (RSZ-0097, they are delay cells behind a port), so
+# none is removed; choosing one clears its dont_touch, and on run 67 a later repair step (which one
+# was not traced) resized the chosen cell on scan_in[1] from dlygate4sd1_1 to clkbuf_1, which
+# mended that path (+0.20 ns).
 set surplus {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
