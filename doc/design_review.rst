@@ -150,7 +150,7 @@ of "open" means that the test or run has not been carried out yet.
        edge, within 40 µm of its pin.
      - Sign-off report. The README marks the estimate. The floorplan check
        measures each capture register's distance to its pin.
-     - partly: on run 36 (993d5c6) every capture register stood under its pin, at most 32.7 µm away on the final layout, with no buffer between (on run 32, 254 of 352 stood beyond 40 µm, up to 1,482 µm), and run 46 passed too; on run 52 they stand within 31.7 µm after placement, but the tree stage's last legalization moves ``est_rdata[15]`` to 41.0 µm on the routed layouts, which the ECO's floorplan check fails (run record 25); the read paths have +2.797 ns or more at the slow corner (estimate), and sign-off and the README mark SRAM paths as estimates
+     - done: on run 36 (993d5c6) every capture register stood under its pin, at most 32.7 µm away on the final layout, with no buffer between (on run 32, 254 of 352 stood beyond 40 µm, up to 1,482 µm); on run 52 the tree stage's last legalization moved ``est_rdata[15]`` to 41.0 µm (run record 25), and since run 67 the tree stage places the registers again at their final sizes, so that on runs 67 and 68 every one stands within 33.9 µm of its pin on the routed layout and the ECO's floorplan check passes (run record 26); the read paths have +2.794 ns or more at the slow corner (estimate), and sign-off and the README mark SRAM paths as estimates
    * - R13
      - Port 1's tie-off pins (``csb1``, ``addr1``) are on the right and bottom
        edges, outside the narrow gap between rows B and C.

@@ -300,9 +300,10 @@ Run 54: a first try at the two misses (not kept)
 ------------------------------------------------
 
 Trial run 54 (branch ``clk4``, ``d20016e``) set the capture registers LOCKED
-through the tree stage's last legalization and padded with ``clkbuf_2`` (10
-µm², about 0.16 ns into a clock buffer's input at the slow corner, against 20
-µm² for ``clkbuf_8``). The tree stage stopped in its placement check:
+through the tree stage's last legalization and padded with ``clkbuf_2`` (5.0
+µm², about 0.16 ns into a clock buffer's input at the slow corner, against
+13.76 µm² for ``clkbuf_8``; this record first gave 10 and 20 µm², which the
+LEF does not). The tree stage stopped in its placement check:
 
 .. code-block:: text
 

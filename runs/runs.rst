@@ -569,3 +569,133 @@ synthesis or the cell area placed.
      - n/a
      - n/a
      - `25_routed_tap_balance.rst <25_routed_tap_balance.rst>`_
+   * - 56
+     - 37237c8 (branch trial6)
+     - final layout (trial); clock report misses the core spread at ff (0.279 ns)
+     - +0.045
+     - 0
+     - -0.011
+     - 0
+     - not read
+     - 68.20% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 57
+     - 757dda8 (branch trial6b)
+     - final layout (trial); clock report misses core spread and west
+     - +0.139
+     - 0
+     - +0.012
+     - not read
+     - not read
+     - 67.65% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 58
+     - 55e9240 (branch trial7a)
+     - final layout (trial); clock report misses the core spread at ff (0.275 ns)
+     - +0.206
+     - 0
+     - +0.028
+     - not read
+     - not read
+     - 66.82% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 59
+     - b81b3a4 (branch trial7b)
+     - final layout (trial); setup missed on scan_in[1]
+     - -0.108
+     - -0.108
+     - +0.026
+     - not read
+     - not read
+     - 67.89% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 60
+     - c7af9c1 (branch trial8a)
+     - final layout (trial)
+     - +0.076
+     - 0
+     - +0.015
+     - not read
+     - not read
+     - 68.54% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 61
+     - fbcf799 (branch trial8b)
+     - final layout (trial); setup missed on scan_in[1]
+     - -0.100
+     - -0.100
+     - +0.009
+     - not read
+     - not read
+     - 68.19% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 62
+     - 4475302 (branch trial9a)
+     - final layout (trial); setup missed on scan_in[1]
+     - -0.097
+     - -0.097
+     - +0.008
+     - not read
+     - not read
+     - 68.80% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 63
+     - 9263d66 (branch trial9b)
+     - final layout (trial); setup missed on scan_in[1]
+     - -0.155
+     - -0.155
+     - +0.025
+     - not read
+     - not read
+     - 68.44% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 64
+     - b43e42e (branch trial10a)
+     - final layout (trial); clock report misses the west port registers (3.036 ns)
+     - +0.073
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 68.42% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 65
+     - a7b7cb7 (branch trial10b)
+     - final layout (trial); clock report misses the west port registers (3.071 ns)
+     - +0.119
+     - 0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 67.89% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 66
+     - cf6c326 (branch trial11)
+     - final layout (trial); floorplan check, clock report and flow gate pass
+     - +0.112
+     - 0
+     - +0.020
+     - 0
+     - 0 (router)
+     - 67.90% of the free core area
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 67
+     - 0d36a10 (trial run 66's layout, rebuilt byte for byte)
+     - GDS; clock report, floorplan check and flow gate pass; whole sign-off SIGNOFF PASS (29 checks)
+     - +0.112
+     - 0
+     - +0.020
+     - 0
+     - 0 (kit deck)
+     - 1,529,825 placed (67.90% of the free core area)
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 68
+     - 0d36a10 on run 67's layout
+     - ECO revision: make eco; whole sign-off SIGNOFF PASS (30 checks); ECO floorplan check passes
+     - +0.112 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - n/a (incremental)
+     - 0 (kit deck)
+     - 1 cell resized
+     - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
