@@ -454,7 +454,7 @@ Known limits
   above), and the read paths into the capture registers have at least
   +2.794 ns (sign-off's extraction). The power, the
   macros' share of it and the IR drop are estimates for the same reason.
-* Every data input carries its own hold delay behind its port buffer, @N@
+* Every data input carries its own hold delay behind its port buffer, 510
   delay cells on run 67, because the port registers are clocked about 1 ns
   after the pin at the fast corner while the minimum input delay is 0.
   A positive minimum input delay from the top level would allow most of it to
