@@ -324,3 +324,18 @@ its check passed on both (229 pins of each LEF against its DEF; in each
 Liberty view two clocks, 124 inputs with setup checks and 78 outputs with
 clock arcs).
 
+Release runs
+------------
+
+``signoff run --release`` on each configuration, on the layouts of runs 67
+and 68 with the flow, constraints and configurations of ``f2eab10``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dme_pim: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dme_pim_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+With the ECO floorplan check passing and only the ``tool:`` row left in
+``signoff/pending``, release 1.0 is named in the README.

@@ -73,8 +73,15 @@ signoff` of runs 67 and 68 at `0d36a10` gave SIGNOFF PASS on both revisions,
 and every one of the project's own checks passed after it, so the hand-off
 **is signed off** on those runs.
 
-`signoff run --release` on runs 67 and 68 has not finished at this commit;
-release 1.0 is not yet declared.
+`signoff run --release` passed on both configurations on the layouts of runs
+67 and 68, with the flow, constraints and configurations of `f2eab10` (later
+commits change documents only): `dme_pim` SIGNOFF PASS with 30 checks, its
+record compared (19 items); `dme_pim_eco` SIGNOFF PASS with 31 checks, its
+record compared (20 items). `signoff/pending` holds only the `tool:` row on
+the ECO's port budgets, for which `make eco-budgets` stands in.
+
+**Release 1.0** is the layouts of runs 67 (`dme_pim`) and 68 (`dme_pim_eco`)
+at commit `f2eab10`.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
 cite the report, review finding or failing test that calls for it.
