@@ -339,3 +339,10 @@ and 68 with the flow, constraints and configurations of ``f2eab10``:
 
 With the ECO floorplan check passing and only the ``tool:`` row left in
 ``signoff/pending``, release 1.0 is named in the README.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``6d99fea`` with an empty HOME: 12 passed,
+0 failed, 743 s. Its flow, from synthesis on, rebuilt run 67's final DEF
+byte for byte (setup +0.112 ns, hold +0.020 ns in the flow's final timing).
