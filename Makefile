@@ -185,3 +185,25 @@ eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
 	! $(eco_pins) --def $(ECO_DIR)/bad.def > $(ECO_DIR)/bad.txt
 	grep 'macro u_est_ram2.u_macro' $(ECO_DIR)/bad.txt
 	grep 'bin_valid has no register' $(ECO_DIR)/bad.txt
+
+# CLOCK NETWORK MEASUREMENT
+# The clock power by part at the typical corner, and the clock paths of the
+# latest free and gated taps at the slow corner, on the layout of a sign-off
+# folder, with the tree stage's tap report of the same run. For a kept run:
+# make clock-parts SIGNOFF_DIR=KEPT/signoff_dme_pim CLOCK_TAPS=KEPT/pnr/reports/3_cts_taps.txt CLOCK_RUN='run 67'
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+CLOCK_TAPS ?= $(PNR_DIR)/reports/3_cts_taps.txt
+CLOCK_RUN ?=
+MEASURE_DIR := $(BUILD)/clock_parts
+MEASURE_CPUS ?=
+measure_options = --sdc $(SDC_FUNC) $(addprefix --macro-lib ,$(SRAM_LIBS)) --run "$(CLOCK_RUN)" --out $(MEASURE_DIR) \
+    $(if $(MEASURE_CPUS),--cpus $(MEASURE_CPUS))
+
+.PHONY: clock-parts
+clock-parts:
+	python3 scripts/clock_parts.py --power $(SIGNOFF_DIR)/power/instances.tsv --db $(SIGNOFF_DIR)/layout/final.odb \
+	    --spef $(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef --report $(SIGNOFF_DIR)/report.json \
+	    --liberty $(TYPICAL_LIB) $(measure_options)
+	python3 scripts/clock_path.py --db $(SIGNOFF_DIR)/layout/final.odb \
+	    --spef $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef --liberty $(SLOW_LIB) --taps $(CLOCK_TAPS) $(measure_options)
+CLEAN_DIRS += $(MEASURE_DIR)
