@@ -216,7 +216,7 @@ def render(header, rows, aligns):
     lines = [rule, '  '.join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         if row is None:
-            lines.append(rule)
+            lines.append('')
             continue
         cells = [str(value).ljust(width) if align == 'l' else str(value).rjust(width)
                  for value, width, align in zip(row, widths, aligns)]
