@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from its final database into build/views/NAME and checked
-# there. None of them is committed.
+# there. release-views copies the small ones into views/NAME for the repository.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := slow typical fast
 VIEWS_SCRIPTS := flow/views_layout.tcl flow/views_corner.tcl flow/views_mode.tcl flow/settings.tcl \
@@ -89,3 +89,14 @@ views-check-bad: $(VIEWS_FILES_base)
 	grep -q '$(TOP)_fast.lib: bin_valid: clock-to-output up to' $(VIEWS_BAD_DIR)/check.txt
 
 CLEAN_DIRS += $(VIEWS_DIR)
+
+# RELEASED VIEWS
+# make release-views RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68 copies each revision's
+# abstract, timing models and SDC into views/NAME and names the release and runs in
+# views/README.rst. Sign-off's rebuilt check compares the copies with the views just built.
+RELEASE_VIEWS_DIR := views
+
+.PHONY: release-views
+release-views: views scripts/release_views.py
+	python3 scripts/release_views.py --release "$(RELEASE)" --built $(VIEWS_DIR) --out $(RELEASE_VIEWS_DIR) \
+	    $(foreach revision,$(VIEWS_REVISIONS),$(notdir $(VIEWS_FOLDER_$(revision)))=$(RELEASE_RUN_$(revision)))
