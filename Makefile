@@ -124,8 +124,9 @@ CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 # SIGNOFF_FLAGS=--record writes both revisions' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
-# on lines of their own and leave their verdict in a file.
-signoff: all eco
+# on lines of their own and leave their verdict in a file. The views are built
+# first, because sign-off compares the committed ones in views/ with them.
+signoff: all eco views
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed

@@ -99,6 +99,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are added by the layout flow after the floorplan"
 
+# RELEASED VIEWS
+# make release-views copies these views of the release from build/views into views/.
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco.lef"
+built = "$build/views/dme_pim_eco/dme_pim_eco.lef"
+
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco_slow.lib"
+built = "$build/views/dme_pim_eco/dme_pim_eco_slow.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco_typical.lib"
+built = "$build/views/dme_pim_eco/dme_pim_eco_typical.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco_fast.lib"
+built = "$build/views/dme_pim_eco/dme_pim_eco_fast.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco_func.sdc"
+built = "$build/views/dme_pim_eco/dme_pim_eco_func.sdc"
+
+[[rebuilt]]
+committed = "views/dme_pim_eco/dme_pim_eco_shift.sdc"
+built = "$build/views/dme_pim_eco/dme_pim_eco_shift.sdc"
+
 # POWER
 [power]
 mode = "func"
