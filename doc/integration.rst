@@ -384,17 +384,28 @@ generated.
 Hand-off views
 --------------
 
-Make builds the views of each revision into the build folder. They are not
-committed.
+The views to integrate are committed in ``views/``, one folder a revision
+(``views/dme_pim`` and ``views/dme_pim_eco``). Each holds the LEF abstract,
+the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
+``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
+``NAME_shift.sdc``). The committed views belong to release 1.0: ``dme_pim``
+from run 67 and ``dme_pim_eco`` from run 68, as ``views/README.rst`` states.
+They are generated, never edited. ``make release-views`` copies them from the
+build for each release, and sign-off's ``rebuilt`` check compares every
+committed file with the view just built (LEF and SDC word for word, Liberty
+figures within 1% or 0.5 ps). GDS, DEF, netlists and SPEF are too large to
+commit, so they are built from the same layouts by ``make views``.
 
-===================  =========================================================================
-target               views
-===================  =========================================================================
-``make views``       both revisions
-``make views-base``  ``dme_pim``, from the routed database of the base flow
-``make views-eco``   ``dme_pim_eco``, from the ECO's database; fails when the ECO has not been
-                     built
-===================  =========================================================================
+======================  ======================================================================
+target                  views
+======================  ======================================================================
+``make views``          both revisions, into ``build/views``
+``make views-base``     ``dme_pim``, from the routed database of the base flow
+``make views-eco``      ``dme_pim_eco``, from the ECO's database; fails when the ECO has not
+                        been built
+``make release-views``  copies both revisions' views into ``views/`` and names the release
+                        and runs (``RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68``)
+======================  ======================================================================
 
 Each revision gets:
 

@@ -151,15 +151,17 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
-| `make signoff` | everything above and the ECO revision, the whole sign-off run of each revision and the project's own checks (`SIGNOFF_FLAGS=--record` writes both revisions' figures to `runs/signoff.csv`) |
+| `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision and the project's own checks (`SIGNOFF_FLAGS=--record` writes both revisions' figures to `runs/signoff.csv`) |
 | `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate, the ECO pin check and the floorplan check, each with the bad input it must fail on |
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
+| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68`); sign-off compares the committed views with the ones just built |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
 
-Build results go to `build/`, which is never committed. Sign-off can read a
+Build results go to `build/`, which is never committed. The hand-off views of
+release 1.0 (runs 67 and 68) are committed in `views/`. Sign-off can read a
 kept copy of a layout with `-D build=FOLDER`.
 
 ## Documents
