@@ -3,7 +3,7 @@
 # there. release-views copies the small ones into views/NAME for the repository.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := slow typical fast
-VIEWS_SCRIPTS := flow/views_layout.tcl flow/views_corner.tcl flow/views_mode.tcl flow/settings.tcl \
+VIEWS_SCRIPTS := flow/views_layout.tcl flow/views_corner.tcl flow/views_mode.tcl flow/views_common.tcl flow/settings.tcl \
     flow/backend_settings.tcl tools/views.mk
 VIEWS_CLOCKS := clk cfg_clk
 
@@ -94,8 +94,6 @@ CLEAN_DIRS += $(VIEWS_DIR)
 # make release-views RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68 copies each revision's
 # abstract, timing models and SDC into views/NAME and names the release and runs in
 # views/README.rst. Sign-off's rebuilt check compares the copies with the views just built.
-# The views hold no date or path, but their first line names the layout tool's version, so
-# after a tool update the check fails until the views are released again.
 RELEASE_VIEWS_DIR := views
 
 .PHONY: release-views

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views_common.tcl
 source [file dirname [info script]]/backend_settings.tcl
 
 set_thread_count $::env(VIEWS_THREADS)
@@ -43,3 +44,4 @@ read_spef $out/${name}_$corner.spef
 # TIMING MODEL
 report_checks -path_delay min_max -group_path_count 1 -digits 3 -format end
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+drop_generator_line $out/${name}_$corner.lib

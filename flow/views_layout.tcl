@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views_common.tcl
 source [file dirname [info script]]/backend_settings.tcl
 
 set_thread_count $::env(VIEWS_THREADS)
@@ -11,6 +12,7 @@ read_db $::env(VIEWS_DB)
 # Every layer that the block uses is blocked over the whole die. The chip may not route across
 # the block on met1 to met4, and its met5 straps meet the block's own straps only at the supply pins.
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
+drop_generator_line $out/$name.lef
 write_def $out/$name.def
 
 # NETLISTS

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views_common.tcl
 
 set_thread_count $::env(VIEWS_THREADS)
 
@@ -9,3 +10,4 @@ foreach lib [concat $slow_libs $sram_libs] {
 read_db $::env(VIEWS_DB)
 read_sdc $::env(VIEWS_SDC)
 write_sdc -digits 4 $::env(VIEWS_OUT)/$::env(VIEWS_NAME)_$::env(VIEWS_MODE).sdc
+drop_generator_line $::env(VIEWS_OUT)/$::env(VIEWS_NAME)_$::env(VIEWS_MODE).sdc
