@@ -76,6 +76,8 @@ set routed_clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set extraction_slew_margin 25          ;# % of the limit, one round after routed repair
 set margin_kept_slack 0.3              ;# ns, nets on paths this near failing keep their buffering
 set routed_setup_margin 0.05            ;# sign-off's extraction reads an SRAM read path 10 to 30 ps later
+set input_delay_sizes {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__buf_1}                ;# longest first
 set routed_repair_rounds 3
 set routed_repair_passes 2
 set routed_slew_margin 15              ;# sign-off reads up to 15% more slew on long wires than the flow

@@ -436,60 +436,123 @@ report_corner_slack $summary "after mending slew with a margin, extracted"
 # input kept 0.40 ns of hold slack behind two hold buffers while setup missed by 2 ps. On each path
 # short of the setup margin, the slowest hold buffer whose fast delay the hold slack after it can
 # spare with the hold margin left goes. One a path at most, since the others may be needed as
-# repeaters: taking two on one path let its wire's slew pass the limit. The delay cells behind the
-# input ports are chosen too, with the input hold margin: the tree stage sizes them on placement
-# estimates, and the routed wire from scan_in[1] to its chain's first register, on the west column,
-# then gave that path 0.347 ns of hold at the fast corner while its setup missed by 0.10 ns (trial
-# runs 59 and 62). remove_buffers refuses them (RSZ-0097, they are delay cells behind a port), so
-# none is removed; choosing one clears its dont_touch, and on run 67 a later repair step (which one
-# was not traced) resized the chosen cell on scan_in[1] from dlygate4sd1_1 to clkbuf_1, which
-# mended that path (+0.20 ns).
+# repeaters: taking two on one path let its wire's slew pass the limit.
+# A path from an input port is mended on the delay cells behind the port instead, which the tree
+# stage sizes on placement estimates and remove_buffers refuses (RSZ-0097). They step down
+# $input_delay_sizes, each time by the step that keeps the most hold, until the path meets the
+# setup margin or no step keeps the input hold margin, and keep their dont_touch so that no later
+# repair changes them.
+proc output_slack {cell kind} {
+  set pin [get_pins $cell/X]
+  return [expr {min([$pin slack rise $kind], [$pin slack fall $kind]) * 1e9}]
+}
+
 set surplus {}
+set input_paths [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
   set best ""
   set best_gain 0.0
+  set delay_cells {}
   foreach pin [[$path_end path] pins] {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq "" || [get_property $pin direction] ne "output"} {
       continue
     }
-    if {[string match hold* [get_full_name $cell]]} {
-      set margin $routed_hold_margin
-    } elseif {[string match input_hold* [get_full_name $cell]]} {
-      set margin $input_hold_margin
-    } else {
+    set name [get_full_name $cell]
+    if {[string match input_hold* $name] &&
+        [lsearch -exact [lrange $input_delay_sizes 0 end-1] [get_property $cell ref_name]] >= 0} {
+      lappend delay_cells $name
+    }
+    if {![string match hold* $name]} {
       continue
     }
     set input [get_pins -of_objects $cell -filter "direction == input"]
     set delay [expr {max([$pin arrival rise min] - [$input arrival rise min], [$pin arrival fall min] - [$input arrival fall min])}]
     set hold_slack [expr {min([$pin slack rise min], [$pin slack fall min])}]
     set gain [expr {[$pin arrival rise max] - [$input arrival rise max]}]
-    if {$hold_slack - $delay >= $margin * 1e-9 && $gain > $best_gain} {
-      set best [get_full_name $cell]
+    if {$hold_slack - $delay >= $routed_hold_margin * 1e-9 && $gain > $best_gain} {
+      set best $name
       set best_gain $gain
     }
   }
-  if {$best ne ""} {
+  if {[llength $delay_cells] > 0} {
+    dict set input_paths [get_full_name [get_property $path_end startpoint]] $delay_cells
+  } elseif {$best ne ""} {
     lappend surplus $best
   }
 }
 set surplus [lsort -unique $surplus]
-if {[llength $surplus] > 0} {
+set resized {}
+
+if {[llength $surplus] > 0 || [dict size $input_paths] > 0} {
   follow_edits
+
+  # Input delay cells
+  dict for {port cells} $input_paths {
+    set last [lindex $cells end]
+    set setup_before [output_slack $last max]
+    set hold_before [output_slack $last min]
+    set old_masters [dict create]
+    foreach name $cells {
+      dict set old_masters $name [get_property [get_cells $name] ref_name]
+      [[ord::get_db_block] findInst $name] setDoNotTouch 0
+    }
+    while {[output_slack $last max] < $routed_setup_margin} {
+      set step ""
+      set step_hold 0.0
+      foreach name $cells {
+        set size [lsearch -exact $input_delay_sizes [get_property [get_cells $name] ref_name]]
+        if {$size < 0 || $size == [llength $input_delay_sizes] - 1} {
+          continue
+        }
+        replace_cell $name [lindex $input_delay_sizes [expr {$size + 1}]]
+        set hold [output_slack $last min]
+        replace_cell $name [lindex $input_delay_sizes $size]
+        if {$hold >= $input_hold_margin && ($step eq "" || $hold > $step_hold)} {
+          set step [list $name [lindex $input_delay_sizes [expr {$size + 1}]]]
+          set step_hold $hold
+        }
+      }
+      if {$step eq ""} {
+        break
+      }
+      replace_cell {*}$step
+    }
+    foreach name $cells {
+      [[ord::get_db_block] findInst $name] setDoNotTouch 1
+      set old_master [dict get $old_masters $name]
+      set new_master [get_property [get_cells $name] ref_name]
+      if {$new_master ne $old_master} {
+        lappend resized [list $name $port $old_master $new_master $last $setup_before $hold_before]
+      }
+    }
+  }
+
+  # Hold buffers
   foreach name $surplus {
     [[ord::get_db_block] findInst $name] setDoNotTouch 0
   }
-  remove_buffers {*}$surplus
+  if {[llength $surplus] > 0} {
+    remove_buffers {*}$surplus
+  }
+
   follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
     -extract_args [list -ext_model_file $rcx_rules]
   global_route -end_incremental
-  puts $summary "markers and rings left after taking surplus hold buffers: [finish_route]"
+  puts $summary "markers and rings left after the surplus hold step: [finish_route]"
   write_db $results/4_route.odb
   extract_parasitics -for_timing -ext_model_file $rcx_rules
-  report_corner_slack $summary "after taking surplus hold buffers, extracted"
+  report_corner_slack $summary "after the surplus hold step, extracted"
+  foreach change $resized {
+    lassign $change name port old_master new_master last setup_before hold_before
+    puts $summary [format "input delay cell %s on %s: %s to %s; setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $name $port [string map {sky130_fd_sc_hd__ ""} $old_master] [string map {sky130_fd_sc_hd__ ""} $new_master] \
+      $setup_before [output_slack $last max] $hold_before [output_slack $last min]]
+  }
 }
 puts $summary "surplus hold buffers taken from paths short of the setup margin: [llength $surplus]"
+puts $summary "input ports short of the setup margin: [dict size $input_paths], delay cells resized: [llength $resized]"
 
 # SHIFT MODE HOLD
 # The functional SDC cuts hold between clk and cfg_clk, which the tester drives in phase in shift
