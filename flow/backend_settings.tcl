@@ -11,6 +11,7 @@ set rcx_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_max_skew 0                   ;# no skew spent on purpose
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
 set clock_leaf_sinks 32
@@ -26,6 +27,7 @@ set corridor_min_width 40.0            ;# um, free bands of the core that carry 
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 1000.0               ;# um of wire a trunk buffer drives
 set port_trunk_spacing 1400.0          ;# um, fewer stages to the port registers
+set hub_spacing 520.0                  ;# um, hubs along a corridor
 set trunk_pin_length 35.0              ;# um of wire with the input load of one trunk buffer
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_grid 180.0                     ;# um, squares that group sinks onto taps
@@ -34,13 +36,14 @@ set tap_max_sinks 250                   ;# more sinks gave the tree builder a th
 set tap_widest 270.0                   ;# um, a tap's registers span at most one and a half squares
 set port_tap_grid 100.0                ;# um
 set port_tap_sinks 12                   ;# port registers on one tap buffer, without a tree
-set pad_buffer sky130_fd_sc_hd__clkbuf_8
-set pad_stage_delay 0.21               ;# ns at the slow corner, one padding buffer
+set pad_buffer sky130_fd_sc_hd__clkbuf_2
+set pad_stage_delay 0.24               ;# ns at the slow corner, one padding buffer
 set pad_rounds 3
 set routed_tap_rounds 2                ;# balance rounds on the routed tree
-set routed_tap_pad_delay 0.21          ;# ns at the slow corner, one padding buffer ahead of a routed tap
+set routed_tap_pad_delay 0.24          ;# ns at the slow corner, one padding buffer ahead of a routed tap
 set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2}
+set tap_size_tolerance 0.02            ;# ns at ss, the smallest tap size within this of the best fit
 set core_reset_release {u_core_rst_sync.release_q*}
 
 # INPUT HOLD DELAY

@@ -111,11 +111,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK GATES AT THE ROOT
-# Each gate stands beside the clock pin and drives a trunk of its own, so a gated register sees
-# the same corridors and about the same number of stages as a free one, with the gate in place of
-# the free trunk's first buffer. Left at a leaf of the main tree, each gate put its own five-level
-# tree behind that leaf, and every free branch was padded to match (5.03 ns mean at ss, run 25).
+# CLOCK ROOT
+# One trunk takes the clock from the pin to a root at the corridor crossing nearest the centre of the
+# register mass, where the gates and the free branch start. Each branch drives hubs at the corridor
+# crossings, and each hub the taps that join the corridors nearest to it. The hubs are balanced by
+# padding ahead of them, which serves all of a hub's taps: padded tap by tap from five gated trunks
+# at the pin, run 67 took 1,677 padding buffers and 16 mW.
 source [file dirname [info script]]/clock_trunk.tcl
 clock_corridors $macro_halo $corridor_min_width
 set dbu [$block getDbUnitsPerMicron]
@@ -127,17 +128,7 @@ foreach x $trunk(vertical) {
     set hub_x $x
   }
 }
-set hub [point_key $hub_x [lindex $trunk(core) 1]]
-puts $summary "corridors: x [join [lmap x $trunk(vertical) {format %.1f $x}] {, }] um;\
-  y [join [lmap y $trunk(horizontal) {format %.1f $y}] {, }] um; hub at $hub"
-
-set row 0
-foreach gate $gates {
-  set inst [$block findInst [get_full_name $gate]]
-  $inst setLocation [expr {round($hub_x * $dbu)}] [expr {round(([lindex $trunk(core) 1] + $row_height * (2 + $row)) * $dbu)}]
-  $inst setPlacementStatus PLACED
-  incr row
-}
+set pin_hub [point_key $hub_x [lindex $trunk(core) 1]]
 
 # SINKS BY SOURCE
 proc sink_of {iterm} {
@@ -172,11 +163,66 @@ foreach iterm [$clock_net getITerms] {
   }
   lappend free_sinks [sink_of $iterm]
 }
+set gated_sinks [dict create]
+foreach gate $gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [sink_of $iterm]
+    }
+  }
+  dict set gated_sinks [get_full_name $gate] $sinks
+}
 
-# TAPS AND TRUNKS
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach sink [concat $free_sinks {*}[dict values $gated_sinks]] {
+  set sum_x [expr {$sum_x + [lindex $sink 1]}]
+  set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  incr count
+}
+set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set root ""
+foreach node $trunk(nodes) {
+  if {$root eq "" || [distance $node $centre] < [distance $root $centre]} {
+    set root $node
+  }
+}
+puts $summary "corridors: x [join [lmap x $trunk(vertical) {format %.1f $x}] {, }] um;\
+  y [join [lmap y $trunk(horizontal) {format %.1f $y}] {, }] um; pin at $pin_hub"
+puts $summary [format "register mass centred at %.0f %.0f um, clock root at %s" {*}$centre $root]
+
+set trunk_buffers 0
+lassign $root root_x root_y
+set root_targets {}
+set row 0
+foreach gate $gates {
+  set inst [$block findInst [get_full_name $gate]]
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] disconnect
+  $inst setLocation [expr {round($root_x * $dbu)}] [expr {round(($root_y + $row_height * (2 + $row)) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend root_targets [list gate$row $root [$inst findITerm CLK]]
+  incr row
+}
+set root_master [[ord::get_db] findMaster $trunk_buffer]
+set free_root [odb::dbInst_create $block $root_master clkbuf_root_free]
+set free_net [odb::dbNet_create $block clknet_root_free]
+$free_net setSigType CLOCK
+[$free_root findITerm X] connect $free_net
+$free_root setLocation [expr {round($root_x * $dbu)}] [expr {round(($root_y - $row_height * 2) * $dbu)}]
+$free_root setPlacementStatus PLACED
+lappend root_targets [list free $root [$free_root findITerm A]]
+incr trunk_buffers [build_trunk root $clock_net $pin_hub $root_targets $trunk_spacing $trunk_pin_length $trunk_buffer]
+set_dont_touch $gates
+
+# TAPS, HUBS AND TRUNKS
 set core_taps {}
-set port_taps {}
 set tap_sinks [dict create]
+set tap_hub [dict create]
+set hub_inputs [dict create]
 proc remember_taps {taps} {
   global tap_sinks
   foreach tap $taps {
@@ -190,31 +236,92 @@ proc remember_taps {taps} {
     dict set tap_sinks $name $iterms
   }
 }
-set trunk_buffers 0
+
+# The corridor crossing nearest a tap, along the corridor that the tap joins.
+proc hub_node {point} {
+  lassign [corridor_join $point] join edge
+  lassign $edge a b
+  return [expr {[distance $join $a] <= [distance $join $b] ? $a : $b}]
+}
+
+# A branch from driver_net at the root to a hub at each crossing that has taps, and from each hub to
+# its taps. Returns the number of trunk buffers.
+proc build_branch {label driver_net taps} {
+  global root trunk_spacing trunk_pin_length trunk_buffer tap_hub hub_inputs
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $trunk_buffer]
+  set by_node [dict create]
+  foreach tap $taps {
+    dict lappend by_node [hub_node [lindex $tap 1]] $tap
+  }
+  set hubs {}
+  set count 0
+  set index 0
+  dict for {node members} $by_node {
+    set name ${label}_$index
+    incr index
+    set inst [odb::dbInst_create $block $master clkbuf_hub_$name]
+    set net [odb::dbNet_create $block clknet_hub_$name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    lassign $node x y
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    lappend hubs [list $name $node [$inst findITerm A]]
+    dict set hub_inputs $name [list [$inst findITerm A] $node]
+    foreach tap $members {
+      dict set tap_hub [lindex $tap 0] $name
+    }
+    incr count [build_trunk $name $net $node [lmap tap $members {lrange $tap 0 2}] $trunk_spacing $trunk_pin_length \
+      $trunk_buffer]
+  }
+  incr count [build_trunk $label $driver_net $root $hubs $trunk_spacing $trunk_pin_length $trunk_buffer]
+  return $count
+}
+
+# Hubs stand at most $hub_spacing um apart along the corridors, so that no tap is far from its hub.
+set plain_nodes $trunk(nodes)
+set plain_edges $trunk(edges)
+set edges {}
+foreach edge $plain_edges {
+  lassign $edge a b
+  set pieces [expr {max(1, int(ceil([distance $a $b] / $hub_spacing)))}]
+  set last $a
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set next [expr {$piece == $pieces ? $b : [point_along $a $b [expr {[distance $a $b] * $piece / $pieces}]]}]
+    lappend edges [list $last $next]
+    if {$next ne $b} {
+      lappend trunk(nodes) $next
+    }
+    set last $next
+  }
+}
+set trunk(edges) $edges
+
 set index 0
 foreach gate $gates {
   set inst [$block findInst [get_full_name $gate]]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks [sink_of $iterm]
-    }
-  }
+  set sinks [dict get $gated_sinks [get_full_name $gate]]
   set taps [build_taps gate$index $sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer $tap_widest]
   remember_taps $taps
   lappend core_taps {*}$taps
-  incr trunk_buffers [build_trunk gate$index $gated_net $hub [lmap tap $taps {lrange $tap 0 2}] \
-    $trunk_spacing $trunk_pin_length $trunk_buffer]
+  incr trunk_buffers [build_branch gate$index [[$inst findITerm GCLK] getNet] $taps]
   puts $summary "[get_full_name $gate]: [llength $sinks] sinks on [llength $taps] taps"
   incr index
 }
 set free_taps [build_taps core $free_sinks $tap_grid $tap_min_sinks $tap_max_sinks $tap_buffer $tap_widest]
 remember_taps $free_taps
 lappend core_taps {*}$free_taps
+incr trunk_buffers [build_branch core $free_net $free_taps]
+puts $summary "hubs: [dict size $hub_inputs]"
+set trunk(nodes) $plain_nodes
+set trunk(edges) $plain_edges
+
 # The port registers stand near their pins, so their taps drive them directly, without a tree, in
-# squares of the port grid and at most $port_tap_sinks to a tap. A tree under one tap for the west
-# group put 2.0 ns of stages between its tap and the registers at the slow corner.
+# squares of the port grid and at most $port_tap_sinks to a tap, on trunks of their own from the pin.
+# A tree under one tap for the west group put 2.0 ns of stages between its tap and the registers at
+# the slow corner.
 set port_taps {}
 set direct_taps {}
 foreach {side sinks} [list west $port_west east $port_east] {
@@ -223,8 +330,6 @@ foreach {side sinks} [list west $port_west east $port_east] {
   }
 }
 remember_taps [concat $port_taps $direct_taps]
-incr trunk_buffers [build_trunk clk $clock_net $hub [lmap tap $free_taps {lrange $tap 0 2}] \
-  $trunk_spacing $trunk_pin_length $trunk_buffer]
 foreach side {west east} {
   set targets {}
   foreach tap $direct_taps {
@@ -233,7 +338,7 @@ foreach side {west east} {
     }
   }
   if {[llength $targets] > 0} {
-    incr trunk_buffers [build_trunk $side $clock_net $hub $targets $port_trunk_spacing $trunk_pin_length \
+    incr trunk_buffers [build_trunk $side $clock_net $pin_hub $targets $port_trunk_spacing $trunk_pin_length \
       $trunk_buffer]
   }
 }
@@ -248,7 +353,7 @@ puts $summary "trunk buffers: $trunk_buffers"
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 set tap_nets [lmap tap [concat $core_taps $port_taps] {[lindex $tap 3] getName}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
   -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
 
@@ -306,10 +411,17 @@ foreach tap $core_taps {
         if {[$iterm isOutputSignal] || ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
           continue
         }
-        if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        set drives_registers 0
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![string match *__clkbuf_* [[[$load getInst] getMaster] getName]]} {
+            set drives_registers 1
+          }
+        }
+        if {$drives_registers} {
           lappend leaves($name) [$iterm getInst]
         } else {
-          lappend next [[[$iterm getInst] findITerm X] getNet]
+          lappend next $output
         }
       }
     }
@@ -416,6 +528,40 @@ foreach entry $macro_clocks {
 }
 estimate_parasitics -placement
 
+set raw_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
+
+# HUB PADDING
+# Each hub gets padding buffers ahead of it until its latest tap comes within a padding step of the
+# latest core tap. What is left differs within a hub only, and is mended at the taps below.
+set core_latest 0.0
+foreach tap $core_taps {
+  set core_latest [expr {max($core_latest, [dict get $raw_arrivals [lindex $tap 0]])}]
+}
+set hub_pads [dict create]
+set hub_padding 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set arrivals [tap_arrivals $core_taps]
+  set hub_latest [dict create]
+  foreach tap $core_taps {
+    set name [lindex $tap 0]
+    set hub [dict get $tap_hub $name]
+    if {![dict exists $hub_latest $hub] || [dict get $arrivals $name] > [dict get $hub_latest $hub]} {
+      dict set hub_latest $hub [dict get $arrivals $name]
+    }
+  }
+  dict for {hub latest} $hub_latest {
+    lassign [dict get $hub_inputs $hub] input node
+    set stages [expr {int(floor(($core_latest - $latest) / $pad_stage_delay + 0.3))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -load_pins [get_pins [[$input getInst] getName]/A] -buffer_cell $pad_buffer \
+        -location $node -buffer_name clkbuf_hubpad_$hub -net_name clknet_hubpad_$hub
+      dict incr hub_pads $hub
+      incr hub_padding
+    }
+  }
+  estimate_parasitics -placement
+}
+puts $summary "hub padding: $hub_padding buffers ahead of [dict size $hub_pads] of [dict size $hub_inputs] hubs"
 set built_arrivals [tap_arrivals [concat $core_taps $direct_taps]]
 
 # Each set of taps is moved by what it lacks of its latest tap, first by whole padding buffers and
@@ -458,14 +604,16 @@ proc balance_taps {taps tap_sizes} {
     }
     dict set arrivals $size [tap_arrivals $taps]
   }
+  # The smallest size within a tolerance of the best fit is taken, because a tap drives one buffer
+  # and the larger sizes cost power for no delay.
+  global tap_size_tolerance
   foreach tap $taps {
     set name [lindex $tap 0]
-    set choice [lindex $tap_sizes 0]
-    foreach size $tap_sizes {
-      set error [expr {abs([dict get $aims $name] - [dict get $arrivals $size $name])}]
-      if {$size eq [lindex $tap_sizes 0] || $error < $best_error} {
+    set errors [lmap size $tap_sizes {expr {abs([dict get $aims $name] - [dict get $arrivals $size $name])}}]
+    set best_error [tcl::mathfunc::min {*}$errors]
+    foreach size $tap_sizes error $errors {
+      if {$error <= $best_error + $tap_size_tolerance} {
         set choice $size
-        set best_error $error
       }
     }
     [[lindex $tap 2] getInst] swapMaster [[ord::get_db] findMaster $choice]
@@ -492,14 +640,17 @@ puts $summary "balance: $padding padding buffers, taps aimed at [format %.3f $la
 estimate_parasitics -placement
 set final_arrivals [tap_arrivals [concat $core_taps $port_taps $direct_taps]]
 set tap_report [open $reports/3_cts_taps.txt w]
-puts $tap_report [format "%-10s %6s %16s %8s %8s %6s %-26s %8s" tap sinks "place um" input "built" pads size "mean ns"]
+puts $tap_report [format "%-10s %6s %16s %-10s %8s %8s %8s %6s %-26s %8s" tap sinks "place um" hub input raw built \
+  pads size "mean ns"]
 foreach tap [concat $core_taps $port_taps $direct_taps] {
   lassign $tap name point input net
+  set raw [expr {[dict exists $raw_arrivals $name] ? [format %.3f [dict get $raw_arrivals $name]] : "-"}]
   set first [expr {[dict exists $first_arrivals $name] ? [format %.3f [dict get $first_arrivals $name]] : "-"}]
   set stages [expr {[dict exists $pad_stages $name] ? [dict get $pad_stages $name] : 0}]
-  puts $tap_report [format "%-10s %6d %16s %8.3f %8s %6d %-26s %8.3f" $name [llength [dict get $tap_sinks $name]] \
-    [join [lmap value $point {format %.0f $value}] ,] [get_property [sta::db_to_sta_pin $input] arrival_max_rise] $first \
-    $stages [[[$input getInst] getMaster] getName] [dict get $final_arrivals $name]]
+  set hub [expr {[dict exists $tap_hub $name] ? [dict get $tap_hub $name] : "pin"}]
+  puts $tap_report [format "%-10s %6d %16s %-10s %8.3f %8s %8s %6d %-26s %8.3f" $name [llength [dict get $tap_sinks $name]] \
+    [join [lmap value $point {format %.0f $value}] ,] $hub [get_property [sta::db_to_sta_pin $input] arrival_max_rise] \
+    $raw $first $stages [[[$input getInst] getMaster] getName] [dict get $final_arrivals $name]]
 }
 close $tap_report
 
@@ -832,10 +983,29 @@ proc settle_capture_strip {group} {
   }
 
   set low 0
+  # Where repair has upsized more registers than the strip holds, the widest goes back a size until
+  # they fit, and the route stage's repair mends its paths.
   set high [expr {200 * $dbu}]
   set places [capture_fit $registers $rows $taken $strip $high]
-  if {$places eq ""} {
-    error "no room for the registers of capture strip [$group getName]"
+  while {$places eq ""} {
+    set widest [lindex [lsort -integer -index 0 -decreasing $registers] 0]
+    lassign $widest width pin_x pin_y inst
+    set size [regexp -inline {[0-9]+$} [[$inst getMaster] getName]]
+    set smaller ""
+    foreach candidate {4 2 1} {
+      if {$candidate < $size && $smaller eq ""} {
+        set smaller [[ord::get_db] findMaster [regsub {[0-9]+$} [[$inst getMaster] getName] $candidate]]
+      }
+    }
+    if {$smaller eq "" || $smaller eq "NULL"} {
+      error "no room for the registers of capture strip [$group getName]"
+    }
+    puts "[$group getName]: [$inst getName] goes from [[$inst getMaster] getName] to [$smaller getName] to fit"
+    $inst swapMaster $smaller
+    set registers [lmap register $registers {
+      expr {[lindex $register 3] eq $inst ? [lreplace $register 0 0 [$smaller getWidth]] : $register}
+    }]
+    set places [capture_fit $registers $rows $taken $strip $high]
   }
   while {$high - $low > $dbu / 4} {
     set middle [expr {($low + $high) / 2}]

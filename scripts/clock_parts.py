@@ -18,7 +18,9 @@ POWER_HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 't
 CONFIG_PART = 'cfg_clk chain and tree'
 PARTS = [
     ('clock gates', None, re.compile(r'sky130_fd_sc_hd__sdlclkp_\d+$')),
-    ('trunk buffers', re.compile(r'clkbuf_trunk_(gate\d+|clk|west|east)_\d+$'), None),
+    ('trunk buffers', re.compile(r'(clkbuf_trunk_(gate\d+|clk|west|east|root|core)(_\d+)+|clkbuf_root_free)$'), None),
+    ('hubs', re.compile(r'clkbuf_hub_(gate\d+|core)_\d+$'), None),
+    ('padding, hubs', re.compile(r'clkbuf_hubpad_(gate\d+|core)_\d+$'), None),
     ('padding, tree stage', re.compile(r'clkbuf_pad_(gate\d+|core|west|east)_\d+$'), None),
     ('padding, routed balance', re.compile(r'clkbuf_rpad\d*$'), None),
     ('routed slew buffers', re.compile(r'clkbuf_slew\d*$'), None),
