@@ -28,12 +28,13 @@ $(PNR_DIR)/3_cts.odb: $(BUILD)/pnr_cts.inputs
 	$(call run_pnr_stage,cts,3_cts)
 
 # ROUTING
+# The route stage extracts the routed layout as the final step does, to repair hold on it.
 STAMP_FILES_pnr_route = $(PNR_DIR)/3_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
-    $(FLOW_SRAM_LEFS) flow/route.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
-STAMP_SETTINGS_pnr_route = $(STAMP_SETTINGS_pnr)
+    $(FLOW_SRAM_LEFS) flow/route.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+STAMP_SETTINGS_pnr_route = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
 $(BUILD)/pnr_route.inputs: $(PNR_DIR)/3_cts.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
-$(PNR_DIR)/4_route.odb: private pnr_environment += $(backend_environment)
+$(PNR_DIR)/4_route.odb: private pnr_environment += $(backend_environment) PNR_EXTRACT="$(EXTRACT)"
 $(PNR_DIR)/4_route.odb: $(BUILD)/pnr_route.inputs
 	$(call run_pnr_stage,route,4_route)
 

@@ -74,6 +74,7 @@ set route_top_layer met4
 # (trial runs 56 and 57). The final extraction for the fast corner reads hold up to 0.06 ns below
 # the route stage's own, so the margin is 0.08 ns rather than 0.05 (trial run 56 ended at -0.011 ns).
 set routed_hold_margin 0.08
+set final_hold_margin 0.06             ;# ns at ff on the final extraction, ends under it get delay cells
 set routed_clock_slew_limit 0.64        ;# ns, the 0.75 ns limit less 15%
 set routed_clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set extraction_slew_margin 25          ;# % of the limit, one round after routed repair

@@ -6,7 +6,7 @@ set corner $::env(FINAL_CORNER)
 
 # READ LAYOUT
 foreach lef [concat $tech_lef $cell_lef $::env(PNR_SRAM_LEFS)] { read_lef $lef }
-read_def $results/5_final.def
+read_def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$results/5_final.def"}]
 
 # EXTRACTION
 # The cuts get the kit's resistances, as in sign-off's extraction. The platform's LEF leaves them

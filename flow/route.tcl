@@ -86,7 +86,10 @@ report_limit_violations $summary "after design repair on global routes" $reports
 # Repair after the tree saw placement parasitics, which miss the detours of the routes through the
 # gaps beside the macros. Repaired here, one layout left detailed routing at -0.61 ns in place of
 # -1.70 ns, and routed repair closed it to -0.03 ns. Hold repair pads only the ends under the margin
-# (routed_hold_margin in the settings).
+# (routed_hold_margin in the settings). Setup is repaired by sizing first: let buffer from the start,
+# the repair on trial run 80 inserted 3,373 buffers (0.8% of the free core area) where sizing
+# alone reached +0.07 ns on the same database (trial run 84).
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 set_placement_padding -masters $spaced_cells -left 1 -right 1
@@ -619,6 +622,76 @@ for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
   set over_limits [report_limit_violations $summary "after mending the scan enable tree $pass" \
     $reports/4_route_limits_margin.rpt $scan_tree_slew_aim]
 }
+
+# HOLD ON THE FINAL EXTRACTION
+# This stage's extraction reads some long data paths slower than sign-off's: on trial runs 80 and 84
+# the path from ew_addr[2] to u_est_ram3's address met hold by 0.16 ns here and missed it by 0.02 ns
+# on the final extraction. The routed layout is extracted here as sign-off extracts, and each end under
+# $final_hold_margin at the fast corner gets delay cells ahead of its pin, as far as its setup at the
+# slow corner can spare them.
+write_def $results/4_route_hold.def
+set ::env(EXTRACT_DEF) $results/4_route_hold.def
+set ::env(FINAL_SPEFS) [list slow $results/4_route_hold_slow.spef fast $results/4_route_hold_fast.spef]
+foreach corner {slow fast} {
+  set ::env(FINAL_CORNER) $corner
+  exec {*}$::env(PNR_EXTRACT) [file dirname [info script]]/extract.tcl > $results/4_route_hold_$corner.log 2>@1
+  read_spef -corner $corner [dict get $::env(FINAL_SPEFS) $corner]
+}
+report_corner_slack $summary "routed, extracted as sign-off extracts"
+set held {}
+follow_edits
+foreach path_end [find_timing_paths -path_delay min -slack_max $final_hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  # The delay goes ahead of the last input on the path whose net and cell repair may change: the
+  # SRAM address inverters and their nets are held.
+  set pin ""
+  foreach candidate [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $candidate]
+    if {$iterm ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      break
+    }
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && ![[$iterm getNet] isDoNotTouch]
+        && ([[[$iterm getInst] getMaster] isBlock] || ![[$iterm getInst] isDoNotTouch])} {
+      set pin $candidate
+      break
+    }
+  }
+  set name [get_full_name [$path_end pin]]
+  set hold [get_property $path_end slack]
+  if {$pin eq ""} {
+    puts $summary [format "final hold: %s %.3f ns, no pin on its path takes a delay cell" $name $hold]
+    continue
+  }
+  set setup [expr {min([$pin slack rise max], [$pin slack fall max]) * 1e9}]
+  set added 0.0
+  set cells {}
+  while {$hold + $added < $final_hold_margin} {
+    set cell [expr {$final_hold_margin - $hold - $added > $short_delay_fast ? $long_delay_cell : $short_delay_cell}]
+    set fast_delay [expr {$cell eq $long_delay_cell ? $long_delay_fast : $short_delay_fast}]
+    if {$setup - $slow_to_fast * ($added + $fast_delay) < $routed_setup_margin} {
+      break
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend cells [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name final_hold -net_name final_hold_net]
+    set added [expr {$added + $fast_delay}]
+  }
+  if {[llength $cells] > 0} {
+    set_dont_touch $cells
+    lappend held $name
+  }
+  puts $summary [format "final hold: %s %.3f ns, setup %.3f ns, %d delay cells ahead of %s" $name $hold $setup \
+    [llength $cells] [get_full_name $pin]]
+}
+follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
+  -extract_args [list -ext_model_file $rcx_rules]
+global_route -end_incremental
+puts $summary "markers and rings left after hold on the final extraction: [finish_route]"
+puts $summary "ends given delay cells on the final extraction: [llength $held]"
+write_db $results/4_route.odb
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_slack $summary "after hold on the final extraction, extracted"
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -format full_clock_expanded \
