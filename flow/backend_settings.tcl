@@ -11,7 +11,7 @@ set rcx_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_max_skew 0                   ;# no skew spent on purpose
 set clock_max_slew 0.20                ;# slow corner, about 135 ps at the typical one
 set clock_leaf_sinks 32
