@@ -11,6 +11,9 @@ from clock_parts import InputError, part_of, plain, render
 
 MEASURE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'clock_path.tcl')
 TAP_HEADER = ['tap', 'sinks', 'place', 'um', 'input', 'built', 'pads', 'size', 'mean', 'ns']
+# From release 1.1 the report names each tap's hub and gives its arrival before any padding ("raw")
+# ahead of the one before the taps' own padding ("built").
+HUB_TAP_HEADER = ['tap', 'sinks', 'place', 'um', 'hub', 'input', 'raw', 'built', 'pads', 'size', 'mean', 'ns']
 DETOUR_SPAN = 20.0   # um, pins nearer than this get no detour figure
 SOURCES = ['gate0', 'gate1', 'gate2', 'gate3', 'gate4', 'core', 'west', 'east']
 
@@ -150,7 +153,8 @@ def stage_name(instance, cell):
     part = part_of(instance, cell, None, 'cfg_clk')
     return {'trunk buffers': 'trunk', 'padding, tree stage': 'padding, tree stage',
             'padding, routed balance': 'padding, routed', 'taps': 'tap', 'inner buffers': 'tree buffer',
-            'leaf buffers': 'leaf', 'routed slew buffers': 'slew buffer'}.get(part, 'flop' if part is None else part)
+            'leaf buffers': 'leaf', 'routed slew buffers': 'slew buffer', 'hubs': 'hub',
+            'padding, hubs': 'padding, hub'}.get(part, 'flop' if part is None else part)
 
 
 def path_table(dump, path):
@@ -201,14 +205,20 @@ def read_taps(path):
     taps = []
     with open(path) as stream:
         header = stream.readline().split()
-        if header != TAP_HEADER:
-            raise InputError(f'{path}:1: expected the columns {" ".join(TAP_HEADER)}')
+        if header not in (TAP_HEADER, HUB_TAP_HEADER):
+            raise InputError(f'{path}:1: expected the columns {" ".join(TAP_HEADER)} or {" ".join(HUB_TAP_HEADER)}')
+        hubs = header == HUB_TAP_HEADER
         for number, line in enumerate(stream, start=2):
             words = line.split()
             if not words:
                 continue
             try:
-                if len(words) != 8:
+                if hubs:
+                    if len(words) != 10:
+                        raise ValueError
+                    del words[3]
+                    del words[5]
+                elif len(words) != 8:
                     raise ValueError
                 source = words[0].rsplit('_', 1)[0]
                 int(words[1])
