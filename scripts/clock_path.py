@@ -230,7 +230,7 @@ def read_taps(path):
                 taps.append((words[0], source, built))
             except ValueError:
                 raise InputError(f'{path}:{number}: unparsed line: {line.strip()}') from None
-    return taps
+    return taps, 'raw' if hubs else 'built'
 
 
 def spread_rows(taps):
@@ -282,7 +282,7 @@ def main():
             if not os.path.isfile(path):
                 raise InputError(f'{path} does not exist')
         os.makedirs(arguments.out, exist_ok=True)
-        taps = read_taps(arguments.taps)
+        taps, column = read_taps(arguments.taps)
         dump_path = os.path.join(arguments.out, 'clock_path_dump.txt')
         measure(arguments, dump_path)
         dump = read_dump(dump_path)
@@ -323,7 +323,7 @@ def main():
                     'lrrrrrrr')
     lines += ['',
               f'Mean arrival of each tap\'s registers at the slow corner on placement estimates, before any padding, '
-              f'from the column "built" of {names["taps"]}.'
+              f'from the column "{column}" of {names["taps"]}.'
               + (f' {unbalanced} taps have no figure there and are left out.' if unbalanced else '')]
     lines.append('')
     lines += failures
