@@ -699,3 +699,273 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 1 cell resized
      - `26_capture_settle_hold.rst <26_capture_settle_hold.rst>`_
+   * - 69
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.092
+     - -0.157
+     - -0.029
+     - n/a
+     - n/a
+     - 4,558,107 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 70
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - 0.056
+     - 0.000
+     - 0.016
+     - n/a
+     - n/a
+     - 4,553,120 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 71
+     - trial, uncommitted flow
+     - tree stage (trial), stopped in the capture strip step
+     - -
+     - -
+     - -
+     - n/a
+     - n/a
+     - -
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 72
+     - trial, uncommitted flow
+     - tree stage (trial), stopped in the capture strip step
+     - -
+     - -
+     - -
+     - n/a
+     - n/a
+     - -
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 73
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - 0.066
+     - 0.000
+     - -0.106
+     - n/a
+     - n/a
+     - 4,562,685 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 74
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - 0.089
+     - 0.000
+     - -0.080
+     - n/a
+     - n/a
+     - 4,546,684 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 75
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.079
+     - -0.097
+     - 0.028
+     - n/a
+     - n/a
+     - 4,549,142 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 76
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.134
+     - -0.140
+     - 0.033
+     - n/a
+     - n/a
+     - 4,549,735 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 77
+     - trial, uncommitted flow
+     - tree stage (trial), stopped in the SRAM pin step
+     - -
+     - -
+     - -
+     - n/a
+     - n/a
+     - -
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 78
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.136
+     - -0.292
+     - -0.062
+     - n/a
+     - n/a
+     - 4,559,184 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 79
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.011
+     - -0.011
+     - -0.081
+     - n/a
+     - n/a
+     - 4,559,525 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 80
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.152
+     - 0.000
+     - -0.022
+     - 0
+     - 0 (router)
+     - 67.40% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 81
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - -0.358
+     - -1.335
+     - 0.018
+     - n/a
+     - n/a
+     - 4,549,615 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 82
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.163
+     - 0.000
+     - 0.013
+     - 0
+     - 0 (router)
+     - 67.39% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 83
+     - trial, uncommitted flow
+     - tree stage (trial)
+     - 0.006
+     - 0.000
+     - 0.021
+     - n/a
+     - n/a
+     - 4,554,335 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 84
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.044
+     - 0.000
+     - -0.024
+     - 0
+     - 0 (router)
+     - 67.16% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 85
+     - trial, uncommitted flow
+     - route stage's last step on run 84's routed database, then finish (trial)
+     - 0.044
+     - 0.000
+     - 0.060
+     - 0
+     - 0 (router)
+     - 67.16% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 86
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.058
+     - 0.000
+     - 0.061
+     - 0
+     - 0 (router)
+     - 67.38% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 87
+     - trial, uncommitted flow
+     - tree stage (trial), stopped after the tree stage
+     - 0.008
+     - 0.000
+     - -0.011
+     - n/a
+     - n/a
+     - 4,558,145 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 88
+     - trial, uncommitted flow
+     - tree stage (trial), stopped after the tree stage
+     - 0.038
+     - 0.000
+     - -0.114
+     - n/a
+     - n/a
+     - 4,556,873 (design, with macros)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 89
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.049
+     - 0.000
+     - 0.060
+     - 0
+     - 0 (router)
+     - 67.44% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 90
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.086
+     - 0.000
+     - 0.060
+     - 0
+     - 0 (router)
+     - 66.89% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 91
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.101
+     - 0.000
+     - 0.061
+     - 0
+     - 0 (router)
+     - 67.08% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 92
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - -0.139
+     - -0.139
+     - 0.062
+     - 0
+     - 0 (router)
+     - 66.53% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 93
+     - trial, uncommitted flow
+     - final layout (trial); the flow's final timing on sign-off's extraction
+     - 0.097
+     - 0.000
+     - 0.057
+     - 0
+     - 0 (router)
+     - 66.88% of the free core area
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 94
+     - 58e9030 (trial run 93's layout, rebuilt byte for byte)
+     - GDS; clock report, floorplan checks and flow gate pass; whole sign-off SIGNOFF PASS (30 checks)
+     - +0.098
+     - 0
+     - +0.057
+     - 0
+     - 0 (kit deck)
+     - 1,506,338 placed (66.88% of the free core area)
+     - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 95
+     - 58e9030 on run 94's layout
+     - ECO revision: make eco; whole sign-off SIGNOFF PASS (31 checks); ECO floorplan check passes
+     - +0.098 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - n/a (incremental)
+     - 0 (kit deck)
+     - 1 cell resized
+     - `27_clock_power.rst <27_clock_power.rst>`_
