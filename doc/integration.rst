@@ -4,18 +4,19 @@ dme_pim integration notes
 ``dme_pim`` cleans DME pulse-pair interference from the 16 reverse-link streams
 of the LDACS ground-station receiver, between the channelizer and the
 demodulator. It is one flat hard block in sky130hd: 2,644.5 x 2,034.6 µm,
-eleven SRAM macros, 131,205 placed cells besides fill, decap and tap cells,
-one core clock at 108 MHz and a 25 MHz register port (run 67). The behaviour
+eleven SRAM macros, 130,594 placed cells besides fill, decap and tap cells,
+one core clock at 108 MHz and a 25 MHz register port (run 94). The behaviour
 at the ports is in the interface specification, and the function, clocks and
 resets in the specification. These notes give what the chip team needs to
 place, connect and time the block. Every figure names the run that made it.
-Run 67 is the closing layout of ``dme_pim``, and run 68 is the ECO revision
-made from it (run record 26).
+Run 94 is the closing layout of ``dme_pim`` in release 1.1, and run 95 is the
+ECO revision made from it (run record 27). Release 1.0's layouts, runs 67 and
+68, are described by these notes at its commit.
 
-``dme_pim`` is signed off on run 67: its whole sign-off ends in SIGNOFF PASS,
-with 29 checks passed and the other five not applicable to this block.
-``dme_pim_eco`` is signed off on run 68 against its own budgets: its whole
-sign-off ends in SIGNOFF PASS with 30 checks passed (sign-off holds its sample
+``dme_pim`` is signed off on run 94: its whole sign-off ends in SIGNOFF PASS,
+with 30 checks passed and the other four not applicable to this block.
+``dme_pim_eco`` is signed off on run 95 against its own budgets: its whole
+sign-off ends in SIGNOFF PASS with 31 checks passed (sign-off holds its sample
 and bin ports to 3.70 ns, and the project's own check to 4.63 ns; see Known
 limits). The figures of ``dme_pim_eco`` in these notes come from the
 ECO's own reports unless they name its sign-off.
@@ -39,9 +40,9 @@ floorplan revision that still awaits approval.
    on those paths. ``smp_ready`` and ``bin_ready`` keep 3.70 ns. The clock tree
    and its placement are frozen, no flop is added, at most 3% of the cells are
    added or moved, and the ECO netlist must prove equivalent to the frozen
-   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 68 resizes
-   1 cell and adds, removes or moves none, 0.001% of the 131,205 placed cells
-   of run 67.
+   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 95 resizes
+   1 cell and adds, removes or moves none, 0.001% of the 130,594 placed cells
+   of run 94.
 
 The two revisions have the same function, ports, registers, scan chains,
 power grid and outline. Take ``dme_pim`` when the demodulator stays east of
@@ -49,7 +50,7 @@ the block and the top level closes the sample and bin paths within 3.70 ns
 outside the block. Take ``dme_pim_eco`` when the demodulator sits north of the
 block, or when the top level needs up to 4.63 ns outside the block on the
 sample or bin paths. Both revisions must sign off against their own budgets
-before they are released. On run 68 the ECO budgets are met in the flow's own
+before they are released. On run 95 the ECO budgets are met in the flow's own
 timing (section Port budgets).
 
 
@@ -58,8 +59,8 @@ Pins
 
 Signal pins are on met2 along the south and north edges and on met3 along the
 west and east edges. Supply pins are the met5 straps. The tables are made by
-``scripts/pin_table.py`` from the routed DEF of run 67 and the ECO's DEF of
-run 68; the pins are where they were on runs 45, 46, 52 and 53. Positions are the pin centres in µm from the die's south-west corner.
+``scripts/pin_table.py`` from the routed DEF of run 94 and the ECO's DEF of
+run 95; the pins are where they were on runs 45, 46, 52, 53, 67 and 68. Positions are the pin centres in µm from the die's south-west corner.
 
 ======  ===================================================  =================================
 edge    ``dme_pim``                                          ``dme_pim_eco``
@@ -76,7 +77,7 @@ The ECO revision keeps every pin of the west and south edges and the supply
 straps. Its bin pins keep the base pitch of 1.36 µm and their counter-clockwise
 order, so ``bin_data[0]``, the southernmost pin on the east edge, becomes the
 easternmost on the north edge. The row is centred over the bin output
-registers and held inside the core, which on run 68 puts it against the
+registers and held inside the core, which on runs 68 and 95 puts it against the
 north-east corner, with pin centres from x = 2,578.99 to 2,637.87 µm.
 
 .. include:: pins_dme_pim_eco.rst
@@ -96,40 +97,43 @@ both, shift      40 ns       scan shift at 25 MHz, both pins driven in phase by 
 
 ``clk`` enters 991.07 µm from the west corner of the south edge, at the foot
 of the vertical gap between macro slots 1 and 2, and its trunks run along the
-corridors between the macros (specification, Clock tree and I/O budgets). The
-five clock gates (one for each lane and one in the detector) stand beside the
-pin and drive a trunk each, and all of them are open in shift mode. The 190 registers at the sample, estimate and bin
-ports and the core reset's release flop hang on taps of their own, which
-drive them directly, so they are clocked 2.3 to 2.7 ns ahead of the core. The
-core's taps are balanced on placement estimates and again on the routed tree.
+corridors between the macros (specification, Clock tree and I/O budgets). One
+trunk takes it 504 µm north to a root where gap 1 meets channel C-D. The five
+clock gates (one for each lane and one in the detector) stand at the root and
+drive a branch each, beside the free branch, and all of them are open in shift
+mode. The 190 registers at the sample, estimate and bin ports and the core
+reset's release flop hang on taps of their own, fed by their own trunks from
+the pin, so they are clocked 2.3 to 2.7 ns ahead of the core. The core's taps
+are balanced on placement estimates, first by hub and then by tap, and again
+on the routed tree.
 The ``cfg_clk`` tree is delayed by a chain of buffers at its pin and padded
 after routing to the core registers' mean arrival, since the tester drives
 both clocks in phase in shift mode.
 
-The clock arrivals after the edge at the pin on run 67, timed with sign-off's
+The clock arrivals after the edge at the pin on run 94, timed with sign-off's
 extraction of that layout (one corner a session) in the functional mode, are:
 
 =====================================  =========  ===========================  ===========================
 registers                              count      slow corner (ns)             fast corner (ns)
 =====================================  =========  ===========================  ===========================
-core                                   24,547     4.93 to 5.22, mean 5.07      1.79 to 1.95, mean 1.87
-west ports and the reset release       128        2.40 to 2.72                 0.89 to 1.01
-north-east ports                       63         2.78 to 2.81                 1.04 to 1.06
-``cfg_clk``                            70         mean 4.97                    mean 1.74
+core                                   24,547     5.21 to 5.52, mean 5.35      1.87 to 2.05, mean 1.96
+west ports and the reset release       128        2.32 to 2.59                 0.84 to 0.93
+north-east ports                       63         2.69 to 2.72                 1.00 to 1.02
+``cfg_clk``                            70         mean 5.35                    mean 1.88
 =====================================  =========  ===========================  ===========================
 
 The project's clock report reads the same layout with the flow's extraction in
 the functional mode and holds each group to the aims of the specification.
-On run 67 it meets all of them:
+On run 94 it meets all of them:
 
 =================================  ==============  ================  ==============  ================
-group                              aim, ss (ns)    run 67, ss (ns)   aim, ff (ns)    run 67, ff (ns)
+group                              aim, ss (ns)    run 94, ss (ns)   aim, ff (ns)    run 94, ff (ns)
 =================================  ==============  ================  ==============  ================
-core registers, spread             at most 0.45    0.292             at most 0.25    0.222
-west port registers                1.5 to 2.9      2.40 to 2.72      0.5 to 1.5      0.90 to 1.11
-north-east port registers          1.8 to 2.9      2.78 to 2.81      0.6 to 1.5      1.15 to 1.16
-SRAM pins, lead on registers       -0.15 to 0.6    -0.002 to 0.520   -0.1 to 0.35    0.010 to 0.202
-``cfg_clk`` less core, mean        -0.3 to 0.3     -0.104            -0.3 to 0.3     -0.136
+core registers, spread             at most 0.45    0.306             at most 0.25    0.229
+west port registers                1.5 to 2.9      2.32 to 2.59      0.5 to 1.5      0.86 to 1.03
+north-east port registers          1.8 to 2.9      2.69 to 2.72      0.6 to 1.5      1.11 to 1.13
+SRAM pins, lead on registers       -0.15 to 0.6    0.002 to 0.411    -0.1 to 0.35    0.011 to 0.154
+``cfg_clk`` less core, mean        -0.3 to 0.3     0.004             -0.3 to 0.3     -0.100
 =================================  ==============  ================  ==============  ================
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
@@ -162,18 +166,20 @@ Minimum input and output delays are 0 ns. The block was timed with
 and 50 ps of hold uncertainty, 5% OCV, maximum RC at the slow corner
 (ss, 100 C, 1.60 V) and minimum RC at the fast corner (ff, -40 C, 1.95 V).
 
-Sign-off's slack check passes all 42 of its items on run 67 (worst setup
-+0.112 ns at the slow corner, worst hold +0.020 ns at the fast one, from
-``est_wdata[103]`` into a data pin of ``u_est_ram1``, an SRAM path and so an
-estimate). The figures below time run 67 in the functional mode with sign-off's extraction
-of that layout, one corner a session (a short OpenSTA script outside the
-project), and give the worst port of each group; the whole block's worst
-setup end, ``scan_in[3]`` at +0.112 ns, agrees with the check's. The time at the pin is what the
-block needs at the slow corner: the latest arrival of an input after the clock
-edge (budget plus slack), or the time after the edge by which an output is
-valid (period less uncertainty, budget and slack).
+Sign-off's slack check passes all 42 of its items on run 94 (worst setup
++0.098 ns at the slow corner, on ``scan_in[1]``, worst hold +0.057 ns at the
+fast corner, from ``u_pulse_det.energy_chain[105][2]`` into the scan data pin
+of ``u_pulse_det.sum_hh[13]``). The figures below time run 94 in the
+functional mode with sign-off's extraction of that layout, one corner a
+session (a short OpenSTA script outside the project), and give the worst port
+of each group; the whole block's worst setup end, ``scan_in[1]`` at
++0.098 ns, agrees with the check's. The time at the pin is what the block
+needs at the slow corner: the latest arrival of an input after the clock edge
+(budget plus slack), or the time after the edge by which an output is valid
+(period less uncertainty, budget and slack). Release 1.0's figures (run 67)
+are in its commit.
 
-.. list-table:: port budgets, ``dme_pim``, run 67
+.. list-table:: port budgets, ``dme_pim``, run 94
    :header-rows: 1
 
    * - ports
@@ -187,83 +193,83 @@ valid (period less uncertainty, budget and slack).
      - ``clk``
      - 3.70
      - 4.63
-     - +0.716
-     - 4.42 latest arrival
-     - +0.145
+     - +1.661
+     - 5.36 latest arrival
+     - +0.157
    * - ``smp_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +1.118
-     - 4.16 valid
-     - +1.292
+     - +1.252
+     - 4.03 valid
+     - +1.234
    * - ``est_valid``, ``est_last``, ``est_stream``, ``est_bin``, ``est_data``
      - ``clk``
      - 4.17
      - 4.17
-     - +1.405
-     - 5.58 latest arrival
-     - +0.116
+     - +0.845
+     - 5.02 latest arrival
+     - +0.203
    * - ``est_ready``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.700
-     - 4.11 valid
-     - +1.270
+     - +0.805
+     - 4.00 valid
+     - +1.221
    * - ``bin_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.859
-     - 4.56 latest arrival
-     - +0.145
+     - +0.375
+     - 4.08 latest arrival
+     - +0.329
    * - ``bin_valid``, ``bin_data``, ``bin_rel``, ``bin_stream``, ``bin_index``
      - ``clk``
      - 3.70
      - 4.63
-     - +1.127
-     - 4.15 valid
-     - +1.187
+     - +1.181
+     - 4.10 valid
+     - +1.152
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +18.987
-     - 34.99 latest arrival
-     - +0.163
+     - +18.374
+     - 34.37 latest arrival
+     - +0.081
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +15.771
-     - 7.95 valid
-     - +1.919
+     - +15.176
+     - 8.54 valid
+     - +2.030
    * - ``scan_in`` (functional mode)
      - ``clk``
      - 6.5
      - 6.5
-     - +0.112
-     - 6.61 latest arrival
-     - +0.165
+     - +0.098
+     - 6.60 latest arrival
+     - +0.168
 
 In shift mode every port has 16 ns against the 40 ns tester clock. The scan
-outputs read +15.164 ns of setup slack at the slow corner and +1.500 ns of
-hold slack at the fast corner, and the worst hold in shift is +0.020 ns at the
-fast corner, as in the functional mode (run 67). The
+outputs read +15.319 ns of setup slack at the slow corner and +1.441 ns of
+hold slack at the fast corner, and the worst hold in shift is +0.057 ns at the
+fast corner, as in the functional mode (run 94). The
 resets are only bounded to one core period from the pin to their
 synchronizers, since they assert asynchronously.
 
 The scan inputs are timed in the functional mode as well, with 6.5 ns at the
-pin, although ``scan_en`` at 0 keeps them from every register. On run 67
-``scan_in[3]`` is the worst setup path of the whole block at +0.112 ns.
+pin, although ``scan_en`` at 0 keeps them from every register. On run 94
+``scan_in[1]`` is the worst setup path of the whole block at +0.098 ns.
 
 **ECO budgets.** The ECO changes only the external delays of the sample inputs
 and the bin outputs, by 0.93 ns. The ECO's own report times its ports against
 the ECO budgets with the flow's extraction, on the base layout, after the bin
-pins have moved, and on the finished ECO (run 68):
+pins have moved, and on the finished ECO (run 95):
 
-.. list-table:: ECO port slack, ``dme_pim_eco``, run 68
+.. list-table:: ECO port slack, ``dme_pim_eco``, run 95
    :header-rows: 1
 
    * - ports
@@ -274,29 +280,31 @@ pins have moved, and on the finished ECO (run 68):
      - ECO, hold ff (ns)
    * - ``smp_*`` inputs
      - 4.63
-     - -0.215
-     - -0.333
-     - +0.326
-     - +0.170
+     - +0.730
+     - +0.609
+     - +0.609
+     - +0.213
    * - ``bin_*`` outputs
      - 4.63
-     - +0.199
-     - +0.269
-     - +0.269
-     - +1.139
+     - +0.251
+     - +0.343
+     - +0.343
+     - +1.101
    * - ``bin_ready``
      - 3.70
-     - +0.856
-     - +0.629
-     - +0.629
-     - +0.209
+     - +0.374
+     - +0.048
+     - +0.330
+     - +0.328
 
-On the base layout one sample input misses the 4.63 ns budget, ``smp_valid``
-by 0.215 ns. The ECO resizes one delay cell on its path (``dlygate4sd3_1`` to
-``dlygate4sd2_1``) and adds or moves none. Over the whole ECO layout the ECO's
-own report, with the flow's extraction, then reads +0.002 ns of setup at the
-slow corner and -0.007 ns of hold at the fast corner; the ECO's sign-off, with
-its own extraction and one corner a session, reads +0.112 ns and +0.020 ns and
+On the base layout every sample input and bin output meets its 4.63 ns ECO
+budget. With the bin pins moved north, ``bin_ready`` keeps only 0.048 ns of
+its 3.70 ns budget, so the ECO resizes the delay cell on its path
+(``dlygate4sd2_1`` to ``clkbuf_4``) and adds or moves none. Over the whole ECO
+layout the ECO's own report, with the flow's extraction, then reads +0.008 ns
+of setup at the slow corner and +0.055 ns of hold at the fast corner; the
+ECO's sign-off, with its own extraction and one corner a session, reads
++0.098 ns and +0.057 ns and
 passes. The ECO's sign-off times
 the sample and bin ports against 3.70 ns rather than 4.63 ns (section Known
 limits), so this table is the reference for the ECO budgets.
@@ -308,9 +316,9 @@ written from an SDC without ``set_driving_cell``, so the chip's own drivers
 set the input slews. Paths through an SRAM do not reach a port, so the port
 figures of the models rest on standard cells alone.
 
-On run 67 the slow model gives ``clk`` to ``bin_data[11]``, the latest bin
-output in sign-off's timing, as 3.60 ns at zero clock slew and 10 fF.
-Sign-off's extraction has that output valid 4.15 ns after the edge at the pin,
+On run 94 the slow model gives ``clk`` to ``bin_data[5]``, the latest bin
+output in sign-off's timing, as 3.64 ns at zero clock slew and 10 fF.
+Sign-off's extraction has that output valid 4.10 ns after the edge at the pin,
 with OCV and the assumed
 ``clkbuf_8`` clock driver. The
 difference has not been broken down, so the output figures of the table above
@@ -337,20 +345,20 @@ so met5 carries only the supply.
 ===============================================  ================================  ====
 item                                             figure                            run
 ===============================================  ================================  ====
-power at the workload, typical corner            289.6 mW (estimate)               67
-of which in the clock tree                       80.7 mW (estimate)                67
-of which in the eleven macros                    67.2 mW (estimate)                67
+power at the workload, typical corner            273.7 mW (estimate)               94
+of which in the clock tree                       63.9 mW (estimate)                94
+of which in the eleven macros                    67.2 mW (estimate)                94
 macro power assumed, added to each macro         3 mW a macro, 33 mW in all        n/a
-static IR drop, VDD                              3.43 mV, 0.190% (estimate)        67
-static IR drop, VSS                              2.59 mV, 0.144% (estimate)        67
+static IR drop, VDD                              2.67 mV, 0.149% (estimate)        94
+static IR drop, VSS                              2.59 mV, 0.144% (estimate)        94
 IR drop limit, this block's share                3% a rail, 54 mV                  n/a
 ===============================================  ================================  ====
 
 Sign-off's IR analysis feeds each rail over its block pins, the met5 straps,
 so the chip grid's own drop adds to these. The worst VDD drop is at a clock
 trunk buffer beside the ``clk`` pin and the worst VSS drop at ``u_out_ram``.
-Run 67's clock tree takes 9.0 mW more than run 45's (71.7 mW), for the
-padding buffers of its routed balance.
+The clock tree of run 94 takes 16.8 mW less than run 67's (80.7 mW), mostly
+in padding and leaf buffers (specification, Clock structure of release 1.1).
 The macros' power comes from their typical-only view plus the 3 mW assumed
 for each, and the activity comes from a simulation without cell delays, which
 leaves glitch power out. The power and IR figures are therefore estimates.
@@ -369,7 +377,7 @@ chain  flops   notes
 7      3,101   ends on the ``cfg_clk`` registers after one lock-up latch
 =====  ======  =======================================================
 
-Every scan flop of the block is on a chain, 24,808 in all (run 67). The core
+Every scan flop of the block is on a chain, 24,808 in all (run 94). The core
 clock's flops come first and the register port's last, so only chain 7 changes
 clock, and there the latch ``scan_lockup_7`` (``dlxtn_2``) holds the last core
 flop's data until the next edge has passed. No chain ends on a synchronizer's
@@ -377,7 +385,7 @@ first stage. Shift runs at 25 MHz with both clocks in phase. Each
 ``scan_out`` pin is driven through an AND gate with ``scan_mode`` and a port
 buffer at the pin, so it stays at 0 in functional mode, as in the RTL. The
 project's scan shift simulation passes a random pattern through every chain
-and fails on a netlist with a chain cut; it passes on the netlist of run 67 (8 chains, 65 bits each checked). Capture patterns were not
+and fails on a netlist with a chain cut; it passes on the netlist of run 94 (8 chains, 65 bits each checked). Capture patterns were not
 generated.
 
 
@@ -388,8 +396,9 @@ The views to integrate are committed in ``views/``, one folder a revision
 (``views/dme_pim`` and ``views/dme_pim_eco``). Each holds the LEF abstract,
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
-``NAME_shift.sdc``). The committed views belong to release 1.0: ``dme_pim``
-from run 67 and ``dme_pim_eco`` from run 68, as ``views/README.rst`` states.
+``NAME_shift.sdc``). The committed views belong to release 1.1: ``dme_pim``
+from run 94 and ``dme_pim_eco`` from run 95, as ``views/README.rst`` states.
+Release 1.0's views, from runs 67 and 68, are the ones of commit ``92f09c3``.
 They are generated, never edited. ``make release-views`` copies them from the
 build for each release, and sign-off's ``rebuilt`` check compares every
 committed file with the view just built (LEF and SDC word for word, Liberty
@@ -434,39 +443,37 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* Hold at the fast corner is thin on run 67: +0.020 ns in sign-off, from
-  ``est_wdata[103]`` into a data pin of ``u_est_ram1``, which rests on the
-  SRAM's typical-only view. The flow pads hold only where an end falls under
-  its margin, which took the routed cells from 68.85% to 67.90% of the free
-  core area (run record 26).
-* Sign-off's RTL check passes on run 67, but 1,467 of its 74,810 compare
+* Hold at the fast corner is +0.057 ns in sign-off on run 94. The route stage
+  mends the last hold misses on an extraction made as sign-off's, because its
+  own extraction read one SRAM address path 0.18 ns slower (run record 27).
+* Sign-off's RTL check passes on run 94, but 1,467 of its 74,810 compare
   points (next states of lane registers such as
   ``g_lane[0].u_bin_lane.first_high``) rest on 64 random runs of 20,000 cycles
   rather than on a proof. Every output, clock, reset and macro input is
   proved.
 * DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
   check density.
-* The core clock's insertion is 5.07 ns mean at the slow corner and 1.87 ns
-  at the fast one on run 67, above the 2.5 ns first planned (specification,
-  Clock tree and I/O budgets). The port budgets count from the clock at the
-  pin and the port registers hang on taps of their own (2.40 to 2.81 ns at
-  the slow corner), so the insertion stays inside the block's own timing.
+* The core clock's insertion is 5.35 ns mean at the slow corner and 1.96 ns
+  at the fast one on run 94, above the 2.5 ns first planned and 0.28 ns above
+  release 1.0's (specification, Clock tree and I/O budgets). The port budgets
+  count from the clock at the pin and the port registers hang on taps of their
+  own (2.32 to 2.72 ns at the slow corner), so the insertion stays inside the
+  block's own timing.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
   3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
   against its 4.63 ns. This fault of the command is listed with the pending
   sign-off items. ``make eco-budgets`` holds the ECO's SDC to 4.63 ns in its
-  place, and the ECO's port table (section Port budgets, run 68) gives the
+  place, and the ECO's port table (section Port budgets, run 95) gives the
   slack against those budgets.
 * The SRAMs have a typical timing view only, so every figure on a path
-  through a macro is an estimate. On run 67 the worst of these paths has
-  +0.233 ns of setup at the slow corner (``u_lane_sched.fetch_base[1]`` into
-  the chip select of ``u_par_ram``) and +0.020 ns of hold at the fast one (see
-  above), and the read paths into the capture registers have at least
-  +2.794 ns (sign-off's extraction). The power, the
+  through a macro is an estimate. On run 94 the worst of these paths has
+  +0.442 ns of setup at the slow corner (``u_lane_sched.fetch_base[1]`` into
+  the chip select of ``u_par_ram``), and the read paths into the capture
+  registers have at least +2.696 ns (sign-off's extraction). The power, the
   macros' share of it and the IR drop are estimates for the same reason.
-* Every data input carries its own hold delay behind its port buffer, 510
-  delay cells on run 67, because the port registers are clocked about 1 ns
+* Every data input carries its own hold delay behind its port buffer, 473
+  delay cells on run 94, because the port registers are clocked about 1 ns
   after the pin at the fast corner while the minimum input delay is 0.
   A positive minimum input delay from the top level would allow most of it to
   be removed.

@@ -14,108 +14,117 @@ edge.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of run 67
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 94
 (`runs/runs.rst`).
+
+## Releases
+
+| release | commit | layouts | what changed |
+|---|---|---|---|
+| 1.1 | `58e9030` | runs 94 (`dme_pim`) and 95 (`dme_pim_eco`) | the clock network rebuilt for power and area, the hand-off views committed |
+| 1.0 | `f2eab10` | runs 67 (`dme_pim`) and 68 (`dme_pim_eco`) | first signed-off release |
+
+To rebuild a release, check out its commit and run `make signoff`. Later
+commits than `58e9030` change documents and measurement scripts only.
+[doc/releases.rst](doc/releases.rst) lists each release's changes and runs.
 
 ## Targets and results
 
-Figures for `dme_pim` come from the whole sign-off of run 67 (`make signoff
-SIGNOFF_FLAGS=--record` at `0d36a10`, which rebuilt trial run 66's layout byte
-for byte), and those for `dme_pim_eco` from run 68, the ECO made from run 67 by
-`make eco` in the same `make signoff`, and its whole sign-off (see
-`runs/runs.rst` and run record 26). Slack is at the slow corner ss 100 C
-1.60 V with maximum RC for setup and at ff -40 C 1.95 V with minimum RC for
-hold, with 5% OCV. Paths that touch an SRAM use its typical-only view with a
-10% derate, so their figures are estimates, as are the macros' power and IR
-drop.
+Figures for release 1.1 come from the whole sign-off of run 94 (`make signoff
+SIGNOFF_FLAGS=--record` at `58e9030`) and of run 95, the ECO made from run 94
+by `make eco` in the same `make signoff`. Those for release 1.0 come from runs
+67 and 68 (run records 26 and 27). Slack is at the slow corner ss 100 C 1.60 V
+with maximum RC for setup and at ff -40 C 1.95 V with minimum RC for hold,
+with 5% OCV. Paths that touch an SRAM use its typical-only view with a 10%
+derate, so their figures are estimates, as are the macros' power and IR drop.
 
-| target | limit | `dme_pim` (run 67) | `dme_pim_eco` (run 68) |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| core clock | 108 MHz (9.259 ns) | setup +0.112 ns at ss | +0.112 ns (sign-off) |
-| hold, both modes, every corner | 0 ns, 50 ps uncertainty | +0.020 ns | +0.020 ns (sign-off) |
-| sample inputs | 3.70 ns base, 4.63 ns ECO | +0.716 ns | +0.326 ns at 4.63 ns (flow) |
-| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.127 ns | +0.269 ns at 4.63 ns (flow) |
-| estimate port, register port | 4.17 ns, 16 ns | met (+0.700 ns, +15.8 ns) | met (unchanged) |
-| bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check |
-| cells added or moved by the ECO | 3% | | 0 added, 0 moved, 1 resized (0.001%) |
-| equivalence to the frozen netlist | proved | | proved by the project's job (make eco-equivalence) and sign-off's equiv check |
-| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over (sign-off) |
-| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.292 ns ss, 0.222 ns ff (clock report) | same tree (frozen) |
-| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | same RTL |
-| line and branch coverage | 90% | pass | same RTL |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 80%; the seven survivors have written reasons in the test plan | same RTL |
-| sign-off RTL check | pass | pass, every register paired | pass |
-| planned size | 104,951 cells in 1.155 mm² at 4 lanes (first planned at about 85,000 in 0.94 mm²) | 106,192 synthesized cells with the RTL's register names | |
-| outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same |
-| standard-cell utilization of the free core area | 58% at the floorplan, at most 68% placed and routed (plan) | 67.90% routed (floorplan check, 131,205 placed cells) | 67.90% (ECO floorplan check) |
-| static IR drop | 3% a rail | 0.190% (3.43 mV on VDD) | 0.190% |
-| power, workload | none | 289.6 mW (67.2 mW in the macros, 80.7 mW in the clock tree; estimates) | 289.6 mW |
-| DRC and LVS | clean | clean | clean |
-| SRAM read capture registers | within 40 µm of their dout pins | at most 33.9 µm on the routed layout (`sym_rdata[13]`) | at most 33.9 µm (ECO floorplan check) |
+| target | limit | 1.1 `dme_pim` (run 94) | 1.1 `dme_pim_eco` (run 95) | 1.0 `dme_pim` (run 67) | 1.0 `dme_pim_eco` (run 68) |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| core clock | 108 MHz (9.259 ns) | setup +0.098 ns at ss | +0.098 ns (sign-off) | +0.112 ns | +0.112 ns |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed for release 1.1 | +0.057 ns | +0.057 ns (sign-off) | +0.020 ns | +0.020 ns |
+| sample inputs | 3.70 ns base, 4.63 ns ECO | +1.661 ns | +0.609 ns at 4.63 ns (flow) | +0.716 ns | +0.326 ns at 4.63 ns (flow) |
+| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.181 ns | +0.343 ns at 4.63 ns (flow) | +1.127 ns | +0.269 ns at 4.63 ns (flow) |
+| estimate port, register port | 4.17 ns, 16 ns | met (+0.805 ns, +15.2 ns) | met (unchanged) | met (+0.700 ns, +15.8 ns) | met |
+| bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | east | north |
+| cells added or moved by the ECO | 3% | | 0 added, 0 moved, 1 resized (0.001%) | | 0 added, 0 moved, 1 resized (0.001%) |
+| equivalence to the frozen netlist | proved | | proved by the project's job (make eco-equivalence) and sign-off's equiv check | | proved |
+| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over (sign-off) | no pin over | no pin over |
+| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.306 ns ss, 0.229 ns ff (clock report) | same tree (frozen) | all met: core 0.292 ns ss, 0.222 ns ff | same tree |
+| core clock insertion, mean | none (2.5 ns first planned) | 5.35 ns ss, 1.96 ns ff | same tree | 5.07 ns ss, 1.87 ns ff | same tree |
+| clock padding buffers | none | 1,121 `clkbuf_2`: 324 at hubs, 289 at taps, 508 after routing | same tree | 1,677 `clkbuf_8`: 1,286 at taps, 391 after routing | same tree |
+| clock leaf buffers | none | 2,293 `clkbuf_8` | same tree | 1,605 `clkbuf_16` | same tree |
+| power, workload | at most 275 mW for release 1.1 | 273.7 mW (67.2 mW in the macros; estimates) | 273.7 mW | 289.6 mW | 289.6 mW |
+| clock network power (sign-off's clock group) | at most 68 mW for release 1.1 | 63.9 mW | 63.9 mW | 80.7 mW | 80.7 mW |
+| standard-cell utilization of the free core area | 58% at the floorplan, at most 68% placed and routed (plan), at most 67.0% for release 1.1 | 66.88% routed (floorplan check, 130,594 placed cells) | 66.88% (ECO floorplan check) | 67.90% (131,205 placed cells) | 67.90% |
+| static IR drop | 3% a rail | 0.149% (2.67 mV on VDD) | 0.149% | 0.190% (3.43 mV) | 0.190% |
+| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | same RTL | 12,536 cycles | same RTL |
+| line and branch coverage | 90% | pass | same RTL | pass | same RTL |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 80%; the seven survivors have written reasons in the test plan | same RTL | 90% and 80% | same RTL |
+| sign-off RTL check | pass | pass, every register paired | pass | pass | pass |
+| planned size | 104,951 cells in 1.155 mm² at 4 lanes (first planned at about 85,000 in 0.94 mm²) | 106,192 synthesized cells with the RTL's register names | | same RTL | |
+| outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean |
+| SRAM read capture registers | within 40 µm of their dout pins | at most 29.0 µm on the routed layout | at most 29.0 µm (ECO floorplan check) | at most 33.9 µm | at most 33.9 µm |
 
 ## Status
 
-`dme_pim` passes: run 67's whole sign-off gives SIGNOFF PASS with 29
-checks passed, and the project's own checks pass on the same layout, the
-clock report and the floorplan check among them (`runs/26_capture_settle_hold.rst`).
-The ECO revision `dme_pim_eco` (run 68, made from run 67 in the same `make
-signoff`) gives SIGNOFF PASS with 30 checks passed, slack, frozen, equiv,
-rtl, DRC and LVS among them, and its figures are in `runs/signoff.csv`.
-Its own checks pass too: equivalence to the frozen netlist, port budgets
-at 4.63 ns, `make eco-pins` on the base at +0.174 ns, and its floorplan
-check on the routed layout (cells 67.90% of the free core area, every SRAM
-capture register within 33.9 µm of its pin).
+Release 1.1 passes. Run 94's whole sign-off gives SIGNOFF PASS with 30 checks
+passed, and the ECO revision made from it, run 95, gives SIGNOFF PASS with 31 checks passed, slack, frozen, equiv, rtl, DRC and LVS among them. Both come from one `make signoff SIGNOFF_FLAGS=--record` at `58e9030`,
+which went on to run `make -k checks eco-checks`: every one of the project's
+own checks passed and failed on its bad input, among them the clock report
+(core spread 0.306 ns at ss and 0.229 ns at ff), the flow gate, the scan
+shift simulation, `make eco-pins` (+0.229 ns), the ECO's equivalence to the
+frozen netlist, its port budgets at 4.63 ns and both floorplan checks
+(66.88% of the free core area, every SRAM capture register within 29.0 µm
+of its pin).
+The power targets of release 1.1 are met (273.7 mW at the workload, 63.9 mW in
+the clock group), and so is its utilization target (66.88%). The clock
+network's power by part on run 94 is in run record 27.
 
 The statement of work signs the design off when one `make signoff` gives
-SIGNOFF PASS at every level and the project's own scripts pass. The `make
-signoff` of runs 67 and 68 at `0d36a10` gave SIGNOFF PASS on both revisions,
-and every one of the project's own checks passed after it, so the hand-off
-**is signed off** on those runs.
+SIGNOFF PASS at every level and the project's own scripts pass. That `make signoff` gave SIGNOFF PASS on both revisions with every
+project check passing, so release 1.1 **is signed off** on runs 94 and 95.
+Release 1.0 (runs 67 and 68 at `f2eab10`) was signed off the same way and
+stays buildable from its commit.
 
-`signoff run --release` passed on both configurations on the layouts of runs
-67 and 68, with the flow, constraints and configurations of `f2eab10` (later
-commits change documents only): `dme_pim` SIGNOFF PASS with 30 checks, its
-record compared (19 items); `dme_pim_eco` SIGNOFF PASS with 31 checks, its
-record compared (20 items). `signoff/pending` holds only the `tool:` row on
-the ECO's port budgets, for which `make eco-budgets` stands in.
-
-**Release 1.0** is the layouts of runs 67 (`dme_pim`) and 68 (`dme_pim_eco`)
-at commit `f2eab10`.
+`signoff run --release` was run on both configurations on runs 94 and 95
+at the commit that adds this status (run record 27 gives its verdicts). `signoff/pending` holds only the `tool:` row on the ECO's port
+budgets, for which `make eco-budgets` stands in.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
-cite the report, review finding or failing test that calls for it.
+cite the report, review finding or failing test that calls for it. Release
+1.1 changes no RTL.
 
 Weaknesses found and not yet answered:
 
-- Hold at the fast corner is thin: +0.020 ns in sign-off on run 67, from
-  `est_wdata[103]` into a data pin of `u_est_ram1`, a path through an SRAM's
-  typical-only view and so an estimate (+0.087 ns on run 52). Hold repair
-  after the tree stage now pads only the ends under its 0.08 ns margin, and
-  sign-off's extraction for the fast corner reads up to 0.06 ns below the
-  route stage's own; the flow's final timing reads sign-off's extraction and
-  agrees with sign-off's figure (run record 26).
-- The route stage's surplus-hold step chooses delay cells behind input ports
-  for removal, but `remove_buffers` refuses them (`RSZ-0097`), so the step
-  removes none. On run 67 the functional setup of `scan_in[1]`, which missed
-  by 0.10 ns on trial runs 59 to 63, was mended only because choosing a cell
-  clears its dont_touch and a later repair step then resized it (run record
-  26).
+- The route stage's last hold repair reads OpenROAD's extraction of the routed
+  layout, and the final figures agree with sign-off's only as far as that
+  extraction does (run 94: +0.057 ns in both). laypnr's own extraction, which
+  the other repairs use, read one SRAM address path 0.18 ns slower than
+  sign-off's (run record 27).
+- The route stage's surplus hold step now resizes the delay cells behind the
+  input ports itself. It was seen to act on run 67's tree-stage database
+  (`scan_in[1]` from -0.143 to +0.172 ns), but on run 94 no input path was
+  short of its margin and it changed nothing: `scan_in[1]` meets setup at
+  +0.098 ns, the worst end of the block, with the delay cells that the tree
+  stage sized within its 0.3 ns setup reserve.
 - Sign-off binds the first `[[timing.port]]` entry that matches a port, which
   for the ECO's sample and bin ports is the locked 3.70 ns entry, so the
   project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
   `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
-  records 25 and 26, with the same result).
-- Core clock insertion is 5.07 ns mean at ss on run 67 (sign-off's
-  extraction), against the 2.5 ns first planned: the farthest taps (the
-  lanes' gated trunks to the north-east corner and the detector's to the
-  north of the west column) set it, and the routed tap balance adds about
-  0.4 ns and 391 padding buffers (the clock tree takes 80.7 mW of the
-  289.6 mW).
-- The utilization of the routed layout, 67.90% of the free core area, is
-  0.10 points under the plan's 68% ceiling, so a change that adds cells after
-  placement may cross it. Smaller padding buffers, which would leave more
-  room, spread the routed taps beyond the clock aims (trial runs 56 to 58).
+  records 25 to 27, with the same result).
+- Core clock insertion is 5.35 ns mean at ss on run 94 (1.96 ns at ff),
+  0.28 ns more than release 1.0's and against the 2.5 ns first planned. The
+  root and the hubs add a stage, and the farthest taps (the lanes' branches to
+  the north-east and the detector's to the north of the west column) set it.
+- The route stage's repairs vary widely with small changes: the setup repair
+  on global routes inserted 3,373 buffers on one trial and none on the next,
+  and three trials (90 to 92) ended with 159 to 204 pins of the scan enable
+  tree over the slew limit, whose cause was not traced (run record 27).
+- The route stage calls three of the layout program's own commands
+  (`repair_routed_timing`, `follow_edits`, `finish_route`) outside `tools/`,
+  where the project's rule keeps to OpenROAD's commands.
 - Sign-off's RTL check rests 1,467 of its 74,810 compare points, the lanes'
   partial products and the detector's correlator halves, on 20,000 random
   cycles; the project's equivalence job proves the whole netlist.
@@ -135,7 +144,7 @@ Weaknesses found and not yet answered:
   step of CI checks at four lanes only.
 - DRC and LVS treat the SRAM macros as the kit's black boxes, and sign-off's
   DRC does not check density.
-- On the finished layouts the west column holds 80.4% of its free area, over
+- On the finished layouts the west column holds 79.5% of its free area, near
   the 80% that the floorplan check allows at placement, because the input
   ports' hold delay and the clock tree come after placement; the ECO
   revision's floorplan check reports the figure without holding it.
@@ -156,12 +165,13 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
-| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68`); sign-off compares the committed views with the ones just built |
+| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.1 RELEASE_RUN_base=94 RELEASE_RUN_eco=95`); sign-off compares the committed views with the ones just built |
+| `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
 
 Build results go to `build/`, which is never committed. The hand-off views of
-release 1.0 (runs 67 and 68) are committed in `views/`. Sign-off can read a
+release 1.1 (runs 94 and 95) are committed in `views/`. Sign-off can read a
 kept copy of a layout with `-D build=FOLDER`.
 
 ## Documents
@@ -170,5 +180,6 @@ kept copy of a layout with `-D build=FOLDER`.
 - [doc/interface.rst](doc/interface.rst): ports, registers and handshakes
 - [doc/design_review.rst](doc/design_review.rst): review findings and their state
 - [doc/test_plan.rst](doc/test_plan.rst): the testbenches, their runs in CI and the surviving mutants
+- [doc/releases.rst](doc/releases.rst): the releases, their commits, runs and changes
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
 - [tools/README.rst](tools/README.rst): the programs and which step each runs
