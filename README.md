@@ -100,9 +100,9 @@ Weaknesses found and not yet answered:
 
 - The route stage's last hold repair reads OpenROAD's extraction of the routed
   layout, and the final figures agree with sign-off's only as far as that
-  extraction does (run 94: +0.057 ns in both). laypnr's own extraction, which
-  the other repairs use, read one SRAM address path 0.18 ns slower than
-  sign-off's (run record 27).
+  extraction does (run 94: +0.057 ns in both). The layout program's own
+  extraction, which the other repairs use, read one SRAM address path
+  0.18 ns slower than sign-off's (run record 27).
 - The route stage's surplus hold step now resizes the delay cells behind the
   input ports itself. It was seen to act on run 67's tree-stage database
   (`scan_in[1]` from -0.143 to +0.172 ns), but on run 94 no input path was
