@@ -85,8 +85,9 @@ network's power by part on run 94 is in run record 27.
 The statement of work signs the design off when one `make signoff` gives
 SIGNOFF PASS at every level and the project's own scripts pass. That `make signoff` gave SIGNOFF PASS on both revisions with every
 project check passing, so release 1.1 **is signed off** on runs 94 and 95.
-Release 1.0 (runs 67 and 68 at `f2eab10`) was signed off the same way and
-stays buildable from its commit.
+Release 1.0 (runs 67 and 68 at `f2eab10`) was signed off the same way. Its
+commit is unchanged, and CI on a clean clone of `f78b8b3`, which differs from
+it in documents only, rebuilt run 67's final DEF byte for byte.
 
 `signoff run --release` was run on both configurations on runs 94 and 95
 at the commit that adds this status (run record 27 gives its verdicts). `signoff/pending` holds only the `tool:` row on the ECO's port
