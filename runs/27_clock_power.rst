@@ -147,7 +147,15 @@ at ss and 0.229 ns at ff, every group inside its aim), the flow gate,
 ``make eco-pins`` (+0.229 ns), both floorplan checks (66.88%, capture
 registers within 29.0 µm), the ECO's equivalence and the ECO's budgets.
 
-@RELEASE_VERDICTS@
+``signoff run --release`` on runs 94 and 95 at ``b6bb689``, whose flow,
+constraints and configurations are those of ``58e9030``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dme_pim: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dme_pim_eco: 32 passed; not applicable: levels, faults
 
 Not run for this record: a trace of the scan enable tree's slew on trial runs
 90 to 92, and a routed build of candidate B.

@@ -89,8 +89,10 @@ Release 1.0 (runs 67 and 68 at `f2eab10`) was signed off the same way. Its
 commit is unchanged, and CI on a clean clone of `f78b8b3`, which differs from
 it in documents only, rebuilt run 67's final DEF byte for byte.
 
-`signoff run --release` was run on both configurations on runs 94 and 95
-at the commit that adds this status (run record 27 gives its verdicts). `signoff/pending` holds only the `tool:` row on the ECO's port
+`signoff run --release` passed on both configurations on the layouts of runs
+94 and 95 at `b6bb689` (later commits change documents only): `dme_pim`
+SIGNOFF PASS with 31 checks, its record compared (19 items); `dme_pim_eco`
+SIGNOFF PASS with 32 checks, its record compared (20 items). `signoff/pending` holds only the `tool:` row on the ECO's port
 budgets, for which `make eco-budgets` stands in.
 
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
