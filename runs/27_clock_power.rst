@@ -157,5 +157,8 @@ constraints and configurations are those of ``58e9030``:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS dme_pim_eco: 32 passed; not applicable: levels, faults
 
+CI (``.ci/run`` on a clean clone of ``130e0b4`` with an empty HOME): 12 passed,
+0 failed, in 1,020 s, and its flow rebuilt run 94's final DEF byte for byte.
+
 Not run for this record: a trace of the scan enable tree's slew on trial runs
 90 to 92, and a routed build of candidate B.
