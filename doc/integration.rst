@@ -401,8 +401,7 @@ from run 94 and ``dme_pim_eco`` from run 95, as ``views/README.rst`` states.
 Release 1.0's views, from runs 67 and 68, are the ones of commit ``92f09c3``.
 They are generated, never edited. ``make release-views`` copies them from the
 build for each release, and sign-off's ``rebuilt`` check compares every
-committed file with the view just built (LEF and SDC word for word, Liberty
-figures within 1% or 0.5 ps). GDS, DEF, netlists and SPEF are too large to
+committed file with the view just built. GDS, DEF, netlists and SPEF are too large to
 commit, so they are built from the same layouts by ``make views``.
 
 ======================  ======================================================================
