@@ -775,7 +775,13 @@ module bin_lane (
     logic [7:0]  rel_byte;
 
     assign rel_shifted = rel_magnitude >> rel_shift;
+
+    // Revision 2 keeps a data bin's reliability at 1 or more, so that 0 marks a null bin alone.
+`ifdef PIM_REVISION_2
+    assign rel_byte    = out_null ? 8'd0 : (|rel_shifted[31:8] ? 8'hFF : (|rel_shifted[7:0] ? rel_shifted[7:0] : 8'd1));
+`else
     assign rel_byte    = out_null ? 8'd0 : (|rel_shifted[31:8] ? 8'hFF : rel_shifted[7:0]);
+`endif
 
     always_ff @(posedge gclk) begin
         if (run && out_step) begin

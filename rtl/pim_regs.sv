@@ -224,11 +224,18 @@ module pim_regs #(
 
     // READ
     logic [31:0] read_mux;
+    logic [7:0]  revision;
+
+`ifdef PIM_REVISION_2
+    assign revision = 8'h02;
+`else
+    assign revision = 8'h01;
+`endif
 
     always_comb begin
         read_mux = 32'd0;
         case (hold_addr)
-            ADDR_ID:      read_mux = {16'h504D, 8'h01, 8'(NUM_LANES)};
+            ADDR_ID:      read_mux = {16'h504D, revision, 8'(NUM_LANES)};
             ADDR_CTRL:    read_mux = {31'd0, det_en};
             ADDR_STATUS:  read_mux = {30'd0, status};
             ADDR_THRESH:  read_mux = {13'd0, thresh};
