@@ -133,7 +133,7 @@ Weaknesses found and not yet answered:
   cycles; the project's equivalence job proves the whole netlist.
 - The routed layout's last misses are mended by scripted steps of the route
   stage (run records 24 to 26); the functional scan input budget of 6.5 ns
-  is the tightest setup end (+0.112 ns on `scan_in[3]`).
+  is the tightest setup end (+0.098 ns on `scan_in[1]` in run 94).
 - Placement's own timing is -1.66 ns before its setup repair (run 45, whose
   placement runs 48 to 67 keep), and the placement regions tried for the
   worst groups made other units worse (run record 23).
