@@ -172,6 +172,7 @@ def as_pair(item):
 DATA_BINS = frozenset(list(range(1, 26)) + list(range(39, 64)))
 ITERATIONS = 4
 MAX_PAIRS = 6
+REVISIONS = (1, 2)  # 1 on dme_pim and dme_pim_eco, 2 on the metal-fixed revisions
 
 
 def phase_rom(n):
@@ -240,6 +241,22 @@ def decide(z, h, k):
     return product, (1 if product[0] >= 0 else -1, 1 if product[1] >= 0 else -1)
 
 
+def reliability(d, rel_shift, revision=1):
+    """bin_rel of a data bin from its D = Z * conj(H).
+
+    Revision 2 raises 0 to 1, so that 0 on the bin port marks a null bin alone.
+    """
+    value = usat(min(abs(d[0]), abs(d[1])) >> rel_shift, 8)
+    if revision == 2:
+        return max(1, value)
+    return value
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("revision is 1 or 2")
+
+
 def subtract_interference(y, spectra, amplitudes, k):
     """Z[k] = sat16(Y[k] - (sum_q a_q * P_q[k]) >>> 15)."""
     real = 0
@@ -281,16 +298,17 @@ class LaneResult:
     output: LaneOutput = None
 
 
-def lane_stream(Y, H, pairs, gain, norm_x, norm_y, norm_1, proj_shift, rel_shift):
+def lane_stream(Y, H, pairs, gain, norm_x, norm_y, norm_1, proj_shift, rel_shift, revision=1):
     """Run the four iterations and the output pass of one stream.
 
     Y and H are 64 complex ints (FFT bins and channel estimates), pairs is a
     list of up to six Pairs or pair words, gain the 33 GAIN registers or the
-    64-entry table. Returns a LaneResult whose iterations[i-1] holds the
+    64-entry table. revision selects the reliability byte (1 or 2). Returns a LaneResult whose iterations[i-1] holds the
     decisions, residual, projection sums and amplitudes of iteration i.
     """
     if len(Y) != 64 or len(H) != 64:
         raise ValueError("lane_stream takes 64 bins and 64 estimates")
+    check_revision(revision)
     if len(pairs) > MAX_PAIRS:
         raise ValueError("a stream has at most six pairs")
     pairs = [as_pair(pair) for pair in pairs]
@@ -336,7 +354,7 @@ def lane_stream(Y, H, pairs, gain, norm_x, norm_y, norm_1, proj_shift, rel_shift
         decisions.append(decision)
         data.append(pack_complex((sat(z[k][0] >> 4, 12), sat(z[k][1] >> 4, 12)), 12))
         if k in DATA_BINS:
-            rel.append(usat(min(abs(product[0]), abs(product[1])) >> rel_shift, 8))
+            rel.append(reliability(product, rel_shift, revision))
         else:
             rel.append(0)
     result.output = LaneOutput(z, d_values, decisions, data, rel)
@@ -582,8 +600,10 @@ REGISTER_RESET = {
 class Registers:
     """Register bank as seen from the register port."""
 
-    def __init__(self, num_lanes=4):
+    def __init__(self, num_lanes=4, revision=1):
+        check_revision(revision)
         self.num_lanes = num_lanes
+        self.revision = revision
         self.values = {addr: REGISTER_RESET.get(addr, 0) for addr in REGISTER_MASKS}
         self.status = 0
         self.symbols = 0
@@ -598,7 +618,7 @@ class Registers:
     def read(self, addr):
         addr &= 0x3FF
         if addr == REG_ID:
-            return 0x504D0100 | self.num_lanes
+            return 0x504D0000 | (self.revision << 8) | self.num_lanes
         if addr == REG_STATUS:
             return self.status
         if addr == REG_SYMBOLS:
@@ -613,7 +633,8 @@ class Registers:
                             norm_y=self.values[REG_NORM_Y],
                             norm_1=self.values[REG_NORM_1],
                             proj_shift=shifts & 0x1F,
-                            rel_shift=(shifts >> 8) & 0x1F)
+                            rel_shift=(shifts >> 8) & 0x1F,
+                            revision=self.revision)
 
 
 @dataclass
@@ -624,10 +645,11 @@ class LaneSettings:
     norm_1: int
     proj_shift: int
     rel_shift: int
+    revision: int = 1
 
     def run(self, Y, H, pairs):
         return lane_stream(Y, H, pairs, self.gain, self.norm_x, self.norm_y, self.norm_1,
-                           self.proj_shift, self.rel_shift)
+                           self.proj_shift, self.rel_shift, self.revision)
 
 
 # TRANSACTION MODEL
@@ -687,14 +709,16 @@ class DmePimModel:
     Configure with write_reg, then call run once with the sample sequence and
     the estimate sets. Samples are (sos, stream, data) with data the packed
     32-bit {Q, I} word. An EstimateSet applies from its first_symbol until the
-    next set; sets must be in increasing first_symbol order.
+    next set; sets must be in increasing first_symbol order. revision is 1
+    for dme_pim and dme_pim_eco and 2 for the metal-fixed revisions.
     """
 
-    def __init__(self, num_lanes=4):
+    def __init__(self, num_lanes=4, revision=1):
         if not 1 <= num_lanes <= 6:
             raise ValueError("NUM_LANES is legal from 1 to 6")
         self.num_lanes = num_lanes
-        self.registers = Registers(num_lanes)
+        self.revision = revision
+        self.registers = Registers(num_lanes, revision)
 
     def write_reg(self, addr, data):
         self.registers.write(addr, data)

@@ -126,6 +126,35 @@ def test_lane_cancellation_lowers_residual():
     assert after < 0.5 * before
 
 
+def floor_holds(rel):
+    """True when every data bin reads 1 or more and every null bin 0."""
+    return all((rel[k] >= 1) == (k in model.DATA_BINS) for k in range(64))
+
+
+def test_reliability_floor_at_largest_shift():
+    Y, H, pairs, gain, norms, _ = synthetic_lane_case(5, 2)
+    first = model.lane_stream(Y, H, pairs, gain, *norms, 15, 31)
+    second = model.lane_stream(Y, H, pairs, gain, *norms, 15, 31, revision=2)
+    assert first.output.data == second.output.data
+    assert [second.output.rel[k] for k in sorted(model.DATA_BINS)] == [1] * len(model.DATA_BINS)
+    assert floor_holds(second.output.rel)
+
+
+def test_floor_check_rejects_revision_1():
+    Y, H, pairs, gain, norms, _ = synthetic_lane_case(5, 2)
+    first = model.lane_stream(Y, H, pairs, gain, *norms, 15, 31)
+    assert set(first.output.rel) == {0}
+    assert not floor_holds(first.output.rel)
+
+
+def test_reliability_of_each_revision():
+    for d, shift, first, second in (((0, 0), 0, 0, 1), ((4095, -4096), 12, 0, 1),
+                                    ((4096, -4096), 12, 1, 1), ((-5000, 300), 0, 255, 255),
+                                    ((1 << 31, -(1 << 31)), 31, 1, 1), ((700, 900), 2, 175, 175)):
+        assert model.reliability(d, shift) == first
+        assert model.reliability(d, shift, revision=2) == second
+
+
 def test_cancellation_check_rejects_wrong_positions():
     Y, H, pairs, gain, norms, clean = synthetic_lane_case(4, 3)
     moved = [model.Pair(pair.position + 9, pair.mode, 1, 1) for pair in pairs]
@@ -138,11 +167,11 @@ def test_cancellation_check_rejects_wrong_positions():
 PULSE_AMPLITUDE = 20000
 
 
-def quiet_run(pulses, symbols=3, num_lanes=4, lead_in=0, cfg=()):
+def quiet_run(pulses, symbols=3, num_lanes=4, lead_in=0, cfg=(), revision=1):
     generator = model.SignalGenerator(7, data_amplitude=0.0)
     H = [[(256, 0)] * 64 for _ in range(model.STREAMS)]
     samples, _ = generator.samples(symbols, H, pulses, lead_in=lead_in)
-    block = model.DmePimModel(num_lanes)
+    block = model.DmePimModel(num_lanes, revision=revision)
     block.write_reg(model.REG_THRESH, model.detector_threshold(PULSE_AMPLITUDE))
     for addr, data in cfg:
         block.write_reg(addr, data)
@@ -246,6 +275,34 @@ def test_estimate_sets_switch_on_their_symbol():
     with_first = result.symbols[1].lanes[0].output.decisions
     with_second = result.symbols[2].lanes[0].output.decisions
     assert sum(1 for k in model.DATA_BINS if with_second[k] == with_first[k]) < 40
+
+
+def test_revision_2_changes_only_zero_reliability():
+    pulse = model.pair_at(2, 1, 30, model.MODE_X, PULSE_AMPLITUDE)
+    shifts = [(model.REG_SHIFTS, 0x100F)]
+    first, _ = quiet_run([pulse], symbols=2, cfg=shifts)
+    second, _ = quiet_run([pulse], symbols=2, cfg=shifts, revision=2)
+    assert len(first.outputs) == len(second.outputs) == 1024
+    data_rel = {word.rel for word in first.outputs if word.index in model.DATA_BINS}
+    assert data_rel == {0, 1}
+    for old, new in zip(first.outputs, second.outputs):
+        assert (old.stream, old.index, old.data) == (new.stream, new.index, new.data)
+        if old.index in model.DATA_BINS:
+            assert new.rel == max(1, old.rel)
+        else:
+            assert old.rel == new.rel == 0
+
+
+def test_id_word_of_each_revision():
+    assert model.Registers(4).read(model.REG_ID) == 0x504D0104
+    assert model.Registers(4, revision=2).read(model.REG_ID) == 0x504D0204
+    assert model.DmePimModel(1, revision=2).read_reg(model.REG_ID) == 0x504D0201
+    for revision in (0, 3):
+        try:
+            model.Registers(4, revision)
+        except ValueError:
+            continue
+        raise AssertionError("revision %d was accepted" % revision)
 
 
 def test_registers():
