@@ -34,7 +34,7 @@ name             dir  width  clock      meaning
 ``bin_valid``    out  1      clk        a cleaned bin is offered, registered
 ``bin_ready``    in   1      clk        the demodulator takes the bin, acts in its own cycle
 ``bin_data``     out  24     clk        cleaned bin, [11:0] I, [23:12] Q, signed
-``bin_rel``      out  8      clk        reliability, unsigned, 0 on null bins
+``bin_rel``      out  8      clk        reliability, unsigned (see Reliability byte)
 ``bin_stream``   out  4      clk        stream of the bin
 ``bin_index``    out  6      clk        bin index k
 ``cfg_clk``      in   1      n/a        register port clock, 25 MHz (40 ns), asynchronous
@@ -132,6 +132,22 @@ Bins leave in the order that the lanes write them. For lane symbol v, round r
 and so on as (stream, index), and stream 15's bin 63 is the last. Every symbol
 sends 1,024 bins, null bins included.
 
+Reliability byte
+~~~~~~~~~~~~~~~~
+
+``bin_rel`` depends on the revision, which ID[15:8] reads (section
+Registers). The value r is defined in the specification (section bin_lane).
+
+========  ========  ===================  ====================================
+revision  null bin  data bin             a 0 on ``bin_rel`` means
+========  ========  ===================  ====================================
+1         0         r, 0 to 255          a null bin, or a data bin with r = 0
+2         0         max(1, r), 1 to 255  a null bin
+========  ========  ===================  ====================================
+
+The two revisions differ only where r is 0 on a data bin. ``bin_data`` and
+every other port are the same in both.
+
 
 Register port
 -------------
@@ -185,8 +201,9 @@ Registers
 ===============  ===========  ======  ===========  ============================================
 address          name         access  reset        fields
 ===============  ===========  ======  ===========  ============================================
-0x000            ID           RO      0x504D_0104  [31:16] 0x504D, [15:8] 1, [7:0] ``NUM_LANES``
-                                                   (reset value shown for 4 lanes)
+0x000            ID           RO      0x504D_0104  [31:16] 0x504D, [15:8] revision (1 or 2),
+                                                   [7:0] ``NUM_LANES`` (reset value shown for
+                                                   revision 1 and 4 lanes)
 0x001            CTRL         RW      0x0000_0001  [0] DET_EN
 0x002            STATUS       RW1C    0x0000_0000  [0] FRAME_ERR, [1] PAIR_OVF
 0x003            THRESH       RW      0x0000_4000  [18:0] detector threshold on C
@@ -200,6 +217,10 @@ address          name         access  reset        fields
 0x040 to 0x060   GAIN[0..32]  RW      0x0000_0000  [15:0] G[k] for k = address - 0x040,
                                                    signed
 ===============  ===========  ======  ===========  ============================================
+
+The layouts ``dme_pim`` and ``dme_pim_eco`` are revision 1 and read
+0x504D_0104. The metal-fixed layouts ``dme_pim_mfix`` and ``dme_pim_eco_mfix``
+are revision 2 and read 0x504D_0204.
 
 STATUS bits are sticky. FRAME_ERR is set by a framing mismatch on the sample
 port and PAIR_OVF by a pair dropped from a full list. Writing 1 to a bit
