@@ -64,9 +64,45 @@ $(BUILD)/synth.inputs: $(REGISTER_LIST)
 $(SYNTH_OUTPUTS) &: $(BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(run_synthesis)
+	$(call run_synthesis,$(SYNTH_DIR),$(REGISTER_LIST),)
 
 synth: $(SYNTH_OUTPUTS)
+
+# REVISION 2
+# The metal-fixed revisions carry the function of the same RTL files read with
+# the defines of design_mfix.json. This netlist is never laid out. It stands
+# beside the base netlist to show where the two functions differ, and its
+# stages guide the equivalence jobs of revision 2.
+MFIX_DESIGN := design_mfix.json
+MFIX_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MFIX_DESIGN)")).get("defines", [])))')
+MFIX_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MFIX_DESIGN)"))["files"]))')
+ifneq ($(MFIX_FILES),$(RTL_FILES))
+$(error $(MFIX_DESIGN) must list the RTL files of design.json)
+endif
+SYNTH_MFIX_DIR := $(BUILD)/synth_mfix
+SYNTH_MFIX_NETLIST := $(SYNTH_MFIX_DIR)/$(TOP).v
+SYNTH_MFIX_OUTPUTS := $(SYNTH_MFIX_NETLIST) $(SYNTH_MFIX_DIR)/$(TOP).sdc $(SYNTH_MFIX_DIR)/reference.v
+REGISTER_LIST_MFIX := $(BUILD)/registers_mfix/registers.txt
+
+STAMP_FILES_registers_mfix = $(MFIX_DESIGN) $(RTL_FILES) scripts/register_names.py $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_SETTINGS_registers_mfix = $(STAMP_SETTINGS_registers)
+
+$(REGISTER_LIST_MFIX): $(BUILD)/registers_mfix.inputs
+	python3 scripts/register_names.py --design $(MFIX_DESIGN) --out $@ --work $(BUILD)/registers_mfix \
+	    --lanes $(NUM_LANES) $(SLOW_LIB) $(SRAM_LIBS)
+
+STAMP_FILES_synth_mfix = $(MFIX_DESIGN) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(REGISTER_LIST_MFIX) \
+    $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF)
+STAMP_SETTINGS_synth_mfix = $(STAMP_SETTINGS_synth) --setting "defines $(MFIX_DEFINES)"
+$(BUILD)/synth_mfix.inputs: $(REGISTER_LIST_MFIX)
+
+$(SYNTH_MFIX_OUTPUTS) &: $(BUILD)/synth_mfix.inputs
+	rm -rf $(SYNTH_MFIX_DIR)
+	mkdir -p $(SYNTH_MFIX_DIR)
+	$(call run_synthesis,$(SYNTH_MFIX_DIR),$(REGISTER_LIST_MFIX),$(MFIX_DEFINES))
+
+.PHONY: synth-mfix
+synth-mfix: $(SYNTH_MFIX_OUTPUTS)
 
 # SRAM VIEWS FOR THE LAYOUT
 # Sign-off reads the kit's own views. The layout flow reads these copies,
@@ -82,7 +118,7 @@ sram_views: $(FLOW_SRAM_LIBS)
 # flow/pnr.mk adds the layout stages to all, and sets LAST_NETLIST to the
 # netlist of its last stage.
 LAST_NETLIST := $(SYNTH_NETLIST)
-CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers
+CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers $(SYNTH_MFIX_DIR) $(BUILD)/registers_mfix
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
 include $(wildcard eco/eco.mk)
@@ -117,6 +153,31 @@ equivalence: $(EQUIV_DIR)/equivalent.txt
 equivalence-synth: $(EQUIV_SYNTH_DIR)/equivalent.txt
 all: equivalence
 CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
+
+# The revision 2 netlist is proved against the RTL with the defines, and the
+# revision 1 netlist must be found different by the same job.
+EQUIV_SYNTH_MFIX_DIR := $(BUILD)/equivalence_synth_mfix
+EQUIV_REV1_MFIX_DIR := $(BUILD)/equivalence_rev1_mfix
+EQUIV_MFIX_INPUTS = $(SYNTH_MFIX_NETLIST) $(MFIX_DESIGN) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py \
+    $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_FILES_equivalence_synth_mfix = $(EQUIV_MFIX_INPUTS)
+STAMP_FILES_equivalence_rev1_mfix = $(SYNTH_NETLIST) $(EQUIV_MFIX_INPUTS)
+STAMP_SETTINGS_equivalence_synth_mfix = $(STAMP_SETTINGS_equivalence) --setting "defines $(MFIX_DEFINES)"
+STAMP_SETTINGS_equivalence_rev1_mfix = $(STAMP_SETTINGS_equivalence_synth_mfix)
+
+$(BUILD)/equivalence_synth_mfix.inputs: $(SYNTH_MFIX_OUTPUTS)
+$(BUILD)/equivalence_rev1_mfix.inputs: $(SYNTH_MFIX_OUTPUTS) $(SYNTH_OUTPUTS)
+
+$(EQUIV_SYNTH_MFIX_DIR)/equivalent.txt: $(BUILD)/equivalence_synth_mfix.inputs
+	$(call run_equivalence_rev2,$(SYNTH_MFIX_NETLIST),$(EQUIV_SYNTH_MFIX_DIR))
+
+$(EQUIV_REV1_MFIX_DIR)/different.txt: $(BUILD)/equivalence_rev1_mfix.inputs
+	$(call refute_equivalence_rev2,$(SYNTH_NETLIST),$(EQUIV_REV1_MFIX_DIR))
+
+.PHONY: equivalence-synth-mfix equivalence-rev1-mfix
+equivalence-synth-mfix: $(EQUIV_SYNTH_MFIX_DIR)/equivalent.txt
+equivalence-rev1-mfix: $(EQUIV_REV1_MFIX_DIR)/different.txt
+CLEAN_DIRS += $(EQUIV_SYNTH_MFIX_DIR) $(EQUIV_REV1_MFIX_DIR)
 
 # SIGN-OFF
 # The whole sign-off of the routed design and of the ECO revision, then the
