@@ -33,7 +33,12 @@ set_dont_use {
 # Arrays are named by row and bit, as Yosys names them, and the larger arrays
 # that this takes for memories are still built from registers.
 set_memory_limit 65536
-read_rtl -top $top -arrays bits -undefined yosys68 -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(RTL_FILES)
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+}
+read_rtl -top $top -arrays bits -undefined yosys68 -parameter NUM_LANES=$::env(NUM_LANES) {*}$define_options \
+    {*}$::env(RTL_FILES)
 
 # REGISTERS
 # Every register of the RTL keeps its polarity, constant and equal ones
