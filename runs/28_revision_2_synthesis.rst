@@ -33,7 +33,7 @@ same file.
 
 The logic that the define changes is a few gates in each lane and in the
 register bank. The difference in cells comes from synthesis restructuring the
-whole netlist: the count changes in 185 of its 209 cell types.
+whole netlist, and the count changes in 185 of its 209 cell types.
 
 The base netlist, SDC, reference and stages rebuilt with the define list in
 place are byte for byte those of release 1.1.
