@@ -293,6 +293,15 @@ def test_revision_2_changes_only_zero_reliability():
             assert old.rel == new.rel == 0
 
 
+def test_floor_through_shifts_register():
+    pulse = model.pair_at(2, 1, 30, model.MODE_X, PULSE_AMPLITUDE)
+    shifts = [(model.REG_SHIFTS, 0x1F0F)]
+    for revision, data_rel in ((1, {0}), (2, {1})):
+        result, _ = quiet_run([pulse], symbols=2, cfg=shifts, revision=revision)
+        assert {word.rel for word in result.outputs if word.index in model.DATA_BINS} == data_rel
+        assert {word.rel for word in result.outputs if word.index not in model.DATA_BINS} == {0}
+
+
 def test_id_word_of_each_revision():
     assert model.Registers(4).read(model.REG_ID) == 0x504D0104
     assert model.Registers(4, revision=2).read(model.REG_ID) == 0x504D0204
