@@ -118,8 +118,8 @@ def trimmed_samples(generator, symbols, H, pulses, lead_in=0):
     return sequence[:lead_in + symbols * SYMBOL_SAMPLES + COMPLETING_ROUNDS * ROUND]
 
 
-def run_model(cfg, samples, est_sets, reg_writes=()):
-    block = model.DmePimModel(NUM_LANES)
+def run_model(cfg, samples, est_sets, reg_writes=(), revision=1):
+    block = model.DmePimModel(NUM_LANES, revision=revision)
     for addr, data in cfg:
         block.write_reg(addr, data)
     return block.run(samples, est_sets, reg_writes)
@@ -144,7 +144,7 @@ def list_counts(result, symbol):
     return [len(result.symbols[symbol].pairs[stream]) for stream in range(model.STREAMS)]
 
 
-def write(name, cfg, samples, est_sets, expected, result, meta, events=()):
+def write(name, cfg, samples, est_sets, expected, result, meta, events=(), expected_rev2=None):
     folder = os.path.join(CASES, name)
     meta = dict(meta)
     meta.update(status="%08x" % result.status, symbols=len(result.symbols),
@@ -159,6 +159,13 @@ def write(name, cfg, samples, est_sets, expected, result, meta, events=()):
         model.write_hex(events_path, words, 16)
     elif os.path.exists(events_path):
         os.remove(events_path)
+
+    # revision 2's bins, for a case in which they differ from revision 1's
+    rev2_path = os.path.join(folder, "exp_rev2.hex")
+    if expected_rev2 is not None:
+        model.write_hex(rev2_path, model.case_words((), (), (), expected_rev2)[3], 11)
+    elif os.path.exists(rev2_path):
+        os.remove(rev2_path)
 
     for file_name in sorted(os.listdir(folder)):
         path = os.path.join(folder, file_name)
@@ -362,6 +369,84 @@ def case_pair_zero(seed):
     write("pair_zero", cfg, samples, est_sets, result.outputs, result, {"seed": seed})
 
 
+# RELIABILITY FLOOR
+# Revision 2 reads at least 1 on a data bin and 0 on a null bin. Each case is
+# run by the model at both revisions, which must differ only where revision 1
+# reads 0 on a data bin.
+def revisions_compared(name, first, second):
+    if len(first.outputs) != len(second.outputs):
+        raise SystemExit("%s: the revisions give %d and %d bins" % (name, len(first.outputs), len(second.outputs)))
+    floored = 0
+    for old, new in zip(first.outputs, second.outputs):
+        if (old.stream, old.index, old.data) != (new.stream, new.index, new.data):
+            raise SystemExit("%s: the revisions differ in more than bin_rel" % name)
+        if old.index in model.DATA_BINS:
+            if new.rel != max(1, old.rel):
+                raise SystemExit("%s: stream %d bin %d reads %d, revision 1 %d"
+                                 % (name, new.stream, new.index, new.rel, old.rel))
+            floored += old.rel == 0
+        elif old.rel != 0 or new.rel != 0:
+            raise SystemExit("%s: null bin %d of stream %d reads %d and %d"
+                             % (name, old.index, old.stream, old.rel, new.rel))
+    return floored
+
+
+# REL_SHIFT 31, the largest, takes every data bin of revision 1 to 0.
+def case_rel_floor(seed):
+    rng = random.Random(seed)
+    generator = model.SignalGenerator(seed, DATA_AMPLITUDE)
+    H = generator.channel()
+    symbols = 2
+    pulses = [pair for stream in range(model.STREAMS) for symbol in range(symbols + 1)
+              for pair in six_pairs(stream, symbol, rng)]
+    samples = trimmed_samples(generator, symbols, H, pulses)
+    cfg = sample_registers(10000) + lane_registers(rel_shift=31)
+    est_sets = [shuffled_set(H, rng)]
+    first = run_model(cfg, samples, est_sets)
+    second = run_model(cfg, samples, est_sets, revision=2)
+    floored = revisions_compared("rel_floor", first, second)
+    data_bins = symbols * model.STREAMS * len(model.DATA_BINS)
+    if floored != data_bins:
+        raise SystemExit("rel_floor: %d of %d data bins read 0 at revision 1" % (floored, data_bins))
+    write("rel_floor", cfg, samples, est_sets, first.outputs, first,
+          {"seed": seed, "floored": floored}, expected_rev2=second.outputs)
+
+
+# REL_SHIFT 12, the reset value, with weak pulses and noise: about half of the
+# data bins read 0 at revision 1, and many of the rest 1. Four estimates a
+# stream are 0, so D is exactly 0 on those data bins whatever the shift.
+def case_rel_weak(seed):
+    rng = random.Random(seed)
+    generator = model.SignalGenerator(seed, DATA_AMPLITUDE, noise_rms=20.0)
+    H = generator.channel()
+    symbols = 2
+    pulses = [pair for stream in range(model.STREAMS) for symbol in range(symbols + 1)
+              for pair in random_pairs(stream, symbol, rng, 4000, 8000)[:6]]
+    samples = trimmed_samples(generator, symbols, H, pulses)
+    estimate = [list(row) for row in H]
+    zeroed = []
+    for stream in range(model.STREAMS):
+        for k in rng.sample(sorted(model.DATA_BINS), 4):
+            estimate[stream][k] = (0, 0)
+            zeroed.append((stream, k))
+    cfg = sample_registers(5000) + lane_registers(rel_shift=12)
+    est_sets = [shuffled_set(estimate, rng)]
+    first = run_model(cfg, samples, est_sets)
+    second = run_model(cfg, samples, est_sets, revision=2)
+    floored = revisions_compared("rel_weak", first, second)
+    data_rel = [word.rel for word in first.outputs if word.index in model.DATA_BINS]
+    above = len(data_rel) - floored - data_rel.count(1)
+    if floored < len(data_rel) // 4 or data_rel.count(1) < 50 or above < 100:
+        raise SystemExit("rel_weak: %d zeros, %d ones and %d above among %d data bins"
+                         % (floored, data_rel.count(1), above, len(data_rel)))
+    for word in first.outputs:
+        if (word.stream, word.index) in zeroed and word.rel != 0:
+            raise SystemExit("rel_weak: stream %d bin %d has a zero estimate and reads %d"
+                             % (word.stream, word.index, word.rel))
+    write("rel_weak", cfg, samples, est_sets, first.outputs, first,
+          {"seed": seed, "floored": floored, "zero_estimates": len(zeroed)}, expected_rev2=second.outputs)
+
+
 BUILDERS = {
     "workload": (case_workload, 11),
     "pulses": (case_pulses, 12),
@@ -370,6 +455,8 @@ BUILDERS = {
     "detector": (case_detector, 15),
     "resets": (case_resets, 16),
     "pair_zero": (case_pair_zero, 17),
+    "rel_floor": (case_rel_floor, 18),
+    "rel_weak": (case_rel_weak, 19),
 }
 
 
