@@ -34,7 +34,16 @@ module dme_pim_tb;
     localparam logic [9:0] REG_GAIN = 10'h040;
     localparam int GAIN_COUNT = 33;
     localparam int REG_COUNT = 11 + GAIN_COUNT;
-    localparam logic [31:0] ID_VALUE = 32'h504D_0104;
+
+    // REVISION
+    // The metal-fixed revisions carry revision 2: a data bin reads a
+    // reliability of 1 or more, and ID[15:8] reads 2.
+`ifdef PIM_REVISION_2
+    localparam int REVISION = 2;
+`else
+    localparam int REVISION = 1;
+`endif
+    localparam logic [31:0] ID_VALUE = {16'h504D, 8'(REVISION), 8'h04};
 
     localparam int KIND_RO = 0;
     localparam int KIND_RW = 1;
@@ -258,6 +267,37 @@ module dme_pim_tb;
         end
     endtask
 
+    // Data bins are k = 1 to 25 and 39 to 63; the rest are null bins.
+    function automatic bit data_bin(input logic [5:0] index);
+        return (index >= 1 && index <= 25) || index >= 39;
+    endfunction
+
+    // A case holds revision 1's bins in exp.hex, and revision 2's in
+    // exp_rev2.hex where the model wrote them. A case without them differs at
+    // revision 2 only where a data bin reads 0, which becomes 1.
+    int floored_expected = 0;
+
+    task automatic load_expected(input string folder);
+        bit found;
+        floored_expected = 0;
+        read_file({folder, "exp_rev2.hex"}, found);
+        if (REVISION == 2 && found) begin
+            $readmemh({folder, "exp_rev2.hex"}, exp_mem, 0, exp_count - 1);
+            $display("revision 2: bins from exp_rev2.hex");
+            return;
+        end
+        $readmemh({folder, "exp.hex"}, exp_mem, 0, exp_count - 1);
+        if (REVISION == 2) begin
+            for (int i = 0; i < exp_count; i++) begin
+                if (data_bin(exp_mem[i][37:32]) && exp_mem[i][31:24] == 8'd0) begin
+                    exp_mem[i][31:24] = 8'd1;
+                    floored_expected = floored_expected + 1;
+                end
+            end
+            $display("revision 2: bins from exp.hex, %0d data bins raised from 0 to 1", floored_expected);
+        end
+    endtask
+
     task automatic load_case(input string name);
         string folder;
         bit found;
@@ -287,7 +327,7 @@ module dme_pim_tb;
             $readmemh({folder, "est.hex"}, est_mem, 0, est_count - 1);
         end
         if (exp_count > 0) begin
-            $readmemh({folder, "exp.hex"}, exp_mem, 0, exp_count - 1);
+            load_expected(folder);
         end
 
         read_file({folder, "end.hex"}, found);
@@ -524,6 +564,28 @@ module dme_pim_tb;
         return number;
     endfunction
 
+    // Every bin taken, scored or not, keeps the reliability rule of its revision.
+    int data_zero_bins = 0;
+    int data_one_bins = 0;
+    int null_bins = 0;
+
+    task automatic check_reliability();
+        if (!data_bin(bin_index)) begin
+            null_bins = null_bins + 1;
+            if (bin_rel !== 8'd0) begin
+                error($sformatf("null bin %0d of stream %0d: bin_rel %02h, must be 0", bin_index, bin_stream, bin_rel));
+            end
+        end else if (bin_rel === 8'd0) begin
+            data_zero_bins = data_zero_bins + 1;
+            if (REVISION == 2) begin
+                error($sformatf("data bin %0d of stream %0d: bin_rel 0, revision 2 reads 1 or more",
+                                bin_index, bin_stream));
+            end
+        end else if (bin_rel === 8'd1) begin
+            data_one_bins = data_one_bins + 1;
+        end
+    endtask
+
     task automatic take_bin();
         logic [43:0] got;
         logic [43:0] expected;
@@ -533,6 +595,7 @@ module dme_pim_tb;
         got = {2'b00, bin_stream, bin_index, bin_rel, bin_data};
         symbol = bins_taken / SYMBOL_BINS;
         position = bins_taken % SYMBOL_BINS;
+        check_reliability();
         if (symbol < MAX_SYMBOLS) begin
             if (position == 0) begin
                 symbol_first[symbol] = cycle;
@@ -603,6 +666,9 @@ module dme_pim_tb;
         exp_next = 0;
         set_base = 0;
         swap_count = 0;
+        data_zero_bins = 0;
+        data_one_bins = 0;
+        null_bins = 0;
         for (int i = 0; i < MAX_SYMBOLS; i++) begin
             symbol_first[i] = 0;
             symbol_last[i] = 0;
@@ -1742,6 +1808,71 @@ module dme_pim_tb;
         check_end_registers();
     endtask
 
+    // RUN: RELIABILITY FLOOR
+    // rel_floor runs at REL_SHIFT 31, where every data bin of revision 1 reads
+    // 0. rel_weak follows a reset of both domains, at REL_SHIFT 12 with random
+    // pacing and bin_ready, and four zero estimates a stream, so that about
+    // half of its data bins read 0 at revision 1.
+    task automatic reliability_summary(input string name);
+        $display("%s, revision %0d: data bins read 0 in %0d and 1 in %0d, null bins 0 in %0d",
+                 name, REVISION, data_zero_bins, data_one_bins, null_bins);
+        if (data_zero_bins + data_one_bins == 0) begin
+            error({name, ": no data bin read 0 or 1"});
+        end
+    endtask
+
+    task automatic run_reliability();
+        run_case("rel_floor", PACE_FULL, READY_ON);
+        reliability_summary("rel_floor");
+        traffic_stop();
+
+        pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+        cfg_expect(REG_ID, ID_VALUE, "first read after the reset between the cases");
+        load_case("rel_weak");
+        apply_config();
+        ready_mode = READY_RANDOM;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_RANDOM);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+        reliability_summary("rel_weak");
+    endtask
+
+    // RUN: IDENTITY
+    // ID is the first access after the first reset, after each reset at its
+    // minimum length from random traffic, and after both resets in scan mode.
+    task automatic run_identity();
+        logic [31:0] data;
+        first_reset();
+        cfg_read(REG_ID, data);
+        $display("ID %08h after the first reset: revision %0d, %0d lanes", data, data[15:8], data[7:0]);
+        if (data !== ID_VALUE) begin
+            error($sformatf("ID %08h, expected %08h for revision %0d", data, ID_VALUE, REVISION));
+        end
+
+        for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+            random_traffic(800 + random_below(main_random, 800));
+            smp_run = 1'b0;
+            est_run = 1'b0;
+            minimum_reset(kind);
+            if (kind != KIND_PORT) begin
+                shadow_reset();
+            end
+            cfg_expect(REG_ID, ID_VALUE, $sformatf("first read after a minimum %s reset", kind_name(kind)));
+        end
+
+        cfg_write(REG_ID, ~ID_VALUE);
+        cfg_expect(REG_ID, ID_VALUE, "after a write of its complement");
+
+        scan_mode = 1'b1;
+        wait_cycles(4);
+        pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+        cfg_expect(REG_ID, ID_VALUE, "first read after both resets in scan mode");
+        scan_mode = 1'b0;
+        wait_cycles(4);
+        check_registers("at the end", 1'b0);
+    endtask
+
     // MAIN
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1754,7 +1885,7 @@ module dme_pim_tb;
             ready_random = ready_random ^ 32'(seed * 32'h27D4_EB2F);
             cfg_random = cfg_random ^ 32'(seed * 32'h1656_67B1);
         end
-        $display("test=%s seed=%0d clk period %.3f ns", test_name, seed, clk_period_ns);
+        $display("test=%s seed=%0d clk period %.3f ns, revision %0d", test_name, seed, clk_period_ns, REVISION);
 
         case (test_name)
             "workload": begin
@@ -1792,6 +1923,14 @@ module dme_pim_tb;
             "pair_zero": begin
                 watchdog_cycles = 100000;
                 run_pair_zero();
+            end
+            "reliability": begin
+                watchdog_cycles = 150000;
+                run_reliability();
+            end
+            "identity": begin
+                watchdog_cycles = 60000;
+                run_identity();
             end
             default: begin
                 finish_fail({"unknown test ", test_name});
