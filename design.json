@@ -70,7 +70,9 @@
       "+test=resets",
       "+test=reset_min",
       "+test=pair_zero +pace=real",
-      "+test=pair_zero +pace=full"
+      "+test=pair_zero +pace=full",
+      "+test=reliability",
+      "+test=identity"
     ]
   },
   "spec": "doc/plan.rst",
