@@ -6,6 +6,15 @@ SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/verilog/
 # Flops get 1 ns from clock to output, so that a zero-delay clock path can never race their data.
 MODEL_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
 
+# REVISION
+# REVISION=2 builds the metal-fixed revisions' function (PIM_REVISION_2) into
+# the RTL and the testbenches of the RTL checks below. Netlists carry their own.
+REVISION ?= 1
+ifeq ($(filter 1 2,$(REVISION)),)
+$(error REVISION is 1 or 2)
+endif
+REVISION_DEFINES := $(if $(filter 2,$(REVISION)),PIM_REVISION_2)
+
 .PHONY: checks xcheck xcheck-netlist xcheck-bad
 checks: xcheck xcheck-netlist xcheck-bad
 
@@ -24,7 +33,7 @@ grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(1).log
 endef
 
 xcheck:
-	$(call xcheck_run,rtl,$(RTL_FILES),,NUM_LANES=$(NUM_LANES),)
+	$(call xcheck_run,rtl,$(RTL_FILES),$(REVISION_DEFINES),NUM_LANES=$(NUM_LANES),)
 
 xcheck-netlist: $(SYNTH_NETLIST)
 	$(call xcheck_run,netlist,$(SYNTH_NETLIST),GATE_LEVEL,,gate)
@@ -37,7 +46,7 @@ xcheck-bad:
 	sed '/^ *ahead_count *<= *.0;$$/d' rtl/out_stage.sv > $(XCHECK_BAD_RTL)
 	! cmp -s rtl/out_stage.sv $(XCHECK_BAD_RTL)
 	! $(call run_check_simulation,reset_xcheck_tb,$(XCHECK_MODELS) $(filter-out rtl/out_stage.sv,$(RTL_FILES)) \
-	    $(XCHECK_BAD_RTL) $(XCHECK_TB),$(MODEL_DEFINES),NUM_LANES=$(NUM_LANES),,$(XCHECK_DIR)/bad.log,)
+	    $(XCHECK_BAD_RTL) $(XCHECK_TB),$(MODEL_DEFINES) $(REVISION_DEFINES),NUM_LANES=$(NUM_LANES),,$(XCHECK_DIR)/bad.log,)
 	grep -q 'XCHECK FAIL' $(XCHECK_DIR)/bad.log
 	grep -h -m 1 'bin_valid is' $(XCHECK_DIR)/bad.log
 	@echo "xcheck-bad: the check failed on the RTL without the reset, as it must"
@@ -142,13 +151,13 @@ UNIT_SEEDS := 1 2 3 4 5
 lane:
 	mkdir -p $(BUILD)/lane
 	for seed in $(LANE_SEEDS); do \
-	    $(MAKE) --no-print-directory -f tests/lane/Makefile SEED=$$seed LANE_BUILD=$(abspath $(BUILD))/lane/seed$$seed \
+	    $(MAKE) --no-print-directory -f tests/lane/Makefile SEED=$$seed REVISION=$(REVISION) LANE_BUILD=$(abspath $(BUILD))/lane/seed$$seed \
 	        > $(BUILD)/lane/seed$$seed.log 2>&1 || { tail -n 20 $(BUILD)/lane/seed$$seed.log; exit 1; }; \
 	    grep -h '^LANE /\|^lane test' $(BUILD)/lane/seed$$seed.log | sed "s|$(abspath tests/cases)/||;s|^|seed $$seed: |"; \
 	done
 
 unit:
-	$(MAKE) --no-print-directory -f tests/unit/Makefile SEEDS="$(UNIT_SEEDS)" UNIT_BUILD=$(abspath $(BUILD))/unit
+	$(MAKE) --no-print-directory -f tests/unit/Makefile SEEDS="$(UNIT_SEEDS)" REVISION=$(REVISION) UNIT_BUILD=$(abspath $(BUILD))/unit
 
 # LANE HOLDS
 # The backpressure run of the testbench, watched at every edge at which the
@@ -158,7 +167,7 @@ HOLD_FILES := $(CELL_MODELS) $(SRAM_MODELS) tb/dme_pim_tb.sv tests/hold/lane_hol
 
 # $(call hold_run,NAME,RTL)
 define hold_run
-$(call run_check_simulation,lane_hold_tb,$(2) $(HOLD_FILES),$(MODEL_DEFINES),,+test=backpressure,$(HOLD_DIR)/$(1).log,)
+$(call run_check_simulation,lane_hold_tb,$(2) $(HOLD_FILES),$(MODEL_DEFINES) $(REVISION_DEFINES),,+test=backpressure,$(HOLD_DIR)/$(1).log,)
 endef
 
 .PHONY: lane-hold lane-hold-bad
@@ -182,3 +191,35 @@ lane-hold-bad:
 	grep -q '^HOLD FAIL' $(HOLD_DIR)/bad.log
 	grep -h -m 1 'gain .* waits' $(HOLD_DIR)/bad.log
 	@echo "lane-hold-bad: the watch failed on the copy whose run follows bin_ready, as it must"
+
+# REVISION RUNS
+# The testbench's reliability and identity runs in the simulator, on the RTL
+# of REVISION. Each must also fail when the testbench expects the other
+# revision. A define set in a file between the RTL and the testbench reaches
+# the testbench alone, because the files form one compilation unit.
+REVISION_DIR := $(CHECK_DIR)/revision
+REVISION_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES)
+REVISION_TESTS := reliability identity
+OTHER_REVISION := $(if $(filter 2,$(REVISION)),1,2)
+
+$(REVISION_DIR)/bench_1.svh $(REVISION_DIR)/bench_2.svh: $(REVISION_DIR)/bench_%.svh:
+	mkdir -p $(dir $@)
+	echo '$(if $(filter 2,$*),`define,`undef) PIM_REVISION_2' > $@
+
+# $(call revision_run,TEST,BENCH_REVISION)
+define revision_run
+$(call run_check_simulation,dme_pim_tb,$(REVISION_FILES) $(REVISION_DIR)/bench_$(2).svh tb/dme_pim_tb.sv,$(MODEL_DEFINES) $(REVISION_DEFINES),,+test=$(1),$(REVISION_DIR)/$(1)_rtl$(REVISION)_bench$(2).log,)
+endef
+
+.PHONY: revision-runs revision-runs-bad
+revision-runs: $(REVISION_DIR)/bench_$(REVISION).svh
+	$(foreach test,$(REVISION_TESTS),$(call revision_run,$(test),$(REVISION)) || exit 1; \
+	    grep -h '^test=\|revision\|^BENCH' $(REVISION_DIR)/$(test)_rtl$(REVISION)_bench$(REVISION).log; \
+	    grep -q '^BENCH PASS' $(REVISION_DIR)/$(test)_rtl$(REVISION)_bench$(REVISION).log;)
+
+# The testbench of the other revision must fail both runs on this RTL.
+revision-runs-bad: $(REVISION_DIR)/bench_$(OTHER_REVISION).svh
+	$(foreach test,$(REVISION_TESTS),$(call revision_run,$(test),$(OTHER_REVISION)); \
+	    grep -h -m 3 '^ERROR' $(REVISION_DIR)/$(test)_rtl$(REVISION)_bench$(OTHER_REVISION).log; \
+	    grep -q '^BENCH FAIL' $(REVISION_DIR)/$(test)_rtl$(REVISION)_bench$(OTHER_REVISION).log || exit 1;)
+	@echo "revision-runs-bad: the testbench of revision $(OTHER_REVISION) failed both runs on the RTL of revision $(REVISION), as it must"

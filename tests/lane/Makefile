@@ -13,7 +13,10 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 LANE_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
     $(addprefix $(ROOT)/rtl/,pim_clkgate.sv lane_partial_product.sv lane_phase_rom.sv bin_lane.sv lane_seq.sv) \
     $(ROOT)/tests/lane/bin_lane_tb.sv
-LANE_DEFINES := FUNCTIONAL UNIT_DELAY=\#0
+# REVISION=2 builds the metal-fixed revisions' function (PIM_REVISION_2) into
+# the lane and its testbench.
+REVISION ?= 1
+LANE_DEFINES := FUNCTIONAL UNIT_DELAY=\#0 $(if $(filter 2,$(REVISION)),PIM_REVISION_2)
 
 # RUNS
 # Every case runs with the testbench's commands, without and with random holds

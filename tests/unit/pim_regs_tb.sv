@@ -65,7 +65,11 @@ module pim_regs_tb;
 
     function automatic void model_reset();
         for (int a = 0; a < 1024; a++) model[a] = 0;
+`ifdef PIM_REVISION_2
+        model[0] = 32'h504D_0204;
+`else
         model[0] = 32'h504D_0104;
+`endif
         model[1] = 32'h1;
         model[3] = 32'h4000;
         model[4] = 32'h4;
