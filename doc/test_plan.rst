@@ -14,8 +14,9 @@ netlists, and measures its coverage and the mutants it catches.
 Top-level testbench
 -------------------
 
-``tb/dme_pim_tb.sv`` has ten runs, each named by its plusargs. The case files
-are in ``tests/cases`` and are written by ``tests/gen_cases.py``.
+``tb/dme_pim_tb.sv`` has twelve runs, each named by its plusargs. The case
+files are in ``tests/cases`` and are written by ``tests/gen_cases.py``. The
+same runs check both functions of the block (section Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,16 @@ are in ``tests/cases`` and are written by ``tests/gen_cases.py``.
      - An X pair at sample 0 of every symbol on every stream and list writes
        that land while the lanes still read the lists of two symbols before
        (design review R1).
+   * - ``test=reliability``
+     - Case ``rel_floor`` at REL_SHIFT 31, where every data bin of revision 1
+       reads 0, then a reset of both domains, ID as the first access, and case
+       ``rel_weak`` at REL_SHIFT 12 with random pacing and ``bin_ready``. In
+       ``rel_weak`` 731 of 1,600 data bins read 0 at revision 1, among them the
+       64 whose channel estimate is 0, and 314 read 1.
+   * - ``test=identity``
+     - ID as the first access after the first reset, after each reset at its
+       minimum length from random traffic, after a write of its complement and
+       after both resets in shift mode.
 
 In every run the testbench also holds the port rules of the interface
 specification: the ready outputs and ``bin_valid`` are low during a core
@@ -72,7 +83,143 @@ reset and never unknown, ``bin_valid`` stays low until a start of symbol has
 been taken, a waiting bin never changes, ``est_ready`` is low in the cycle
 after an ``est_last`` transfer, ``smp_ready`` never falls at real-time pacing
 with ``bin_ready`` high, and the register port keeps the four-phase rules and
-its acknowledge timing.
+its acknowledge timing. Every bin taken, whether scored or not, must read a
+reliability of 0 on a null bin, and of 1 or more on a data bin at revision 2.
+
+
+Revisions
+---------
+
+The RTL carries revision 1 (release 1.1's function) and revision 2 (the
+metal-fixed layouts), selected by the define ``PIM_REVISION_2``. The
+testbench reads the same define, which the design description of the fixed
+layouts gives to the RTL and the testbench alike, so sign-off's
+``dme_pim`` and ``dme_pim_eco`` run revision 1 and ``dme_pim_mfix`` and
+``dme_pim_eco_mfix`` run revision 2. Both descriptions list the same twelve
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - revision 1
+     - revision 2
+   * - ID after a reset
+     - 0x504D_0104
+     - 0x504D_0204
+   * - expected bins of ``rel_floor`` and ``rel_weak``
+     - ``exp.hex``, the model at revision 1
+     - ``exp_rev2.hex``, the model at revision 2
+   * - expected bins of the other cases
+     - ``exp.hex``
+     - ``exp.hex`` with every data bin's 0 raised to 1
+   * - ``bin_rel`` of a data bin, any run
+     - not judged beyond the case
+     - 1 or more
+   * - ``bin_rel`` of a null bin, any run
+     - 0
+     - 0
+
+The older cases are locked and hold revision 1's bins only. Revision 2
+differs from them only where a data bin reads 0, so the testbench raises
+those expected bytes to 1. We checked that rule against the model once, by
+running the builders of ``tests/gen_cases.py`` with the model at revision 2
+into a scratch folder. All eight cases gave exactly the raised bins, and every
+other file was the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bins
+     - data bins raised to 1
+   * - ``workload``
+     - 5,120
+     - 174
+   * - ``pulses``
+     - 2,048
+     - 199
+   * - ``backpressure``
+     - 3,072
+     - 64
+   * - ``estimates``
+     - 15,360
+     - 416
+   * - ``detector``
+     - 3,072
+     - 67
+   * - ``reset_a``
+     - 2,048
+     - 50
+   * - ``reset_b``
+     - 1,024
+     - 26
+   * - ``pair_zero``
+     - 2,048
+     - 54
+
+``tests/gen_cases.py`` runs the model at both revisions for ``rel_floor`` and
+``rel_weak`` and stops unless they differ only in ``bin_rel``, exactly where
+revision 1 reads 0 on a data bin. ``rel_floor`` must floor all 1,600 data
+bins, and ``rel_weak`` must hold at least 400 zeros, 50 ones and 100 larger
+values, and a 0 on every bin whose estimate is 0.
+
+Changes to the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench left the lock for this change. Every earlier check is kept as it
+was, and at revision 1 every earlier expected value is the same.
+
+* ``REVISION`` follows ``PIM_REVISION_2``, and ``ID_VALUE`` is
+  {0x504D, ``REVISION``, 0x04} instead of the fixed 0x504D_0104. The reset
+  value table, the register run and the reset runs use it as before.
+* ``load_case`` reads the expected bins through ``load_expected``, which picks
+  ``exp_rev2.hex`` at revision 2 where the case has one, and otherwise raises
+  a data bin's expected 0 to 1 at revision 2.
+* ``check_reliability`` judges every bin taken (null bin 0, and at revision 2
+  data bin 1 or more) and counts zeros and ones for the summaries.
+* New runs ``reliability`` and ``identity``, and the revision in the first
+  line of every run.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make revision-runs`` runs the two new runs in the simulator on the RTL of
+``REVISION`` (1 by default), and ``make revision-runs-bad`` runs them with the
+testbench of the other revision, which must fail both. A define set in a file
+between the RTL and the testbench reaches the testbench alone. At revision 1
+the testbench of revision 2 reports:
+
+.. code-block:: text
+
+   ERROR at 83956.530 ns, cycle 9065: data bin 1 of stream 0: bin_rel 0, revision 2 reads 1 or more
+   ERROR at 83956.530 ns, cycle 9065: MISMATCH test=reliability symbol 0 output 4: expected stream 0 bin 1 data fe600e rel 01, got stream 0 bin 1 data fe600e rel 00
+   ERROR at 1057.305 ns, cycle 113: ID 504d0104, expected 504d0204 for revision 2
+
+and at revision 2 the testbench of revision 1 reports:
+
+.. code-block:: text
+
+   ERROR at 83956.530 ns, cycle 9065: MISMATCH test=reliability symbol 0 output 4: expected stream 0 bin 1 data fe600e rel 00, got stream 0 bin 1 data fe600e rel 01
+   ERROR at 1057.305 ns, cycle 113: ID 504d0204, expected 504d0104 for revision 1
+
+Each run that passes prints its counts, for example at revision 2:
+
+.. code-block:: text
+
+   rel_floor, revision 2: data bins read 0 in 0 and 1 in 1600, null bins 0 in 448
+   rel_weak, revision 2: data bins read 0 in 0 and 1 in 1045, null bins 0 in 448
+   ID 504d0204 after the first reset: revision 2, 4 lanes
+
+The other checks under ``tests/`` take ``REVISION=2`` too. The four-state
+check, the lane test, the unit tests and the lane hold watch pass at both
+revisions with their bad inputs. The register unit test expects ID
+0x504D_0204 at revision 2, and the lane test raises its vectors' zeros on data
+bins as the testbench does. Without that step the lane test fails at revision
+2 on ``lane_shifts`` (``output word of bin 1``). The scan shift and the
+netlist runs of the four-state check read netlists, which carry their
+revision's function already, and the scan shift reads no ID.
 
 
 Lane-level and unit tests
@@ -104,11 +251,12 @@ Checks of our own
 Landing checks
 --------------
 
-``make ci`` runs the lane-level test, the unit tests and the hold watch as
-steps of their own ahead of the layout flow, each with its bad inputs. The
-times are as the CI steps measured them at ``c977712``, with the machine shared
-with other work, and add about half a minute to the 30 minutes that CI aims
-at.
+``make ci`` runs the lane-level test, the unit tests, the hold watch and the
+revision checks as steps of their own ahead of the layout flow, each with its
+bad inputs. The times of the first three are as the CI steps measured them at
+``c977712``, with the machine shared with other work. The two revision steps
+were timed from the command line at ``0601788``, which added them. Together
+they add about a minute to the 30 minutes that CI aims at.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +285,18 @@ at.
      - 1
      - 1
      - 4 s
+   * - ``revision``
+     - ``make revision-runs revision-runs-bad``
+     - 1, the testbench's default
+     - 2
+     - 2
+     - 3 s
+   * - ``revision2``
+     - ``make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-bad revision-runs revision-runs-bad``
+     - as above
+     - 58
+     - 15
+     - 32 s
 
 A step that fails and cannot be fixed at once stays in CI and is listed in
 ``signoff/pending`` under its step name, so that CI reports it as a listed
