@@ -327,12 +327,37 @@ the testbench had changed, and every mutant got the same verdict.
      - 27 of 30 (90%), one more proved equivalent
      - 16 of 20 (80%)
      - the same 7
+   * - ``dme_pim``, ten runs, at ``dccc6f5``, 744 s
+     - 28 of 30 (93%), two more proved equivalent
+     - 16 of 20 (80%)
+     - 6, all but mutant 1
+   * - ``dme_pim``, twelve runs, at ``aad05a9``, 812 s
+     - 28 of 30 (93%), two more proved equivalent
+     - 16 of 20 (80%)
+     - the same 6
+   * - ``dme_pim_mfix``, twelve runs, at ``aad05a9``, 795 s
+     - 28 of 30 (93%), two more proved equivalent
+     - 16 of 20 (80%)
+     - the same 6
+
+The last three rows are ``signoff run CONFIG --only
+design,bench,coverage,mutants -j 4``, the two at ``aad05a9`` side by side on
+four cores each. Mutant 1 of run 25 is proved equivalent at ``dccc6f5``
+already, where the RTL carries both revisions. Both revisions draw the same
+50 mutants with the same verdicts, and none of them lies in the logic that
+``PIM_REVISION_2`` selects. That logic is covered instead: the branch of the
+floor is reached on ``dme_pim_mfix`` (592 of 593 branches, against 590 of 591
+on ``dme_pim``, the same one left in ``out_stage``), and the revision runs
+fail on the other revision's RTL (section Revisions). All twelve runs take
+6.0 s of simulation together on ``dme_pim`` and 5.6 s on ``dme_pim_mfix``,
+against the 40 s that sign-off allows.
 
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Seven mutants survived run 25. None of them can be shown at a port, so each
+Seven mutants survived run 25, and six of them survive at ``aad05a9`` on both
+revisions. None of them can be shown at a port, so each
 has a written reason instead of a test. Numbers and texts are sign-off's
 (``mutants/mutants.csv`` of the run). The last column names the testbench
 runs in which the mutated condition occurs, so that each mutant is run and
