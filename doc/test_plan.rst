@@ -217,9 +217,13 @@ check, the lane test, the unit tests and the lane hold watch pass at both
 revisions with their bad inputs. The register unit test expects ID
 0x504D_0204 at revision 2, and the lane test raises its vectors' zeros on data
 bins as the testbench does. Without that step the lane test fails at revision
-2 on ``lane_shifts`` (``output word of bin 1``). The scan shift and the
-netlist runs of the four-state check read netlists, which carry their
-revision's function already, and the scan shift reads no ID.
+2 on ``lane_shifts`` (``output word of bin 1``). At ``REVISION=2`` the
+netlist run of the four-state check reads revision 2's synthesized netlist
+(``make synth-mfix``). We ran it on both netlists with the change that added
+it, each synthesized on four threads. Revision 2's (105,867 cells, 24,808
+registers) and revision 1's both passed, with 466 core cycles and 105
+register-port cycles checked.
+The scan shift reads the layout's netlist and no ID, so it needs no define.
 
 
 Lane-level and unit tests

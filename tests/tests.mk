@@ -35,8 +35,11 @@ endef
 xcheck:
 	$(call xcheck_run,rtl,$(RTL_FILES),$(REVISION_DEFINES),NUM_LANES=$(NUM_LANES),)
 
-xcheck-netlist: $(SYNTH_NETLIST)
-	$(call xcheck_run,netlist,$(SYNTH_NETLIST),GATE_LEVEL,,gate)
+# Revision 2's netlist is synthesized with its own defines.
+XCHECK_NETLIST := $(if $(filter 2,$(REVISION)),$(SYNTH_MFIX_NETLIST),$(SYNTH_NETLIST))
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(call xcheck_run,netlist,$(XCHECK_NETLIST),GATE_LEVEL,,gate)
 
 # The check must fail on a copy of the RTL whose output queue count has no reset.
 XCHECK_BAD_RTL := $(XCHECK_DIR)/bad/out_stage.sv
