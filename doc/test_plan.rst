@@ -204,6 +204,13 @@ and at revision 2 the testbench of revision 1 reports:
    ERROR at 83956.530 ns, cycle 9065: MISMATCH test=reliability symbol 0 output 4: expected stream 0 bin 1 data fe600e rel 00, got stream 0 bin 1 data fe600e rel 01
    ERROR at 1057.305 ns, cycle 113: ID 504d0204, expected 504d0104 for revision 1
 
+An earlier run shows the same. The ``workload`` run of the revision 1
+testbench on revision 2's RTL fails at the first floored bin:
+
+.. code-block:: text
+
+   ERROR at 84928.830 ns, cycle 9170: MISMATCH test=workload symbol 0 output 75: expected stream 3 bin 18 data ffc005 rel 00, got stream 3 bin 18 data ffc005 rel 01
+
 Each run that passes prints its counts, for example at revision 2:
 
 .. code-block:: text
@@ -211,6 +218,9 @@ Each run that passes prints its counts, for example at revision 2:
    rel_floor, revision 2: data bins read 0 in 0 and 1 in 1600, null bins 0 in 448
    rel_weak, revision 2: data bins read 0 in 0 and 1 in 1045, null bins 0 in 448
    ID 504d0204 after the first reset: revision 2, 4 lanes
+
+Sign-off runs the testbench in Verilator. We also ran all twelve runs of each
+revision once in the four-state simulator, and all 24 passed.
 
 The other checks under ``tests/`` take ``REVISION=2`` too. The four-state
 check, the lane test, the unit tests and the lane hold watch pass at both
