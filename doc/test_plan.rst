@@ -168,8 +168,9 @@ values, and a 0 on every bin whose estimate is 0.
 Changes to the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench left the lock for this change. Every earlier check is kept as it
-was, and at revision 1 every earlier expected value is the same.
+The testbench was taken out of the lock for this change, while the cases stay
+locked. Every earlier check is kept as it was, and at revision 1 every earlier
+expected value is the same.
 
 * ``REVISION`` follows ``PIM_REVISION_2``, and ``ID_VALUE`` is
   {0x504D, ``REVISION``, 0x04} instead of the fixed 0x504D_0104. The reset
@@ -178,7 +179,8 @@ was, and at revision 1 every earlier expected value is the same.
   ``exp_rev2.hex`` at revision 2 where the case has one, and otherwise raises
   a data bin's expected 0 to 1 at revision 2.
 * ``check_reliability`` judges every bin taken (null bin 0, and at revision 2
-  data bin 1 or more) and counts zeros and ones for the summaries.
+  data bin 1 or more) and counts zeros and ones, which ``score_start`` clears
+  for each case.
 * New runs ``reliability`` and ``identity``, and the revision in the first
   line of every run.
 
@@ -204,8 +206,8 @@ and at revision 2 the testbench of revision 1 reports:
    ERROR at 83956.530 ns, cycle 9065: MISMATCH test=reliability symbol 0 output 4: expected stream 0 bin 1 data fe600e rel 00, got stream 0 bin 1 data fe600e rel 01
    ERROR at 1057.305 ns, cycle 113: ID 504d0204, expected 504d0104 for revision 1
 
-An earlier run shows the same. The ``workload`` run of the revision 1
-testbench on revision 2's RTL fails at the first floored bin:
+The older runs fail in the same way. The ``workload`` run of the revision 1
+testbench on revision 2's RTL stops at the first floored bin:
 
 .. code-block:: text
 
@@ -232,8 +234,8 @@ netlist run of the four-state check reads revision 2's synthesized netlist
 (``make synth-mfix``). We ran it on both netlists with the change that added
 it, each synthesized on four threads. Revision 2's (105,867 cells, 24,808
 registers) and revision 1's both passed, with 466 core cycles and 105
-register-port cycles checked.
-The scan shift reads the layout's netlist and no ID, so it needs no define.
+register-port cycles checked. The scan shift reads the layout's netlist and no
+ID, so it needs no define.
 
 
 Lane-level and unit tests
