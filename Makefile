@@ -23,6 +23,7 @@ SDC_SHIFT := constraints/$(TOP)_shift.sdc
 
 include tools/tools.mk
 include tools/views.mk
+include tools/hooks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence sram_views signoff clean FORCE

@@ -6,7 +6,8 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
 
-backend_environment = PNR_FUNC_SDC=$(SDC_FUNC) PNR_SHIFT_SDC=$(SDC_SHIFT) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)"
+backend_environment = PNR_FUNC_SDC=$(SDC_FUNC) PNR_SHIFT_SDC=$(SDC_SHIFT) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)" \
+    PNR_HOOKS=$(PNR_HOOKS)
 
 # SRAM LEFS FOR ROUTING
 # The kit's SRAM LEFs state no antenna values. The router reads these copies, whose input pins
@@ -30,7 +31,7 @@ $(PNR_DIR)/3_cts.odb: $(BUILD)/pnr_cts.inputs
 # ROUTING
 # The route stage extracts the routed layout as the final step does, to repair hold on it.
 STAMP_FILES_pnr_route = $(PNR_DIR)/3_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
-    $(FLOW_SRAM_LEFS) flow/route.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+    $(FLOW_SRAM_LEFS) flow/route.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_route = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
 $(BUILD)/pnr_route.inputs: $(PNR_DIR)/3_cts.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
@@ -58,7 +59,7 @@ env $(pnr_environment) FINAL_SPEFS="$(FINAL_SPEFS)" $(4) $(1) flow/$(2).tcl > $(
 endef
 
 STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(FLOW_SRAM_LIBS) \
-    $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+    $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
 $(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/backend_report.tcl
+source $::env(PNR_HOOKS)
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -48,9 +49,8 @@ global_connect
 check_placement
 
 # CHECKS
-set wiring_faults [check_wiring]
-puts $summary "wiring faults: $wiring_faults"
-detailed_route -check_only -output_drc $reports/5_final_drc.rpt
+puts $summary "wiring faults: [wiring_faults]"
+routing_rule_check $reports/5_final_drc.rpt
 set violations [llength [regexp -all -inline {violation type} [exec cat $reports/5_final_drc.rpt]]]
 puts $summary "router violations: $violations"
 puts $summary "antenna violations: [check_antennas -report_file $reports/5_final_antenna.rpt]"

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/backend_report.tcl
+source $::env(PNR_HOOKS)
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -91,7 +92,7 @@ report_limit_violations $summary "after design repair on global routes" $reports
 # alone reached +0.07 ns on the same database (trial run 84).
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+missed_hold_repair $routed_hold_margin
 set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 route_globally $summary $results $reports $started
@@ -110,14 +111,16 @@ set violations [llength [regexp -all -inline {violation type} [exec cat $reports
 puts $summary "router violations after detailed routing: $violations"
 
 # The router can leave a ring of wire on a net, which the wiring check counts as a fault.
-puts $summary "markers and rings left after mending: [finish_route]"
+puts $summary "markers and rings left after mending: [routed_finish]"
 puts $summary "antenna violations after detailed routing: [check_antennas -report_file $reports/4_route_antenna.rpt]"
 
 # Extraction drops the router's patches, so the routed database is written ahead of it.
 write_db $results/4_route.odb
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+set extract_args [list -ext_model_file $rcx_rules]
+routed_extract $extract_args
 report_corner_slack $summary "after detailed routing, extracted"
 
 # CLOCK NET SLEW
@@ -134,7 +137,7 @@ foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name =~ *__clk
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 if {[array size slow_loads] > 0} {
-  follow_edits
+  routed_edits_begin
   foreach net [lsort [array names slow_loads]] {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
@@ -151,12 +154,10 @@ if {[array size slow_loads] > 0} {
       -buffer_name clkbuf_slew -net_name clknet_slew
     puts $summary "clock net $net: $count loads over [format %.2f $routed_clock_slew_limit] ns get a buffer at $middle um"
   }
-  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-    -extract_args [list -ext_model_file $rcx_rules]
-  global_route -end_incremental
-  puts $summary "markers and rings left after buffering slow clock nets: [finish_route]"
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after buffering slow clock nets: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after buffering slow clock nets, extracted"
 }
 puts $summary "clock nets with loads over the slew limit after routing: [array size slow_loads]"
@@ -231,7 +232,7 @@ for {set round 1} {$round <= $routed_tap_rounds} {incr round} {
   }
   set padded 0
   set added 0
-  follow_edits
+  routed_edits_begin
   dict for {inst mean} $means {
     set stages [expr {int(floor(($latest - $mean) / $routed_tap_pad_delay + 0.5))}]
     if {$stages <= 0} {
@@ -249,12 +250,10 @@ for {set round 1} {$round <= $routed_tap_rounds} {incr round} {
   }
   puts $summary [format "routed tap balance %d: %d taps from %.3f to %.3f ns at ss; %d taps get %d padding buffers" \
     $round [dict size $means] $earliest $latest $padded $added]
-  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-    -extract_args [list -ext_model_file $rcx_rules]
-  global_route -end_incremental
-  puts $summary "markers and rings left after routed tap balance $round: [finish_route]"
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after routed tap balance $round: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after routed tap balance $round, extracted"
   if {$added == 0} {
     break
@@ -319,17 +318,15 @@ foreach side {west east} {
   }
 }
 if {[llength $trimmed] > 0} {
-  follow_edits
+  routed_edits_begin
   foreach name $trimmed {
     [[ord::get_db_block] findInst $name] setDoNotTouch 0
   }
   remove_buffers {*}$trimmed
-  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-    -extract_args [list -ext_model_file $rcx_rules]
-  global_route -end_incremental
-  puts $summary "markers and rings left after trimming port taps: [finish_route]"
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after trimming port taps: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after trimming port taps, extracted"
 }
 puts $summary "padding buffers taken out ahead of late port taps: [llength $trimmed]"
@@ -362,18 +359,16 @@ set stages [expr {int(floor(($core_mean - $cfg_mean) / $routed_tap_pad_delay + 0
 if {$stages > 0} {
   set root [lindex [get_pins -of_objects [get_cells clkbuf_0_cfg_clk] -filter "direction == input"] 0]
   lassign [[[sta::sta_to_db_pin $root] getInst] getLocation] x y
-  follow_edits
+  routed_edits_begin
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -load_pins [get_pins clkbuf_0_cfg_clk/A] -buffer_cell $pad_buffer \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkbuf_rpad_cfg -net_name clknet_rpad_cfg
   }
-  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-    -extract_args [list -ext_model_file $rcx_rules]
-  global_route -end_incremental
-  puts $summary "markers and rings left after the register-port clock's routed balance: [finish_route]"
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after the register-port clock's routed balance: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
 }
 set cfg_sum 0.0
 foreach pin $cfg_pins {
@@ -394,14 +389,11 @@ if {$setup_slack >= $routed_setup_margin && $hold_slack >= 0.0} {
 }
 for {set pass 1} {$pass <= $routed_repair_passes && ($setup_slack < $routed_setup_margin || $hold_slack < 0.0)} \
     {incr pass} {
-  repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
-    -hold_margin $routed_hold_margin -hold_args [list -hold_missed_only] \
-    -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-  puts $summary "markers and rings left after mending the repaired routes: [finish_route]"
+  routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
+    [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] $route_args $extract_args
+  puts $summary "markers and rings left after mending the repaired routes: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after routed repair $pass, extracted"
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
@@ -422,16 +414,14 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $margin_kept_slac
 }
 set kept_nets [lsort -unique [concat {*}$kept_nets]]
 set_dont_touch $kept_nets
-follow_edits
+routed_edits_begin
 repair_design -slew_margin $extraction_slew_margin -cap_margin $routed_cap_margin
-follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-  -extract_args [list -ext_model_file $rcx_rules]
-global_route -end_incremental
+routed_edits_end $route_args $extract_args
 unset_dont_touch $kept_nets
 puts $summary "nets kept from mending slew with a margin: [llength $kept_nets]"
-puts $summary "markers and rings left after mending slew with a margin: [finish_route]"
+puts $summary "markers and rings left after mending slew with a margin: [routed_finish]"
 write_db $results/4_route.odb
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+routed_extract $extract_args
 report_corner_slack $summary "after mending slew with a margin, extracted"
 
 # HOLD BUFFERS ON SETUP ENDS
@@ -489,7 +479,7 @@ set surplus [lsort -unique $surplus]
 set resized {}
 
 if {[llength $surplus] > 0 || [dict size $input_paths] > 0} {
-  follow_edits
+  routed_edits_begin
 
   # Input delay cells
   dict for {port cells} $input_paths {
@@ -540,12 +530,10 @@ if {[llength $surplus] > 0 || [dict size $input_paths] > 0} {
     remove_buffers {*}$surplus
   }
 
-  follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-    -extract_args [list -ext_model_file $rcx_rules]
-  global_route -end_incremental
-  puts $summary "markers and rings left after the surplus hold step: [finish_route]"
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after the surplus hold step: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after the surplus hold step, extracted"
   foreach change $resized {
     lassign $change name port old_master new_master last setup_before hold_before
@@ -568,11 +556,8 @@ read_sdc $::env(PNR_SHIFT_SDC)
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 1 -setup_margin 0.0 -hold_margin $routed_hold_margin -skip_design \
-  -hold_args [list -hold_missed_only] \
-  -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-puts $summary "markers and rings left after shift mode hold repair: [finish_route]"
+routed_repair 1 0.0 $routed_hold_margin {} $route_args $extract_args
+puts $summary "markers and rings left after shift mode hold repair: [routed_finish]"
 report_corner_slack $summary "shift mode, after its hold repair, extracted"
 # The shift SDC's case analysis and port delays on ports that the functional SDC leaves free go
 # before that SDC is read again.
@@ -582,7 +567,7 @@ unset_output_delay -clock [get_clocks clk] [get_ports scan_out*]
 read_sdc $::env(PNR_FUNC_SDC)
 set_propagated_clock [all_clocks]
 write_db $results/4_route.odb
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+routed_extract $extract_args
 report_corner_slack $summary "functional mode again, extracted"
 
 # LIMITS AND THE SCAN ENABLE TREE
@@ -607,16 +592,14 @@ for {set pass 1} {$pass <= $scan_tree_passes && $over_limits > 0} {incr pass} {
   # their recovery misses (2 ns on one layout) would undo every round.
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_false_path -from [get_ports {rst_n cfg_rst_n}]
-  repair_routed_timing -rounds 1 -skip_hold -setup_margin 0.0 \
-    -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  routed_repair 1 0.0 {} [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
+    $route_args $extract_args
   unset_path_exceptions -from [get_ports {rst_n cfg_rst_n}]
   read_sdc $::env(PNR_FUNC_SDC)
   set_propagated_clock [all_clocks]
-  puts $summary "markers and rings left after mending the scan enable tree: [finish_route]"
+  puts $summary "markers and rings left after mending the scan enable tree: [routed_finish]"
   write_db $results/4_route.odb
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract $extract_args
   report_corner_slack $summary "after mending the scan enable tree $pass, extracted"
   report_limit_violations $summary "after mending the scan enable tree $pass" $reports/4_route_limits_routed.rpt
   set over_limits [report_limit_violations $summary "after mending the scan enable tree $pass" \
@@ -639,7 +622,7 @@ foreach corner {slow fast} {
 }
 report_corner_slack $summary "routed, extracted as sign-off extracts"
 set held {}
-follow_edits
+routed_edits_begin
 foreach path_end [find_timing_paths -path_delay min -slack_max $final_hold_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
   # The delay goes ahead of the last input on the path whose net and cell repair may change: the
@@ -684,13 +667,11 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $final_hold_margi
   puts $summary [format "final hold: %s %.3f ns, setup %.3f ns, %d delay cells ahead of %s" $name $hold $setup \
     [llength $cells] [get_full_name $pin]]
 }
-follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] \
-  -extract_args [list -ext_model_file $rcx_rules]
-global_route -end_incremental
-puts $summary "markers and rings left after hold on the final extraction: [finish_route]"
+routed_edits_end $route_args $extract_args
+puts $summary "markers and rings left after hold on the final extraction: [routed_finish]"
 puts $summary "ends given delay cells on the final extraction: [llength $held]"
 write_db $results/4_route.odb
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+routed_extract $extract_args
 report_corner_slack $summary "after hold on the final extraction, extracted"
 
 # REPORTS
