@@ -120,17 +120,41 @@ all: equivalence
 CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 
 # SIGN-OFF
-# The whole sign-off of the routed design and of the ECO revision, then the
-# project's own checks of what the command does not measure.
-# SIGNOFF_FLAGS=--record writes both revisions' figures to runs/signoff.csv.
+# The whole sign-off of each revision, one after the other, then the project's
+# own checks of what the command does not measure.
+# SIGNOFF_FLAGS=--record writes the revisions' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+# Cores of each revision's sign-off run
+# A run's checks share its cores, and with too many beside it the rtl check's
+# RTL reader was stopped for memory on a 48 GiB machine. Each run's wall time
+# and peak resident memory go to build/signoff_memory/NAME.json, from which
+# these counts are set.
+SIGNOFF_JOBS_base ?= 6
+SIGNOFF_JOBS_eco ?= 6
+SIGNOFF_JOBS_mfix ?= 6
+SIGNOFF_JOBS_eco_mfix ?= 6
+SIGNOFF_MEMORY_DIR := $(BUILD)/signoff_memory
+
+# Metal-fixed revisions
+# $(TOP)_mfix and $(ECO_NAME)_mfix are built by the make target named here and
+# signed off only when it is set.
+SIGNOFF_MFIX_TARGET :=
+
+# $(call signoff_run,CONFIGURATION,REVISION)
+signoff_run = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY_DIR)/$(1).json -- \
+    signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(2)) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
 # on lines of their own and leave their verdict in a file. The views are built
 # first, because sign-off compares the committed ones in views/ with them.
-signoff: all eco views
+signoff: all eco views $(SIGNOFF_MFIX_TARGET)
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	mkdir -p $(SIGNOFF_MEMORY_DIR)
+	$(call signoff_run,$(TOP),base)
+	$(call signoff_run,$(ECO_NAME),eco)
+	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(TOP)_mfix,mfix),@echo "signoff: $(TOP)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
+	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(ECO_NAME)_mfix,eco_mfix),@echo "signoff: $(ECO_NAME)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
 	$(MAKE) -k checks eco-checks
 	test ! -e $(BUILD)/signoff.failed
 
