@@ -1,4 +1,5 @@
 # LAYOUT HOOKS
-# The route and final stages source these procs for the commands that are the
-# layout program's own, so that their scripts keep to OpenROAD's commands.
+# The tree, route and final stages and the ECO source these procs for the
+# layout program's own commands and options, so that their scripts keep to
+# OpenROAD's.
 PNR_HOOKS := tools/layout_hooks.tcl

@@ -1,3 +1,9 @@
+# CLOCK TREE
+# The bounds on skew and slew are options of laypnr's tree builder.
+proc bounded_clock_tree {max_skew max_slew options} {
+  clock_tree_synthesis {*}$options -max_skew $max_skew -max_slew $max_slew
+}
+
 # ROUTED EDITS
 # follow_edits opens an incremental session before the netlist changes, and its second call places
 # and routes what changed and extracts again. global_route -end_incremental closes the session.
