@@ -9,7 +9,7 @@ ECO_SDC_SHIFT := eco/$(ECO_NAME)_shift.sdc
 ECO_OUTPUTS := $(foreach suffix,.odb .def .v _supplies.v .spef _fast.spef,$(ECO_BUILD)/$(ECO_NAME)$(suffix))
 
 STAMP_FILES_eco = $(FINAL_OUTPUTS) $(PNR_DIR)/5_final_fast.spef $(ECO_SDC_FUNC) $(SDC_FUNC) \
-    $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) eco/eco.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+    $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) eco/eco.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_eco = --setting "$(PNR_VERSION)" --setting "ECO_THREADS=$(ECO_THREADS)"
 $(BUILD)/eco.inputs: $(FINAL_OUTPUTS) $(FLOW_SRAM_LIBS)
 
@@ -19,7 +19,7 @@ $(ECO_OUTPUTS) &: $(BUILD)/eco.inputs
 	env ECO_BASE=$(PNR_DIR)/5_final.odb ECO_BASE_SPEF=$(PNR_DIR)/5_final.spef \
 	    ECO_BASE_SPEF_FAST=$(PNR_DIR)/5_final_fast.spef ECO_SDC=$(ECO_SDC_FUNC) ECO_NAME=$(ECO_NAME) \
 	    ECO_RESULTS=$(ECO_BUILD) ECO_REPORTS=$(ECO_BUILD)/reports ECO_THREADS=$(ECO_THREADS) \
-	    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" $(PNR_RUN) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	    || { tail -n 30 $(ECO_BUILD)/eco.log; exit 1; }
 
 # GDS

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/backend_settings.tcl
 source [file dirname [info script]]/../flow/backend_report.tcl
+source $::env(PNR_HOOKS)
 
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)
@@ -106,9 +107,9 @@ proc report_port_slack {summary title table} {
 # at the fast one, as at the base's finish.
 proc extract_corners {slow_spef fast_spef} {
   global rcx_rules rcx_rules_fast
-  extract_parasitics -for_timing -ext_model_file $rcx_rules_fast
+  routed_extract [list -ext_model_file $rcx_rules_fast]
   write_spef $fast_spef
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  routed_extract [list -ext_model_file $rcx_rules]
   write_spef $slow_spef
   read_spef -corner slow $slow_spef
   read_spef -corner fast $fast_spef
@@ -595,7 +596,7 @@ check_placement
 puts $summary "fill and decap cells: $restored of [llength $base_fillers] back in place, new decaps beside $npc_spaced_cell replaced: $replaced"
 
 # CHECKS
-detailed_route -check_only -output_drc $reports/eco_final_drc.rpt
+routing_rule_check $reports/eco_final_drc.rpt
 set violations [llength [regexp -all -inline {violation type} [exec cat $reports/eco_final_drc.rpt]]]
 puts $summary "router violations: $violations"
 

@@ -20,7 +20,7 @@ $(BUILD)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/sram_lef.py
 
 # CLOCK TREE
 STAMP_FILES_pnr_cts = $(PNR_DIR)/2_place.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(FLOW_SRAM_LIBS) \
-    flow/cts.tcl flow/clock_trunk.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) tools/tools.mk
+    flow/cts.tcl flow/clock_trunk.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_cts = $(STAMP_SETTINGS_pnr)
 $(BUILD)/pnr_cts.inputs: $(PNR_DIR)/2_place.odb $(FLOW_SRAM_LIBS)
 

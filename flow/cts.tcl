@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/backend_report.tcl
+source $::env(PNR_HOOKS)
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -352,10 +353,10 @@ puts $summary "trunk buffers: $trunk_buffers"
 # A skew bound of 0 spends no skew on data paths.
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 set tap_nets [lmap tap [concat $core_taps $port_taps] {[lindex $tap 3] getName}]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
+bounded_clock_tree $clock_max_skew $clock_max_slew [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
-  -clk_nets [concat $tap_nets [list [$cfg_net getName]]]
+  -clk_nets [concat $tap_nets [list [$cfg_net getName]]]]
 
 # BALANCE
 # The taps are brought to the latest tap of their set on placement estimates: first by clock buffers

@@ -17,7 +17,7 @@ read_spef -corner slow $::env(ECO_SPEF)
 # setup path are written with their late arrival.
 set out [open $::env(ECO_ARRIVALS) w]
 foreach port [get_ports {bin_valid bin_data* bin_rel* bin_stream* bin_index*}] {
-  set ends [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1]
+  set ends [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 1]
   if {[llength $ends] == 0} {
     error "no timed path to [get_full_name $port]"
   }
