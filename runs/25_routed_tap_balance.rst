@@ -36,8 +36,8 @@ the fast one (aim 0.25), the west port registers reached 3.007 ns (aim 2.9),
 at most) and ``cfg_clk`` trailed the core by 0.503 ns (aim 0.3).
 
 Reading run 45's tree (a walk of the routed database from each register's
-clock pin up to the clock port, ``laypnr`` with a short script outside the
-project) showed where the spread came from:
+clock pin up to the clock port, in the layout program with a short script
+outside the project) showed where the spread came from:
 
 - 179 core registers arrived after 5.05 ns, up to 5.43 ns, where 99% of them
   arrived between 4.60 and 5.02 ns. They hung on taps whose registers spread

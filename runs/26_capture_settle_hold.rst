@@ -22,8 +22,8 @@ Causes
 ------
 
 **Capture registers.** Reading run 52's tree-stage database with the strip
-procedure of run 55 and a trace of its choices (a ``laypnr`` script outside
-the project): in ``u_est_ram0``'s strip the row next to the macro holds a tap
+procedure of run 55 and a trace of its choices (a layout program script
+outside the project): in ``u_est_ram0``'s strip the row next to the macro holds a tap
 every 13.8 µm, since the tap rule doubles the taps in a row beside a macro,
 so its gaps are 13.34 µm wide. ``sedfxtp_1`` is 13.34 µm wide and fits there;
 ``sedfxtp_2`` (13.80 µm) and ``sedfxtp_4`` (14.72 µm) do not. The tree stage's
@@ -56,10 +56,10 @@ Changes tried
 - Smaller padding buffers. In a chain that drives the next buffer or a tap,
   at the slow corner a stage of ``clkbuf_1`` gives 0.199 ns, ``clkbuf_2``
   0.181, ``clkbuf_4`` 0.216 and ``clkbuf_8`` 0.198 ns; at the fast corner
-  0.072, 0.066, 0.077 and 0.072 ns (a ``laypnr`` session on the kit's
+  0.072, 0.066, 0.077 and 0.072 ns (a layout program session on the kit's
   Liberty, 2 fF of wire a stage).
-- Hold repair after the tree stage pads only the ends under its margin
-  (``-hold_missed_only``), on global routes and in routed repair.
+- Hold repair after the tree stage pads only the ends under its margin, on
+  global routes and in routed repair (the hook procs of ``tools/``).
 - The route stage's step that takes surplus hold buffers off paths short of
   setup may choose one of the delay cells behind an input port too, held to
   the input hold margin (0.10 ns).
