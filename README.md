@@ -125,9 +125,6 @@ Weaknesses found and not yet answered:
   on global routes inserted 3,373 buffers on one trial and none on the next,
   and three trials (90 to 92) ended with 159 to 204 pins of the scan enable
   tree over the slew limit, whose cause was not traced (run record 27).
-- The route stage calls three of the layout program's own commands
-  (`repair_routed_timing`, `follow_edits`, `finish_route`) outside `tools/`,
-  where the project's rule keeps to OpenROAD's commands.
 - Sign-off's RTL check rests 1,467 of its 74,810 compare points, the lanes'
   partial products and the detector's correlator halves, on 20,000 random
   cycles; the project's equivalence job proves the whole netlist.
