@@ -125,9 +125,6 @@ Weaknesses found and not yet answered:
   on global routes inserted 3,373 buffers on one trial and none on the next,
   and three trials (90 to 92) ended with 159 to 204 pins of the scan enable
   tree over the slew limit, whose cause was not traced (run record 27).
-- The route stage calls three of the layout program's own commands
-  (`repair_routed_timing`, `follow_edits`, `finish_route`) outside `tools/`,
-  where the project's rule keeps to OpenROAD's commands.
 - Sign-off's RTL check rests 1,467 of its 74,810 compare points, the lanes'
   partial products and the detector's correlator halves, on 20,000 random
   cycles; the project's equivalence job proves the whole netlist.
@@ -163,7 +160,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
-| `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision and the project's own checks (`SIGNOFF_FLAGS=--record` writes both revisions' figures to `runs/signoff.csv`) |
+| `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision, one after the other, and the project's own checks (`SIGNOFF_FLAGS=--record` writes the revisions' figures to `runs/signoff.csv`); each run takes the cores that `SIGNOFF_JOBS_base`, `SIGNOFF_JOBS_eco`, `SIGNOFF_JOBS_mfix` or `SIGNOFF_JOBS_eco_mfix` gives and leaves its wall time and peak memory in `build/signoff_memory/NAME.json`, and the metal-fixed revisions join once `SIGNOFF_MFIX_TARGET` names the make target that builds them |
 | `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate, the ECO pin check and the floorplan check, each with the bad input it must fail on |
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make revision-runs revision-runs-bad` | the testbench's reliability and identity runs on the RTL, and the same runs failing under the other revision's testbench; `REVISION=2` gives these, the four-state check of the RTL, the lane and unit tests and the hold watch the metal-fixed revisions' function |
