@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/backend_report.tcl
+source [file dirname [info script]]/spares.tcl
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -1080,6 +1081,7 @@ foreach group $settled {
   }
 }
 
+puts $summary [spare_check $block $results/2_place_spares.txt]
 write_db $results/3_cts.odb
 
 # REPORTS

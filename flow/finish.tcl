@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/backend_report.tcl
+source [file dirname [info script]]/spares.tcl
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -54,6 +55,8 @@ detailed_route -check_only -output_drc $reports/5_final_drc.rpt
 set violations [llength [regexp -all -inline {violation type} [exec cat $reports/5_final_drc.rpt]]]
 puts $summary "router violations: $violations"
 puts $summary "antenna violations: [check_antennas -report_file $reports/5_final_antenna.rpt]"
+
+puts $summary [spare_check $block $results/2_place_spares.txt]
 
 # OUTPUTS
 # Sign-off reads the DEF. The netlist leaves out decap and fill cells, which have no function.

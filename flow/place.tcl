@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/units.tcl
 source [file dirname [info script]]/fanout.tcl
+source [file dirname [info script]]/spares.tcl
 
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
@@ -139,6 +140,19 @@ foreach name $capture_groups {
   puts "$name: registers back under their pins, farthest [format %.1f $farthest] um"
 }
 
+# SPARE CELLS
+# Spares go in after the chains are stitched, so that no spare flop joins a chain, and ahead of
+# repair and legalization, which make room for them. They are fixed once legal.
+set spare_cells {}
+set cluster 0
+foreach anchor [spare_plan [ord::get_db_block] [cell_units [ord::get_db_block]]] {
+  lappend spare_cells {*}[spare_insert [ord::get_db_block] $cluster $anchor]
+  puts "spare cluster $cluster: unit [lindex $anchor 0], at [[lindex $anchor 1] getName]"
+  incr cluster
+}
+set spare_clusters_placed $cluster
+global_connect
+
 # FANOUT TREES
 foreach driver $wide_drivers {
   lassign $driver name pin
@@ -163,6 +177,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # DETAILED PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+foreach inst $spare_cells {
+  $inst setPlacementStatus LOCKED
+}
 
 # SETUP REPAIR
 # Timing-driven placement leaves paths that sizing and buffering alone mend,
@@ -179,6 +196,7 @@ check_placement
 write_db $results/2_place.odb
 write_def $results/2_place.def
 write_verilog $results/2_place.v
+spare_record [ord::get_db_block] $results/2_place_spares.txt
 
 # REPORTS
 estimate_parasitics -placement
@@ -187,6 +205,12 @@ puts $report "placed, slow corner, 5% OCV, placement parasitics"
 puts $report "before setup repair: wns [format %.3f $unrepaired_wns] ns, tns [format %.3f $unrepaired_tns] ns"
 puts $report "wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
 puts $report "hold wns [format %.3f [sta::worst_slack -min]] ns"
+set spare_area 0.0
+foreach inst $spare_cells {
+  set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+}
+puts $report [format "spare cells: %d in %d clusters, %.0f um2, fixed" [llength $spare_cells] $spare_clusters_placed \
+  $spare_area]
 
 # The scan enable must reach its flops through a buffer tree, not straight from the port.
 set level [list [[[ord::get_db_block] findBTerm scan_en] getNet]]

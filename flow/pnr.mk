@@ -2,7 +2,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_RUN ?= $(PNR) -exit
 PNR_THREADS := 8
-PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl flow/units.tcl flow/fanout.tcl
+PNR_SCRIPTS := flow/settings.tcl flow/scan.tcl flow/units.tcl flow/fanout.tcl flow/spares.tcl
 
 pnr_environment = PNR_TOP=$(TOP) PNR_THREADS=$(PNR_THREADS) \
     PNR_RESULTS=$(PNR_DIR) PNR_REPORTS=$(PNR_DIR)/reports \
@@ -31,7 +31,7 @@ STAMP_FILES_pnr_place = $(PNR_DIR)/1_floorplan.odb $(SYNTH_SDC) $(FLOW_SRAM_LIBS
 STAMP_SETTINGS_pnr_place = $(STAMP_SETTINGS_pnr)
 $(BUILD)/pnr_place.inputs: $(PNR_DIR)/1_floorplan.odb $(SYNTH_SDC)
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(BUILD)/pnr_place.inputs
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place_spares.txt &: $(BUILD)/pnr_place.inputs
 	$(call run_pnr_stage,place,2_place)
 
 .PHONY: floorplan place floorplan-check floorplan-check-bad layout-picture signoff-early

@@ -701,6 +701,8 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast -f
 report_clock_skew -setup -digits 3 > $reports/4_route_skew.rpt
 report_clock_skew -hold -digits 3 >> $reports/4_route_skew.rpt
 report_design_area
+source [file dirname [info script]]/spares.tcl
+puts $summary [spare_check [ord::get_db_block] $results/2_place_spares.txt]
 report_runtime $summary $started
 close $summary
 puts [exec cat $reports/4_route.txt]

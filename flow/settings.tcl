@@ -95,6 +95,23 @@ set fanout_trunk_buffer sky130_fd_sc_hd__buf_16
 set placed_utilization_max 0.68
 set region_utilization_max 0.80
 
+# Spare cells for metal-only fixes, as kit cell names without the library prefix and a count of each
+# in every cluster.
+set spare_cluster {
+  inv_2 2  inv_4 1  buf_2 1  buf_4 1
+  nand2_2 1  nand3_1 1  nand4_1 1  nor2_2 1  nor3_1 1  nor4_1 1
+  and2_2 1  and3_1 1  or2_2 1  or3_1 1
+  a21oi_2 1  o21ai_2 1  a22oi_1 1  o22ai_1 1  a31o_1 1
+  mux2_2 1  xor2_1 1  xnor2_1 1  dlygate4sd3_1 2
+  sdfrtp_1 1  sedfxtp_1 1
+}
+set spare_ties 2                       ;# conb_1 in each cluster, for 70 tied inputs at the fanout limit
+set spare_clusters 54                  ;# shared by unit cell area, before cover clusters
+set spare_units {g_lane* u_pulse_det u_fft64 u_out_stage u_pim_regs}   ;# at least one cluster each
+set spare_reach 300.0                  ;# um from every register to all cells of one complete cluster
+set spare_spread 40.0                  ;# um of the reach kept for a legalized cluster's own extent
+set spare_row_width 24.0               ;# um of row that a cluster is stacked in before legalization
+
 # GLOBAL ROUTING
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
