@@ -107,7 +107,7 @@ set spare_cluster {
 }
 set spare_ties 2                       ;# conb_1 in each cluster, for 70 tied inputs at the fanout limit
 set spare_clusters 54                  ;# shared by unit cell area, before cover clusters
-set spare_units {g_lane* u_pulse_det u_fft64 u_out_stage u_pim_regs}   ;# at least one cluster each
+set spare_units {g_lane* 1 u_pulse_det 1 u_fft64 1 u_out_stage 1 u_pim_regs 2}   ;# least clusters of a unit
 set spare_reach 300.0                  ;# um from every register to all cells of one complete cluster
 set spare_spread 40.0                  ;# um of the reach kept for a legalized cluster's own extent
 set spare_row_width 24.0               ;# um of row that a cluster is stacked in before legalization

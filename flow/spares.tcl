@@ -99,9 +99,9 @@ proc spare_plan {block units} {
       continue
     }
     set count [expr {int(round($::spare_clusters * [dict get $area $unit] / $total))}]
-    foreach pattern $::spare_units {
+    foreach {pattern least} $::spare_units {
       if {[string match $pattern $unit]} {
-        set count [expr {max($count, 1)}]
+        set count [expr {max($count, $least)}]
       }
     }
     set points [dict get $registers $unit]
