@@ -135,7 +135,7 @@ signoff: all eco views
 
 # The flow gate, the ECO pin check and the floorplan check join the project's
 # own checks of the layout.
-checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad
+checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad spare-reach spare-reach-bad
 
 # LANDING CHECKS
 .PHONY: ci flow-gate flow-gate-bad
@@ -186,6 +186,22 @@ eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
 	! $(eco_pins) --def $(ECO_DIR)/bad.def > $(ECO_DIR)/bad.txt
 	grep 'macro u_est_ram2.u_macro' $(ECO_DIR)/bad.txt
 	grep 'bin_valid has no register' $(ECO_DIR)/bad.txt
+
+# SPARE CELLS
+# Every register within the reach of a complete cluster of spare cells, on the final layout.
+SPARE_DIR := $(BUILD)/spare_reach
+
+.PHONY: spare-reach spare-reach-bad
+spare-reach: $(PNR_DIR)/5_final.def
+	python3 scripts/spare_reach.py $< --settings flow/settings.tcl
+
+# The check must fail on a copy with one cell taken out of cluster 0.
+spare-reach-bad: $(PNR_DIR)/5_final.def
+	mkdir -p $(SPARE_DIR)
+	grep -v '^    - spare_0_nor4_1_0 ' $< > $(SPARE_DIR)/bad.def
+	! python3 scripts/spare_reach.py $(SPARE_DIR)/bad.def --settings flow/settings.tcl > $(SPARE_DIR)/bad.txt
+	grep '^FAIL  cluster 0 lacks sky130_fd_sc_hd__nor4_1x1' $(SPARE_DIR)/bad.txt
+CLEAN_DIRS += $(SPARE_DIR)
 
 # CLOCK NETWORK MEASUREMENT
 # The clock power by part at the typical corner, and the clock paths of the

@@ -449,9 +449,11 @@ def check_chains(design, masters, settings, report):
         through = next((p for p in CLOCK_THROUGH if (source[0], p) in net_of), None)
         return clock_root(source[0], through, depth + 1) if through else None
 
+    # Spare flops stand outside the chains with their scan pins tied, so they are not counted.
     scan_flops = {name for name, c in design["components"].items()
-                  if re.search(r"__se?df", c["master"]) and (name, "SCD") in net_of}
-    all_scan = {name for name, c in design["components"].items() if re.search(r"__se?df", c["master"])}
+                  if re.search(r"__se?df", c["master"]) and (name, "SCD") in net_of and not name.startswith("spare_")}
+    all_scan = {name for name, c in design["components"].items()
+                if re.search(r"__se?df", c["master"]) and not name.startswith("spare_")}
     first_stage = re.compile(settings["sync_first_stage"])
     lengths = []
     seen = set()

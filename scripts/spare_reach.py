@@ -73,6 +73,7 @@ def main():
     # TIES
     spare_names = {name for names in clusters.values() for name in names}
     for net, pins in design["nets"].items():
+        pins = [(instance, pin) for instance, pin in pins if instance in components]
         spares = [(instance, pin) for instance, pin in pins if instance in spare_names]
         if not spares:
             continue
