@@ -200,10 +200,19 @@ proc spare_insert {block cluster anchor} {
   }
 
   # Cells
+  # The anchor is not yet legal after global placement, so it is taken to the nearest row and site.
   lassign [[lindex $anchor 1] getLocation] anchor_x anchor_y
-  set row_width [expr {int($::spare_row_width * $dbu / $site) * $site}]
   set core [$block getCoreArea]
-  set first_x [expr {max([$core xMin], $anchor_x - $row_width / 2)}]
+  set nearest_y ""
+  foreach y [dict keys $orients] {
+    if {$nearest_y eq "" || abs($y - $anchor_y) < abs($nearest_y - $anchor_y)} {
+      set nearest_y $y
+    }
+  }
+  set anchor_y $nearest_y
+  set anchor_x [expr {[$core xMin] + int(round(double($anchor_x - [$core xMin]) / $site)) * $site}]
+  set row_width [expr {int($::spare_row_width * $dbu / $site) * $site}]
+  set first_x [expr {max([$core xMin], $anchor_x - $row_width / $site / 2 * $site)}]
   set first_x [expr {min($first_x, [$core xMin] + ([$core xMax] - [$core xMin] - 2 * $row_width) / $site * $site)}]
   set offsets {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6}
   set row 0
