@@ -192,8 +192,10 @@ eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
 SPARE_DIR := $(BUILD)/spare_reach
 
 .PHONY: spare-reach spare-reach-bad
+# The lanes' output words and the register block's read data and address take the first known fix.
 spare-reach: $(PNR_DIR)/5_final.def
-	python3 scripts/spare_reach.py $< --settings flow/settings.tcl
+	python3 scripts/spare_reach.py $< --settings flow/settings.tcl \
+	    --near 'u_bin_lane\.out_word\[' --near 'u_pim_regs\.read_data\[' --near 'u_pim_regs\.hold_addr\['
 
 # The check must fail on a copy with one cell taken out of cluster 0.
 spare-reach-bad: $(PNR_DIR)/5_final.def

@@ -22,6 +22,8 @@ def main():
         description="Distance from every register to the nearest complete cluster of spare cells.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--near", action="append", default=[], metavar="REGEX",
+                        help="also print the nearest complete cluster of the registers whose names match")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -99,6 +101,7 @@ def main():
                           min(cx - cy for cx, cy in cells), max(cx - cy for cx, cy in cells))
                 for cluster, cells in complete.items()}
     worst = (0.0, None, None)
+    nearest_of = {}
     serving = defaultdict(set)
     served = defaultdict(Counter)
     unit_worst = defaultdict(float)
@@ -110,6 +113,7 @@ def main():
             distance = max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
             if distance < best[0]:
                 best = (distance, cluster)
+        nearest_of[name] = best
         unit = unit_of(name)
         serving[unit].add(best[1])
         served[best[1]][unit] += 1
@@ -137,6 +141,16 @@ def main():
     print(f"{'unit':<22} {'clusters':>8} {'nearest to':>10} {'worst um':>8}")
     for unit in sorted(serving):
         print(f"{unit:<22} {owned[unit]:>8} {len(serving[unit]):>10} {unit_worst[unit]:>8.1f}")
+    for pattern in args.near:
+        matched = [name for name in registers if re.search(pattern, name.replace("\\", ""))]
+        if not matched:
+            problems.append(f"no register matches {pattern}")
+            continue
+        clusters_near = Counter(nearest_of[name][1] for name in matched)
+        farthest = max(nearest_of[name][0] for name in matched)
+        print(f"near {pattern}: {len(matched)} registers, nearest clusters "
+              + ", ".join(f"{cluster} ({count})" for cluster, count in sorted(clusters_near.items()))
+              + f", farthest {farthest:.1f} um")
     for problem in problems:
         print(f"FAIL  {problem}")
     print("spare reach: " + ("FAIL" if problems else "PASS"))
