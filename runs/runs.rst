@@ -969,3 +969,23 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 1 cell resized
      - `27_clock_power.rst <27_clock_power.rst>`_
+   * - 96
+     - trial, 85a5acc
+     - placement, stopped at the first spare cluster's insertion
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `run96.rst <run96.rst>`_
+   * - 97
+     - trial, 6b9e36e
+     - GDS; make eco; spare reach, floorplan checks and equivalence pass; 65 spare clusters (1,885 cells)
+     - +0.043
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 67.03% of the free core area, 16,347 of spares
+     - `run96.rst <run96.rst>`_
