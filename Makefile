@@ -291,6 +291,12 @@ spare-reach-bad: $(PNR_DIR)/5_final.def
 	grep '^FAIL  cluster 0 lacks sky130_fd_sc_hd__nor4_1x1' $(SPARE_DIR)/bad.txt
 CLEAN_DIRS += $(SPARE_DIR)
 
+# The cluster map of the integration notes: make spare-map SPARE_RUN=98
+SPARE_RUN ?=
+.PHONY: spare-map
+spare-map: $(PNR_DIR)/5_final.def
+	python3 scripts/spare_reach.py $< --settings flow/settings.tcl --map doc/spares_$(TOP).rst --run "$(SPARE_RUN)"
+
 # CLOCK NETWORK MEASUREMENT
 # The clock power by part at the typical corner, and the clock paths of the
 # latest free and gated taps at the slow corner, on the layout of a sign-off
