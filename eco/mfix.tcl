@@ -1,0 +1,597 @@
+source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/backend_settings.tcl
+source [file dirname [info script]]/../flow/backend_report.tcl
+
+set results $::env(MFIX_RESULTS)
+set reports $::env(MFIX_REPORTS)
+set name $::env(MFIX_NAME)
+set_thread_count $::env(MFIX_THREADS)
+set started [clock seconds]
+
+# READ DESIGN
+foreach lib [concat $slow_libs $sram_libs] { read_liberty $lib }
+read_db $::env(MFIX_BASE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set summary [open $reports/mfix.txt w]
+set filler_masters [concat $decap_cells $fill_cells]
+
+# BASE LAYOUT
+# Every cell is recorded with its master and place, and every net with its wiring, so that the
+# report can show that only the touched nets changed.
+proc net_signature {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire length]"}]
+}
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set base_wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_wires [$net getName] [net_signature $net]
+  }
+}
+
+# REGISTERS BY NAME
+# Synthesis keeps each register's RTL name and appends the kind of flop to it
+# (g_lane[0].u_bin_lane.out_word[24]$_DFFE_PP_), and the database may escape the brackets.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  set plain [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*)\$_[A-Z0-9_]+$} $plain -> register]} {
+    dict set registers $register $inst
+  }
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "no register $name in the layout"
+  }
+  return [dict get $registers $name]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc input_iterms {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }]
+}
+
+proc is_inverter {inst} {
+  set cell [get_lib_cells */[[$inst getMaster] getName]]
+  return [expr {[llength $cell] > 0 && [get_property $cell is_inverter]}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# SPARE CELLS
+# A spare is unused while its output is open and every input sits on its cluster's tie nets.
+set spare_pattern {^spare_\d+_\w+_\d+$}
+set tie_net_pattern {spare_*_tie_*}
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp $spare_pattern [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(.+)_\d+$} $master -> kind]} {
+    continue
+  }
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set unused 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match $tie_net_pattern [$net getName]])} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    lappend spares [list $inst $kind {*}[centre $inst]]
+  }
+}
+# The patch nets are routed while every other wire is held in place, so a spare whose signal pin
+# lies under another net's met1 cannot be reached and is left out. Tie nets do not count, since
+# the patch reroutes them.
+set grid_step [expr {10 * $dbu}]
+set spare_cells [dict create]
+foreach item $spares {
+  set box [[lindex $item 0] getBBox]
+  for {set gx [expr {[$box xMin] / $grid_step}]} {$gx <= [$box xMax] / $grid_step} {incr gx} {
+    for {set gy [expr {[$box yMin] / $grid_step}]} {$gy <= [$box yMax] / $grid_step} {incr gy} {
+      dict lappend spare_cells "$gx $gy" [lindex $item 0]
+    }
+  }
+}
+set shut_in [dict create]
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set met1 [[ord::get_db_tech] findLayer met1]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [string match $tie_net_pattern [$net getName]]} {
+    continue
+  }
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    if {![$shape isVia] && [$shape getTechLayer] ne $met1} {
+      continue
+    }
+    if {[$shape isVia] && ([$shape getTechVia] eq "NULL" || [[$shape getTechVia] getBottomLayer] ne $met1
+        && [[$shape getTechVia] getTopLayer] ne $met1)} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set gx [expr {$x0 / $grid_step}]} {$gx <= $x1 / $grid_step} {incr gx} {
+      for {set gy [expr {$y0 / $grid_step}]} {$gy <= $y1 / $grid_step} {incr gy} {
+        if {![dict exists $spare_cells "$gx $gy"]} {
+          continue
+        }
+        foreach inst [dict get $spare_cells "$gx $gy"] {
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+              continue
+            }
+            set pin [$iterm getBBox]
+            if {[$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
+              dict set shut_in [$inst getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+}
+set spares [lmap item $spares {
+  if {[dict exists $shut_in [[lindex $item 0] getName]]} continue
+  set item
+}]
+puts $summary "spare cells left out because another net's met1 lies on a signal pin: [dict size $shut_in]"
+
+set spare_kinds [dict create]
+foreach item $spares {
+  dict incr spare_kinds [lindex $item 1]
+}
+puts $summary "unused spare cells: [llength $spares] ([join [lmap {kind count} [lsort -stride 2 $spare_kinds] {
+  string cat $kind " " $count}] {, }])"
+
+proc take_spare {kind point} {
+  global spares
+  lassign $point x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach item $spares {
+    lassign $item inst item_kind sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$item_kind eq $kind && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no unused spare $kind is left"
+  }
+  set inst [lindex $spares $best 0]
+  set spares [lreplace $spares $best $best]
+  return $inst
+}
+
+# EDITS
+# Every net that gains or loses a pin is touched and rerouted, the spares' tie nets among them.
+set touched [dict create]
+set patch_rows {}
+
+proc attach {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] $net
+}
+
+# One patch gate: the nearest unused spare of the kind to the point drives a new net named for
+# what it carries, from the given input nets in pin order.
+proc patch_gate {group net_name kind inputs point} {
+  global block patch_rows dbu
+  set spare [take_spare $kind $point]
+  set net [odb::dbNet_create $block $net_name]
+  if {$net eq "NULL"} {
+    error "net $net_name exists already"
+  }
+  set pins [input_iterms $spare]
+  if {[llength $pins] != [llength $inputs]} {
+    error "[$spare getName] has [llength $pins] inputs where $kind needs [llength $inputs]"
+  }
+  set connections {}
+  foreach iterm $pins input $inputs {
+    attach $iterm $input
+    lappend connections "[[$iterm getMTerm] getName]=[$input getName]"
+  }
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal]} {
+      attach $iterm $net
+    }
+  }
+  lassign [centre $spare] x y
+  lappend patch_rows [list $group $net_name [$spare getName] $kind [format "%.1f %.1f" \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] [join $connections " "]]
+  return $net
+}
+
+# Long patch nets are driven through spare buffers about this far apart.
+set relay_span [expr {round(300.0 * $dbu)}]
+
+proc relay {group net from to} {
+  global relay_span
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil(double($length) / $relay_span)) - 1}]
+  set stem [$net getName]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set point [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    set net [patch_gate $group ${stem}_relay$stage buf [list $net] $point]
+  }
+  return $net
+}
+
+# RELIABILITY FLOOR
+# Each lane's output word register out_word takes {rel, Q, I} while run and out_step are high and
+# holds itself otherwise, and a null bin (out_null) clears the rel byte out_word[31:24]. A data bin
+# whose byte is 0 must read 1, so bit 24 is set where the D pins of bits 25 to 31 are all low, the
+# word is loaded and the bin is not null:
+#   D24' = D24 | (~|D[31:25] & run & out_step & ~out_null)
+# The D pins are taken rather than the byte bits inside the gates ahead of them, because
+# synthesis and repair merge those bits into the hold logic in more than one way.
+proc spares_left {kind} {
+  global spares
+  return [llength [lsearch -all -index 1 -exact $spares $kind]]
+}
+
+# The copy of a net nearest a point, through buffers and inverter pairs, so that a new load
+# hangs on a nearby branch of a fanout tree. Only copies of the net's own polarity count.
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance inf
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current polarity
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$polarity == 0 && $distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+      set inst [$iterm getInst]
+      set cell [get_lib_cells */[[$inst getMaster] getName]]
+      if {[llength $cell] == 0 || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$polarity ^ [get_property $cell is_inverter]}]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set rel_bits {24 25 26 27 28 29 30 31}
+set lanes [lsort -integer -unique [lmap register [dict keys $registers] {
+  if {![regexp {^g_lane\[(\d+)\]\.u_bin_lane\.out_word\[24\]$} $register -> lane]} continue
+  set lane
+}]]
+if {[llength $lanes] == 0} {
+  error "no lane output word register found"
+}
+set run_net [pin_net [register u_out_stage.run] Q]
+
+foreach lane $lanes {
+  set group "lane $lane"
+  set unit "g_lane\[$lane\].u_bin_lane"
+  set d_nets [dict create]
+  set flops {}
+  foreach bit $rel_bits {
+    set flop [register "$unit.out_word\[$bit\]"]
+    lappend flops $flop
+    dict set d_nets $bit [pin_net $flop D]
+  }
+  set point [centroid [lmap bit $rel_bits {[driver_of [dict get $d_nets $bit]] getInst}]]
+  set step_net [nearest_copy [pin_net [register $unit.out_step] Q] $point]
+  set null_net [nearest_copy [pin_net [register $unit.out_null] Q] $point]
+  set lane_run [nearest_copy $run_net $point]
+
+  set prefix "mfix_lane${lane}_rel"
+  set low_zero [patch_gate $group ${prefix}_d25_to_d28_zero nor4 \
+    [lmap bit {25 26 27 28} {dict get $d_nets $bit}] $point]
+  set high_zero [patch_gate $group ${prefix}_d29_to_d31_zero nor3 \
+    [lmap bit {29 30 31} {dict get $d_nets $bit}] $point]
+  set load_n [patch_gate $group ${prefix}_load_n nand2 [list $lane_run $step_net] $point]
+  set data_load [patch_gate $group ${prefix}_data_load nor2 [list $load_n $null_net] $point]
+  set flop24 [lindex $flops 0]
+  if {[spares_left a31o] > 0} {
+    set floor [patch_gate $group ${prefix}_d24_floor a31o \
+      [list $low_zero $high_zero $data_load [dict get $d_nets 24]] [centre $flop24]]
+  } else {
+    set zero [patch_gate $group ${prefix}_zero_data and3 [list $low_zero $high_zero $data_load] $point]
+    set floor [patch_gate $group ${prefix}_d24_floor or2 [list $zero [dict get $d_nets 24]] [centre $flop24]]
+  }
+  attach [$flop24 findITerm D] $floor
+}
+
+# REVISION FIELD
+# ID[15:8] reads 2 in place of 1, so read_data[8] is cleared and read_data[9] set while the held
+# address is the ID word's:
+#   D8' = D8 & ~select    D9' = D9 | select    select = (hold_addr == 0)
+# The read multiplexer lies far from read_data, and a pair of inverters drives each D pin across
+# that distance. The new gate takes the place of the first inverter of the pair (a NAND for bit 8,
+# a NOR for bit 9, from the net ahead of it), so that the cfg_clk to clk path through the
+# multiplexer, which had 0.29 ns to spare on the released layout, keeps the same number of stages.
+# The address decode sits by the hold_addr registers, whose outputs are short, and one relayed net
+# carries it to the two gates.
+set id_group "revision field"
+set address_bits [lsort -integer [lmap register [dict keys $registers] {
+  if {![regexp {^u_pim_regs\.hold_addr\[(\d+)\]$} $register -> bit]} continue
+  set bit
+}]]
+if {[llength $address_bits] != 10} {
+  error "found [llength $address_bits] hold_addr registers, not 10"
+}
+set address_nets [lmap bit $address_bits {pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q}]
+set address_point [centroid [lmap bit $address_bits {register "u_pim_regs.hold_addr\[$bit\]"}]]
+
+set zero_flags {}
+foreach {first last kind} {0 3 nor4 4 7 nor4 8 9 nor2} {
+  lappend zero_flags [patch_gate $id_group mfix_id_address_${first}_to_${last}_zero $kind \
+    [lrange $address_nets $first $last] $address_point]
+}
+set select_n [patch_gate $id_group mfix_id_select_n nand3 $zero_flags $address_point]
+
+# Each D pin's drive: the pin that the new gate takes over, the nets ahead of it and their form.
+set drives [dict create]
+foreach bit {8 9} {
+  set d_pin [[register "u_pim_regs.read_data\[$bit\]"] findITerm D]
+  set last [[driver_of [$d_pin getNet]] getInst]
+  if {![is_inverter $last]} {
+    dict set drives $bit [list plain $d_pin [$d_pin getNet] [$d_pin getInst]]
+    continue
+  }
+  set last_input [lindex [input_iterms $last] 0]
+  set first [[driver_of [$last_input getNet]] getInst]
+  if {![is_inverter $first]} {
+    dict set drives $bit [list inverted $last_input [$last_input getNet] $last]
+    continue
+  }
+  dict set drives $bit [list pair $last_input [[lindex [input_iterms $first] 0] getNet] $last]
+}
+set gate_point [centroid [lmap bit {8 9} {lindex [dict get $drives $bit] 3}]]
+set select_n [relay $id_group $select_n [centre [[driver_of $select_n] getInst]] $gate_point]
+set select [patch_gate $id_group mfix_id_select inv [list $select_n] $gate_point]
+
+foreach bit {8 9} {
+  lassign [dict get $drives $bit] form pin net anchor
+  set gate [dict get {
+    8 {plain and2 inverted or2 pair nand2}
+    9 {plain or2 inverted and2 pair nor2}
+  } $bit $form]
+  set other [dict get [dict create and2 $select_n or2 $select nand2 $select_n nor2 $select] $gate]
+  set suffix [expr {$form eq "plain" ? "" : "_n"}]
+  attach $pin [patch_gate $id_group mfix_read_data_bit_$bit$suffix $gate [list $net $other] [centre $anchor]]
+}
+
+# PATCH TABLE
+set table [open $reports/mfix_patch.txt w]
+puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" group net spare kind "place (um)" inputs]
+foreach row $patch_rows {
+  puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" {*}$row]
+}
+close $table
+puts $summary "spare cells used: [llength $patch_rows]"
+
+# ROUTING
+# Only the touched nets are routed. The router moves other wires to make way even under
+# dont_touch, so every other wired net is held as a special net whose shapes copy its wires while
+# the patch nets are routed, and is given back its own wires afterwards.
+dict for {net_name net} $touched {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set held {}
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net setSpecial
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired $net
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    if {![$shape isVia]} {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set box [$via getBBox]
+    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+  }
+  set wire [$net getWire]
+  $wire detach
+  lappend held [list $net $wire]
+}
+puts $summary "touched nets: [dict size $touched], nets held during routing: [llength $held]"
+
+# The patch nets are dont_touch while they are routed, so that the routers mend antenna
+# violations on them with jumpers but put in no diodes.
+dict for {net_name net} $touched {
+  $net setDoNotTouch 1
+}
+# The patch keeps to met1 to met3, so that met4 and via3 keep their masks.
+set patch_top_layer met3
+set_routing_layers -signal $route_bottom_layer-$patch_top_layer
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $patch_top_layer \
+  -output_drc $reports/mfix_drc.rpt -verbose 1
+set violations [llength [regexp -all -inline {violation type} [exec cat $reports/mfix_drc.rpt]]]
+puts $summary "router violations: $violations"
+
+foreach item $held {
+  lassign $item net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+foreach net $unwired {
+  $net clearSpecial
+}
+dict for {net_name net} $touched {
+  $net setDoNotTouch 0
+}
+set antennas [check_antennas -report_file $reports/mfix_antenna.rpt]
+puts $summary "antenna violations: $antennas"
+
+# CHANGES
+set added 0
+set removed 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells [$inst getName]] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+foreach inst_name [dict keys $base_cells] {
+  if {[$block findInst $inst_name] eq "NULL"} {
+    incr removed
+  }
+}
+set rerouted {}
+set untouched_rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set before [expr {[dict exists $base_wires [$net getName]] ? [dict get $base_wires [$net getName]] : "new"}]
+  if {$before ne [net_signature $net]} {
+    lappend rerouted [$net getName]
+    if {![dict exists $touched [$net getName]]} {
+      lappend untouched_rerouted [$net getName]
+    }
+  }
+}
+puts $summary "cells added: $added"
+puts $summary "cells removed: $removed"
+puts $summary "cells moved: $moved"
+puts $summary "cells resized: $resized"
+puts $summary "nets rerouted: [llength $rerouted], of them untouched by the patch: [llength $untouched_rerouted]"
+set stream [open $reports/mfix_rerouted.txt w]
+foreach net_name [lsort $rerouted] {
+  puts $stream "$net_name [expr {[lsearch -exact $untouched_rerouted $net_name] >= 0 ? "untouched" : "touched"}]"
+}
+close $stream
+
+# PATCHED NET LENGTHS
+set lengths [open $reports/mfix_nets.txt w]
+puts $lengths [format "%-40s %6s %10s" net pins "length um"]
+foreach net_name [lsort [dict keys $touched]] {
+  set net [dict get $touched $net_name]
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
+  puts $lengths [format "%-40s %6d %10.1f" $net_name [llength [$net getITerms]] $length]
+}
+close $lengths
+
+# OUTPUTS
+write_db $results/$name.odb
+write_def $results/$name.def
+write_verilog -remove_cells $filler_masters $results/$name.v
+write_verilog -include_pwr_gnd -remove_cells $filler_masters $results/${name}_supplies.v
+
+report_runtime $summary $started
+close $summary
+puts [exec cat $reports/mfix.txt]
+puts [exec cat $reports/mfix_patch.txt]
+
+if {$added || $removed || $moved || $resized || $violations || $antennas || [llength $untouched_rerouted]} {
+  error "the fix changed more than the touched nets' wiring, or left router or antenna violations"
+}
