@@ -39,11 +39,13 @@ output_ns = [0.0, 4.63]
 
 # FROZEN BASE
 # The fix reconnects spare cells and reroutes the nets that it touches, so the cells, their places
-# and the fill stay as routed, and only the metal and via layers below may change.
+# and the fill stay as routed. The patch nets are routed on met1 to met3 while every other wire is
+# held, so only these layers change: mcon where a spare's or a sink's pin is entered anew from
+# met1, and met1 to met3 with their vias for the patch wires. met4, met5 and li1 keep their masks.
 [frozen]
 start = "$build/eco/dme_pim_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
 reason = "a metal-only functional fix on spare cells"
 
 
