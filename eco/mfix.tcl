@@ -228,15 +228,19 @@ proc take_spare {kind point} {
 }
 
 # EDITS
-# Every net that gains or loses a pin is touched and rerouted, the spares' tie nets among them.
+# Every net that gains or loses a pin is touched and routed again, the spares' tie nets among
+# them. A net that loses a pin loses its wires too, because a branch left on the pin would short
+# to the pin's new net. A net that only gains a pin keeps its wires and gets a new branch.
 set touched [dict create]
+set stripped [dict create]
 set patch_rows {}
 
 proc attach {iterm net} {
-  global touched
+  global touched stripped
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
+    dict set stripped [$old getName] $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -454,7 +458,7 @@ puts $summary "spare cells used: [llength $patch_rows]"
 # Only the touched nets are routed. The router moves other wires to make way even under
 # dont_touch, so every other wired net is held as a special net whose shapes copy its wires while
 # the patch nets are routed, and is given back its own wires afterwards.
-dict for {net_name net} $touched {
+dict for {net_name net} $stripped {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -489,18 +493,17 @@ foreach net [$block getNets] {
   $wire detach
   lappend held [list $net $wire]
 }
-puts $summary "touched nets: [dict size $touched], nets held during routing: [llength $held]"
+puts $summary "touched nets: [dict size $touched], of them stripped of their wires: [dict size $stripped], nets held during routing: [llength $held]"
 
 # The patch nets are dont_touch while they are routed, so that the routers mend antenna
 # violations on them with jumpers but put in no diodes.
 dict for {net_name net} $touched {
   $net setDoNotTouch 1
 }
-# The patch keeps to met1 to met3, so that met4 and via3 keep their masks.
-set patch_top_layer met3
-set_routing_layers -signal $route_bottom_layer-$patch_top_layer
+# The patch takes the flow's signal layers, met1 to met4. Kept to met3, it left a short between
+# two address nets beside the hold_addr registers and an antenna on a relayed net (trial run 110).
 global_route -allow_congestion
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $patch_top_layer \
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $reports/mfix_drc.rpt -verbose 1
 set violations [llength [regexp -all -inline {violation type} [exec cat $reports/mfix_drc.rpt]]]
 puts $summary "router violations: $violations"
