@@ -3,7 +3,6 @@ import argparse
 import collections
 import re
 import sys
-import tomllib
 
 import klayout.db as db
 
@@ -19,11 +18,6 @@ def layer_names(technology_file):
     return names
 
 
-def allowed_layers(config):
-    with open(config, "rb") as stream:
-        return set(tomllib.load(stream)["frozen"]["layers"])
-
-
 def instance_key(instance):
     return (instance.cell.name, str(instance.cplx_trans), instance.size())
 
@@ -34,11 +28,11 @@ def main():
     parser.add_argument("start", help="GDS of the layout that the fix started from")
     parser.add_argument("fixed", help="GDS of the fixed layout")
     parser.add_argument("--tech", required=True, help="the platform's KLayout technology file, for layer names")
-    parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] layers may change")
+    parser.add_argument("--allow", nargs="+", required=True, help="mask layers that the fix may change (met1, via)")
     args = parser.parse_args()
 
     names = layer_names(args.tech)
-    allowed = allowed_layers(args.config)
+    allowed = set(args.allow)
     layouts = []
     for path in (args.start, args.fixed):
         layout = db.Layout()
@@ -120,7 +114,7 @@ def main():
         print(f"{name:<16} {layer:>3}/{datatype:<3} {difference.count():>9} {area:>11.3f}  {'yes' if permitted else 'NO'}")
     masks = sorted({names.get(key, "unnamed").split(".")[0] for key in differences})
     print(f"mask layers that differ: {' '.join(masks) if masks else 'none'}")
-    print(f"allowed by the [frozen] layers of {args.config}: {' '.join(sorted(allowed))}")
+    print(f"layers that the fix may change: {' '.join(sorted(allowed))}")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
