@@ -38,14 +38,16 @@ modes = ["func"]
 output_ns = [0.0, 4.63]
 
 # FROZEN BASE
-# The fix reconnects spare cells and reroutes the nets that it touches, so the cells, their places
-# and the fill stay as routed. The patch nets are routed on met1 to met3 while every other wire is
-# held, so only these layers change: mcon where a spare's or a sink's pin is entered anew from
-# met1, and met1 to met3 with their vias for the patch wires. met4, met5 and li1 keep their masks.
+# The fix reconnects spare cells and reroutes only the nets that it touches, so the cells, their
+# places and the fill stay as routed, and the layers listed here keep every shape. The fix
+# changes mcon, where a pin is entered anew from met1, and met1 to met4 with their vias for the
+# patch wires, the relayed decode net among them. li1 is not listed because each new mcon via
+# carries its own li1 pad, which lies on the pin's li1; make mfix-masks shows that the li1 mask
+# and every layer below it are unchanged.
 [frozen]
 start = "$build/eco/dme_pim_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
+layers = ["via4", "met5"]
 reason = "a metal-only functional fix on spare cells"
 
 
