@@ -86,6 +86,7 @@ CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
 include $(wildcard eco/eco.mk)
+include $(wildcard eco/mfix.mk)
 include $(wildcard flow/views.mk)
 include $(wildcard tests/tests.mk)
 
