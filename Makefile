@@ -23,6 +23,7 @@ SDC_SHIFT := constraints/$(TOP)_shift.sdc
 
 include tools/tools.mk
 include tools/views.mk
+include tools/hooks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence sram_views signoff clean FORCE
@@ -64,9 +65,45 @@ $(BUILD)/synth.inputs: $(REGISTER_LIST)
 $(SYNTH_OUTPUTS) &: $(BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(run_synthesis)
+	$(call run_synthesis,$(SYNTH_DIR),$(REGISTER_LIST),)
 
 synth: $(SYNTH_OUTPUTS)
+
+# REVISION 2
+# The metal-fixed revisions carry the function of the same RTL files read with
+# the defines of design_mfix.json. This netlist is never laid out. It stands
+# beside the base netlist to show where the two functions differ, and its
+# stages guide the equivalence jobs of revision 2.
+MFIX_DESIGN := design_mfix.json
+MFIX_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MFIX_DESIGN)")).get("defines", [])))')
+MFIX_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MFIX_DESIGN)"))["files"]))')
+ifneq ($(MFIX_FILES),$(RTL_FILES))
+$(error $(MFIX_DESIGN) must list the RTL files of design.json)
+endif
+SYNTH_MFIX_DIR := $(BUILD)/synth_mfix
+SYNTH_MFIX_NETLIST := $(SYNTH_MFIX_DIR)/$(TOP).v
+SYNTH_MFIX_OUTPUTS := $(SYNTH_MFIX_NETLIST) $(SYNTH_MFIX_DIR)/$(TOP).sdc $(SYNTH_MFIX_DIR)/reference.v
+REGISTER_LIST_MFIX := $(BUILD)/registers_mfix/registers.txt
+
+STAMP_FILES_registers_mfix = $(MFIX_DESIGN) $(RTL_FILES) scripts/register_names.py $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_SETTINGS_registers_mfix = $(STAMP_SETTINGS_registers)
+
+$(REGISTER_LIST_MFIX): $(BUILD)/registers_mfix.inputs
+	python3 scripts/register_names.py --design $(MFIX_DESIGN) --out $@ --work $(BUILD)/registers_mfix \
+	    --lanes $(NUM_LANES) $(SLOW_LIB) $(SRAM_LIBS)
+
+STAMP_FILES_synth_mfix = $(MFIX_DESIGN) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(REGISTER_LIST_MFIX) \
+    $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF)
+STAMP_SETTINGS_synth_mfix = $(STAMP_SETTINGS_synth) --setting "defines $(MFIX_DEFINES)"
+$(BUILD)/synth_mfix.inputs: $(REGISTER_LIST_MFIX)
+
+$(SYNTH_MFIX_OUTPUTS) &: $(BUILD)/synth_mfix.inputs
+	rm -rf $(SYNTH_MFIX_DIR)
+	mkdir -p $(SYNTH_MFIX_DIR)
+	$(call run_synthesis,$(SYNTH_MFIX_DIR),$(REGISTER_LIST_MFIX),$(MFIX_DEFINES))
+
+.PHONY: synth-mfix
+synth-mfix: $(SYNTH_MFIX_OUTPUTS)
 
 # SRAM VIEWS FOR THE LAYOUT
 # Sign-off reads the kit's own views. The layout flow reads these copies,
@@ -82,7 +119,7 @@ sram_views: $(FLOW_SRAM_LIBS)
 # flow/pnr.mk adds the layout stages to all, and sets LAST_NETLIST to the
 # netlist of its last stage.
 LAST_NETLIST := $(SYNTH_NETLIST)
-CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers
+CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers $(SYNTH_MFIX_DIR) $(BUILD)/registers_mfix
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
 include $(wildcard eco/eco.mk)
@@ -119,24 +156,73 @@ equivalence-synth: $(EQUIV_SYNTH_DIR)/equivalent.txt
 all: equivalence
 CLEAN_DIRS += $(EQUIV_DIR) $(EQUIV_SYNTH_DIR)
 
+# The revision 2 netlist is proved against the RTL with the defines, and the
+# revision 1 netlist must be found different by the same job.
+EQUIV_SYNTH_MFIX_DIR := $(BUILD)/equivalence_synth_mfix
+EQUIV_REV1_MFIX_DIR := $(BUILD)/equivalence_rev1_mfix
+EQUIV_MFIX_INPUTS = $(SYNTH_MFIX_NETLIST) $(MFIX_DESIGN) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py \
+    $(SLOW_LIB) $(SRAM_LIBS)
+STAMP_FILES_equivalence_synth_mfix = $(EQUIV_MFIX_INPUTS)
+STAMP_FILES_equivalence_rev1_mfix = $(SYNTH_NETLIST) $(EQUIV_MFIX_INPUTS)
+STAMP_SETTINGS_equivalence_synth_mfix = $(STAMP_SETTINGS_equivalence) --setting "defines $(MFIX_DEFINES)"
+STAMP_SETTINGS_equivalence_rev1_mfix = $(STAMP_SETTINGS_equivalence_synth_mfix)
+
+$(BUILD)/equivalence_synth_mfix.inputs: $(SYNTH_MFIX_OUTPUTS)
+$(BUILD)/equivalence_rev1_mfix.inputs: $(SYNTH_MFIX_OUTPUTS) $(SYNTH_OUTPUTS)
+
+$(EQUIV_SYNTH_MFIX_DIR)/equivalent.txt: $(BUILD)/equivalence_synth_mfix.inputs
+	$(call run_equivalence_rev2,$(SYNTH_MFIX_NETLIST),$(EQUIV_SYNTH_MFIX_DIR))
+
+$(EQUIV_REV1_MFIX_DIR)/different.txt: $(BUILD)/equivalence_rev1_mfix.inputs
+	$(call refute_equivalence_rev2,$(SYNTH_NETLIST),$(EQUIV_REV1_MFIX_DIR))
+
+.PHONY: equivalence-synth-mfix equivalence-rev1-mfix
+equivalence-synth-mfix: $(EQUIV_SYNTH_MFIX_DIR)/equivalent.txt
+equivalence-rev1-mfix: $(EQUIV_REV1_MFIX_DIR)/different.txt
+CLEAN_DIRS += $(EQUIV_SYNTH_MFIX_DIR) $(EQUIV_REV1_MFIX_DIR)
+
 # SIGN-OFF
-# The whole sign-off of the routed design and of the ECO revision, then the
-# project's own checks of what the command does not measure.
-# SIGNOFF_FLAGS=--record writes both revisions' figures to runs/signoff.csv.
+# The whole sign-off of each revision, one after the other, then the project's
+# own checks of what the command does not measure.
+# SIGNOFF_FLAGS=--record writes the revisions' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+# Cores of each revision's sign-off run
+# A run's checks share its cores, and with too many beside it the rtl check's
+# RTL reader was stopped for memory on a 48 GiB machine. Each run's wall time
+# and peak resident memory go to build/signoff_memory/NAME.json, from which
+# these counts are set.
+SIGNOFF_JOBS_base ?= 6
+SIGNOFF_JOBS_eco ?= 6
+SIGNOFF_JOBS_mfix ?= 6
+SIGNOFF_JOBS_eco_mfix ?= 6
+SIGNOFF_MEMORY_DIR := $(BUILD)/signoff_memory
+
+# Metal-fixed revisions
+# $(TOP)_mfix and $(ECO_NAME)_mfix are built by the make target named here and
+# signed off only when it is set.
+SIGNOFF_MFIX_TARGET :=
+
+# $(call signoff_run,CONFIGURATION,REVISION)
+signoff_run = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY_DIR)/$(1).json -- \
+    signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(2)) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
 # on lines of their own and leave their verdict in a file. The views are built
 # first, because sign-off compares the committed ones in views/ with them.
-signoff: all eco views
+signoff: all eco views $(SIGNOFF_MFIX_TARGET)
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	mkdir -p $(SIGNOFF_MEMORY_DIR)
+	$(call signoff_run,$(TOP),base)
+	$(call signoff_run,$(ECO_NAME),eco)
+	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(TOP)_mfix,mfix),@echo "signoff: $(TOP)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
+	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(ECO_NAME)_mfix,eco_mfix),@echo "signoff: $(ECO_NAME)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
 	$(MAKE) -k checks eco-checks
 	test ! -e $(BUILD)/signoff.failed
 
 # The flow gate, the ECO pin check and the floorplan check join the project's
 # own checks of the layout.
-checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad
+checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad spare-reach spare-reach-bad
 
 # LANDING CHECKS
 .PHONY: ci flow-gate flow-gate-bad
@@ -187,6 +273,30 @@ eco-pins-bad: $(PNR_DIR)/5_final.def $(ECO_ARRIVALS)
 	! $(eco_pins) --def $(ECO_DIR)/bad.def > $(ECO_DIR)/bad.txt
 	grep 'macro u_est_ram2.u_macro' $(ECO_DIR)/bad.txt
 	grep 'bin_valid has no register' $(ECO_DIR)/bad.txt
+
+# SPARE CELLS
+# Every register within the reach of a complete cluster of spare cells, on the final layout.
+SPARE_DIR := $(BUILD)/spare_reach
+
+.PHONY: spare-reach spare-reach-bad
+# The lanes' output words and the register block's read data and address take the first known fix.
+spare-reach: $(PNR_DIR)/5_final.def
+	python3 scripts/spare_reach.py $< --settings flow/settings.tcl \
+	    --near 'u_bin_lane\.out_word\[' --near 'u_pim_regs\.read_data\[' --near 'u_pim_regs\.hold_addr\['
+
+# The check must fail on a copy with one cell taken out of cluster 0.
+spare-reach-bad: $(PNR_DIR)/5_final.def
+	mkdir -p $(SPARE_DIR)
+	grep -v '^    - spare_0_nor4_1_0 ' $< > $(SPARE_DIR)/bad.def
+	! python3 scripts/spare_reach.py $(SPARE_DIR)/bad.def --settings flow/settings.tcl > $(SPARE_DIR)/bad.txt
+	grep '^FAIL  cluster 0 lacks sky130_fd_sc_hd__nor4_1x1' $(SPARE_DIR)/bad.txt
+CLEAN_DIRS += $(SPARE_DIR)
+
+# The cluster map of the integration notes: make spare-map SPARE_RUN=98
+SPARE_RUN ?=
+.PHONY: spare-map
+spare-map: $(PNR_DIR)/5_final.def
+	python3 scripts/spare_reach.py $< --settings flow/settings.tcl --map doc/spares_$(TOP).rst --run "$(SPARE_RUN)"
 
 # CLOCK NETWORK MEASUREMENT
 # The clock power by part at the typical corner, and the clock paths of the

@@ -125,15 +125,12 @@ Weaknesses found and not yet answered:
   on global routes inserted 3,373 buffers on one trial and none on the next,
   and three trials (90 to 92) ended with 159 to 204 pins of the scan enable
   tree over the slew limit, whose cause was not traced (run record 27).
-- The route stage calls three of the layout program's own commands
-  (`repair_routed_timing`, `follow_edits`, `finish_route`) outside `tools/`,
-  where the project's rule keeps to OpenROAD's commands.
 - Sign-off's RTL check rests 1,467 of its 74,810 compare points, the lanes'
   partial products and the detector's correlator halves, on 20,000 random
   cycles; the project's equivalence job proves the whole netlist.
 - The routed layout's last misses are mended by scripted steps of the route
   stage (run records 24 to 26); the functional scan input budget of 6.5 ns
-  is the tightest setup end (+0.112 ns on `scan_in[3]`).
+  is the tightest setup end (+0.098 ns on `scan_in[1]` in run 94).
 - Placement's own timing is -1.66 ns before its setup repair (run 45, whose
   placement runs 48 to 67 keep), and the placement regions tried for the
   worst groups made other units worse (run record 23).
@@ -163,9 +160,11 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
-| `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision and the project's own checks (`SIGNOFF_FLAGS=--record` writes both revisions' figures to `runs/signoff.csv`) |
+| `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision, one after the other, and the project's own checks (`SIGNOFF_FLAGS=--record` writes the revisions' figures to `runs/signoff.csv`); each run takes the cores that `SIGNOFF_JOBS_base`, `SIGNOFF_JOBS_eco`, `SIGNOFF_JOBS_mfix` or `SIGNOFF_JOBS_eco_mfix` gives and leaves its wall time and peak memory in `build/signoff_memory/NAME.json`, and the metal-fixed revisions join once `SIGNOFF_MFIX_TARGET` names the make target that builds them |
 | `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate, the ECO pin check and the floorplan check, each with the bad input it must fail on |
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
+| `make revision-runs revision-runs-bad` | the testbench's reliability and identity runs on the RTL, and the same runs failing under the other revision's testbench; `REVISION=2` gives these, the four-state check of the RTL, the lane and unit tests and the hold watch the metal-fixed revisions' function |
+| `make synth-mfix`, `make equivalence-synth-mfix` | synthesis of revision 2 (the RTL with the defines of `design_mfix.json`) in `build/synth_mfix`, and its proof against that RTL with the broken copy it must fail on; `make equivalence-rev1-mfix` shows the revision 1 netlist failing the same job |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
 | `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.1 RELEASE_RUN_base=94 RELEASE_RUN_eco=95`); sign-off compares the committed views with the ones just built |
