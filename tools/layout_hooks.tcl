@@ -56,3 +56,10 @@ proc wiring_faults {} {
 proc routing_rule_check {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# PATCH ROUTING
+# A metal-only fix may add no cell, so the router cures antenna violations on its nets with metal
+# bridges alone.
+proc patch_route {report args} {
+  detailed_route {*}$args -bridge_antennas -output_drc $report
+}
