@@ -9,7 +9,7 @@ ECO_MFIX_BUILD := $(BUILD)/eco_mfix
 MFIX_THREADS := 4
 MFIX_HOLD_MARGIN := 0.020
 MFIX_EXTRACT := openroad -no_splash -no_init -threads $(MFIX_THREADS) -exit
-MFIX_SCRIPTS := eco/mfix.tcl eco/mfix_timing.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS)
+MFIX_SCRIPTS := eco/mfix.tcl eco/mfix_timing.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS)
 MFIX_SUFFIXES := .odb .def .v _supplies.v .spef _fast.spef
 MFIX_OUTPUTS := $(foreach suffix,$(MFIX_SUFFIXES),$(MFIX_BUILD)/$(MFIX_NAME)$(suffix))
 ECO_MFIX_OUTPUTS := $(foreach suffix,$(MFIX_SUFFIXES),$(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME)$(suffix))
@@ -19,7 +19,7 @@ define run_mfix
 rm -rf $(4)
 mkdir -p $(4)/reports
 env MFIX_BASE=$(1) MFIX_NAME=$(3) MFIX_RESULTS=$(4) MFIX_REPORTS=$(4)/reports MFIX_THREADS=$(MFIX_THREADS) \
-    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" $(PNR_RUN) eco/mfix.tcl > $(4)/mfix.log 2>&1 \
+    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) eco/mfix.tcl > $(4)/mfix.log 2>&1 \
     || { tail -n 30 $(4)/mfix.log; exit 1; }
 for corner in slow fast; do \
     env PNR_RESULTS=$(4) PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)" EXTRACT_DEF=$(4)/$(3).def FINAL_CORNER=$$corner \
@@ -58,6 +58,13 @@ $(BUILD)/mfix_eco.inputs: $(ECO_OUTPUTS) $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 $(ECO_MFIX_OUTPUTS) &: $(BUILD)/mfix_eco.inputs
 	$(call run_mfix,$(ECO_BUILD)/$(ECO_NAME).odb,$(ECO_SDC_FUNC),$(ECO_MFIX_NAME),$(ECO_MFIX_BUILD))
+
+# TIMING AIMS
+# Setup at ss and hold with its margin at ff, from each fixed layout's own timing step.
+.PHONY: mfix-timing
+mfix-timing: $(MFIX_OUTPUTS) $(ECO_MFIX_OUTPUTS)
+	grep -h 'aim at the' $(MFIX_BUILD)/reports/mfix.txt $(ECO_MFIX_BUILD)/reports/mfix.txt
+	! grep -q 'MISSED' $(MFIX_BUILD)/reports/mfix.txt $(ECO_MFIX_BUILD)/reports/mfix.txt
 
 # GDS
 # $(call mfix_gds,DEF,GDS)

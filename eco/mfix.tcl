@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/backend_settings.tcl
 source [file dirname [info script]]/../flow/backend_report.tcl
+source $::env(PNR_HOOKS)
 
 set results $::env(MFIX_RESULTS)
 set reports $::env(MFIX_REPORTS)
@@ -86,6 +87,11 @@ proc input_iterms {inst} {
   }]
 }
 
+proc is_buffer {inst} {
+  set cell [get_lib_cells */[[$inst getMaster] getName]]
+  return [expr {[llength $cell] > 0 && [get_property $cell is_buffer]}]
+}
+
 proc is_inverter {inst} {
   set cell [get_lib_cells */[[$inst getMaster] getName]]
   return [expr {[llength $cell] > 0 && [get_property $cell is_inverter]}]
@@ -137,66 +143,6 @@ foreach inst [$block getInsts] {
     lappend spares [list $inst $kind {*}[centre $inst]]
   }
 }
-# The patch nets are routed while every other wire is held in place, so a spare whose signal pin
-# lies under another net's met1 cannot be reached and is left out. Tie nets do not count, since
-# the patch reroutes them.
-set grid_step [expr {10 * $dbu}]
-set spare_cells [dict create]
-foreach item $spares {
-  set box [[lindex $item 0] getBBox]
-  for {set gx [expr {[$box xMin] / $grid_step}]} {$gx <= [$box xMax] / $grid_step} {incr gx} {
-    for {set gy [expr {[$box yMin] / $grid_step}]} {$gy <= [$box yMax] / $grid_step} {incr gy} {
-      dict lappend spare_cells "$gx $gy" [lindex $item 0]
-    }
-  }
-}
-set shut_in [dict create]
-set shape_iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set met1 [[ord::get_db_tech] findLayer met1]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [string match $tie_net_pattern [$net getName]]} {
-    continue
-  }
-  $shape_iterator begin [$net getWire]
-  while {[$shape_iterator next $shape]} {
-    if {![$shape isVia] && [$shape getTechLayer] ne $met1} {
-      continue
-    }
-    if {[$shape isVia] && ([$shape getTechVia] eq "NULL" || [[$shape getTechVia] getBottomLayer] ne $met1
-        && [[$shape getTechVia] getTopLayer] ne $met1)} {
-      continue
-    }
-    set x0 [$shape xMin]
-    set y0 [$shape yMin]
-    set x1 [$shape xMax]
-    set y1 [$shape yMax]
-    for {set gx [expr {$x0 / $grid_step}]} {$gx <= $x1 / $grid_step} {incr gx} {
-      for {set gy [expr {$y0 / $grid_step}]} {$gy <= $y1 / $grid_step} {incr gy} {
-        if {![dict exists $spare_cells "$gx $gy"]} {
-          continue
-        }
-        foreach inst [dict get $spare_cells "$gx $gy"] {
-          foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-              continue
-            }
-            set pin [$iterm getBBox]
-            if {[$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
-              dict set shut_in [$inst getName] 1
-            }
-          }
-        }
-      }
-    }
-  }
-}
-set spares [lmap item $spares {
-  if {[dict exists $shut_in [[lindex $item 0] getName]]} continue
-  set item
-}]
-puts $summary "spare cells left out because another net's met1 lies on a signal pin: [dict size $shut_in]"
-
 set spare_kinds [dict create]
 foreach item $spares {
   dict incr spare_kinds [lindex $item 1]
@@ -204,14 +150,77 @@ foreach item $spares {
 puts $summary "unused spare cells: [llength $spares] ([join [lmap {kind count} [lsort -stride 2 $spare_kinds] {
   string cat $kind " " $count}] {, }])"
 
-proc take_spare {kind point} {
+# A group of gates is taken from one cluster where it can be, so that the wide gates of drive 1
+# drive only wires inside the cluster: the nearest cluster to the group's point that still holds
+# every kind the group needs. A kind that the cluster lacks comes from the nearest spare.
+set group_cluster ""
+
+proc spare_cluster {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+proc choose_cluster {kinds point} {
+  global spares group_cluster
+  lassign $point x y
+  set needs [dict create]
+  foreach kind $kinds {
+    dict incr needs $kind
+  }
+  set holdings [dict create]
+  set places [dict create]
+  foreach item $spares {
+    lassign $item inst kind sx sy
+    set cluster [spare_cluster $inst]
+    dict incr holdings "$cluster $kind"
+    if {![dict exists $places $cluster]} {
+      dict set places $cluster [expr {abs($sx - $x) + abs($sy - $y)}]
+    }
+  }
+  set group_cluster ""
+  set best_distance 0
+  dict for {cluster distance} $places {
+    set complete 1
+    dict for {kind count} $needs {
+      if {![dict exists $holdings "$cluster $kind"] || [dict get $holdings "$cluster $kind"] < $count} {
+        set complete 0
+      }
+    }
+    if {$complete && ($group_cluster eq "" || $distance < $best_distance)} {
+      set group_cluster $cluster
+      set best_distance $distance
+    }
+  }
+  return $group_cluster
+}
+
+# The place of the spare that take_spare would give, which stays unused.
+proc spare_place {kind point} {
   global spares
+  set inst [take_spare $kind $point]
+  lappend spares [list $inst $kind {*}[centre $inst]]
+  return [centre $inst]
+}
+
+proc take_spare {kind point} {
+  global spares group_cluster
   lassign $point x y
   set best -1
   set best_distance 0
   set index 0
+  set in_cluster 0
   foreach item $spares {
     lassign $item inst item_kind sx sy
+    if {$item_kind eq $kind && $group_cluster ne "" && [spare_cluster $inst] eq $group_cluster} {
+      set in_cluster 1
+    }
+  }
+  foreach item $spares {
+    lassign $item inst item_kind sx sy
+    if {$in_cluster && [spare_cluster $inst] ne $group_cluster} {
+      incr index
+      continue
+    }
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$item_kind eq $kind && ($best < 0 || $distance < $best_distance)} {
       set best $index
@@ -235,9 +244,25 @@ set touched [dict create]
 set stripped [dict create]
 set patch_rows {}
 
+# Spare cells and their tie nets are dont_touch in the base, which forbids their edits. The mark
+# is lifted from each object that an edit reaches and put back once the patch is routed.
+set dont_touch_marks [dict create]
+
+proc release {object} {
+  global dont_touch_marks
+  if {$object eq "NULL" || [dict exists $dont_touch_marks $object]} {
+    return
+  }
+  dict set dont_touch_marks $object [$object isDoNotTouch]
+  $object setDoNotTouch 0
+}
+
 proc attach {iterm net} {
   global touched stripped
   set old [$iterm getNet]
+  foreach object [list [$iterm getInst] $old $net] {
+    release $object
+  }
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
     dict set stripped [$old getName] $old
@@ -249,8 +274,10 @@ proc attach {iterm net} {
 
 # One patch gate: the nearest unused spare of the kind to the point drives a new net named for
 # what it carries, from the given input nets in pin order.
+set patch_gates [dict create]
+
 proc patch_gate {group net_name kind inputs point} {
-  global block patch_rows dbu
+  global block patch_rows patch_gates dbu
   set spare [take_spare $kind $point]
   set net [odb::dbNet_create $block $net_name]
   if {$net eq "NULL"} {
@@ -261,10 +288,13 @@ proc patch_gate {group net_name kind inputs point} {
     error "[$spare getName] has [llength $pins] inputs where $kind needs [llength $inputs]"
   }
   set connections {}
+  set ties {}
   foreach iterm $pins input $inputs {
+    lappend ties [list [[$iterm getMTerm] getName] [$iterm getNet] $input]
     attach $iterm $input
     lappend connections "[[$iterm getMTerm] getName]=[$input getName]"
   }
+  dict set patch_gates [$spare getName] [list $kind $net $ties [llength $patch_rows]]
   foreach iterm [$spare getITerms] {
     if {[$iterm isOutputSignal]} {
       attach $iterm $net
@@ -276,22 +306,48 @@ proc patch_gate {group net_name kind inputs point} {
   return $net
 }
 
-# Long patch nets are driven through spare buffers about this far apart.
-set relay_span [expr {round(300.0 * $dbu)}]
+# Long patch nets are driven through spare buffers at most about this far apart. Macros stand
+# between the clusters, so each stage takes the buffer within reach of the last that lies
+# nearest the destination.
+set relay_span [expr {round(400.0 * $dbu)}]
 
 proc relay {group net from to} {
-  global relay_span
-  lassign $from x0 y0
+  global relay_span spares
   lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {int(ceil(double($length) / $relay_span)) - 1}]
   set stem [$net getName]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {double($stage) / ($stages + 1)}]
-    set point [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
-    set net [patch_gate $group ${stem}_relay$stage buf [list $net] $point]
+  set stage 0
+
+  # The first buffer stands beside the gate that drives the net, which may be of drive 1.
+  set net [patch_gate $group ${stem}_relay[incr stage] buf [list $net] $from]
+  set from [centre [[driver_of $net] getInst]]
+  while {1} {
+    lassign $from x0 y0
+    set left [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $relay_span} {
+      return $net
+    }
+    set best {}
+    foreach item $spares {
+      lassign $item inst kind sx sy
+      if {$kind ne "buf"} {
+        continue
+      }
+      set step [expr {abs($sx - $x0) + abs($sy - $y0)}]
+      set rest [expr {abs($x1 - $sx) + abs($y1 - $sy)}]
+      if {$rest >= $left} {
+        continue
+      }
+      set score [expr {$step <= $relay_span ? $rest : 1e12 + $step}]
+      if {$best eq {} || $score < [lindex $best 0]} {
+        set best [list $score $sx $sy]
+      }
+    }
+    if {$best eq {}} {
+      return $net
+    }
+    set from [lrange $best 1 2]
+    set net [patch_gate $group ${stem}_relay[incr stage] buf [list $net] $from]
   }
-  return $net
 }
 
 # RELIABILITY FLOOR
@@ -367,6 +423,7 @@ foreach lane $lanes {
   set null_net [nearest_copy [pin_net [register $unit.out_null] Q] $point]
   set lane_run [nearest_copy $run_net $point]
 
+  choose_cluster {nor4 nor3 nand2 nor2 a31o} $point
   set prefix "mfix_lane${lane}_rel"
   set low_zero [patch_gate $group ${prefix}_d25_to_d28_zero nor4 \
     [lmap bit {25 26 27 28} {dict get $d_nets $bit}] $point]
@@ -389,10 +446,10 @@ foreach lane $lanes {
 # ID[15:8] reads 2 in place of 1, so read_data[8] is cleared and read_data[9] set while the held
 # address is the ID word's:
 #   D8' = D8 & ~select    D9' = D9 | select    select = (hold_addr == 0)
-# The read multiplexer lies far from read_data, and a pair of inverters drives each D pin across
-# that distance. The new gate takes the place of the first inverter of the pair (a NAND for bit 8,
-# a NOR for bit 9, from the net ahead of it), so that the cfg_clk to clk path through the
-# multiplexer, which had 0.29 ns to spare on the released layout, keeps the same number of stages.
+# The read multiplexer lies far from read_data, and a pair of inverters, then repeaters, drive
+# each D pin across that distance. The new gate takes the place of the first inverter of the pair
+# (a NAND for bit 8, a NOR for bit 9, from the net ahead of it), so that the cfg_clk to clk path
+# through the multiplexer, which had 0.29 ns to spare on release 1.1's layout, keeps its stages.
 # The address decode sits by the hold_addr registers, whose outputs are short, and one relayed net
 # carries it to the two gates.
 set id_group "revision field"
@@ -406,18 +463,38 @@ if {[llength $address_bits] != 10} {
 set address_nets [lmap bit $address_bits {pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q}]
 set address_point [centroid [lmap bit $address_bits {register "u_pim_regs.hold_addr\[$bit\]"}]]
 
+choose_cluster {nor4 nor2 nand3} $address_point
 set zero_flags {}
 foreach {first last kind} {0 3 nor4 4 7 nor4 8 9 nor2} {
   lappend zero_flags [patch_gate $id_group mfix_id_address_${first}_to_${last}_zero $kind \
     [lrange $address_nets $first $last] $address_point]
 }
-set select_n [patch_gate $id_group mfix_id_select_n nand3 $zero_flags $address_point]
 
-# Each D pin's drive: the pin that the new gate takes over, the nets ahead of it and their form.
+# A zero flag from a gate of drive 1 in another cluster reaches the NAND through a buffer of its
+# own cluster.
+set nand_point [spare_place nand3 $address_point]
+set zero_flags [lmap flag $zero_flags {
+  set driver [[driver_of $flag] getInst]
+  lassign [centre $driver] x y
+  if {abs($x - [lindex $nand_point 0]) + abs($y - [lindex $nand_point 1]) > 20 * $dbu} {
+    set group_cluster [spare_cluster $driver]
+    set flag [patch_gate $id_group [$flag getName]_buffered buf [list $flag] [centre $driver]]
+    choose_cluster {nand3} $address_point
+  }
+  set flag
+}]
+set select_n [patch_gate $id_group mfix_id_select_n nand3 $zero_flags $address_point]
+set group_cluster ""
+
+# Each D pin's drive: the pin that the new gate takes over, the net ahead of it and its form.
+# Buffers that repeat the D net are passed over, since they keep its polarity.
 set drives [dict create]
 foreach bit {8 9} {
   set d_pin [[register "u_pim_regs.read_data\[$bit\]"] findITerm D]
   set last [[driver_of [$d_pin getNet]] getInst]
+  while {[is_buffer $last]} {
+    set last [[driver_of [[lindex [input_iterms $last] 0] getNet]] getInst]
+  }
   if {![is_inverter $last]} {
     dict set drives $bit [list plain $d_pin [$d_pin getNet] [$d_pin getInst]]
     continue
@@ -432,6 +509,7 @@ foreach bit {8 9} {
 }
 set gate_point [centroid [lmap bit {8 9} {lindex [dict get $drives $bit] 3}]]
 set select_n [relay $id_group $select_n [centre [[driver_of $select_n] getInst]] $gate_point]
+choose_cluster {inv nand2 nor2} $gate_point
 set select [patch_gate $id_group mfix_id_select inv [list $select_n] $gate_point]
 
 foreach bit {8 9} {
@@ -445,15 +523,6 @@ foreach bit {8 9} {
   attach $pin [patch_gate $id_group mfix_read_data_bit_$bit$suffix $gate [list $net $other] [centre $anchor]]
 }
 
-# PATCH TABLE
-set table [open $reports/mfix_patch.txt w]
-puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" group net spare kind "place (um)" inputs]
-foreach row $patch_rows {
-  puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" {*}$row]
-}
-close $table
-puts $summary "spare cells used: [llength $patch_rows]"
-
 # ROUTING
 # Only the touched nets are routed. The router moves other wires to make way even under
 # dont_touch, so every other wired net is held as a special net whose shapes copy its wires while
@@ -464,7 +533,9 @@ dict for {net_name net} $stripped {
   }
 }
 
-set held {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held [dict create]
 set unwired {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
@@ -491,24 +562,115 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   $wire detach
-  lappend held [list $net $wire]
+  dict set held [$net getName] [list $net $wire]
 }
-puts $summary "touched nets: [dict size $touched], of them stripped of their wires: [dict size $stripped], nets held during routing: [llength $held]"
+puts $summary "touched nets: [dict size $touched], of them stripped of their wires: [dict size $stripped], nets held during routing: [dict size $held]"
 
-# The patch nets are dont_touch while they are routed, so that the routers mend antenna
-# violations on them with jumpers but put in no diodes.
-dict for {net_name net} $touched {
-  $net setDoNotTouch 1
+# The patch nets are dont_touch while they are routed globally, so that global routing puts in
+# no diodes. The detailed router may then mend their antennas with metal bridges alone.
+proc unhold {net} {
+  global held
+  if {![dict exists $held [$net getName]]} {
+    return
+  }
+  lassign [dict get $held [$net getName]] net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  dict unset held [$net getName]
 }
-# The patch takes the flow's signal layers, met1 to met4. Kept to met3, it left a short between
-# two address nets beside the hold_addr registers and an antenna on a relayed net (trial run 110).
-global_route -allow_congestion
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $reports/mfix_drc.rpt -verbose 1
-set violations [llength [regexp -all -inline {violation type} [exec cat $reports/mfix_drc.rpt]]]
-puts $summary "router violations: $violations"
 
-foreach item $held {
+# A gate whose spare the router cannot reach without a short moves to the next nearest spare of
+# its kind: the first spare's inputs go back to their tie nets, and the nets that lose a pin are
+# routed again.
+proc swap_spare {spare_name} {
+  global patch_gates patch_rows block stripped dbu group_cluster
+  lassign [dict get $patch_gates $spare_name] kind net ties row
+  set old [$block findInst $spare_name]
+  set group_cluster [spare_cluster $old]
+  set new [take_spare $kind [centre $old]]
+  foreach iterm [$new getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      unhold [$iterm getNet]
+    }
+  }
+  foreach item $ties {
+    lassign $item pin tie input
+    unhold $tie
+    attach [$old findITerm $pin] $tie
+    attach [$new findITerm $pin] $input
+  }
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      attach [lindex [lmap output [$new getITerms] {
+        if {![$output isOutputSignal]} continue
+        set output
+      }] 0] $net
+    }
+  }
+  dict set stripped [$net getName] $net
+  dict set patch_gates [$new getName] [list $kind $net $ties $row]
+  dict unset patch_gates $spare_name
+  lassign [centre $new] x y
+  lset patch_rows $row 2 [$new getName]
+  lset patch_rows $row 4 [format "%.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc strip_wires {} {
+  global stripped
+  dict for {net_name net} $stripped {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc route_patch {reports} {
+  global touched route_bottom_layer route_top_layer
+  dict for {net_name net} $touched {
+    $net setDoNotTouch 1
+  }
+  global_route -allow_congestion
+  dict for {net_name net} $touched {
+    $net setDoNotTouch 0
+  }
+  patch_route $reports/mfix_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -verbose 1
+  return [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [exec cat $reports/mfix_drc.rpt]]
+}
+
+set swap_rounds 3
+set swapped {}
+for {set round 0} {1} {incr round} {
+  set boxes [route_patch $reports]
+  set violations [expr {[llength $boxes] / 5}]
+  puts $summary "router violations after routing round [expr {$round + 1}]: $violations"
+  if {$violations == 0 || $round == $swap_rounds} {
+    break
+  }
+  set blocked {}
+  foreach {match x0 y0 x1 y1} $boxes {
+    dict for {spare_name gate} $patch_gates {
+      set box [[$block findInst $spare_name] getBBox]
+      set margin [expr {1.0 * $dbu}]
+      if {[$box xMin] - $margin < $x1 * $dbu && [$box xMax] + $margin > $x0 * $dbu
+          && [$box yMin] - $margin < $y1 * $dbu && [$box yMax] + $margin > $y0 * $dbu} {
+        lappend blocked $spare_name
+      }
+    }
+  }
+  foreach spare_name [lsort -unique $blocked] {
+    swap_spare $spare_name
+    lappend swapped $spare_name
+  }
+  strip_wires
+}
+puts $summary "spares given up for the next of their kind: [expr {[llength $swapped] ? [join $swapped { }] : "none"}]"
+
+dict for {net_name item} $held {
   lassign $item net wire
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
@@ -519,9 +681,18 @@ foreach item $held {
 foreach net $unwired {
   $net clearSpecial
 }
-dict for {net_name net} $touched {
-  $net setDoNotTouch 0
+dict for {object mark} $dont_touch_marks {
+  $object setDoNotTouch $mark
 }
+
+# PATCH TABLE
+set table [open $reports/mfix_patch.txt w]
+puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" group net spare kind "place (um)" inputs]
+foreach row $patch_rows {
+  puts $table [format "%-15s %-34s %-22s %-6s %-16s %s" {*}$row]
+}
+close $table
+puts $summary "spare cells used: [llength $patch_rows]"
 set antennas [check_antennas -report_file $reports/mfix_antenna.rpt]
 puts $summary "antenna violations: $antennas"
 

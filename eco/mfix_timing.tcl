@@ -51,10 +51,12 @@ report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -format full
   > $reports/mfix_$check.rpt
 
 # AIMS
-# Setup must meet at the slow corner, and hold keep its margin at the fast one.
+# Setup must meet at the slow corner, and hold keep its margin at the fast one. The verdict line is
+# read by make mfix-timing.
 set scene [sta::find_scene $corner]
-set worst [expr {$check eq "setup" ? [sta::worst_slack_scene $scene max] : [sta::worst_slack_scene $scene min]}]
+set worst [expr {1e9 * ($check eq "setup" ? [sta::worst_slack_scene $scene max] : [sta::worst_slack_scene $scene min])}]
 set aim [expr {$check eq "setup" ? 0.0 : $::env(MFIX_HOLD_MARGIN)}]
-if {$worst * 1e9 < $aim} {
-  error [format "%s slack %.3f ns at the %s corner is under %.3f ns" $check [expr {$worst * 1e9}] $corner $aim]
-}
+set summary [open $reports/mfix.txt a]
+puts $summary [format "%s aim at the %s corner: %s, worst %.3f ns against %.3f ns" $check $corner \
+  [expr {$worst < $aim ? "MISSED" : "met"}] $worst $aim]
+close $summary
