@@ -95,14 +95,15 @@ CLEAN_DIRS += $(MFIX_BUILD) $(ECO_MFIX_BUILD)
 # patch wires met1 to met4 with their vias; li1 and everything below it, via4 and met5 must not
 # change.
 MFIX_LAYERS := mcon met1 via met2 via2 met3 via3 met4
-MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py --tech $(PLATFORM_LYT) --allow $(MFIX_LAYERS)
+# $(call mask_layers,START,FIXED)
+mask_layers = $(PYTHON_EXE) scripts/mask_layers.py $(1) $(2) --tech $(PLATFORM_LYT) --allow $(MFIX_LAYERS)
 
 .PHONY: mfix-masks mfix-masks-bad
 mfix-masks: $(PNR_DIR)/5_final.gds $(MFIX_BUILD)/$(MFIX_NAME).gds $(ECO_BUILD)/$(ECO_NAME).gds \
     $(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).gds
-	$(MASK_LAYERS) $(PNR_DIR)/5_final.gds $(MFIX_BUILD)/$(MFIX_NAME).gds \
+	$(call mask_layers,$(PNR_DIR)/5_final.gds,$(MFIX_BUILD)/$(MFIX_NAME).gds) \
 	    > $(MFIX_BUILD)/mask_layers.txt; status=$$?; cat $(MFIX_BUILD)/mask_layers.txt; exit $$status
-	$(MASK_LAYERS) $(ECO_BUILD)/$(ECO_NAME).gds $(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).gds \
+	$(call mask_layers,$(ECO_BUILD)/$(ECO_NAME).gds,$(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).gds) \
 	    > $(ECO_MFIX_BUILD)/mask_layers.txt; status=$$?; \
 	    cat $(ECO_MFIX_BUILD)/mask_layers.txt; exit $$status
 
@@ -111,8 +112,7 @@ mfix-masks-bad: $(PNR_DIR)/5_final.gds $(MFIX_BUILD)/$(MFIX_NAME).gds
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	    layout.top_cell().shapes(layout.layer(67, 20)).insert(db.Box(500, 500, 1500, 670)); \
 	    layout.write(sys.argv[2])' $(MFIX_BUILD)/$(MFIX_NAME).gds $(MFIX_BUILD)/bad_li1.gds
-	! $(MASK_LAYERS) $(PNR_DIR)/5_final.gds $(MFIX_BUILD)/bad_li1.gds \
-	    > $(MFIX_BUILD)/bad_li1.txt
+	! $(call mask_layers,$(PNR_DIR)/5_final.gds,$(MFIX_BUILD)/bad_li1.gds) > $(MFIX_BUILD)/bad_li1.txt
 	grep '^li1.drawing .* NO$$' $(MFIX_BUILD)/bad_li1.txt
 
 # ECO PORT BUDGETS
