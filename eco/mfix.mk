@@ -136,3 +136,30 @@ eco-budgets-mfix-bad: $(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).odb
 	sed 's/^set eco_port_delay .*/set eco_port_delay 4.0/' $(ECO_SDC_FUNC) > $(ECO_MFIX_BUILD)/bad_func.sdc
 	$(call read_eco_mfix_sdc,$(ECO_MFIX_BUILD)/bad_func.sdc,$(ECO_MFIX_BUILD)/bad_budgets.sdc)
 	! $(ECO_MFIX_BUDGETS) $(ECO_MFIX_BUILD)/bad_budgets.sdc
+
+# EQUIVALENCE
+# Each fixed netlist is proved against the RTL with the defines of revision 2, by the same job
+# that proves the revision 2 synthesis, and its broken copy must be refuted.
+MFIX_EQUIV_DIR := $(BUILD)/mfix_equivalence
+ECO_MFIX_EQUIV_DIR := $(BUILD)/eco_mfix_equivalence
+STAMP_FILES_mfix_equivalence = $(MFIX_BUILD)/$(MFIX_NAME).v $(EQUIV_MFIX_INPUTS)
+STAMP_FILES_eco_mfix_equivalence = $(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).v $(EQUIV_MFIX_INPUTS)
+STAMP_SETTINGS_mfix_equivalence = $(STAMP_SETTINGS_equivalence_synth_mfix)
+STAMP_SETTINGS_eco_mfix_equivalence = $(STAMP_SETTINGS_equivalence_synth_mfix)
+$(BUILD)/mfix_equivalence.inputs: $(MFIX_OUTPUTS) $(SYNTH_MFIX_OUTPUTS)
+$(BUILD)/eco_mfix_equivalence.inputs: $(ECO_MFIX_OUTPUTS) $(SYNTH_MFIX_OUTPUTS)
+
+$(MFIX_EQUIV_DIR)/equivalent.txt: $(BUILD)/mfix_equivalence.inputs
+	$(call run_equivalence_rev2,$(MFIX_BUILD)/$(MFIX_NAME).v,$(MFIX_EQUIV_DIR))
+
+$(ECO_MFIX_EQUIV_DIR)/equivalent.txt: $(BUILD)/eco_mfix_equivalence.inputs
+	$(call run_equivalence_rev2,$(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).v,$(ECO_MFIX_EQUIV_DIR))
+
+.PHONY: mfix-equivalence
+mfix-equivalence: $(MFIX_EQUIV_DIR)/equivalent.txt $(ECO_MFIX_EQUIV_DIR)/equivalent.txt
+CLEAN_DIRS += $(MFIX_EQUIV_DIR) $(ECO_MFIX_EQUIV_DIR)
+
+# OWN CHECKS
+# The fixed revisions' own checks, each with the bad input it must fail on where it has one.
+.PHONY: mfix-checks
+mfix-checks: mfix-equivalence mfix-timing mfix-masks mfix-masks-bad eco-budgets-mfix eco-budgets-mfix-bad
