@@ -35,7 +35,8 @@ while {[gets $stream line] >= 0} {
   if {[string match spare_*_tie_* $net_name] || $pins < 2} {
     continue
   }
-  set path [lindex [find_timing_paths -through [get_nets $net_name] -path_delay $delay -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -through [get_nets [string map {\\ ""} $net_name]] -path_delay $delay \
+    -group_path_count 1] 0]
   if {$path eq ""} {
     puts $table [format "%-40s %9s  %s" $net_name none ""]
     continue
