@@ -989,3 +989,53 @@ synthesis or the cell area placed.
      - 0 (router)
      - 67.03% of the free core area, 16,347 of spares
      - `29_spare_cells.rst <29_spare_cells.rst>`_
+   * - 110
+     - trial, uncommitted script, scratch layout
+     - metal-only fix on a scratch copy of run 94 with spare-like cells (development only); sign-off equiv and frozen pass there
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 0 (router)
+     - 0 cells added, moved or resized
+     - `run110.rst <run110.rst>`_
+   * - 111
+     - trial, uncommitted script, on run 99
+     - metal-only fix; spares under another net's met1 left out (1,142 of 1,755)
+     - -20.227
+     - -88.961
+     - +0.381
+     - n/a (incremental)
+     - 0 (router)
+     - 29 spares used
+     - `run110.rst <run110.rst>`_
+   * - 112
+     - trial, uncommitted script, on run 99
+     - metal-only fix; nearest spare of each kind, one short and two antennas left, then bridges and spare swaps
+     - -6.899
+     - -16.487
+     - +0.378
+     - n/a (incremental)
+     - 0 (router)
+     - 31 spares used
+     - `run110.rst <run110.rst>`_
+   * - 113
+     - 80c336a on run 99
+     - ``dme_pim_mfix``: make mfix; sign-off equiv and frozen pass; mask layers mcon, met1 to met4 and their vias
+     - -2.230
+     - -7.318
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 33 spares used, 0 cells added, removed, moved or resized, 122 nets rerouted
+     - `run110.rst <run110.rst>`_
+   * - 114
+     - 80c336a on run 100
+     - ``dme_pim_eco_mfix``: make mfix; sign-off equiv and frozen pass; ECO budgets hold
+     - -2.230
+     - -7.318
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 33 spares used, 0 cells added, removed, moved or resized
+     - `run110.rst <run110.rst>`_

@@ -99,6 +99,17 @@ budgets, for which `make eco-budgets` stands in.
 cite the report, review finding or failing test that calls for it. Release
 1.1 changes no RTL.
 
+The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 113
+and 114, from runs 99 and 100) are **not signed off**. `make mfix` makes them
+with 33 spare cells and no cell added, removed, moved or resized, and
+sign-off's equiv and frozen checks pass on both (122 nets rerouted, only via4,
+met5 and the base layers held; `make mfix-masks` shows mcon and met1 to met4
+with their vias changed, li1 and below unchanged). Setup at ss is missed on the
+patched registers: the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3)
+and `read_data[8:9]` by 2.230 ns against the register port's 9.259 ns bound,
+because the spare clusters stand 140 µm and more from those ends (run record
+110). Hold meets its 0.020 ns aim (+0.062 ns).
+
 Weaknesses found and not yet answered:
 
 - The route stage's last hold repair reads OpenROAD's extraction of the routed
@@ -171,6 +182,8 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
+| `make mfix` | the metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` from the routed databases of `dme_pim` and `dme_pim_eco`: the revision 2 patch on spare cells, only the touched nets routed again, each extracted and timed at ss and ff, with netlists, SPEF and GDS in `build/mfix/` and `build/eco_mfix/` (`make mfix-base` and `make mfix-eco` build one) |
+| `make mfix-checks` | the fixed revisions' own checks: `mfix-equivalence` (each fixed netlist against the revision 2 RTL), `mfix-timing` (setup at ss, hold with 0.020 ns at ff), `mfix-masks` (the mask layers that differ from the start, by XOR of the GDS, against mcon and met1 to met4 with their vias) with `mfix-masks-bad` (a copy with one li1 shape added), and `eco-budgets-mfix` with its bad input |
 
 Build results go to `build/`, which is never committed. The hand-off views of
 release 1.1 (runs 94 and 95) are committed in `views/`. Sign-off can read a
