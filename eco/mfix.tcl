@@ -460,8 +460,36 @@ set address_bits [lsort -integer [lmap register [dict keys $registers] {
 if {[llength $address_bits] != 10} {
   error "found [llength $address_bits] hold_addr registers, not 10"
 }
-set address_nets [lmap bit $address_bits {pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q}]
-set address_point [centroid [lmap bit $address_bits {register "u_pim_regs.hold_addr\[$bit\]"}]]
+# Each D pin's drive: the pin that the new gate takes over, the net ahead of it and its form.
+# Buffers that repeat the D net are passed over, since they keep its polarity.
+set drives [dict create]
+foreach bit {8 9} {
+  set d_pin [[register "u_pim_regs.read_data\[$bit\]"] findITerm D]
+  set last [[driver_of [$d_pin getNet]] getInst]
+  while {[is_buffer $last]} {
+    set last [[driver_of [[lindex [input_iterms $last] 0] getNet]] getInst]
+  }
+  if {![is_inverter $last]} {
+    dict set drives $bit [list plain $d_pin [$d_pin getNet] [$d_pin getInst]]
+    continue
+  }
+  set last_input [lindex [input_iterms $last] 0]
+  set first [[driver_of [$last_input getNet]] getInst]
+  if {![is_inverter $first]} {
+    dict set drives $bit [list inverted $last_input [$last_input getNet] $last]
+    continue
+  }
+  dict set drives $bit [list pair $last_input [[lindex [input_iterms $first] 0] getNet] $last]
+}
+set gate_point [centroid [lmap bit {8 9} {lindex [dict get $drives $bit] 3}]]
+
+# The decode taps, for each address bit, the copy of hold_addr nearest the read multiplexer among
+# those that the multiplexer's own decode already uses, so that no register output takes a long
+# branch and the decoded select has the shortest way to the gates.
+set address_nets [lmap bit $address_bits {
+  nearest_copy [pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q] $gate_point
+}]
+set address_point [centroid [lmap net $address_nets {[driver_of $net] getInst}]]
 
 choose_cluster {nor4 nor2 nand3} $address_point
 set zero_flags {}
@@ -486,28 +514,6 @@ set zero_flags [lmap flag $zero_flags {
 set select_n [patch_gate $id_group mfix_id_select_n nand3 $zero_flags $address_point]
 set group_cluster ""
 
-# Each D pin's drive: the pin that the new gate takes over, the net ahead of it and its form.
-# Buffers that repeat the D net are passed over, since they keep its polarity.
-set drives [dict create]
-foreach bit {8 9} {
-  set d_pin [[register "u_pim_regs.read_data\[$bit\]"] findITerm D]
-  set last [[driver_of [$d_pin getNet]] getInst]
-  while {[is_buffer $last]} {
-    set last [[driver_of [[lindex [input_iterms $last] 0] getNet]] getInst]
-  }
-  if {![is_inverter $last]} {
-    dict set drives $bit [list plain $d_pin [$d_pin getNet] [$d_pin getInst]]
-    continue
-  }
-  set last_input [lindex [input_iterms $last] 0]
-  set first [[driver_of [$last_input getNet]] getInst]
-  if {![is_inverter $first]} {
-    dict set drives $bit [list inverted $last_input [$last_input getNet] $last]
-    continue
-  }
-  dict set drives $bit [list pair $last_input [[lindex [input_iterms $first] 0] getNet] $last]
-}
-set gate_point [centroid [lmap bit {8 9} {lindex [dict get $drives $bit] 3}]]
 set select_n [relay $id_group $select_n [centre [[driver_of $select_n] getInst]] $gate_point]
 choose_cluster {inv nand2 nor2} $gate_point
 set select [patch_gate $id_group mfix_id_select inv [list $select_n] $gate_point]
