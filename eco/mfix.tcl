@@ -450,8 +450,8 @@ foreach lane $lanes {
 # each D pin across that distance. The new gate takes the place of the first inverter of the pair
 # (a NAND for bit 8, a NOR for bit 9, from the net ahead of it), so that the cfg_clk to clk path
 # through the multiplexer, which had 0.29 ns to spare on release 1.1's layout, keeps its stages.
-# The address decode sits by the hold_addr registers, whose outputs are short, and one relayed net
-# carries it to the two gates.
+# The address decode stands by the copies of hold_addr nearest the multiplexer, and one relayed net
+# carries its result to the two gates.
 set id_group "revision field"
 set address_bits [lsort -integer [lmap register [dict keys $registers] {
   if {![regexp {^u_pim_regs\.hold_addr\[(\d+)\]$} $register -> bit]} continue
