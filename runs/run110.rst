@@ -1,4 +1,4 @@
-Runs 110 to 114: the metal-only fix of both revisions
+Runs 110 to 117: the metal-only fix of both revisions
 =====================================================
 
 Revision 2 floors a data bin's reliability byte at 1 and reads 2 in
@@ -6,8 +6,9 @@ ID[15:8]. ``make mfix`` applies it to the routed databases of runs 99
 (``dme_pim``) and 100 (``dme_pim_eco``), whose base layers hold 65 spare
 clusters (run record 29), using spare cells and wires alone. The patch and its
 routing are described in the plan, section Metal-only fix. Runs 110 to 112
-are trials of the script. Runs 113 and 114 are the fixed revisions that
-``make mfix`` built, ``dme_pim_mfix`` and ``dme_pim_eco_mfix``.
+and 115 are trials of the script. Runs 113 and 114 are the fixed revisions
+that ``make mfix`` built at ``80c336a``, and runs 116 and 117 those it built
+at ``4c0baa7``, ``dme_pim_mfix`` and ``dme_pim_eco_mfix``.
 
 Trials
 ------
@@ -51,26 +52,41 @@ now comes from one cluster.
 Fixed revisions
 ---------------
 
+Runs 113 and 114 placed the address decode beside the ``hold_addr``
+registers and relayed its result about 1,400 µm to the read multiplexer. Their
+setup ended at -2.230 ns, on ``read_data[8]``. The decode's ``nor4_1`` and
+``nand3_1`` each drove a long wire, and the registers' outputs took branches
+of up to 244 µm, which slowed the multiplexer's own path as well. Trial run
+115 taps, for each address bit, the copy of ``hold_addr`` nearest the read
+multiplexer that the multiplexer's own decode uses, and places the decode
+there. ``read_data[8]`` went to -0.713 ns and ``read_data[9]`` to -1.440 ns,
+and runs 116 and 117 keep it. Run 116's DEF is byte for byte that of trial
+run 115.
+
 .. code-block:: text
 
-   touched nets: 122, of them stripped of their wires: 37, nets held during routing: 134663
-   router violations after routing round 1: 1
-   router violations after routing round 2: 1
-   router violations after routing round 3: 0
-   spares given up for the next of their kind: spare_44_nor2_2_0 spare_44_nand3_1_0
-   spare cells used: 33
+   touched nets: 118, of them stripped of their wires: 35, nets held during routing: 134665
+   router violations after routing round 1: 0
+   spares given up for the next of their kind: none
+   spare cells used: 31
    antenna violations: 0
    cells added: 0
    cells removed: 0
    cells moved: 0
    cells resized: 0
-   nets rerouted: 122, of them untouched by the patch: 0
+   nets rerouted: 118, of them untouched by the patch: 0
    fixed layout, slow corner alone, extracted as sign-off extracts
-     slow  setup wns   -2.230 tns     -7.318   hold wns   0.378 tns     0.000  ns
+     slow  setup wns   -1.440 tns     -5.424   hold wns   0.376 tns     0.000  ns
+   setup aim at the slow corner: MISSED, worst -1.440 ns against 0.000 ns
    fixed layout, fast corner alone, extracted as sign-off extracts
      fast  setup wns    1.810 tns      0.000   hold wns   0.062 tns     0.000  ns
+   hold aim at the fast corner: met, worst 0.062 ns against 0.020 ns
 
-The 33 spares used, by group:
+Run 117 (``dme_pim_eco_mfix``) reports the same lines: the ECO moved only the
+bin pins and resized one cell, far from the patch, so the same spares were
+taken and routed alike.
+
+The 31 spares used, by group:
 
 ===============  ============================================================  ===================================
 group            spares                                                        place (µm)
@@ -79,32 +95,62 @@ lane 0           ``nor4_1``, ``nor3_1``, ``nand2_2``, ``nor2_2``, ``a31o_1``   c
 lane 1           the same five                                                 cluster 11, near (1,000, 1,541)
 lane 2           the same five                                                 cluster 20, near (1,786, 1,652)
 lane 3           the same five                                                 cluster 22, near (1,842, 1,854)
-address decode   ``nor4_1`` x 2, ``nor2_2``, ``nand3_1``, ``buf_4``            clusters 44 (228, 78), 52 (112, 94)
-relay            ``buf_4`` x 4, ``buf_2``                                      clusters 44, 28, 56, 45, 41
+address decode   ``nor4_1``, ``nor2_2``, ``nand3_1``, ``buf_4``                cluster 56, near (405, 559)
+address decode   ``nor4_1``, ``buf_4``                                         cluster 28, near (226, 461)
+relay            ``buf_4``, ``buf_2``                                          clusters 45 and 41
 read_data gates  ``inv_4``, ``nand2_2`` (bit 8), ``nor2_2`` (bit 9)            cluster 62, near (923, 744)
 ===============  ============================================================  ===================================
 
-Sign-off's frozen check on run 113 (``--only equiv,frozen``) reported
-``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0
-and ``nets_rerouted`` 122, and its equiv check proved the fixed netlist equal
-to the resynthesized revision 2 netlist (6 of 6 items). ``make mfix-masks``
-found these mask layers changed, all of them allowed, and li1 and every layer
-below it, via4 and met5 unchanged:
+The new nets, with their routed lengths and worst slack at ss (setup) and ff
+(hold) on run 116; the decode nets cross from ``cfg_clk`` to ``clk`` and have
+no hold check:
+
+==========================================  ==========  ========  ========
+net                                         length µm   setup ns  hold ns
+==========================================  ==========  ========  ========
+``mfix_lane0_rel_d25_to_d28_zero``          3.1         +0.134    +0.572
+``mfix_lane0_rel_d24_floor``                83.7        +0.134    +0.483
+``mfix_lane1_rel_d24_floor``                150.3       -0.205    +0.615
+``mfix_lane2_rel_d24_floor``                166.1       -0.755    +0.666
+``mfix_lane3_rel_d25_to_d28_zero``          13.9        -0.930    +0.733
+``mfix_lane3_rel_d24_floor``                168.9       -0.930    +0.490
+``mfix_id_address_4_to_7_zero_buffered``    302.3       +0.122    none
+``mfix_id_select_n_relay1`` to ``_relay3``  270.8 to    +0.122    none
+                                            388.4
+``mfix_read_data_bit_8_n``                  24.2        -0.713    +0.928
+``mfix_read_data_bit_9_n``                  49.4        -1.440    +0.892
+==========================================  ==========  ========  ========
+
+Every lane's ``load_n`` and ``data_load`` nets are under 18 µm with at least
++1.35 ns. ``build/mfix/reports/mfix_nets.txt`` lists all 118 touched nets (31
+new, 29 tie nets, 58 nets that gained or lost a pin) and the two
+``mfix_nets_*.txt`` files their slacks.
+
+Sign-off's frozen check (``--only equiv,frozen``) reported ``cells_added`` 0,
+``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and
+``nets_rerouted`` 118 on run 116, and its equiv check proved the fixed
+netlist equal to the resynthesized revision 2 netlist (6 of 6 items). On runs
+113 and 114 the same checks passed with 122 nets rerouted. The project's own
+job (``make mfix-equivalence``) proved both fixed netlists equal to the
+revision 2 RTL and refuted their broken copies. ``make mfix-masks`` found
+these mask layers changed on run 116, all of them allowed, and li1 with every
+layer below it, via4 and met5 unchanged; run 117 gave the same table:
 
 .. code-block:: text
 
    layer                gds  polygons    area um2  allowed
-   mcon.drawing      67/44        195       5.500  yes
-   met1.drawing      68/20        744      76.100  yes
-   via.drawing       68/44        468      10.530  yes
-   met2.drawing      69/20        942     129.771  yes
-   via2.drawing      69/44        536      21.440  yes
-   met3.drawing      70/20        576    1685.702  yes
-   via3.drawing      70/44        605      24.200  yes
-   met4.drawing      71/20        283    1777.140  yes
+   mcon.drawing      67/44        181       5.081  yes
+   met1.drawing      68/20        675      56.266  yes
+   via.drawing       68/44        415       9.330  yes
+   met2.drawing      69/20        788     108.212  yes
+   via2.drawing      69/44        469      18.760  yes
+   met3.drawing      70/20        525    1715.666  yes
+   via3.drawing      70/44        570      22.800  yes
+   met4.drawing      71/20        264    1696.239  yes
 
 On a copy of the fixed GDS with one li1 rectangle added, the check failed and
-named ``li1.drawing``.
+named ``li1.drawing``. ``make eco-budgets-mfix`` held run 117's sample and bin
+ports to 4.63 ns, and failed on the SDC copy at 4.0 ns.
 
 Setup is missed
 ---------------
@@ -112,16 +158,16 @@ Setup is missed
 Hold meets its 0.020 ns aim at ff (+0.062 ns, as on run 99). Setup at ss does
 not meet, on the patched registers alone:
 
-=====================================  ==============  ==============
-end (D pin, ss)                        run 99          run 113
-=====================================  ==============  ==============
-``g_lane[0].u_bin_lane.out_word[24]``  +1.342 ns       +0.134 ns
-``g_lane[1].u_bin_lane.out_word[24]``  +1.571 ns       -0.205 ns
-``g_lane[2].u_bin_lane.out_word[24]``  +1.253 ns       -0.751 ns
-``g_lane[3].u_bin_lane.out_word[24]``  +1.227 ns       -0.930 ns
-``u_pim_regs.read_data[8]``            +0.171 ns       -2.230 ns
-``u_pim_regs.read_data[9]``            +0.150 ns       -2.098 ns
-=====================================  ==============  ==============
+=====================================  ==========  ==========  ==========
+end (D pin, ss)                        run 99      run 113     run 116
+=====================================  ==========  ==========  ==========
+``g_lane[0].u_bin_lane.out_word[24]``  +1.342 ns   +0.134 ns   +0.134 ns
+``g_lane[1].u_bin_lane.out_word[24]``  +1.571 ns   -0.205 ns   -0.205 ns
+``g_lane[2].u_bin_lane.out_word[24]``  +1.253 ns   -0.751 ns   -0.755 ns
+``g_lane[3].u_bin_lane.out_word[24]``  +1.227 ns   -0.930 ns   -0.930 ns
+``u_pim_regs.read_data[8]``            +0.171 ns   -2.230 ns   -0.713 ns
+``u_pim_regs.read_data[9]``            +0.150 ns   -2.098 ns   -1.440 ns
+=====================================  ==========  ==========  ==========
 
 In each lane the floor adds two gates of drive 1 (``nor4_1``, then
 ``a31o_1``) behind the output word's D gates and two wires of 140 to 170 µm
@@ -131,20 +177,19 @@ bit 28 takes 0.63 ns into its new branch, the ``nor4_1`` 0.68 ns and the
 ``a31o_1`` 0.94 ns into the 169 µm back to the register.
 
 The revision field is held by the register port's 9.259 ns bound from
-``cfg_clk`` to ``clk``. The ``hold_addr`` registers stand by the south edge
-and the read multiplexer near (930, 740) µm, so the decode's result travels
-about 1,400 µm around the macros through five relays. Cluster 44's ``nor2``
-and ``nand3`` could not be reached among the held wires and moved to
-cluster 52, and the ``nor4_1`` of cluster 44 then drives 150 µm to it, with a
-slew of 2.8 ns (3.4 ns of delay). The bound leaves only 0.15 ns on run 99
-itself.
+``cfg_clk`` to ``clk``, which leaves only 0.15 ns on run 99 itself. The
+decode now meets it (+0.122 ns), but the multiplexer's own path does not:
+the ``nor2_2`` that replaces the first inverter ahead of ``read_data[9]``
+takes 0.82 ns into the ``inv_12`` and its wire where the ``inv_2`` took about
+0.25 ns, and the ``inv_2`` copies of ``hold_addr`` that the decode taps carry
+its branches too.
 
 Both misses come from where the spares stand: the clusters are placed within
 300 µm of every register, and these two changes need their gates within some
-40 µm of the lanes' output word gates and a decode next to the read
-multiplexer, with a ``hold_addr`` copy near it. A fix that meets timing
-needs clusters placed for these ends, or the relays and the decode's first
-stage in cells of drive 2 or more.
+40 µm of the lanes' output word gates, and a ``nand2`` and ``nor2`` of drive 4
+or more beside the read multiplexer. A fix that meets timing needs clusters
+placed for these ends, with stronger gates, or margin in the base on the
+register port's bound.
 
 What was run and what was not
 -----------------------------

@@ -1039,3 +1039,33 @@ synthesis or the cell area placed.
      - 0 (router)
      - 33 spares used, 0 cells added, removed, moved or resized
      - `run110.rst <run110.rst>`_
+   * - 115
+     - trial, uncommitted script, on run 99
+     - metal-only fix; address decode on the hold_addr copies nearest the read multiplexer
+     - -1.440
+     - -5.424
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 31 spares used
+     - `run110.rst <run110.rst>`_
+   * - 116
+     - 4c0baa7 on run 99 (trial run 115's layout, byte for byte)
+     - ``dme_pim_mfix``: make mfix; sign-off equiv and frozen pass; mask layers mcon, met1 to met4 and their vias; equivalence to the revision 2 RTL proved
+     - -1.440
+     - -5.424
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 31 spares used, 0 cells added, removed, moved or resized, 118 nets rerouted
+     - `run110.rst <run110.rst>`_
+   * - 117
+     - 4c0baa7 on run 100
+     - ``dme_pim_eco_mfix``: make mfix; mask layers as run 116; ECO budgets hold; equivalence to the revision 2 RTL proved
+     - -1.440
+     - -5.424
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 31 spares used, 0 cells added, removed, moved or resized
+     - `run110.rst <run110.rst>`_
