@@ -191,7 +191,32 @@ or more beside the read multiplexer. A fix that meets timing needs clusters
 placed for these ends, with stronger gates, or margin in the base on the
 register port's bound.
 
+Slew
+----
+
+The fix also leaves 50 pins over the 0.75 ns slew limit at ss on run 116,
+all on nets that the patch loads: the ``hold_addr`` copies of ``inv_2`` that
+the decode taps (up to 1.66 ns), lane 2's ``out_null`` and ``out_step``
+register outputs (1.28 and 1.12 ns) and the lanes' D nets that branch to
+their clusters. The timing step's count (156 at ss, 56 at ff) reads the kit's
+SRAM views, so it also holds 106 and 56 SRAM address pins against their 40 ps
+limit, which sign-off replaces by the SDC's and the base's flow counts with
+its run-time copies.
+
 What was run and what was not
 -----------------------------
 
-To be completed.
+Run, on runs 116 and 117 unless stated:
+
+* ``make mfix`` and the checks ``mfix-masks``, ``mfix-masks-bad``,
+  ``mfix-equivalence``, ``eco-budgets-mfix`` and ``eco-budgets-mfix-bad``,
+  which pass; ``mfix-timing``, which fails on setup as above;
+* sign-off ``--only equiv,frozen`` on both revisions (pass, 6 of 6 and 8 of 8
+  items each), and the same on runs 113 and 114;
+* sign-off ``--only drc,lvs`` on run 113, whose LVS passed (11 of 11 items);
+  its DRC was stopped once run 116 replaced the layout.
+
+Not run: a whole sign-off of either fixed revision, which ``make signoff``
+runs once ``SIGNOFF_MFIX_TARGET`` is set; the hand-off views of the fixed
+revisions; the testbench on the fixed netlists (sign-off's gatesim and rtl
+checks).
