@@ -213,10 +213,28 @@ Run, on runs 116 and 117 unless stated:
   which pass; ``mfix-timing``, which fails on setup as above;
 * sign-off ``--only equiv,frozen`` on both revisions (pass, 6 of 6 and 8 of 8
   items each), and the same on runs 113 and 114;
-* sign-off ``--only drc,lvs`` on run 113, whose LVS passed (11 of 11 items);
-  its DRC was stopped once run 116 replaced the layout.
+* sign-off ``--only drc,lvs`` on run 116, which passed (DRC 3 of 3 items in
+  1,805 s, LVS 11 of 11 in 982 s, the SRAMs as the kit's black boxes and
+  density unchecked); on run 113 its LVS had passed and its DRC was stopped
+  once run 116 replaced the layout;
+* sign-off ``--only slack,electrical`` on run 116, which failed as the flow's
+  own timing foretold:
 
-Not run: a whole sign-off of either fixed revision, which ``make signoff``
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 828 s
+           fail slew/func/ss_100C_1v60: 49 pins over; worst spare_56_nor4_1_0/C 1.662 ns (at most 0.75), _136062_/A1 1.662 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst rebuffer4465/Y 137.2 fF (at most 115.4)
+           fail slew/func/tt_025C_1v80: 7 pins over; worst spare_56_nor4_1_0/C 1.051 ns (at most 0.75), _136062_/A1 1.051 ns (at most 0.75)
+   FAIL  slack        41 of 42 items passed, 829 s
+           fail setup/func/ss_100C_1v60: -1.4399 ns (at least 0), u_pim_regs.hold_addr[3]$_DFFE_PP_/Q to u_pim_regs.read_data[9]$_DFFE_PP_/D; 12 of 59354 endpoints miss, by 5.41 ns in all
+   figures: period_ns=9.259 setup_slack_ns=-1.4399 hold_slack_ns=0.062285
+
+The shift mode fails the same slew and capacitance items. ``rebuffer4465``
+is the ``inv_2`` copy of ``hold_addr[2]`` that the decode taps.
+
+Not run: sign-off ``--only slack,electrical`` on run 117, whose patch and
+timing are those of run 116; a whole sign-off of either fixed revision, which ``make signoff``
 runs once ``SIGNOFF_MFIX_TARGET`` is set; the hand-off views of the fixed
 revisions; the testbench on the fixed netlists (sign-off's gatesim and rtl
 checks).

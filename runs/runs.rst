@@ -1051,12 +1051,12 @@ synthesis or the cell area placed.
      - `run110.rst <run110.rst>`_
    * - 116
      - 4c0baa7 on run 99 (trial run 115's layout, byte for byte)
-     - ``dme_pim_mfix``: make mfix; sign-off equiv and frozen pass; mask layers mcon, met1 to met4 and their vias; equivalence to the revision 2 RTL proved
-     - -1.440
+     - ``dme_pim_mfix``: make mfix; sign-off equiv, frozen, DRC and LVS pass, slack and electrical fail; mask layers mcon, met1 to met4 and their vias; equivalence to the revision 2 RTL proved
+     - -1.440 (sign-off)
      - -5.424
-     - +0.062
+     - +0.062 (sign-off)
      - n/a (incremental)
-     - 0 (router)
+     - 0 (kit deck)
      - 31 spares used, 0 cells added, removed, moved or resized, 118 nets rerouted
      - `run110.rst <run110.rst>`_
    * - 117
