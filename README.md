@@ -103,14 +103,16 @@ The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 116
 and 117, from runs 99 and 100) are **not signed off**. `make mfix` makes them
 with 31 spare cells and no cell added, removed, moved or resized, and
 sign-off's equiv and frozen checks pass (118 nets rerouted, via4, met5 and the
-base layers held); `make mfix-masks` shows mcon and met1 to met4 with their
-vias changed, li1 and below unchanged, and the project's equivalence job
-proves both against the revision 2 RTL. Setup at ss is missed on the patched
-registers: the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
-`read_data[9]` by 1.440 ns against the register port's 9.259 ns bound,
-because the spare clusters stand 140 µm and more from those ends and their
-gates are of drive 1 and 2 (run record 110). Hold meets its 0.020 ns aim
-(+0.062 ns).
+base layers held), as do its DRC and LVS on `dme_pim_mfix`; `make mfix-masks`
+shows mcon and met1 to met4 with their vias changed, li1 and below unchanged,
+and the project's equivalence job proves both against the revision 2 RTL.
+Setup at ss is missed on the patched registers (sign-off's slack check,
+-1.440 ns): the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
+`read_data[9]` by 1.440 ns against the register port's 9.259 ns bound, and
+49 pins on nets that the patch loads are over the slew limit at ss, because
+the spare clusters stand 140 µm and more from those ends and their gates are
+of drive 1 and 2 (run record 110, `signoff/pending`). Hold meets its
+0.020 ns aim (+0.062 ns).
 
 Weaknesses found and not yet answered:
 
