@@ -217,8 +217,8 @@ Run, on runs 116 and 117 unless stated:
   1,805 s, LVS 11 of 11 in 982 s, the SRAMs as the kit's black boxes and
   density unchecked); on run 113 its LVS had passed and its DRC was stopped
   once run 116 replaced the layout;
-* sign-off ``--only slack,electrical`` on run 116, which failed as the flow's
-  own timing foretold:
+* sign-off ``--only slack,electrical`` on runs 116 and 117, which failed as
+  the flow's own timing foretold (run 116):
 
 .. code-block:: text
 
@@ -231,10 +231,11 @@ Run, on runs 116 and 117 unless stated:
    figures: period_ns=9.259 setup_slack_ns=-1.4399 hold_slack_ns=0.062285
 
 The shift mode fails the same slew and capacitance items. ``rebuffer4465``
-is the ``inv_2`` copy of ``hold_addr[2]`` that the decode taps.
+is the ``inv_2`` copy of ``hold_addr[2]`` that the decode taps. Run 117 gave
+the same slack and electrical lines, and its DRC passed (3 of 3 items in
+1,880 s).
 
-Not run: sign-off ``--only slack,electrical`` on run 117, whose patch and
-timing are those of run 116; a whole sign-off of either fixed revision, which ``make signoff``
+Not run: a whole sign-off of either fixed revision, which ``make signoff``
 runs once ``SIGNOFF_MFIX_TARGET`` is set; the hand-off views of the fixed
 revisions; the testbench on the fixed netlists (sign-off's gatesim and rtl
 checks).
