@@ -232,8 +232,8 @@ Run, on runs 116 and 117 unless stated:
 
 The shift mode fails the same slew and capacitance items. ``rebuffer4465``
 is the ``inv_2`` copy of ``hold_addr[2]`` that the decode taps. Run 117 gave
-the same slack and electrical lines, and its DRC passed (3 of 3 items in
-1,880 s).
+the same slack and electrical lines, and its DRC and LVS passed (3 of 3 items
+in 1,880 s, 11 of 11 in 2,597 s).
 
 Not run: a whole sign-off of either fixed revision, which ``make signoff``
 runs once ``SIGNOFF_MFIX_TARGET`` is set; the hand-off views of the fixed

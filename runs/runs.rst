@@ -1061,11 +1061,11 @@ synthesis or the cell area placed.
      - `run110.rst <run110.rst>`_
    * - 117
      - 4c0baa7 on run 100
-     - ``dme_pim_eco_mfix``: make mfix; mask layers as run 116; ECO budgets hold; equivalence to the revision 2 RTL proved
-     - -1.440
+     - ``dme_pim_eco_mfix``: make mfix; sign-off equiv, frozen, DRC and LVS pass, slack and electrical fail; mask layers as run 116; ECO budgets hold; equivalence to the revision 2 RTL proved
+     - -1.440 (sign-off)
      - -5.424
-     - +0.062
+     - +0.062 (sign-off)
      - n/a (incremental)
-     - 0 (router)
+     - 0 (kit deck)
      - 31 spares used, 0 cells added, removed, moved or resized
      - `run110.rst <run110.rst>`_

@@ -103,7 +103,7 @@ The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 116
 and 117, from runs 99 and 100) are **not signed off**. `make mfix` makes them
 with 31 spare cells and no cell added, removed, moved or resized, and
 sign-off's equiv and frozen checks pass (118 nets rerouted, via4, met5 and the
-base layers held), as do its DRC and LVS on `dme_pim_mfix`; `make mfix-masks`
+base layers held), as do its DRC and LVS; `make mfix-masks`
 shows mcon and met1 to met4 with their vias changed, li1 and below unchanged,
 and the project's equivalence job proves both against the revision 2 RTL.
 Setup at ss is missed on the patched registers (sign-off's slack check,
