@@ -998,7 +998,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 0 cells added, moved or resized
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 111
      - trial, uncommitted script, on run 99
      - metal-only fix; spares under another net's met1 left out (1,142 of 1,755)
@@ -1008,7 +1008,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 29 spares used
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 112
      - trial, uncommitted script, on run 99
      - metal-only fix; nearest spare of each kind, one short and two antennas left, then bridges and spare swaps
@@ -1018,7 +1018,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 31 spares used
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 113
      - 80c336a on run 99
      - ``dme_pim_mfix``: make mfix; sign-off equiv and frozen pass; mask layers mcon, met1 to met4 and their vias
@@ -1028,7 +1028,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 33 spares used, 0 cells added, removed, moved or resized, 122 nets rerouted
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 114
      - 80c336a on run 100
      - ``dme_pim_eco_mfix``: make mfix; sign-off equiv and frozen pass; ECO budgets hold
@@ -1038,7 +1038,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 33 spares used, 0 cells added, removed, moved or resized
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 115
      - trial, uncommitted script, on run 99
      - metal-only fix; address decode on the hold_addr copies nearest the read multiplexer
@@ -1048,7 +1048,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (router)
      - 31 spares used
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 116
      - 4c0baa7 on run 99 (trial run 115's layout, byte for byte)
      - ``dme_pim_mfix``: make mfix; sign-off equiv, frozen, DRC and LVS pass, slack and electrical fail; mask layers mcon, met1 to met4 and their vias; equivalence to the revision 2 RTL proved
@@ -1058,7 +1058,7 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (kit deck)
      - 31 spares used, 0 cells added, removed, moved or resized, 118 nets rerouted
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 117
      - 4c0baa7 on run 100
      - ``dme_pim_eco_mfix``: make mfix; sign-off equiv, frozen, DRC and LVS pass, slack and electrical fail; mask layers as run 116; ECO budgets hold; equivalence to the revision 2 RTL proved
@@ -1068,4 +1068,4 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0 (kit deck)
      - 31 spares used, 0 cells added, removed, moved or resized
-     - `run110.rst <run110.rst>`_
+     - `30_metal_fix.rst <30_metal_fix.rst>`_

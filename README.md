@@ -111,7 +111,7 @@ Setup at ss is missed on the patched registers (sign-off's slack check,
 `read_data[9]` by 1.440 ns against the register port's 9.259 ns bound, and
 49 pins on nets that the patch loads are over the slew limit at ss, because
 the spare clusters stand 140 µm and more from those ends and their gates are
-of drive 1 and 2 (run record 110, `signoff/pending`). Hold meets its
+of drive 1 and 2 (run record 30, `signoff/pending`). Hold meets its
 0.020 ns aim (+0.062 ns).
 
 Weaknesses found and not yet answered:
