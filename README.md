@@ -14,7 +14,7 @@ edge.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of run 94
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 99
 (`runs/runs.rst`).
 
 ## Releases
