@@ -188,20 +188,16 @@ CLEAN_DIRS += $(EQUIV_SYNTH_MFIX_DIR) $(EQUIV_REV1_MFIX_DIR)
 SIGNOFF_FLAGS ?=
 
 # Cores of each revision's sign-off run
-# A run's checks share its cores, and with too many beside it the rtl check's
-# RTL reader was stopped for memory on a 48 GiB machine. Each run's wall time
-# and peak resident memory go to build/signoff_memory/NAME.json, from which
-# these counts are set.
-SIGNOFF_JOBS_base ?= 6
-SIGNOFF_JOBS_eco ?= 6
-SIGNOFF_JOBS_mfix ?= 6
-SIGNOFF_JOBS_eco_mfix ?= 6
+# The rtl check's RTL reader alone takes 24 to 31 GiB. With every check started
+# at once, the kernel stopped it for memory on a 48 GiB machine. On 4 cores run
+# 99's whole sign-off peaked at 41.2 GiB in 47 minutes (run record 31), so each
+# run needs the machine to itself. Each run's wall time and peak resident
+# memory go to build/signoff_memory/NAME.json.
+SIGNOFF_JOBS_base ?= 4
+SIGNOFF_JOBS_eco ?= 4
+SIGNOFF_JOBS_mfix ?= 4
+SIGNOFF_JOBS_eco_mfix ?= 4
 SIGNOFF_MEMORY_DIR := $(BUILD)/signoff_memory
-
-# Metal-fixed revisions
-# $(TOP)_mfix and $(ECO_NAME)_mfix are built by the make target named here and
-# signed off only when it is set.
-SIGNOFF_MFIX_TARGET :=
 
 # $(call signoff_run,CONFIGURATION,REVISION)
 signoff_run = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY_DIR)/$(1).json -- \
@@ -209,15 +205,16 @@ signoff_run = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY_DIR)/$(1).js
 
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
 # on lines of their own and leave their verdict in a file. The views are built
-# first, because sign-off compares the committed ones in views/ with them.
-signoff: all eco views $(SIGNOFF_MFIX_TARGET)
+# first, because sign-off compares the committed ones in views/ with them, and
+# they need the metal-fixed revisions too.
+signoff: all eco mfix views
 	rm -f $(BUILD)/signoff.failed
 	mkdir -p $(SIGNOFF_MEMORY_DIR)
 	$(call signoff_run,$(TOP),base)
 	$(call signoff_run,$(ECO_NAME),eco)
-	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(TOP)_mfix,mfix),@echo "signoff: $(TOP)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
-	$(if $(SIGNOFF_MFIX_TARGET),$(call signoff_run,$(ECO_NAME)_mfix,eco_mfix),@echo "signoff: $(ECO_NAME)_mfix not signed off, SIGNOFF_MFIX_TARGET is not set")
-	$(MAKE) -k checks eco-checks
+	$(call signoff_run,$(TOP)_mfix,mfix)
+	$(call signoff_run,$(ECO_NAME)_mfix,eco_mfix)
+	$(MAKE) -k checks eco-checks mfix-checks
 	test ! -e $(BUILD)/signoff.failed
 
 # The flow gate, the ECO pin check and the floorplan check join the project's
