@@ -19,18 +19,18 @@ dme_pim,wire_length_um,5.9e+06
 dme_pim_eco,bench_steady_from_ns,290464
 dme_pim_eco,bench_steady_to_ns,638714
 dme_pim_eco,bench_symbol_cycles,12536
-dme_pim_eco,cell_area_um2,1.50634e+06
+dme_pim_eco,cell_area_um2,1.50981e+06
 dme_pim_eco,core_area_um2,5.34369e+06
 dme_pim_eco,die_area_um2,5.38048e+06
 dme_pim_eco,die_aspect,1.29981
-dme_pim_eco,eco_changed_pct,0.000765732
+dme_pim_eco,eco_changed_pct,0.000757323
 dme_pim_eco,excepted_endpoints,1436
 dme_pim_eco,exceptions,11
-dme_pim_eco,hold_slack_ns,0.057295
+dme_pim_eco,hold_slack_ns,0.062285
 dme_pim_eco,max_delays_ns,9.259
 dme_pim_eco,period_ns,9.259
-dme_pim_eco,power_mw,273.663
-dme_pim_eco,setup_slack_ns,0.097827
-dme_pim_eco,synth_cells,130482
+dme_pim_eco,power_mw,273.009
+dme_pim_eco,setup_slack_ns,0.044844
+dme_pim_eco,synth_cells,131900
 dme_pim_eco,timed_endpoints,121098
-dme_pim_eco,wire_length_um,5.82007e+06
+dme_pim_eco,wire_length_um,5.90077e+06
