@@ -213,3 +213,108 @@ A later change to the architecture gets the same review before design work on
 it starts. Its concrete cases are worked through against the requirements and
 the specification, its budgets are recomputed, and every fault that can be
 shown joins this table with its failing case, fix and covering test.
+
+Review of release 1.1 and the metal fix
+---------------------------------------
+
+Release 1.1 was reviewed after it was signed off, and the spare cells and the
+metal-only fix of release 1.2 were worked through as a change to the
+architecture. Findings V1 to V5 come from the review of release 1.1. Row F1
+is the change of function that the fix makes, and rows M1 and M2 come from
+the review of the spare cells and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - V1
+     - The route stage called three of the layout program's own commands, so
+       the flow scripts did not keep to OpenROAD's commands, and a change of
+       layout program would have meant editing them.
+     - minor
+     - Every own command and option of the layout program stands in the
+       layout hooks of the tool folder, called by neutral names from the
+       tree, route, final and ECO stages.
+     - Run 98: the stages rerun through the hooks rebuilt runs 94 and 95
+       byte for byte.
+     - passed (run 98)
+   * - V2
+     - The README gave release 1.0's ``scan_in[3]`` at +0.112 ns as the
+       tightest setup end, while run 94's was ``scan_in[1]`` at +0.098 ns.
+     - minor
+     - The weaknesses name the current run's figures.
+     - Run 99's sign-off, whose tightest end is ``cmd_gain[15]`` at
+       +0.045 ns.
+     - passed (run 99)
+   * - V3
+     - The work that built release 1.1's hand-off views ran without the
+       project's tool, style and registry rules, and read the installed
+       sign-off command's source to learn how one check compares files.
+     - moderate
+     - Every task of the project carries those rules, and the sign-off
+       command is known by its help alone.
+     - The work of release 1.2 (runs 96 to 102).
+     - applied
+   * - V4
+     - Trial runs 90 to 92 ended with 159 to 204 pins of the scan enable
+       tree over the slew limit, and the cause was not traced.
+     - moderate
+     - Trace the cause before any setting is changed, if it comes back.
+     - Runs 97 and 99: the route stage's repair left 189 pins over the
+       limit and its mending rounds took them to none, as on run 94, so
+       the failure did not come back.
+     - passed (runs 97, 99)
+   * - V5
+     - ``make signoff`` from a clean checkout on a machine of the project's
+       size (15 cores, 48 GiB) ended SIGNOFF FAIL, because the kernel's
+       out-of-memory killer stopped the rtl check's RTL reader while the
+       other checks ran beside it.
+     - serious
+     - ``make signoff`` gives every sign-off run a core count (4), and
+       records each run's peak memory and wall time. A sign-off run needs
+       the machine to itself, because the RTL reader alone takes 24 to
+       30 GiB at any core count.
+     - Runs 99 to 102: peak and time in run record 31.
+     - see run record 31
+   * - F1
+     - A data bin whose reliability rounds to 0 reads 0 on ``bin_rel``, the
+       value of a null bin, so the demodulator cannot tell a weak data bin
+       from a null one. The ID register does not say which function a
+       layout carries.
+     - serious
+     - Revision 2 floors a data bin's reliability at 1 and reads 2 in
+       ID[15:8]. It is made in metal alone on the spare cells of both base
+       revisions (``dme_pim_mfix``, ``dme_pim_eco_mfix``), which keep
+       revision 1.
+     - Testbench runs reliability and identity on both revisions, the
+       project's equivalence job and sign-off's equiv check on runs 116 and
+       117, and a whole sign-off of each fixed revision.
+     - open: setup missed (runs 116, 117)
+   * - M1
+     - The plan's reach of 300 µm assumes that a fix adds a few tenths of a
+       ns. The known fix merges into the lanes' ``out_word[24]``, whose
+       nearest clusters stand 140 to 170 µm away, through two drive-1 gates
+       and two long wires, 1.5 to 2.2 ns in all at ss, which is more than
+       those ends' slack on lanes 1 to 3.
+     - serious
+     - A base for a known fix places a cluster beside each end that the fix
+       changes, and the fix takes its last gate from that cluster.
+     - Runs 116 and 117 show the miss (run record 30). A base with such
+       clusters has not been built.
+     - open
+   * - M2
+     - ``read_data[8]`` and ``[9]`` end the register port's crossing, which
+       is held to one core period (9.259 ns) and leaves them 0.15 to 0.17 ns
+       on the base (run 99). Any gate merged into their D paths misses setup.
+     - serious
+     - Merge the ID field through the registers' scan data and scan enable
+       inputs, which lie off the D path, so that only the scan shift path
+       gains a multiplexer.
+     - Runs from 118 on (run record 30).
+     - open

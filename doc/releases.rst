@@ -6,12 +6,52 @@ signoff`` builds from it. To rebuild a release, check out its commit and run
 ``make signoff``. Every stage is rebuilt from the committed files, and the
 layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 
-=======  =======  ======================================  ====================
-release  commit   runs                                    sign-off
-=======  =======  ======================================  ====================
-1.1      58e9030  94 (``dme_pim``), 95 (``dme_pim_eco``)  SIGNOFF PASS on both
-1.0      f2eab10  67 (``dme_pim``), 68 (``dme_pim_eco``)  SIGNOFF PASS on both
-=======  =======  ======================================  ====================
+=======  ===========  ==========================================  ======================================
+release  commit       runs                                        sign-off
+=======  ===========  ==========================================  ======================================
+1.2      in progress  99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions: see Release 1.2;
+                      116 (``dme_pim_mfix``),                     fixed revisions not signed off
+                      117 (``dme_pim_eco_mfix``)
+1.1      58e9030      94 (``dme_pim``), 95 (``dme_pim_eco``)      SIGNOFF PASS on both
+1.0      f2eab10      67 (``dme_pim``), 68 (``dme_pim_eco``)      SIGNOFF PASS on both
+=======  ===========  ==========================================  ======================================
+
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the base layers and adds two revisions
+whose function is changed in metal alone. It is not complete: the base
+revisions are built and signed off, and the fixed revisions are built and
+proved equivalent, but miss setup.
+
+* The base holds 65 clusters of 29 spare cells, 1,885 cells in 16,347 µm²
+  (1.08% of the cell area), planned in the specification's section Spare
+  cells. Every register lies within 300 µm of a complete cluster (282.3 µm
+  at worst on run 99), and ``make spare-reach`` checks it on every layout.
+* Revision 2 floors a data bin's reliability at 1 and reads 2 in ID[15:8].
+  The RTL carries both functions, selected by the define ``PIM_REVISION_2``
+  of ``design_mfix.json``. Without it the synthesized netlist is byte for
+  byte release 1.1's.
+* ``make mfix`` makes ``dme_pim_mfix`` from ``dme_pim`` and
+  ``dme_pim_eco_mfix`` from ``dme_pim_eco`` by reconnecting 31 spare cells
+  and routing only the 118 nets that the patch touches (run record 30).
+* The layout program's own commands sit behind hooks in the tool folder,
+  and ``make signoff`` runs each sign-off on 4 cores and records its peak
+  memory and time (run record 31).
+
+=================================  ===================  ======================
+figure (``dme_pim``)               1.1 (run 94)         1.2 (run 99)
+=================================  ===================  ======================
+spare cells                        none                 1,885 in 65 clusters
+power at the workload              273.7 mW             273.0 mW
+clock group                        63.9 mW              63.9 mW
+standard-cell utilization, routed  66.88%               67.03%
+setup at ss                        +0.098 ns            +0.045 ns
+hold at ff                         +0.057 ns            +0.062 ns
+static IR drop, VDD                0.149%               0.148%
+=================================  ===================  ======================
+
+The runs are in run records 29 to 31.
 
 Release 1.1
 -----------

@@ -21,117 +21,123 @@ The picture is made by `scripts/layout_picture.py` from the routed DEF of run 99
 
 | release | commit | layouts | what changed |
 |---|---|---|---|
+| 1.2, in progress | main, from `8407ba4` on | runs 99 (`dme_pim`), 100 (`dme_pim_eco`), 116 (`dme_pim_mfix`) and 117 (`dme_pim_eco_mfix`) | spare cells in the base layers, and the revision 2 function made in metal alone; the fixed revisions are not signed off |
 | 1.1 | `58e9030` | runs 94 (`dme_pim`) and 95 (`dme_pim_eco`) | the clock network rebuilt for power and area, the hand-off views committed |
 | 1.0 | `f2eab10` | runs 67 (`dme_pim`) and 68 (`dme_pim_eco`) | first signed-off release |
 
-To rebuild a release, check out its commit and run `make signoff`. Later
-commits than `58e9030` change documents and measurement scripts only.
-[doc/releases.rst](doc/releases.rst) lists each release's changes and runs.
+To rebuild a release, check out its commit and run `make signoff`. The base
+revisions of release 1.2 were built by the flow at `989b2ff` and signed off at
+`8407ba4` and later, and every later commit rebuilds them byte for byte (run
+record 31). [doc/releases.rst](doc/releases.rst) lists each release's changes
+and runs.
 
 ## Targets and results
 
-Figures for release 1.1 come from the whole sign-off of run 94 (`make signoff
-SIGNOFF_FLAGS=--record` at `58e9030`) and of run 95, the ECO made from run 94
-by `make eco` in the same `make signoff`. Those for release 1.0 come from runs
-67 and 68 (run records 26 and 27). Slack is at the slow corner ss 100 C 1.60 V
-with maximum RC for setup and at ff -40 C 1.95 V with minimum RC for hold,
-with 5% OCV. Paths that touch an SRAM use its typical-only view with a 10%
-derate, so their figures are estimates, as are the macros' power and IR drop.
+Figures for release 1.2 come from the whole sign-off of run 99
+(`signoff run signoff/dme_pim.toml -j 4 --record`) and of run 100, the ECO
+made from run 99 by `make eco`, and for its fixed revisions from runs 116 and
+117 (`make mfix`, with sign-off's checks run one group at a time, run record
+30). Those for release 1.1 come from runs 94 and 95 (run record 27). Slack is
+at the slow corner ss 100 C 1.60 V with maximum RC for setup and at ff -40 C
+1.95 V with minimum RC for hold, with 5% OCV. Paths that touch an SRAM use
+its typical-only view with a 10% derate, so their figures are estimates, as
+are the macros' power and IR drop.
 
-| target | limit | 1.1 `dme_pim` (run 94) | 1.1 `dme_pim_eco` (run 95) | 1.0 `dme_pim` (run 67) | 1.0 `dme_pim_eco` (run 68) |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| core clock | 108 MHz (9.259 ns) | setup +0.098 ns at ss | +0.098 ns (sign-off) | +0.112 ns | +0.112 ns |
-| hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed for release 1.1 | +0.057 ns | +0.057 ns (sign-off) | +0.020 ns | +0.020 ns |
-| sample inputs | 3.70 ns base, 4.63 ns ECO | +1.661 ns | +0.609 ns at 4.63 ns (flow) | +0.716 ns | +0.326 ns at 4.63 ns (flow) |
-| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.181 ns | +0.343 ns at 4.63 ns (flow) | +1.127 ns | +0.269 ns at 4.63 ns (flow) |
-| estimate port, register port | 4.17 ns, 16 ns | met (+0.805 ns, +15.2 ns) | met (unchanged) | met (+0.700 ns, +15.8 ns) | met |
-| bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | east | north |
-| cells added or moved by the ECO | 3% | | 0 added, 0 moved, 1 resized (0.001%) | | 0 added, 0 moved, 1 resized (0.001%) |
-| equivalence to the frozen netlist | proved | | proved by the project's job (make eco-equivalence) and sign-off's equiv check | | proved |
-| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over (sign-off) | no pin over | no pin over |
-| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.306 ns ss, 0.229 ns ff (clock report) | same tree (frozen) | all met: core 0.292 ns ss, 0.222 ns ff | same tree |
-| core clock insertion, mean | none (2.5 ns first planned) | 5.35 ns ss, 1.96 ns ff | same tree | 5.07 ns ss, 1.87 ns ff | same tree |
-| clock padding buffers | none | 1,121 `clkbuf_2`: 324 at hubs, 289 at taps, 508 after routing | same tree | 1,677 `clkbuf_8`: 1,286 at taps, 391 after routing | same tree |
-| clock leaf buffers | none | 2,293 `clkbuf_8` | same tree | 1,605 `clkbuf_16` | same tree |
-| power, workload | at most 275 mW for release 1.1 | 273.7 mW (67.2 mW in the macros; estimates) | 273.7 mW | 289.6 mW | 289.6 mW |
-| clock network power (sign-off's clock group) | at most 68 mW for release 1.1 | 63.9 mW | 63.9 mW | 80.7 mW | 80.7 mW |
-| standard-cell utilization of the free core area | 58% at the floorplan, at most 68% placed and routed (plan), at most 67.0% for release 1.1 | 66.88% routed (floorplan check, 130,594 placed cells) | 66.88% (ECO floorplan check) | 67.90% (131,205 placed cells) | 67.90% |
-| static IR drop | 3% a rail | 0.149% (2.67 mV on VDD) | 0.149% | 0.190% (3.43 mV) | 0.190% |
-| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | same RTL | 12,536 cycles | same RTL |
-| line and branch coverage | 90% | pass | same RTL | pass | same RTL |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 80%; the seven survivors have written reasons in the test plan | same RTL | 90% and 80% | same RTL |
-| sign-off RTL check | pass | pass, every register paired | pass | pass | pass |
-| planned size | 104,951 cells in 1.155 mm² at 4 lanes (first planned at about 85,000 in 0.94 mm²) | 106,192 synthesized cells with the RTL's register names | | same RTL | |
-| outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | same | same |
-| DRC and LVS | clean | clean | clean | clean | clean |
-| SRAM read capture registers | within 40 µm of their dout pins | at most 29.0 µm on the routed layout | at most 29.0 µm (ECO floorplan check) | at most 33.9 µm | at most 33.9 µm |
+| target | limit | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) | 1.2 `dme_pim_mfix`, `dme_pim_eco_mfix` (runs 116, 117) | 1.1 `dme_pim` (run 94) | 1.1 `dme_pim_eco` (run 95) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run whole; equiv, frozen, DRC and LVS pass, slack and electrical fail | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| function | revision 1 on the base revisions, revision 2 on the fixed ones | revision 1 | revision 1 | revision 2, proved against its RTL | revision 1 | revision 1 |
+| core clock | 108 MHz (9.259 ns) | setup +0.045 ns at ss | +0.045 ns | -1.440 ns on the patched registers | +0.098 ns | +0.098 ns |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed | +0.062 ns | +0.062 ns | +0.062 ns (flow) | +0.057 ns | +0.057 ns |
+| sample inputs | 3.70 ns base, 4.63 ns ECO | +0.975 ns | +0.527 ns at 4.63 ns (flow) | unchanged by the patch | +1.661 ns | +0.609 ns at 4.63 ns (flow) |
+| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.172 ns | +0.354 ns at 4.63 ns (flow) | unchanged by the patch | +1.181 ns | +0.343 ns at 4.63 ns (flow) |
+| estimate port, register port | 4.17 ns, 16 ns | met (+0.887 ns, +15.5 ns) | met (unchanged) | unchanged | met (+0.805 ns, +15.2 ns) | met |
+| bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | as their base | east | north |
+| cells added or moved | 3% (ECO); none (fix) | | 0 added, 0 moved, 1 resized (0.001%) | 0 added, removed, moved or resized; 31 spares reconnected, 118 nets rerouted | | 0 added, 0 moved, 1 resized |
+| equivalence | to the frozen netlist (ECO), to revision 2 (fix) | | proved by the project's job and sign-off's equiv check | proved by the project's job and sign-off's equiv check | | proved |
+| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over | 49 pins over the slew limit and one over capacitance at ss, on nets the patch loads | no pin over | no pin over |
+| spare cells | about 1% of the cell area, every register within the plan's reach of 300 µm | 1,885 in 65 clusters, 1.08%, worst register 282.3 µm | same cells | 31 used | none | none |
+| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.336 ns ss, 0.216 ns ff (clock report) | same tree (frozen) | same tree (frozen) | all met: core 0.306 ns ss, 0.229 ns ff | same tree |
+| clock padding and leaf buffers | none | 920 `clkbuf_2` (313 at hubs, 231 at taps, 376 after routing), 2,333 `clkbuf_8` leaves | same tree | same tree | 1,121 `clkbuf_2`, 2,293 `clkbuf_8` leaves | same tree |
+| power, workload | at most 275 mW | 273.0 mW (67.2 mW in the macros; estimates) | 273.0 mW | not measured | 273.7 mW | 273.7 mW |
+| clock network power (sign-off's clock group) | at most 68 mW | 63.9 mW | 63.9 mW | not measured | 63.9 mW | 63.9 mW |
+| standard-cell utilization of the free core area | 58% at the floorplan, at most 68.0% routed (plan) | 67.03% routed (floorplan check, 132,044 placed cells) | 67.03% (ECO floorplan check) | same cells | 66.88% | 66.88% |
+| static IR drop | 3% a rail | 0.148% (2.67 mV on VDD) | 0.148% | not measured | 0.149% | 0.149% |
+| symbol throughput (`bench_symbol_cycles`) | 12,960 cycles | 12,536 cycles | same RTL | same pipeline | 12,536 cycles | same RTL |
+| line and branch coverage | 90% | 100% and 99.8% | same RTL | 100% and 99.8% at revision 2 (`--only design,bench,coverage,mutants`) | pass | same RTL |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 80% | same RTL | 93.3% and 80% at revision 2 (same run) | 90% and 80% | same RTL |
+| sign-off RTL check | pass | pass | pass | not run | pass | pass |
+| outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | same | same | same |
+| DRC and LVS | clean | clean | clean | clean (`--only drc,lvs`) | clean | clean |
+| SRAM read capture registers | within 40 µm of their dout pins | at most 31.5 µm | at most 31.5 µm | same cells | at most 29.0 µm | at most 29.0 µm |
+| sign-off run | fits the machine | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores | not run | | |
 
 ## Status
 
-Release 1.1 passes. Run 94's whole sign-off gives SIGNOFF PASS with 30 checks
-passed, and the ECO revision made from it, run 95, gives SIGNOFF PASS with 31 checks passed, slack, frozen, equiv, rtl, DRC and LVS among them. Both come from one `make signoff SIGNOFF_FLAGS=--record` at `58e9030`,
-which went on to run `make -k checks eco-checks`: every one of the project's
-own checks passed and failed on its bad input, among them the clock report
-(core spread 0.306 ns at ss and 0.229 ns at ff), the flow gate, the scan
-shift simulation, `make eco-pins` (+0.229 ns), the ECO's equivalence to the
-frozen netlist, its port budgets at 4.63 ns and both floorplan checks
-(66.88% of the free core area, every SRAM capture register within 29.0 µm
-of its pin).
-The power targets of release 1.1 are met (273.7 mW at the workload, 63.9 mW in
-the clock group), and so is its utilization target (66.88%). The clock
-network's power by part on run 94 is in run record 27.
-
-The statement of work signs the design off when one `make signoff` gives
-SIGNOFF PASS at every level and the project's own scripts pass. That `make signoff` gave SIGNOFF PASS on both revisions with every
-project check passing, so release 1.1 **is signed off** on runs 94 and 95.
-Release 1.0 (runs 67 and 68 at `f2eab10`) was signed off the same way. Its
-commit is unchanged, and CI on a clean clone of `f78b8b3`, which differs from
-it in documents only, rebuilt run 67's final DEF byte for byte.
-
-`signoff run --release` passed on both configurations on the layouts of runs
-94 and 95 at `b6bb689` (later commits change documents only): `dme_pim`
-SIGNOFF PASS with 31 checks, its record compared (19 items); `dme_pim_eco`
-SIGNOFF PASS with 32 checks, its record compared (20 items). `signoff/pending` holds only the `tool:` row on the ECO's port
-budgets, for which `make eco-budgets` stands in.
-
-**RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
-cite the report, review finding or failing test that calls for it. Release
-1.1 changes no RTL.
+The base revisions of release 1.2 pass. Run 99's whole sign-off gives
+SIGNOFF PASS with 30 checks passed, and run 100, the ECO revision made from
+it, SIGNOFF PASS with 31 checks passed, each on 4 cores with its figures
+recorded in `runs/signoff.csv`. `make -k checks eco-checks` on the same
+layouts passed every one of the project's own checks and failed each on its
+bad input, the spare-cell reach among them (worst register 282.3 µm from a
+complete cluster, against 300 µm). CI on a clean clone of `8407ba4` passed
+and rebuilt run 99's final DEF byte for byte.
 
 The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 116
 and 117, from runs 99 and 100) are **not signed off**. `make mfix` makes them
 with 31 spare cells and no cell added, removed, moved or resized, and
 sign-off's equiv and frozen checks pass (118 nets rerouted, via4, met5 and the
-base layers held), as do its DRC and LVS; `make mfix-masks`
-shows mcon and met1 to met4 with their vias changed, li1 and below unchanged,
-and the project's equivalence job proves both against the revision 2 RTL.
-Setup at ss is missed on the patched registers (sign-off's slack check,
--1.440 ns): the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
+base layers held), as do its DRC and LVS; `make mfix-masks` shows mcon and
+met1 to met4 with their vias changed, li1 and below unchanged, and the
+project's equivalence job proves both against the revision 2 RTL. Setup at
+ss is missed on the patched registers (sign-off's slack check, -1.440 ns):
+the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
 `read_data[9]` by 1.440 ns against the register port's 9.259 ns bound, and
 49 pins on nets that the patch loads are over the slew limit at ss, because
 the spare clusters stand 140 µm and more from those ends and their gates are
 of drive 1 and 2 (run record 30, `signoff/pending`). Hold meets its
-0.020 ns aim (+0.062 ns).
+0.020 ns aim (+0.062 ns). No whole sign-off of either fixed revision has
+been run, and `make signoff`, which now builds and signs off all four
+layouts, has not been run from a clean checkout; release 1.2 is therefore
+not signed off, and release 1.1 stays the signed-off release.
+
+A `make signoff` from a clean checkout of `d21e385` ended SIGNOFF FAIL on a
+machine of the project's size when the kernel stopped the rtl check's RTL
+reader for memory. Each sign-off now runs on 4 cores: run 99's peaked at
+41.2 GiB and run 100's at 42.7 GiB of the machine's 48 GiB, so a sign-off
+needs the machine to itself. Two earlier attempts at run 100's sign-off, with
+other jobs using 10 to 15 GiB beside it, were stopped the same way (run
+record 31).
+
+Release 1.1 (runs 94 and 95 at `58e9030`) and release 1.0 (runs 67 and 68 at
+`f2eab10`) were signed off by one `make signoff` each and passed
+`signoff run --release`.
+
+**RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
+cite the report, review finding or failing test that calls for it. Release
+1.1 changes no RTL. Release 1.2 adds the revision 2 function under the define
+`PIM_REVISION_2` (`6231595`), for the change of specification that the fixed
+revisions carry (design review, row F1); without the define the synthesized
+netlist is byte for byte release 1.1's.
 
 Weaknesses found and not yet answered:
 
 - The route stage's last hold repair reads OpenROAD's extraction of the routed
   layout, and the final figures agree with sign-off's only as far as that
-  extraction does (run 94: +0.057 ns in both). The layout program's own
+  extraction does (run 99: +0.062 ns in both). The layout program's own
   extraction, which the other repairs use, read one SRAM address path
   0.18 ns slower than sign-off's (run record 27).
 - The route stage's surplus hold step now resizes the delay cells behind the
   input ports itself. It was seen to act on run 67's tree-stage database
-  (`scan_in[1]` from -0.143 to +0.172 ns), but on run 94 no input path was
-  short of its margin and it changed nothing: `scan_in[1]` meets setup at
-  +0.098 ns, the worst end of the block, with the delay cells that the tree
-  stage sized within its 0.3 ns setup reserve.
+  (`scan_in[1]` from -0.143 to +0.172 ns), but on runs 94 and 99 no input
+  path was short of its margin and it changed nothing: the scan inputs meet
+  setup at +0.155 ns on run 99 with the delay cells that the tree stage sized
+  within its 0.3 ns setup reserve.
 - Sign-off binds the first `[[timing.port]]` entry that matches a port, which
   for the ECO's sample and bin ports is the locked 3.70 ns entry, so the
   project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
   `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
-  records 25 to 27, with the same result).
+  records 25 to 27 and 31, with the same result).
 - Core clock insertion is 5.35 ns mean at ss on run 94 (1.96 ns at ff),
   0.28 ns more than release 1.0's and against the 2.5 ns first planned. The
   root and the hubs add a stage, and the farthest taps (the lanes' branches to
@@ -139,13 +145,17 @@ Weaknesses found and not yet answered:
 - The route stage's repairs vary widely with small changes: the setup repair
   on global routes inserted 3,373 buffers on one trial and none on the next,
   and three trials (90 to 92) ended with 159 to 204 pins of the scan enable
-  tree over the slew limit, whose cause was not traced (run record 27).
-- Sign-off's RTL check rests 1,467 of its 74,810 compare points, the lanes'
-  partial products and the detector's correlator halves, on 20,000 random
-  cycles; the project's equivalence job proves the whole netlist.
+  tree over the slew limit, whose cause was not traced (run record 27). It did
+  not come back on runs 97 and 99, whose mending rounds took 189 such pins to
+  none, so there was nothing to trace (run record 29).
+- Sign-off's RTL check proves 23,223 of the RTL's 24,695 registers on run 99
+  and rests the rest, the lanes' partial products and the detector's
+  correlator halves among them, on 64 random runs of 20,000 cycles; the
+  project's equivalence job proves the whole netlist.
 - The routed layout's last misses are mended by scripted steps of the route
-  stage (run records 24 to 26); the functional scan input budget of 6.5 ns
-  is the tightest setup end (+0.098 ns on `scan_in[1]` in run 94).
+  stage (run records 24 to 26). On run 99 the tightest setup end is
+  `cmd_gain[15]` at +0.045 ns, and the functional scan inputs keep +0.155 ns
+  of their 6.5 ns budget.
 - Placement's own timing is -1.66 ns before its setup repair (run 45, whose
   placement runs 48 to 67 keep), and the placement regions tried for the
   worst groups made other units worse (run record 23).
@@ -153,16 +163,31 @@ Weaknesses found and not yet answered:
   lighter than sign-off's, so the route stage keeps margins (0.65 ns of slew
   on the scan enable tree against the 0.75 ns limit) and the flow's final
   timing reads sign-off's extraction (run record 20).
-- Seven mutants of sign-off's draw survive (the bars pass at 90% and 80%).
-  None can be shown at a port, and the test plan gives each one's reason;
+- Four mutants of sign-off's draw in control logic survive on run 99 (80%
+  against the bar of 70%), and two others were proved equivalent. None can be
+  shown at a port, and the test plan gives each one's reason;
   two of the reasons rest on where the lanes' holds begin, which the hold
   step of CI checks at four lanes only.
 - DRC and LVS treat the SRAM macros as the kit's black boxes, and sign-off's
   DRC does not check density.
-- On the finished layouts the west column holds 79.5% of its free area, near
-  the 80% that the floorplan check allows at placement, because the input
+- On the finished layouts the west column holds 80.1% of its free area (run
+  99), just over the 80% that the floorplan check allows at placement (74.1%
+  there), because the input
   ports' hold delay and the clock tree come after placement; the ECO
   revision's floorplan check reports the figure without holding it.
+- The spare cells' reach of 300 µm was planned for a fix that adds a few
+  tenths of a ns. The first known fix merges into ends that have less slack
+  than that, so the fixed revisions miss setup by up to 1.440 ns (design
+  review, rows M1 and M2; run record 30). A base laid out for a known fix
+  needs a cluster beside each end that the fix changes.
+- A whole sign-off takes 41 to 43 GiB on 4 cores, most of it the rtl check's
+  RTL reader (24 to 31 GiB), so it fits the project's 48 GiB machine only
+  with nothing else running. Two attempts at run 100's sign-off were stopped
+  by the kernel for memory while other jobs ran beside them.
+- Sign-off's frozen check reads `[frozen] layers` as the layers held
+  unchanged, and counts the li1 pad of every new mcon via as an li1 change,
+  so the fixed revisions hold via4 and met5 there and `make mfix-masks` shows
+  that the li1 mask itself is unchanged (run record 30).
 
 ## Building and testing
 
