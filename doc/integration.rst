@@ -4,22 +4,28 @@ dme_pim integration notes
 ``dme_pim`` cleans DME pulse-pair interference from the 16 reverse-link streams
 of the LDACS ground-station receiver, between the channelizer and the
 demodulator. It is one flat hard block in sky130hd: 2,644.5 x 2,034.6 µm,
-eleven SRAM macros, 130,594 placed cells besides fill, decap and tap cells,
-one core clock at 108 MHz and a 25 MHz register port (run 94). The behaviour
-at the ports is in the interface specification, and the function, clocks and
-resets in the specification. These notes give what the chip team needs to
-place, connect and time the block. Every figure names the run that made it.
-Run 94 is the closing layout of ``dme_pim`` in release 1.1, and run 95 is the
-ECO revision made from it (run record 27). Release 1.0's layouts, runs 67 and
-68, are described by these notes at its commit.
+eleven SRAM macros, 132,044 placed cells besides fill, decap and tap cells
+(1,885 of them spare cells), one core clock at 108 MHz and a 25 MHz register
+port (run 99). The behaviour at the ports is in the interface specification,
+and the function, clocks and resets in the specification. These notes give
+what the chip team needs to place, connect and time the block. Every figure
+names the run that made it.
 
-``dme_pim`` is signed off on run 94: its whole sign-off ends in SIGNOFF PASS,
+Release 1.2 has four layouts. Run 99 is the closing layout of ``dme_pim``,
+now with spare cells in its base layers, and run 100 is the ECO revision made
+from it. Runs 116 and 117 are the metal-fixed revisions made from runs 99 and
+100 (section Revisions). Release 1.1's layouts, runs 94 and 95, and release
+1.0's, runs 67 and 68, are described by these notes at their commits.
+
+``dme_pim`` is signed off on run 99: its whole sign-off ends in SIGNOFF PASS,
 with 30 checks passed and the other four not applicable to this block.
-``dme_pim_eco`` is signed off on run 95 against its own budgets: its whole
+``dme_pim_eco`` is signed off on run 100 against its own budgets: its whole
 sign-off ends in SIGNOFF PASS with 31 checks passed (sign-off holds its sample
 and bin ports to 3.70 ns, and the project's own check to 4.63 ns; see Known
-limits). The figures of ``dme_pim_eco`` in these notes come from the
-ECO's own reports unless they name its sign-off.
+limits). The metal-fixed revisions ``dme_pim_mfix`` and ``dme_pim_eco_mfix``
+miss setup, are **not signed off** and must not be integrated. The figures of
+``dme_pim_eco`` in these notes come from the ECO's own reports unless they
+name its sign-off.
 
 
 Revisions
@@ -59,8 +65,10 @@ Pins
 
 Signal pins are on met2 along the south and north edges and on met3 along the
 west and east edges. Supply pins are the met5 straps. The tables are made by
-``scripts/pin_table.py`` from the routed DEF of run 94 and the ECO's DEF of
-run 95; the pins are where they were on runs 45, 46, 52, 53, 67 and 68. Positions are the pin centres in µm from the die's south-west corner.
+``scripts/pin_table.py`` from the routed DEF of run 99 and the ECO's DEF of
+run 100. Every pin is where it was on runs 94 and 95 and on release 1.0's runs
+67 and 68. Positions are the pin centres in µm from the die's south-west
+corner.
 
 ======  ===================================================  =================================
 edge    ``dme_pim``                                          ``dme_pim_eco``
@@ -77,7 +85,7 @@ The ECO revision keeps every pin of the west and south edges and the supply
 straps. Its bin pins keep the base pitch of 1.36 µm and their counter-clockwise
 order, so ``bin_data[0]``, the southernmost pin on the east edge, becomes the
 easternmost on the north edge. The row is centred over the bin output
-registers and held inside the core, which on runs 68 and 95 puts it against the
+registers and held inside the core, which on run 100 puts it against the
 north-east corner, with pin centres from x = 2,578.99 to 2,637.87 µm.
 
 .. include:: pins_dme_pim_eco.rst
@@ -103,37 +111,39 @@ clock gates (one for each lane and one in the detector) stand at the root and
 drive a branch each, beside the free branch, and all of them are open in shift
 mode. The 190 registers at the sample, estimate and bin ports and the core
 reset's release flop hang on taps of their own, fed by their own trunks from
-the pin, so they are clocked 2.3 to 2.7 ns ahead of the core. The core's taps
-are balanced on placement estimates, first by hub and then by tap, and again
-on the routed tree.
+the pin, so their clock arrives 2.5 to 2.9 ns before the core's mean at the
+slow corner (run 99). The core's taps are balanced on placement estimates,
+first by hub and then by tap, and again on the routed tree.
 The ``cfg_clk`` tree is delayed by a chain of buffers at its pin and padded
 after routing to the core registers' mean arrival, since the tester drives
-both clocks in phase in shift mode.
+both clocks in phase in shift mode. The 130 spare flops have their clock pins
+tied low and are not among the sinks below.
 
-The clock arrivals after the edge at the pin on run 94, timed with sign-off's
+The clock arrivals after the edge at the pin on run 99, timed with sign-off's
 extraction of that layout (one corner a session) in the functional mode, are:
 
 =====================================  =========  ===========================  ===========================
 registers                              count      slow corner (ns)             fast corner (ns)
 =====================================  =========  ===========================  ===========================
-core                                   24,547     5.21 to 5.52, mean 5.35      1.87 to 2.05, mean 1.96
-west ports and the reset release       128        2.32 to 2.59                 0.84 to 0.93
-north-east ports                       63         2.69 to 2.72                 1.00 to 1.02
-``cfg_clk``                            70         mean 5.35                    mean 1.88
+core                                   24,547     5.06 to 5.40, mean 5.21      1.81 to 1.99, mean 1.91
+west ports and the reset release       128        2.27 to 2.58                 0.82 to 0.94
+north-east ports                       63         2.69 to 2.73                 1.00 to 1.02
+``cfg_clk``                            70         mean 5.19                    mean 1.82
 =====================================  =========  ===========================  ===========================
 
 The project's clock report reads the same layout with the flow's extraction in
-the functional mode and holds each group to the aims of the specification.
-On run 94 it meets all of them:
+both modes and holds each group to the aims of the specification. On run 99
+it meets all of them, with the same figures in the functional and the shift
+mode:
 
 =================================  ==============  ================  ==============  ================
-group                              aim, ss (ns)    run 94, ss (ns)   aim, ff (ns)    run 94, ff (ns)
+group                              aim, ss (ns)    run 99, ss (ns)   aim, ff (ns)    run 99, ff (ns)
 =================================  ==============  ================  ==============  ================
-core registers, spread             at most 0.45    0.306             at most 0.25    0.229
-west port registers                1.5 to 2.9      2.32 to 2.59      0.5 to 1.5      0.86 to 1.03
-north-east port registers          1.8 to 2.9      2.69 to 2.72      0.6 to 1.5      1.11 to 1.13
-SRAM pins, lead on registers       -0.15 to 0.6    0.002 to 0.411    -0.1 to 0.35    0.011 to 0.154
-``cfg_clk`` less core, mean        -0.3 to 0.3     0.004             -0.3 to 0.3     -0.100
+core registers, spread             at most 0.45    0.336             at most 0.25    0.216
+west port registers                1.5 to 2.9      2.266 to 2.578    0.5 to 1.5      0.842 to 1.026
+north-east port registers          1.8 to 2.9      2.694 to 2.731    0.6 to 1.5      1.111 to 1.129
+SRAM pins, lead on registers       -0.15 to 0.6    -0.015 to 0.434   -0.1 to 0.35    0.002 to 0.168
+``cfg_clk`` less core, mean        -0.3 to 0.3     -0.024            -0.3 to 0.3     -0.108
 =================================  ==============  ================  ==============  ================
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
@@ -166,20 +176,22 @@ Minimum input and output delays are 0 ns. The block was timed with
 and 50 ps of hold uncertainty, 5% OCV, maximum RC at the slow corner
 (ss, 100 C, 1.60 V) and minimum RC at the fast corner (ff, -40 C, 1.95 V).
 
-Sign-off's slack check passes all 42 of its items on run 94 (worst setup
-+0.098 ns at the slow corner, on ``scan_in[1]``, worst hold +0.057 ns at the
-fast corner, from ``u_pulse_det.energy_chain[105][2]`` into the scan data pin
-of ``u_pulse_det.sum_hh[13]``). The figures below time run 94 in the
-functional mode with sign-off's extraction of that layout, one corner a
-session (a short OpenSTA script outside the project), and give the worst port
-of each group; the whole block's worst setup end, ``scan_in[1]`` at
-+0.098 ns, agrees with the check's. The time at the pin is what the block
-needs at the slow corner: the latest arrival of an input after the clock edge
-(budget plus slack), or the time after the edge by which an output is valid
-(period less uncertainty, budget and slack). Release 1.0's figures (run 67)
-are in its commit.
+Sign-off's slack check passes all 42 of its items on run 99. Its worst setup
+is +0.045 ns at the slow corner, from ``u_lane_sched.u_seq.slot[1]`` into
+``cmd_gain[15]``, and its worst hold +0.062 ns at the fast corner, from
+``g_lane[0].u_bin_lane.pair_position[8]`` into the scan data pin of
+``u_lane_sched.load_entry[0][0]``. Run 100 gives the same two figures on the
+same ends. The figures below time run 99 in the functional mode with
+sign-off's extraction of that layout, one corner a session (a short OpenSTA
+script outside the project), and give the worst port of each group. Both
+worst ends of the block are inside it, and the tightest port is
+``scan_in[3]`` at +0.155 ns. The time at the pin is what the block needs at
+the slow corner: the latest arrival of an input after the clock edge (budget
+plus slack), or the time after the edge by which an output is valid (period
+less uncertainty, budget and slack). The figures of release 1.1 (run 94) and
+release 1.0 (run 67) are in these notes at their commits.
 
-.. list-table:: port budgets, ``dme_pim``, run 94
+.. list-table:: port budgets, ``dme_pim``, run 99
    :header-rows: 1
 
    * - ports
@@ -193,83 +205,83 @@ are in its commit.
      - ``clk``
      - 3.70
      - 4.63
-     - +1.661
-     - 5.36 latest arrival
-     - +0.157
+     - +0.975
+     - 4.68 latest arrival
+     - +0.166
    * - ``smp_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +1.252
-     - 4.03 valid
-     - +1.234
+     - +0.950
+     - 4.33 valid
+     - +1.265
    * - ``est_valid``, ``est_last``, ``est_stream``, ``est_bin``, ``est_data``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.845
-     - 5.02 latest arrival
-     - +0.203
+     - +0.904
+     - 5.07 latest arrival
+     - +0.175
    * - ``est_ready``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.805
-     - 4.00 valid
-     - +1.221
+     - +0.887
+     - 3.92 valid
+     - +1.192
    * - ``bin_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.375
-     - 4.08 latest arrival
-     - +0.329
+     - +0.536
+     - 4.24 latest arrival
+     - +0.104
    * - ``bin_valid``, ``bin_data``, ``bin_rel``, ``bin_stream``, ``bin_index``
      - ``clk``
      - 3.70
      - 4.63
-     - +1.181
-     - 4.10 valid
-     - +1.152
+     - +1.172
+     - 4.11 valid
+     - +1.157
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +18.374
-     - 34.37 latest arrival
-     - +0.081
+     - +17.200
+     - 33.20 latest arrival
+     - +0.180
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +15.176
-     - 8.54 valid
-     - +2.030
+     - +15.524
+     - 8.20 valid
+     - +1.996
    * - ``scan_in`` (functional mode)
      - ``clk``
      - 6.5
      - 6.5
-     - +0.098
-     - 6.60 latest arrival
-     - +0.168
+     - +0.155
+     - 6.66 latest arrival
+     - +0.171
 
-In shift mode every port has 16 ns against the 40 ns tester clock. The scan
-outputs read +15.319 ns of setup slack at the slow corner and +1.441 ns of
-hold slack at the fast corner, and the worst hold in shift is +0.057 ns at the
-fast corner, as in the functional mode (run 94). The
-resets are only bounded to one core period from the pin to their
-synchronizers, since they assert asynchronously.
+The worst sample input on run 99 is ``smp_valid`` into the ``smp_ready``
+flop, and the worst bin output ``bin_data[5]``. In shift mode every port has
+16 ns against the 40 ns tester clock. The scan outputs read +14.918 ns of
+setup slack at the slow corner and +1.426 ns of hold slack at the fast corner,
+and the worst hold in shift is +0.062 ns at the fast corner, as in the
+functional mode (run 99). The resets are only bounded to one core period from
+the pin to their synchronizers, since they assert asynchronously.
 
 The scan inputs are timed in the functional mode as well, with 6.5 ns at the
-pin, although ``scan_en`` at 0 keeps them from every register. On run 94
-``scan_in[1]`` is the worst setup path of the whole block at +0.098 ns.
+pin, although ``scan_en`` at 0 keeps them from every register.
 
 **ECO budgets.** The ECO changes only the external delays of the sample inputs
 and the bin outputs, by 0.93 ns. The ECO's own report times its ports against
 the ECO budgets with the flow's extraction, on the base layout, after the bin
-pins have moved, and on the finished ECO (run 95):
+pins have moved, and on the finished ECO (run 100):
 
-.. list-table:: ECO port slack, ``dme_pim_eco``, run 95
+.. list-table:: ECO port slack, ``dme_pim_eco``, run 100
    :header-rows: 1
 
    * - ports
@@ -280,34 +292,36 @@ pins have moved, and on the finished ECO (run 95):
      - ECO, hold ff (ns)
    * - ``smp_*`` inputs
      - 4.63
-     - +0.730
-     - +0.609
-     - +0.609
-     - +0.213
+     - +0.044
+     - -0.074
+     - +0.527
+     - +0.207
    * - ``bin_*`` outputs
      - 4.63
-     - +0.251
-     - +0.343
-     - +0.343
-     - +1.101
+     - +0.242
+     - +0.354
+     - +0.354
+     - +1.094
    * - ``bin_ready``
      - 3.70
-     - +0.374
-     - +0.048
-     - +0.330
-     - +0.328
+     - +0.534
+     - +0.156
+     - +0.156
+     - +0.193
 
 On the base layout every sample input and bin output meets its 4.63 ns ECO
-budget. With the bin pins moved north, ``bin_ready`` keeps only 0.048 ns of
-its 3.70 ns budget, so the ECO resizes the delay cell on its path
-(``dlygate4sd2_1`` to ``clkbuf_4``) and adds or moves none. Over the whole ECO
-layout the ECO's own report, with the flow's extraction, then reads +0.008 ns
-of setup at the slow corner and +0.055 ns of hold at the fast corner; the
-ECO's sign-off, with its own extraction and one corner a session, reads
-+0.098 ns and +0.057 ns and
-passes. The ECO's sign-off times
-the sample and bin ports against 3.70 ns rather than 4.63 ns (section Known
-limits), so this table is the reference for the ECO budgets.
+budget, ``smp_valid`` by only +0.044 ns. After the bin pins have moved north,
+the ECO's timing reads ``smp_valid`` at -0.074 ns, so the ECO resizes the
+delay cell that serves as its port buffer (``input557``, ``dlygate4sd3_1`` to
+``dlygate4sd2_1``), which brings it to +0.608 ns, and adds or moves no cell.
+``bin_ready`` keeps +0.156 ns of its 3.70 ns budget and is not touched. Over
+the whole ECO layout the ECO's own report, with the layout program's
+extraction, then reads -0.009 ns of setup at the slow corner and +0.055 ns of
+hold at the fast corner. The ECO's sign-off, with its own extraction and one
+corner a session, reads +0.045 ns and +0.062 ns on the same ends as run 99's
+and passes, and sign-off is the judge. The ECO's sign-off times the sample
+and bin ports against 3.70 ns rather than 4.63 ns (section Known limits), so
+this table is the reference for the ECO budgets.
 
 **Timing models.** Each Liberty view models the block at one corner: the setup
 and hold constraints of every input and the delay of every output, each
@@ -316,13 +330,12 @@ written from an SDC without ``set_driving_cell``, so the chip's own drivers
 set the input slews. Paths through an SRAM do not reach a port, so the port
 figures of the models rest on standard cells alone.
 
-On run 94 the slow model gives ``clk`` to ``bin_data[5]``, the latest bin
-output in sign-off's timing, as 3.64 ns at zero clock slew and 10 fF.
-Sign-off's extraction has that output valid 4.10 ns after the edge at the pin,
-with OCV and the assumed
-``clkbuf_8`` clock driver. The
-difference has not been broken down, so the output figures of the table above
-are the reference, not the models' output arcs.
+On run 99 the slow model gives ``clk`` to ``bin_data[5]``, the latest bin
+output in sign-off's timing, as 3.63 ns at zero clock slew and 10 fF.
+Sign-off's extraction has that output valid 4.11 ns after the edge at the pin,
+with OCV and the assumed ``clkbuf_8`` clock driver. The difference has not
+been broken down, so the output figures of the table above are the
+reference, not the models' output arcs.
 
 
 Power
@@ -345,23 +358,24 @@ so met5 carries only the supply.
 ===============================================  ================================  ====
 item                                             figure                            run
 ===============================================  ================================  ====
-power at the workload, typical corner            273.7 mW (estimate)               94
-of which in the clock tree                       63.9 mW (estimate)                94
-of which in the eleven macros                    67.2 mW (estimate)                94
+power at the workload, typical corner            273.0 mW (estimate)               99
+of which in the clock tree                       63.9 mW (estimate)                99
+of which in the eleven macros                    67.2 mW (estimate)                99
 macro power assumed, added to each macro         3 mW a macro, 33 mW in all        n/a
-static IR drop, VDD                              2.67 mV, 0.149% (estimate)        94
-static IR drop, VSS                              2.59 mV, 0.144% (estimate)        94
+static IR drop, VDD                              2.67 mV, 0.148% (estimate)        99
+static IR drop, VSS                              2.59 mV, 0.144% (estimate)        99
 IR drop limit, this block's share                3% a rail, 54 mV                  n/a
 ===============================================  ================================  ====
 
-Sign-off's IR analysis feeds each rail over its block pins, the met5 straps,
-so the chip grid's own drop adds to these. The worst VDD drop is at a clock
-trunk buffer beside the ``clk`` pin and the worst VSS drop at ``u_out_ram``.
-The clock tree of run 94 takes 16.8 mW less than run 67's (80.7 mW), mostly
-in padding and leaf buffers (specification, Clock structure of release 1.1).
-The macros' power comes from their typical-only view plus the 3 mW assumed
-for each, and the activity comes from a simulation without cell delays, which
-leaves glitch power out. The power and IR figures are therefore estimates.
+Run 100's sign-off gives the same figures. Sign-off's IR analysis feeds each
+rail over its block pins, the met5 straps, so the chip grid's own drop adds
+to these. The worst VDD drop is at a clock trunk buffer beside the ``clk``
+pin and the worst VSS drop at ``u_out_ram``. The clock tree takes 63.9 mW, as
+on run 94, which is 16.8 mW less than run 67's (80.7 mW), mostly in padding
+and leaf buffers (specification, Clock structure of release 1.1). The macros'
+power comes from their typical-only view plus the 3 mW assumed for each, and
+the activity comes from a simulation without cell delays, which leaves glitch
+power out. The power and IR figures are therefore estimates.
 
 
 Scan
@@ -377,16 +391,17 @@ chain  flops   notes
 7      3,101   ends on the ``cfg_clk`` registers after one lock-up latch
 =====  ======  =======================================================
 
-Every scan flop of the block is on a chain, 24,808 in all (run 94). The core
-clock's flops come first and the register port's last, so only chain 7 changes
-clock, and there the latch ``scan_lockup_7`` (``dlxtn_2``) holds the last core
-flop's data until the next edge has passed. No chain ends on a synchronizer's
-first stage. Shift runs at 25 MHz with both clocks in phase. Each
-``scan_out`` pin is driven through an AND gate with ``scan_mode`` and a port
-buffer at the pin, so it stays at 0 in functional mode, as in the RTL. The
-project's scan shift simulation passes a random pattern through every chain
-and fails on a netlist with a chain cut; it passes on the netlist of run 94 (8 chains, 65 bits each checked). Capture patterns were not
-generated.
+Every scan flop of the block is on a chain, 24,808 in all (run 99). The 130
+spare flops are placed after the chains are stitched and are on none. The
+core clock's flops come first and the register port's last, so only chain 7
+changes clock, and there the latch ``scan_lockup_7`` (``dlxtn_2``) holds the
+last core flop's data until the next edge has passed. No chain ends on a
+synchronizer's first stage. Shift runs at 25 MHz with both clocks in phase.
+Each ``scan_out`` pin is driven through an AND gate with ``scan_mode`` and a
+port buffer at the pin, so it stays at 0 in functional mode, as in the RTL.
+The project's scan shift simulation passes a random pattern through every
+chain and fails on a netlist with a chain cut. It passes on the netlist of
+run 99 (8 chains, 65 bits each checked). Capture patterns were not generated.
 
 
 Hand-off views
@@ -442,37 +457,40 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* Hold at the fast corner is +0.057 ns in sign-off on run 94. The route stage
-  mends the last hold misses on an extraction made as sign-off's, because its
-  own extraction read one SRAM address path 0.18 ns slower (run record 27).
-* Sign-off's RTL check passes on run 94, but 1,467 of its 74,810 compare
-  points (next states of lane registers such as
-  ``g_lane[0].u_bin_lane.first_high``) rest on 64 random runs of 20,000 cycles
-  rather than on a proof. Every output, clock, reset and macro input is
+* The metal-fixed revisions miss setup by up to 1.440 ns and are not signed
+  off (section Revisions). Only ``dme_pim`` and ``dme_pim_eco`` are to be
+  integrated.
+* Hold at the fast corner is +0.062 ns in sign-off on runs 99 and 100. The
+  route stage mends the last hold misses on an extraction made as sign-off's,
+  because its own extraction read one SRAM address path 0.18 ns slower on
+  run 94 (run record 27). That difference was not measured again on run 99.
+* Sign-off's RTL check passes on run 99, but it proves the next states of
+  23,223 of the RTL's 24,695 registers and rests the other 1,472 on 64
+  random runs of 20,000 cycles. Every output, clock, reset and macro input is
   proved.
 * DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
   check density.
-* The core clock's insertion is 5.35 ns mean at the slow corner and 1.96 ns
-  at the fast one on run 94, above the 2.5 ns first planned and 0.28 ns above
+* The core clock's insertion is 5.21 ns mean at the slow corner and 1.91 ns
+  at the fast one on run 99, above the 2.5 ns first planned and 0.14 ns above
   release 1.0's (specification, Clock tree and I/O budgets). The port budgets
   count from the clock at the pin and the port registers hang on taps of their
-  own (2.32 to 2.72 ns at the slow corner), so the insertion stays inside the
+  own (2.27 to 2.73 ns at the slow corner), so the insertion stays inside the
   block's own timing.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
   3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
   against its 4.63 ns. This fault of the command is listed with the pending
   sign-off items. ``make eco-budgets`` holds the ECO's SDC to 4.63 ns in its
-  place, and the ECO's port table (section Port budgets, run 95) gives the
+  place, and the ECO's port table (section Port budgets, run 100) gives the
   slack against those budgets.
 * The SRAMs have a typical timing view only, so every figure on a path
-  through a macro is an estimate. On run 94 the worst of these paths has
-  +0.442 ns of setup at the slow corner (``u_lane_sched.fetch_base[1]`` into
-  the chip select of ``u_par_ram``), and the read paths into the capture
-  registers have at least +2.696 ns (sign-off's extraction). The power, the
-  macros' share of it and the IR drop are estimates for the same reason.
-* Every data input carries its own hold delay behind its port buffer, 473
-  delay cells on run 94, because the port registers are clocked about 1 ns
+  through a macro is an estimate. On run 99 the worst of these paths has
+  +0.216 ns of setup at the slow corner (into ``din0[20]`` of
+  ``u_est_ram3``), and the read paths into the capture registers have at
+  least +2.679 ns (sign-off's extraction). The power, the macros' share of it
+  and the IR drop are estimates for the same reason.
+* Every data input carries its own hold delay behind its port buffer, 458
+  delay cells on run 99, because the port registers are clocked about 1 ns
   after the pin at the fast corner while the minimum input delay is 0.
   A positive minimum input delay from the top level would allow most of it to
   be removed.
