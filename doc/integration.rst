@@ -31,12 +31,26 @@ name its sign-off.
 Revisions
 ---------
 
-Two revisions are handed over, because the demodulator moves in a chip
-floorplan revision that still awaits approval.
+The block comes in four revisions with two functions. Revision 1 is the
+function of every earlier release. Revision 2 differs from it in two places
+only (interface specification, sections Reliability byte and Registers):
+
+* ``bin_rel`` of a data bin is at least 1, so that a 0 marks a null bin alone;
+* ID[15:8] reads 2.
+
+=====================  ==========================  ========  ===========  ===  ============================
+layout                 made from                   function  ID, 4 lanes  run  state
+=====================  ==========================  ========  ===========  ===  ============================
+``dme_pim``            the RTL, by the flow        1         0x504D_0104  99   signed off
+``dme_pim_eco``        ``dme_pim``, I/O ECO        1         0x504D_0104  100  signed off
+``dme_pim_mfix``       ``dme_pim``, metal fix      2         0x504D_0204  116  not signed off, setup missed
+``dme_pim_eco_mfix``   ``dme_pim_eco``, metal fix  2         0x504D_0204  117  not signed off, setup missed
+=====================  ==========================  ========  ===========  ===  ============================
 
 ``dme_pim``
    The base revision, which the flow builds from the RTL and the block's
-   sign-off judges, with the cleaned-bin port on the east edge.
+   sign-off judges, with the cleaned-bin port on the east edge. Its base
+   layers hold 65 clusters of spare cells (section Spare cells).
 
 ``dme_pim_eco``
    Made from the routed database of ``dme_pim`` by a top-level I/O ECO. The
@@ -46,18 +60,64 @@ floorplan revision that still awaits approval.
    on those paths. ``smp_ready`` and ``bin_ready`` keep 3.70 ns. The clock tree
    and its placement are frozen, no flop is added, at most 3% of the cells are
    added or moved, and the ECO netlist must prove equivalent to the frozen
-   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 95 resizes
-   1 cell and adds, removes or moves none, 0.001% of the 130,594 placed cells
-   of run 94.
+   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 100
+   resizes 1 cell and adds, removes or moves none, 0.001% of the 132,044
+   placed cells of run 99.
 
-The two revisions have the same function, ports, registers, scan chains,
-power grid and outline. Take ``dme_pim`` when the demodulator stays east of
+``dme_pim_mfix`` and ``dme_pim_eco_mfix``
+   Made by ``make mfix`` from the routed databases of runs 99 and 100, with
+   the revision 2 change wired on 31 of their spare cells (section Spare
+   cells). No cell is added, removed, moved or resized, and only the 118 nets
+   that the change touches are routed again. The masks that change are mcon
+   and met1 to met4 with their vias, while the layers from li1 down, via4 and
+   met5 keep their masks. The ports, pins, outline and clock tree are those
+   of the layout that each is made from (sign-off's frozen check).
+
+The base and ECO revisions have the same ports, registers, scan chains, power
+grid, outline and spare cells. Every revision must sign off against its own
+budgets before it is released. Runs 99 and 100 do, and on run 100 the ECO
+budgets are met in the flow's own timing as well (section Port budgets).
+
+**The fixed revisions are not signed off.** Sign-off's equiv check proves
+each fixed netlist equal to the resynthesized revision 2 netlist, its frozen
+check passes, and so do its DRC and LVS (runs 116 and 117). The project's
+equivalence job proves both netlists against the revision 2 RTL. Hold keeps
++0.062 ns at the fast corner, as on run 99. Setup at the slow corner is
+missed on the patched registers alone (sign-off's slack check, run 116, and
+the same on run 117):
+
+=========================================  ===============  ================
+end (D pin)                                run 99, ss (ns)  run 116, ss (ns)
+=========================================  ===============  ================
+``g_lane[0].u_bin_lane.out_word[24]``      +1.342           +0.134
+``g_lane[1].u_bin_lane.out_word[24]``      +1.571           -0.205
+``g_lane[2].u_bin_lane.out_word[24]``      +1.253           -0.755
+``g_lane[3].u_bin_lane.out_word[24]``      +1.227           -0.930
+``u_pim_regs.read_data[8]``                +0.171           -0.713
+``u_pim_regs.read_data[9]``                +0.150           -1.440
+=========================================  ===============  ================
+
+Sign-off's electrical check also finds 49 pins over the 0.75 ns slew limit
+and one over its capacitance limit at the slow corner, all on nets that the
+change loads. The cause is where the spares stand. In lanes 1 to 3 the
+reliability floor adds two gates of drive 1 and two wires of 140 to 170 µm
+to and from the lane's cluster. The ID field's ends are held by the register
+port's 9.259 ns bound from ``cfg_clk`` to ``clk``, which leaves only 0.15 ns
+on run 99. The ``nor2_2`` that the change puts in place of an ``inv_2``
+ahead of ``read_data[9]`` takes 0.82 ns into its load, where the inverter
+took about 0.25 ns (run record 30).
+A whole sign-off, the hand-off views and the testbench on the fixed netlists
+have not been run. These misses stand among the pending sign-off items.
+
+**Choosing a revision.** Take ``dme_pim`` when the demodulator stays east of
 the block and the top level closes the sample and bin paths within 3.70 ns
 outside the block. Take ``dme_pim_eco`` when the demodulator sits north of the
 block, or when the top level needs up to 4.63 ns outside the block on the
-sample or bin paths. Both revisions must sign off against their own budgets
-before they are released. On run 95 the ECO budgets are met in the flow's own
-timing (section Port budgets).
+sample or bin paths. Both carry revision 1, and in release 1.2 they are the
+only revisions to integrate. A chip that needs revision 2 must wait for a
+fixed revision that signs off, and would then take ``dme_pim_mfix`` or
+``dme_pim_eco_mfix`` by the same rule as its start. Software can tell the
+function from ID[15:8] (1 or 2) and the lane count from ID[7:0].
 
 
 Pins
