@@ -464,6 +464,83 @@ chain and fails on a netlist with a chain cut. It passes on the netlist of
 run 99 (8 chains, 65 bits each checked). Capture patterns were not generated.
 
 
+Spare cells
+-----------
+
+The base layers hold 65 clusters of spare cells, so that a later change of
+function can be made in metal alone (specification, section Spare cells).
+``dme_pim_eco`` moves no cell, so it holds the same spares in the same places.
+On run 99 they are 1,885 cells in 16,347 µm², 1.08% of the 1,509,809 µm² of
+standard cells. Every cluster holds the same 29 cells:
+
+===============================================================  =====
+cells                                                            count
+===============================================================  =====
+``inv_2`` (2), ``inv_4``                                         3
+``buf_2``, ``buf_4``                                             2
+``nand2_2``, ``nand3_1``, ``nand4_1``                            3
+``nor2_2``, ``nor3_1``, ``nor4_1``                               3
+``and2_2``, ``and3_1``, ``or2_2``, ``or3_1``                     4
+``a21oi_2``, ``o21ai_2``, ``a22oi_1``, ``o22ai_1``, ``a31o_1``   5
+``mux2_2``                                                       1
+``xor2_1``, ``xnor2_1``                                          2
+``dlygate4sd3_1`` (2)                                            2
+``sdfrtp_1``, ``sedfxtp_1``                                      2
+``conb_1`` (2), the tie cells                                    2
+===============================================================  =====
+
+Every input is tied to a tie net of its own cluster, and every output is left
+open. The two ``conb_1`` cells of a cluster give it four tie nets. The flops
+have their resets tied high and their clock, data, scan and enable pins low,
+so they hold their state and draw no clock power. The spares are inserted
+after timing-driven placement and scan stitching, legalized with the other
+cells and then fixed, and the logic cells and tie nets are marked
+dont_touch. The tree, route and final stages each check that every spare
+keeps its master, place and orientation, and on run 99 all 1,885 did. A fix
+moves a spare's pins from the tie nets to the nets that it needs, and routes
+the new wires.
+
+**Reach.** Every register must lie within 300 µm (Manhattan, centre to
+centre) of every cell of one complete cluster. ``make spare-reach`` measures
+this on the final layout and fails on a register beyond it, on an incomplete
+or unfixed cluster, or on a spare pin that is not on its own cluster's tie
+net. On run 99 all 65 clusters are complete, and the farthest register,
+``g_lane[3].u_bin_lane.ri_high[10]``, lies 282.3 µm from every cell of
+cluster 25. The reach was planned for a fix that adds a few tenths of a ns to
+a path. Revision 2's fix ends on registers with less slack than its wires
+cost and misses setup (section Revisions), so the ends of a later fix must be
+timed against the distance to their cluster before the fix is made.
+
+Cluster 57 is not compact. Its cells stand in three groups about 700 µm
+apart, near (227, 1,093) µm, (922, 1,093) µm and (572, 1,447) µm, and it is
+the nearest complete cluster of no register, so no reach rests on it. A fix
+should take its cells as single spares, if at all.
+
+The map lists each cluster by the centre of its cells, with the unit that it
+was placed for and the number of registers for which it is the nearest
+complete cluster. ``make spare-map`` writes it from the final DEF of run 99,
+and it holds for both base revisions.
+
+.. include:: spares_dme_pim.rst
+
+Revision 2's change takes 31 spares from nine clusters (run record 30). In
+``dme_pim_mfix`` and ``dme_pim_eco_mfix`` these cells are used, and every
+other spare, those of the same clusters included, is still free:
+
+========  ==============================================================  ==============================
+cluster   spares used                                                     function
+========  ==============================================================  ==============================
+2         ``nor4_1``, ``nor3_1``, ``nand2_2``, ``nor2_2``, ``a31o_1``      lane 0, reliability floor
+11        the same five                                                   lane 1, reliability floor
+20        the same five                                                   lane 2, reliability floor
+22        the same five                                                   lane 3, reliability floor
+56        ``nor4_1``, ``nor2_2``, ``nand3_1``, ``buf_4``                  address decode
+28        ``nor4_1``, ``buf_4``                                           address decode
+41, 45    ``buf_4`` and ``buf_2``, between them                           relay of the decode
+62        ``inv_4``, ``nand2_2`` (bit 8), ``nor2_2`` (bit 9)              ``read_data[9:8]`` gates
+========  ==============================================================  ==============================
+
+
 Hand-off views
 --------------
 
