@@ -548,24 +548,36 @@ The views to integrate are committed in ``views/``, one folder a revision
 (``views/dme_pim`` and ``views/dme_pim_eco``). Each holds the LEF abstract,
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
-``NAME_shift.sdc``). The committed views belong to release 1.1: ``dme_pim``
-from run 94 and ``dme_pim_eco`` from run 95, as ``views/README.rst`` states.
-Release 1.0's views, from runs 67 and 68, are the ones of commit ``92f09c3``.
-They are generated, never edited. ``make release-views`` copies them from the
-build for each release, and sign-off's ``rebuilt`` check compares every
-committed file with the view just built. GDS, DEF, netlists and SPEF are too large to
-commit, so they are built from the same layouts by ``make views``.
+``NAME_shift.sdc``). The committed views are those of release 1.2's base
+revisions, ``dme_pim`` from run 99 and ``dme_pim_eco`` from run 100, as
+``views/README.rst`` states. Release 1.1's views, from runs 94 and 95, are
+the ones of commit ``58e9030``, and release 1.0's, from runs 67 and 68, the
+ones of commit ``92f09c3``. They are generated, never edited, and sign-off's
+``rebuilt`` check compares every committed file with the view just built.
+GDS, DEF, netlists and SPEF are too large to commit, so they are built from
+the same layouts by ``make views``.
 
-======================  ======================================================================
-target                  views
-======================  ======================================================================
-``make views``          both revisions, into ``build/views``
-``make views-base``     ``dme_pim``, from the routed database of the base flow
-``make views-eco``      ``dme_pim_eco``, from the ECO's database; fails when the ECO has not
-                        been built
-``make release-views``  copies both revisions' views into ``views/`` and names the release
-                        and runs (``RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68``)
-======================  ======================================================================
+The fixed revisions' views are built by ``make views`` as well, into
+``build/views/dme_pim_mfix`` and ``build/views/dme_pim_eco_mfix``, but they
+are not released, because those revisions are not signed off. They have not
+yet been built from runs 116 and 117.
+
+==============================================  ======================================================================
+target                                          views
+==============================================  ======================================================================
+``make views``                                  all four revisions, into ``build/views``
+``make views-base``                             ``dme_pim``, from the routed database of the base flow
+``make views-eco``                              ``dme_pim_eco``, from the ECO's database; fails when the ECO has not
+                                                been built
+``make views-mfix``, ``make views-eco_mfix``    the fixed revisions, from the databases of ``make mfix``
+``make release-views``                          copies each revision's views into ``views/`` and names the release and
+                                                runs (``RELEASE`` and ``RELEASE_RUN_base``, ``RELEASE_RUN_eco``,
+                                                ``RELEASE_RUN_mfix``, ``RELEASE_RUN_eco_mfix``)
+==============================================  ======================================================================
+
+As it stands, ``make release-views`` asks for a run of each of the four
+revisions and copies the views of all four. It must therefore not be run for
+release 1.2 until it can leave out the revisions that are not signed off.
 
 Each revision gets:
 
@@ -578,13 +590,13 @@ Each revision gets:
 * SPEF at each corner.
 * The SDC of each mode (``func`` and ``shift``).
 
-The views of both revisions were built from runs 67 and 68, and the view
-check of ``make views`` passes on both. It compares the 229 pins of the LEF
-with the DEF, and it finds in each Liberty view the two clocks, 124 inputs
-with setup checks (with hold checks on all but ``rst_n`` and ``cfg_rst_n``)
-and 78 outputs with clock arcs, whose delays it compares between neighbouring
-corners. The 13 inputs ``cfg_wdata[19]`` to ``cfg_wdata[31]`` reach no cell,
-so they have no arcs.
+The views of both base revisions were built from runs 99 and 100, and the
+view check of ``make views`` passes on both. It compares the 229 pins of the
+LEF with the DEF, and it finds in each Liberty view the two clocks, 124
+inputs with setup checks (with hold checks on all but ``rst_n`` and
+``cfg_rst_n``) and 78 outputs with clock arcs, whose delays it compares
+between neighbouring corners. The 13 inputs ``cfg_wdata[19]`` to
+``cfg_wdata[31]`` reach no cell, so they have no arcs.
 
 The SRAMs have only a typical view. Timing inside the block at the slow and
 fast corners uses it with a 10% derate, so every figure that rests on an SRAM
