@@ -83,8 +83,10 @@ each fixed netlist equal to the resynthesized revision 2 netlist, its frozen
 check passes, and so do its DRC and LVS (runs 116 and 117). The project's
 equivalence job proves both netlists against the revision 2 RTL. Hold keeps
 +0.062 ns at the fast corner, as on run 99. Setup at the slow corner is
-missed on the patched registers alone (sign-off's slack check, run 116, and
-the same on run 117):
+missed on the patched registers alone. The table gives the ends as timed by
+``make mfix`` with an extraction made as sign-off's (run record 30), and
+sign-off's slack check reads the same worst end, -1.440 ns on
+``read_data[9]``, on runs 116 and 117:
 
 =========================================  ===============  ================
 end (D pin)                                run 99, ss (ns)  run 116, ss (ns)
@@ -101,13 +103,13 @@ Sign-off's electrical check also finds 49 pins over the 0.75 ns slew limit
 and one over its capacitance limit at the slow corner, all on nets that the
 change loads. The cause is where the spares stand. In lanes 1 to 3 the
 reliability floor adds two gates of drive 1 and two wires of 140 to 170 µm
-to and from the lane's cluster. The ID field's ends are held by the register
-port's 9.259 ns bound from ``cfg_clk`` to ``clk``, which leaves only 0.15 ns
-on run 99. The ``nor2_2`` that the change puts in place of an ``inv_2``
-ahead of ``read_data[9]`` takes 0.82 ns into its load, where the inverter
-took about 0.25 ns (run record 30).
-A whole sign-off, the hand-off views and the testbench on the fixed netlists
-have not been run. These misses stand among the pending sign-off items.
+to and from the lane's cluster. The ID field's ends are bounded by the
+register port's 9.259 ns from ``cfg_clk`` to ``clk``, which leaves only
+0.15 ns on run 99, and the ``nor2_2`` that the change puts in place of an
+``inv_2`` ahead of ``read_data[9]`` takes 0.82 ns into its load, where the
+inverter took about 0.25 ns (run record 30). A whole sign-off, the hand-off
+views and the testbench on the fixed netlists have not been run. These
+misses stand among the pending sign-off items.
 
 **Choosing a revision.** Take ``dme_pim`` when the demodulator stays east of
 the block and the top level closes the sample and bin paths within 3.70 ns
@@ -511,10 +513,10 @@ a path. Revision 2's fix ends on registers with less slack than its wires
 cost and misses setup (section Revisions), so the ends of a later fix must be
 timed against the distance to their cluster before the fix is made.
 
-Cluster 57 is not compact. Its cells stand in three groups about 700 µm
-apart, near (227, 1,093) µm, (922, 1,093) µm and (572, 1,447) µm, and it is
-the nearest complete cluster of no register, so no reach rests on it. A fix
-should take its cells as single spares, if at all.
+Cluster 57 is not compact. Its cells stand in three groups, near
+(227, 1,093) µm, (922, 1,093) µm and (572, 1,447) µm, up to about 700 µm
+apart. It is the nearest complete cluster of no register, so no reach rests
+on it, and a fix should take its cells as single spares, if at all.
 
 The map lists each cluster by the centre of its cells, with the unit that it
 was placed for and the number of registers for which it is the nearest
