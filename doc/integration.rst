@@ -551,8 +551,8 @@ The views to integrate are committed in ``views/``, one folder a revision
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
 ``NAME_shift.sdc``). The committed views are those of release 1.2's base
-revisions, ``dme_pim`` from run 99 and ``dme_pim_eco`` from run 100, as
-``views/README.rst`` states. Release 1.1's views, from runs 94 and 95, are
+revisions, ``dme_pim`` from run 99 and ``dme_pim_eco`` from run 100, as the
+folder's own README states. Release 1.1's views, from runs 94 and 95, are
 the ones of commit ``58e9030``, and release 1.0's, from runs 67 and 68, the
 ones of commit ``92f09c3``. They are generated, never edited, and sign-off's
 ``rebuilt`` check compares every committed file with the view just built.
