@@ -138,8 +138,8 @@ Weaknesses found and not yet answered:
   project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
   `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
   records 25 to 27 and 31, with the same result).
-- Core clock insertion is 5.35 ns mean at ss on run 94 (1.96 ns at ff),
-  0.28 ns more than release 1.0's and against the 2.5 ns first planned. The
+- Core clock insertion is 5.21 ns mean at ss on run 99 (1.91 ns at ff;
+  5.35 and 1.96 ns on run 94), against the 2.5 ns first planned. The
   root and the hubs add a stage, and the farthest taps (the lanes' branches to
   the north-east and the detector's to the north of the west column) set it.
 - The route stage's repairs vary widely with small changes: the setup repair
@@ -175,6 +175,10 @@ Weaknesses found and not yet answered:
   there), because the input
   ports' hold delay and the clock tree come after placement; the ECO
   revision's floorplan check reports the figure without holding it.
+- The reach check counts a cluster as complete by its content, whatever its
+  spread: legalization scattered cluster 57 over 700 x 370 µm on run 99. No
+  register has cluster 57 as its nearest, so the reach does not rest on it,
+  but a fix cannot use it as one group.
 - The spare cells' reach of 300 µm was planned for a fix that adds a few
   tenths of a ns. The first known fix merges into ends that have less slack
   than that, so the fixed revisions miss setup by up to 1.440 ns (design
