@@ -318,3 +318,13 @@ the review of the spare cells and the fix.
        gains a multiplexer.
      - Runs from 118 on (run record 30).
      - open
+   * - M3
+     - Legalization can scatter a cluster's cells. On run 99 cluster 57
+       stands in three groups over 700 x 370 µm, and the reach check still
+       counts it complete, because it checks a cluster's content, and a
+       register's distance to every cell of it.
+     - minor
+     - None yet. A limit on a cluster's spread in the reach check, and a
+       reserved place for each cluster before legalization, would hold it.
+     - The spare map of run 99 (integration notes, Spare cells).
+     - open
