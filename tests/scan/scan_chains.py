@@ -224,6 +224,69 @@ def resolve(netlist, net):
     return net
 
 
+# Ports that the shift bench holds high.
+SHIFT_PORTS = ('scan_en', 'scan_mode')
+
+
+def shift_value(netlist, cells, drivers, net):
+    """Return the constant that a net holds during shift, or None."""
+    inverted = 0
+    seen = set()
+    while True:
+        net = resolve(netlist, net)
+        if net[0].isdigit():
+            return int(net[-1]) ^ inverted if net[-1] in '01' else None
+        if net in SHIFT_PORTS:
+            return 1 ^ inverted
+        if net in seen or net not in drivers:
+            return None
+        seen.add(net)
+        instance, pin = drivers[net]
+        cell_name, connections = netlist.instances[instance]
+        cell = cells[cell_name]
+        inputs = [name for name, (direction, _) in cell['pins'].items() if direction == 'input']
+        function = cell['pins'][pin][1].strip('()')
+        if not inputs and function in ('0', '1'):
+            return int(function) ^ inverted
+        if len(inputs) != 1 or function not in (inputs[0], f'!{inputs[0]}'):
+            return None
+        if function.startswith('!'):
+            inverted ^= 1
+        bits = connections.get(inputs[0], [])
+        if len(bits) != 1:
+            return None
+        net = bits[0]
+
+
+def evaluate(function, values):
+    """Evaluate a Liberty function of 0 and 1 values."""
+    expression = re.sub(r'!([A-Za-z_]\w*)', r'(1-\1)', function).replace('!(', '1-(')
+    return eval(expression, {'__builtins__': {}}, dict(values)) & 1
+
+
+def shift_input(netlist, cells, drivers, instance, pin):
+    """The one input through which a gate passes the chain while shifting, and its inversion."""
+    cell_name, connections = netlist.instances[instance]
+    cell = cells[cell_name]
+    inputs = [name for name, (direction, _) in cell['pins'].items() if direction == 'input']
+    fixed = {}
+    free = []
+    for name in inputs:
+        bits = connections.get(name, [])
+        value = shift_value(netlist, cells, drivers, bits[0]) if len(bits) == 1 else None
+        if value is None:
+            free.append(name)
+        else:
+            fixed[name] = value
+    if len(free) == 1:
+        function = cell['pins'][pin][1]
+        low = evaluate(function, {**fixed, free[0]: 0})
+        high = evaluate(function, {**fixed, free[0]: 1})
+        if low != high:
+            return free[0], bool(low)
+    raise ValueError(f'passes through {instance} ({cell_name}, pin {pin})')
+
+
 def trace_chain(netlist, cells, drivers, chain, scan_in, scan_out):
     """Walk from scan_out back to scan_in; return the flops, the inversion and the latches."""
     flops = []
@@ -265,6 +328,14 @@ def trace_chain(netlist, cells, drivers, chain, scan_in, scan_out):
         elif cell['kind'] == 'logic' and len(inputs) == 1 and function in (f'!{inputs[0]}', f'(!{inputs[0]})'):
             inverted = not inverted
             next_pin = inputs[0]
+        elif cell['kind'] == 'logic':
+            # A gate whose other inputs hold constants while shifting, such as a spare mux on
+            # scan_en in a metal-only fix, passes its one free input.
+            try:
+                next_pin, flips = shift_input(netlist, cells, drivers, instance, pin)
+            except ValueError as error:
+                raise ValueError(f'chain {chain} {error}') from None
+            inverted ^= flips
         else:
             raise ValueError(f'chain {chain} passes through {instance} ({cell_name}, pin {pin})')
         bits = connections.get(next_pin, [])
