@@ -159,7 +159,32 @@ $(ECO_MFIX_EQUIV_DIR)/equivalent.txt: $(BUILD)/eco_mfix_equivalence.inputs
 mfix-equivalence: $(MFIX_EQUIV_DIR)/equivalent.txt $(ECO_MFIX_EQUIV_DIR)/equivalent.txt
 CLEAN_DIRS += $(MFIX_EQUIV_DIR) $(ECO_MFIX_EQUIV_DIR)
 
+# SCAN SHIFT
+# The fix puts spare gates into the chain ahead of read_data[9:8], so every chain is traced and
+# shifted on each fixed netlist as on the base's.
+MFIX_SCAN_DIR := $(BUILD)/mfix_scan
+
+# $(call mfix_scan,NETLIST,NAME)
+define mfix_scan
+mkdir -p $(MFIX_SCAN_DIR)
+python3 tests/scan/scan_chains.py $(1) --top $(TOP) $(addprefix --liberty ,$(SLOW_LIB) $(SRAM_LIBS)) \
+    --chains $(SCAN_CHAINS) --plusargs $(MFIX_SCAN_DIR)/$(2).args > $(MFIX_SCAN_DIR)/$(2)_chains.txt \
+    || { cat $(MFIX_SCAN_DIR)/$(2)_chains.txt; exit 1; }
+cat $(MFIX_SCAN_DIR)/$(2)_chains.txt
+$(call run_check_simulation,scan_shift_tb,$(SCAN_FILES) $(1),$(MODEL_DEFINES),,$$(cat $(MFIX_SCAN_DIR)/$(2).args),$(MFIX_SCAN_DIR)/$(2).log,gate) \
+    || { grep -h '^chain\|SCAN' $(MFIX_SCAN_DIR)/$(2).log; exit 1; }
+grep -h '^chain\|^SCAN' $(MFIX_SCAN_DIR)/$(2).log
+grep -q '^SCAN PASS' $(MFIX_SCAN_DIR)/$(2).log
+endef
+
+.PHONY: mfix-scan-shift
+mfix-scan-shift: $(MFIX_BUILD)/$(MFIX_NAME).v $(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).v tests/scan/scan_chains.py
+	$(call mfix_scan,$(MFIX_BUILD)/$(MFIX_NAME).v,$(MFIX_NAME))
+	$(call mfix_scan,$(ECO_MFIX_BUILD)/$(ECO_MFIX_NAME).v,$(ECO_MFIX_NAME))
+CLEAN_DIRS += $(MFIX_SCAN_DIR)
+
 # OWN CHECKS
 # The fixed revisions' own checks, each with the bad input it must fail on where it has one.
 .PHONY: mfix-checks
-mfix-checks: mfix-equivalence mfix-timing mfix-masks mfix-masks-bad eco-budgets-mfix eco-budgets-mfix-bad
+mfix-checks: mfix-equivalence mfix-timing mfix-masks mfix-masks-bad eco-budgets-mfix eco-budgets-mfix-bad \
+    mfix-scan-shift
