@@ -102,6 +102,22 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centroid_of_points {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# The spread of the places in a dictionary of {net place} items along one axis.
+proc spread {items axis} {
+  set values [lmap {key item} $items {lindex $item 1 $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
 proc centroid {insts} {
   set x 0
   set y 0
@@ -123,7 +139,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__(.+)_\d+$} $master -> kind]} {
+  if {![regexp {^sky130_fd_sc_hd__(.+)_(\d+)$} $master -> kind drive]} {
     continue
   }
   set unused 1
@@ -140,7 +156,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$unused} {
-    lappend spares [list $inst $kind {*}[centre $inst]]
+    lappend spares [list $inst $kind {*}[centre $inst] $drive]
   }
 }
 set spare_kinds [dict create]
@@ -152,12 +168,34 @@ puts $summary "unused spare cells: [llength $spares] ([join [lmap {kind count} [
 
 # A group of gates is taken from one cluster where it can be, so that the wide gates of drive 1
 # drive only wires inside the cluster: the nearest cluster to the group's point that still holds
-# every kind the group needs. A kind that the cluster lacks comes from the nearest spare.
+# every kind the group needs. A kind that the cluster lacks comes from the nearest spare. A kind
+# may name its drive (inv_4) where a long wire needs it.
 set group_cluster ""
+
+proc spare_is {item kind} {
+  lassign $item inst item_kind sx sy drive
+  return [expr {$kind eq $item_kind || $kind eq "${item_kind}_$drive"}]
+}
 
 proc spare_cluster {inst} {
   regexp {^spare_(\d+)_} [$inst getName] -> cluster
   return $cluster
+}
+
+# A tie net of the cluster, driven from a tie cell's HI or LO pin.
+proc tie_net {cluster level} {
+  global block
+  foreach net [$block getNets] {
+    if {![string match spare_${cluster}_tie_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq $level} {
+        return $net
+      }
+    }
+  }
+  error "cluster $cluster has no $level tie net"
 }
 
 proc choose_cluster {kinds point} {
@@ -170,9 +208,10 @@ proc choose_cluster {kinds point} {
   set holdings [dict create]
   set places [dict create]
   foreach item $spares {
-    lassign $item inst kind sx sy
+    lassign $item inst kind sx sy drive
     set cluster [spare_cluster $inst]
     dict incr holdings "$cluster $kind"
+    dict incr holdings "$cluster ${kind}_$drive"
     if {![dict exists $places $cluster]} {
       dict set places $cluster [expr {abs($sx - $x) + abs($sy - $y)}]
     }
@@ -197,12 +236,18 @@ proc choose_cluster {kinds point} {
 # The place of the spare that take_spare would give, which stays unused.
 proc spare_place {kind point} {
   global spares
-  set inst [take_spare $kind $point]
-  lappend spares [list $inst $kind {*}[centre $inst]]
-  return [centre $inst]
+  return [centre [lindex $spares [find_spare $kind $point] 0]]
 }
 
 proc take_spare {kind point} {
+  global spares
+  set best [find_spare $kind $point]
+  set inst [lindex $spares $best 0]
+  set spares [lreplace $spares $best $best]
+  return $inst
+}
+
+proc find_spare {kind point} {
   global spares group_cluster
   lassign $point x y
   set best -1
@@ -210,8 +255,7 @@ proc take_spare {kind point} {
   set index 0
   set in_cluster 0
   foreach item $spares {
-    lassign $item inst item_kind sx sy
-    if {$item_kind eq $kind && $group_cluster ne "" && [spare_cluster $inst] eq $group_cluster} {
+    if {[spare_is $item $kind] && $group_cluster ne "" && [spare_cluster [lindex $item 0]] eq $group_cluster} {
       set in_cluster 1
     }
   }
@@ -222,7 +266,7 @@ proc take_spare {kind point} {
       continue
     }
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$item_kind eq $kind && ($best < 0 || $distance < $best_distance)} {
+    if {[spare_is $item $kind] && ($best < 0 || $distance < $best_distance)} {
       set best $index
       set best_distance $distance
     }
@@ -231,9 +275,7 @@ proc take_spare {kind point} {
   if {$best < 0} {
     error "no unused spare $kind is left"
   }
-  set inst [lindex $spares $best 0]
-  set spares [lreplace $spares $best $best]
-  return $inst
+  return $best
 }
 
 # EDITS
@@ -358,21 +400,26 @@ proc relay {group net from to} {
 #   D24' = D24 | (~|D[31:25] & run & out_step & ~out_null)
 # The D pins are taken rather than the byte bits inside the gates ahead of them, because
 # synthesis and repair merge those bits into the hold logic in more than one way.
-proc spares_left {kind} {
-  global spares
-  return [llength [lsearch -all -index 1 -exact $spares $kind]]
-}
 
 # The copy of a net nearest a point, through buffers and inverter pairs, so that a new load
 # hangs on a nearby branch of a fanout tree. Only copies of the net's own polarity count.
-proc nearest_copy {net point} {
+# With a drive given, only copies driven by a cell of that drive or more count, where there is
+# one, so that a new branch hardly slows the paths that the copy already carries.
+proc cell_drive {inst} {
+  return [expr {[regexp {_(\d+)$} [[$inst getMaster] getName] -> drive] ? $drive : 0}]
+}
+
+proc nearest_copy {net point {min_drive 0}} {
   lassign $point x y
   set best $net
   set best_distance inf
+  set best_strong ""
+  set best_strong_distance inf
   set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] current polarity
     set queue [lrange $queue 1 end]
+    set strong [expr {$min_drive > 0 && [cell_drive [[driver_of $current] getInst]] >= $min_drive}]
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -382,6 +429,10 @@ proc nearest_copy {net point} {
       if {$polarity == 0 && $distance < $best_distance} {
         set best $current
         set best_distance $distance
+      }
+      if {$polarity == 0 && $strong && $distance < $best_strong_distance} {
+        set best_strong $current
+        set best_strong_distance $distance
       }
       set inst [$iterm getInst]
       set cell [get_lib_cells */[[$inst getMaster] getName]]
@@ -395,7 +446,7 @@ proc nearest_copy {net point} {
       }
     }
   }
-  return $best
+  return [expr {$best_strong ne "" ? $best_strong : $best}]
 }
 
 set rel_bits {24 25 26 27 28 29 30 31}
@@ -423,7 +474,7 @@ foreach lane $lanes {
   set null_net [nearest_copy [pin_net [register $unit.out_null] Q] $point]
   set lane_run [nearest_copy $run_net $point]
 
-  choose_cluster {nor4 nor3 nand2 nor2 a31o} $point
+  choose_cluster {nor4 nor3 nand2 nor2 a31o buf_4} $point
   set prefix "mfix_lane${lane}_rel"
   set low_zero [patch_gate $group ${prefix}_d25_to_d28_zero nor4 \
     [lmap bit {25 26 27 28} {dict get $d_nets $bit}] $point]
@@ -432,26 +483,28 @@ foreach lane $lanes {
   set load_n [patch_gate $group ${prefix}_load_n nand2 [list $lane_run $step_net] $point]
   set data_load [patch_gate $group ${prefix}_data_load nor2 [list $load_n $null_net] $point]
   set flop24 [lindex $flops 0]
-  if {[spares_left a31o] > 0} {
-    set floor [patch_gate $group ${prefix}_d24_floor a31o \
-      [list $low_zero $high_zero $data_load [dict get $d_nets 24]] [centre $flop24]]
-  } else {
-    set zero [patch_gate $group ${prefix}_zero_data and3 [list $low_zero $high_zero $data_load] $point]
-    set floor [patch_gate $group ${prefix}_d24_floor or2 [list $zero [dict get $d_nets 24]] [centre $flop24]]
+  set floor [patch_gate $group ${prefix}_d24_floor a31o \
+    [list $low_zero $high_zero $data_load [dict get $d_nets 24]] [centre $flop24]]
+
+  # Beyond about 100 um the cluster's buf_4 drives the way back to the register, where the a31o_1
+  # took 0.9 ns. Nearer, the buffer's own delay outweighs what it saves. The nor4_1 ahead of it
+  # must drive no more than an a31o_1 input, or its rise slows by 0.3 ns and more.
+  lassign [centre [[driver_of $floor] getInst]] x y
+  lassign [centre $flop24] flop_x flop_y
+  if {abs($x - $flop_x) + abs($y - $flop_y) > 100 * $dbu} {
+    set floor [patch_gate $group ${prefix}_d24_floor_buffered buf_4 [list $floor] [centre $flop24]]
   }
   attach [$flop24 findITerm D] $floor
 }
 
 # REVISION FIELD
-# ID[15:8] reads 2 in place of 1, so read_data[8] is cleared and read_data[9] set while the held
-# address is the ID word's:
-#   D8' = D8 & ~select    D9' = D9 | select    select = (hold_addr == 0)
-# The read multiplexer lies far from read_data, and a pair of inverters, then repeaters, drive
-# each D pin across that distance. The new gate takes the place of the first inverter of the pair
-# (a NAND for bit 8, a NOR for bit 9, from the net ahead of it), so that the cfg_clk to clk path
-# through the multiplexer, which had 0.29 ns to spare on release 1.1's layout, keeps its stages.
-# The address decode stands by the copies of hold_addr nearest the multiplexer, and one relayed net
-# carries its result to the two gates.
+# ID[15:8] reads 2 in place of 1, so read_data[8] is cleared and read_data[9] set when the flops
+# load while the held address is the ID word's (select = (hold_addr == 0)). The D paths of these
+# bits run from hold_addr through the whole read multiplexer under the register port's bound and
+# keep only 0.15 ns, so the constants enter through the flops' scan inputs and the D paths stay as
+# they are. With scan_en low the flops then load D, or the constant where select is high:
+#   SCE = scan_en | (DE & select)    SCD = scan_en ? chain : constant
+# Shift keeps its chain, behind one more gate at the shift clock.
 set id_group "revision field"
 set address_bits [lsort -integer [lmap register [dict keys $registers] {
   if {![regexp {^u_pim_regs\.hold_addr\[(\d+)\]$} $register -> bit]} continue
@@ -460,74 +513,114 @@ set address_bits [lsort -integer [lmap register [dict keys $registers] {
 if {[llength $address_bits] != 10} {
   error "found [llength $address_bits] hold_addr registers, not 10"
 }
-# Each D pin's drive: the pin that the new gate takes over, the net ahead of it and its form.
-# Buffers that repeat the D net are passed over, since they keep its polarity.
-set drives [dict create]
-foreach bit {8 9} {
-  set d_pin [[register "u_pim_regs.read_data\[$bit\]"] findITerm D]
-  set last [[driver_of [$d_pin getNet]] getInst]
-  while {[is_buffer $last]} {
-    set last [[driver_of [[lindex [input_iterms $last] 0] getNet]] getInst]
-  }
-  if {![is_inverter $last]} {
-    dict set drives $bit [list plain $d_pin [$d_pin getNet] [$d_pin getInst]]
-    continue
-  }
-  set last_input [lindex [input_iterms $last] 0]
-  set first [[driver_of [$last_input getNet]] getInst]
-  if {![is_inverter $first]} {
-    dict set drives $bit [list inverted $last_input [$last_input getNet] $last]
-    continue
-  }
-  dict set drives $bit [list pair $last_input [[lindex [input_iterms $first] 0] getNet] $last]
+set id_constants {8 0 9 1}
+set id_flops [dict create]
+foreach {bit constant} $id_constants {
+  dict set id_flops $bit [register "u_pim_regs.read_data\[$bit\]"]
 }
-set gate_point [centroid [lmap bit {8 9} {lindex [dict get $drives $bit] 3}]]
+foreach pin {DE SCE} {
+  if {[llength [lsort -unique [lmap flop [dict values $id_flops] {[pin_net $flop $pin] getName}]]] != 1} {
+    error "read_data\[8\] and read_data\[9\] do not share their $pin net"
+  }
+}
+set load_net [pin_net [dict get $id_flops 8] DE]
+set flop_point [centroid [dict values $id_flops]]
 
-# The decode taps, for each address bit, the copy of hold_addr nearest the read multiplexer among
-# those that the multiplexer's own decode already uses, so that no register output takes a long
-# branch and the decoded select has the shortest way to the gates.
-set address_nets [lmap bit $address_bits {
-  nearest_copy [pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q] $gate_point
-}]
-set address_point [centroid [lmap net $address_nets {[driver_of $net] getInst}]]
+# The decode taps, for each address bit, the copy of hold_addr nearest the registers among those
+# driven with drive 4 or more. Weaker copies and the registers' own outputs carry the read
+# multiplexer's path, whose bound leaves 0.15 ns, and a branch on them uses it up.
+set register_point [centroid [lmap bit $address_bits {register "u_pim_regs.hold_addr\[$bit\]"}]]
+set address_taps [dict create]
+foreach bit $address_bits {
+  set net [nearest_copy [pin_net [register "u_pim_regs.hold_addr\[$bit\]"] Q] $register_point 4]
+  dict set address_taps $bit [list $net [centre [[driver_of $net] getInst]]]
+}
 
-choose_cluster {nor4 nor2 nand3} $address_point
+# The zero test is the same for every bit, so the bits are grouped by where their copies lie,
+# along the axis on which they spread most, and each group's gate is the nearest spare of its kind.
+set axis [expr {[spread $address_taps 0] >= [spread $address_taps 1] ? 0 : 1}]
+set ordered [lsort -real -index 1 [lmap {bit tap} $address_taps {
+  list $bit [lindex $tap 1 $axis]
+}]]
+set best_split ""
+foreach sizes {{4 4 2} {4 2 4} {2 4 4}} {
+  set start 0
+  set total 0
+  set groups {}
+  foreach size $sizes {
+    set group [lrange $ordered $start [expr {$start + $size - 1}]]
+    set total [expr {$total + [lindex $group end 1] - [lindex $group 0 1]}]
+    lappend groups [list $size [lmap item $group {lindex $item 0}]]
+    incr start $size
+  }
+  if {$best_split eq "" || $total < [lindex $best_split 0]} {
+    set best_split [list $total $groups]
+  }
+}
+set group_cluster ""
 set zero_flags {}
-foreach {first last kind} {0 3 nor4 4 7 nor4 8 9 nor2} {
-  lappend zero_flags [patch_gate $id_group mfix_id_address_${first}_to_${last}_zero $kind \
-    [lrange $address_nets $first $last] $address_point]
+set flops_distance {}
+foreach group [lindex $best_split 1] {
+  lassign $group size bits
+  set kind [dict get {4 nor4 2 nor2} $size]
+  set bits [lsort -integer $bits]
+  set point [centroid_of_points [lmap bit $bits {lindex [dict get $address_taps $bit] 1}]]
+  set flag [patch_gate $id_group mfix_id_address_[join $bits _]_zero $kind \
+    [lmap bit $bits {lindex [dict get $address_taps $bit] 0}] $point]
+  lassign [centre [[driver_of $flag] getInst]] x y
+  lappend zero_flags $flag
+  lappend flops_distance [expr {abs($x - [lindex $flop_point 0]) + abs($y - [lindex $flop_point 1])}]
 }
 
-# A zero flag from a gate of drive 1 in another cluster reaches the NAND through a buffer of its
-# own cluster.
+# The NAND stands in the cluster of the flag nearest the flops, and a flag from a gate of drive 1
+# in another cluster reaches it through a buffer of its own cluster.
+set nearest_flag [lindex $zero_flags [lindex [lsort -real -indices $flops_distance] 0]]
+set group_cluster [spare_cluster [[driver_of $nearest_flag] getInst]]
+set address_point [centre [[driver_of $nearest_flag] getInst]]
 set nand_point [spare_place nand3 $address_point]
 set zero_flags [lmap flag $zero_flags {
   set driver [[driver_of $flag] getInst]
   lassign [centre $driver] x y
   if {abs($x - [lindex $nand_point 0]) + abs($y - [lindex $nand_point 1]) > 20 * $dbu} {
+    set nand_cluster $group_cluster
     set group_cluster [spare_cluster $driver]
     set flag [patch_gate $id_group [$flag getName]_buffered buf [list $flag] [centre $driver]]
-    choose_cluster {nand3} $address_point
+    set group_cluster $nand_cluster
   }
   set flag
 }]
 set select_n [patch_gate $id_group mfix_id_select_n nand3 $zero_flags $address_point]
+set decode_cluster [spare_cluster [[driver_of $select_n] getInst]]
 set group_cluster ""
 
-set select_n [relay $id_group $select_n [centre [[driver_of $select_n] getInst]] $gate_point]
-choose_cluster {inv nand2 nor2} $gate_point
-set select [patch_gate $id_group mfix_id_select inv [list $select_n] $gate_point]
-
-foreach bit {8 9} {
-  lassign [dict get $drives $bit] form pin net anchor
-  set gate [dict get {
-    8 {plain and2 inverted or2 pair nand2}
-    9 {plain or2 inverted and2 pair nor2}
-  } $bit $form]
-  set other [dict get [dict create and2 $select_n or2 $select nand2 $select_n nor2 $select] $gate]
-  set suffix [expr {$form eq "plain" ? "" : "_n"}]
-  attach $pin [patch_gate $id_group mfix_read_data_bit_$bit$suffix $gate [list $net $other] [centre $anchor]]
+# The scan input gates stand in the cluster nearest the midpoint of the decode and the flops, and
+# the select reaches them through a buffer where that is another cluster.
+set scan_kinds {inv_2 a21oi inv_4 and2 mux2}
+set scan_point [centroid [list [[driver_of $select_n] getInst] [dict get $id_flops 8]]]
+if {[choose_cluster $scan_kinds $scan_point] ne $decode_cluster} {
+  set scan_cluster $group_cluster
+  set group_cluster ""
+  set select_n [relay $id_group $select_n [centre [[driver_of $select_n] getInst]] $scan_point]
+  set group_cluster $scan_cluster
 }
+set scan_enable [nearest_copy [$block findNet scan_en] $scan_point]
+set select [patch_gate $id_group mfix_id_select inv_2 [list $select_n] $scan_point]
+set id_load_n [patch_gate $id_group mfix_id_load_n a21oi [list $load_net $select $scan_enable] $scan_point]
+set id_load [patch_gate $id_group mfix_id_load inv_4 [list $id_load_n] $flop_point]
+
+foreach {bit constant} $id_constants {
+  set flop [dict get $id_flops $bit]
+  set chain [nearest_copy [pin_net $flop SCD] $scan_point 4]
+  if {$constant} {
+    set scan_data [patch_gate $id_group mfix_read_data_bit_${bit}_scan_data mux2 \
+      [list [tie_net $group_cluster HI] $chain $scan_enable] $scan_point]
+  } else {
+    set scan_data [patch_gate $id_group mfix_read_data_bit_${bit}_scan_data and2 [list $chain $scan_enable] $scan_point]
+  }
+  attach [$flop findITerm SCD] $scan_data
+  attach [$flop findITerm SCE] $id_load
+}
+set group_cluster ""
 
 # ROUTING
 # Only the touched nets are routed. The router moves other wires to make way even under
