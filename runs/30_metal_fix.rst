@@ -1,4 +1,4 @@
-Runs 110 to 117: the metal-only fix of both revisions
+Runs 110 to 121: the metal-only fix of both revisions
 =====================================================
 
 Revision 2 floors a data bin's reliability byte at 1 and reads 2 in
@@ -7,8 +7,10 @@ ID[15:8]. ``make mfix`` applies it to the routed databases of runs 99
 clusters (run record 29), using spare cells and wires alone. The patch and its
 routing are described in the plan, section Metal-only fix. Runs 110 to 112
 and 115 are trials of the script. Runs 113 and 114 are the fixed revisions
-that ``make mfix`` built at ``80c336a``, and runs 116 and 117 those it built
-at ``4c0baa7``, ``dme_pim_mfix`` and ``dme_pim_eco_mfix``.
+that ``make mfix`` built at ``80c336a``, runs 116 and 117 those it built at
+``4c0baa7``, and runs 120 and 121 those it built at ``cb13be9``,
+``dme_pim_mfix`` and ``dme_pim_eco_mfix``. Runs 118 and 119 are trials on
+run 99 between them.
 
 Trials
 ------
@@ -202,6 +204,102 @@ their clusters. The timing step's count (156 at ss, 56 at ff) reads the kit's
 SRAM views, so it also holds 106 and 56 SRAM address pins against their 40 ps
 limit, which sign-off replaces by the SDC's and the base's flow counts with
 its run-time copies.
+
+Runs 118 to 121: the revision field through the scan inputs
+------------------------------------------------------------
+
+``read_data[8]`` and ``read_data[9]`` are scan flops with an enable
+(``sedfxtp``, Q+ = SCE ? SCD : (DE ? D : Q)). Their D paths now stay as in the
+base, and the revision field enters through the scan inputs:
+SCE = ``scan_en`` | (DE & select) from a spare ``a21oi_2`` and ``inv_4``,
+and SCD = ``scan_en`` ? chain : constant from a spare ``and2_2`` (bit 8) and
+``mux2_2`` on the cluster's high tie (bit 9). With ``scan_en`` at 0 the flops
+load the constant on the ID word and D otherwise, which is revision 2's
+function. In the slow Liberty the SCE setup of ``sedfxtp_1`` (0.66 ns rise,
+0.24 ns fall at the smallest slews) is below its D setup (0.91 and 0.49 ns).
+The decode no longer has to reach the multiplexer, 700 µm from the flops. It
+taps, for each address bit, the copy of ``hold_addr`` of drive 4 or more
+nearest the registers, so the ``inv_1`` and ``inv_2`` copies that run 116
+tapped carry no branch. The bits are grouped by where those copies lie, into
+a ``nor4`` in cluster 44 (bits 2, 3, 6, 7), a ``nor2`` in cluster 51 (bits 4
+and 5) and a ``nor4`` and the ``nand3`` in cluster 28 (bits 0, 1, 8, 9). One
+buffer carries the select 279 µm to the scan input gates in cluster 56, whose
+``inv_4`` drives 252 µm to both SCE pins.
+
+.. code-block:: text
+
+   Endpoint: u_pim_regs.read_data[9]$_DFFE_PP_       0.08   slack (MET)
+   Endpoint: u_pim_regs.read_data[7]$_DFFE_PP_       0.12   slack (MET)
+   Endpoint: u_pim_regs.read_data[8]$_DFFE_PP_       0.15   slack (MET)
+   mfix_id_load                                +3.900  u_pim_regs.read_data[8]$_DFFE_PP_/SCE
+
+``read_data[9]`` keeps +0.080 ns of its base +0.149 ns, the rest taken by
+the branch on the ``inv_8`` copy of ``hold_addr[4]``. The shift path gains a
+gate and about 530 µm of wire at the shift clock, and ``make mfix-scan-shift``
+traces and shifts every chain on both fixed netlists.
+
+Each lane's floor ends in an ``a31o_1``. Trial run 118 put the cluster's
+``buf_4`` behind it on every lane: lanes 1 to 3 gained 0.09 to 0.27 ns, but
+lane 0, whose register stands 79 µm from the ``a31o``, lost 0.08 ns. Trial
+run 119 ended the floor in an ``a21oi_2`` and ``inv_4`` instead. The
+``nor4_1`` then drove the larger A1 input and its rise grew from 0.65 to 0.99
+and 1.23 ns, so every lane was worse (worst -0.839 ns). Runs 120 and 121
+buffer the floor where the register stands more than 100 µm from the
+``a31o``, that is lanes 1 to 3.
+
+==========================================  ========  ========  ========  ========
+end (ss)                                    run 99    run 116   run 118   run 120
+==========================================  ========  ========  ========  ========
+``g_lane[0].u_bin_lane.out_word[24]``       +1.342    +0.134    +0.055    +0.168
+``g_lane[1].u_bin_lane.out_word[24]``       +1.571    -0.205    -0.112    -0.112
+``g_lane[2].u_bin_lane.out_word[24]``       +1.253    -0.755    -0.541    -0.554
+``g_lane[3].u_bin_lane.out_word[24]``       +1.227    -0.930    -0.662    -0.682
+``u_pim_regs.read_data[8]`` (D)             +0.171    -0.713    +0.15     +0.15
+``u_pim_regs.read_data[9]`` (D)             +0.149    -1.440    +0.08     +0.080
+``u_pim_regs.read_data[9:8]`` (SCE)         n/a       n/a       +3.887    +3.900
+setup WNS / TNS at ss                       n/a       -1.440 /  -0.662 /  -0.682 /
+                                                      -5.424    -1.316    -1.349
+hold WNS at ff                              +0.062    +0.062    +0.062    +0.062
+pins over the slew limit at ss (flow)       n/a       155       143       143
+spares used                                 n/a       31        36        35
+nets rerouted                               n/a       118       128       127
+==========================================  ========  ========  ========  ========
+
+The slew count includes 106 SRAM address pins held to the kit's 40 ps, so 37
+pins of logic remain over 0.75 ns at ss on run 120, against 49 on run 116.
+The ``hold_addr`` copies have left the list. The worst are lane 2's
+``out_null`` and ``out_step`` register outputs (1.25 and 1.07 ns), which
+reach cluster 20, and the lanes' D nets that branch to their clusters (0.78
+to 1.07 ns). None is over its capacitance limit.
+
+Why lanes 1 to 3 still miss
+---------------------------
+
+Every lane's worst path runs through the rel byte's saturation test (an
+``or4_1`` of 1.26 to 1.34 ns) into all of D[31:25] at once, so no D net
+arrives early enough to take a shorter way through the floor. On run 120
+lane 3's ``nand2_1`` that drives D28 takes 0.61 ns into its load and the new
+branch, then the ``nor4_1`` 0.66 ns, the ``a31o_1`` 0.54 ns and the
+``buf_4`` 0.34 ns with its 126 µm back to the register. The two gates alone
+take about 1.2 ns, which lanes 2 and 3 do not have even with no wire.
+
+=====  ===========  ===============  =====================  ===========
+lane   base slack   added by patch   ``a31o`` to register   run 120
+=====  ===========  ===============  =====================  ===========
+0      +1.342 ns    1.174 ns         79 µm                  +0.168 ns
+1      +1.571 ns    1.683 ns         145 µm                 -0.112 ns
+2      +1.253 ns    1.807 ns         166 µm                 -0.554 ns
+3      +1.227 ns    1.909 ns         152 µm                 -0.682 ns
+=====  ===========  ===============  =====================  ===========
+
+With these spare kinds, a lane meets only where its cluster stands within
+about 80 µm of the output word's D gates and the base keeps 1.2 ns or more on
+the rel byte. The next base should place a cluster beside each lane's
+``out_word`` register, or keep a faster zero test (a ``nor4_2`` or an
+``and4`` of inverted inputs) in its spares. The scan input merge gives
+nothing here: ``out_word[24]`` is an ``sdfxtp`` without enable, whose SCE
+setup at ss is 0.03 ns above its D setup, and the floor's gates would stay on
+the path.
 
 What was run and what was not
 -----------------------------

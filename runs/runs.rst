@@ -1069,3 +1069,43 @@ synthesis or the cell area placed.
      - 0 (kit deck)
      - 31 spares used, 0 cells added, removed, moved or resized
      - `30_metal_fix.rst <30_metal_fix.rst>`_
+   * - 118
+     - trial, uncommitted script, on run 99
+     - metal-only fix; read_data[9:8] through their scan inputs, decode on strong hold_addr copies, buf_4 behind every lane's floor
+     - -0.662
+     - -1.316
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 36 spares used, 128 nets rerouted
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
+   * - 119
+     - trial, uncommitted script, on run 99
+     - metal-only fix; lanes' floor ending in a21oi_2 and inv_4
+     - -0.839
+     - -2.421
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 40 spares used
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
+   * - 120
+     - cb13be9 on run 99
+     - ``dme_pim_mfix``: make mfix; read_data[9:8] meet through their scan inputs, lanes 1 to 3 miss
+     - -0.682
+     - -1.349
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 35 spares used, 0 cells added, removed, moved or resized, 127 nets rerouted
+     - `30_metal_fix.rst <30_metal_fix.rst>`_
+   * - 121
+     - cb13be9 on run 100
+     - ``dme_pim_eco_mfix``: make mfix; the same spares, ends and figures as run 120
+     - -0.682
+     - -1.349
+     - +0.062
+     - n/a (incremental)
+     - 0 (router)
+     - 35 spares used, 0 cells added, removed, moved or resized
+     - `30_metal_fix.rst <30_metal_fix.rst>`_

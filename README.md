@@ -99,20 +99,18 @@ budgets, for which `make eco-budgets` stands in.
 cite the report, review finding or failing test that calls for it. Release
 1.1 changes no RTL.
 
-The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 116
-and 117, from runs 99 and 100) are **not signed off**. `make mfix` makes them
-with 31 spare cells and no cell added, removed, moved or resized, and
-sign-off's equiv and frozen checks pass (118 nets rerouted, via4, met5 and the
-base layers held), as do its DRC and LVS; `make mfix-masks`
-shows mcon and met1 to met4 with their vias changed, li1 and below unchanged,
-and the project's equivalence job proves both against the revision 2 RTL.
-Setup at ss is missed on the patched registers (sign-off's slack check,
--1.440 ns): the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
-`read_data[9]` by 1.440 ns against the register port's 9.259 ns bound, and
-49 pins on nets that the patch loads are over the slew limit at ss, because
-the spare clusters stand 140 µm and more from those ends and their gates are
-of drive 1 and 2 (run record 30, `signoff/pending`). Hold meets its
-0.020 ns aim (+0.062 ns).
+The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 120
+and 121, from runs 99 and 100) are **not signed off**. `make mfix` makes them
+with 35 spare cells and no cell added, removed, moved or resized. The
+revision field enters `read_data[9:8]` through their scan inputs, so the read
+multiplexer's paths keep their base wiring and meet (+0.080 ns). Setup at ss
+is still missed on lanes 1 to 3's `out_word[24]`, by up to 0.682 ns, because
+their spare clusters stand 145 to 166 µm from the registers and the floor's
+two gates of drive 1 take more than the base's slack there. 37 logic pins on
+nets that the patch drives or loads are over the slew limit at ss (run
+record 30, `signoff/pending`). Hold meets its 0.020 ns aim (+0.062 ns).
+Sign-off's DRC and LVS ran on runs 116 and 117 and have not run on runs 120
+and 121.
 
 Weaknesses found and not yet answered:
 
