@@ -304,6 +304,29 @@ the path.
 What was run and what was not
 -----------------------------
 
+On runs 120 and 121, ``make mfix`` and ``make mfix-equivalence`` ran: the
+project's job proved both fixed netlists equal to the revision 2 RTL (in 23
+and 21 s) and refuted their broken copies. The timing aims fail on setup as
+above. ``make mfix-scan-shift`` traced all eight chains (3,101 flops each)
+through the new gates on both fixed netlists and shifted them with no wrong
+bit. The tracer as it stood before failed on run 120's netlist ("chain 1
+passes through spare_56_and2_2_0"). ``make mfix-masks`` passed on both, with
+the same eight layers changed as on run 116 and li1 and below, via4 and met5
+unchanged. Sign-off's equiv and frozen checks (``--only equiv,frozen``) ran
+on run 120 alone:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 113 s
+           note: compared only with scan_en = 0, scan_mode = 0
+   PASS  frozen       8 of 8 items passed, 177 s
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 127
+
+Not run on runs 120 and 121: sign-off's DRC, LVS, slack and electrical
+checks, whose figures below are those of runs 116 and 117, sign-off's equiv
+and frozen checks on run 121, ``make mfix-masks-bad``, ``make
+eco-budgets-mfix`` and a whole sign-off.
+
 Run, on runs 116 and 117 unless stated:
 
 * ``make mfix`` and the checks ``mfix-masks``, ``mfix-masks-bad``,
