@@ -1091,7 +1091,7 @@ synthesis or the cell area placed.
      - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 120
      - cb13be9 on run 99
-     - ``dme_pim_mfix``: make mfix; read_data[9:8] meet through their scan inputs, lanes 1 to 3 miss
+     - ``dme_pim_mfix``: make mfix; read_data[9:8] meet through their scan inputs, lanes 1 to 3 miss; sign-off equiv and frozen pass; equivalence to the revision 2 RTL proved; scan shift and mask layers pass
      - -0.682
      - -1.349
      - +0.062
@@ -1101,7 +1101,7 @@ synthesis or the cell area placed.
      - `30_metal_fix.rst <30_metal_fix.rst>`_
    * - 121
      - cb13be9 on run 100
-     - ``dme_pim_eco_mfix``: make mfix; the same spares, ends and figures as run 120
+     - ``dme_pim_eco_mfix``: make mfix; the same spares, ends and figures as run 120; equivalence to the revision 2 RTL proved; scan shift and mask layers pass
      - -0.682
      - -1.349
      - +0.062
