@@ -324,8 +324,8 @@ on run 120 alone:
 
 Not run on runs 120 and 121: sign-off's DRC, LVS, slack and electrical
 checks, whose figures below are those of runs 116 and 117, sign-off's equiv
-and frozen checks on run 121, ``make mfix-masks-bad``, ``make
-eco-budgets-mfix`` and a whole sign-off.
+and frozen checks on run 121, ``make mfix-masks-bad`` and a whole sign-off.
+``make eco-budgets-mfix`` held run 121's sample and bin ports to 4.63 ns.
 
 Run, on runs 116 and 117 unless stated:
 
