@@ -234,8 +234,8 @@ buffer carries the select 279 µm to the scan input gates in cluster 56, whose
    mfix_id_load                                +3.900  u_pim_regs.read_data[8]$_DFFE_PP_/SCE
 
 ``read_data[9]`` keeps +0.080 ns of its base +0.149 ns, the rest taken by
-the branch on the ``inv_8`` copy of ``hold_addr[4]``. The shift path gains a
-gate and about 530 µm of wire at the shift clock, and ``make mfix-scan-shift``
+the branch on the ``inv_8`` copy of ``hold_addr[4]``. Each flop's shift path
+gains a gate and a wire of 259 to 274 µm from cluster 56, and ``make mfix-scan-shift``
 traces and shifts every chain on both fixed netlists.
 
 Each lane's floor ends in an ``a31o_1``. Trial run 118 put the cluster's
