@@ -21,7 +21,7 @@ The picture is made by `scripts/layout_picture.py` from the routed DEF of run 99
 
 | release | commit | layouts | what changed |
 |---|---|---|---|
-| 1.2, in progress | main, from `8407ba4` on | runs 99 (`dme_pim`), 100 (`dme_pim_eco`), 116 (`dme_pim_mfix`) and 117 (`dme_pim_eco_mfix`) | spare cells in the base layers, and the revision 2 function made in metal alone; the fixed revisions are not signed off |
+| 1.2, in progress | main, from `8407ba4` on | runs 99 (`dme_pim`), 100 (`dme_pim_eco`), 120 (`dme_pim_mfix`) and 121 (`dme_pim_eco_mfix`) | spare cells in the base layers, and the revision 2 function made in metal alone; the fixed revisions are not signed off |
 | 1.1 | `58e9030` | runs 94 (`dme_pim`) and 95 (`dme_pim_eco`) | the clock network rebuilt for power and area, the hand-off views committed |
 | 1.0 | `f2eab10` | runs 67 (`dme_pim`) and 68 (`dme_pim_eco`) | first signed-off release |
 
@@ -35,28 +35,28 @@ and runs.
 
 Figures for release 1.2 come from the whole sign-off of run 99
 (`signoff run signoff/dme_pim.toml -j 4 --record`) and of run 100, the ECO
-made from run 99 by `make eco`, and for its fixed revisions from runs 116 and
-117 (`make mfix`, with sign-off's checks run one group at a time, run record
-30). Those for release 1.1 come from runs 94 and 95 (run record 27). Slack is
+made from run 99 by `make eco`, and for its fixed revisions from runs 120 and
+121 (`make mfix` and its own timing, with sign-off's checks run one group at a
+time, run record 30). Those for release 1.1 come from runs 94 and 95 (run record 27). Slack is
 at the slow corner ss 100 C 1.60 V with maximum RC for setup and at ff -40 C
 1.95 V with minimum RC for hold, with 5% OCV. Paths that touch an SRAM use
 its typical-only view with a 10% derate, so their figures are estimates, as
 are the macros' power and IR drop.
 
-| target | limit | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) | 1.2 `dme_pim_mfix`, `dme_pim_eco_mfix` (runs 116, 117) | 1.1 `dme_pim` (run 94) | 1.1 `dme_pim_eco` (run 95) |
+| target | limit | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) | 1.2 `dme_pim_mfix`, `dme_pim_eco_mfix` (runs 120, 121) | 1.1 `dme_pim` (run 94) | 1.1 `dme_pim_eco` (run 95) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run whole; equiv, frozen, DRC and LVS pass, slack and electrical fail | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run whole; equiv and frozen pass (run 120), DRC and LVS passed on runs 116 and 117 | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | function | revision 1 on the base revisions, revision 2 on the fixed ones | revision 1 | revision 1 | revision 2, proved against its RTL | revision 1 | revision 1 |
-| core clock | 108 MHz (9.259 ns) | setup +0.045 ns at ss | +0.045 ns | -1.440 ns on the patched registers | +0.098 ns | +0.098 ns |
+| core clock | 108 MHz (9.259 ns) | setup +0.045 ns at ss | +0.045 ns | -0.682 ns on lanes 1 to 3's `out_word[24]` (flow's timing) | +0.098 ns | +0.098 ns |
 | hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed | +0.062 ns | +0.062 ns | +0.062 ns (flow) | +0.057 ns | +0.057 ns |
 | sample inputs | 3.70 ns base, 4.63 ns ECO | +0.975 ns | +0.527 ns at 4.63 ns (flow) | unchanged by the patch | +1.661 ns | +0.609 ns at 4.63 ns (flow) |
 | cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.172 ns | +0.354 ns at 4.63 ns (flow) | unchanged by the patch | +1.181 ns | +0.343 ns at 4.63 ns (flow) |
 | estimate port, register port | 4.17 ns, 16 ns | met (+0.887 ns, +15.5 ns) | met (unchanged) | unchanged | met (+0.805 ns, +15.2 ns) | met |
 | bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | as their base | east | north |
-| cells added or moved | 3% (ECO); none (fix) | | 0 added, 0 moved, 1 resized (0.001%) | 0 added, removed, moved or resized; 31 spares reconnected, 118 nets rerouted | | 0 added, 0 moved, 1 resized |
+| cells added or moved | 3% (ECO); none (fix) | | 0 added, 0 moved, 1 resized (0.001%) | 0 added, removed, moved or resized; 35 spares reconnected, 127 nets rerouted | | 0 added, 0 moved, 1 resized |
 | equivalence | to the frozen netlist (ECO), to revision 2 (fix) | | proved by the project's job and sign-off's equiv check | proved by the project's job and sign-off's equiv check | | proved |
-| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over | 49 pins over the slew limit and one over capacitance at ss, on nets the patch loads | no pin over | no pin over |
-| spare cells | about 1% of the cell area, every register within the plan's reach of 300 µm | 1,885 in 65 clusters, 1.08%, worst register 282.3 µm | same cells | 31 used | none | none |
+| slew and capacitance | Liberty and 0.75 ns | no pin over | no pin over | 37 logic pins over the slew limit at ss on nets the patch drives or loads (flow's timing) | no pin over | no pin over |
+| spare cells | about 1% of the cell area, every register within the plan's reach of 300 µm | 1,885 in 65 clusters, 1.08%, worst register 282.3 µm | same cells | 35 used | none | none |
 | clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.336 ns ss, 0.216 ns ff (clock report) | same tree (frozen) | same tree (frozen) | all met: core 0.306 ns ss, 0.229 ns ff | same tree |
 | clock padding and leaf buffers | none | 920 `clkbuf_2` (313 at hubs, 231 at taps, 376 after routing), 2,333 `clkbuf_8` leaves | same tree | same tree | 1,121 `clkbuf_2`, 2,293 `clkbuf_8` leaves | same tree |
 | power, workload | at most 275 mW | 273.0 mW (67.2 mW in the macros; estimates) | 273.0 mW | not measured | 273.7 mW | 273.7 mW |
@@ -68,7 +68,7 @@ are the macros' power and IR drop.
 | mutants caught | 85% of 30, 70% of 20 | 93.3% and 80% | same RTL | 93.3% and 80% at revision 2 (same run) | 90% and 80% | same RTL |
 | sign-off RTL check | pass | pass | pass | not run | pass | pass |
 | outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | same | same | same |
-| DRC and LVS | clean | clean | clean | clean (`--only drc,lvs`) | clean | clean |
+| DRC and LVS | clean | clean | clean | clean on runs 116 and 117 (`--only drc,lvs`), not run on 120 and 121 | clean | clean |
 | SRAM read capture registers | within 40 µm of their dout pins | at most 31.5 µm | at most 31.5 µm | same cells | at most 29.0 µm | at most 29.0 µm |
 | sign-off run | fits the machine | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores | not run | | |
 
@@ -83,23 +83,24 @@ bad input, the spare-cell reach among them (worst register 282.3 µm from a
 complete cluster, against 300 µm). CI on a clean clone of `8407ba4` passed
 and rebuilt run 99's final DEF byte for byte.
 
-The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 116
-and 117, from runs 99 and 100) are **not signed off**. `make mfix` makes them
-with 31 spare cells and no cell added, removed, moved or resized, and
-sign-off's equiv and frozen checks pass (118 nets rerouted, via4, met5 and the
-base layers held), as do its DRC and LVS; `make mfix-masks` shows mcon and
-met1 to met4 with their vias changed, li1 and below unchanged, and the
-project's equivalence job proves both against the revision 2 RTL. Setup at
-ss is missed on the patched registers (sign-off's slack check, -1.440 ns):
-the lanes' `out_word[24]` by up to 0.930 ns (lanes 1 to 3) and
-`read_data[9]` by 1.440 ns against the register port's 9.259 ns bound, and
-49 pins on nets that the patch loads are over the slew limit at ss, because
-the spare clusters stand 140 µm and more from those ends and their gates are
-of drive 1 and 2 (run record 30, `signoff/pending`). Hold meets its
-0.020 ns aim (+0.062 ns). No whole sign-off of either fixed revision has
-been run, and `make signoff`, which now builds and signs off all four
-layouts, has not been run from a clean checkout; release 1.2 is therefore
-not signed off, and release 1.1 stays the signed-off release.
+The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 120
+and 121, from runs 99 and 100) are **not signed off**. `make mfix` makes them
+with 35 spare cells and no cell added, removed, moved or resized, only the 127
+nets that the patch touches rerouted, and the project's equivalence job proves
+both against the revision 2 RTL; sign-off's equiv and frozen checks pass on run
+120. The revision field enters `read_data[9:8]` through their scan inputs, so
+the read multiplexer's paths keep their base wiring and meet (+0.080 ns).
+Setup at ss is still missed on lanes 1 to 3's `out_word[24]`, by up to
+0.682 ns in the fixed layout's own timing, because their spare clusters stand
+145 to 166 µm from the registers and the floor's two gates of drive 1 take
+more than the base's slack there. 37 logic pins on nets that the patch drives
+or loads are over the slew limit at ss (run record 30, `signoff/pending`).
+Hold meets its 0.020 ns aim (+0.062 ns). Sign-off's DRC and LVS passed on the
+first fixed layouts (runs 116 and 117) and have not run on runs 120 and 121.
+No whole sign-off of either fixed revision has been run, and `make signoff`,
+which now builds and signs off all four layouts, has not been run from a clean
+checkout; release 1.2 is therefore not signed off, and release 1.1 stays the
+signed-off release.
 
 A `make signoff` from a clean checkout of `d21e385` ended SIGNOFF FAIL on a
 machine of the project's size when the kernel stopped the rtl check's RTL
@@ -181,7 +182,8 @@ Weaknesses found and not yet answered:
   but a fix cannot use it as one group.
 - The spare cells' reach of 300 µm was planned for a fix that adds a few
   tenths of a ns. The first known fix merges into ends that have less slack
-  than that, so the fixed revisions miss setup by up to 1.440 ns (design
+  than that, so the fixed revisions miss setup on lanes 1 to 3 by up to
+  0.682 ns (design
   review, rows M1 and M2; run record 30). A base laid out for a known fix
   needs a cluster beside each end that the fix changes.
 - A whole sign-off takes 41 to 43 GiB on 4 cores, most of it the rtl check's
@@ -216,7 +218,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
 | `make mfix` | the metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` from the routed databases of `dme_pim` and `dme_pim_eco`: the revision 2 patch on spare cells, only the touched nets routed again, each extracted and timed at ss and ff, with netlists, SPEF and GDS in `build/mfix/` and `build/eco_mfix/` (`make mfix-base` and `make mfix-eco` build one) |
-| `make mfix-checks` | the fixed revisions' own checks: `mfix-equivalence` (each fixed netlist against the revision 2 RTL), `mfix-timing` (setup at ss, hold with 0.020 ns at ff), `mfix-masks` (the mask layers that differ from the start, by XOR of the GDS, against mcon and met1 to met4 with their vias) with `mfix-masks-bad` (a copy with one li1 shape added), and `eco-budgets-mfix` with its bad input |
+| `make mfix-checks` | the fixed revisions' own checks: `mfix-equivalence` (each fixed netlist against the revision 2 RTL), `mfix-timing` (setup at ss, hold with 0.020 ns at ff), `mfix-masks` (the mask layers that differ from the start, by XOR of the GDS, against mcon and met1 to met4 with their vias) with `mfix-masks-bad` (a copy with one li1 shape added), `eco-budgets-mfix` with its bad input, and `mfix-scan-shift` (every chain traced and shifted on each fixed netlist) |
 
 Build results go to `build/`, which is never committed. The hand-off views of
 release 1.1 (runs 94 and 95) are committed in `views/`. Sign-off can read a
