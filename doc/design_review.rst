@@ -293,9 +293,9 @@ the review of the spare cells and the fix.
        revisions (``dme_pim_mfix``, ``dme_pim_eco_mfix``), which keep
        revision 1.
      - Testbench runs reliability and identity on both revisions, the
-       project's equivalence job and sign-off's equiv check on runs 116 and
-       117, and a whole sign-off of each fixed revision.
-     - open: setup missed (runs 116, 117)
+       project's equivalence job and sign-off's equiv check on runs 120 and
+       121, and a whole sign-off of each fixed revision.
+     - open: lanes 1 to 3 miss setup by up to 0.682 ns (runs 120, 121)
    * - M1
      - The plan's reach of 300 µm assumes that a fix adds a few tenths of a
        ns. The known fix merges into the lanes' ``out_word[24]``, whose
@@ -305,7 +305,8 @@ the review of the spare cells and the fix.
      - serious
      - A base for a known fix places a cluster beside each end that the fix
        changes, and the fix takes its last gate from that cluster.
-     - Runs 116 and 117 show the miss (run record 30). A base with such
+     - Runs 116 to 121 show the miss, down to 0.682 ns with a ``buf_4``
+       behind each far lane's last gate (run record 30). A base with such
        clusters has not been built.
      - open
    * - M2
@@ -316,8 +317,10 @@ the review of the spare cells and the fix.
      - Merge the ID field through the registers' scan data and scan enable
        inputs, which lie off the D path, so that only the scan shift path
        gains a multiplexer.
-     - Runs from 118 on (run record 30).
-     - open
+     - Runs 118 to 121: ``read_data[9]`` keeps +0.080 ns and
+       ``read_data[8]`` +0.15 ns, and the scan chains still shift (run
+       record 30).
+     - passed (run 120)
    * - M3
      - Legalization can scatter a cluster's cells. On run 99 cluster 57
        stands in three groups over 700 x 370 µm, and the reach check still

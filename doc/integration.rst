@@ -13,7 +13,7 @@ names the run that made it.
 
 Release 1.2 has four layouts. Run 99 is the closing layout of ``dme_pim``,
 now with spare cells in its base layers, and run 100 is the ECO revision made
-from it. Runs 116 and 117 are the metal-fixed revisions made from runs 99 and
+from it. Runs 120 and 121 are the metal-fixed revisions made from runs 99 and
 100 (section Revisions). Release 1.1's layouts, runs 94 and 95, and release
 1.0's, runs 67 and 68, are described by these notes at their commits.
 
@@ -43,8 +43,8 @@ layout                 made from                   function  ID, 4 lanes  run  s
 =====================  ==========================  ========  ===========  ===  ============================
 ``dme_pim``            the RTL, by the flow        1         0x504D_0104  99   signed off
 ``dme_pim_eco``        ``dme_pim``, I/O ECO        1         0x504D_0104  100  signed off
-``dme_pim_mfix``       ``dme_pim``, metal fix      2         0x504D_0204  116  not signed off, setup missed
-``dme_pim_eco_mfix``   ``dme_pim_eco``, metal fix  2         0x504D_0204  117  not signed off, setup missed
+``dme_pim_mfix``       ``dme_pim``, metal fix      2         0x504D_0204  120  not signed off, setup missed
+``dme_pim_eco_mfix``   ``dme_pim_eco``, metal fix  2         0x504D_0204  121  not signed off, setup missed
 =====================  ==========================  ========  ===========  ===  ============================
 
 ``dme_pim``
@@ -66,8 +66,8 @@ layout                 made from                   function  ID, 4 lanes  run  s
 
 ``dme_pim_mfix`` and ``dme_pim_eco_mfix``
    Made by ``make mfix`` from the routed databases of runs 99 and 100, with
-   the revision 2 change wired on 31 of their spare cells (section Spare
-   cells). No cell is added, removed, moved or resized, and only the 118 nets
+   the revision 2 change wired on 35 of their spare cells (section Spare
+   cells). No cell is added, removed, moved or resized, and only the 127 nets
    that the change touches are routed again. The masks that change are mcon
    and met1 to met4 with their vias, while the layers from li1 down, via4 and
    met5 keep their masks. The ports, pins, outline and clock tree are those
@@ -79,35 +79,34 @@ budgets before it is released. Runs 99 and 100 do, and on run 100 the ECO
 budgets are met in the flow's own timing as well (section Port budgets).
 
 **The fixed revisions are not signed off.** Sign-off's equiv check proves
-each fixed netlist equal to the resynthesized revision 2 netlist, its frozen
-check passes, and so do its DRC and LVS (runs 116 and 117). The project's
-equivalence job proves both netlists against the revision 2 RTL. Hold keeps
-+0.062 ns at the fast corner, as on run 99. Setup at the slow corner is
-missed on the patched registers alone. The table gives the ends as timed by
-``make mfix`` with an extraction made as sign-off's (run record 30), and
-sign-off's slack check reads the same worst end, -1.440 ns on
-``read_data[9]``, on runs 116 and 117:
+the fixed netlist of run 120 equal to the resynthesized revision 2 netlist,
+and its frozen check passes on it. The project's equivalence job proves both
+fixed netlists against the revision 2 RTL, and their scan chains shift. Hold
+keeps +0.062 ns at the fast corner, as on run 99. Setup at the slow corner is
+missed on lanes 1 to 3's ``out_word[24]`` alone. The table gives the patched
+ends as timed by ``make mfix`` with an extraction made as sign-off's (run
+record 30). Sign-off's slack check read -1.440 ns on the first fixed layouts
+(runs 116 and 117) and has not run on runs 120 and 121:
 
 =========================================  ===============  ================
-end (D pin)                                run 99, ss (ns)  run 116, ss (ns)
+end (D pin)                                run 99, ss (ns)  run 120, ss (ns)
 =========================================  ===============  ================
-``g_lane[0].u_bin_lane.out_word[24]``      +1.342           +0.134
-``g_lane[1].u_bin_lane.out_word[24]``      +1.571           -0.205
-``g_lane[2].u_bin_lane.out_word[24]``      +1.253           -0.755
-``g_lane[3].u_bin_lane.out_word[24]``      +1.227           -0.930
-``u_pim_regs.read_data[8]``                +0.171           -0.713
-``u_pim_regs.read_data[9]``                +0.150           -1.440
+``g_lane[0].u_bin_lane.out_word[24]``      +1.342           +0.168
+``g_lane[1].u_bin_lane.out_word[24]``      +1.571           -0.112
+``g_lane[2].u_bin_lane.out_word[24]``      +1.253           -0.554
+``g_lane[3].u_bin_lane.out_word[24]``      +1.227           -0.682
+``u_pim_regs.read_data[8]``                +0.171           +0.15
+``u_pim_regs.read_data[9]``                +0.149           +0.080
 =========================================  ===============  ================
 
-Sign-off's electrical check also finds 49 pins over the 0.75 ns slew limit
-and one over its capacitance limit at the slow corner, all on nets that the
-change loads. The cause is where the spares stand. In lanes 1 to 3 the
-reliability floor adds two gates of drive 1 and two wires of 140 to 170 µm
-to and from the lane's cluster. The ID field's ends are bounded by the
-register port's 9.259 ns from ``cfg_clk`` to ``clk``, which leaves only
-0.15 ns on run 99, and the ``nor2_2`` that the change puts in place of an
-``inv_2`` ahead of ``read_data[9]`` takes 0.82 ns into its load, where the
-inverter took about 0.25 ns (run record 30). A whole sign-off, the hand-off
+The ID field enters ``read_data[9:8]`` through their scan enable and scan
+data inputs, so their D paths keep the base's wiring. In lanes 1 to 3 the
+reliability floor adds two gates of drive 1 and wires of 145 to 166 µm to and
+from the lane's cluster, 1.7 to 1.9 ns against 1.2 to 1.6 ns of base slack.
+37 logic pins on nets that the change drives or loads are over the 0.75 ns
+slew limit at the slow corner in the same timing, and none over its
+capacitance limit. DRC and LVS passed on runs 116 and 117 and have not run on
+runs 120 and 121. A whole sign-off, the hand-off
 views and the testbench on the fixed netlists have not been run. These
 misses stand among the pending sign-off items.
 
@@ -525,22 +524,23 @@ and it holds for both base revisions.
 
 .. include:: spares_dme_pim.rst
 
-Revision 2's change takes 31 spares from nine clusters (run record 30). In
-``dme_pim_mfix`` and ``dme_pim_eco_mfix`` these cells are used, and every
-other spare, those of the same clusters included, is still free:
+Revision 2's change takes 35 spares from eight clusters (run 120, run record
+30). In ``dme_pim_mfix`` and ``dme_pim_eco_mfix`` these cells are used, and
+every other spare, those of the same clusters included, is still free:
 
-========  ==============================================================  ==============================
-cluster   spares used                                                     function
-========  ==============================================================  ==============================
-2         ``nor4_1``, ``nor3_1``, ``nand2_2``, ``nor2_2``, ``a31o_1``      lane 0, reliability floor
-11        the same five                                                   lane 1, reliability floor
-20        the same five                                                   lane 2, reliability floor
-22        the same five                                                   lane 3, reliability floor
-56        ``nor4_1``, ``nor2_2``, ``nand3_1``, ``buf_4``                  address decode
-28        ``nor4_1``, ``buf_4``                                           address decode
-41, 45    ``buf_4`` and ``buf_2``, between them                           relay of the decode
-62        ``inv_4``, ``nand2_2`` (bit 8), ``nor2_2`` (bit 9)              ``read_data[9:8]`` gates
-========  ==============================================================  ==============================
+========  ==================================================================  ===============================
+cluster   spares used                                                         function
+========  ==================================================================  ===============================
+2         ``nor4_1``, ``nor3_1``, ``nand2_2``, ``nor2_2``, ``a31o_1``          lane 0, reliability floor
+11        the same five and ``buf_4``                                         lane 1, reliability floor
+20        the same five and ``buf_4``                                         lane 2, reliability floor
+22        the same five and ``buf_4``                                         lane 3, reliability floor
+44        ``nor4_1``, ``buf_4``                                               address bits 2, 3, 6 and 7
+51        ``nor2_2``, ``buf_4``                                               address bits 4 and 5
+28        ``nor4_1``, ``nand3_1``, ``buf_4``                                  address bits 0, 1, 8 and 9,
+                                                                              the address select
+56        ``inv_2``, ``a21oi_2``, ``inv_4``, ``and2_2``, ``mux2_2``           ``read_data[9:8]`` scan inputs
+========  ==================================================================  ===============================
 
 
 Hand-off views
@@ -608,8 +608,8 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* The metal-fixed revisions miss setup by up to 1.440 ns and are not signed
-  off (section Revisions). Only ``dme_pim`` and ``dme_pim_eco`` are to be
+* The metal-fixed revisions miss setup on lanes 1 to 3 by up to 0.682 ns
+  (runs 120 and 121) and are not signed off (section Revisions). Only ``dme_pim`` and ``dme_pim_eco`` are to be
   integrated.
 * Hold at the fast corner is +0.062 ns in sign-off on runs 99 and 100. The
   route stage mends the last hold misses on an extraction made as sign-off's,
