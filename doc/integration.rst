@@ -547,7 +547,8 @@ Hand-off views
 --------------
 
 The views to integrate are committed in ``views/``, one folder a revision
-(``views/dme_pim`` and ``views/dme_pim_eco``). Each holds the LEF abstract,
+(``views/dme_pim`` and ``views/dme_pim_eco``, and the fixed revisions
+below). Each holds the LEF abstract,
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
 ``NAME_shift.sdc``). The committed views are those of release 1.2's base
@@ -559,10 +560,10 @@ ones of commit ``92f09c3``. They are generated, never edited, and sign-off's
 GDS, DEF, netlists and SPEF are too large to commit, so they are built from
 the same layouts by ``make views``.
 
-The fixed revisions' views are built by ``make views`` as well, into
-``build/views/dme_pim_mfix`` and ``build/views/dme_pim_eco_mfix``, but they
-are not released, because those revisions are not signed off. They have not
-yet been built from runs 116 and 117.
+The fixed revisions' views, from runs 120 and 121, are committed as well
+(``views/dme_pim_mfix`` and ``views/dme_pim_eco_mfix``), so that sign-off's
+``rebuilt`` check covers them. Those revisions are not signed off, the
+folder's README says so, and their views must not be integrated.
 
 ==============================================  ======================================================================
 target                                          views
@@ -577,9 +578,9 @@ target                                          views
                                                 ``RELEASE_RUN_mfix``, ``RELEASE_RUN_eco_mfix``)
 ==============================================  ======================================================================
 
-As it stands, ``make release-views`` asks for a run of each of the four
-revisions and copies the views of all four. It must therefore not be run for
-release 1.2 until it can leave out the revisions that are not signed off.
+``make release-views`` copies the views of all four revisions, and
+``RELEASE_UNSIGNED`` names those whose layouts are not signed off, which the
+folder's README then marks.
 
 Each revision gets:
 

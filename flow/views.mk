@@ -96,9 +96,11 @@ CLEAN_DIRS += $(VIEWS_DIR)
 # make release-views RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68 (and RELEASE_RUN_mfix, RELEASE_RUN_eco_mfix) copies each revision's
 # abstract, timing models and SDC into views/NAME and names the release and runs in
 # views/README.rst. Sign-off's rebuilt check compares the copies with the views just built.
+# RELEASE_UNSIGNED names the revisions whose layouts are not signed off, which the README marks.
 RELEASE_VIEWS_DIR := views
 
 .PHONY: release-views
 release-views: views scripts/release_views.py
 	python3 scripts/release_views.py --release "$(RELEASE)" --built $(VIEWS_DIR) --out $(RELEASE_VIEWS_DIR) \
+	    $(foreach name,$(RELEASE_UNSIGNED),--unsigned $(name)) \
 	    $(foreach revision,$(VIEWS_REVISIONS),$(notdir $(VIEWS_FOLDER_$(revision)))=$(RELEASE_RUN_$(revision)))

@@ -20,7 +20,7 @@ def released_files(name):
     return files
 
 
-def readme(release, revisions):
+def readme(release, revisions, unsigned):
     runs = " and ".join(f"run {run} (``{name}``)" for name, run in revisions)
     rows = [("file", "view")] + [(f"``{file}``", about) for file, about in released_files("NAME")]
     width = max(len(file) for file, _ in rows)
@@ -35,6 +35,10 @@ def readme(release, revisions):
         f"and are not edited by hand. They are the views of release {release}, from {runs}, one folder "
         f"a revision ({folders}). Sign-off's ``rebuilt`` check compares each of them with the view just built."),
         width=78).replace("\0", " ")
+    if unsigned:
+        names = " and ".join(f"``{name}``" for name in unsigned)
+        about += "\n\n" + textwrap.fill(f"The layouts of {names} are not signed off. Their views are kept so that "
+                                         "sign-off compares them too, and must not be integrated.", width=78)
     return "\n".join([
         "Released views",
         "==============",
@@ -54,6 +58,8 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--built", type=Path, required=True, help="folder of the built views, one folder a revision")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--unsigned", action="append", default=[], metavar="NAME",
+                        help="a revision whose layout is not signed off")
     parser.add_argument("revisions", nargs="+", metavar="NAME=RUN")
     args = parser.parse_args()
 
@@ -77,7 +83,10 @@ def main():
         for file, _ in released_files(name):
             shutil.copyfile(args.built / name / file, folder / file)
             print(f"release_views: {folder / file}")
-    (args.out / "README.rst").write_text(readme(args.release, revisions))
+    unknown = [name for name in args.unsigned if name not in dict(revisions)]
+    if unknown:
+        sys.exit(f"release_views: {', '.join(unknown)} is not among the revisions")
+    (args.out / "README.rst").write_text(readme(args.release, revisions, args.unsigned))
     print(f"release_views: {args.out / 'README.rst'}, release {args.release}")
 
 

@@ -80,6 +80,32 @@ stage = "layout"
 reason = "scan flops, chains and lock-up latches are added by the layout flow after the floorplan"
 
 
+# RELEASED VIEWS
+# make release-views copies these views of the release from build/views into views/.
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix.lef"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix.lef"
+
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix_slow.lib"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix_slow.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix_typical.lib"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix_typical.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix_fast.lib"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix_fast.lib"
+
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix_func.sdc"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix_func.sdc"
+
+[[rebuilt]]
+committed = "views/dme_pim_mfix/dme_pim_mfix_shift.sdc"
+built = "$build/views/dme_pim_mfix/dme_pim_mfix_shift.sdc"
+
 # POWER
 [power]
 mode = "func"
