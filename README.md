@@ -212,8 +212,8 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make revision-runs revision-runs-bad` | the testbench's reliability and identity runs on the RTL, and the same runs failing under the other revision's testbench; `REVISION=2` gives these, the four-state check of the RTL, the lane and unit tests and the hold watch the metal-fixed revisions' function |
 | `make synth-mfix`, `make equivalence-synth-mfix` | synthesis of revision 2 (the RTL with the defines of `design_mfix.json`) in `build/synth_mfix`, and its proof against that RTL with the broken copy it must fail on; `make equivalence-rev1-mfix` shows the revision 1 netlist failing the same job |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
-| `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
-| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.1 RELEASE_RUN_base=94 RELEASE_RUN_eco=95`); sign-off compares the committed views with the ones just built |
+| `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base`, `make views-eco`, `make views-mfix` and `make views-eco_mfix` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
+| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.2 RELEASE_RUN_base=99 RELEASE_RUN_eco=100 RELEASE_RUN_mfix=120 RELEASE_RUN_eco_mfix=121 RELEASE_UNSIGNED="dme_pim_mfix dme_pim_eco_mfix"`); sign-off compares the committed views with the ones just built |
 | `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
@@ -221,7 +221,8 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make mfix-checks` | the fixed revisions' own checks: `mfix-equivalence` (each fixed netlist against the revision 2 RTL), `mfix-timing` (setup at ss, hold with 0.020 ns at ff), `mfix-masks` (the mask layers that differ from the start, by XOR of the GDS, against mcon and met1 to met4 with their vias) with `mfix-masks-bad` (a copy with one li1 shape added), `eco-budgets-mfix` with its bad input, and `mfix-scan-shift` (every chain traced and shifted on each fixed netlist) |
 
 Build results go to `build/`, which is never committed. The hand-off views of
-release 1.1 (runs 94 and 95) are committed in `views/`. Sign-off can read a
+release 1.2's base revisions (runs 99 and 100) are committed in `views/`, with
+those of the fixed revisions (runs 120 and 121), which are not signed off. Sign-off can read a
 kept copy of a layout with `-D build=FOLDER`.
 
 ## Documents
