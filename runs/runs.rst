@@ -989,6 +989,36 @@ synthesis or the cell area placed.
      - 0 (router)
      - 67.03% of the free core area, 16,347 of spares
      - `29_spare_cells.rst <29_spare_cells.rst>`_
+   * - 98
+     - bf926b2 and e597f71, from run 94's placement
+     - layout hooks: tree, route, final and ECO stages rerun; byte for byte runs 94 and 95
+     - +0.097 (flow)
+     - 0
+     - +0.057 (flow)
+     - 0
+     - 0 (router)
+     - as run 94
+     - `31_release_1_2.rst <31_release_1_2.rst>`_
+   * - 99
+     - 989b2ff
+     - GDS; whole sign-off SIGNOFF PASS (30 checks, 4 cores, 41.2 GiB, 47 min); byte for byte trial run 97
+     - +0.045 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (kit deck)
+     - 1,509,809 placed (67.03% of the free core area), 16,347 of spares
+     - `31_release_1_2.rst <31_release_1_2.rst>`_
+   * - 100
+     - 989b2ff on run 99's layout
+     - ECO revision: make eco; whole sign-off SIGNOFF PASS (31 checks, 4 cores, 42.7 GiB, 53 min) after two attempts stopped for memory
+     - +0.045 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - n/a (incremental)
+     - 0 (kit deck)
+     - 1 cell resized
+     - `31_release_1_2.rst <31_release_1_2.rst>`_
    * - 110
      - trial, uncommitted script, scratch layout
      - metal-only fix on a scratch copy of run 94 with spare-like cells (development only); sign-off equiv and frozen pass there
