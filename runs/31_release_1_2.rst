@@ -107,23 +107,45 @@ the other, and a sign-off run needs the machine to itself. On 4 cores a run
 takes 47 to 53 minutes, against 33 minutes with every check started at once
 on release 1.1's runs.
 
+The fixed revisions on the main line
+-------------------------------------
+
+``make mfix`` on the main line rebuilt runs 120 and 121 byte for byte (their
+DEFs against the trial folder's). The main line's hook file had gained the
+fix's routing hook, which is an input of every layout stage, so the tree,
+route, final and ECO stages ran again first and rebuilt runs 99 and 100 byte
+for byte as well (final DEF, netlist and the ECO's DEF). ``make views`` then
+built the fixed revisions' views, and ``make release-views`` committed them
+marked as not signed off. ``make -k mfix-checks`` passed every check but the
+timing aim, which fails as it must while lanes 1 to 3 miss setup:
+
+.. code-block:: text
+
+   equivalence: exit 0 after 25 s on build/mfix/dme_pim_mfix.v, where 0 is due
+   equivalence: exit 0 after 24 s on build/eco_mfix/dme_pim_eco_mfix.v, where 0 is due
+   setup aim at the slow corner: MISSED, worst -0.682 ns against 0.000 ns
+   hold aim at the fast corner: met, worst 0.062 ns against 0.020 ns
+   mask layers that differ: mcon met1 met2 met3 met4 via via2 via3
+   ECO BUDGETS PASS: 0 failed
+   SCAN PASS: 8 chains shift
+
 Before and after
 ----------------
 
-==================================  ====================  ====================  ================================
-figure                              release 1.1 (94, 95)  release 1.2 (99, 100)  fixed revisions (116, 117)
-==================================  ====================  ====================  ================================
-sign-off, base and ECO              PASS, PASS            PASS, PASS            not run whole
-setup at ss                         +0.098 ns             +0.045 ns             -1.440 ns (slack check alone)
-hold at ff                          +0.057 ns             +0.062 ns             +0.062 ns (flow)
-power at the workload               273.7 mW              273.0 mW              not measured
-clock group                         63.9 mW               63.9 mW               not measured
-utilization, routed                 66.88%                67.03%                same cells
-spare cells                         none                  1,885 (1.08%)         31 reconnected
-IR drop, VDD                        0.149%                0.148%                not measured
-ECO: added, moved, resized          0, 0, 1               0, 0, 1               no cell changed
-``make eco-pins``                   +0.229 ns             +0.220 ns             unchanged
-==================================  ====================  ====================  ================================
+==========================  ====================  =====================  ============================
+figure                      release 1.1 (94, 95)  release 1.2 (99, 100)  fixed revisions (120, 121)
+==========================  ====================  =====================  ============================
+sign-off, base and ECO      PASS, PASS            PASS, PASS             not run whole
+setup at ss                 +0.098 ns             +0.045 ns              -0.682 ns (their own timing)
+hold at ff                  +0.057 ns             +0.062 ns              +0.062 ns (flow)
+power at the workload       273.7 mW              273.0 mW               not measured
+clock group                 63.9 mW               63.9 mW                not measured
+utilization, routed         66.88%                67.03%                 same cells
+spare cells                 none                  1,885 (1.08%)          35 reconnected
+IR drop, VDD                0.149%                0.148%                 not measured
+ECO: added, moved, resized  0, 0, 1               0, 0, 1                no cell changed
+``make eco-pins``           +0.229 ns             +0.220 ns              unchanged
+==========================  ====================  =====================  ============================
 
 Not run
 -------
