@@ -26,6 +26,8 @@ GDS, and run 100 its I/O ECO. Both came out byte for byte as trial run 97
 and its ECO: the placed DEF, the final DEF and netlist, and the ECO's DEF.
 CI on a clean clone of ``8407ba4`` passed 14 of 14 steps in 1,255 s and its
 flow rebuilt run 99's final DEF byte for byte. The flow step took 969 s.
+CI on a clean clone of ``d50a4af``, with the fixed revisions merged, passed
+14 of 14 steps in 1,249 s and again rebuilt run 99's final DEF byte for byte.
 
 ``make -k checks eco-checks`` on runs 99 and 100 passed every check and
 failed each on its bad input.

@@ -80,8 +80,8 @@ it, SIGNOFF PASS with 31 checks passed, each on 4 cores with its figures
 recorded in `runs/signoff.csv`. `make -k checks eco-checks` on the same
 layouts passed every one of the project's own checks and failed each on its
 bad input, the spare-cell reach among them (worst register 282.3 µm from a
-complete cluster, against 300 µm). CI on a clean clone of `8407ba4` passed
-and rebuilt run 99's final DEF byte for byte.
+complete cluster, against 300 µm). CI on clean clones of `8407ba4` and
+`d50a4af` passed and rebuilt run 99's final DEF byte for byte.
 
 The metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` (runs 120
 and 121, from runs 99 and 100) are **not signed off**. `make mfix` makes them
