@@ -259,7 +259,7 @@ the review of the spare cells and the fix.
      - moderate
      - Every task of the project carries those rules, and the sign-off
        command is known by its help alone.
-     - The work of release 1.2 (runs 96 to 102).
+     - The work of release 1.2 (runs 96 to 121).
      - applied
    * - V4
      - Trial runs 90 to 92 ended with 159 to 204 pins of the scan enable
@@ -280,7 +280,7 @@ the review of the spare cells and the fix.
        records each run's peak memory and wall time. A sign-off run needs
        the machine to itself, because the RTL reader alone takes 24 to
        30 GiB at any core count.
-     - Runs 99 to 102: peak and time in run record 31.
+     - Runs 99 and 100: peak and time in run record 31.
      - see run record 31
    * - F1
      - A data bin whose reliability rounds to 0 reads 0 on ``bin_rel``, the
