@@ -10,8 +10,8 @@ layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 release  commit       runs                                        sign-off
 =======  ===========  ==========================================  ======================================
 1.2      in progress  99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions: see Release 1.2;
-                      116 (``dme_pim_mfix``),                     fixed revisions not signed off
-                      117 (``dme_pim_eco_mfix``)
+                      120 (``dme_pim_mfix``),                     fixed revisions not signed off
+                      121 (``dme_pim_eco_mfix``)
 1.1      58e9030      94 (``dme_pim``), 95 (``dme_pim_eco``)      SIGNOFF PASS on both
 1.0      f2eab10      67 (``dme_pim``), 68 (``dme_pim_eco``)      SIGNOFF PASS on both
 =======  ===========  ==========================================  ======================================
@@ -33,8 +33,9 @@ proved equivalent, but miss setup.
   of ``design_mfix.json``. Without it the synthesized netlist is byte for
   byte release 1.1's.
 * ``make mfix`` makes ``dme_pim_mfix`` from ``dme_pim`` and
-  ``dme_pim_eco_mfix`` from ``dme_pim_eco`` by reconnecting 31 spare cells
-  and routing only the 118 nets that the patch touches (run record 30).
+  ``dme_pim_eco_mfix`` from ``dme_pim_eco`` by reconnecting 35 spare cells
+  and routing only the 127 nets that the patch touches (run record 30). Lanes
+  1 to 3 still miss setup by up to 0.682 ns.
 * The layout program's own commands sit behind hooks in the tool folder,
   and ``make signoff`` runs each sign-off on 4 cores and records its peak
   memory and time (run record 31).
