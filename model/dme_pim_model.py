@@ -195,16 +195,22 @@ def gain_full(gain33):
     return low + [low[64 - k] for k in range(33, 64)]
 
 
+def signed_bin(k):
+    """The bin's signed frequency: k up to 32, k - 64 above."""
+    return k if k <= 32 else k - 64
+
+
 def phase_sum(pair, k):
     """The lane's phase term F for bin k, 17-bit signed per component."""
     real = 0
     imag = 0
+    frequency = signed_bin(k)
     if pair.in1:
-        n1 = (k * (pair.position - WINDOW_START)) % 128
+        n1 = (frequency * (pair.position - WINDOW_START)) % 128
         real += PHASE_COS[n1]
         imag -= PHASE_SIN[n1]
     if pair.in2:
-        n2 = (k * (pair.position + pair.span - WINDOW_START)) % 128
+        n2 = (frequency * (pair.position + pair.span - WINDOW_START)) % 128
         real += PHASE_COS[n2]
         imag -= PHASE_SIN[n2]
     return (real, imag)

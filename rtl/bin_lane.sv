@@ -198,16 +198,23 @@ module bin_lane (
     end
 
     // SPECTRUM STAGE 1: PHASE INDICES
-    // n1 = k (p - 22) and n2 = k (p + D - 22), both modulo 128.
+    // n1 = k' (p - 22) and n2 = k' (p + D - 22), both modulo 128, with the
+    // signed bin frequency k' = k for k <= 32 and k - 64 above. k' (p - 22)
+    // differs from k (p - 22) by 64 (p - 22), which is 64 modulo 128 when the
+    // offset is odd, so bit 6 of the phase index is inverted there.
     logic [6:0] first_offset;
     logic [6:0] second_offset;
+    logic       negative_bin;
     logic [6:0] first_phase;
     logic [6:0] second_phase;
 
     assign first_offset  = cmd_position - 7'd22;
     assign second_offset = cmd_position + (cmd_mode ? 7'd23 : 7'd121);
-    assign first_phase   = {1'b0, bin_in} * first_offset;
-    assign second_phase  = {1'b0, bin_in} * second_offset;
+    assign negative_bin  = bin_in[5] && (bin_in[4:0] != 5'd0);
+    assign first_phase   = ({1'b0, bin_in} * first_offset)
+                         ^ {negative_bin && first_offset[0], 6'd0};
+    assign second_phase  = ({1'b0, bin_in} * second_offset)
+                         ^ {negative_bin && second_offset[0], 6'd0};
 
     op_tag_t            tag_phase;
     logic [6:0]         phase_first;
