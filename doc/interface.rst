@@ -89,8 +89,9 @@ count. A starting sample with ``smp_stream`` other than 0 also sets FRAME_ERR.
 The time-buffer stall holds the sample whose arrival would write a delayed
 sample into a time buffer that the lanes still hold. That sample and at most
 one more are taken into the skid buffer, and ``smp_ready`` then stays low until
-the lanes release the buffer. At real-time pacing (one sample every 10.8 cycles
-on average) the stall does not occur while ``bin_ready`` stays high.
+the lanes release the buffer. With ``NUM_LANES`` 4 to 6, at real-time pacing
+(one sample every 10.8 cycles on average) the stall does not occur while
+``bin_ready`` stays high.
 
 Estimate port
 ~~~~~~~~~~~~~
@@ -191,6 +192,8 @@ rising and ``cfg_ack`` rising, and the testbench can only bound that cycle
 from the ports. Where an outcome below depends on that cycle, the order is
 free within this window.
 
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
+
 
 Registers
 ---------
@@ -233,9 +236,12 @@ When each setting takes effect:
 ========================================  ========================================================
 register                                  used from
 ========================================  ========================================================
-THRESH, BLANK, CLIP                       the next sample taken after the write is carried out
-CTRL.DET_EN                               the next symbol start (sample 0 of stream 0) after the
-                                          write is carried out
+THRESH, BLANK                             the pairs picked on the samples that leave the skid
+                                          buffer after the write is carried out
+CLIP                                      the delayed samples that those samples release (sample
+                                          n - 32 on the arrival of n)
+CTRL.DET_EN                               the next symbol start after the write is carried out,
+                                          judged when sample 0 of stream 0 leaves the skid buffer
 GAIN, NORM_X, NORM_Y, NORM_1, SHIFTS      the next lane symbol start after the write is carried
                                           out (the lane symbol in progress keeps its working copy)
 ========================================  ========================================================
@@ -286,10 +292,15 @@ both resets together                                   a held request is carried
 STATUS event and a write of 1 to its bit, one cycle    the set wins and the bit stays 1.
 STATUS event and a read in one cycle                   the read returns the bit as it was before the event. The
                                                        bit is set, and the next read returns 1.
-THRESH, BLANK or CLIP changed mid-symbol               takes effect from the next sample taken. A sample taken
-                                                       inside the register transfer window may see either value.
+THRESH, BLANK or CLIP changed mid-symbol               takes effect as the settings table gives. A sample taken
+                                                       up to 16 cycles before ``cfg_req`` rises (the skid buffer
+                                                       and detector pipeline), or inside the register transfer
+                                                       window, or held in the skid buffer by the time-buffer
+                                                       stall, may see either value.
 DET_EN changed mid-symbol                              takes effect at the next symbol start, so the current
-                                                       symbol is detected, or not, to its end.
+                                                       symbol is detected, or not, to its end. A symbol start
+                                                       taken up to 16 cycles before ``cfg_req`` rises, or inside
+                                                       the window, or held by the stall, may see either value.
 samples offered faster than real time                  accepted at most one every two cycles once the skid buffer
                                                        is full, and held back by the time-buffer stall. None is
                                                        lost.
