@@ -62,7 +62,7 @@ name = ["u_smp_in.entry_*", "u_smp_in.count*", "u_smp_in.ready*", "smp_ready*", 
         "u_est_in.hold*", "u_est_in.ready*", "u_est_in.word_*",
         "u_out_stage.ahead_count*", "u_out_stage.ahead_head*", "bin_*", "u_out_stage.next_*",
         "u_out_stage.valid_held*"]
-reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on taps of their own that reach them 1.5 to 2 ns at the slow corner before the core registers' mean arrival; the ports' own paths are timed with those arrivals"
+reason = "the port budgets count from the clock at the pin, so the registers at the sample, estimate and bin ports hang on taps of their own that reach them before the core registers' mean arrival, by as much as the specification's clock aims for these groups allow and our clock report checks on the routed layout: west 1.5 to 2.9 ns and north-east 1.8 to 2.9 ns at the slow corner, 0.5 to 1.5 ns and 0.6 to 1.5 ns at the fast corner; the ports' own paths are timed with those arrivals"
 
 # SCAN
 # The specification budgets the scan ports in shift only. In func the scan
