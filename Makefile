@@ -123,7 +123,6 @@ CLEAN_DIRS := $(SYNTH_DIR) $(BUILD)/lib $(BUILD)/registers $(SYNTH_MFIX_DIR) $(B
 include $(wildcard flow/pnr.mk)
 include $(wildcard flow/backend.mk)
 include $(wildcard eco/eco.mk)
-include $(wildcard eco/mfix.mk)
 include $(wildcard flow/views.mk)
 include $(wildcard tests/tests.mk)
 
@@ -195,8 +194,6 @@ SIGNOFF_FLAGS ?=
 # memory go to build/signoff_memory/NAME.json.
 SIGNOFF_JOBS_base ?= 4
 SIGNOFF_JOBS_eco ?= 4
-SIGNOFF_JOBS_mfix ?= 4
-SIGNOFF_JOBS_eco_mfix ?= 4
 SIGNOFF_MEMORY_DIR := $(BUILD)/signoff_memory
 
 # $(call signoff_run,CONFIGURATION,REVISION)
@@ -205,16 +202,13 @@ signoff_run = python3 scripts/peak_memory.py --out $(SIGNOFF_MEMORY_DIR)/$(1).js
 
 # make -n runs every recipe line that holds $(MAKE), so the sign-off runs stand
 # on lines of their own and leave their verdict in a file. The views are built
-# first, because sign-off compares the committed ones in views/ with them, and
-# they need the metal-fixed revisions too.
-signoff: all eco mfix views
+# first, because sign-off compares the committed ones in views/ with them.
+signoff: all eco views
 	rm -f $(BUILD)/signoff.failed
 	mkdir -p $(SIGNOFF_MEMORY_DIR)
 	$(call signoff_run,$(TOP),base)
 	$(call signoff_run,$(ECO_NAME),eco)
-	$(call signoff_run,$(TOP)_mfix,mfix)
-	$(call signoff_run,$(ECO_NAME)_mfix,eco_mfix)
-	$(MAKE) -k checks eco-checks mfix-checks
+	$(MAKE) -k checks eco-checks
 	test ! -e $(BUILD)/signoff.failed
 
 # The flow gate, the ECO pin check and the floorplan check join the project's

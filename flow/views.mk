@@ -59,8 +59,6 @@ endef
 # REVISIONS
 $(eval $(call revision_views,base,$(TOP),$(PNR_DIR)/5_final.odb,$(SDC_FUNC),$(SDC_SHIFT)))
 $(eval $(call revision_views,eco,$(TOP)_eco,$(BUILD)/eco/$(TOP)_eco.odb,eco/$(TOP)_eco_func.sdc,eco/$(TOP)_eco_shift.sdc))
-$(eval $(call revision_views,mfix,$(TOP)_mfix,$(BUILD)/mfix/$(TOP)_mfix.odb,$(SDC_FUNC),$(SDC_SHIFT)))
-$(eval $(call revision_views,eco_mfix,$(TOP)_eco_mfix,$(BUILD)/eco_mfix/$(TOP)_eco_mfix.odb,eco/$(TOP)_eco_func.sdc,eco/$(TOP)_eco_shift.sdc))
 
 .PHONY: views views-check-bad
 views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
@@ -93,7 +91,7 @@ views-check-bad: $(VIEWS_FILES_base)
 CLEAN_DIRS += $(VIEWS_DIR)
 
 # RELEASED VIEWS
-# make release-views RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68 (and RELEASE_RUN_mfix, RELEASE_RUN_eco_mfix) copies each revision's
+# make release-views RELEASE=1.0 RELEASE_RUN_base=67 RELEASE_RUN_eco=68 copies each revision's
 # abstract, timing models and SDC into views/NAME and names the release and runs in
 # views/README.rst. Sign-off's rebuilt check compares the copies with the views just built.
 # RELEASE_UNSIGNED names the revisions whose layouts are not signed off, which the README marks.
