@@ -39,6 +39,19 @@ $(PNR_DIR)/4_route.odb: private pnr_environment += $(backend_environment) PNR_EX
 $(PNR_DIR)/4_route.odb: $(BUILD)/pnr_route.inputs
 	$(call run_pnr_stage,route,4_route)
 
+# MENDING
+# The last misses of the routed layout, read on sign-off's extraction, are mended on the routed
+# database: slew behind kept port buffers, setup and hold, and antennas on cells added late.
+STAMP_FILES_pnr_mend = $(PNR_DIR)/4_route.odb $(PNR_DIR)/2_place_spares.txt $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) \
+    $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS) flow/mend.tcl flow/extract.tcl $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) \
+    tools/tools.mk
+STAMP_SETTINGS_pnr_mend = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
+$(BUILD)/pnr_mend.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
+
+$(PNR_DIR)/4_mend.odb: private pnr_environment += $(backend_environment) PNR_EXTRACT="$(EXTRACT)"
+$(PNR_DIR)/4_mend.odb: $(BUILD)/pnr_mend.inputs
+	$(call run_pnr_stage,mend,4_mend)
+
 # FILL, CHECKS AND OUTPUTS
 FINAL_SPEFS := slow $(PNR_DIR)/5_final.spef fast $(PNR_DIR)/5_final_fast.spef
 FINAL_OUTPUTS := $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(filter %.spef,$(FINAL_SPEFS))
@@ -58,10 +71,10 @@ env $(pnr_environment) FINAL_SPEFS="$(FINAL_SPEFS)" $(4) $(1) flow/$(2).tcl > $(
     || { tail -n 30 $(PNR_DIR)/$(3).log; exit 1; }
 endef
 
-STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(FLOW_SRAM_LIBS) \
+STAMP_FILES_pnr_finish = $(PNR_DIR)/4_mend.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(FLOW_SRAM_LIBS) \
     $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
-$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
+$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_mend.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 $(FINAL_OUTPUTS): private pnr_environment += $(backend_environment)
 $(FINAL_OUTPUTS) &: $(BUILD)/pnr_finish.inputs
@@ -87,9 +100,10 @@ $(PNR_DIR)/5_final.gds: $(BUILD)/gds.inputs
 $(PNR_DIR)/layout_routed.png: $(PNR_DIR)/5_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@
 
-.PHONY: cts route finish gds layout-picture-routed
+.PHONY: cts route mend finish gds layout-picture-routed
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.odb
+mend: $(PNR_DIR)/4_mend.odb
 finish: $(FINAL_OUTPUTS)
 gds: $(PNR_DIR)/5_final.gds
 layout-picture-routed: $(PNR_DIR)/layout_routed.png
