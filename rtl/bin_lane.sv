@@ -858,9 +858,18 @@ module bin_lane (
     assign fill_start = proj_step && tag_prod.last && tag_prod.pair == 3'd5;
     assign fill_end   = dtag_imag.valid && !dtag_imag.norm;
 
+    // The check samples clk at the lane's enabled edges and at every edge in
+    // reset, and judges only a fill with no edge in reset. The lane clock stops
+    // between streams, so on that clock alone $past would carry a fill from
+    // before a core reset into the next lane symbol. The core reset is
+    // released on an edge of clk, so that edge at least samples rst_n low.
     /* verilator lint_off TICKCOUNT */
-    a_loop_fill: assert property (@(posedge gclk iff run)
-        rst_n && $past(fill_start, 12) |-> (fill_end
+    a_loop_fill: assert property (@(posedge clk iff (!rst_n || run && (active || test_en)))
+        rst_n && $past(fill_start, 12)
+            && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+            && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+            && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11)
+        |-> (fill_end
             || $past(fill_end, 1) || $past(fill_end, 2) || $past(fill_end, 3)
             || $past(fill_end, 4) || $past(fill_end, 5) || $past(fill_end, 6)
             || $past(fill_end, 7) || $past(fill_end, 8) || $past(fill_end, 9)
