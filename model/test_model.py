@@ -1,4 +1,5 @@
 import cmath
+import math
 import os
 import random
 import sys
@@ -160,6 +161,68 @@ def test_cancellation_check_rejects_wrong_positions():
     moved = [model.Pair(pair.position + 9, pair.mode, 1, 1) for pair in pairs]
     result = model.lane_stream(Y, H, moved, gain, *norms, 15, 12)
     assert residual_energy(result.output.z, clean) > 0.5 * residual_energy(Y, clean)
+
+
+# PULSES BETWEEN SAMPLES
+# The pulses are drawn from their time-domain formula, not from the model's
+# spectrum. Each pair has its first pulse on a whole sample of the prefix and
+# its second half-way between two samples inside the window, so the lane fits
+# the second alone (in1 = 0, in2 = 1). The estimates are 0, so the residual is
+# Y itself.
+PULSE_SIGMA_SAMPLES = 0.93
+
+
+def pair_window(first, span, phase):
+    """Window samples of a pair with positions in half samples and peaks of 20,000."""
+    window = []
+    for t in range(64):
+        envelope = 0.0
+        for centre in (first, first + span):
+            offset = t - (centre - model.WINDOW_START) / 2
+            envelope += PULSE_AMPLITUDE * math.exp(-offset ** 2 / (2 * PULSE_SIGMA_SAMPLES ** 2))
+        window.append((round(envelope * math.cos(phase)), round(envelope * math.sin(phase))))
+    return window
+
+
+def port_energy(output):
+    return sum(re * re + im * im for re, im in (model.unpack_complex(word, 12) for word in output.data))
+
+
+def half_sample_removal_db(seed):
+    """Energy removed at the bin port, over every mode and first sample 4 to 9."""
+    rng = random.Random(seed)
+    gain = model.gaussian_gain(PULSE_SIGMA_SAMPLES, 32000)
+    settings = (0x0800, 0x0800, 3540, 15, 12)
+    H = [(0, 0)] * 64
+    before = 0
+    after = 0
+    for mode in (model.MODE_X, model.MODE_Y):
+        for sample in range(4, 10):
+            pair = model.Pair(2 * sample, mode, 0, 1)
+            Y = model.fft64(pair_window(pair.position, pair.span, rng.uniform(0, 2 * math.pi)))
+            before += port_energy(model.lane_stream(Y, H, [], gain, *settings).output)
+            after += port_energy(model.lane_stream(Y, H, [pair], gain, *settings).output)
+    return 10 * math.log10(before / after)
+
+
+# The X pair whose second pulse lies half a sample into the window is cut at
+# the window's start and loses only 13 dB. The first pulse's tail and the
+# 12-bit port hold the others to 25 to 37 dB, and the sum is about 22.5 dB.
+# A lane that takes the unsigned bin frequency removes none of it.
+HALF_SAMPLE_MIN_DB = 15
+
+
+def test_lane_cancels_pulses_between_samples():
+    assert half_sample_removal_db(6) >= HALF_SAMPLE_MIN_DB
+
+
+def test_half_sample_check_rejects_unsigned_frequency():
+    signed_bin = model.signed_bin
+    model.signed_bin = lambda k: k
+    try:
+        assert half_sample_removal_db(6) < HALF_SAMPLE_MIN_DB
+    finally:
+        model.signed_bin = signed_bin
 
 
 # DETECTOR AND BLANKER
