@@ -46,8 +46,8 @@ FINAL_OUTPUTS := $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_fina
 # FINAL TIMING
 # The final SPEF of each corner comes from OpenROAD's extraction, which sign-off runs. With the
 # same rules the router's own extraction read 24% more capacitance on the median net, and the
-# setup of run 25 0.30 ns worse on one lane path. Each corner is then timed alone with the kit's
-# SRAM views, and the limits are counted with the run-time copies.
+# setup of run 25 0.30 ns worse on one lane path. Each mode is then timed at each corner alone with
+# the kit's SRAM views, and the limits are counted with the run-time copies.
 EXTRACT := openroad -no_splash -no_init -threads $(PNR_THREADS) -exit
 EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
 FINAL_SCRIPTS := flow/finish.tcl flow/extract.tcl flow/final_timing.tcl flow/final_limits.tcl
@@ -58,8 +58,12 @@ env $(pnr_environment) FINAL_SPEFS="$(FINAL_SPEFS)" $(4) $(1) flow/$(2).tcl > $(
     || { tail -n 30 $(PNR_DIR)/$(3).log; exit 1; }
 endef
 
-STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(FLOW_SRAM_LIBS) \
-    $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
+# $(call run_final_timing,MODE,CORNER)
+run_final_timing = $(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_$(1)_$(2),FINAL_MODE=$(1) \
+    FINAL_CORNER=$(2) PNR_SRAM_LIBS="$(SRAM_LIBS)")
+
+STAMP_FILES_pnr_finish = $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) \
+    $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
 $(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
@@ -68,8 +72,10 @@ $(FINAL_OUTPUTS) &: $(BUILD)/pnr_finish.inputs
 	$(call run_pnr_stage,finish,5_final)
 	$(call run_final_step,$(EXTRACT),extract,5_final_extract_slow,FINAL_CORNER=slow)
 	$(call run_final_step,$(EXTRACT),extract,5_final_extract_fast,FINAL_CORNER=fast)
-	$(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_slow,FINAL_CORNER=slow PNR_SRAM_LIBS="$(SRAM_LIBS)")
-	$(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_fast,FINAL_CORNER=fast PNR_SRAM_LIBS="$(SRAM_LIBS)")
+	$(call run_final_timing,func,slow)
+	$(call run_final_timing,func,fast)
+	$(call run_final_timing,shift,slow)
+	$(call run_final_timing,shift,fast)
 	$(call run_final_step,$(PNR_RUN),final_limits,5_final_limits)
 	cat $(PNR_DIR)/reports/5_final.txt
 

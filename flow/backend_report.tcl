@@ -2,8 +2,9 @@ proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-# One line a corner with setup WNS and TNS and hold WNS, appended to the stage's summary.
-proc report_corner_slack {summary title {corners {slow fast}}} {
+# One line a corner with setup WNS and TNS and hold WNS, appended to the stage's summary. A mode,
+# where given, stands after the corner.
+proc report_corner_slack {summary title {corners {slow fast}} {mode ""}} {
   puts $summary $title
   foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -11,8 +12,9 @@ proc report_corner_slack {summary title {corners {slow fast}}} {
     set tns [ns [sta::total_negative_slack_scene_cmd $scene max]]
     set hold [ns [sta::worst_slack_scene $scene min]]
     set hold_tns [ns [sta::total_negative_slack_scene_cmd $scene min]]
+    set label [expr {$mode eq "" ? $corner : [format "%-4s  %-5s" $corner $mode]}]
     puts $summary [format "  %-4s  setup wns %8s tns %10s   hold wns %7s tns %9s  ns" \
-      $corner $setup $tns $hold $hold_tns]
+      $label $setup $tns $hold $hold_tns]
   }
 }
 

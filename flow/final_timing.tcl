@@ -5,26 +5,34 @@ source [file dirname [info script]]/backend_report.tcl
 set results $::env(PNR_RESULTS)
 set reports $::env(PNR_REPORTS)
 set corner $::env(FINAL_CORNER)
+set mode $::env(FINAL_MODE)
+set database [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$results/5_final.odb"}]
+set stem [expr {[info exists ::env(FINAL_STEM)] ? $::env(FINAL_STEM) : "5_final"}]
 set_thread_count $::env(PNR_THREADS)
 
 # READ DESIGN
-# Each corner is timed in a session of its own with the kit's SRAM views, as sign-off times it.
+# Each mode and corner is timed in a session of its own with the kit's SRAM views, as sign-off times it.
 define_corners $corner
 set cell_libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
 foreach lib [concat $cell_libs $sram_libs] { read_liberty -corner $corner $lib }
-read_db $results/5_final.odb
-read_sdc $::env(PNR_FUNC_SDC)
+read_db $database
+read_sdc [dict get [dict create func $::env(PNR_FUNC_SDC) shift $::env(PNR_SHIFT_SDC)] $mode]
 set_propagated_clock [all_clocks]
 read_spef -corner $corner [dict get $::env(FINAL_SPEFS) $corner]
 
 # SLACK
-set summary [open $reports/5_final.txt a]
-report_corner_slack $summary "final, $corner corner alone, extracted as sign-off extracts" $corner
+set summary [open $reports/$stem.txt a]
+report_corner_slack $summary "final, $mode mode, $corner corner alone, extracted as sign-off extracts" $corner $mode
 close $summary
 
 # REPORTS
-set check [dict get {slow setup fast hold} $corner]
-report_checks -path_delay [dict get {setup max hold min} $check] -group_path_count 5 -sort_by_slack \
-  -format full_clock_expanded > $reports/5_final_$check.rpt
-report_clock_skew -$check -digits 3 > $reports/5_final_${check}_skew.rpt
-report_clock_latency -digits 3 >> $reports/5_final_${check}_skew.rpt
+if {$mode eq "func"} {
+  set check [dict get {slow setup fast hold} $corner]
+  report_checks -path_delay [dict get {setup max hold min} $check] -group_path_count 5 -sort_by_slack \
+    -format full_clock_expanded > $reports/${stem}_$check.rpt
+  report_clock_skew -$check -digits 3 > $reports/${stem}_${check}_skew.rpt
+  report_clock_latency -digits 3 >> $reports/${stem}_${check}_skew.rpt
+} else {
+  report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $reports/${stem}_${mode}_$corner.rpt
+}
