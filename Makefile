@@ -219,10 +219,11 @@ signoff: all eco mfix views
 
 # The flow gate, the ECO pin check and the floorplan check join the project's
 # own checks of the layout.
-checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad spare-reach spare-reach-bad
+checks: flow-gate flow-gate-bad flow-gate-bad-shift eco-pins eco-pins-bad floorplan-check floorplan-check-bad \
+    spare-reach spare-reach-bad
 
 # LANDING CHECKS
-.PHONY: ci flow-gate flow-gate-bad
+.PHONY: ci flow-gate flow-gate-bad flow-gate-bad-shift
 ci:
 	bash scripts/ci.sh
 
@@ -235,6 +236,20 @@ flow-gate-bad: $(PNR_DIR)/5_final.odb
 	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad
 	sed -i 's/^router violations: 0$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
 	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null
+
+# It must also fail on copies whose shift mode hold at the fast corner misses by 7 ps.
+SHIFT_HOLD_MISS := sed -E 's/^(  fast  shift .*hold wns) +-?[0-9.]+ tns +-?[0-9.]+/\1  -0.007 tns    -0.007/'
+SHIFT_HOLD_MISS_LINE := ^  fast  shift .*hold wns  -0.007 tns
+SHIFT_HOLD_MISS_FAULT := ^flow gate: FAIL hold/shift/ff_n40C_1v95 slack -0.007 ns, not listed
+
+flow-gate-bad-shift: $(PNR_DIR)/5_final.odb
+	rm -rf $(BUILD)/flow_gate_bad_shift
+	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad_shift
+	$(SHIFT_HOLD_MISS) $(PNR_DIR)/reports/5_final.txt > $(BUILD)/flow_gate_bad_shift/5_final.txt
+	grep -q '$(SHIFT_HOLD_MISS_LINE)' $(BUILD)/flow_gate_bad_shift/5_final.txt
+	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad_shift --pending /dev/null \
+	    > $(BUILD)/flow_gate_bad_shift/gate.txt
+	grep '$(SHIFT_HOLD_MISS_FAULT)' $(BUILD)/flow_gate_bad_shift/gate.txt
 
 clean:
 	rm -rf $(CLEAN_DIRS) $(BUILD)/*.inputs

@@ -51,6 +51,7 @@ step revision2 make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-b
 step flow make gds
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_bad make flow-gate-bad
+step flow_gate_bad_shift make flow-gate-bad-shift
 step equivalence make equivalence
 step early make signoff-early
 step floorplan make floorplan-check floorplan-check-bad

@@ -2,7 +2,7 @@
 """Holds the layout flow's stage reports to the landing rules.
 
 Fails on global-route overflow, router or antenna violations, wiring faults,
-negative slack at the slow (setup) or fast (hold) corner, or pins over the
+negative setup or hold slack in either mode at either corner, or pins over the
 slew or capacitance limits, that signoff/pending does not list. A missing or unparsed report fails.
 """
 import argparse
@@ -39,11 +39,50 @@ def number(text, pattern, what, faults):
     return found[-1]
 
 
+CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
+MODES = ("func", "shift")
+
+
+def check_slack(final_text, pending, pending_path, top, faults, notes):
+    line = (r"^\s+{corner}\s+{mode}\s+setup wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)"
+            r"\s+hold wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)")
+    for mode in MODES:
+        for corner, corner_name in CORNERS.items():
+            found = re.findall(line.format(corner=corner, mode=mode), final_text, re.MULTILINE)
+            if not found:
+                faults.append(f"no {mode} mode slack line at the {corner} corner")
+                continue
+            for check, column in (("setup", 0), ("hold", 2)):
+                item = f"{check}/{mode}/{corner_name}"
+                slack = float(found[-1][column])
+                if slack < 0:
+                    key = listed(pending, [f"{top}:slack:{item}", f"{top}:slack"])
+                    if key:
+                        notes.append(f"{item} slack {slack:.3f} ns, listed as {key}")
+                    else:
+                        faults.append(f"{item} slack {slack:.3f} ns, not listed in {pending_path}")
+                else:
+                    notes.append(f"{item} slack {slack:.3f} ns")
+
+
+def report(faults, notes):
+    for note in notes:
+        print("flow gate: " + note)
+    for fault in faults:
+        print("flow gate: FAIL " + fault)
+    if faults:
+        return 1
+    print("flow gate: pass")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/pnr/reports")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--top", default="dme_pim")
+    parser.add_argument("--summary", default="5_final.txt", help="the final timing summary in the reports folder")
+    parser.add_argument("--slack-only", action="store_true", help="judge the summary's slack lines alone")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -51,17 +90,20 @@ def main():
     faults = []
     notes = []
 
-    # ROUTING
     route = reports / "4_route.txt"
-    final = reports / "5_final.txt"
-    for report in (route, final):
-        if not report.exists() or not report.read_text().strip():
-            faults.append(f"{report} is missing or empty")
+    final = reports / args.summary
+    for path in (final,) if args.slack_only else (route, final):
+        if not path.exists() or not path.read_text().strip():
+            faults.append(f"{path} is missing or empty")
     if faults:
-        print("\n".join("flow gate: FAIL " + fault for fault in faults))
-        return 1
-    route_text = route.read_text()
+        return report(faults, [])
     final_text = final.read_text()
+    if args.slack_only:
+        check_slack(final_text, pending, args.pending, args.top, faults, notes)
+        return report(faults, notes)
+
+    # ROUTING
+    route_text = route.read_text()
 
     overflow = number(route_text, r"global routing overflow: (\d+)", "global-route overflow", faults)
     if overflow is not None and int(overflow) != 0:
@@ -76,24 +118,7 @@ def main():
             faults.append(f"{label} {value}")
 
     # SLACK
-    line = r"^\s+{corner}\s+setup wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)"
-    for corner, check, column, item in (
-        ("slow", "setup", 0, "setup/func/ss_100C_1v60"),
-        ("fast", "hold", 2, "hold/func/ff_n40C_1v95"),
-    ):
-        found = re.findall(line.format(corner=corner), final_text, re.MULTILINE)
-        if not found:
-            faults.append(f"no {corner}-corner slack line")
-            continue
-        slack = float(found[-1][column])
-        if slack < 0:
-            key = listed(pending, [f"{args.top}:slack:{item}", f"{args.top}:slack"])
-            if key:
-                notes.append(f"{check} slack {slack:.3f} ns at the {corner} corner, listed as {key}")
-            else:
-                faults.append(f"{check} slack {slack:.3f} ns at the {corner} corner, not listed in {args.pending}")
-        else:
-            notes.append(f"{check} slack {slack:.3f} ns at the {corner} corner")
+    check_slack(final_text, pending, args.pending, args.top, faults, notes)
 
     # LIMITS
     found = re.findall(r"^final, extracted as sign-off extracts: pins over the slew limit (\d+), "
@@ -113,14 +138,7 @@ def main():
         else:
             notes.append("no pin over the slew or capacitance limits")
 
-    for note in notes:
-        print("flow gate: " + note)
-    for fault in faults:
-        print("flow gate: FAIL " + fault)
-    if faults:
-        return 1
-    print("flow gate: pass")
-    return 0
+    return report(faults, notes)
 
 
 if __name__ == "__main__":

@@ -207,7 +207,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make` | synthesis, floorplan, scan, placement, clock tree, routing, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
 | `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision, one after the other, and the project's own checks (`SIGNOFF_FLAGS=--record` writes the revisions' figures to `runs/signoff.csv`); all four revisions are built and signed off, each run on the 4 cores that `SIGNOFF_JOBS_base`, `SIGNOFF_JOBS_eco`, `SIGNOFF_JOBS_mfix` and `SIGNOFF_JOBS_eco_mfix` give, and each leaves its wall time and peak memory in `build/signoff_memory/NAME.json`; a run needs the machine to itself (about 41 of 48 GiB) |
-| `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate, the ECO pin check and the floorplan check, each with the bad input it must fail on |
+| `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate (routing faults, limits, and setup and hold in both modes at both corners), the ECO pin check and the floorplan check, each with the bad input it must fail on |
 | `make lane`, `make unit` | the lane-level test and the unit tests of the estimate and register ports at their fixed seeds, each with the broken copies it must fail on |
 | `make revision-runs revision-runs-bad` | the testbench's reliability and identity runs on the RTL, and the same runs failing under the other revision's testbench; `REVISION=2` gives these, the four-state check of the RTL, the lane and unit tests and the hold watch the metal-fixed revisions' function |
 | `make synth-mfix`, `make equivalence-synth-mfix` | synthesis of revision 2 (the RTL with the defines of `design_mfix.json`) in `build/synth_mfix`, and its proof against that RTL with the broken copy it must fail on; `make equivalence-rev1-mfix` shows the revision 1 netlist failing the same job |
