@@ -22,6 +22,45 @@ $(ECO_OUTPUTS) &: $(BUILD)/eco.inputs
 	    PNR_SRAM_LIBS="$(FLOW_SRAM_LIBS)" PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	    || { tail -n 30 $(ECO_BUILD)/eco.log; exit 1; }
 
+# FINAL TIMING
+# As at the base's finish, each corner is extracted as sign-off extracts, and each mode is timed at
+# each corner in a session of its own.
+ECO_TIMING := $(ECO_BUILD)/reports/eco_final.txt
+ECO_FINAL_SPEFS := slow $(ECO_BUILD)/final_slow.spef fast $(ECO_BUILD)/final_fast.spef
+ECO_EXTRACT = openroad -no_splash -no_init -threads $(ECO_THREADS) -exit
+eco_final_environment = PNR_THREADS=$(ECO_THREADS) PNR_RESULTS=$(ECO_BUILD) PNR_REPORTS=$(ECO_BUILD)/reports \
+    PNR_SRAM_LEFS="$(FLOW_SRAM_LEFS)" PNR_FUNC_SDC=$(ECO_SDC_FUNC) PNR_SHIFT_SDC=$(ECO_SDC_SHIFT) \
+    FINAL_SPEFS="$(ECO_FINAL_SPEFS)" EXTRACT_DEF=$(ECO_BUILD)/$(ECO_NAME).def FINAL_DB=$(ECO_BUILD)/$(ECO_NAME).odb \
+    FINAL_STEM=eco_final
+
+# $(call run_eco_final_step,PROGRAM,SCRIPT,LOG,SETTINGS)
+define run_eco_final_step
+env $(eco_final_environment) $(4) $(1) flow/$(2).tcl > $(ECO_BUILD)/$(3).log 2>&1 \
+    || { tail -n 30 $(ECO_BUILD)/$(3).log; exit 1; }
+endef
+
+# $(call run_eco_timing,MODE,CORNER)
+run_eco_timing = $(call run_eco_final_step,$(PNR_RUN),final_timing,final_timing_$(1)_$(2),FINAL_MODE=$(1) \
+    FINAL_CORNER=$(2) PNR_SRAM_LIBS="$(SRAM_LIBS)")
+
+STAMP_FILES_eco_timing = $(ECO_OUTPUTS) $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) \
+    $(FLOW_SRAM_LEFS) flow/extract.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) flow/settings.tcl tools/tools.mk
+STAMP_SETTINGS_eco_timing = --setting "$(PNR_VERSION)" --setting "$(EXTRACT_VERSION)" --setting "ECO_THREADS=$(ECO_THREADS)"
+$(BUILD)/eco_timing.inputs: $(ECO_OUTPUTS) $(FLOW_SRAM_LEFS)
+
+$(ECO_TIMING): $(BUILD)/eco_timing.inputs
+	rm -f $@
+	$(call run_eco_final_step,$(ECO_EXTRACT),extract,final_extract_slow,FINAL_CORNER=slow)
+	$(call run_eco_final_step,$(ECO_EXTRACT),extract,final_extract_fast,FINAL_CORNER=fast)
+	$(call run_eco_timing,func,slow)
+	$(call run_eco_timing,func,fast)
+	$(call run_eco_timing,shift,slow)
+	$(call run_eco_timing,shift,fast)
+	cat $@
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING)
+
 # GDS
 STAMP_FILES_eco_gds = $(ECO_BUILD)/$(ECO_NAME).def scripts/gds_merge.py $(PLATFORM_LYT) $(GDS_LEFS) $(CELL_GDS) $(SRAM_GDS)
 $(BUILD)/eco_gds.inputs: $(ECO_BUILD)/$(ECO_NAME).def
@@ -89,7 +128,23 @@ eco-budgets-bad: $(ECO_BUILD)/$(ECO_NAME).odb
 	$(call read_eco_sdc,$(ECO_BUILD)/bad_func.sdc,$(ECO_BUILD)/bad_budgets.sdc)
 	! $(ECO_BUDGETS) $(ECO_BUILD)/bad_budgets.sdc
 
+# TIMING GATE
+# Setup and hold in both modes at both corners, with the rows of signoff/pending as at the base.
+eco_gate = python3 scripts/flow_gate.py --summary eco_final.txt --top $(ECO_NAME) --slack-only
+
+.PHONY: eco-gate eco-gate-bad
+eco-gate: $(ECO_TIMING)
+	$(eco_gate) --reports $(ECO_BUILD)/reports
+
+# The gate must fail on a copy whose shift mode hold at the fast corner misses by 7 ps.
+eco-gate-bad: $(ECO_TIMING)
+	mkdir -p $(ECO_BUILD)/gate_bad
+	$(SHIFT_HOLD_MISS) $< > $(ECO_BUILD)/gate_bad/eco_final.txt
+	grep -q '$(SHIFT_HOLD_MISS_LINE)' $(ECO_BUILD)/gate_bad/eco_final.txt
+	! $(eco_gate) --reports $(ECO_BUILD)/gate_bad --pending /dev/null > $(ECO_BUILD)/gate_bad/gate.txt
+	grep '$(SHIFT_HOLD_MISS_FAULT)' $(ECO_BUILD)/gate_bad/gate.txt
+
 # OWN CHECKS
 # The ECO's own checks, each with the bad input it must fail on.
 .PHONY: eco-checks
-eco-checks: eco-equivalence eco-budgets eco-budgets-bad eco-floorplan-check eco-floorplan-check-bad
+eco-checks: eco-equivalence eco-budgets eco-budgets-bad eco-floorplan-check eco-floorplan-check-bad eco-gate eco-gate-bad

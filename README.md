@@ -216,7 +216,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.2 RELEASE_RUN_base=99 RELEASE_RUN_eco=100 RELEASE_RUN_mfix=120 RELEASE_RUN_eco_mfix=121 RELEASE_UNSIGNED="dme_pim_mfix dme_pim_eco_mfix"`); sign-off compares the committed views with the ones just built |
 | `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
-| `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets and its floorplan check, each with the bad input it must fail on |
+| `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets, its floorplan check and its timing gate (setup and hold in both modes at both corners, on the ECO's own extraction), each with the bad input it must fail on |
 | `make mfix` | the metal-fixed revisions `dme_pim_mfix` and `dme_pim_eco_mfix` from the routed databases of `dme_pim` and `dme_pim_eco`: the revision 2 patch on spare cells, only the touched nets routed again, each extracted and timed at ss and ff, with netlists, SPEF and GDS in `build/mfix/` and `build/eco_mfix/` (`make mfix-base` and `make mfix-eco` build one) |
 | `make mfix-checks` | the fixed revisions' own checks: `mfix-equivalence` (each fixed netlist against the revision 2 RTL), `mfix-timing` (setup at ss, hold with 0.020 ns at ff), `mfix-masks` (the mask layers that differ from the start, by XOR of the GDS, against mcon and met1 to met4 with their vias) with `mfix-masks-bad` (a copy with one li1 shape added), `eco-budgets-mfix` with its bad input, and `mfix-scan-shift` (every chain traced and shifted on each fixed netlist) |
 
