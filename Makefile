@@ -230,12 +230,14 @@ ci:
 flow-gate: $(PNR_DIR)/5_final.odb
 	python3 scripts/flow_gate.py
 
-# The gate must fail on copies of the reports with one router violation.
+# The gate must fail on copies of the reports with one router violation. The fault it names is
+# checked, so that a layout that fails the gate already cannot pass this check unchanged.
 flow-gate-bad: $(PNR_DIR)/5_final.odb
 	rm -rf $(BUILD)/flow_gate_bad
 	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad
-	sed -i 's/^router violations: 0$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
-	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null
+	sed -i 's/^router violations: [0-9]*$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
+	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null > $(BUILD)/flow_gate_bad/gate.txt
+	grep '^flow gate: FAIL router violations 1$$' $(BUILD)/flow_gate_bad/gate.txt
 
 # It must also fail on copies whose shift mode hold at the fast corner misses by 7 ps.
 SHIFT_HOLD_MISS := sed -E 's/^(  fast  shift .*hold wns) +-?[0-9.]+ tns +-?[0-9.]+/\1  -0.007 tns    -0.007/'
