@@ -239,7 +239,7 @@ flow-gate-bad: $(PNR_DIR)/5_final.odb
 	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null > $(BUILD)/flow_gate_bad/gate.txt
 	grep '^flow gate: FAIL router violations 1$$' $(BUILD)/flow_gate_bad/gate.txt
 
-# It must also fail on copies whose shift mode hold at the fast corner misses by 7 ps.
+# The gate must also fail on copies whose shift mode hold at the fast corner misses by 7 ps.
 SHIFT_HOLD_MISS := sed -E 's/^(  fast  shift .*hold wns) +-?[0-9.]+ tns +-?[0-9.]+/\1  -0.007 tns    -0.007/'
 SHIFT_HOLD_MISS_LINE := ^  fast  shift .*hold wns  -0.007 tns
 SHIFT_HOLD_MISS_FAULT := ^flow gate: FAIL hold/shift/ff_n40C_1v95 slack -0.007 ns, not listed
