@@ -213,22 +213,39 @@ signoff: all eco views
 
 # The flow gate, the ECO pin check and the floorplan check join the project's
 # own checks of the layout.
-checks: flow-gate flow-gate-bad eco-pins eco-pins-bad floorplan-check floorplan-check-bad spare-reach spare-reach-bad
+checks: flow-gate flow-gate-bad flow-gate-bad-shift eco-pins eco-pins-bad floorplan-check floorplan-check-bad \
+    spare-reach spare-reach-bad
 
 # LANDING CHECKS
-.PHONY: ci flow-gate flow-gate-bad
+.PHONY: ci flow-gate flow-gate-bad flow-gate-bad-shift
 ci:
 	bash scripts/ci.sh
 
 flow-gate: $(PNR_DIR)/5_final.odb
 	python3 scripts/flow_gate.py
 
-# The gate must fail on copies of the reports with one router violation.
+# The gate must fail on copies of the reports with one router violation. The fault it names is
+# checked, so that a layout that fails the gate already cannot pass this check unchanged.
 flow-gate-bad: $(PNR_DIR)/5_final.odb
 	rm -rf $(BUILD)/flow_gate_bad
 	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad
-	sed -i 's/^router violations: 0$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
-	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null
+	sed -i 's/^router violations: [0-9]*$$/router violations: 1/' $(BUILD)/flow_gate_bad/5_final.txt
+	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad --pending /dev/null > $(BUILD)/flow_gate_bad/gate.txt
+	grep '^flow gate: FAIL router violations 1$$' $(BUILD)/flow_gate_bad/gate.txt
+
+# The gate must also fail on copies whose shift mode hold at the fast corner misses by 7 ps.
+SHIFT_HOLD_MISS := sed -E 's/^(  fast  shift .*hold wns) +-?[0-9.]+ tns +-?[0-9.]+/\1  -0.007 tns    -0.007/'
+SHIFT_HOLD_MISS_LINE := ^  fast  shift .*hold wns  -0.007 tns
+SHIFT_HOLD_MISS_FAULT := ^flow gate: FAIL hold/shift/ff_n40C_1v95 slack -0.007 ns, not listed
+
+flow-gate-bad-shift: $(PNR_DIR)/5_final.odb
+	rm -rf $(BUILD)/flow_gate_bad_shift
+	cp -r $(PNR_DIR)/reports $(BUILD)/flow_gate_bad_shift
+	$(SHIFT_HOLD_MISS) $(PNR_DIR)/reports/5_final.txt > $(BUILD)/flow_gate_bad_shift/5_final.txt
+	grep -q '$(SHIFT_HOLD_MISS_LINE)' $(BUILD)/flow_gate_bad_shift/5_final.txt
+	! python3 scripts/flow_gate.py --reports $(BUILD)/flow_gate_bad_shift --pending /dev/null \
+	    > $(BUILD)/flow_gate_bad_shift/gate.txt
+	grep '$(SHIFT_HOLD_MISS_FAULT)' $(BUILD)/flow_gate_bad_shift/gate.txt
 
 clean:
 	rm -rf $(CLEAN_DIRS) $(BUILD)/*.inputs
