@@ -69,8 +69,7 @@
       "+test=detector",
       "+test=resets",
       "+test=reset_min",
-      "+test=pair_zero +pace=real",
-      "+test=pair_zero +pace=full",
+      "+test=pair_zero",
       "+test=reliability",
       "+test=identity"
     ]

@@ -1384,12 +1384,27 @@ module dme_pim_tb;
     endtask
 
     // RUN: R1, A PAIR AT SAMPLE 0
+    // Without +pace the case runs at real-time pacing, then after a reset of
+    // both domains at full pace.
     task automatic run_pair_zero();
         string pace;
-        if (!$value$plusargs("pace=%s", pace)) begin
-            pace = "real";
+        if ($value$plusargs("pace=%s", pace)) begin
+            run_case("pair_zero", pace == "full" ? PACE_FULL : PACE_REAL, READY_ON);
+            return;
         end
-        run_case("pair_zero", pace == "full" ? PACE_FULL : PACE_REAL, READY_ON);
+        run_case("pair_zero", PACE_REAL, READY_ON);
+        $display("pair_zero at real-time pacing: %0d bins", bins_taken);
+        traffic_stop();
+
+        pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+        cfg_expect(REG_ID, ID_VALUE, "first read after the reset between the paces");
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+        $display("pair_zero at full pace: %0d bins", bins_taken);
     endtask
 
     // RUN: EACH RESET ALONE IN MID-TRAFFIC
@@ -1921,7 +1936,7 @@ module dme_pim_tb;
                 run_reset_min();
             end
             "pair_zero": begin
-                watchdog_cycles = 100000;
+                watchdog_cycles = 180000;
                 run_pair_zero();
             end
             "reliability": begin
