@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=registers",
       "+test=pulses",
+      "+test=half_pulses",
       "+test=backpressure",
       "+test=estimates",
       "+test=detector",

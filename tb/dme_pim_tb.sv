@@ -248,11 +248,13 @@ module dme_pim_tb;
     logic [31:0] count_mem [4];
     logic [31:0] end_mem [2];
     logic [63:0] event_mem [MAX_EVENTS + 1];
+    logic [63:0] energy_mem [1 + MAX_SYMBOLS * STREAMS];
     int cfg_count = 0;
     int smp_count = 0;
     int est_count = 0;
     int exp_count = 0;
     int event_count = 0;
+    bit energy_given = 1'b0;
     logic [31:0] end_status = '0;
     int end_symbols = 0;
     int set_count = 0;
@@ -346,6 +348,18 @@ module dme_pim_tb;
             if (event_count > MAX_EVENTS) begin
                 finish_fail({"case ", name, " has too many events"});
             end
+        end
+
+        // Bin energy of the case's input without cancellation, in all and
+        // for each symbol and stream.
+        energy_given = 1'b0;
+        read_file({folder, "energy.hex"}, found);
+        if (found) begin
+            for (int i = 0; i <= MAX_SYMBOLS * STREAMS; i++) begin
+                energy_mem[i] = '0;
+            end
+            $readmemh({folder, "energy.hex"}, energy_mem);
+            energy_given = 1'b1;
         end
 
         // Sets of estimates end at each est_last.
@@ -586,6 +600,18 @@ module dme_pim_tb;
         end
     endtask
 
+    // Energy of the cleaned bins taken, in all and for each symbol and stream.
+    longint bin_energy_total = 0;
+    longint bin_energy [MAX_SYMBOLS * STREAMS];
+
+    function automatic longint word_energy(input logic [23:0] data);
+        longint real_part;
+        longint imag_part;
+        real_part = longint'($signed(data[11:0]));
+        imag_part = longint'($signed(data[23:12]));
+        return real_part * real_part + imag_part * imag_part;
+    endfunction
+
     task automatic take_bin();
         logic [43:0] got;
         logic [43:0] expected;
@@ -596,7 +622,9 @@ module dme_pim_tb;
         symbol = bins_taken / SYMBOL_BINS;
         position = bins_taken % SYMBOL_BINS;
         check_reliability();
+        bin_energy_total = bin_energy_total + word_energy(bin_data);
         if (symbol < MAX_SYMBOLS) begin
+            bin_energy[symbol * STREAMS + int'(bin_stream)] += word_energy(bin_data);
             if (position == 0) begin
                 symbol_first[symbol] = cycle;
             end
@@ -669,6 +697,10 @@ module dme_pim_tb;
         data_zero_bins = 0;
         data_one_bins = 0;
         null_bins = 0;
+        bin_energy_total = 0;
+        for (int i = 0; i < MAX_SYMBOLS * STREAMS; i++) begin
+            bin_energy[i] = 0;
+        end
         for (int i = 0; i < MAX_SYMBOLS; i++) begin
             symbol_first[i] = 0;
             symbol_last[i] = 0;
@@ -1407,6 +1439,56 @@ module dme_pim_tb;
         $display("pair_zero at full pace: %0d bins", bins_taken);
     endtask
 
+    // RUN: PULSES HALF-WAY BETWEEN SAMPLES
+    // Besides the bins themselves, the cleaned bins must keep no more than 1%
+    // of the energy that the case's input leaves without cancellation, and
+    // no stream of a symbol more than 10%.
+    localparam longint REMOVED_TOTAL = 100;   // 20 dB
+    localparam longint REMOVED_STREAM = 10;   // 10 dB
+
+    function automatic real decibels(input longint uncancelled, input longint cleaned);
+        return cleaned > 0 ? 10.0 * $log10(real'(uncancelled) / real'(cleaned)) : 99.9;
+    endfunction
+
+    task automatic check_energy();
+        int worst;
+        real worst_db;
+        real removed;
+        if (!energy_given || energy_mem[0] == 0) begin
+            error({"case ", case_name, " gives no uncancelled energy"});
+            return;
+        end
+        worst = 0;
+        worst_db = 99.9;
+        for (int i = 0; i < end_symbols * STREAMS; i++) begin
+            removed = decibels(longint'(energy_mem[1 + i]), bin_energy[i]);
+            if (removed < worst_db) begin
+                worst = i;
+                worst_db = removed;
+            end
+        end
+        removed = decibels(longint'(energy_mem[0]), bin_energy_total);
+        $display("energy: %0d left of %0d without cancellation, %.1f dB removed; worst stream %0d of symbol %0d, %.1f dB",
+                 bin_energy_total, energy_mem[0], removed, worst % STREAMS, worst / STREAMS, worst_db);
+
+        if (bin_energy_total * REMOVED_TOTAL > longint'(energy_mem[0])) begin
+            error($sformatf("ENERGY in all: %0d of %0d left, %.1f dB removed, at least 20 dB required",
+                            bin_energy_total, energy_mem[0], removed));
+        end
+        for (int i = 0; i < end_symbols * STREAMS; i++) begin
+            if (bin_energy[i] * REMOVED_STREAM > longint'(energy_mem[1 + i])) begin
+                error($sformatf("ENERGY symbol %0d stream %0d: %0d of %0d left, %.1f dB removed, at least 10 dB required",
+                                i / STREAMS, i % STREAMS, bin_energy[i], energy_mem[1 + i],
+                                decibels(longint'(energy_mem[1 + i]), bin_energy[i])));
+            end
+        end
+    endtask
+
+    task automatic run_half_pulses();
+        run_case("half_pulses", PACE_FULL, READY_ON);
+        check_energy();
+    endtask
+
     // RUN: EACH RESET ALONE IN MID-TRAFFIC
     // reset_a runs with samples and bins flowing until a core reset cuts it
     // during a register read, then reset_b starts from the first cycle after
@@ -1938,6 +2020,10 @@ module dme_pim_tb;
             "pair_zero": begin
                 watchdog_cycles = 180000;
                 run_pair_zero();
+            end
+            "half_pulses": begin
+                watchdog_cycles = 100000;
+                run_half_pulses();
             end
             "reliability": begin
                 watchdog_cycles = 150000;

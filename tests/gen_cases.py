@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
+import math
 import os
 import random
 import sys
@@ -144,7 +146,7 @@ def list_counts(result, symbol):
     return [len(result.symbols[symbol].pairs[stream]) for stream in range(model.STREAMS)]
 
 
-def write(name, cfg, samples, est_sets, expected, result, meta, events=(), expected_rev2=None):
+def write(name, cfg, samples, est_sets, expected, result, meta, events=(), expected_rev2=None, energy=None):
     folder = os.path.join(CASES, name)
     meta = dict(meta)
     meta.update(status="%08x" % result.status, symbols=len(result.symbols),
@@ -166,6 +168,13 @@ def write(name, cfg, samples, est_sets, expected, result, meta, events=(), expec
         model.write_hex(rev2_path, model.case_words((), (), (), expected_rev2)[3], 11)
     elif os.path.exists(rev2_path):
         os.remove(rev2_path)
+
+    # bin port energy of the same input without cancellation
+    energy_path = os.path.join(folder, "energy.hex")
+    if energy is not None:
+        model.write_hex(energy_path, energy, 16)
+    elif os.path.exists(energy_path):
+        os.remove(energy_path)
 
     for file_name in sorted(os.listdir(folder)):
         path = os.path.join(folder, file_name)
@@ -447,6 +456,95 @@ def case_rel_weak(seed):
           {"seed": seed, "floored": floored, "zero_estimates": len(zeroed)}, expected_rev2=second.outputs)
 
 
+# HALF-SAMPLE PULSES
+# One Gaussian DME pair a stream and symbol, written from its time-domain
+# formula, with its first pulse on a whole sample of the cyclic prefix and its
+# second half-way between two samples inside the window. The estimates are 0,
+# so every decision is 0 and the lanes fit the pulse alone. GAIN is the
+# pulse's own spectrum and NORM_1 makes the projection a least-squares fit.
+HALF_SIGMA = 0.93  # samples
+HALF_PEAK = 20000.0
+HALF_GAIN_SCALE = 32000
+HALF_REMOVED_DB = (20, 10)  # the testbench's bounds, in all and for each stream of a symbol
+
+
+def bin_energy(outputs):
+    total = 0
+    for word in outputs:
+        real = model.to_signed(word.data & 0xFFF, 12)
+        imag = model.to_signed(word.data >> 12, 12)
+        total += real * real + imag * imag
+    return total
+
+
+def gaussian_pair_samples(pairs, symbols):
+    """Interleaved samples of the pairs (stream, first centre in samples, mode, phase)."""
+    length = symbols * model.SAMPLES_PER_SYMBOL + COMPLETING_ROUNDS
+    values = [[0j] * length for _ in range(model.STREAMS)]
+    for stream, centre, mode, phase in pairs:
+        carrier = HALF_PEAK * cmath.exp(1j * phase)
+        for pulse in (centre, centre + model.MODE_SPAN[mode] / 2):
+            for t in range(max(0, int(pulse) - 8), min(length, int(pulse) + 10)):
+                values[stream][t] += carrier * math.exp(-0.5 * ((t - pulse) / HALF_SIGMA) ** 2)
+    return [(int(stream == 0 and n % model.SAMPLES_PER_SYMBOL == 0), stream,
+             model.SignalGenerator.quantise(values[stream][n]))
+            for n in range(length) for stream in range(model.STREAMS)]
+
+
+def case_half_pulses(seed):
+    rng = random.Random(seed)
+    symbols = 3
+    pairs = []
+    for symbol in range(symbols):
+        for stream in range(model.STREAMS):
+            start = rng.randrange(4, 10)
+            pairs.append((stream, symbol * model.SAMPLES_PER_SYMBOL + start,
+                          rng.choice((model.MODE_X, model.MODE_Y)), rng.uniform(0, 2 * math.pi)))
+    samples = gaussian_pair_samples(pairs, symbols)
+
+    gain = model.gaussian_gain(HALF_SIGMA, HALF_GAIN_SCALE)
+    norm_1 = model.suggest_norms(gain, 15)[2]
+    lane = [(model.REG_GAIN + k, value) for k, value in enumerate(gain)]
+    lane += [(model.REG_NORM_X, 0x0800), (model.REG_NORM_Y, 0x0800), (model.REG_SHIFTS, 0x0C0F)]
+    cfg = [(model.REG_THRESH, 25000), (model.REG_BLANK, 0)] + lane + [(model.REG_NORM_1, norm_1)]
+    zeros = [[(0, 0)] * 64 for _ in range(model.STREAMS)]
+    est_sets = [shuffled_set(zeros, rng)]
+    result = run_model(cfg, samples, est_sets)
+
+    # The detector must list each pair once, with only its second pulse in the window.
+    for symbol in range(symbols):
+        for stream in range(model.STREAMS):
+            _, centre, mode, _ = pairs[symbol * model.STREAMS + stream]
+            listed = result.symbols[symbol].pairs[stream]
+            position = 2 * (centre - symbol * model.SAMPLES_PER_SYMBOL)
+            if [(pair.position, pair.mode, pair.in1, pair.in2) for pair in listed] != [(position, mode, 0, 1)]:
+                raise SystemExit("half_pulses: stream %d symbol %d lists %s" % (stream, symbol, listed))
+            if (position + model.MODE_SPAN[mode] - model.WINDOW_START) % 2 != 1:
+                raise SystemExit("half_pulses: the second pulse lies on a sample")
+
+    # The same input with every norm at 0 cancels nothing. energy.hex holds
+    # its bin energy in all, then for each symbol and stream.
+    uncancelled = run_model(cfg + [(model.REG_NORM_X, 0), (model.REG_NORM_Y, 0), (model.REG_NORM_1, 0)],
+                            samples, est_sets)
+    energy = [bin_energy(uncancelled.outputs)]
+    removed = []
+    for symbol in range(symbols):
+        for stream in range(model.STREAMS):
+            before = bin_energy(word for word in uncancelled.symbols[symbol].outputs if word.stream == stream)
+            after = bin_energy(word for word in result.symbols[symbol].outputs if word.stream == stream)
+            energy.append(before)
+            removed.append(10 * math.log10(before / max(1, after)))
+    total = 10 * math.log10(energy[0] / max(1, bin_energy(result.outputs)))
+    if total < HALF_REMOVED_DB[0] or min(removed) < HALF_REMOVED_DB[1]:
+        raise SystemExit("half_pulses: %.1f dB removed in all, %.1f dB in the worst stream" % (total, min(removed)))
+
+    second = run_model(cfg, samples, est_sets, revision=2)
+    revisions_compared("half_pulses", result, second)
+    write("half_pulses", cfg, samples, est_sets, result.outputs, result,
+          {"seed": seed, "uncancelled_energy": energy[0], "removed_db": "%.1f" % total,
+           "removed_db_worst_stream": "%.1f" % min(removed)}, energy=energy)
+
+
 BUILDERS = {
     "workload": (case_workload, 11),
     "pulses": (case_pulses, 12),
@@ -457,6 +555,7 @@ BUILDERS = {
     "pair_zero": (case_pair_zero, 17),
     "rel_floor": (case_rel_floor, 18),
     "rel_weak": (case_rel_weak, 19),
+    "half_pulses": (case_half_pulses, 20),
 }
 
 
