@@ -12,3 +12,8 @@ endef
 # CLOCK REPORT
 # The report's Tcl uses OpenROAD commands only, which the layout program runs.
 CLOCK_REPORT_PROGRAM := $(PNR) -exit
+
+# ASSERTION FAILURES
+# $(call assertion_failures,LOG,NAME) prints one line for each instance whose
+# assertion NAME the simulator reported as failed in LOG.
+assertion_failures = grep -h -A 1 'concurrent assertion failed' $(1) | grep -o 'Scope: .*\.$(2)$$'
