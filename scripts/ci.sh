@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Landing checks: the function group of sign-off, the model's own tests, the
 # four-state reset check, the lane-level and unit tests, the lane hold watch,
-# the testbench's revision runs, the RTL checks again at revision 2,
-# the layout flow at full size to GDS with its gate, equivalence of the last
-# netlist, the early sign-off read of the placed design, and the floorplan and
-# scan targets. A step whose name stands as a row of signoff/pending is a
+# the core reset in a loop fill, the testbench's revision runs, the RTL checks
+# again at revision 2, the layout flow at full size to GDS with its gate,
+# equivalence of the last netlist, the early sign-off read of the placed
+# design, and the floorplan and scan targets. A step whose name stands as a row of signoff/pending is a
 # listed miss: it is still run and printed.
 set -u
 cd "$(dirname "$0")/.."
@@ -44,8 +44,10 @@ step xcheck make xcheck xcheck-bad
 step lane make lane
 step unit make unit
 step hold make lane-hold lane-hold-bad
+step fill make fill-reset fill-reset-bad
 step revision make revision-runs revision-runs-bad
-step revision2 make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-bad revision-runs revision-runs-bad
+step revision2 make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-bad fill-reset fill-reset-bad \
+    revision-runs revision-runs-bad
 
 # LAYOUT AT FULL SIZE
 step flow make gds

@@ -1670,6 +1670,48 @@ module dme_pim_tb;
         check_end_registers();
     endtask
 
+    // RUN: CORE RESET IN A TURN'S LOOP FILL
+    // reset_a runs at full pace until fill_reset_request rises, then a core
+    // reset of the minimum length cuts it and reset_b follows with a new
+    // estimate set and samples from its first cycle. No port shows where a
+    // turn's fill lies, so a watch of the lanes outside the bench sets the
+    // request (project check, tests/fill).
+    bit fill_reset_request = 1'b0;
+
+    task automatic run_fill_reset();
+        load_case("reset_a");
+        first_reset();
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        while (!fill_reset_request && bins_taken < exp_count) begin
+            @(negedge clk);
+        end
+        if (!fill_reset_request) begin
+            finish_fail("no reset request came from a lane watch");
+        end
+
+        smp_run = 1'b0;
+        est_run = 1'b0;
+        $display("cycle %0d: core reset after %0d bins of reset_a", cycle, bins_taken);
+        set_core_reset(1'b0);
+        load_case("reset_b");
+        score_start(SCORE_LIST);
+        #(CORE_RESET_NS);
+        set_core_reset(1'b1);
+        shadow_reset();
+        @(negedge clk);
+        traffic_start(PACE_FULL);
+        check_ready_after_reset();
+        apply_config();
+        if (swap_count > 0) begin
+            error("reset_b: lane symbol 0 started before its register writes were done");
+        end
+        finish_case(watchdog_cycles);
+        check_end_registers();
+    endtask
+
     // Value that the case's cfg.hex leaves in a register, else its reset value.
     function automatic logic [31:0] reg_value(input logic [9:0] addr);
         logic [31:0] value;
@@ -2024,6 +2066,10 @@ module dme_pim_tb;
             "half_pulses": begin
                 watchdog_cycles = 100000;
                 run_half_pulses();
+            end
+            "fill_reset": begin
+                watchdog_cycles = 100000;
+                run_fill_reset();
             end
             "reliability": begin
                 watchdog_cycles = 150000;

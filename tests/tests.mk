@@ -195,6 +195,39 @@ lane-hold-bad:
 	grep -h -m 1 'gain .* waits' $(HOLD_DIR)/bad.log
 	@echo "lane-hold-bad: the watch failed on the copy whose run follows bin_ready, as it must"
 
+# CORE RESET IN A LOOP FILL
+# The testbench's fill_reset run, with a watch of lane 0 that asks for the core
+# reset six enabled lane edges after the last projection sum of pass 4. The
+# simulator judges every assertion of the RTL, a_loop_fill among them, and a
+# failed one fails the run.
+FILL_DIR := $(CHECK_DIR)/fill
+FILL_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/dme_pim_tb.sv tests/fill/fill_reset_tb.sv
+
+# $(call fill_run,NAME,EXTRA_FILES)
+define fill_run
+$(call run_check_simulation,fill_reset_tb,$(FILL_FILES) $(2),$(MODEL_DEFINES) $(REVISION_DEFINES),,+test=fill_reset,$(FILL_DIR)/$(1).log,)
+endef
+
+.PHONY: fill-reset fill-reset-bad
+fill-reset:
+	mkdir -p $(FILL_DIR)
+	$(call fill_run,fill,) || { grep -h '^FILL\|^BENCH\|^ERROR at' $(FILL_DIR)/fill.log | head -n 20; \
+	    $(call assertion_failures,$(FILL_DIR)/fill.log,[^.]*) | head -n 20; exit 1; }
+	grep -h '^FILL\|^BENCH\|^cycle' $(FILL_DIR)/fill.log
+	grep -q '^BENCH PASS' $(FILL_DIR)/fill.log
+	grep -q '^FILL PASS' $(FILL_DIR)/fill.log
+
+# The run must fail in every lane when the loop-fill property keeps its
+# history across the reset, as bound into each lane by fill_history_bind.sv.
+fill-reset-bad:
+	mkdir -p $(FILL_DIR)
+	! $(call fill_run,bad,tests/fill/fill_history_bind.sv)
+	grep -q '^FILL PASS' $(FILL_DIR)/bad.log
+	$(call assertion_failures,$(FILL_DIR)/bad.log,a_fill_history) > $(FILL_DIR)/bad.failures
+	cat $(FILL_DIR)/bad.failures
+	test $$(sort -u $(FILL_DIR)/bad.failures | wc -l) -eq $$(sed -n 's/^FILL \([0-9]*\) lanes$$/\1/p' $(FILL_DIR)/bad.log)
+	@echo "fill-reset-bad: the history kept across the reset failed in every lane, as it must"
+
 # REVISION RUNS
 # The testbench's reliability and identity runs in the simulator, on the RTL
 # of REVISION. Each must also fail when the testbench expects the other
