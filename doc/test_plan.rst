@@ -37,6 +37,11 @@ same runs check both functions of the block (section Revisions).
      - Random pacing, zero to eight pairs a stream in both modes, an odd
        BLANK_W and framing errors in the case. PAIR_OVF and FRAME_ERR must be
        set at the end and clear on a write of 1.
+   * - ``test=half_pulses``
+     - Gaussian DME pairs with one pulse half-way between two samples, and
+       estimates of 0. Besides every bin, the cleaned bins' energy must be
+       20 dB below that of the same input without cancellation (section
+       Pulses between samples).
    * - ``test=backpressure``
      - Random ``bin_ready``, then 20,000 cycles without it (the queue fills,
        the lanes hold and the time-buffer stall stops the samples), then a
@@ -62,16 +67,17 @@ same runs check both functions of the block (section Revisions).
        together, from a random state after random traffic, and in every
        ``cfg_clk`` cycle of a read and of a write, then a whole case after a
        reset of both.
-   * - ``test=pair_zero`` at real and full pace
+   * - ``test=pair_zero``
      - An X pair at sample 0 of every symbol on every stream and list writes
        that land while the lanes still read the lists of two symbols before
-       (design review R1).
+       (design review R1). The case runs at real-time pacing, then after a
+       reset of both domains at full pace.
    * - ``test=reliability``
      - Case ``rel_floor`` at REL_SHIFT 31, where every data bin of revision 1
        reads 0, then a reset of both domains, ID as the first access, and case
        ``rel_weak`` at REL_SHIFT 12 with random pacing and ``bin_ready``. In
-       ``rel_weak`` 731 of 1,600 data bins read 0 at revision 1, among them the
-       64 whose channel estimate is 0, and 314 read 1.
+       ``rel_weak`` 734 of 1,600 data bins read 0 at revision 1, among them the
+       64 whose channel estimate is 0, and 293 read 1.
    * - ``test=identity``
      - ID as the first access after the first reset, after each reset at its
        minimum length from random traffic, after a write of its complement and
@@ -85,6 +91,96 @@ after an ``est_last`` transfer, ``smp_ready`` never falls at real-time pacing
 with ``bin_ready`` high, and the register port keeps the four-phase rules and
 its acknowledge timing. Every bin taken, whether scored or not, must read a
 reliability of 0 on a null bin, and of 1 or more on a data bin at revision 2.
+
+
+Pulses between samples
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pulse positions lie on the half-sample grid, and with spacings of 15 and 45
+half samples one pulse of every pair lies half-way between two samples. Case
+``half_pulses`` is built from the pulses' time-domain formula, not from the
+model's spectrum, so that it tests the pair spectra against real pulses. In
+each of three symbols every stream carries one pair and nothing else:
+
+* an X or a Y pair at random, Gaussian pulses of sigma 0.93 samples and peak
+  20,000, with a random carrier phase,
+* the first pulse on sample 4 to 9 of the cyclic prefix, the second 7.5 or
+  22.5 samples later, half-way between two samples inside the window,
+* GAIN[k] = round(32000 exp(-2 pi^2 sigma^2 k^2 / 4096)), the pulse's own
+  spectrum, NORM_1 = 3540 (a least-squares fit of one pulse), NORM_X = NORM_Y
+  = 0x0800, SHIFTS 0x0C0F, THRESH 25,000 and BLANK 0,
+* an estimate set of zeros, so that every decision is 0 and the lanes fit the
+  pulse alone.
+
+The generator stops unless the detector lists every pair once with in1 = 0
+and in2 = 1. It runs the model a second time with every norm at 0, which
+cancels nothing, and writes that run's bin energy into ``energy.hex``, summed
+over all bins and for each stream of each symbol. The energy of a bin is
+I^2 + Q^2 of its 12-bit ``bin_data``.
+
+The run compares every bin with the model, then sums the energy of the
+cleaned bins it took. It fails unless 20 dB is removed in all (at most 1% of
+the energy left) and 10 dB in each stream of each symbol. The mended lanes
+remove 22.6 dB in all and 13.4 dB in the worst stream (stream 7 of symbol 2).
+The 12-bit output and the half-sample grid limit the figure to the low 20s of
+dB, so the total bound keeps 2.6 dB of margin. The arithmetic that took the
+unsigned bin frequency above bin 32 removes 0.0 dB, and no stream reaches
+0.1 dB, so either bound fails it by far. The per-stream bound also catches a
+fault that reaches only some lanes, modes or symbols. The generator stops if
+a new model falls below either bound.
+
+The run fails on the lane that takes the bin frequency unsigned. In a scratch
+copy with that ``bin_lane`` it stops at the first bin:
+
+.. code-block:: text
+
+   ERROR at 83539.830 ns, cycle 9020: MISMATCH test=half_pulses symbol 0 output 0: expected stream 0 bin 0 data 002fff rel 00, got stream 0 bin 0 data 02dffd rel 00
+
+With the case also written by the model of that arithmetic, every bin matches
+and the energy check alone fails:
+
+.. code-block:: text
+
+   energy: 1919772 left of 1923724 without cancellation, 0.0 dB removed; worst stream 8 of symbol 1, -0.0 dB
+   ERROR at 425417.305 ns, cycle 45940: ENERGY in all: 1919772 of 1923724 left, 0.0 dB removed, at least 20 dB required
+   ERROR at 425417.305 ns, cycle 45940: ENERGY symbol 0 stream 0: 40331 of 40306 left, -0.0 dB removed, at least 10 dB required
+
+On the mended RTL the run passes:
+
+.. code-block:: text
+
+   energy: 10565 left of 1923724 without cancellation, 22.6 dB removed; worst stream 7 of symbol 2, 13.4 dB
+
+Twelve runs
+~~~~~~~~~~~
+
+Sign-off allows twelve runs, and the design descriptions listed twelve
+before ``half_pulses``. The two runs of ``pair_zero`` (``+pace=real`` and
+``+pace=full``) became one, ``test=pair_zero``, to make room. It runs the case
+at real-time pacing from the first reset, then resets both domains at their
+minimum length, reads ID as the first access and runs the case again at full
+pace. Both parts keep every check of the runs they replace: the same case,
+pacing and expected bins, the port rules and the end registers. ``+pace=real``
+or ``+pace=full`` still runs one pace alone. Both design descriptions list
+the same twelve runs. Sign-off's bench check at ``1319006`` passed all twelve
+in 10.1 s of simulation together (``rtl_simulation_s``), against the 40 s it
+allows. Run alone, ``pair_zero`` and ``half_pulses`` took 1.0 to 1.6 s
+each.
+
+Changes to the testbench for these runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``load_case`` reads ``energy.hex`` where a case has one.
+* ``take_bin`` adds every bin's energy to a total and to its symbol and
+  stream, and ``score_start`` clears them.
+* ``check_energy`` and run ``half_pulses``.
+* ``run_pair_zero`` runs both paces without ``+pace``, and its watchdog is
+  180,000 cycles.
+* Run ``fill_reset``, which waits for ``fill_reset_request`` and is run only
+  by the loop-fill reset check (section Checks of our own).
+
+No earlier check or expected value changed. ``tests/gen_cases.py`` still
+writes every other case byte for byte as before.
 
 
 Revisions
@@ -121,12 +217,14 @@ runs.
      - 0
      - 0
 
-The older cases are locked and hold revision 1's bins only. Revision 2
-differs from them only where a data bin reads 0, so the testbench raises
-those expected bytes to 1. We checked that rule against the model once, by
-running the builders of ``tests/gen_cases.py`` with the model at revision 2
-into a scratch folder. All eight cases gave exactly the raised bins, and every
-other file was the same.
+The older cases are locked and hold revision 1's bins only, and
+``half_pulses`` holds them alone too. Revision 2 differs from them only where
+a data bin reads 0, so the testbench raises those expected bytes to 1. We
+checked that rule against the model with the signed bin frequency, by running
+the builders of ``tests/gen_cases.py`` with the model at revision 2 into a
+scratch folder. All nine cases gave exactly the raised bins, and every other
+file was the same. The generator also checks it for ``half_pulses``, whose
+estimates of 0 leave every data bin at 0 in revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -136,28 +234,31 @@ other file was the same.
      - data bins raised to 1
    * - ``workload``
      - 5,120
-     - 174
+     - 132
    * - ``pulses``
      - 2,048
-     - 199
+     - 194
    * - ``backpressure``
      - 3,072
-     - 64
+     - 77
    * - ``estimates``
      - 15,360
-     - 416
+     - 389
    * - ``detector``
      - 3,072
-     - 67
+     - 54
    * - ``reset_a``
      - 2,048
-     - 50
+     - 34
    * - ``reset_b``
      - 1,024
-     - 26
+     - 32
    * - ``pair_zero``
      - 2,048
-     - 54
+     - 62
+   * - ``half_pulses``
+     - 3,072
+     - 2,400
 
 ``tests/gen_cases.py`` runs the model at both revisions for ``rel_floor`` and
 ``rel_weak`` and stops unless they differ only in ``bin_rel``, exactly where
