@@ -323,7 +323,14 @@ Each run that passes prints its counts, for example at revision 2:
    ID 504d0204 after the first reset: revision 2, 4 lanes
 
 Sign-off runs the testbench in Verilator. We also ran all twelve runs of each
-revision once in the four-state simulator, and all 24 passed.
+revision in the four-state simulator at ``ee2d55d``. All 24 print ``BENCH
+PASS``, and 22 end without an error. In ``registers`` at both revisions the
+immediate assertion of ``pulse_det`` ("two peaks of one mode on one sample")
+fails four times, at 215.0 to 217.9 µs, while the run sends its few samples
+for the FRAME_ERR checks with THRESH at 0x49329. The hit flags it reads are
+unknown there, not both set, so the simulator fails the assertion on an
+unknown value. The run fails the same way at ``6fd6f87``. Sign-off's
+two-state runs pass it, and no output of that run is judged to be unknown.
 
 The other checks under ``tests/`` take ``REVISION=2`` too. The four-state
 check, the lane test, the unit tests and the lane hold watch pass at both
@@ -363,17 +370,29 @@ Checks of our own
 * The lane hold watch (``tests/hold``) confirms, in the backpressure run, that
   every hold of the lanes begins where the gain register and the decision
   operands have nothing new to load. It backs two of the reasons below.
+* The loop-fill reset check (``tests/fill``) resets the core for 240 ns six
+  enabled lane edges after the last projection sum of pass 4 in round 0, then
+  runs case ``reset_b`` with a new estimate set and samples from a new
+  ``smp_sos``, with ``bin_ready`` high. Every bin is compared, and no
+  assertion may fail. It needs the lanes' internal signals to place the
+  reset, so it runs the testbench's ``fill_reset`` run inside a watch, outside
+  sign-off's bench. It fails on a loop-fill assertion whose history survives
+  the reset (``a_loop_fill`` in all four lanes about 12 enabled cycles into the
+  next lane symbol), and passes on the one that waits for 12 enabled edges
+  after the reset.
 
 
 Landing checks
 --------------
 
-``make ci`` runs the lane-level test, the unit tests, the hold watch and the
-revision checks as steps of their own ahead of the layout flow, each with its
-bad inputs. The times of the first three are as the CI steps measured them at
-``c977712``, with the machine shared with other work. The two revision steps
-were timed from the command line at ``0601788``, which added them. Together
-they add about a minute to the 30 minutes that CI aims at.
+``make ci`` runs the lane-level test, the unit tests, the hold watch, the
+loop-fill reset check and the revision checks as steps of their own ahead of
+the layout flow, each with its bad inputs. The times of the first three are as
+the CI steps measured them at ``c977712``, with the machine shared with other
+work. The two revision steps were timed from the command line at ``0601788``,
+which added them, and the fill step, with its share of ``revision2``, at
+``e630bd4``. Together they add about a minute to the 30 minutes that CI aims
+at.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +421,12 @@ they add about a minute to the 30 minutes that CI aims at.
      - 1
      - 1
      - 4 s
+   * - ``fill``
+     - ``make fill-reset fill-reset-bad``
+     - 1, the testbench's default
+     - 1
+     - 1
+     - 3 s
    * - ``revision``
      - ``make revision-runs revision-runs-bad``
      - 1, the testbench's default
@@ -409,11 +434,11 @@ they add about a minute to the 30 minutes that CI aims at.
      - 2
      - 3 s
    * - ``revision2``
-     - ``make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-bad revision-runs revision-runs-bad``
+     - ``make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-bad fill-reset fill-reset-bad revision-runs revision-runs-bad``
      - as above
-     - 58
-     - 15
-     - 32 s
+     - 59
+     - 16
+     - 32 s, and 3 s for the fill check
 
 A step that fails and cannot be fixed at once stays in CI and is listed in
 ``signoff/pending`` under its step name, so that CI reports it as a listed
@@ -456,8 +481,12 @@ the testbench had changed, and every mutant got the same verdict.
      - 28 of 30 (93%), two more proved equivalent
      - 16 of 20 (80%)
      - the same 6
+   * - ``dme_pim``, twelve runs with ``half_pulses``, at ``e630bd4``, 840 s
+     - 27 of 30 (90%), one more proved equivalent
+     - 16 of 20 (80%)
+     - the 7 of run 25
 
-The last three rows are ``signoff run CONFIG --only
+The three rows before the last are ``signoff run CONFIG --only
 design,bench,coverage,mutants -j 4``, the two at ``aad05a9`` side by side on
 four cores each. Mutant 1 of run 25 is proved equivalent at ``dccc6f5``
 already, where the RTL carries both revisions. Both revisions draw the same
@@ -465,17 +494,27 @@ already, where the RTL carries both revisions. Both revisions draw the same
 ``PIM_REVISION_2`` selects. That logic is covered instead: the branch of the
 floor is reached on ``dme_pim_mfix`` (592 of 593 branches, against 590 of 591
 on ``dme_pim``, the same one left in ``out_stage``), and the revision runs
-fail on the other revision's RTL (section Revisions). All twelve runs take
-6.0 s of simulation together on ``dme_pim`` and 5.6 s on ``dme_pim_mfix``,
-against the 40 s that sign-off allows.
+fail on the other revision's RTL (section Revisions).
+
+The last row is ``--only bench,coverage,mutants -j 4`` at ``e630bd4``, on the
+RTL with the signed bin frequency and the loop-fill assertion that waits for
+12 enabled edges after a reset. The same check at ``7d93977``, before that
+assertion was merged (785 s), drew the same 50 mutants with the same
+verdicts. Mutant 1, proved equivalent at ``dccc6f5`` and ``aad05a9``, was left
+undecided in both and counts as a survivor again, with the reason below.
+Coverage reads 1,512 of 1,512 lines and
+592 of 593 branches on ``dme_pim``, the same branch of ``out_stage`` left. All
+twelve runs take 10.2 s of simulation together on ``dme_pim`` and 11.5 s on
+``dme_pim_mfix`` (sign-off's bench check at ``e630bd4``), against the 40 s
+that sign-off allows.
 
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Seven mutants survived run 25, and six of them survive at ``aad05a9`` on both
-revisions. None of them can be shown at a port, so each
-has a written reason instead of a test. Numbers and texts are sign-off's
+Seven mutants survived run 25, six of them survive at ``aad05a9`` on both
+revisions, and all seven at ``e630bd4``. None of them can be shown at a
+port, so each has a written reason instead of a test. Numbers and texts are sign-off's
 (``mutants/mutants.csv`` of the run). The last column names the testbench
 runs in which the mutated condition occurs, so that each mutant is run and
 still changes no output.
@@ -520,7 +559,7 @@ still changes no output.
      - ``test=resets`` and ``test=reset_min``, whose core resets cut the
        sample traffic
    * - 92
-     - ``rtl/bin_lane.sv:537``: ``u_out_stage.run`` stuck at 1 as the
+     - ``rtl/bin_lane.sv:544``: ``u_out_stage.run`` stuck at 1 as the
        condition of ``if (norm_select[0])``, in the logic of
        ``g_lane[3].u_bin_lane.first_b``
      - The mutant lets ``first_b`` load while the lanes hold. It loads a new
