@@ -323,7 +323,7 @@ Each run that passes prints its counts, for example at revision 2:
    ID 504d0204 after the first reset: revision 2, 4 lanes
 
 Sign-off runs the testbench in Verilator. We also ran all twelve runs of each
-revision in the four-state simulator at ``ee2d55d``. All 24 print ``BENCH
+revision in the four-state simulator at ``30f3dca``. All 24 print ``BENCH
 PASS``, and 22 end without an error. In ``registers`` at both revisions the
 immediate assertion of ``pulse_det`` ("two peaks of one mode on one sample")
 fails four times, at 215.0 to 217.9 µs, while the run sends its few samples
@@ -378,8 +378,8 @@ Checks of our own
   reset, so it runs the testbench's ``fill_reset`` run inside a watch, outside
   sign-off's bench. It fails on a loop-fill assertion whose history survives
   the reset (``a_loop_fill`` in all four lanes about 12 enabled cycles into the
-  next lane symbol), and passes on the one that waits for 12 enabled edges
-  after the reset.
+  next lane symbol), and passes on the one that judges no fill with an edge
+  in reset.
 
 
 Landing checks
@@ -391,7 +391,7 @@ the layout flow, each with its bad inputs. The times of the first three are as
 the CI steps measured them at ``c977712``, with the machine shared with other
 work. The two revision steps were timed from the command line at ``0601788``,
 which added them, and the fill step, with its share of ``revision2``, at
-``e630bd4``. Together they add about a minute to the 30 minutes that CI aims
+``72bc785``. Together they add about a minute to the 30 minutes that CI aims
 at.
 
 .. list-table::
@@ -481,7 +481,7 @@ the testbench had changed, and every mutant got the same verdict.
      - 28 of 30 (93%), two more proved equivalent
      - 16 of 20 (80%)
      - the same 6
-   * - ``dme_pim``, twelve runs with ``half_pulses``, at ``e630bd4``, 840 s
+   * - ``dme_pim``, twelve runs with ``half_pulses``, at ``30f3dca``, 844 s
      - 27 of 30 (90%), one more proved equivalent
      - 16 of 20 (80%)
      - the 7 of run 25
@@ -496,28 +496,27 @@ floor is reached on ``dme_pim_mfix`` (592 of 593 branches, against 590 of 591
 on ``dme_pim``, the same one left in ``out_stage``), and the revision runs
 fail on the other revision's RTL (section Revisions).
 
-The last row is ``--only bench,coverage,mutants -j 4`` at ``e630bd4``, on the
-RTL with the signed bin frequency and the loop-fill assertion that waits for
-12 enabled edges after a reset. The same check at ``7d93977``, before that
+The last row is ``--only bench,coverage,mutants -j 4`` at ``30f3dca``, on the
+RTL with the signed bin frequency and the loop-fill assertion that judges no
+fill across a core reset. The same check at ``7d93977``, before that
 assertion was merged (785 s), drew the same 50 mutants with the same
 verdicts. Mutant 1, proved equivalent at ``dccc6f5`` and ``aad05a9``, was left
 undecided in both and counts as a survivor again, with the reason below.
-Coverage reads 1,512 of 1,512 lines and
-592 of 593 branches on ``dme_pim``, the same branch of ``out_stage`` left. All
-twelve runs take 10.2 s of simulation together on ``dme_pim`` and 11.5 s on
-``dme_pim_mfix`` (sign-off's bench check at ``e630bd4``), against the 40 s
-that sign-off allows.
+Coverage reads 1,510 of 1,510 lines and 590 of 591 branches on ``dme_pim``,
+the same branch of ``out_stage`` left. All twelve runs take 8.7 s of
+simulation together on ``dme_pim`` and 10.6 s on ``dme_pim_mfix`` (sign-off's
+bench check at ``30f3dca``), against the 40 s that sign-off allows.
 
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Seven mutants survived run 25, six of them survive at ``aad05a9`` on both
-revisions, and all seven at ``e630bd4``. None of them can be shown at a
-port, so each has a written reason instead of a test. Numbers and texts are sign-off's
-(``mutants/mutants.csv`` of the run). The last column names the testbench
-runs in which the mutated condition occurs, so that each mutant is run and
-still changes no output.
+revisions, and all seven at ``30f3dca``. None of them can be shown at a
+port, so each has a written reason instead of a test. Numbers and texts are
+sign-off's (``mutants/mutants.csv`` of the run). The last column names the
+testbench runs in which the mutated condition occurs, so that each mutant is
+run and still changes no output.
 
 .. list-table::
    :header-rows: 1
