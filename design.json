@@ -64,13 +64,13 @@
       "+test=workload",
       "+test=registers",
       "+test=pulses",
+      "+test=half_pulses",
       "+test=backpressure",
       "+test=estimates",
       "+test=detector",
       "+test=resets",
       "+test=reset_min",
-      "+test=pair_zero +pace=real",
-      "+test=pair_zero +pace=full",
+      "+test=pair_zero",
       "+test=reliability",
       "+test=identity"
     ]

@@ -248,11 +248,13 @@ module dme_pim_tb;
     logic [31:0] count_mem [4];
     logic [31:0] end_mem [2];
     logic [63:0] event_mem [MAX_EVENTS + 1];
+    logic [63:0] energy_mem [1 + MAX_SYMBOLS * STREAMS];
     int cfg_count = 0;
     int smp_count = 0;
     int est_count = 0;
     int exp_count = 0;
     int event_count = 0;
+    bit energy_given = 1'b0;
     logic [31:0] end_status = '0;
     int end_symbols = 0;
     int set_count = 0;
@@ -346,6 +348,18 @@ module dme_pim_tb;
             if (event_count > MAX_EVENTS) begin
                 finish_fail({"case ", name, " has too many events"});
             end
+        end
+
+        // Bin energy of the case's input without cancellation, in all and
+        // for each symbol and stream.
+        energy_given = 1'b0;
+        read_file({folder, "energy.hex"}, found);
+        if (found) begin
+            for (int i = 0; i <= MAX_SYMBOLS * STREAMS; i++) begin
+                energy_mem[i] = '0;
+            end
+            $readmemh({folder, "energy.hex"}, energy_mem);
+            energy_given = 1'b1;
         end
 
         // Sets of estimates end at each est_last.
@@ -586,6 +600,18 @@ module dme_pim_tb;
         end
     endtask
 
+    // Energy of the cleaned bins taken, in all and for each symbol and stream.
+    longint bin_energy_total = 0;
+    longint bin_energy [MAX_SYMBOLS * STREAMS];
+
+    function automatic longint word_energy(input logic [23:0] data);
+        longint real_part;
+        longint imag_part;
+        real_part = longint'($signed(data[11:0]));
+        imag_part = longint'($signed(data[23:12]));
+        return real_part * real_part + imag_part * imag_part;
+    endfunction
+
     task automatic take_bin();
         logic [43:0] got;
         logic [43:0] expected;
@@ -596,7 +622,9 @@ module dme_pim_tb;
         symbol = bins_taken / SYMBOL_BINS;
         position = bins_taken % SYMBOL_BINS;
         check_reliability();
+        bin_energy_total = bin_energy_total + word_energy(bin_data);
         if (symbol < MAX_SYMBOLS) begin
+            bin_energy[symbol * STREAMS + int'(bin_stream)] += word_energy(bin_data);
             if (position == 0) begin
                 symbol_first[symbol] = cycle;
             end
@@ -669,6 +697,10 @@ module dme_pim_tb;
         data_zero_bins = 0;
         data_one_bins = 0;
         null_bins = 0;
+        bin_energy_total = 0;
+        for (int i = 0; i < MAX_SYMBOLS * STREAMS; i++) begin
+            bin_energy[i] = 0;
+        end
         for (int i = 0; i < MAX_SYMBOLS; i++) begin
             symbol_first[i] = 0;
             symbol_last[i] = 0;
@@ -1384,12 +1416,77 @@ module dme_pim_tb;
     endtask
 
     // RUN: R1, A PAIR AT SAMPLE 0
+    // Without +pace the case runs at real-time pacing, then after a reset of
+    // both domains at full pace.
     task automatic run_pair_zero();
         string pace;
-        if (!$value$plusargs("pace=%s", pace)) begin
-            pace = "real";
+        if ($value$plusargs("pace=%s", pace)) begin
+            run_case("pair_zero", pace == "full" ? PACE_FULL : PACE_REAL, READY_ON);
+            return;
         end
-        run_case("pair_zero", pace == "full" ? PACE_FULL : PACE_REAL, READY_ON);
+        run_case("pair_zero", PACE_REAL, READY_ON);
+        $display("pair_zero at real-time pacing: %0d bins", bins_taken);
+        traffic_stop();
+
+        pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+        cfg_expect(REG_ID, ID_VALUE, "first read after the reset between the paces");
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+        $display("pair_zero at full pace: %0d bins", bins_taken);
+    endtask
+
+    // RUN: PULSES HALF-WAY BETWEEN SAMPLES
+    // Besides the bins themselves, the cleaned bins must keep no more than 1%
+    // of the energy that the case's input leaves without cancellation, and
+    // no stream of a symbol more than 10%.
+    localparam longint REMOVED_TOTAL = 100;   // 20 dB
+    localparam longint REMOVED_STREAM = 10;   // 10 dB
+
+    function automatic real decibels(input longint uncancelled, input longint cleaned);
+        return cleaned > 0 ? 10.0 * $log10(real'(uncancelled) / real'(cleaned)) : 99.9;
+    endfunction
+
+    task automatic check_energy();
+        int worst;
+        real worst_db;
+        real removed;
+        if (!energy_given || energy_mem[0] == 0) begin
+            error({"case ", case_name, " gives no uncancelled energy"});
+            return;
+        end
+        worst = 0;
+        worst_db = 99.9;
+        for (int i = 0; i < end_symbols * STREAMS; i++) begin
+            removed = decibels(longint'(energy_mem[1 + i]), bin_energy[i]);
+            if (removed < worst_db) begin
+                worst = i;
+                worst_db = removed;
+            end
+        end
+        removed = decibels(longint'(energy_mem[0]), bin_energy_total);
+        $display("energy: %0d left of %0d without cancellation, %.1f dB removed; worst stream %0d of symbol %0d, %.1f dB",
+                 bin_energy_total, energy_mem[0], removed, worst % STREAMS, worst / STREAMS, worst_db);
+
+        if (bin_energy_total * REMOVED_TOTAL > longint'(energy_mem[0])) begin
+            error($sformatf("ENERGY in all: %0d of %0d left, %.1f dB removed, at least 20 dB required",
+                            bin_energy_total, energy_mem[0], removed));
+        end
+        for (int i = 0; i < end_symbols * STREAMS; i++) begin
+            if (bin_energy[i] * REMOVED_STREAM > longint'(energy_mem[1 + i])) begin
+                error($sformatf("ENERGY symbol %0d stream %0d: %0d of %0d left, %.1f dB removed, at least 10 dB required",
+                                i / STREAMS, i % STREAMS, bin_energy[i], energy_mem[1 + i],
+                                decibels(longint'(energy_mem[1 + i]), bin_energy[i])));
+            end
+        end
+    endtask
+
+    task automatic run_half_pulses();
+        run_case("half_pulses", PACE_FULL, READY_ON);
+        check_energy();
     endtask
 
     // RUN: EACH RESET ALONE IN MID-TRAFFIC
@@ -1569,6 +1666,48 @@ module dme_pim_tb;
         apply_config();
         score_start(SCORE_LIST);
         traffic_start(PACE_FULL);
+        finish_case(watchdog_cycles);
+        check_end_registers();
+    endtask
+
+    // RUN: CORE RESET IN A TURN'S LOOP FILL
+    // reset_a runs at full pace until fill_reset_request rises, then a core
+    // reset of the minimum length cuts it and reset_b follows with a new
+    // estimate set and samples from its first cycle. No port shows where a
+    // turn's fill lies, so a watch of the lanes outside the bench sets the
+    // request (project check, tests/fill).
+    bit fill_reset_request = 1'b0;
+
+    task automatic run_fill_reset();
+        load_case("reset_a");
+        first_reset();
+        apply_config();
+        ready_mode = READY_ON;
+        score_start(SCORE_LIST);
+        traffic_start(PACE_FULL);
+        while (!fill_reset_request && bins_taken < exp_count) begin
+            @(negedge clk);
+        end
+        if (!fill_reset_request) begin
+            finish_fail("no reset request came from a lane watch");
+        end
+
+        smp_run = 1'b0;
+        est_run = 1'b0;
+        $display("cycle %0d: core reset after %0d bins of reset_a", cycle, bins_taken);
+        set_core_reset(1'b0);
+        load_case("reset_b");
+        score_start(SCORE_LIST);
+        #(CORE_RESET_NS);
+        set_core_reset(1'b1);
+        shadow_reset();
+        @(negedge clk);
+        traffic_start(PACE_FULL);
+        check_ready_after_reset();
+        apply_config();
+        if (swap_count > 0) begin
+            error("reset_b: lane symbol 0 started before its register writes were done");
+        end
         finish_case(watchdog_cycles);
         check_end_registers();
     endtask
@@ -1921,8 +2060,16 @@ module dme_pim_tb;
                 run_reset_min();
             end
             "pair_zero": begin
-                watchdog_cycles = 100000;
+                watchdog_cycles = 180000;
                 run_pair_zero();
+            end
+            "half_pulses": begin
+                watchdog_cycles = 100000;
+                run_half_pulses();
+            end
+            "fill_reset": begin
+                watchdog_cycles = 100000;
+                run_fill_reset();
             end
             "reliability": begin
                 watchdog_cycles = 150000;
