@@ -60,6 +60,62 @@ read_final_extraction 4_mend_start
 report_corner_slack $summary "routed, extracted as sign-off extracts"
 report_limit_violations $summary "routed, extracted as sign-off extracts" $reports/4_mend_limits_start.rpt
 
+# CROWDED SPOTS
+# The route stage's last hold step can leave shorts where it added cells: on one layout six shorts
+# sat beside a macro's corner, where the router found more nets than tracks, and every later reroute
+# there added more. The cells around each marker, other than fixed and clock cells, move out of it
+# by the crowd margin, so that their pins spread and their nets are routed again.
+set crowd_margin 6.0                  ;# um around a marker
+routing_rule_check $reports/4_mend_drc_start.rpt
+set dbu [$block getDefUnits]
+set crowds {}
+foreach {match x1 y1 x2 y2} [regexp -all -inline \
+    {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [exec cat $reports/4_mend_drc_start.rpt]] {
+  lappend crowds [list [expr {round(($x1 - $crowd_margin) * $dbu)}] [expr {round(($y1 - $crowd_margin) * $dbu)}] \
+    [expr {round(($x2 + $crowd_margin) * $dbu)}] [expr {round(($y2 + $crowd_margin) * $dbu)}]]
+}
+puts $summary "router markers on the routed layout: [llength $crowds]"
+set moved 0
+if {[llength $crowds] > 0} {
+  routed_edits_begin
+  set blockages {}
+  set held_clocked {}
+  foreach crowd $crowds {
+    lassign $crowd x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2
+          || [$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} {
+        $inst setPlacementStatus FIRM
+        lappend held_clocked $inst
+      } else {
+        incr moved
+      }
+    }
+  }
+  set_placement_padding -masters $spaced_cells -left 1 -right 1
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held_clocked {
+    $inst setPlacementStatus PLACED
+  }
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after spreading crowded spots: [routed_finish]"
+}
+puts $summary "cells around router markers: $moved"
+
 # KEPT DRIVERS
 # A port buffer is dont_touch, and repair neither resizes it nor splits its net. Where its net still
 # misses the slew limit (on one layout scan_mode's buffer at the south edge drove four loads spread
