@@ -215,6 +215,23 @@ if {[llength $gates] > 0} {
 puts $summary "gates given antenna diodes: [llength $gates]"
 puts $summary "antenna violations after mending: [check_antennas -report_file $reports/4_mend_antenna.rpt]"
 
+# SETUP ON SIGN-OFF'S EXTRACTION
+# Routed repair reads the router's own extraction, which read run 122's last end (a pulse_det
+# adder into metric_x) at -0.387 ns where sign-off's read -0.161 ns, and it stopped there. Ends
+# still short on sign-off's extraction are sized with that extraction loaded, without buffers, so
+# only the sized cells' nets are routed again.
+set sizing_passes 2
+read_final_extraction 4_mend_repaired
+report_corner_slack $summary "repaired, extracted as sign-off extracts"
+for {set pass 1} {$pass <= $sizing_passes && [sta::worst_slack_cmd max] < $routed_setup_margin} {incr pass} {
+  routed_edits_begin
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_buffering
+  routed_edits_end $route_args $extract_args
+  puts $summary "markers and rings left after sizing on sign-off's extraction $pass: [routed_finish]"
+  read_final_extraction 4_mend_sized
+  report_corner_slack $summary "after sizing on sign-off's extraction $pass, extracted as sign-off extracts"
+}
+
 # RESULT
 write_db $results/4_mend.odb
 read_final_extraction 4_mend_end
