@@ -9,18 +9,47 @@ layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 =======  ===========  ==========================================  ======================================
 release  commit       runs                                        sign-off
 =======  ===========  ==========================================  ======================================
-1.2      in progress  99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions: see Release 1.2;
-                      120 (``dme_pim_mfix``),                     fixed revisions not signed off
-                      121 (``dme_pim_eco_mfix``)
+1.3      in progress  125 (``dme_pim``), 130 (``dme_pim_eco``)    not signed off: one setup end misses
+1.2      6fd6f87      99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions SIGNOFF PASS; fixed
+                      120 (``dme_pim_mfix``),                     revisions not signed off; not
+                      121 (``dme_pim_eco_mfix``)                  completed
 1.1      58e9030      94 (``dme_pim``), 95 (``dme_pim_eco``)      SIGNOFF PASS on both
 1.0      f2eab10      67 (``dme_pim``), 68 (``dme_pim_eco``)      SIGNOFF PASS on both
 =======  ===========  ==========================================  ======================================
+
+Releases 1.0 to 1.2 take the unsigned bin frequency in the lanes' pair
+spectra, so they remove none of a DME pulse that lies half-way between two
+samples, and one pulse of every real pair does. Release 1.3 mends it.
+
+Release 1.3
+-----------
+
+Release 1.3 mends the function and the checks that issue 24 found, and is not
+yet signed off.
+
+* The lanes' pair spectra take the signed bin frequency (k - 64 above bin 32).
+  The lane removes 22.6 dB of real Gaussian pairs in the testbench run
+  ``half_pulses``, where release 1.2 removed 0.0 dB. The locked test cases
+  were regenerated with the rule.
+* ``a_loop_fill`` judges no fill across a core reset, and ``make fill-reset``
+  resets the core in a turn's fill.
+* The final timing covers the shift mode too, and the flow gate and the ECO's
+  timing gate judge setup and hold in both modes at both corners.
+* A mending stage on the routed database clears the route stage's last
+  shorts, antennas and slew misses (run record 32).
+* The metal-fix stage of release 1.2 left the build. Its scripts stay in the
+  tree and run at ``6fd6f87``.
+
+Run 125 misses setup at ss by 0.138 ns on one ``pulse_det`` end beside
+``u_est_ram1``, in the crowded corner of the west column, and run 130
+inherits it. The base holds 1,943 spare cells in 67 clusters (1.10% of the
+cell area), every register within 279.4 µm of a complete cluster.
 
 Release 1.2
 -----------
 
 Release 1.2 puts spare cells into the base layers and adds two revisions
-whose function is changed in metal alone. It is not complete: the base
+whose function is changed in metal alone. It was not completed: the base
 revisions are built and signed off, and the fixed revisions are built and
 proved equivalent, but miss setup.
 

@@ -1139,3 +1139,93 @@ synthesis or the cell area placed.
      - 0 (router)
      - 35 spares used, 0 cells added, removed, moved or resized
      - `30_metal_fix.rst <30_metal_fix.rst>`_
+   * - 122
+     - 2e531c6
+     - route and final stages; the pair-spectrum mend's first layout; 6 shorts and 5 antenna violations beside u_est_ram1, 8 pins over the slew limit
+     - -0.174
+     - -0.174
+     - +0.050
+     - 0
+     - 6 (router), 5 antenna
+     - 1,943 spares; 134,645 placed cells
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 123
+     - 34ea6df on run 122
+     - mending stage, first trial (buffer beside the kept scan_mode driver, slew repair, routed repair, diodes); stopped at 53 markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 53 markers
+     - n/a
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 124
+     - 1d4022d on run 122
+     - mending stage with the cells around each marker moved out first; no marker left, no antenna violation, no pin over a limit
+     - -0.161
+     - -0.161
+     - +0.050
+     - n/a (incremental)
+     - 0
+     - same
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 125
+     - c46aefc
+     - mending stage with two sizing passes on sign-off's extraction; the layout of release 1.3's dme_pim
+     - -0.138
+     - -0.138
+     - +0.053
+     - 0
+     - 0
+     - same
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 126
+     - trial, uncommitted script, on run 125
+     - stray cells of every path within the setup margin moved (229 nets rerouted); stopped, markers left
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 14 to 25 markers
+     - n/a
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 127
+     - trial, uncommitted script, on run 125
+     - stray cells of failing ends moved (3 cells), then sizing; not taken
+     - -0.062
+     - -0.062
+     - +0.056
+     - n/a (incremental)
+     - 0
+     - 6 pins over the slew limit
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 128
+     - trial, uncommitted script, on run 125
+     - run 127's moves with slew repair in the same session; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 8 markers
+     - n/a
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 129
+     - trial, uncommitted script, on run 125
+     - run 127's moves and stronger drives on the worst path; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 10 to 26 markers
+     - n/a
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 130
+     - ab475c5 on run 125
+     - dme_pim_eco: make eco; 1 cell resized, 47 nets rerouted; ECO ports met
+     - -0.369 (router's extraction)
+     - -0.704
+     - +0.033
+     - n/a (incremental)
+     - 0
+     - 0.001% of 134,645 cells changed
+     - `32_pair_spectra.rst <32_pair_spectra.rst>`_
