@@ -4,53 +4,58 @@ dme_pim integration notes
 ``dme_pim`` cleans DME pulse-pair interference from the 16 reverse-link streams
 of the LDACS ground-station receiver, between the channelizer and the
 demodulator. It is one flat hard block in sky130hd: 2,644.5 x 2,034.6 µm,
-eleven SRAM macros, 132,044 placed cells besides fill, decap and tap cells
-(1,885 of them spare cells), one core clock at 108 MHz and a 25 MHz register
-port (run 99). The behaviour at the ports is in the interface specification,
+eleven SRAM macros, 134,645 placed cells besides fill, decap and tap cells
+(1,943 of them spare cells), one core clock at 108 MHz and a 25 MHz register
+port (run 125). The behaviour at the ports is in the interface specification,
 and the function, clocks and resets in the specification. These notes give
 what the chip team needs to place, connect and time the block. Every figure
 names the run that made it.
 
-Release 1.2 has four layouts. Run 99 is the closing layout of ``dme_pim``,
-now with spare cells in its base layers, and run 100 is the ECO revision made
-from it. Runs 120 and 121 are the metal-fixed revisions made from runs 99 and
-100 (section Revisions). Release 1.1's layouts, runs 94 and 95, and release
-1.0's, runs 67 and 68, are described by these notes at their commits.
+Release 1.3 has two layouts. Run 125 is ``dme_pim``, laid out by the flow
+with its mending stage after routing, and run 130 is ``dme_pim_eco``, the I/O
+ECO made from run 125 by ``make eco``. The figures of run 125 come from the
+flow's final stage, which times both modes at both corners on an extraction
+made as sign-off's, or from the whole sign-off of run 125 where they name it.
+Those of run 130 come from the ECO's own reports.
 
-``dme_pim`` is signed off on run 99: its whole sign-off ends in SIGNOFF PASS,
-with 30 checks passed and the other four not applicable to this block.
-``dme_pim_eco`` is signed off on run 100 against its own budgets: its whole
-sign-off ends in SIGNOFF PASS with 31 checks passed (sign-off holds its sample
-and bin ports to 3.70 ns, and the project's own check to 4.63 ns; see Known
-limits). The metal-fixed revisions ``dme_pim_mfix`` and ``dme_pim_eco_mfix``
-miss setup, are **not signed off** and must not be integrated. The figures of
-``dme_pim_eco`` in these notes come from the ECO's own reports unless they
-name its sign-off.
+**Neither layout is signed off.** One setup end of run 125 misses by
+0.138 ns at the slow corner, from ``u_pulse_det.near[3][1]`` to
+``u_pulse_det.metric_x[0][17]``, and run 130 keeps the same cells on it. The
+miss stands among the pending sign-off items. Run 125's whole sign-off had
+not ended when these figures were taken, so its verdict is not given here.
+DRC and LVS were clean on release 1.2's run 99 and have not been measured on
+run 125.
+
+For the chip this means:
+
+* The miss is inside the block, on a pulse detector adder path beside
+  ``u_est_ram1``. No port path is short of its budget (section Port budgets),
+  and the timing models do not show it.
+* At the slow corner the block meets setup only with a clock period of
+  9.397 ns (106.4 MHz) or longer. The fast corner meets at 108 MHz with
+  +1.775 ns.
+* The views of runs 125 and 130 must not be integrated into a chip that is
+  to tape out until a layout of release 1.3 signs off. They serve to plan
+  the chip's floorplan, pins and timing.
 
 
 Revisions
 ---------
 
-The block comes in four revisions with two functions. Revision 1 is the
-function of every earlier release. Revision 2 differs from it in two places
-only (interface specification, sections Reliability byte and Registers):
+The block comes in two revisions with one function, revision 1, which reads
+ID[15:8] as 1 (interface specification, section Registers).
 
-* ``bin_rel`` of a data bin is at least 1, so that a 0 marks a null bin alone;
-* ID[15:8] reads 2.
-
-=====================  ==========================  ========  ===========  ===  ============================
-layout                 made from                   function  ID, 4 lanes  run  state
-=====================  ==========================  ========  ===========  ===  ============================
-``dme_pim``            the RTL, by the flow        1         0x504D_0104  99   signed off
-``dme_pim_eco``        ``dme_pim``, I/O ECO        1         0x504D_0104  100  signed off
-``dme_pim_mfix``       ``dme_pim``, metal fix      2         0x504D_0204  120  not signed off, setup missed
-``dme_pim_eco_mfix``   ``dme_pim_eco``, metal fix  2         0x504D_0204  121  not signed off, setup missed
-=====================  ==========================  ========  ===========  ===  ============================
+=================  ======================  ========  ===========  ===  ===========================
+layout             made from               function  ID, 4 lanes  run  state
+=================  ======================  ========  ===========  ===  ===========================
+``dme_pim``        the RTL, by the flow    1         0x504D_0104  125  not signed off, setup missed
+``dme_pim_eco``    ``dme_pim``, I/O ECO    1         0x504D_0104  130  not signed off, setup missed
+=================  ======================  ========  ===========  ===  ===========================
 
 ``dme_pim``
    The base revision, which the flow builds from the RTL and the block's
    sign-off judges, with the cleaned-bin port on the east edge. Its base
-   layers hold 65 clusters of spare cells (section Spare cells).
+   layers hold 67 clusters of spare cells (section Spare cells).
 
 ``dme_pim_eco``
    Made from the routed database of ``dme_pim`` by a top-level I/O ECO. The
@@ -60,65 +65,28 @@ layout                 made from                   function  ID, 4 lanes  run  s
    on those paths. ``smp_ready`` and ``bin_ready`` keep 3.70 ns. The clock tree
    and its placement are frozen, no flop is added, at most 3% of the cells are
    added or moved, and the ECO netlist must prove equivalent to the frozen
-   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 100
-   resizes 1 cell and adds, removes or moves none, 0.001% of the 132,044
-   placed cells of run 99.
+   netlist of ``dme_pim``, which the ECO's own sign-off checks. Run 130
+   resizes 1 cell, adds, removes or moves none and routes 47 nets again,
+   0.001% of the 134,645 placed cells of run 125.
 
-``dme_pim_mfix`` and ``dme_pim_eco_mfix``
-   Made by ``make mfix`` from the routed databases of runs 99 and 100, with
-   the revision 2 change wired on 35 of their spare cells (section Spare
-   cells). No cell is added, removed, moved or resized, and only the 127 nets
-   that the change touches are routed again. The masks that change are mcon
-   and met1 to met4 with their vias, while the layers from li1 down, via4 and
-   met5 keep their masks. The ports, pins, outline and clock tree are those
-   of the layout that each is made from (sign-off's frozen check).
+The two revisions have the same ports, registers, scan chains, power grid,
+outline and spare cells. Every revision must sign off against its own budgets
+before it is released.
 
-The base and ECO revisions have the same ports, registers, scan chains, power
-grid, outline and spare cells. Every revision must sign off against its own
-budgets before it is released. Runs 99 and 100 do, and on run 100 the ECO
-budgets are met in the flow's own timing as well (section Port budgets).
-
-**The fixed revisions are not signed off.** Sign-off's equiv check proves
-the fixed netlist of run 120 equal to the resynthesized revision 2 netlist,
-and its frozen check passes on it. The project's equivalence job proves both
-fixed netlists against the revision 2 RTL, and their scan chains shift. Hold
-keeps +0.062 ns at the fast corner, as on run 99. Setup at the slow corner is
-missed on lanes 1 to 3's ``out_word[24]`` alone. The table gives the patched
-ends as timed by ``make mfix`` with an extraction made as sign-off's (run
-record 30). Sign-off's slack check read -1.440 ns on the first fixed layouts
-(runs 116 and 117) and has not run on runs 120 and 121:
-
-=========================================  ===============  ================
-end (D pin)                                run 99, ss (ns)  run 120, ss (ns)
-=========================================  ===============  ================
-``g_lane[0].u_bin_lane.out_word[24]``      +1.342           +0.168
-``g_lane[1].u_bin_lane.out_word[24]``      +1.571           -0.112
-``g_lane[2].u_bin_lane.out_word[24]``      +1.253           -0.554
-``g_lane[3].u_bin_lane.out_word[24]``      +1.227           -0.682
-``u_pim_regs.read_data[8]``                +0.171           +0.15
-``u_pim_regs.read_data[9]``                +0.149           +0.080
-=========================================  ===============  ================
-
-The ID field enters ``read_data[9:8]`` through their scan enable and scan
-data inputs, so their D paths keep the base's wiring. In lanes 1 to 3 the
-reliability floor adds two gates of drive 1 and wires of 145 to 166 µm to and
-from the lane's cluster, 1.7 to 1.9 ns against 1.2 to 1.6 ns of base slack.
-37 logic pins on nets that the change drives or loads are over the 0.75 ns
-slew limit at the slow corner in the same timing, and none over its
-capacitance limit. DRC and LVS passed on runs 116 and 117 and have not run on
-runs 120 and 121. A whole sign-off, the hand-off
-views and the testbench on the fixed netlists have not been run. These
-misses stand among the pending sign-off items.
+The metal-fixed revisions ``dme_pim_mfix`` and ``dme_pim_eco_mfix`` (runs 120
+and 121) belong to release 1.2 at commit ``6fd6f87`` and are described by
+these notes at that commit. They are not built from release 1.3, because
+their patch applies to release 1.2's base layout. Releases 1.0 to 1.2 take
+the unsigned bin frequency in the lanes' pair spectra, so they remove none of
+a DME pulse that lies half-way between two samples. ``dme_pim`` and
+``dme_pim_eco`` read the same ID in every release, so software cannot tell
+release 1.3 from an earlier one by it.
 
 **Choosing a revision.** Take ``dme_pim`` when the demodulator stays east of
 the block and the top level closes the sample and bin paths within 3.70 ns
 outside the block. Take ``dme_pim_eco`` when the demodulator sits north of the
 block, or when the top level needs up to 4.63 ns outside the block on the
-sample or bin paths. Both carry revision 1, and in release 1.2 they are the
-only revisions to integrate. A chip that needs revision 2 must wait for a
-fixed revision that signs off, and would then take ``dme_pim_mfix`` or
-``dme_pim_eco_mfix`` by the same rule as its start. Software can tell the
-function from ID[15:8] (1 or 2) and the lane count from ID[7:0].
+sample or bin paths. Software can tell the lane count from ID[7:0].
 
 
 Pins
@@ -126,10 +94,13 @@ Pins
 
 Signal pins are on met2 along the south and north edges and on met3 along the
 west and east edges. Supply pins are the met5 straps. The tables are made by
-``scripts/pin_table.py`` from the routed DEF of run 99 and the ECO's DEF of
-run 100. Every pin is where it was on runs 94 and 95 and on release 1.0's runs
-67 and 68. Positions are the pin centres in µm from the die's south-west
-corner.
+``scripts/pin_table.py`` from the final DEF of run 125 and the ECO's DEF of
+run 130. Positions are the pin centres in µm from the die's south-west corner.
+Of the west and south edges' pins, 88 stand elsewhere than on release 1.2's
+layouts (the sample port's control pins, most of the register port, the scan
+pins, ``clk`` and the resets), so a chip floorplan made for release 1.2 must
+take these tables. The estimate port, the bin pins of ``dme_pim`` and the
+supply straps are where they were.
 
 ======  ===================================================  =================================
 edge    ``dme_pim``                                          ``dme_pim_eco``
@@ -146,8 +117,10 @@ The ECO revision keeps every pin of the west and south edges and the supply
 straps. Its bin pins keep the base pitch of 1.36 µm and their counter-clockwise
 order, so ``bin_data[0]``, the southernmost pin on the east edge, becomes the
 easternmost on the north edge. The row is centred over the bin output
-registers and held inside the core, which on run 100 puts it against the
-north-east corner, with pin centres from x = 2,578.99 to 2,637.87 µm.
+registers and held inside the core, which on run 130 puts it near the
+north-east corner, with pin centres from x = 2,567.49 to 2,626.37 µm. The
+ECO's floorplan check finds the 44 pins in name order from east to west
+inside the ECO zone (x = 2,379.0 to 2,644.5 µm).
 
 .. include:: pins_dme_pim_eco.rst
 
@@ -164,48 +137,54 @@ pin              period      use
 both, shift      40 ns       scan shift at 25 MHz, both pins driven in phase by the tester
 ===============  ==========  ===========================================================
 
-``clk`` enters 991.07 µm from the west corner of the south edge, at the foot
+``clk`` enters 990.61 µm from the west corner of the south edge, at the foot
 of the vertical gap between macro slots 1 and 2, and its trunks run along the
 corridors between the macros (specification, Clock tree and I/O budgets). One
 trunk takes it 504 µm north to a root where gap 1 meets channel C-D. The five
-clock gates (one for each lane and one in the detector) stand at the root and
-drive a branch each, beside the free branch, and all of them are open in shift
-mode. The 190 registers at the sample, estimate and bin ports and the core
-reset's release flop hang on taps of their own, fed by their own trunks from
-the pin, so their clock arrives 2.5 to 2.9 ns before the core's mean at the
-slow corner (run 99). The core's taps are balanced on placement estimates,
-first by hub and then by tap, and again on the routed tree.
-The ``cfg_clk`` tree is delayed by a chain of buffers at its pin and padded
-after routing to the core registers' mean arrival, since the tester drives
-both clocks in phase in shift mode. The 130 spare flops have their clock pins
-tied low and are not among the sinks below.
+clock gates (one for each lane and one in the detector, ``sdlclkp_4``) stand at
+the root and drive a branch each, beside the free branch, and all of them are
+open in shift mode. The 191 registers at the sample, estimate and bin ports,
+the core reset's release flop among them, hang on taps of their own (128 west,
+63 north-east), fed by their own trunks from the pin. The core's taps are
+balanced on placement estimates, first by hub and then by tap, and again on
+the routed tree. The ``cfg_clk`` tree is delayed by 16 buffers at its pin and
+padded after routing to the core registers' mean arrival, since the tester
+drives both clocks in phase in shift mode. The 134 spare flops have their
+clock pins tied low and are not clock sinks.
 
-The clock arrivals after the edge at the pin on run 99, timed with sign-off's
-extraction of that layout (one corner a session) in the functional mode, are:
+On run 125 the tree holds 179 trunk buffers and 59 hubs, 2,327 ``clkbuf_8``
+leaves and 1,713 ``clkbuf_2`` padding buffers (288 at hubs and 451 at taps
+from the tree stage, 974 from the routed balance), and three clock nets got a
+buffer after routing for slew.
+
+The clock arrivals after the edge at the pin on run 125, from sign-off's
+timing of that layout (its own extraction, one corner a session, functional
+mode), are:
 
 =====================================  =========  ===========================  ===========================
 registers                              count      slow corner (ns)             fast corner (ns)
 =====================================  =========  ===========================  ===========================
-core                                   24,547     5.06 to 5.40, mean 5.21      1.81 to 1.99, mean 1.91
-west ports and the reset release       128        2.27 to 2.58                 0.82 to 0.94
-north-east ports                       63         2.69 to 2.73                 1.00 to 1.02
-``cfg_clk``                            70         mean 5.19                    mean 1.82
+core                                   24,547     5.31 to 5.69, mean 5.50      1.92 to 2.10, mean 2.01
+west ports and the reset release       128        2.34 to 2.62                 0.85 to 0.94
+north-east ports                       63         2.56 to 2.61                 0.96 to 0.98
+``cfg_clk``                            70         mean 5.28                    mean 1.85
 =====================================  =========  ===========================  ===========================
 
-The project's clock report reads the same layout with the flow's extraction in
-both modes and holds each group to the aims of the specification. On run 99
-it meets all of them, with the same figures in the functional and the shift
-mode:
+The specification's aims for these groups (section Clock tree and I/O
+budgets) are met on these figures:
 
 =================================  ==============  ================  ==============  ================
-group                              aim, ss (ns)    run 99, ss (ns)   aim, ff (ns)    run 99, ff (ns)
+group                              aim, ss (ns)    run 125, ss (ns)  aim, ff (ns)    run 125, ff (ns)
 =================================  ==============  ================  ==============  ================
-core registers, spread             at most 0.45    0.336             at most 0.25    0.216
-west port registers                1.5 to 2.9      2.266 to 2.578    0.5 to 1.5      0.842 to 1.026
-north-east port registers          1.8 to 2.9      2.694 to 2.731    0.6 to 1.5      1.111 to 1.129
-SRAM pins, lead on registers       -0.15 to 0.6    -0.015 to 0.434   -0.1 to 0.35    0.002 to 0.168
-``cfg_clk`` less core, mean        -0.3 to 0.3     -0.024            -0.3 to 0.3     -0.108
+core registers, spread             at most 0.45    0.378             at most 0.25    0.179
+west port registers                1.5 to 2.9      2.34 to 2.62      0.5 to 1.5      0.85 to 0.94
+north-east port registers          1.8 to 2.9      2.56 to 2.61      0.6 to 1.5      0.96 to 0.98
+``cfg_clk`` less core, mean        -0.3 to 0.3     -0.22             -0.3 to 0.3     -0.16
 =================================  ==============  ================  ==============  ================
+
+The project's clock report, which judges the same aims on the flow's
+extraction in both modes and also holds the SRAM clock pins' lead on their
+registers, has not been run on run 125.
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
 low, assert asynchronously and release through a synchronizer in their own
@@ -237,22 +216,38 @@ Minimum input and output delays are 0 ns. The block was timed with
 and 50 ps of hold uncertainty, 5% OCV, maximum RC at the slow corner
 (ss, 100 C, 1.60 V) and minimum RC at the fast corner (ff, -40 C, 1.95 V).
 
-Sign-off's slack check passes all 42 of its items on run 99. Its worst setup
-is +0.045 ns at the slow corner, from ``u_lane_sched.u_seq.slot[1]`` into
-``cmd_gain[15]``, and its worst hold +0.062 ns at the fast corner, from
-``g_lane[0].u_bin_lane.pair_position[8]`` into the scan data pin of
-``u_lane_sched.load_entry[0][0]``. Run 100 gives the same two figures on the
-same ends. The figures below time run 99 in the functional mode with
-sign-off's extraction of that layout, one corner a session (a short OpenSTA
-script outside the project), and give the worst port of each group. Both
-worst ends of the block are inside it, and the tightest port is
-``scan_in[3]`` at +0.155 ns. The time at the pin is what the block needs at
-the slow corner: the latest arrival of an input after the clock edge (budget
-plus slack), or the time after the edge by which an output is valid (period
-less uncertainty, budget and slack). The figures of release 1.1 (run 94) and
-release 1.0 (run 67) are in these notes at their commits.
+The final stage of run 125 reads these worst ends, each mode and corner in a
+session of its own:
 
-.. list-table:: port budgets, ``dme_pim``, run 99
+======  ============  ==============  ===============  ==========================================================
+mode    corner        setup (ns)      hold (ns)        worst end
+======  ============  ==============  ===============  ==========================================================
+func    ss            -0.138          +0.372           setup ``u_pulse_det.near[3][1]`` to ``metric_x[0][17]``
+func    ff            +1.775          +0.053           hold ``u_pulse_det.energy_chain[130][14]`` to ``near[2][16]``
+shift   ss            +14.562         +0.372           setup ``cfg_rdata[15]`` to ``scan_out[7]``
+shift   ff            +18.224         +0.011           hold ``u_pim_regs.req_port`` to ``u_req_sync.meta``
+======  ============  ==============  ===============  ==========================================================
+
+Only the one functional end is negative at the slow corner (total negative
+slack -0.138 ns), and no pin is over the slew or capacitance limits.
+Sign-off's timing of run 125 reads the same end at -0.137 ns and the same
+worst functional hold, +0.052 ns at the fast corner.
+
+The port figures below are the worst port of each group on run 125, from
+sign-off's timing of that layout (its own extraction, one corner a session).
+Sign-off's timing keeps the worst path of each end, and the sample inputs'
+worst paths end on registers whose worst path starts inside the block, so the
+figures of the sample and bin ports come from the ECO's report on the base
+layout instead, which times every such port against the ECO budgets with the
+layout program's extraction. The base budgets are 0.93 ns looser, so 0.93 ns
+is added to the setup slack of the ports whose budget the ECO changes. On the
+bin outputs, which both sources time in full, they agree within 0.001 ns. The
+time at the pin is what the block needs at the slow corner: the latest arrival
+of an input after the clock edge (budget plus slack), or the time after the
+edge by which an output is valid (period less uncertainty, budget and
+slack).
+
+.. list-table:: port budgets, ``dme_pim``, run 125
    :header-rows: 1
 
    * - ports
@@ -266,83 +261,84 @@ release 1.0 (run 67) are in these notes at their commits.
      - ``clk``
      - 3.70
      - 4.63
-     - +0.975
-     - 4.68 latest arrival
-     - +0.166
+     - +0.642
+     - 4.34 latest arrival
+     - +0.152
    * - ``smp_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.950
-     - 4.33 valid
-     - +1.265
+     - +1.200
+     - 4.08 valid
+     - +1.219
    * - ``est_valid``, ``est_last``, ``est_stream``, ``est_bin``, ``est_data``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.904
-     - 5.07 latest arrival
-     - +0.175
+     - +0.881
+     - 5.05 latest arrival
+     - +0.161
    * - ``est_ready``
      - ``clk``
      - 4.17
      - 4.17
-     - +0.887
-     - 3.92 valid
-     - +1.192
+     - +0.550
+     - 4.26 valid
+     - +1.274
    * - ``bin_ready``
      - ``clk``
      - 3.70
      - 3.70
-     - +0.536
-     - 4.24 latest arrival
-     - +0.104
+     - +0.795
+     - 4.50 latest arrival
+     - +0.279
    * - ``bin_valid``, ``bin_data``, ``bin_rel``, ``bin_stream``, ``bin_index``
      - ``clk``
      - 3.70
      - 4.63
-     - +1.172
-     - 4.11 valid
-     - +1.157
+     - +1.182
+     - 4.10 valid
+     - +1.162
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +17.200
-     - 33.20 latest arrival
-     - +0.180
+     - +19.731
+     - 35.73 latest arrival
+     - +0.100
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 16
      - 16
-     - +15.524
-     - 8.20 valid
-     - +1.996
+     - +16.153
+     - 7.57 valid
+     - +2.064
    * - ``scan_in`` (functional mode)
      - ``clk``
      - 6.5
      - 6.5
-     - +0.155
+     - +0.156
      - 6.66 latest arrival
-     - +0.171
+     - +0.212
 
-The worst sample input on run 99 is ``smp_valid`` into the ``smp_ready``
-flop, and the worst bin output ``bin_data[5]``. In shift mode every port has
-16 ns against the 40 ns tester clock. The scan outputs read +14.918 ns of
-setup slack at the slow corner and +1.426 ns of hold slack at the fast corner,
-and the worst hold in shift is +0.062 ns at the fast corner, as in the
-functional mode (run 99). The resets are only bounded to one core period from
-the pin to their synchronizers, since they assert asynchronously.
+The worst sample input on run 125 is ``smp_valid``, the worst estimate input
+``est_bin[3]`` and the worst bin output ``bin_data[21]``. In shift mode every
+port has 16 ns against the 40 ns tester clock. The scan outputs read
++14.562 ns of setup slack at the slow corner (``scan_out[7]``), and the worst
+hold in shift is +0.011 ns at the fast corner (section Known limits). The
+resets are only bounded to one core period from the pin to their
+synchronizers, since they assert asynchronously.
 
 The scan inputs are timed in the functional mode as well, with 6.5 ns at the
-pin, although ``scan_en`` at 0 keeps them from every register.
+pin, although ``scan_en`` at 0 keeps them from every register. The tightest is
+``scan_in[4]``.
 
 **ECO budgets.** The ECO changes only the external delays of the sample inputs
 and the bin outputs, by 0.93 ns. The ECO's own report times its ports against
-the ECO budgets with the flow's extraction, on the base layout, after the bin
-pins have moved, and on the finished ECO (run 100):
+the ECO budgets with the layout program's extraction, on the base layout,
+after the bin pins have moved, and on the finished ECO (run 130):
 
-.. list-table:: ECO port slack, ``dme_pim_eco``, run 100
+.. list-table:: ECO port slack, ``dme_pim_eco``, run 130
    :header-rows: 1
 
    * - ports
@@ -353,47 +349,53 @@ pins have moved, and on the finished ECO (run 100):
      - ECO, hold ff (ns)
    * - ``smp_*`` inputs
      - 4.63
-     - +0.044
-     - -0.074
-     - +0.527
-     - +0.207
+     - -0.288
+     - -0.391
+     - +0.346
+     - +0.181
    * - ``bin_*`` outputs
      - 4.63
-     - +0.242
-     - +0.354
-     - +0.354
-     - +1.094
+     - +0.252
+     - +0.313
+     - +0.313
+     - +1.117
    * - ``bin_ready``
      - 3.70
-     - +0.534
-     - +0.156
-     - +0.156
-     - +0.193
+     - +0.795
+     - +0.454
+     - +0.454
+     - +0.365
 
-On the base layout every sample input and bin output meets its 4.63 ns ECO
-budget, ``smp_valid`` by only +0.044 ns. After the bin pins have moved north,
-the ECO's timing reads ``smp_valid`` at -0.074 ns, so the ECO resizes the
-delay cell that serves as its port buffer (``input557``, ``dlygate4sd3_1`` to
-``dlygate4sd2_1``), which brings it to +0.608 ns, and adds or moves no cell.
-``bin_ready`` keeps +0.156 ns of its 3.70 ns budget and is not touched. Over
-the whole ECO layout the ECO's own report, with the layout program's
-extraction, then reads -0.009 ns of setup at the slow corner and +0.055 ns of
-hold at the fast corner. The ECO's sign-off, with its own extraction and one
-corner a session, reads +0.045 ns and +0.062 ns on the same ends as run 99's
-and passes, and sign-off is the judge. The ECO's sign-off times the sample
-and bin ports against 3.70 ns rather than 4.63 ns (section Known limits), so
-this table is the reference for the ECO budgets.
+On the base layout every sample input but ``smp_valid`` meets its 4.63 ns
+ECO budget by at least +1.266 ns (``smp_data[28]``), and ``smp_valid`` misses
+it by 0.288 ns. After the bin pins have moved north, the ECO's timing reads
+``smp_valid`` at -0.391 ns, so the ECO resizes one delay cell behind its port
+buffer (``rebuffer26440`` at x = 58.9, y = 1,128.8 µm, ``dlygate4sd3_1`` to
+``dlygate4sd2_1``), which brings it to +0.346 ns and its hold at the fast
+corner to +0.240 ns, and adds or moves no cell. Every bin output meets 4.63 ns by at least
++0.313 ns (``bin_data[21]``), and ``bin_ready`` keeps +0.454 ns of its 3.70 ns
+budget and is not touched.
+
+Over the whole ECO layout the ECO's report, with the layout program's
+extraction, reads -0.369 ns of setup at the slow corner and +0.033 ns of hold
+at the fast corner. At one step of run 125's mending stage that extraction
+read the worst end at -0.387 ns where sign-off's read -0.161 ns (run record
+32), and the ECO changes no cell near that end. The ECO's sign-off has not
+been run on run 130, so its slack at that end is not given here. The ECO's
+sign-off times the sample and bin ports against 3.70 ns rather than 4.63 ns
+(section Known limits), so this table is the reference for the ECO budgets.
 
 **Timing models.** Each Liberty view models the block at one corner: the setup
 and hold constraints of every input and the delay of every output, each
 against its clock pin, so the insertion above is inside them. The views are
 written from an SDC without ``set_driving_cell``, so the chip's own drivers
 set the input slews. Paths through an SRAM do not reach a port, so the port
-figures of the models rest on standard cells alone.
+figures of the models rest on standard cells alone. The internal setup miss
+of run 125 is not in them.
 
-On run 99 the slow model gives ``clk`` to ``bin_data[5]``, the latest bin
-output in sign-off's timing, as 3.63 ns at zero clock slew and 10 fF.
-Sign-off's extraction has that output valid 4.11 ns after the edge at the pin,
+On run 125 the slow model gives ``clk`` to ``bin_data[21]``, the latest bin
+output in sign-off's timing, as 3.69 ns at zero clock slew and 10 fF.
+Sign-off's extraction has that output valid 4.10 ns after the edge at the pin,
 with OCV and the assumed ``clkbuf_8`` clock driver. The difference has not
 been broken down, so the output figures of the table above are the
 reference, not the models' output arcs.
@@ -416,27 +418,30 @@ every strap (positions in the supply table under Pins). Each SRAM's own met4
 ring is joined to the met5 straps that cross it. Signals stay on met1 to met4,
 so met5 carries only the supply.
 
+The figures come from the power and IR analysis of run 125's whole sign-off
+(the clock tree's share is the sum over the instances of sign-off's clock
+group in its power report):
+
 ===============================================  ================================  ====
 item                                             figure                            run
 ===============================================  ================================  ====
-power at the workload, typical corner            273.0 mW (estimate)               99
-of which in the clock tree                       63.9 mW (estimate)                99
-of which in the eleven macros                    67.2 mW (estimate)                99
+power at the workload, typical corner            272.8 mW (estimate)               125
+of which in the clock tree                       63.9 mW (estimate)                125
+of which in the eleven macros                    67.2 mW (estimate)                125
 macro power assumed, added to each macro         3 mW a macro, 33 mW in all        n/a
-static IR drop, VDD                              2.67 mV, 0.148% (estimate)        99
-static IR drop, VSS                              2.59 mV, 0.144% (estimate)        99
+static IR drop, VDD                              2.65 mV, 0.147% (estimate)        125
+static IR drop, VSS                              2.59 mV, 0.144% (estimate)        125
 IR drop limit, this block's share                3% a rail, 54 mV                  n/a
 ===============================================  ================================  ====
 
-Run 100's sign-off gives the same figures. Sign-off's IR analysis feeds each
-rail over its block pins, the met5 straps, so the chip grid's own drop adds
-to these. The worst VDD drop is at a clock trunk buffer beside the ``clk``
-pin and the worst VSS drop at ``u_out_ram``. The clock tree takes 63.9 mW, as
-on run 94, which is 16.8 mW less than run 67's (80.7 mW), mostly in padding
-and leaf buffers (specification, Clock structure of release 1.1). The macros'
-power comes from their typical-only view plus the 3 mW assumed for each, and
-the activity comes from a simulation without cell delays, which leaves glitch
-power out. The power and IR figures are therefore estimates.
+The worst VDD drop is at a clock trunk buffer beside the ``clk`` pin and the
+worst VSS drop at ``u_out_ram``.
+
+Sign-off's IR analysis feeds each rail over its block pins, the met5 straps,
+so the chip grid's own drop adds to these. Run 130 has not been measured. The
+macros' power comes from their typical-only view plus the 3 mW assumed for
+each, and the activity comes from a simulation without cell delays, which
+leaves glitch power out. The power and IR figures are therefore estimates.
 
 
 Scan
@@ -452,26 +457,26 @@ chain  flops   notes
 7      3,101   ends on the ``cfg_clk`` registers after one lock-up latch
 =====  ======  =======================================================
 
-Every scan flop of the block is on a chain, 24,808 in all (run 99). The 130
-spare flops are placed after the chains are stitched and are on none. The
-core clock's flops come first and the register port's last, so only chain 7
-changes clock, and there the latch ``scan_lockup_7`` (``dlxtn_2``) holds the
-last core flop's data until the next edge has passed. No chain ends on a
-synchronizer's first stage. Shift runs at 25 MHz with both clocks in phase.
-Each ``scan_out`` pin is driven through an AND gate with ``scan_mode`` and a
-port buffer at the pin, so it stays at 0 in functional mode, as in the RTL.
-The project's scan shift simulation passes a random pattern through every
-chain and fails on a netlist with a chain cut. It passes on the netlist of
-run 99 (8 chains, 65 bits each checked). Capture patterns were not generated.
+Every scan flop of the block is on a chain, 24,808 in all (run 125, floorplan
+check). The 134 spare flops are placed after the chains are stitched and are
+on none. The core clock's flops come first and the register port's last, so
+only chain 7 changes clock, and there the latch ``scan_lockup_7``
+(``dlxtn_4``) holds the last core flop's data until the next edge has passed.
+No chain ends on a synchronizer's first stage. Shift runs at 25 MHz with both
+clocks in phase. Each ``scan_out`` pin is driven through an AND gate with
+``scan_mode`` and a port buffer at the pin, so it stays at 0 in functional
+mode, as in the RTL. The project's scan shift simulation passes a random
+pattern through every chain and fails on a netlist with a chain cut. It has
+not been run on the netlist of run 125. Capture patterns were not generated.
 
 
 Spare cells
 -----------
 
-The base layers hold 65 clusters of spare cells, so that a later change of
+The base layers hold 67 clusters of spare cells, so that a later change of
 function can be made in metal alone (specification, section Spare cells).
 ``dme_pim_eco`` moves no cell, so it holds the same spares in the same places.
-On run 99 they are 1,885 cells in 16,347 µm², 1.08% of the 1,509,809 µm² of
+On run 125 they are 1,943 cells in 16,850 µm², 1.10% of the 1,529,742 µm² of
 standard cells. Every cluster holds the same 29 cells:
 
 ===============================================================  =====
@@ -496,91 +501,60 @@ have their resets tied high and their clock, data, scan and enable pins low,
 so they hold their state and draw no clock power. The spares are inserted
 after timing-driven placement and scan stitching, legalized with the other
 cells and then fixed, and the logic cells and tie nets are marked
-dont_touch. The tree, route and final stages each check that every spare
-keeps its master, place and orientation, and on run 99 all 1,885 did. A fix
-moves a spare's pins from the tie nets to the nets that it needs, and routes
-the new wires.
+dont_touch. The tree, route, mending and final stages each check that every
+spare keeps its master, place and orientation, and on run 125 all 1,943 did.
+A fix moves a spare's pins from the tie nets to the nets that it needs, and
+routes the new wires.
 
 **Reach.** Every register must lie within 300 µm (Manhattan, centre to
 centre) of every cell of one complete cluster. ``make spare-reach`` measures
 this on the final layout and fails on a register beyond it, on an incomplete
 or unfixed cluster, or on a spare pin that is not on its own cluster's tie
-net. On run 99 all 65 clusters are complete, and the farthest register,
-``g_lane[3].u_bin_lane.ri_high[10]``, lies 282.3 µm from every cell of
-cluster 25. The reach was planned for a fix that adds a few tenths of a ns to
-a path. Revision 2's fix ends on registers with less slack than its wires
-cost and misses setup (section Revisions), so the ends of a later fix must be
-timed against the distance to their cluster before the fix is made.
-
-Cluster 57 is not compact. Its cells stand in three groups, near
-(227, 1,093) µm, (922, 1,093) µm and (572, 1,447) µm, up to about 700 µm
-apart. It is the nearest complete cluster of no register, so no reach rests
-on it, and a fix should take its cells as single spares, if at all.
+net. On run 125 all 67 clusters are complete, and the farthest register,
+``bin_rel[4]``, lies 279.4 µm from every cell of cluster 3. The widest
+cluster (63) spans 94.5 µm and the tallest (56) 57.1 µm. The reach was
+planned for a fix that adds a few tenths of a ns to a path, so the ends of a
+fix must be timed against the distance to their cluster before the fix is
+made (design review, rows M1 and M2).
 
 The map lists each cluster by the centre of its cells, with the unit that it
 was placed for and the number of registers for which it is the nearest
-complete cluster. ``make spare-map`` writes it from the final DEF of run 99,
-and it holds for both base revisions.
+complete cluster. ``make spare-map`` writes it from the final DEF of run 125,
+and it holds for both revisions.
 
 .. include:: spares_dme_pim.rst
-
-Revision 2's change takes 35 spares from eight clusters (run 120, run record
-30). In ``dme_pim_mfix`` and ``dme_pim_eco_mfix`` these cells are used, and
-every other spare, those of the same clusters included, is still free:
-
-========  ==================================================================  ===============================
-cluster   spares used                                                         function
-========  ==================================================================  ===============================
-2         ``nor4_1``, ``nor3_1``, ``nand2_2``, ``nor2_2``, ``a31o_1``          lane 0, reliability floor
-11        the same five and ``buf_4``                                         lane 1, reliability floor
-20        the same five and ``buf_4``                                         lane 2, reliability floor
-22        the same five and ``buf_4``                                         lane 3, reliability floor
-44        ``nor4_1``, ``buf_4``                                               address bits 2, 3, 6 and 7
-51        ``nor2_2``, ``buf_4``                                               address bits 4 and 5
-28        ``nor4_1``, ``nand3_1``, ``buf_4``                                  address bits 0, 1, 8 and 9,
-                                                                              the address select
-56        ``inv_2``, ``a21oi_2``, ``inv_4``, ``and2_2``, ``mux2_2``           ``read_data[9:8]`` scan inputs
-========  ==================================================================  ===============================
 
 
 Hand-off views
 --------------
 
-The views to integrate are committed in ``views/``, one folder a revision
-(``views/dme_pim`` and ``views/dme_pim_eco``, and the fixed revisions
-below). Each holds the LEF abstract,
+The views are committed in ``views/``, one folder a revision
+(``views/dme_pim`` and ``views/dme_pim_eco``). Each holds the LEF abstract,
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
-``NAME_shift.sdc``). The committed views are those of release 1.2's base
-revisions, ``dme_pim`` from run 99 and ``dme_pim_eco`` from run 100, as the
-folder's own README states. Release 1.1's views, from runs 94 and 95, are
-the ones of commit ``58e9030``, and release 1.0's, from runs 67 and 68, the
-ones of commit ``92f09c3``. They are generated, never edited, and sign-off's
+``NAME_shift.sdc``). The committed views are those of release 1.3,
+``dme_pim`` from run 125 and ``dme_pim_eco`` from run 130. Neither layout is
+signed off, as the folder's own README states, and the views must not be
+integrated until one is. Release 1.2's views, from runs 99, 100, 120 and 121,
+are the ones of commit ``6fd6f87``, release 1.1's, from runs 94 and 95, the
+ones of commit ``58e9030``, and release 1.0's, from runs 67 and 68, the ones
+of commit ``92f09c3``. They are generated, never edited, and sign-off's
 ``rebuilt`` check compares every committed file with the view just built.
 GDS, DEF, netlists and SPEF are too large to commit, so they are built from
 the same layouts by ``make views``.
 
-The fixed revisions' views, from runs 120 and 121, are committed as well
-(``views/dme_pim_mfix`` and ``views/dme_pim_eco_mfix``), so that sign-off's
-``rebuilt`` check covers them. Those revisions are not signed off, the
-folder's README says so, and their views must not be integrated.
-
 ==============================================  ======================================================================
 target                                          views
 ==============================================  ======================================================================
-``make views``                                  all four revisions, into ``build/views``
+``make views``                                  both revisions, into ``build/views``
 ``make views-base``                             ``dme_pim``, from the routed database of the base flow
 ``make views-eco``                              ``dme_pim_eco``, from the ECO's database; fails when the ECO has not
                                                 been built
-``make views-mfix``, ``make views-eco_mfix``    the fixed revisions, from the databases of ``make mfix``
 ``make release-views``                          copies each revision's views into ``views/`` and names the release and
-                                                runs (``RELEASE`` and ``RELEASE_RUN_base``, ``RELEASE_RUN_eco``,
-                                                ``RELEASE_RUN_mfix``, ``RELEASE_RUN_eco_mfix``)
+                                                runs (``RELEASE``, ``RELEASE_RUN_base`` and ``RELEASE_RUN_eco``);
+                                                ``RELEASE_UNSIGNED`` names the revisions that are not signed off,
+                                                which the folder's README then marks
 ==============================================  ======================================================================
-
-``make release-views`` copies the views of all four revisions, and
-``RELEASE_UNSIGNED`` names those whose layouts are not signed off, which the
-folder's README then marks.
 
 Each revision gets:
 
@@ -593,13 +567,12 @@ Each revision gets:
 * SPEF at each corner.
 * The SDC of each mode (``func`` and ``shift``).
 
-The views of both base revisions were built from runs 99 and 100, and the
-view check of ``make views`` passes on both. It compares the 229 pins of the
-LEF with the DEF, and it finds in each Liberty view the two clocks, 124
-inputs with setup checks (with hold checks on all but ``rst_n`` and
-``cfg_rst_n``) and 78 outputs with clock arcs, whose delays it compares
-between neighbouring corners. The 13 inputs ``cfg_wdata[19]`` to
-``cfg_wdata[31]`` reach no cell, so they have no arcs.
+The views of both revisions were built from runs 125 and 130, and the view
+check passes on both. It compares the 229 pins of the LEF with the DEF, and it
+finds in each Liberty view the two clocks, 124 inputs with setup checks (with
+hold checks on all but ``rst_n`` and ``cfg_rst_n``) and 78 outputs with clock
+arcs, whose delays it compares between neighbouring corners. The 13 inputs
+``cfg_wdata[19]`` to ``cfg_wdata[31]`` reach no cell, so they have no arcs.
 
 The SRAMs have only a typical view. Timing inside the block at the slow and
 fast corners uses it with a 10% derate, so every figure that rests on an SRAM
@@ -609,43 +582,44 @@ path in those views is an estimate.
 Known limits
 ------------
 
-* The metal-fixed revisions miss setup on lanes 1 to 3 by up to 0.682 ns
-  (runs 120 and 121) and are not signed off (section Revisions). Only ``dme_pim`` and ``dme_pim_eco`` are to be
-  integrated.
-* Hold at the fast corner is +0.062 ns in sign-off on runs 99 and 100. The
-  route stage mends the last hold misses on an extraction made as sign-off's,
-  because its own extraction read one SRAM address path 0.18 ns slower on
-  run 94 (run record 27). That difference was not measured again on run 99.
-* Sign-off's RTL check passes on run 99, but it proves the next states of
-  23,223 of the RTL's 24,695 registers and rests the other 1,472 on 64
-  random runs of 20,000 cycles. Every output, clock, reset and macro input is
-  proved.
+* Run 125 misses setup at the slow corner by 0.138 ns on one pulse detector
+  end, and run 130 keeps it (section Port budgets). The end's adder cells were
+  spread by legalization round the top-left corner of ``u_est_ram1``, where
+  the west column holds 82.2% of its free area on the finished layout (75.5%
+  at placement, against the 80% that the floorplan check allows there). The
+  route stage's late repairs fill that corner further.
+* Shift-mode hold at the fast corner keeps +0.011 ns on run 125, from
+  ``u_pim_regs.req_port`` to ``u_pim_regs.u_req_sync.meta``, under the
+  project's 0.020 ns aim. The route stage repairs shift hold on its own
+  extraction, so no step holds that margin. Functional hold is +0.053 ns.
+* Sign-off's RTL check proved the next states of 23,223 of the RTL's 24,695
+  registers on release 1.2's run 99 and rested the others on 64 random runs
+  of 20,000 cycles, and it has not been measured on run 125.
 * DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
   check density.
-* The core clock's insertion is 5.21 ns mean at the slow corner and 1.91 ns
-  at the fast one on run 99, above the 2.5 ns first planned and 0.14 ns above
-  release 1.0's (specification, Clock tree and I/O budgets). The port budgets
-  count from the clock at the pin and the port registers hang on taps of their
-  own (2.27 to 2.73 ns at the slow corner), so the insertion stays inside the
-  block's own timing.
+* The core clock's insertion is 5.50 ns mean at the slow corner and 2.01 ns
+  at the fast one on run 125 (sign-off's timing), above the 2.5 ns first
+  planned (specification, Clock tree and I/O budgets). The routed balance
+  added 972 padding buffers to the core taps. The port budgets count from the
+  clock at the pin and the port registers hang on taps of their own (2.34 to
+  2.62 ns at the slow corner), so the insertion stays inside the block's own
+  timing.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
   3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
   against its 4.63 ns. This fault of the command is listed with the pending
   sign-off items. ``make eco-budgets`` holds the ECO's SDC to 4.63 ns in its
-  place, and the ECO's port table (section Port budgets, run 100) gives the
+  place, and the ECO's port table (section Port budgets, run 130) gives the
   slack against those budgets.
 * The SRAMs have a typical timing view only, so every figure on a path
-  through a macro is an estimate. On run 99 the worst of these paths has
-  +0.216 ns of setup at the slow corner (into ``din0[20]`` of
-  ``u_est_ram3``), and the read paths into the capture registers have at
-  least +2.679 ns (sign-off's extraction). The power, the macros' share of it
-  and the IR drop are estimates for the same reason.
-* Every data input carries its own hold delay behind its port buffer, 458
-  delay cells on run 99, because the port registers are clocked about 1 ns
+  through a macro is an estimate, as are the power, the macros' share of it
+  and the IR drop.
+* Every data input carries its own hold delay behind its port buffer, 515
+  delay cells on run 125, because the port registers are clocked about 1 ns
   after the pin at the fast corner while the minimum input delay is 0.
   A positive minimum input delay from the top level would allow most of it to
   be removed.
-* The slow timing model puts the output delays earlier than sign-off's timing
-  does (section Port budgets), and the cause was not found.
+* The project's equivalence job proves the final netlist of run 125 equal to
+  the RTL. Its clock report, scan shift simulation, ``make eco-pins`` and the
+  ECO's checks (``make eco-checks``) have not been run on runs 125 and 130.
 * No capture patterns were generated.
