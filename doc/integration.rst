@@ -21,10 +21,10 @@ Those of run 130 come from the ECO's own reports.
 **Neither layout is signed off.** One setup end of run 125 misses by
 0.138 ns at the slow corner, from ``u_pulse_det.near[3][1]`` to
 ``u_pulse_det.metric_x[0][17]``, and run 130 keeps the same cells on it. The
-miss stands among the pending sign-off items. Run 125's whole sign-off had
-not ended when these figures were taken, so its verdict is not given here.
-DRC and LVS were clean on release 1.2's run 99 and have not been measured on
-run 125.
+miss stands among the pending sign-off items. Run 125's whole sign-off ends
+OPEN: 29 checks pass, DRC and LVS among them, the slack check is open on that
+one end, and four checks do not apply to this block. The ECO's sign-off has
+not been run on run 130.
 
 For the chip this means:
 
@@ -380,9 +380,8 @@ Over the whole ECO layout the ECO's report, with the layout program's
 extraction, reads -0.369 ns of setup at the slow corner and +0.033 ns of hold
 at the fast corner. At one step of run 125's mending stage that extraction
 read the worst end at -0.387 ns where sign-off's read -0.161 ns (run record
-32), and the ECO changes no cell near that end. The ECO's sign-off has not
-been run on run 130, so its slack at that end is not given here. The ECO's
-sign-off times the sample and bin ports against 3.70 ns rather than 4.63 ns
+32), and the ECO changes no cell near that end, so run 130's sign-off slack
+there is not known. The ECO's sign-off times the sample and bin ports against 3.70 ns rather than 4.63 ns
 (section Known limits), so this table is the reference for the ECO budgets.
 
 **Timing models.** Each Liberty view models the block at one corner: the setup
@@ -418,9 +417,8 @@ every strap (positions in the supply table under Pins). Each SRAM's own met4
 ring is joined to the met5 straps that cross it. Signals stay on met1 to met4,
 so met5 carries only the supply.
 
-The figures come from the power and IR analysis of run 125's whole sign-off
-(the clock tree's share is the sum over the instances of sign-off's clock
-group in its power report):
+The figures come from run 125's whole sign-off, whose power and IR checks
+pass:
 
 ===============================================  ================================  ====
 item                                             figure                            run
@@ -592,9 +590,9 @@ Known limits
   ``u_pim_regs.req_port`` to ``u_pim_regs.u_req_sync.meta``, under the
   project's 0.020 ns aim. The route stage repairs shift hold on its own
   extraction, so no step holds that margin. Functional hold is +0.053 ns.
-* Sign-off's RTL check proved the next states of 23,223 of the RTL's 24,695
-  registers on release 1.2's run 99 and rested the others on 64 random runs
-  of 20,000 cycles, and it has not been measured on run 125.
+* Sign-off's RTL check passes on run 125, but it proves the next states of
+  23,227 of the RTL's 24,695 registers and rests the other 1,468 on its
+  random runs. Every output and every register's clock is proved.
 * DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
   check density.
 * The core clock's insertion is 5.50 ns mean at the slow corner and 2.01 ns
