@@ -134,3 +134,53 @@ session of its own, and the flow gate judges all eight figures. On run 125:
 Shift-mode hold at ff keeps only 11 ps, on ``u_pim_regs.req_port`` to
 ``u_req_sync.meta``. The route stage repairs shift hold on the router's own
 extraction, so that margin is not held by any step.
+
+Sign-off of runs 125 and 130
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` built the ECO (run 130) and the
+views, ran each whole sign-off on 4 cores, one after the other, and then
+``make -k checks eco-checks``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dme_pim (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+   peak memory: 40.98 GiB of resident memory in the process tree, 67.7 min, exit 0
+   SIGNOFF OPEN dme_pim_eco (not signed off): 30 passed; open: slack; not applicable: levels, faults, record
+   peak memory: 42.56 GiB of resident memory in the process tree, 74.8 min, exit 0
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.1372 ns (at least 0), u_pulse_det.near[3][1]$_DFF_P_/Q to u_pulse_det.metric_x[0][17]$_DFF_P_/D
+
+Every other check passed on both, DRC, LVS, the RTL check, equiv and, on run
+130, frozen among them. The project's checks passed and failed each on its
+bad input:
+
+.. code-block:: text
+
+   func   ss      core_skew   0.398   0.398    0.00 to 0.45   pass
+   func   ff      core_skew   0.243   0.243    0.00 to 0.25   pass
+   clock report: PASS
+   spare reach: PASS
+   ECO PINS PASS: worst ECO output slack +0.242 ns
+   ECO BUDGETS PASS: 0 failed
+   flow gate: pass
+
+===================================  ======================  ======================
+figure (``dme_pim``)                 1.2 (run 99)            1.3 (run 125)
+===================================  ======================  ======================
+setup at ss                          +0.045 ns               -0.137 ns (listed)
+hold at ff, both modes               +0.062 ns               +0.011 ns (shift)
+power at the workload                273.0 mW                272.8 mW
+clock group                          63.9 mW                 63.9 mW
+static IR drop, VDD                  0.148%                  0.147%
+standard-cell utilization, routed    67.03%                  67.89%
+west column, finished                80.1%                   82.2%
+spare cells                          1,885 in 65 clusters    1,943 in 67 clusters
+placed cells                         132,044                 134,645
+sign-off peak memory, time           41.2 GiB, 47 min        41.0 GiB, 67.7 min
+===================================  ======================  ======================
+
+Shift-mode hold at ff (+0.011 ns) meets the limit but not the project's
++0.020 ns aim. CI on a clean clone was not run at this commit. Its flow step
+now runs the mending stage after a 31-minute route stage, so CI takes well
+over its 30-minute aim.
