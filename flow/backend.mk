@@ -48,9 +48,24 @@ STAMP_FILES_pnr_mend = $(PNR_DIR)/4_route.odb $(PNR_DIR)/2_place_spares.txt $(SD
 STAMP_SETTINGS_pnr_mend = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
 $(BUILD)/pnr_mend.inputs: $(PNR_DIR)/4_route.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
-$(PNR_DIR)/4_mend.odb: private pnr_environment += $(backend_environment) PNR_EXTRACT="$(EXTRACT)"
-$(PNR_DIR)/4_mend.odb: $(BUILD)/pnr_mend.inputs
+# Its last extraction, of the database that it writes, is the next stage's start.
+MEND_OUTPUTS := $(PNR_DIR)/4_mend.odb $(PNR_DIR)/4_mend_end_slow.spef $(PNR_DIR)/4_mend_end_fast.spef
+$(MEND_OUTPUTS): private pnr_environment += $(backend_environment) PNR_EXTRACT="$(EXTRACT)"
+$(MEND_OUTPUTS) &: $(BUILD)/pnr_mend.inputs
 	$(call run_pnr_stage,mend,4_mend)
+
+# USEFUL SKEW AND SHIFT HOLD
+# Ends still short of setup on sign-off's extraction get a later clock where their own paths allow,
+# and shift-mode hold is brought to its margin, on the mended database.
+STAMP_FILES_pnr_skew = $(MEND_OUTPUTS) $(PNR_DIR)/2_place_spares.txt $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) \
+    $(FAST_LIB) $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS) flow/skew.tcl flow/signoff_extraction.tcl flow/extract.tcl \
+    $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
+STAMP_SETTINGS_pnr_skew = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
+$(BUILD)/pnr_skew.inputs: $(MEND_OUTPUTS) $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
+
+$(PNR_DIR)/4_skew.odb: private pnr_environment += $(backend_environment) PNR_EXTRACT="$(EXTRACT)"
+$(PNR_DIR)/4_skew.odb: $(BUILD)/pnr_skew.inputs
+	$(call run_pnr_stage,skew,4_skew)
 
 # FILL, CHECKS AND OUTPUTS
 FINAL_SPEFS := slow $(PNR_DIR)/5_final.spef fast $(PNR_DIR)/5_final_fast.spef
@@ -75,10 +90,10 @@ endef
 run_final_timing = $(call run_final_step,$(PNR_RUN),final_timing,5_final_timing_$(1)_$(2),FINAL_MODE=$(1) \
     FINAL_CORNER=$(2) PNR_SRAM_LIBS="$(SRAM_LIBS)")
 
-STAMP_FILES_pnr_finish = $(PNR_DIR)/4_mend.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) \
+STAMP_FILES_pnr_finish = $(PNR_DIR)/4_skew.odb $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) \
     $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS) $(FINAL_SCRIPTS) $(BACKEND_SCRIPTS) $(PNR_SCRIPTS) $(PNR_HOOKS) tools/tools.mk
 STAMP_SETTINGS_pnr_finish = $(STAMP_SETTINGS_pnr) --setting "$(EXTRACT_VERSION)"
-$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_mend.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
+$(BUILD)/pnr_finish.inputs: $(PNR_DIR)/4_skew.odb $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 $(FINAL_OUTPUTS): private pnr_environment += $(backend_environment)
 $(FINAL_OUTPUTS) &: $(BUILD)/pnr_finish.inputs
@@ -106,10 +121,11 @@ $(PNR_DIR)/5_final.gds: $(BUILD)/gds.inputs
 $(PNR_DIR)/layout_routed.png: $(PNR_DIR)/5_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@
 
-.PHONY: cts route mend finish gds layout-picture-routed
+.PHONY: cts route mend skew finish gds layout-picture-routed
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.odb
 mend: $(PNR_DIR)/4_mend.odb
+skew: $(PNR_DIR)/4_skew.odb
 finish: $(FINAL_OUTPUTS)
 gds: $(PNR_DIR)/5_final.gds
 layout-picture-routed: $(PNR_DIR)/layout_routed.png

@@ -13,7 +13,7 @@ set started [clock seconds]
 define_corners slow fast
 foreach lib [concat $slow_libs $sram_libs] { read_liberty -corner slow $lib }
 foreach lib [concat $fast_libs $sram_libs] { read_liberty -corner fast $lib }
-read_db $results/4_mend.odb
+read_db $results/4_skew.odb
 
 set summary [open $reports/5_final.txt w]
 
