@@ -21,7 +21,7 @@ def name_value(text):
     return name, value
 
 
-AIM_GROUPS = ('core_skew', 'west', 'east', 'sram_lead', 'cfg_offset')
+AIM_GROUPS = ('core_skew', 'skewed', 'west', 'east', 'sram_lead', 'cfg_offset')
 
 
 def aim(text):
@@ -47,17 +47,54 @@ def die_middle(def_path):
     raise ValueError(f'{def_path}: no DIEAREA ahead of the components')
 
 
-def group_figures(clocks, pairs, middle_um):
-    """Figures of the clk groups and the register-port clock, in ns, from one corner's measurement."""
+def skewed_pins(def_path, prefix):
+    """Register clock pins on the DEF's nets whose names start with prefix: the flow's useful-skew pads."""
+    pins = set()
+    if not prefix:
+        return pins
+    in_nets = False
+    net = None
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'NETS':
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if words[0] == 'END' and len(words) > 1 and words[1] == 'NETS':
+                break
+            if words[0] == '-':
+                net = words[1]
+            if net and net.startswith(prefix):
+                for instance, pin in re.findall(r'\(\s+(\S+)\s+(\S+)\s+\)', line):
+                    if pin == 'CLK':
+                        pins.add(instance.replace('\\', '') + '/CLK')
+            if line.rstrip().endswith(';'):
+                net = None
+    return pins
+
+
+def group_figures(clocks, pairs, middle_um, skewed=frozenset()):
+    """Figures of the clk groups and the register-port clock, in ns, from one corner's measurement.
+    Registers whose clock pins are in skewed are left out of the core spread and form a group of
+    their own: their arrival after the latest of the other core registers."""
     clock = clocks.get('clk')
     if clock is None:
         raise ValueError('clk reaches no register')
     source = clock['source']
-    core = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and not sink[3]]
+    core = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and not sink[3] and sink[0] not in skewed]
+    late = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and not sink[3] and sink[0] in skewed]
+    if len(late) != len(skewed):
+        raise ValueError(f'{len(skewed)} registers on useful-skew nets, {len(late)} of them measured as core registers')
     west = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and sink[3] and sink[4] < middle_um]
     east = [sink[1] - source for sink in clock['sinks'] if sink[2] == 'flop' and sink[3] and sink[4] >= middle_um]
     figures = {
         'core_skew': (max(core) - min(core), max(core) - min(core), f'{len(core)} core registers'),
+        'skewed': ((min(late) - max(core), max(late) - max(core), f'{len(late)} registers with a later clock')
+                   if late else (0.0, 0.0, 'no register with a later clock')),
         'west': (min(west), max(west), f'{len(west)} registers') if west else None,
         'east': (min(east), max(east), f'{len(east)} registers') if east else None,
     }
@@ -169,9 +206,11 @@ def main():
     parser.add_argument('--spef', help='parasitics; without it they are estimated from placement')
     parser.add_argument('--rc', help='Tcl that sets the wire RC for estimated parasitics')
     parser.add_argument('--aim', action='append', type=aim, default=[],
-                        help='GROUP=CORNER:LOW:HIGH in ns; groups: core_skew, west, east, sram_lead, cfg_offset')
+                        help='GROUP=CORNER:LOW:HIGH in ns; groups: core_skew, skewed, west, east, sram_lead, cfg_offset')
     parser.add_argument('--port-extra', default='',
                         help='instances counted with the port registers although no port path reaches them')
+    parser.add_argument('--skewed-net', default='',
+                        help='prefix of the clock nets whose registers the flow clocks later on purpose')
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--timeout', type=int, default=1800, help='seconds for one corner and mode')
     parser.add_argument('--out', required=True, help='folder for the logs, measurements and table')
@@ -197,6 +236,7 @@ def main():
     rows = [header]
     over_limit = []
     middle = die_middle(arguments.def_file)
+    skewed = skewed_pins(arguments.def_file, arguments.skewed_net)
     group_rows = [('mode', 'corner', 'group', 'low ns', 'high ns', 'aim ns', 'result', 'over')]
     pair_rows = [('mode', 'corner', 'macro clock pin', 'side', 'registers', 'pin ns', 'registers ns', 'lead ns')]
     aimed = {(group, corner) for group, corner, _, _ in arguments.aim}
@@ -224,7 +264,7 @@ def main():
 
         # GROUPS AGAINST THEIR AIMS
         try:
-            figures, leads = group_figures(clocks, pairs, middle)
+            figures, leads = group_figures(clocks, pairs, middle, skewed)
         except ValueError as fault:
             problems.append(f'{mode} {corner}: {fault}')
             continue
@@ -267,7 +307,9 @@ def main():
     lines.append('')
     lines.append('Insertion delay runs from the clock pin to the clock pins of flops and macros, as late arrivals '
                  'with the SDC\'s derates. Core registers are the clk flops that no port path reaches; west and east '
-                 'are those that one does, by their side of the die; an SRAM clock pin\'s lead is the mean arrival '
+                 'are those that one does, by their side of the die. Core registers on useful-skew nets are left out '
+                 'of the core spread, and skewed gives their arrival after the latest other core register. '
+                 'An SRAM clock pin\'s lead is the mean arrival '
                  'of the registers that capture its read data (or launch its inputs) less its own.')
     lines += problems
     lines += over_limit

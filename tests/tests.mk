@@ -102,10 +102,12 @@ TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 # The aims of the specification's clock tree section, in ns at the slow and
-# fast corners: the spread of the core registers, the window of each port
-# group, each SRAM clock pin's lead on its registers, and the register-port
-# clock's mean against the core registers'.
+# fast corners: the spread of the core registers, the arrival of the registers
+# that the skew stage clocks later after the latest other core register, the
+# window of each port group, each SRAM clock pin's lead on its registers, and
+# the register-port clock's mean against the core registers'.
 CLOCK_AIMS := core_skew=ss:0:0.45 core_skew=ff:0:0.25 \
+    skewed=ss:-0.45:0.30 skewed=ff:-0.25:0.15 \
     west=ss:1.5:2.9 west=ff:0.5:1.5 \
     east=ss:1.8:2.9 east=ff:0.6:1.5 \
     sram_lead=ss:-0.15:0.6 sram_lead=ff:-0.1:0.35 \
@@ -116,7 +118,9 @@ CLOCK_PORT_EXTRA := u_core_rst_sync.release_q*
 clock_report = python3 scripts/clock_report.py --program "$(CLOCK_REPORT_PROGRAM)" \
     --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
     $(addprefix --lef ,$(SRAM_LEFS)) $(addprefix --macro-lib ,$(SRAM_LIBS)) \
-    $(addprefix --aim ,$(CLOCK_AIMS)) --port-extra '$(CLOCK_PORT_EXTRA)'
+    $(addprefix --aim ,$(CLOCK_AIMS)) --port-extra '$(CLOCK_PORT_EXTRA)' --skewed-net $(CLOCK_SKEWED_NET)
+# The skew stage's pads drive nets of this name.
+CLOCK_SKEWED_NET := clknet_skew
 
 .PHONY: clock-report clock-report-bad
 checks: clock-report clock-report-bad
@@ -141,6 +145,25 @@ clock-report-bad: $(FINAL_DEF)
 	    --mode func=$(SDC_FUNC) --out $(CLOCK_DIR)/bad > $(CLOCK_DIR)/bad.txt
 	grep -h 'east: .* outside its aim' $(CLOCK_DIR)/bad.txt
 	@echo "clock-report-bad: the report failed on the misclocked port register, as it must"
+	$(MAKE) --no-print-directory clock-report-bad-skew
+
+# It must also fail on a copy of the layout and its parasitics whose useful-skew
+# nets have another name, so that their registers count in the core spread, and
+# on the layout itself with the skewed registers' aim at ss lowered to 0.05 ns.
+# Both fail only where the layout has registers on useful-skew nets.
+.PHONY: clock-report-bad-skew
+clock-report-bad-skew: $(FINAL_DEF)
+	grep -q -- '- $(CLOCK_SKEWED_NET)' $(FINAL_DEF)
+	mkdir -p $(CLOCK_DIR)/bad_skew
+	sed 's/$(CLOCK_SKEWED_NET)/clknet_renamed/g' $(FINAL_DEF) > $(CLOCK_DIR)/bad_skew/bad.def
+	sed 's/$(CLOCK_SKEWED_NET)/clknet_renamed/g' $(FINAL_SPEF) > $(CLOCK_DIR)/bad_skew/bad.spef
+	! $(clock_report) --def $(CLOCK_DIR)/bad_skew/bad.def --spef $(CLOCK_DIR)/bad_skew/bad.spef \
+	    --corner ss=$(SLOW_LIB) --mode func=$(SDC_FUNC) --out $(CLOCK_DIR)/bad_skew/renamed > $(CLOCK_DIR)/bad_skew/renamed.txt
+	grep -h 'func ss core_skew: .* outside its aim' $(CLOCK_DIR)/bad_skew/renamed.txt
+	! $(clock_report) --def $(FINAL_DEF) --spef $(FINAL_SPEF) --corner ss=$(SLOW_LIB) --mode func=$(SDC_FUNC) \
+	    --aim skewed=ss:-0.45:0.05 --out $(CLOCK_DIR)/bad_skew/tight > $(CLOCK_DIR)/bad_skew/tight.txt
+	grep -h 'func ss skewed: .* outside its aim of -0.45 to 0.05' $(CLOCK_DIR)/bad_skew/tight.txt
+	@echo "clock-report-bad-skew: the report failed on both, as it must"
 
 CLEAN_DIRS += $(CHECK_DIR)
 
