@@ -153,15 +153,15 @@ The clock arrivals after the edge at the pin on run 132, from sign-off's
 timing of that layout (its own extraction, one corner a session, functional
 mode), are:
 
-=====================================  =========  =====================================  =====================================
-registers                              count      slow corner (ns)                       fast corner (ns)
-=====================================  =========  =====================================  =====================================
-core                                   24,545     SIGNOFF_FIGURE(core arrivals, ss)      SIGNOFF_FIGURE(core arrivals, ff)
-padded registers (useful skew)         2          SIGNOFF_FIGURE(padded arrivals, ss)    SIGNOFF_FIGURE(padded arrivals, ff)
-west ports and the reset release       128        SIGNOFF_FIGURE(west arrivals, ss)      SIGNOFF_FIGURE(west arrivals, ff)
-north-east ports                       63         SIGNOFF_FIGURE(north-east, ss)         SIGNOFF_FIGURE(north-east, ff)
-``cfg_clk``                            70         SIGNOFF_FIGURE(cfg_clk mean, ss)       SIGNOFF_FIGURE(cfg_clk mean, ff)
-=====================================  =========  =====================================  =====================================
+=====================================  =========  ===========================  ===========================
+registers                              count      slow corner (ns)             fast corner (ns)
+=====================================  =========  ===========================  ===========================
+core                                   24,545     5.31 to 5.69, mean 5.50      1.92 to 2.10, mean 2.01
+padded registers (useful skew)         2          5.80                         2.08 to 2.09
+west ports and the reset release       128        2.34 to 2.62                 0.85 to 0.94
+north-east ports                       63         2.56 to 2.61                 0.96 to 0.98
+``cfg_clk``                            70         mean 5.28                    mean 1.85
+=====================================  =========  ===========================  ===========================
 
 The project's clock report holds each group to the specification's aims
 (section Clock tree and I/O budgets) on the flow's extraction of run 132, in
@@ -229,8 +229,8 @@ slew or capacitance limits. The next setup ends at the slow corner are
 +0.10 ns. In shift mode the tester drives both clocks in phase, so the
 register port's request crossing into the core, ``u_pim_regs.req_port`` to
 ``u_pim_regs.u_req_sync.meta``, is timed there, and it carries one hold buffer.
-Sign-off's timing of run 132 reads SIGNOFF_FIGURE(worst setup at ss and its
-end) and SIGNOFF_FIGURE(worst functional hold at ff and its end).
+Sign-off's timing of run 132 reads the same setup end at +0.021 ns and the
+same hold end at +0.055 ns at the fast corner in both modes.
 
 The port figures below are the worst port of each group on run 132, from
 sign-off's timing of that layout (its own extraction, one corner a session).
@@ -240,11 +240,13 @@ figures of the sample and bin ports come from the ECO's report on the base
 layout instead, which times every such port against the ECO budgets with the
 layout program's extraction. The base budgets are 0.93 ns looser, so 0.93 ns
 is added to the setup slack of the ports whose budget the ECO changes. On the
-bin outputs, which both sources time in full, they agree within
-SIGNOFF_FIGURE(difference on the bin outputs). The time at the pin is what the
-block needs at the slow corner: the latest arrival of an input after the clock
-edge (budget plus slack), or the time after the edge by which an output is
-valid (period less uncertainty, budget and slack).
+bin outputs, which both sources time in full, they agree within 0.001 ns. For
+the other inputs the figure is the worst among the ends whose worst path
+starts at the port, so a tighter path into an end whose worst path starts
+inside the block would not be seen. The time at the pin is what the block
+needs at the slow corner: the latest arrival of an input after the clock edge
+(budget plus slack), or the time after the edge by which an output is valid
+(period less uncertainty, budget and slack).
 
 .. list-table:: port budgets, ``dme_pim``, run 132
    :header-rows: 1
@@ -267,23 +269,23 @@ valid (period less uncertainty, budget and slack).
      - ``clk``
      - 3.70
      - 3.70
-     - SIGNOFF_FIGURE(smp_ready setup)
-     - SIGNOFF_FIGURE(smp_ready valid time)
-     - SIGNOFF_FIGURE(smp_ready hold)
+     - +1.200
+     - 4.08 valid
+     - +1.219
    * - ``est_valid``, ``est_last``, ``est_stream``, ``est_bin``, ``est_data``
      - ``clk``
      - 4.17
      - 4.17
-     - SIGNOFF_FIGURE(estimate inputs setup)
-     - SIGNOFF_FIGURE(estimate inputs latest arrival)
-     - SIGNOFF_FIGURE(estimate inputs hold)
+     - +1.139
+     - 5.31 latest arrival
+     - +0.161
    * - ``est_ready``
      - ``clk``
      - 4.17
      - 4.17
-     - SIGNOFF_FIGURE(est_ready setup)
-     - SIGNOFF_FIGURE(est_ready valid time)
-     - SIGNOFF_FIGURE(est_ready hold)
+     - +0.550
+     - 4.26 valid
+     - +1.274
    * - ``bin_ready``
      - ``clk``
      - 3.70
@@ -302,26 +304,26 @@ valid (period less uncertainty, budget and slack).
      - ``cfg_clk``
      - 16
      - 16
-     - SIGNOFF_FIGURE(register port inputs setup)
-     - SIGNOFF_FIGURE(register port inputs latest arrival)
-     - SIGNOFF_FIGURE(register port inputs hold)
+     - +19.731
+     - 35.73 latest arrival
+     - +0.100
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 16
      - 16
-     - SIGNOFF_FIGURE(register port outputs setup)
-     - SIGNOFF_FIGURE(register port outputs valid time)
-     - SIGNOFF_FIGURE(register port outputs hold)
+     - +16.153
+     - 7.57 valid
+     - +2.064
    * - ``scan_in`` (functional mode)
      - ``clk``
      - 6.5
      - 6.5
-     - SIGNOFF_FIGURE(scan_in setup)
-     - SIGNOFF_FIGURE(scan_in latest arrival)
-     - SIGNOFF_FIGURE(scan_in hold)
+     - +0.151
+     - 6.65 latest arrival
+     - +0.212
 
 The worst sample input on run 132 is ``smp_valid``, the worst estimate input
-SIGNOFF_FIGURE(worst estimate input) and the worst bin output
+``est_valid`` (``est_bin[3]`` for hold) and the worst bin output
 ``bin_data[21]``. In shift mode every port has 16 ns against the 40 ns tester
 clock. The scan outputs read +14.562 ns of setup slack at the slow corner
 (``scan_out[7]``), and the worst hold in shift is +0.055 ns at the fast
@@ -331,7 +333,7 @@ they assert asynchronously.
 
 The scan inputs are timed in the functional mode as well, with 6.5 ns at the
 pin, although ``scan_en`` at 0 keeps them from every register. The tightest is
-SIGNOFF_FIGURE(tightest scan input).
+``scan_in[4]``.
 
 **ECO budgets.** The ECO changes only the external delays of the sample inputs
 and the bin outputs, by 0.93 ns. The ECO's own report times its ports against
@@ -394,10 +396,9 @@ figures of the models rest on standard cells alone.
 
 On run 132 the slow model gives ``clk`` to ``bin_data[21]``, the tightest bin
 output (section Port budgets), as 3.69 ns at zero clock slew and 10 fF.
-Sign-off's extraction has that output valid SIGNOFF_FIGURE(bin_data[21] valid
-time) after the edge at the pin,
-with OCV and the assumed ``clkbuf_8`` clock driver. The difference has not
-been broken down, so the output figures of the table above are the
+Sign-off's extraction has that output valid 4.10 ns after the edge at the
+pin, with OCV and the assumed ``clkbuf_8`` clock driver. The difference has
+not been broken down, so the output figures of the table above are the
 reference, not the models' output arcs.
 
 
@@ -419,21 +420,22 @@ ring is joined to the met5 straps that cross it. Signals stay on met1 to met4,
 so met5 carries only the supply.
 
 The figures come from run 132's whole sign-off, whose power and IR checks
-SIGNOFF_FIGURE(power and IR check results):
+pass:
 
-===============================================  ================================================  ====
-item                                             figure                                            run
-===============================================  ================================================  ====
-power at the workload, typical corner            SIGNOFF_FIGURE(power at the workload) (estimate)  132
-of which in the clock tree                       SIGNOFF_FIGURE(clock group power) (estimate)      132
-of which in the eleven macros                    SIGNOFF_FIGURE(macro power) (estimate)            132
-macro power assumed, added to each macro         3 mW a macro, 33 mW in all                        n/a
-static IR drop, VDD                              SIGNOFF_FIGURE(IR drop VDD) (estimate)            132
-static IR drop, VSS                              SIGNOFF_FIGURE(IR drop VSS) (estimate)            132
-IR drop limit, this block's share                3% a rail, 54 mV                                  n/a
-===============================================  ================================================  ====
+===============================================  ================================  ====
+item                                             figure                            run
+===============================================  ================================  ====
+power at the workload, typical corner            272.8 mW (estimate)               132
+of which in the clock tree                       63.9 mW (estimate)                132
+of which in the eleven macros                    67.2 mW (estimate)                132
+macro power assumed, added to each macro         3 mW a macro, 33 mW in all        n/a
+static IR drop, VDD                              2.65 mV, 0.147% (estimate)        132
+static IR drop, VSS                              2.59 mV, 0.144% (estimate)        132
+IR drop limit, this block's share                3% a rail, 54 mV                  n/a
+===============================================  ================================  ====
 
-SIGNOFF_FIGURE(places of the worst VDD and VSS drops).
+The worst VDD drop is at a clock trunk buffer beside the ``clk`` pin and the
+worst VSS drop at ``u_out_ram``.
 
 Sign-off's IR analysis feeds each rail over its block pins, the met5 straps,
 so the chip grid's own drop adds to these. Run 133 is not measured here. The
@@ -532,10 +534,10 @@ The views are committed in ``views/``, one folder a revision
 the Liberty models ``NAME_slow.lib``, ``NAME_typical.lib`` and
 ``NAME_fast.lib``, and the SDC of each mode (``NAME_func.sdc`` and
 ``NAME_shift.sdc``). The committed views are those of release 1.3,
-``dme_pim`` from run 132 and ``dme_pim_eco`` from run 133. Release 1.2's views, from runs 99, 100, 120 and 121,
-are the ones of commit ``6fd6f87``, release 1.1's, from runs 94 and 95, the
-ones of commit ``58e9030``, and release 1.0's, from runs 67 and 68, the ones
-of commit ``92f09c3``. They are generated, never edited, and sign-off's
+``dme_pim`` from run 132 and ``dme_pim_eco`` from run 133. Release 1.2's
+views, from runs 99, 100, 120 and 121, are the ones of commit ``6fd6f87``,
+release 1.1's, from runs 94 and 95, the ones of commit ``58e9030``, and
+release 1.0's, from runs 67 and 68, the ones of commit ``92f09c3``. They are generated, never edited, and sign-off's
 ``rebuilt`` check compares every committed file with the view just built.
 GDS, DEF, netlists and SPEF are too large to commit, so they are built from
 the same layouts by ``make views``.
@@ -587,20 +589,18 @@ Known limits
   column holds 82.2% of its free area on the finished layout (75.5% at
   placement, against the 80% that the floorplan check allows there). The
   route stage's late repairs fill that corner further.
-* Sign-off's RTL check SIGNOFF_FIGURE(RTL check result) on run 132, but it
-  proves the next states of SIGNOFF_FIGURE(registers proved) of the RTL's
-  24,695 registers and rests the other SIGNOFF_FIGURE(registers left to random
-  runs) on its random runs. Every output and every register's clock is proved.
-* DRC and LVS take the SRAM macros as the kit's black boxes, and DRC does not
-  check density.
-* The core clock's insertion is SIGNOFF_FIGURE(core mean arrival, ss) mean at
-  the slow corner and SIGNOFF_FIGURE(core mean arrival, ff) at the fast one on
-  run 132 (sign-off's timing), above the 2.5 ns first
+* Sign-off's RTL check passes on run 132, but it proves the next states of
+  23,227 of the RTL's 24,695 registers and rests the other 1,468 on its 64
+  random runs of 20,000 cycles. Every output and every register's clock is
+  proved.
+* DRC and LVS are clean on run 132, but they take the SRAM macros as the
+  kit's black boxes, and DRC does not check density.
+* The core clock's insertion is 5.50 ns mean at the slow corner and 2.01 ns
+  at the fast one on run 132 (sign-off's timing), above the 2.5 ns first
   planned (specification, Clock tree and I/O budgets). The routed balance
   added 972 padding buffers to the core taps. The port budgets count from the
-  clock at the pin and the port registers hang on taps of their own
-  (SIGNOFF_FIGURE(port register arrivals, ss) at the slow corner), so the
-  insertion stays inside the block's own
+  clock at the pin and the port registers hang on taps of their own (2.34 to
+  2.62 ns at the slow corner), so the insertion stays inside the block's own
   timing.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
