@@ -33,11 +33,35 @@ step() {
     fi
 }
 
-# FUNCTION (in the background while the layout runs)
+# A step run in the background leaves its exit status beside its log, and is
+# judged like the others once it is waited for.
+background_result() {
+    local name=$1
+    local started=$2
+    if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = "0" ]; then
+        passed=$((passed + 1))
+        echo "ci: pass $name ($((SECONDS - started)) s)"
+    elif grep -q "^$name " signoff/pending; then
+        passed=$((passed + 1))
+        echo "ci: listed miss $name ($((SECONDS - started)) s): $(grep "^$name " signoff/pending | sed 's/^[^ ]* *//')"
+        tail -n 5 "build/ci/$name.log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: FAIL $name ($((SECONDS - started)) s)"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+# FUNCTION AND LAYOUT (in the background while the simulation steps run)
 ( signoff run signoff/dme_pim.toml --only lock,design,bench,coverage,mutants -j 4 \
       --out build/signoff/ci_function > build/ci/function.log 2>&1
   echo $? > build/ci/function.status ) &
 function_job=$!
+flow_started=$SECONDS
+( make gds > build/ci/flow.log 2>&1
+  echo $? > build/ci/flow.status ) &
+flow_job=$!
 
 step model python3 -m pytest -q model/test_model.py
 step xcheck make xcheck xcheck-bad
@@ -50,7 +74,8 @@ step revision2 make REVISION=2 xcheck xcheck-bad unit lane lane-hold lane-hold-b
     revision-runs revision-runs-bad
 
 # LAYOUT AT FULL SIZE
-step flow make gds
+wait $flow_job
+background_result flow $flow_started
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_bad make flow-gate-bad
 step flow_gate_bad_shift make flow-gate-bad-shift
@@ -59,15 +84,7 @@ step early make signoff-early
 step floorplan make floorplan-check floorplan-check-bad
 
 wait $function_job
-if [ "$(cat build/ci/function.status 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "ci: pass function"
-else
-    failed=$((failed + 1))
-    failures="$failures function"
-    echo "ci: FAIL function"
-    grep -v "^        pass" build/ci/function.log | tail -n 40
-fi
+background_result function 0
 
 [ -z "$failures" ] || echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
