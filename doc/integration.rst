@@ -19,7 +19,14 @@ corners on an extraction made as sign-off's, from the project's own checks,
 or from the whole sign-off of run 132 where they name it. Those of run 133
 come from the ECO's own reports and checks.
 
-STATE_PARAGRAPH
+**Both layouts are signed off.** The whole sign-off of run 132 gives SIGNOFF
+PASS with 30 checks passed, and that of run 133 SIGNOFF PASS with 31, the
+frozen-base check among them. DRC and LVS are clean on both, treating the
+SRAM macros as the kit's black boxes, and the checks that do not apply to
+this block (levels, faults, record, and frozen on the base) are the only ones
+not passed. The release bars (``signoff run --release``) have not been run,
+so release 1.3 is not declared. The views of runs 132 and 133 in the
+repository are the ones to integrate.
 
 
 Revisions
@@ -466,8 +473,8 @@ No chain ends on a synchronizer's first stage. Shift runs at 25 MHz with both
 clocks in phase. Each ``scan_out`` pin is driven through an AND gate with
 ``scan_mode`` and a port buffer at the pin, so it stays at 0 in functional
 mode, as in the RTL. The project's scan shift simulation passes a random
-pattern through every chain and fails on a netlist with a chain cut. It has
-not been run on the netlist of run 132. Capture patterns were not generated.
+pattern through every chain and fails on a netlist with a chain cut. It
+passes on the netlist of run 132. Capture patterns were not generated.
 
 
 Spare cells
@@ -598,10 +605,10 @@ Known limits
 * The core clock's insertion is 5.50 ns mean at the slow corner and 2.01 ns
   at the fast one on run 132 (sign-off's timing), above the 2.5 ns first
   planned (specification, Clock tree and I/O budgets). The routed balance
-  added 972 padding buffers to the core taps. The port budgets count from the
-  clock at the pin and the port registers hang on taps of their own (2.34 to
-  2.62 ns at the slow corner), so the insertion stays inside the block's own
-  timing.
+  added 972 padding buffers to the core taps and 2 to the register port's
+  root. The port budgets count from the clock at the pin and the port
+  registers hang on taps of their own (2.34 to 2.62 ns at the slow corner),
+  so the insertion stays inside the block's own timing.
 * Sign-off takes the first port budget of its configuration that matches a
   port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
   3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
@@ -618,8 +625,8 @@ Known limits
   A positive minimum input delay from the top level would allow most of it to
   be removed.
 * The project's equivalence job proves the final netlist of run 132 equal to
-  the RTL, its clock report, floorplan check and spare reach pass on run 132,
-  and the ECO's floorplan check and timing gate pass on run 133. Its scan
-  shift simulation, ``make eco-pins``, the ECO's equivalence job and
-  ``make eco-budgets`` have not been run on runs 132 and 133.
+  the RTL, and its scan shift simulation, clock report, floorplan check and
+  spare reach pass on run 132. On run 133 the ECO's equivalence job,
+  ``make eco-pins``, ``make eco-budgets``, the ECO's floorplan check and its
+  timing gate pass.
 * No capture patterns were generated.

@@ -9,7 +9,8 @@ layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 =======  ===========  ==========================================  ======================================
 release  commit       runs                                        sign-off
 =======  ===========  ==========================================  ======================================
-1.3      in progress  125 (``dme_pim``), 130 (``dme_pim_eco``)    not signed off: one setup end misses
+1.3      in progress  132 (``dme_pim``), 133 (``dme_pim_eco``)    SIGNOFF PASS on both; release bars
+                                                                  not run
 1.2      6fd6f87      99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions SIGNOFF PASS; fixed
                       120 (``dme_pim_mfix``),                     revisions not signed off; not
                       121 (``dme_pim_eco_mfix``)                  completed
@@ -24,8 +25,7 @@ samples, and one pulse of every real pair does. Release 1.3 mends it.
 Release 1.3
 -----------
 
-Release 1.3 mends the function and the checks that issue 24 found, and is not
-yet signed off.
+Release 1.3 mends the function and the checks that issue 24 found.
 
 * The lanes' pair spectra take the signed bin frequency (k - 64 above bin 32).
   The lane removes 22.6 dB of real Gaussian pairs in the testbench run
@@ -37,13 +37,32 @@ yet signed off.
   timing gate judge setup and hold in both modes at both corners.
 * A mending stage on the routed database clears the route stage's last
   shorts, antennas and slew misses (run record 32).
+* A skew stage after it pads the clock pin of a core register whose end is
+  still short, where the register's own paths and hold allow, and repairs
+  shift-mode hold on sign-off's extraction (run record 33). The clock report
+  keeps such registers out of the core spread and holds them to an aim of
+  their own.
 * The metal-fix stage of release 1.2 left the build. Its scripts stay in the
   tree and run at ``6fd6f87``.
 
-Run 125 misses setup at ss by 0.138 ns on one ``pulse_det`` end beside
-``u_est_ram1``, in the crowded corner of the west column, and run 130
-inherits it. The base holds 1,943 spare cells in 67 clusters (1.10% of the
-cell area), every register within 279.4 µm of a complete cluster.
+Runs 132 and 133 give SIGNOFF PASS, with 30 and 31 checks passed. One
+``pulse_det`` adder end beside ``u_est_ram1``, in the crowded corner of the
+west column, keeps +0.021 ns at ss through its padded clock. The base holds
+1,943 spare cells in 67 clusters (1.10% of the cell area), every register
+within 279.4 µm of a complete cluster. The release bars have not been run, so
+the release is not declared.
+
+=================================  ======================  ======================
+figure (``dme_pim``)               1.2 (run 99)            1.3 (run 132)
+=================================  ======================  ======================
+setup at ss                        +0.045 ns               +0.021 ns
+hold at ff, both modes             +0.062 ns               +0.055 ns
+power at the workload              273.0 mW                272.8 mW
+clock group                        63.9 mW                 63.9 mW
+static IR drop, VDD                0.148%                  0.147%
+spare cells                        1,885 in 65 clusters    1,943 in 67 clusters
+placed cells                       132,044                 134,648
+=================================  ======================  ======================
 
 Release 1.2
 -----------

@@ -1229,3 +1229,33 @@ synthesis or the cell area placed.
      - 0
      - 0.001% of 134,645 cells changed
      - `32_pair_spectra.rst <32_pair_spectra.rst>`_
+   * - 131
+     - trial, first version of the skew stage, on run 125
+     - useful skew on 2 registers and shift-mode hold, each routed in a session of its own, with an extraction after each
+     - +0.028
+     - 0
+     - +0.053
+     - n/a (incremental)
+     - 0
+     - same
+     - `33_useful_skew.rst <33_useful_skew.rst>`_
+   * - 132
+     - 23365aa on run 125
+     - skew stage: 2 registers padded, 1 shift-mode hold buffer, one routed session; the layout of release 1.3's dme_pim
+     - +0.020
+     - 0
+     - +0.055
+     - n/a (incremental)
+     - 0
+     - same
+     - `33_useful_skew.rst <33_useful_skew.rst>`_
+   * - 133
+     - 23365aa on run 132
+     - dme_pim_eco: make eco; 1 cell resized, 47 nets rerouted; ECO ports met
+     - -0.207 (router's extraction), +0.020 (sign-off's)
+     - -0.377 (router's)
+     - +0.055
+     - n/a (incremental)
+     - 0
+     - 0.001% of 134,648 cells changed
+     - `33_useful_skew.rst <33_useful_skew.rst>`_

@@ -14,14 +14,14 @@ edge.
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `scripts/layout_picture.py` from the routed DEF of run 125
+The picture is made by `scripts/layout_picture.py` from the routed DEF of run 132
 (`runs/runs.rst`).
 
 ## Releases
 
 | release | commit | layouts | what changed |
 |---|---|---|---|
-| 1.3, in progress | main, from `2e531c6` on | runs 125 (`dme_pim`) and 130 (`dme_pim_eco`), not signed off | pair spectra take the signed bin frequency, so a pulse half-way between two samples is cancelled; the loop-fill assertion judges no fill across a core reset; the final timing and the landing gate cover both modes at both corners; a mending stage on the routed database |
+| 1.3, in progress | main, from `2e531c6` on | runs 132 (`dme_pim`) and 133 (`dme_pim_eco`), signed off | pair spectra take the signed bin frequency, so a pulse half-way between two samples is cancelled; the loop-fill assertion judges no fill across a core reset; the final timing and the landing gate cover both modes at both corners; mending and skew stages on the routed database |
 | 1.2, not completed | `6fd6f87` | runs 99 (`dme_pim`) and 100 (`dme_pim_eco`), signed off; 120 (`dme_pim_mfix`) and 121 (`dme_pim_eco_mfix`), not signed off | spare cells in the base layers, and the revision 2 function made in metal alone |
 | 1.1 | `58e9030` | runs 94 (`dme_pim`) and 95 (`dme_pim_eco`) | the clock network rebuilt for power and area, the hand-off views committed |
 | 1.0 | `f2eab10` | runs 67 (`dme_pim`) and 68 (`dme_pim_eco`) | first signed-off release |
@@ -35,22 +35,22 @@ release 1.2 were built by the flow at `989b2ff`, and every commit up to
 
 ## Targets and results
 
-Figures for release 1.3 come from the whole sign-off of run 125
-(`signoff run signoff/dme_pim.toml -j 4 --record`) and of run 130, the ECO
-made from run 125 by `make eco`, and those for release 1.2's base revisions
+Figures for release 1.3 come from the whole sign-off of run 132
+(`signoff run signoff/dme_pim.toml -j 4 --record`) and of run 133, the ECO
+made from run 132 by `make eco`, and those for release 1.2's base revisions
 from runs 99 and 100 (run record 31). Port slacks marked "flow" come from the
 ECO stage's own timing. Slack is at the slow corner ss 100 C 1.60 V with
 maximum RC for setup and at ff -40 C 1.95 V with minimum RC for hold, with 5%
 OCV. Paths that touch an SRAM use its typical-only view with a 10% derate, so
 their figures are estimates, as are the macros' power and IR drop.
 
-| target | limit | 1.3 `dme_pim` (run 125) | 1.3 `dme_pim_eco` (run 130) | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) |
+| target | limit | 1.3 `dme_pim` (run 132) | 1.3 `dme_pim_eco` (run 133) | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, slack open (the setup end below, listed) | SIGNOFF OPEN: 30 checks passed, frozen among them; slack open (the same end, listed) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, frozen among them | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | function | revision 1, pair spectra with the signed bin frequency from 1.3 | revision 1, mended pair spectra | revision 1, mended pair spectra | revision 1 | revision 1 |
-| core clock | 108 MHz (9.259 ns) | setup -0.137 ns at ss on `pulse_det.metric_x[0][17]` (listed) | setup -0.137 ns at ss, the same end (listed) | setup +0.045 ns at ss | +0.045 ns |
-| hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed | +0.011 ns (shift, ff), under the aim; +0.052 ns in func | +0.011 ns (shift, ff), under the aim; +0.052 ns in func | +0.062 ns | +0.062 ns |
-| sample inputs | 3.70 ns base, 4.63 ns ECO | +0.642 ns (flow) | +0.346 ns at 4.63 ns (flow) | +0.975 ns | +0.527 ns at 4.63 ns (flow) |
+| core clock | 108 MHz (9.259 ns) | setup +0.021 ns at ss on `pulse_det.metric_x[0][17]`, whose clock the skew stage pads | setup +0.021 ns at ss, the same end | setup +0.045 ns at ss | +0.045 ns |
+| hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed | +0.055 ns (ff, both modes) | +0.055 ns (ff, both modes) | +0.062 ns | +0.062 ns |
+| sample inputs | 3.70 ns base, 4.63 ns ECO | +0.643 ns (flow) | +0.343 ns at 4.63 ns (flow) | +0.975 ns | +0.527 ns at 4.63 ns (flow) |
 | cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.182 ns (flow) | +0.313 ns at 4.63 ns (flow) | +1.172 ns | +0.354 ns at 4.63 ns (flow) |
 | estimate port, register port | 4.17 ns, 16 ns | met (sign-off's slack check) | met (sign-off's slack check) | met (+0.887 ns, +15.5 ns) | met (unchanged) |
 | bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | east | north, order held by the floorplan check |
@@ -58,8 +58,8 @@ their figures are estimates, as are the macros' power and IR drop.
 | equivalence | to the RTL (base), to the frozen netlist (ECO) | proved by the project's job and sign-off's equiv check | proved by sign-off's equiv check; the project's job too |  | proved by the project's job and sign-off's equiv check |
 | slew and capacitance | Liberty and 0.75 ns | no pin over (sign-off's electrical check) | no pin over (sign-off's electrical check) | no pin over | no pin over |
 | spare cells | about 1% of the cell area, every register within the plan's reach of 300 µm | 1,943 in 67 clusters, 1.10%, worst register 279.4 µm | same cells | 1,885 in 65 clusters, 1.08%, worst register 282.3 µm | same cells |
-| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; port, SRAM and cfg_clk groups | all met: core 0.398 ns ss, 0.243 ns ff (clock report) | same tree (frozen) | all met: core 0.336 ns ss, 0.216 ns ff (clock report) | same tree (frozen) |
-| clock padding and leaf buffers | none | 1,711 `clkbuf_2` (288 at hubs, 451 at taps, 972 after routing), 2,327 `clkbuf_8` leaves | same tree | 920 `clkbuf_2` (313 at hubs, 231 at taps, 376 after routing), 2,333 `clkbuf_8` leaves | same tree |
+| clock tree, project's own aims | core spread 0.45 ns ss, 0.25 ns ff; useful skew, port, SRAM and cfg_clk groups | all met: core 0.396 ns ss, 0.243 ns ff; the 2 padded registers 0.116 ns ss after the core (clock report) | same tree (frozen) | all met: core 0.336 ns ss, 0.216 ns ff (clock report) | same tree (frozen) |
+| clock padding and leaf buffers | none | 1,715 `clkbuf_2` (288 at hubs, 451 at taps, 974 after routing, 2 by the skew stage), 2,327 `clkbuf_8` leaves | same tree | 920 `clkbuf_2` (313 at hubs, 231 at taps, 376 after routing), 2,333 `clkbuf_8` leaves | same tree |
 | power, workload | at most 275 mW | 272.8 mW (67.2 mW in the macros; estimates) | 272.8 mW | 273.0 mW (67.2 mW in the macros; estimates) | 273.0 mW |
 | clock network power (sign-off's clock group) | at most 68 mW | 63.9 mW | 63.9 mW | 63.9 mW | 63.9 mW |
 | standard-cell utilization of the free core area | 58% at the floorplan, at most 68.0% routed (plan) | 67.89% routed (floorplan check, 134,645 placed cells); west column 82.2% | same cells | 67.03% routed (floorplan check, 132,044 placed cells) | 67.03% (ECO floorplan check) |
@@ -71,19 +71,16 @@ their figures are estimates, as are the macros' power and IR drop.
 | outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
 | SRAM read capture registers | within 40 µm of their dout pins | at most 19.7 µm | same cells | at most 31.5 µm | at most 31.5 µm |
-| sign-off run | fits the machine | 41.0 GiB peak, 67.7 min on 4 cores | 42.6 GiB peak, 74.8 min on 4 cores | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores |
+| sign-off run | fits the machine | 40.0 GiB peak, 73.9 min on 4 cores | 43.2 GiB peak, 70.3 min on 4 cores | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores |
 
 ## Status
 
-Release 1.3 is **not signed off**. Its layouts, run 125 (`dme_pim`) and
-run 130 (`dme_pim_eco`, the ECO made from it), carry the pair-spectrum mend
-and miss setup at ss on one `pulse_det` adder end, `near[3][1]` to
-`metric_x[0][17]`, by 0.138 ns in the flow's final timing on sign-off's
-extraction. Run 125's whole sign-off ends SIGNOFF OPEN with 29 checks passed
-and slack open on that end alone (-0.137 ns), and run 130's SIGNOFF OPEN with
-30 passed, frozen among them, on the same end; each ran on 4 cores with its
-figures recorded in `runs/signoff.csv`. The miss stands in `signoff/pending` on both
-revisions (run record 32).
+Release 1.3's layouts are **signed off**: run 132 (`dme_pim`) gives SIGNOFF
+PASS with 30 checks passed, and run 133 (`dme_pim_eco`, the ECO made from
+it) SIGNOFF PASS with 31, frozen among them. Each whole run took 4 cores
+(40.0 GiB and 73.9 minutes, 43.2 GiB and 70.3 minutes) and recorded its
+figures in `runs/signoff.csv`. `signoff run --release` has not been run on
+them, so release 1.3 is not declared.
 
 The mended RTL changed the placement, and the route stage then left six
 shorts, five antenna violations and eight pins over the slew limit around the
@@ -91,24 +88,26 @@ top-left corner of `u_est_ram1`, where the west column meets the channel above
 the macro and the router found more nets than tracks. A mending stage on the
 routed database (`flow/mend.tcl`) moves the cells around each marker out,
 buffers the kept `scan_mode` port buffer's net, repairs slew, setup and hold
-and sizes on sign-off's extraction; it left no marker, antenna violation or
-pin over a limit, and took the end from -0.174 to -0.138 ns. Moving the path's
-stray cells reached -0.058 ns on a trial but left slew misses and shorts that
-did not clear, so it was not taken. The west column's crowding beside
-`u_est_ram1` limits the end, and a layout that leaves that corner room at
-placement is the next attempt.
+and sizes on sign-off's extraction. It left no marker, antenna violation or
+pin over a limit, and one `pulse_det` adder end, `near[3][1]` to
+`metric_x[0][17]`, at -0.138 ns (run 125, run record 32). The skew stage
+(`flow/skew.tcl`) then gives that end's capture register, and one other
+register within 0.05 ns, a padding buffer on its own clock pin, since the
+paths they start had over 5 ns to spare, and brings shift-mode hold at ff to
+its margin with one hold buffer. Run 132's final stage reads +0.020 ns of
+setup at ss and +0.055 ns of hold at ff in both modes (run record 33).
 
-The flow gate passes on run 125 with the miss listed, and reads setup and hold
-in both modes at both corners; shift-mode hold at ff keeps 11 ps.
-`make signoff` then ran `make -k checks eco-checks`, which passed every one
-of the project's own checks and failed each on its bad input: the clock
-report's aims (core spread 0.398 ns at ss and 0.243 ns at ff), the spare
-reach (279.4 µm), `make eco-pins` (+0.242 ns), the ECO's budgets,
-equivalence and timing gate, and the scan shift. CI on a clean clone has not
-been run at this commit: the
-landing's own CI is its first. Its flow step now includes the mending stage
-(about 23 minutes on this machine), and the route stage took 31 minutes on
-run 122, so CI runs past its 30-minute aim.
+The flow gate passes on run 132 and reads setup and hold in both modes at
+both corners. `make signoff` then ran `make -k checks eco-checks`, in which
+each of the project's own checks passed and failed on its bad input: the
+four-state reset check, the scan shift (8 chains), the clock report
+(core spread 0.396 ns at ss and 0.243 ns at ff, the two padded registers
+0.116 ns after the core at ss), the spare reach (279.4 µm), `make eco-pins`
+(+0.242 ns), the floorplan checks, the ECO's equivalence, budgets and timing
+gate. CI on a clean clone has not been run at this commit: the landing's own
+CI is its first. Its flow step holds the 31-minute route stage and the
+23-minute mending stage, so CI runs past its 30-minute aim even with the flow
+started beside the simulation steps.
 
 Release 1.2's base revisions (runs 99 and 100 at `6fd6f87`) were signed off,
 and its metal-fixed revisions (runs 120 and 121) were not; release 1.2 was
@@ -126,11 +125,16 @@ which holds no logic (`eef248b`; the synthesized netlist is unchanged by it).
 
 Weaknesses found and not yet answered:
 
-- Run 125 misses setup by 0.138 ns on one `pulse_det` end beside
-  `u_est_ram1` (see Status). On the finished layout the west column holds
-  82.2% of its free area (80.1% on run 99) and the core 67.89% against the
-  68.0% ceiling; the floorplan check allows 80% at placement and only reports
-  the finished figure.
+- The west column stays crowded beside `u_est_ram1`: on the finished layout
+  it holds 82.2% of its free area (80.1% on run 99) and the core 67.89%
+  against the 68.0% ceiling; the floorplan check allows 80% at placement and
+  only reports the finished figure. The `pulse_det` adder end that the crowding
+  lengthened, `metric_x[0][17]`, meets setup only through the skew stage's
+  later clock, with +0.020 ns at ss on run 132.
+- The skew stage counts each padding buffer at 0.24 ns at ss and judges the
+  padded register's own paths before routing, at the slack they had. One pad
+  brought `metric_x[0][17]` 0.158 ns, and the final stage and sign-off read
+  the result; no step iterates on it.
 - The mending stage moves the movable cells within 6 µm of each router
   marker that the route stage left. It cleared run 122's six shorts, but
   which cells move, and so the layout, follows from where the markers fall.
@@ -145,9 +149,10 @@ Weaknesses found and not yet answered:
 - The route stage's surplus hold step resizes the delay cells behind the
   input ports itself. On run 122 it resized the one behind `scan_in[3]`
   (setup -0.088 to +0.232 ns).
-- Shift-mode hold at ff keeps 11 ps on run 125 (`u_pim_regs.req_port` to
-  `u_req_sync.meta`). The route stage repairs shift hold on the router's own
-  extraction, so no step holds that margin.
+- `read_final_extraction` stands in both the mending stage's script and the
+  shared file that the skew stage sources, because moving it out of
+  `flow/mend.tcl` reruns that 23-minute stage; it moves when the stage next
+  changes.
 - The flow gate's setup and hold figures include the output-port checks,
   which sign-off names `output_setup` and `output_hold`, so a pending row
   keyed by those names would not cover an output miss in the gate.
@@ -159,17 +164,18 @@ Weaknesses found and not yet answered:
   `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
   records 25 to 27 and 31, with the same result; the retry on run 130 had
   not finished when this was written).
-- Core clock insertion is 5.48 ns mean at ss on run 125 (2.00 ns at ff;
-  5.21 and 1.91 ns on run 99),
+- Clock insertion is 5.48 ns mean at ss over every `clk` register on run
+  132, by sign-off's figure (2.00 ns at ff; 5.21 and 1.91 ns on run 99),
   against the 2.5 ns first planned. The root and the hubs add a stage, and
   the farthest taps set it. With 5% OCV on the part below the common trunk,
-  the failing end's capture register reads 0.6 ns earlier than its launch.
+  the `metric_x[0][17]` end's capture clock read 0.6 ns earlier than its
+  launch on run 125, which the skew stage's pad now offsets.
 - The route stage's repairs vary widely with small changes: the setup repair
   on global routes inserted 3,373 buffers on one trial and none on the next,
   three trials (90 to 92) ended with the scan enable tree over the slew limit,
   and the one-gate change of the pair-spectrum mend turned run 99's clean
   route into run 122's shorts and misses.
-- Sign-off's RTL check proves 73,342 of the 74,810 compare points on run 125
+- Sign-off's RTL check proves 73,342 of the 74,810 compare points on run 132
   and rests the other 1,468, the lanes' partial products among them, on
   20,000 random cycles; the project's equivalence job proves the whole netlist.
 - Placement's own timing was -1.44 ns before its setup repair on run 122,
@@ -200,11 +206,12 @@ Weaknesses found and not yet answered:
   tenths of a ns. Release 1.2's fix merged into ends with less slack, and its
   fixed revisions missed setup by up to 0.682 ns (design review, rows M1 and
   M2; run record 30).
-- A whole sign-off takes 41 to 43 GiB on 4 cores (run 125: 41.0 GiB in
-  67.7 minutes), most of it the rtl check's RTL reader, so it fits the
+- A whole sign-off takes 40 to 43 GiB on 4 cores (run 132: 40.0 GiB in
+  73.9 minutes), most of it the rtl check's RTL reader, so it fits the
   project's 48 GiB machine only with nothing else running.
-- CI's flow step now includes the mending stage, and CI runs past its
-  30-minute aim (see Status).
+- CI's flow step includes the 31-minute route stage, the 23-minute mending
+  stage and the skew stage, so CI runs well past its 30-minute aim: the
+  landing CI of the mending stage took 4,943 s.
 - Commit `30f3dca` changes `tools/README.rst` together with the test plan,
   where the customer's tool paragraph asks for commits of their own.
 
@@ -217,7 +224,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan, scan, placement, clock tree, routing, the mending stage on the routed database, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
+| `make` | synthesis, floorplan, scan, placement, clock tree, routing, the mending stage and the skew stage on the routed database, GDS and the equivalence check, each stage rerun only when its inputs' content changes |
 | `make ci` | the landing checks; this is the test command that CI runs |
 | `make signoff` | everything above, the ECO revision and the views, the whole sign-off run of each revision, one after the other, and the project's own checks (`SIGNOFF_FLAGS=--record` writes the revisions' figures to `runs/signoff.csv`); each run uses the 4 cores that `SIGNOFF_JOBS_base` and `SIGNOFF_JOBS_eco` give, and each leaves its wall time and peak memory in `build/signoff_memory/NAME.json`; a run needs the machine to itself (about 41 of 48 GiB) |
 | `make checks` | the four-state reset check, the scan shift simulation, the clock report, the flow gate (routing faults, limits, and setup and hold in both modes at both corners), the ECO pin check and the floorplan check, each with the bad input it must fail on |
@@ -227,16 +234,16 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make synth-mfix`, `make equivalence-synth-mfix` | synthesis of revision 2 (the RTL with the defines of `design_mfix.json`) in `build/synth_mfix`, and its proof against that RTL with the broken copy it must fail on; `make equivalence-rev1-mfix` shows the revision 1 netlist failing the same job |
 | `make eco-pins` | the distance from each bin output register to its ECO pin, against the ECO's output budget |
 | `make views` | the hand-off views of each revision in `build/views/NAME` (GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner, SDC per mode), checked against the revision's DEF; `make views-base` and `make views-eco` build one revision, and `make views-check-bad` shows the check failing on damaged copies |
-| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.3 RELEASE_RUN_base=125 RELEASE_RUN_eco=130 RELEASE_UNSIGNED="dme_pim dme_pim_eco"`); sign-off compares the committed views with the ones just built |
+| `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.3 RELEASE_RUN_base=132 RELEASE_RUN_eco=133`; `RELEASE_UNSIGNED` names revisions that are not signed off); sign-off compares the committed views with the ones just built |
 | `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
 | `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets, its floorplan check and its timing gate (setup and hold in both modes at both corners, on the ECO's own extraction), each with the bad input it must fail on |
 | `make mfix`, `make mfix-checks` | at `6fd6f87` only: the metal-fixed revisions of release 1.2 from runs 99 and 100, and their checks (run record 30); the scripts (`eco/mfix.mk`, `eco/mfix.tcl`, `eco/mfix_timing.tcl`, `scripts/mask_layers.py`) stay in the tree, but the Makefile no longer includes them, since their patch applies to run 99's base |
 
 Build results go to `build/`, which is never committed. The hand-off views of
-release 1.2's base revisions (runs 99 and 100) are committed in `views/`, with
-those of the fixed revisions (runs 120 and 121), which are not signed off. Sign-off can read a
-kept copy of a layout with `-D build=FOLDER`.
+release 1.3 (runs 132 and 133) are committed in `views/`; those of earlier
+releases stand at their commits. Sign-off can read a kept copy of a layout
+with `-D build=FOLDER`.
 
 ## Documents
 
