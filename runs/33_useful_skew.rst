@@ -159,6 +159,22 @@ sign-off peak memory, time           41.0 GiB, 67.7 min      40.0 GiB, 73.9 min
 
 The setup rows of ``signoff/pending`` for both revisions are gone.
 
+The ``tool:`` row of the ECO's port budgets
+-------------------------------------------
+
+Sign-off's sdc check was run alone (``--only sdc``, 4 cores) on run 133 with a
+copy of the ECO's configuration whose functional SDC sets 4.0 ns on the
+sample inputs and bin outputs, below the ECO's own 4.63 ns entries:
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 749 s
+   peak memory: 10.38 GiB of resident memory in the process tree, 12.5 min, exit 0
+
+It passed the copy, as on every earlier try, so the row stays in
+``signoff/pending`` and ``make eco-budgets`` (which failed that copy and
+passed the ECO's SDC in ``make signoff``) stands in.
+
 Not run for this record: ``signoff run --release`` on either configuration,
 and CI on a clean clone (the landing's CI is its first at this commit). The
 skew stage adds 3.4 minutes to CI's flow step.

@@ -162,8 +162,8 @@ Weaknesses found and not yet answered:
   for the ECO's sample and bin ports is the locked 3.70 ns entry, so the
   project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
   `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
-  records 25 to 27 and 31, with the same result; the retry on run 130 had
-  not finished when this was written).
+  records 25 to 27, 31 and 33, with the same result; on run 133 its sdc
+  check again passed a copy of the ECO's SDC with 4.0 ns on those ports).
 - Clock insertion is 5.48 ns mean at ss over every `clk` register on run
   132, by sign-off's figure (2.00 ns at ff; 5.21 and 1.91 ns on run 99),
   against the 2.5 ns first planned. The root and the hubs add a stage, and
