@@ -24,9 +24,9 @@ PASS with 30 checks passed, and that of run 133 SIGNOFF PASS with 31, the
 frozen-base check among them. DRC and LVS are clean on both, treating the
 SRAM macros as the kit's black boxes, and the checks that do not apply to
 this block (levels, faults, record, and frozen on the base) are the only ones
-not passed. The release bars (``signoff run --release``) have not been run,
-so release 1.3 is not declared. The views of runs 132 and 133 in the
-repository are the ones to integrate.
+not passed. Both also pass the command's release bars (``signoff run
+--release``). The views of runs 132 and 133 in the repository are the ones to
+integrate.
 
 
 Revisions

@@ -9,8 +9,8 @@ layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 =======  ===========  ==========================================  ======================================
 release  commit       runs                                        sign-off
 =======  ===========  ==========================================  ======================================
-1.3      in progress  132 (``dme_pim``), 133 (``dme_pim_eco``)    SIGNOFF PASS on both; release bars
-                                                                  not run
+1.3      in progress  132 (``dme_pim``), 133 (``dme_pim_eco``)    SIGNOFF PASS and the release bars
+                                                                  on both
 1.2      6fd6f87      99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions SIGNOFF PASS; fixed
                       120 (``dme_pim_mfix``),                     revisions not signed off; not
                       121 (``dme_pim_eco_mfix``)                  completed
@@ -49,8 +49,8 @@ Runs 132 and 133 give SIGNOFF PASS, with 30 and 31 checks passed. One
 ``pulse_det`` adder end beside ``u_est_ram1``, in the crowded corner of the
 west column, keeps +0.021 ns at ss through its padded clock. The base holds
 1,943 spare cells in 67 clusters (1.10% of the cell area), every register
-within 279.4 µm of a complete cluster. The release bars have not been run, so
-the release is not declared.
+within 279.4 µm of a complete cluster. ``signoff run --release`` passed on
+both configurations.
 
 =================================  ======================  ======================
 figure (``dme_pim``)               1.2 (run 99)            1.3 (run 132)

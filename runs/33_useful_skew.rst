@@ -175,6 +175,19 @@ It passed the copy, as on every earlier try, so the row stays in
 ``signoff/pending`` and ``make eco-budgets`` (which failed that copy and
 passed the ECO's SDC in ``make signoff``) stands in.
 
-Not run for this record: ``signoff run --release`` on either configuration,
-and CI on a clean clone (the landing's CI is its first at this commit). The
-skew stage adds 3.4 minutes to CI's flow step.
+Release runs
+------------
+
+``signoff run --release`` on each configuration, each on 4 cores into a
+folder of its own, on the same layouts:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dme_pim: 31 passed; not applicable: frozen, levels, faults
+   peak memory: 41.37 GiB of resident memory in the process tree, 68.4 min, exit 0
+   SIGNOFF PASS dme_pim_eco: 32 passed; not applicable: levels, faults
+   peak memory: 43.05 GiB of resident memory in the process tree, 69.2 min, exit 0
+
+Not run for this record: CI on a clean clone (the landing's CI is its first
+at this commit). The skew stage adds 3.4 minutes to CI's flow step.

@@ -79,8 +79,10 @@ Release 1.3's layouts are **signed off**: run 132 (`dme_pim`) gives SIGNOFF
 PASS with 30 checks passed, and run 133 (`dme_pim_eco`, the ECO made from
 it) SIGNOFF PASS with 31, frozen among them. Each whole run took 4 cores
 (40.0 GiB and 73.9 minutes, 43.2 GiB and 70.3 minutes) and recorded its
-figures in `runs/signoff.csv`. `signoff run --release` has not been run on
-them, so release 1.3 is not declared.
+figures in `runs/signoff.csv`. `signoff run --release` then passed on both
+(31 and 32 checks, the record among them; 41.4 GiB in 68.4 minutes and
+43.1 GiB in 69.2 minutes), so release 1.3 meets the command's release bars.
+CI on a clean clone has not yet been run on it.
 
 The mended RTL changed the placement, and the route stage then left six
 shorts, five antenna violations and eight pins over the slew limit around the
