@@ -222,8 +222,8 @@ address          name         access  reset        fields
 ===============  ===========  ======  ===========  ============================================
 
 The layouts ``dme_pim`` and ``dme_pim_eco`` are revision 1 and read
-0x504D_0104. The metal-fixed layouts ``dme_pim_mfix`` and ``dme_pim_eco_mfix``
-are revision 2 and read 0x504D_0204.
+0x504D_0104. The metal-fixed layouts of release 1.2 ``dme_pim_mfix`` and
+``dme_pim_eco_mfix`` are revision 2 and read 0x504D_0204.
 
 STATUS bits are sticky. FRAME_ERR is set by a framing mismatch on the sample
 port and PAIR_OVF by a pair dropped from a full list. Writing 1 to a bit

@@ -25,7 +25,8 @@ samples, and one pulse of every real pair does. Release 1.3 mends it.
 Release 1.3
 -----------
 
-Release 1.3 mends the function and the checks that issue 24 found.
+Release 1.3 mends the pair spectra's sign above bin 32 and the loop-fill
+check across a core reset.
 
 * The lanes' pair spectra take the signed bin frequency (k - 64 above bin 32).
   The lane removes 22.6 dB of real Gaussian pairs in the testbench run

@@ -4,7 +4,7 @@ Runs 122 to 130: the pair-spectrum mend laid out
 The lanes' pair spectra took the unsigned bin frequency above bin 32, so a
 pulse centred half-way between two samples was projected onto a spectrum whose
 upper half band had the wrong sign and was not cancelled at all. The mend
-(signed frequency k' = k - 64 for k >= 33, issue 24) changes the base
+(signed frequency k' = k - 64 for k >= 33) changes the base
 netlist, so both revisions were laid out again. Runs 122 to 129 are layouts
 of the mended RTL at the flow's fixed 8 threads, and run 130 is the ECO made
 from run 125.

@@ -121,9 +121,10 @@ half-way between two samples.
 **RTL freeze** is declared at `0527d19`. Every later change to `rtl/` must
 cite the report, review finding or failing test that calls for it. Release
 1.2 adds the revision 2 function under the define `PIM_REVISION_2`
-(`6231595`, design review row F1). Release 1.3 changes `bin_lane` for issue
-24: the pair spectra's signed bin frequency (`2e531c6`), and `a_loop_fill`,
-which holds no logic (`eef248b`; the synthesized netlist is unchanged by it).
+(`6231595`, design review row F1). Release 1.3 changes `bin_lane` for the pair
+spectra's sign above bin 32 (`2e531c6`: the signed bin frequency) and for the
+loop-fill check across a core reset (`eef248b`: `a_loop_fill`, which holds no
+logic; the synthesized netlist is unchanged by it).
 
 Weaknesses found and not yet answered:
 
