@@ -20,8 +20,8 @@ or from the whole sign-off of run 132 where they name it. Those of run 133
 come from the ECO's own reports and checks.
 
 **Both layouts are signed off.** The whole sign-off of run 132 gives SIGNOFF
-PASS with 30 checks passed, and that of run 133 SIGNOFF PASS with 31, the
-frozen-base check among them. DRC and LVS are clean on both, treating the
+PASS with 30 checks passed, and that of run 133, against the ECO's own limits,
+SIGNOFF PASS with 31, the frozen-base check among them. DRC and LVS are clean on both, treating the
 SRAM macros as the kit's black boxes, and the checks that do not apply to
 this block (levels, faults, record, and frozen on the base) are the only ones
 not passed. Both also pass the command's release bars (``signoff run
@@ -391,8 +391,7 @@ at the fast corner. The ECO's final timing, on an extraction made as
 sign-off's, reads the same eight figures on run 133 as the final stage on
 run 132 (setup +0.020 ns at the slow corner, hold +0.055 ns at the fast corner
 in both modes), and the ECO's timing gate passes on them. The ECO's sign-off
-times the sample and bin ports against 3.70 ns rather than 4.63 ns (section
-Known limits), so this table is the reference for the ECO budgets.
+holds the sample and bin ports to the 4.63 ns of its own limits.
 
 **Timing models.** Each Liberty view models the block at one corner: the setup
 and hold constraints of every input and the delay of every output, each
@@ -609,13 +608,6 @@ Known limits
   root. The port budgets count from the clock at the pin and the port
   registers hang on taps of their own (2.34 to 2.62 ns at the slow corner),
   so the insertion stays inside the block's own timing.
-* Sign-off takes the first port budget of its configuration that matches a
-  port. For the sample and bin ports of ``dme_pim_eco`` that is the locked
-  3.70 ns entry, so the ECO's own sign-off times them against 3.70 ns and not
-  against its 4.63 ns. This fault of the command is listed with the pending
-  sign-off items. ``make eco-budgets`` holds the ECO's SDC to 4.63 ns in its
-  place, and the ECO's port table (section Port budgets, run 133) gives the
-  slack against those budgets.
 * The SRAMs have a typical timing view only, so every figure on a path
   through a macro is an estimate, as are the power, the macros' share of it
   and the IR drop.
@@ -627,6 +619,5 @@ Known limits
 * The project's equivalence job proves the final netlist of run 132 equal to
   the RTL, and its scan shift simulation, clock report, floorplan check and
   spare reach pass on run 132. On run 133 the ECO's equivalence job,
-  ``make eco-pins``, ``make eco-budgets``, the ECO's floorplan check and its
-  timing gate pass.
+  ``make eco-pins``, the ECO's floorplan check and its timing gate pass.
 * No capture patterns were generated.

@@ -106,28 +106,6 @@ eco-floorplan-check-bad: $(ECO_BUILD)/$(ECO_NAME).def
 	    --revision eco > $(ECO_BUILD)/bad.txt
 	grep 'FAIL  44 bin_ pins in name order' $(ECO_BUILD)/bad.txt
 
-# PORT BUDGETS
-# Sign-off's first matching port entry is the locked one, so it holds the ECO's
-# sample and bin ports to 3.70 ns. This check holds them to the ECO
-# configuration's own entries in the SDC as the timer reads it.
-# $(call read_eco_sdc,SDC,WRITTEN)
-define read_eco_sdc
-env BUDGET_DB=$(ECO_BUILD)/$(ECO_NAME).odb BUDGET_SDC=$(1) BUDGET_WRITTEN=$(2) \
-    $(PNR_RUN) scripts/eco_budgets.tcl > $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
-endef
-ECO_BUDGETS := python3 scripts/eco_budgets.py --config signoff/$(ECO_NAME).toml --mode func
-
-.PHONY: eco-budgets eco-budgets-bad
-eco-budgets: $(ECO_BUILD)/$(ECO_NAME).odb
-	$(call read_eco_sdc,$(ECO_SDC_FUNC),$(ECO_BUILD)/budgets.sdc)
-	$(ECO_BUDGETS) $(ECO_BUILD)/budgets.sdc
-
-# The check must fail on a copy of the SDC whose ECO budget is 4.0 ns, which meets the locked 3.70.
-eco-budgets-bad: $(ECO_BUILD)/$(ECO_NAME).odb
-	sed 's/^set eco_port_delay .*/set eco_port_delay 4.0/' $(ECO_SDC_FUNC) > $(ECO_BUILD)/bad_func.sdc
-	$(call read_eco_sdc,$(ECO_BUILD)/bad_func.sdc,$(ECO_BUILD)/bad_budgets.sdc)
-	! $(ECO_BUDGETS) $(ECO_BUILD)/bad_budgets.sdc
-
 # TIMING GATE
 # Setup and hold in both modes at both corners, with the rows of signoff/pending as at the base.
 eco_gate = python3 scripts/flow_gate.py --summary eco_final.txt --top $(ECO_NAME) --slack-only
@@ -147,4 +125,4 @@ eco-gate-bad: $(ECO_TIMING)
 # OWN CHECKS
 # The ECO's own checks, each with the bad input it must fail on.
 .PHONY: eco-checks
-eco-checks: eco-equivalence eco-budgets eco-budgets-bad eco-floorplan-check eco-floorplan-check-bad eco-gate eco-gate-bad
+eco-checks: eco-equivalence eco-floorplan-check eco-floorplan-check-bad eco-gate eco-gate-bad

@@ -116,8 +116,7 @@ mfix-masks-bad: $(PNR_DIR)/5_final.gds $(MFIX_BUILD)/$(MFIX_NAME).gds
 	grep '^li1.drawing .* NO$$' $(MFIX_BUILD)/bad_li1.txt
 
 # ECO PORT BUDGETS
-# The ECO revision's own port budgets, held on the fixed ECO layout as make eco-budgets holds them
-# on the ECO layout.
+# The ECO revision's own port budgets, held on the fixed ECO layout.
 ECO_MFIX_BUDGETS := python3 scripts/eco_budgets.py --config signoff/$(ECO_MFIX_NAME).toml --mode func
 
 # $(call read_eco_mfix_sdc,SDC,WRITTEN)

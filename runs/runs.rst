@@ -1258,4 +1258,4 @@ synthesis or the cell area placed.
      - n/a (incremental)
      - 0
      - 0.001% of 134,648 cells changed
-     - `33_useful_skew.rst <33_useful_skew.rst>`_
+     - `33_useful_skew.rst <33_useful_skew.rst>`_, signed off against the ECO's own limits in `34_eco_limits.rst <34_eco_limits.rst>`_

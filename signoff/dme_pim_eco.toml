@@ -1,4 +1,4 @@
-include = "signoff/dme_pim.limits.toml"
+include = "signoff/dme_pim_eco.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -20,22 +20,6 @@ sdc = ["eco/dme_pim_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["eco/dme_pim_eco_shift.sdc"]
-
-# ECO PORT BUDGETS
-# The ECO revision's own budgets. The locked limits come first, and their smp_*
-# and bin_* entries match these ports first, so sign-off holds them to 3.70 ns
-# and these entries bind nothing there (signoff/pending, eco_port_budgets).
-# make eco-budgets holds the SDC to them instead. They set no "against",
-# because the lock check fails an unlocked file that moves the locked budgets.
-[[timing.port]]
-name = ["smp_valid", "smp_sos", "smp_stream*", "smp_data*"]
-modes = ["func"]
-input_ns = [0.0, 4.63]
-
-[[timing.port]]
-name = ["bin_valid", "bin_data*", "bin_rel*", "bin_stream*", "bin_index*"]
-modes = ["func"]
-output_ns = [0.0, 4.63]
 
 # FROZEN BASE
 # The ECO resizes cells on its ports' paths only where the new size fits in

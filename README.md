@@ -46,12 +46,12 @@ their figures are estimates, as are the macros' power and IR drop.
 
 | target | limit | 1.3 `dme_pim` (run 132) | 1.3 `dme_pim_eco` (run 133) | 1.2 `dme_pim` (run 99) | 1.2 `dme_pim_eco` (run 100) |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, frozen among them | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, frozen among them, against the ECO's own limits | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | function | revision 1, pair spectra with the signed bin frequency from 1.3 | revision 1, mended pair spectra | revision 1, mended pair spectra | revision 1 | revision 1 |
 | core clock | 108 MHz (9.259 ns) | setup +0.021 ns at ss on `pulse_det.metric_x[0][17]`, whose clock the skew stage pads | setup +0.021 ns at ss, the same end | setup +0.045 ns at ss | +0.045 ns |
 | hold, both modes, every corner | 0 ns, 50 ps uncertainty; +0.020 ns aimed | +0.055 ns (ff, both modes) | +0.055 ns (ff, both modes) | +0.062 ns | +0.062 ns |
 | sample inputs | 3.70 ns base, 4.63 ns ECO | +0.643 ns (flow) | +0.343 ns at 4.63 ns (flow) | +0.975 ns | +0.527 ns at 4.63 ns (flow) |
-| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.182 ns (flow) | +0.313 ns at 4.63 ns (flow) | +1.172 ns | +0.354 ns at 4.63 ns (flow) |
+| cleaned-bin outputs | 3.70 ns base, 4.63 ns ECO | +1.182 ns (flow) | +0.238 ns at 4.63 ns (sign-off's output setup), +0.313 ns (flow) | +1.172 ns | +0.354 ns at 4.63 ns (flow) |
 | estimate port, register port | 4.17 ns, 16 ns | met (sign-off's slack check) | met (sign-off's slack check) | met (+0.887 ns, +15.5 ns) | met (unchanged) |
 | bin pins | east (base), north in the same order (ECO) | east | north, order held by the floorplan check | east | north, order held by the floorplan check |
 | cells added or moved | 3% (ECO) |  | 0 added, 0 moved, 1 resized (0.001%) |  | 0 added, 0 moved, 1 resized (0.001%) |
@@ -71,15 +71,16 @@ their figures are estimates, as are the macros' power and IR drop.
 | outline | at most 5,420,000 µm², 1.295 to 1.305 : 1 | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same | 2,644.5 x 2,034.6 µm (5,380,500 µm², 1.2998) | same |
 | DRC and LVS | clean | clean | clean | clean | clean |
 | SRAM read capture registers | within 40 µm of their dout pins | at most 19.7 µm | same cells | at most 31.5 µm | at most 31.5 µm |
-| sign-off run | fits the machine | 40.0 GiB peak, 73.9 min on 4 cores | 43.2 GiB peak, 70.3 min on 4 cores | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores |
+| sign-off run | fits the machine | 40.0 GiB peak, 73.9 min on 4 cores | 43.7 GiB peak, 71.6 min on 4 cores | 41.2 GiB peak, 47 min on 4 cores | 42.7 GiB peak, 53 min on 4 cores |
 
 ## Status
 
 Release 1.3's layouts are **signed off**: run 132 (`dme_pim`) gives SIGNOFF
 PASS with 30 checks passed, and run 133 (`dme_pim_eco`, the ECO made from
-it) SIGNOFF PASS with 31, frozen among them. Each whole run took 4 cores
-(40.0 GiB and 73.9 minutes, 43.2 GiB and 70.3 minutes) and recorded its
-figures in `runs/signoff.csv`. `signoff run --release` then passed on both
+it) SIGNOFF PASS with 31, frozen among them, against the ECO's own limits,
+which hold the sample inputs and the cleaned-bin outputs to 4.63 ns (run
+record 34). Each whole run took 4 cores (40.0 GiB and 73.9 minutes,
+43.7 GiB and 71.6 minutes) and recorded its figures in `runs/signoff.csv`. `signoff run --release` then passed on both
 (31 and 32 checks, the record among them; 41.4 GiB in 68.4 minutes and
 43.1 GiB in 69.2 minutes), so release 1.3 meets the command's release bars.
 CI on a clean clone has not yet been run on it.
@@ -161,12 +162,6 @@ Weaknesses found and not yet answered:
   keyed by those names would not cover an output miss in the gate.
 - The ECO's own router and antenna counts are judged by sign-off alone, not
   by a check of the project's.
-- Sign-off binds the first `[[timing.port]]` entry that matches a port, which
-  for the ECO's sample and bin ports is the locked 3.70 ns entry, so the
-  project's own `make eco-budgets` holds them to 4.63 ns (a `tool:` row in
-  `signoff/pending`, run record 21; tried again with `signoff` 1.6d in run
-  records 25 to 27, 31 and 33, with the same result; on run 133 its sdc
-  check again passed a copy of the ECO's SDC with 4.0 ns on those ports).
 - Clock insertion is 5.48 ns mean at ss over every `clk` register on run
   132, by sign-off's figure (2.00 ns at ff; 5.21 and 1.91 ns on run 99),
   against the 2.5 ns first planned. The root and the hubs add a stage, and
@@ -240,7 +235,7 @@ Python 3 with pytest, on the sky130A PDK in `$PDK_ROOT`.
 | `make release-views` | copies each revision's LEF, Liberty and SDC from `build/views` into the committed `views/` folder for a release (`RELEASE=1.3 RELEASE_RUN_base=132 RELEASE_RUN_eco=133`; `RELEASE_UNSIGNED` names revisions that are not signed off); sign-off compares the committed views with the ones just built |
 | `make clock-parts` | the clock network's power by part and its latest taps' paths, from a sign-off folder (`SIGNOFF_DIR`) and the tree stage's tap report |
 | `make eco` | the ECO revision from the base's routed database: pins moved north, port paths resized, routed, with its netlists, SPEF and GDS in `build/eco/` |
-| `make eco-checks` | the ECO's equivalence to the frozen netlist, its port budgets, its floorplan check and its timing gate (setup and hold in both modes at both corners, on the ECO's own extraction), each with the bad input it must fail on |
+| `make eco-checks` | the ECO's equivalence to the frozen netlist, its floorplan check and its timing gate (setup and hold in both modes at both corners, on the ECO's own extraction), each with the bad input it must fail on |
 | `make mfix`, `make mfix-checks` | at `6fd6f87` only: the metal-fixed revisions of release 1.2 from runs 99 and 100, and their checks (run record 30); the scripts (`eco/mfix.mk`, `eco/mfix.tcl`, `eco/mfix_timing.tcl`, `scripts/mask_layers.py`) stay in the tree, but the Makefile no longer includes them, since their patch applies to run 99's base |
 
 Build results go to `build/`, which is never committed. The hand-off views of
