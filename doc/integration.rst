@@ -25,7 +25,7 @@ SIGNOFF PASS with 31, the frozen-base check among them. DRC and LVS are clean on
 SRAM macros as the kit's black boxes, and the checks that do not apply to
 this block (levels, faults, record, and frozen on the base) are the only ones
 not passed. Both also pass the command's release bars (``signoff run
---release``). The views of runs 132 and 133 in the repository are the ones to
+--release``), the ECO against its own limits. The views of runs 132 and 133 in the repository are the ones to
 integrate.
 
 

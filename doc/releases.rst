@@ -45,6 +45,8 @@ check across a core reset.
   their own.
 * The metal-fix stage of release 1.2 left the build. Its scripts stay in the
   tree and run at ``6fd6f87``.
+* The ECO's sign-off includes the ECO's own locked limits, which hold the
+  sample inputs and the cleaned-bin outputs to 4.63 ns (run record 34).
 
 Runs 132 and 133 give SIGNOFF PASS, with 30 and 31 checks passed. One
 ``pulse_det`` adder end beside ``u_est_ram1``, in the crowded corner of the

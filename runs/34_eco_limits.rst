@@ -54,3 +54,19 @@ Whole sign-off
 The SDC is the one timed before, so every figure of the report but the RTL
 simulation's run time equals that of run 133's release run (run record 33),
 and ``runs/signoff.csv`` was written with the same values.
+
+Release run
+-----------
+
+``signoff run signoff/dme_pim_eco.toml -j 4 --release`` into a folder of its
+own, after the recorded run:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dme_pim_eco: 32 passed; not applicable: levels, faults
+   peak memory: 41.91 GiB of resident memory in the process tree, 66.7 min, exit 0
+
+``make -k eco-checks`` then passed: the ECO's floorplan check and timing gate,
+each failing on its bad input, and the ECO's equivalence job, whose result for
+the same inputs stood in the build.

@@ -80,10 +80,10 @@ PASS with 30 checks passed, and run 133 (`dme_pim_eco`, the ECO made from
 it) SIGNOFF PASS with 31, frozen among them, against the ECO's own limits,
 which hold the sample inputs and the cleaned-bin outputs to 4.63 ns (run
 record 34). Each whole run took 4 cores (40.0 GiB and 73.9 minutes,
-43.7 GiB and 71.6 minutes) and recorded its figures in `runs/signoff.csv`. `signoff run --release` then passed on both
-(31 and 32 checks, the record among them; 41.4 GiB in 68.4 minutes and
-43.1 GiB in 69.2 minutes), so release 1.3 meets the command's release bars.
-CI on a clean clone has not yet been run on it.
+43.7 GiB and 71.6 minutes) and recorded its figures in `runs/signoff.csv`.
+`signoff run --release` then passed on both (31 and 32 checks, the record
+among them; 41.4 GiB in 68.4 minutes, and against the ECO's own limits
+41.9 GiB in 66.7 minutes), so release 1.3 meets the command's release bars.
 
 The mended RTL changed the placement, and the route stage then left six
 shorts, five antenna violations and eight pins over the slew limit around the
@@ -106,11 +106,12 @@ each of the project's own checks passed and failed on its bad input: the
 four-state reset check, the scan shift (8 chains), the clock report
 (core spread 0.396 ns at ss and 0.243 ns at ff, the two padded registers
 0.116 ns after the core at ss), the spare reach (279.4 µm), `make eco-pins`
-(+0.242 ns), the floorplan checks, the ECO's equivalence, budgets and timing
-gate. CI on a clean clone has not been run at this commit: the landing's own
-CI is its first. Its flow step holds the 31-minute route stage and the
-23-minute mending stage, so CI runs past its 30-minute aim even with the flow
-started beside the simulation steps.
+(+0.242 ns), the floorplan checks, the ECO's equivalence and its timing
+gate; `make -k eco-checks` passed again with the ECO's own limits. CI passed
+on a clean clone of `0372e64`, the commit of the layouts, in 4,827 s. Its
+flow step holds the 31-minute route stage and the 23-minute mending stage,
+so CI runs past its 30-minute aim even with the flow started beside the
+simulation steps.
 
 Release 1.2's base revisions (runs 99 and 100 at `6fd6f87`) were signed off,
 and its metal-fixed revisions (runs 120 and 121) were not; release 1.2 was
