@@ -21,12 +21,12 @@ come from the ECO's own reports and checks.
 
 **Both layouts are signed off.** The whole sign-off of run 132 gives SIGNOFF
 PASS with 30 checks passed, and that of run 133, against the ECO's own limits,
-SIGNOFF PASS with 31, the frozen-base check among them. DRC and LVS are clean on both, treating the
-SRAM macros as the kit's black boxes, and the checks that do not apply to
-this block (levels, faults, record, and frozen on the base) are the only ones
-not passed. Both also pass the command's release bars (``signoff run
---release``), the ECO against its own limits. The views of runs 132 and 133 in the repository are the ones to
-integrate.
+SIGNOFF PASS with 31, the frozen-base check among them. DRC and LVS are clean
+on both, treating the SRAM macros as the kit's black boxes, and the checks
+that do not apply to this block (levels, faults, record, and frozen on the
+base) are the only ones not passed. Both also pass the command's release bars
+(``signoff run --release``), the ECO against its own limits. The views of runs
+132 and 133 in the repository are the ones to integrate.
 
 
 Revisions

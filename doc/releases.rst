@@ -9,7 +9,7 @@ layout flow repeats exactly at its fixed thread count (``PNR_THREADS`` of 8).
 =======  ===========  ==========================================  ======================================
 release  commit       runs                                        sign-off
 =======  ===========  ==========================================  ======================================
-1.3      in progress  132 (``dme_pim``), 133 (``dme_pim_eco``)    SIGNOFF PASS and the release bars
+1.3      b7eeab5      132 (``dme_pim``), 133 (``dme_pim_eco``)    SIGNOFF PASS and the release bars
                                                                   on both
 1.2      6fd6f87      99 (``dme_pim``), 100 (``dme_pim_eco``),    base revisions SIGNOFF PASS; fixed
                       120 (``dme_pim_mfix``),                     revisions not signed off; not

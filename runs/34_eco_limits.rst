@@ -70,3 +70,22 @@ own, after the recorded run:
 ``make -k eco-checks`` then passed: the ECO's floorplan check and timing gate,
 each failing on its bad input, and the ECO's equivalence job, whose result for
 the same inputs stood in the build.
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of ``b7eeab5`` with an empty HOME, alone on the
+machine after the release run:
+
+.. code-block:: text
+
+   ci: pass flow (4477 s)
+   ci: pass equivalence (199 s)
+   ci: pass early (123 s)
+   ci: pass function (4831 s)
+   16 passed, 0 failed
+
+It took 4,832 s. The clone's flow rebuilt run 132's ``5_final.def``,
+``5_final.v`` and ``4_skew.odb`` byte for byte; its GDS differs from the
+build's in bytes only, which was not traced further. ``b7eeab5`` is release
+1.3.

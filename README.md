@@ -21,7 +21,7 @@ The picture is made by `scripts/layout_picture.py` from the routed DEF of run 13
 
 | release | commit | layouts | what changed |
 |---|---|---|---|
-| 1.3, in progress | main, from `2e531c6` on | runs 132 (`dme_pim`) and 133 (`dme_pim_eco`), signed off | pair spectra take the signed bin frequency, so a pulse half-way between two samples is cancelled; the loop-fill assertion judges no fill across a core reset; the final timing and the landing gate cover both modes at both corners; mending and skew stages on the routed database |
+| 1.3 | `b7eeab5` | runs 132 (`dme_pim`) and 133 (`dme_pim_eco`), signed off | pair spectra take the signed bin frequency, so a pulse half-way between two samples is cancelled; the loop-fill assertion judges no fill across a core reset; the final timing and the landing gate cover both modes at both corners; mending and skew stages on the routed database; the ECO signs off against its own limits |
 | 1.2, not completed | `6fd6f87` | runs 99 (`dme_pim`) and 100 (`dme_pim_eco`), signed off; 120 (`dme_pim_mfix`) and 121 (`dme_pim_eco_mfix`), not signed off | spare cells in the base layers, and the revision 2 function made in metal alone |
 | 1.1 | `58e9030` | runs 94 (`dme_pim`) and 95 (`dme_pim_eco`) | the clock network rebuilt for power and area, the hand-off views committed |
 | 1.0 | `f2eab10` | runs 67 (`dme_pim`) and 68 (`dme_pim_eco`) | first signed-off release |
@@ -107,9 +107,10 @@ four-state reset check, the scan shift (8 chains), the clock report
 (core spread 0.396 ns at ss and 0.243 ns at ff, the two padded registers
 0.116 ns after the core at ss), the spare reach (279.4 µm), `make eco-pins`
 (+0.242 ns), the floorplan checks, the ECO's equivalence and its timing
-gate; `make -k eco-checks` passed again with the ECO's own limits. CI passed
-on a clean clone of `0372e64`, the commit of the layouts, in 4,827 s. Its
-flow step holds the 31-minute route stage and the 23-minute mending stage,
+gate; `make -k eco-checks` passed again with the ECO's own limits. CI
+(`.ci/run` with an empty HOME) passed on a clean clone of `b7eeab5`, the
+release commit, in 4,832 s, and its flow rebuilt run 132's final DEF and
+netlist byte for byte. Its flow step holds the 31-minute route stage and the 23-minute mending stage,
 so CI runs past its 30-minute aim even with the flow started beside the
 simulation steps.
 
